@@ -1,0 +1,865 @@
+Santiam-FEC specification
+=========================
+
+Santiam-FEC decodes one fiber of the optical I/O chiplet. The fiber carries
+eight wavelengths, each a lane of 4-bit soft values on a 64-bit bus at
+500 MHz. The block frames each lane on its codeword marker, moves it into the
+core clock through an elastic buffer, stores whole codewords in a bank array,
+and decodes them as 64 x 64 product codes of extended Hamming (64,57) codes
+with a Chase decoder, two iterations per codeword. The 3,249 payload bits of
+each codeword leave on a 64-bit valid/ready port. The chiplet has eight
+fibers, so eight copies of this block are placed.
+
+The block is built in ASAP7 and closes at 1.0 GHz at SS, 0.63 V, 100 C.
+It has two hardened levels: the top ``santiam_fec`` and the lane partition
+``fec_lane``, placed eight times as ``u_lane0`` to ``u_lane7``. Lane N of the
+fiber is decoded in partition ``u_laneN``.
+
+Code and line format
+--------------------
+
+Code
+~~~~
+
+We number rows and columns 0 to 63. Rows and columns 0 to 56 carry payload,
+57 to 62 carry Hamming parity and 63 carries the overall parity, so the
+payload is the 57 x 57 corner of the codeword.
+
+The Hamming code is defined by one 6-bit column value ``col(j)`` for each
+position ``j`` from 0 to 62:
+
+* the parity positions ``57 + i`` (``i`` from 0 to 5) have ``col = 2**i``;
+* the data positions 0 to 56 take the 57 non-zero 6-bit values that are not
+  powers of two, in increasing order (position 0 has 3, position 1 has 5,
+  position 2 has 6, position 3 has 7, position 4 has 9, and so on up to 63).
+
+Position 63 has no column. For a 64-bit word ``y`` the syndrome ``S(y)`` is
+the XOR of ``col(j)`` over the positions ``j <= 62`` with ``y[j] = 1``, and
+the parity ``P(y)`` is the XOR of all 64 bits. A word is a codeword when
+``S = 0`` and ``P = 0``.
+
+The encoder fills rows 0 to 56 first: the Hamming parity bit at column
+``57 + i`` is the XOR of the data bits ``j`` whose ``col(j)`` has bit ``i``
+set, and column 63 is the XOR of columns 0 to 62. It then encodes every
+column 0 to 63 the same way over rows 0 to 56. The result is a codeword in
+every row and every column.
+
+Payload bit ``k`` (0 to 3,248) is the codeword bit at row ``k div 57``,
+column ``k mod 57``.
+
+Soft values
+~~~~~~~~~~~
+
+A soft value is 4 bits, sign and magnitude: bit 3 is the sign ``s`` and bits
+2 to 0 the magnitude ``m``. The sign is the hard decision (``s = 1`` means a
+received 1) and magnitude 0 is the lowest reliability. Where a signed number
+is needed it is ``x = +m`` for ``s = 0`` and ``x = -m`` for ``s = 1``.
+Extrinsic values use the same format.
+
+Lane format
+~~~~~~~~~~~
+
+Row ``r`` of a codeword travels on lane ``r mod 8``. A lane word is 64 bits
+holding 16 values, value ``i`` in bits ``4i + 3`` to ``4i``. Word ``t`` (0 to
+31) of a codeword on lane ``L`` holds row ``8 (t div 4) + L``, columns
+``16 (t mod 4)`` to ``16 (t mod 4) + 15``, value ``i`` being column
+``16 (t mod 4) + i``.
+
+Each lane sends superframes of 257 words: one marker word followed by eight
+codewords, 514 ns at 500 MHz. The marker is 16 values whose signs are
+``MARKER = 16'hF4A3`` (the sign of marker value ``i`` is bit ``i``); the
+transmitter sends them at magnitude 7. The lane is a stream of values, and
+the bus word boundary may fall anywhere in it: the marker may start at any
+of the 16 value positions of a bus word, and all later words are offset the
+same way.
+
+The decoder takes 512 core cycles for eight codewords, so each superframe
+leaves two idle core cycles. That covers 3,891 ppm of frequency offset
+between a lane clock and half the core clock. We specify the lane clock at
+most 3,800 ppm faster than half the core clock, which leaves margin for the
+crossing, and at most 3,800 ppm slower, which only lowers the throughput.
+
+Lane-to-lane skew at the ports is at most 8 words (16 ns).
+
+Throughput
+~~~~~~~~~~
+
+At the line rate the block delivers one codeword per 64.25 core cycles on
+average (the marker word costs a quarter cycle per codeword). The first
+beats of consecutive codewords are paced at least 64 cycles apart, so the
+median interval in a sustained run is 64.
+
+Decoding algorithm
+------------------
+
+Every row and column decode uses the same function, which is bit-exact
+between the reference model and the RTL. Its inputs are 64 channel values
+``ch[j]``, 64 extrinsic values ``ext[j]`` (position ``j`` is the column
+within a row, or the row within a column), the weight ``alpha`` (0 to 7)
+and ``beta`` (0 to 7). ``P`` is log2 of ``TEST_PATTERNS``.
+
+1. Input. ``e[j]`` is the signed extrinsic value, and 0 when ``alpha`` is 0.
+   ``a[j] = sat15(x[j] + ((alpha * e[j]) >>> 2))``, where ``>>>`` is an
+   arithmetic shift (rounding towards minus infinity) and ``sat15`` limits
+   to -15 .. 15.
+2. Hard decision and reliability. ``h[j] = 1`` when ``a[j] < 0``, and when
+   ``a[j] = 0`` it is the channel sign ``s`` of ``ch[j]``.
+   ``r[j] = |a[j]|``, 0 to 15.
+3. Least reliable positions. ``LRP[0]`` to ``LRP[P-1]`` are the ``P``
+   positions with the smallest ``r[j]``, ties going to the lower ``j``,
+   listed from the smallest (``LRP[0]``) up.
+4. Test patterns. For ``t`` from 0 to ``TEST_PATTERNS - 1`` the test word
+   ``y_t`` is ``h`` with the bits ``LRP[i]`` inverted for every bit ``i``
+   set in ``t``.
+5. Hamming decoding of each test word:
+
+   * ``S = 0`` and ``P = 0``: valid, no correction;
+   * ``S != 0`` and ``P = 1``: valid, invert the position ``j`` with
+     ``col(j) = S``;
+   * ``S = 0`` and ``P = 1``: valid, invert position 63;
+   * ``S != 0`` and ``P = 0``: not valid.
+
+   The candidate ``c_t`` is the corrected word.
+6. Metric. ``M_t`` is the sum of ``r[j]`` over the positions where ``c_t``
+   differs from ``h`` (at most ``P + 1`` positions, so at most 90).
+7. Decision. ``D`` is the valid candidate with the smallest metric, ties
+   going to the smaller ``t``. When no candidate is valid the decode fails:
+   the decision is ``h`` and the fail flag is set.
+8. Soft output. For each position, the competitor metric is the smallest
+   ``M_t`` among the valid candidates with ``c_t[j] != D[j]``. Then
+   ``w[j]`` is that metric minus ``M_D``, or ``beta`` when there is no
+   competitor. The extrinsic output has sign ``D[j]`` and magnitude
+   ``min(w[j], 7)``. When the decode fails, every extrinsic output has sign
+   ``h[j]`` and magnitude 0.
+
+A codeword is decoded in four half-iterations: rows, columns, rows, columns.
+The extrinsic array starts at zero and each half writes its outputs over it
+in place. Half 0 uses ``alpha = 0``, and halves 1 to 3 use ``ALPHA1`` to
+``ALPHA3`` from the WEIGHTS register, all with ``BETA``. The last half keeps
+the decisions instead of writing extrinsic values. The payload is the
+decision array's 57 x 57 corner, and the codeword is flagged in error when
+any of the 64 column decodes of the last half failed.
+
+``TEST_PATTERNS`` is a parameter of ``chase_decoder`` and ``fec_lane``
+(8, 16 or 32, default 16). Throughput does not depend on it.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - fec_lane
+     - lane_framer
+     - lane clock. Marker search at 16 offsets, lock state machine (hunt,
+       verify, locked), realignment of words, codeword and superframe tags
+   * - fec_lane
+     - lane_elastic_buffer
+     - lane clock to core clock, 32 words of 66 bits in flip-flops, Gray
+       pointers, overflow and underflow events, clock activity monitor
+   * - fec_lane
+     - lane_clamp
+     - core clock. Sets every magnitude to 0 while the lane's degrade flag
+       is set
+   * - fec_lane
+     - chase_decoder
+     - 32 values a cycle, one row or column every 2 cycles
+   * - fec_lane
+     - decision_buffer
+     - two halves of 8 columns x 64 rows, written in the last
+       half-iteration, read one row of 8 bits a cycle
+   * - santiam_fec
+     - bank_array
+     - 16 channel banks and 16 extrinsic banks, each a two-port 128x64
+       ``fakeregfile_128x64`` behind ``fec_bank``
+   * - santiam_fec
+     - fill_control
+     - aligns the lanes at a superframe start, pops the eight elastic
+       buffers together, rotates and writes the channel banks
+   * - santiam_fec
+     - iteration_sequencer
+     - half-iteration slots, bank addresses, rotation amounts, weights, the
+       loop delay line, codeword completion
+   * - santiam_fec
+     - read_rotator, write_rotator
+     - bank-to-partition rotation and its inverse
+   * - santiam_fec
+     - payload_writer
+     - reads decision rows, packs 57-bit rows into 64-bit words, writes the
+       payload buffers
+   * - santiam_fec
+     - payload buffers
+     - two single-port 128x64 ``fakeram7_128x64`` behind
+       ``fec_payload_ram``
+   * - santiam_fec
+     - payload_output
+     - pacing and the valid/ready port with ``pay_last`` and ``pay_error``
+   * - santiam_fec
+     - ahb_regs
+     - AHB-Lite slave on ``hclk``, registers, crossings to the core clock
+
+SRAMs, clock gates (``ICGx1_ASAP7_75t_R``) and synchronizers sit behind the
+wrapper modules ``fec_bank``, ``fec_payload_ram``, ``fec_clock_gate``,
+``fec_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``) and ``fec_sync``
+(two-flop synchronizer). The kit has no usable model of either SRAM, so the
+project has its own behavioral models, written from the LEF and Liberty pins.
+
+Bank organization
+~~~~~~~~~~~~~~~~~
+
+A codeword is stored as 256 blocks of 4 x 4 values, one block per 64-bit
+word. Block ``(bi, bj)`` holds rows ``4 bi`` to ``4 bi + 3`` and columns
+``4 bj`` to ``4 bj + 3``; the value at row ``u`` and column ``v`` within the
+block sits in bits ``4 (4u + v) + 3`` to ``4 (4u + v)``. The block lives in
+bank
+
+    b = (bj + 2 (bi div 2) + 8 (bi mod 2)) mod 16,  address = 16 slot + bi
+
+The channel banks hold 4 codeword slots (addresses 0 to 63) and the
+extrinsic banks 2 slots, one for each decoding stream (addresses 0 to 31).
+Extrinsic values are updated in place.
+
+A half-iteration takes 16 cycles. In cycle ``t`` with ``k = t div 2`` and
+``h = t mod 2``:
+
+* row mode reads rows ``8k`` to ``8k + 7``, columns ``32h`` to
+  ``32h + 31``, and partition ``p`` gets row ``8k + p``;
+* column mode reads columns ``8k`` to ``8k + 7``, rows ``32h`` to
+  ``32h + 31``, and partition ``p`` gets column ``8k + p``.
+
+Each cycle reads 16 blocks from 16 different banks. With the rotation
+``R = (2k + 8h) mod 16``, bank ``b`` holds the block at slot
+``q = (b - R) mod 16``:
+
+* row mode: ``q = jj + 8n`` for block ``bi = 2k + n``, ``bj = 8h + jj``;
+* column mode: ``q = e + 2m + 8n`` for block ``bj = 2k + e``,
+  ``bi = 8h + 2m + n``.
+
+Partition ``p`` position ``j`` (0 to 31 within the half) takes
+
+* row mode: slot ``(j div 4) + 8 (p div 4)``, value ``4 (p mod 4) + (j mod 4)``;
+* column mode: slot ``(p div 4) + 2 ((j div 4) div 2) + 8 ((j div 4) mod 2)``,
+  value ``4 (j mod 4) + (p mod 4)``.
+
+The read path is the rotation by ``R`` (three mux levels, even amounts only)
+and a fourth level that picks the row or column slices. The write path is
+the inverse for the extrinsic values. A bank word is always written whole,
+because its four rows or columns come from four partitions in the same
+cycle.
+
+The fill writes the 8 blocks of lane word ``t`` together, once all 8 lanes
+have delivered it: blocks ``bi = 2 (t div 4) + n`` (``n`` 0 or 1),
+``bj = 4 (t mod 4) + v`` (``v`` 0 to 3). Row ``u`` of such a block comes
+from lane ``4n + u``, values ``4v`` to ``4v + 3`` of its word. They fall in
+8 different banks, a rotation by ``(4 (t mod 4) + 2 (t div 4)) mod 16`` of
+the slots ``v + 8n``. The fill uses the channel banks' write port and
+decoding uses their read port.
+
+Schedule
+~~~~~~~~
+
+Half-iterations run in 16-cycle slots of a free-running slot counter. Two
+codewords are decoded at once: stream 0 runs on even slots and stream 1 on
+odd slots. At the start of each of its slots a stream either runs the next
+half of its codeword (row, column, row, column) or, when idle, starts the
+oldest filled codeword that is waiting. A stream finishes a codeword every
+128 cycles, so the block finishes one every 64. Stream ``s`` keeps its
+extrinsic values in extrinsic slot ``s`` and its decisions in decision
+buffer half ``s``. Codewords start, finish and leave in the order in which
+they were filled. A codeword's weights are taken from the WEIGHTS register
+when its first half starts and held for its four halves.
+
+Because a filled codeword may wait up to 31 cycles for its stream, the fill
+runs into a fourth channel slot meanwhile. The fill takes the slots in
+turn, and a slot becomes free when the last half of its codeword has read
+it. The fill never waits for a slot at the line rate; if it ever finds the
+next slot still in use it drops the codeword that it is filling and
+realigns.
+
+The iteration loop
+~~~~~~~~~~~~~~~~~~
+
+The loop runs from the read address register to the extrinsic write. It
+must be at most 16 cycles, because a codeword's next half starts 32 cycles
+after its previous half started. It is allocated as follows, in core clock
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+     - content
+   * - address
+     - 0 to 1
+     - sequencer address register to bank read pins
+   * - read
+     - 1 to 2
+     - bank access (218 ps), four mux levels, read register beside the banks
+   * - transport in
+     - 2 to 3
+     - read register to the partition's input register
+   * - decode
+     - 3 to 13
+     - chase_decoder, first half-row in to first half-row out
+   * - transport out
+     - 13 to 14
+     - partition output register to the write-align register
+   * - inverse
+     - 14 to 15
+     - four inverse mux levels to the write register
+   * - write
+     - 15 to 16
+     - write register to bank write pins, written at edge 16
+
+No stage may be added. Where a stage misses 1.0 ns its top registers or bank
+clock pins get a scheduled clock offset of at most 60 ps, listed with its
+path and reason in the skew schedule. A partition's port registers get no
+offset.
+
+Payload path
+~~~~~~~~~~~~
+
+After the last half, partition ``p`` holds the decisions of columns
+``p, p + 8, ..., p + 56`` in decision buffer half ``s``. The payload writer
+reads rows 0 to 56 of that half, one row a cycle from all eight partitions
+(bit ``i`` of partition ``p``'s row is column ``p + 8i``), and packs the 57
+payload bits of each row into 64-bit words: bit ``i`` of word ``w`` is
+payload bit ``64w + i``. A codeword fills words 0 to 50 of a payload buffer,
+and the unused top 15 bits of word 50 are zero. The two payload buffers are
+used in turn.
+
+The payload writer must start reading a codeword's decisions within 48
+cycles of their completion, because the next codeword of the same stream
+rewrites that half 54 cycles after completion at the earliest. If neither
+payload buffer is free by then, the codeword is dropped whole and counted
+in the DROPPED register. The sequencer never stalls.
+
+The payload output paces first beats from a due time. With ``ready(n)`` the
+cycle in which codeword ``n`` is complete in its buffer,
+
+    due(n) = max(ready(n), due(n - 1) + 64)
+
+and the first beat of codeword ``n`` is offered from ``due(n)`` or from the
+cycle after the last beat of codeword ``n - 1``, whichever is later. A
+codeword that is late after a stall therefore follows the previous one
+straight away, and the port recovers the lost time. Dropped codewords do
+not count in this sequence.
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+     - drives
+   * - core_clk
+     - core_clk
+     - 1.0 ns
+     - func
+     - top, partition core side, banks, payload buffers
+   * - lane0_clk .. lane7_clk
+     - laneN_clk
+     - 2.0 ns
+     - func
+     - lane_framer and the write side of lane N's elastic buffer
+   * - hclk
+     - hclk
+     - 2.5 ns
+     - func
+     - ahb_regs
+   * - every clock
+     - its port
+     - 10 ns
+     - shift
+     - scan shift
+
+All clocks are asynchronous to each other. In the partition the clocks are
+``core_clk`` and ``lane_clk``.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset: ``core_rst_n``, ``laneN_rst_n``
+and ``hresetn``. A reset enters each domain that it clears through
+``fec_reset_sync``, two ``DFFASRHQNx1`` flip-flops, so it asserts at once,
+even with that domain's clock stopped, and releases on the second rising
+edge of the clock after the reset port rises. These synchronizers are the
+only flip-flops outside the scan chains. Every other flip-flop has no reset
+pin and takes a synchronous reset from its domain's synchronizer, or no
+reset at all where it only holds data that a reset flag qualifies.
+
+Each reset must be held low for at least 4 cycles of its own domain's clock
+while that clock runs (core_rst_n 4 ns, laneN_rst_n 8 ns, hresetn 10 ns).
+A shorter pulse still resets the domain, since the synchronizer holds the
+reset for two edges after release, but it is not specified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - core_rst_n
+     - Clears the fill, the sequencer, the decoders' control, the decision
+       buffer flags, the payload path and the core side of every crossing.
+       ``pay_valid`` falls at the first core clock edge after the reset
+       asserts and stays low until a new codeword is complete. A codeword
+       that was leaving ends without ``pay_last``. After the release the
+       fill realigns all lanes at the next common superframe start, and the
+       first codeword after that is the first delivered. The lanes stay
+       locked. The AHB registers keep their values and the core takes them
+       again after the release.
+   * - laneN_rst_n
+     - Clears lane N's framer (back to hunting) and the write side of its
+       elastic buffer. The core sees the lane unlocked, discards what the
+       other lanes deliver, drops the partial codeword and realigns all
+       lanes once lane N locks again. Codewords already filled complete and
+       leave normally.
+   * - hresetn
+     - Sets every register to its reset value and clears the hclk side of
+       the crossings. The core takes the reset configuration at its next
+       codeword boundary. Status counters keep counting in the core and are
+       seen again after the release. An access pending before the reset is
+       discarded.
+
+Crossings
+~~~~~~~~~
+
+* Lane data: the elastic buffer, with Gray-coded 6-bit pointers synchronized
+  by two-flop synchronizers, and the word storage read only at entries that
+  the synchronized write pointer shows as written.
+* Lock (lane to core) and realign (core to lane): two-flop synchronizers.
+  The realign request is a toggle.
+* Overflow events (lane to core): a toggle per event, synchronized and
+  turned back into a pulse.
+* Configuration (hclk to core) and status (core to hclk): a four-phase
+  request and acknowledge handshake that copies a register snapshot across.
+  The configuration is quasi-static: the core applies it only at codeword
+  boundaries.
+
+Lane operation
+--------------
+
+Framer
+~~~~~~
+
+The framer examines the 32 values of the previous and the current bus word
+at each lane clock edge. A marker match at offset ``o`` (0 to 15) means
+that values ``o`` to ``o + 15`` of that pair have the ``MARKER`` signs,
+all 16 exactly.
+
+* HUNT: the first match is taken, the lowest offset first, and the framer
+  enters VERIFY with that offset.
+* VERIFY: the match must recur 257 words later at the same offset. If it
+  does the lane is LOCKED; if not it returns to HUNT.
+* LOCKED: the marker is checked every 257 words at the locked offset. Four
+  misses in a row return the lane to HUNT. A missed marker is still taken
+  as the marker.
+* A realign request from the core returns a locked or verifying lane to
+  HUNT at its next expected marker word, and in that word matches at
+  offsets up to and including the rejected one are ignored. The hunt thus
+  resumes one value past the rejected marker position.
+
+While locked, the framer writes the 256 realigned data words of every
+superframe into the elastic buffer, each with two tags: codeword start
+(word 0 of each codeword) and superframe start (word 0 of codeword 0). The
+marker word itself is not written.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer holds 32 words of 66 bits (64 data bits and the two
+tags). Its depth covers the port skew of 8 words, the crossing latency, the
+16 core cycles in which a stopped lane clock is detected and the other
+lanes keep writing, and the realignment window (below), so a healthy lane
+never overflows. A write to a full buffer is dropped and raises an overflow
+event; a pop from an empty buffer is ignored and raises an underflow event.
+
+The core side shows the head word in an output register (``fill_valid``,
+``fill_data``, ``fill_cw_start``, ``fill_sf_start``). A pop consumes it,
+and the next word is shown one cycle later, so the fill pops a lane at most
+every other cycle.
+
+The core side watches the synchronized write pointer. A locked lane whose
+pointer has not moved for 16 core cycles is marked as having lost its clock,
+which clears its lock in the core's view until the pointer moves again and
+the lane is seen locked. While a lane is not locked in the core's view, the
+read pointer follows the write pointer and the buffer reads as empty.
+
+Clamp
+~~~~~
+
+While a lane's degrade flag is set, every value that leaves its elastic
+buffer has its magnitude set to 0, its sign kept. The fill takes the flags
+from the DEGRADE register at each codeword's first word, so a change takes
+effect from the next codeword that starts filling.
+
+Fill and alignment
+~~~~~~~~~~~~~~~~~~
+
+The fill runs only while all 8 lanes are locked in the core's view. It then
+pops each lane until a superframe start is at its head. From the first lane
+to show a superframe start at its head, all eight must show one within 32
+core cycles; the fill then pops all eight together, every other cycle at
+most, and writes 32 words per codeword into the next channel slot. At every
+32nd word all eight heads must carry the codeword start tag, and at every
+256th the superframe start tag, or the partial codeword is dropped and the
+lanes are aligned again.
+
+When the eight starts do not fall within the 32-cycle window, the fill
+sends every lane a realign request, so each lane resumes its hunt one value
+past its rejected marker position, and counts a realignment. The same
+happens after 8 consecutive codewords delivered in error, which is how a
+marker pattern inside the payload is escaped when it locks a lane one word
+off.
+
+While any lane is out, the fill pops and discards what the other lanes
+deliver, so their buffers do not overflow, drops the partial codeword, and
+realigns at the next common superframe start once all lanes are back. A
+codeword is handed to the sequencer only if all lanes stayed locked until 4
+cycles after its last word was popped.
+
+Registers
+---------
+
+The AHB-Lite slave decodes a 4 KiB window. Every register is 32 bits and
+is accessed as a whole word: an access with ``ahb_hsize`` other than word
+or with ``ahb_haddr[1:0]`` not zero gets an ERROR response. Unmapped
+addresses read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x53464543
+     - identification
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000001
+     - bit 0 ENABLE: the fill starts new codewords only while set
+   * - 0x008
+     - DEGRADE
+     - RW
+     - 0x00000000
+     - bits 7:0, one degrade flag per lane
+   * - 0x00C
+     - WEIGHTS
+     - RW
+     - 0x00005432
+     - ALPHA1 bits 2:0, ALPHA2 bits 6:4, ALPHA3 bits 10:8, BETA bits 14:12
+   * - 0x010
+     - LANE_STATUS
+     - RO
+     - 0
+     - bits 7:0 locked in the core's view, bits 15:8 clock lost,
+       bit 16 fill aligned
+   * - 0x014
+     - LANE_FAULT
+     - W1C
+     - 0
+     - bits 7:0 overflow, 15:8 underflow, 23:16 clock lost, 31:24 lock lost;
+       a bit set by an event in the cycle in which a write clears it stays set
+   * - 0x018
+     - CODEWORDS
+     - RO
+     - 0
+     - codewords delivered (counted at ``pay_last``), wrapping
+   * - 0x01C
+     - ERRORED
+     - RO
+     - 0
+     - codewords delivered with ``pay_error``, wrapping
+   * - 0x020
+     - DROPPED
+     - RO
+     - 0
+     - codewords dropped for lack of a payload buffer, wrapping
+   * - 0x024
+     - REALIGNS
+     - RO
+     - 0
+     - realign requests sent to the lanes, wrapping
+
+Status registers are snapshots copied from the core clock, at most 40
+``hclk`` cycles old. The counters and LANE_FAULT events are kept in the core
+and survive ``hresetn``; LANE_FAULT bits clear only by a write of 1.
+
+AHB-Lite timing
+~~~~~~~~~~~~~~~
+
+Every access completes in its first data-phase cycle, except the ERROR
+response, which takes two. The address phase is captured in flip-flops
+without reset, together with a flag that says whether the interface was out
+of reset at the capture. While ``hresetn`` is low, ``ahb_hreadyout`` is
+high. An access captured before a reset is discarded; an access captured in
+the first cycles after the reset ends waits (``ahb_hreadyout`` low) until
+the logic is out of reset and then completes normally.
+
+Ports
+-----
+
+santiam_fec
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk, core_rst_n
+     - in
+     - 1
+     - 
+     - core clock and its reset
+   * - laneN_clk, laneN_rst_n (N 0 to 7)
+     - in
+     - 1
+     - 
+     - lane clock from the CDR and its reset
+   * - laneN_data
+     - in
+     - 64
+     - laneN_clk
+     - 16 soft values
+   * - hclk, hresetn
+     - in
+     - 1
+     - 
+     - AHB clock and reset
+   * - ahb_hsel, ahb_hwrite, ahb_hready
+     - in
+     - 1
+     - hclk
+     - AHB-Lite
+   * - ahb_haddr
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ahb_htrans
+     - in
+     - 2
+     - hclk
+     - 
+   * - ahb_hsize
+     - in
+     - 3
+     - hclk
+     - 
+   * - ahb_hwdata
+     - in
+     - 32
+     - hclk
+     - 
+   * - ahb_hrdata
+     - out
+     - 32
+     - hclk
+     - 
+   * - ahb_hreadyout, ahb_hresp
+     - out
+     - 1
+     - hclk
+     - 
+   * - pay_data
+     - out
+     - 64
+     - core_clk
+     - payload word
+   * - pay_valid, pay_last, pay_error
+     - out
+     - 1
+     - core_clk
+     - beat valid, last of 51 beats, codeword in error (all its beats)
+   * - pay_ready
+     - in
+     - 1
+     - core_clk
+     - 
+   * - scan_en
+     - in
+     - 1
+     - 
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in, scan_out
+     - in, out
+     - 20
+     - 
+     - chains ``2p`` and ``2p + 1``: core and lane chains of ``u_lanep``;
+       16 to 18: top core chains; 19: top hclk chain
+
+fec_lane
+~~~~~~~~
+
+All signal pins are on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - core_clk, core_rst_n, lane_clk, lane_rst_n
+     - in
+     - 1
+     - 
+     - clocks and raw resets
+   * - lane_data
+     - in
+     - 64
+     - lane_clk
+     - lane bus
+   * - fill_pop
+     - in
+     - 1
+     - core_clk
+     - consume the head word
+   * - fill_valid, fill_cw_start, fill_sf_start
+     - out
+     - 1
+     - core_clk
+     - head word present and its tags
+   * - fill_data
+     - out
+     - 64
+     - core_clk
+     - head word, clamped
+   * - degrade
+     - in
+     - 1
+     - core_clk
+     - clamp the lane
+   * - realign_toggle
+     - in
+     - 1
+     - core_clk
+     - each change requests a realign
+   * - lane_locked, lane_clock_lost
+     - out
+     - 1
+     - core_clk
+     - lock in the core's view, clock loss
+   * - overflow_event, underflow_event
+     - out
+     - 1
+     - core_clk
+     - one-cycle pulses
+   * - dec_in_valid, dec_in_second
+     - in
+     - 1
+     - core_clk
+     - half-row present, second half (positions 32 to 63)
+   * - dec_in_channel, dec_in_extrinsic
+     - in
+     - 128
+     - core_clk
+     - 32 values, position ``j`` in bits ``4j + 3`` to ``4j``
+   * - dec_in_alpha, dec_in_beta
+     - in
+     - 3
+     - core_clk
+     - weights of this row or column
+   * - dec_in_last, dec_in_buffer
+     - in
+     - 1
+     - core_clk
+     - last half (write decisions), decision buffer half
+   * - dec_in_index
+     - in
+     - 3
+     - core_clk
+     - ``k``: the column ``p + 8k`` in the last half
+   * - dec_out_valid
+     - out
+     - 1
+     - core_clk
+     - extrinsic half-row present
+   * - dec_out_extrinsic
+     - out
+     - 128
+     - core_clk
+     - 32 extrinsic values
+   * - dec_read_buffer
+     - in
+     - 1
+     - core_clk
+     - decision half to read
+   * - dec_read_row
+     - in
+     - 6
+     - core_clk
+     - row to read
+   * - dec_read_data
+     - out
+     - 8
+     - core_clk
+     - bit ``i`` is column ``p + 8i`` of that row
+   * - dec_read_fail
+     - out
+     - 1
+     - core_clk
+     - a column of that half failed to decode
+   * - scan_en, scan_in, scan_out
+     - in, in, out
+     - 1, 2, 2
+     - 
+     - chain 0 core_clk, chain 1 lane_clk
+
+The partition captures every ``dec_in_*`` and ``dec_read_*`` input in a port
+register. The first half-row captured at edge ``E`` leaves its extrinsic
+values in the output register at edge ``E + 10`` and the second half at
+``E + 11``. A read captured at edge ``E`` shows its row at edge ``E + 1``.
+``fill_pop`` is not registered: the head moves at the edge that samples it.
+
+Floorplan
+---------
+
+The outline is an L around the host-side die-to-die PHY in the northeast
+corner: the bounding box with the notch cut out. The corner region
+(southwest) holds the top: the 32 banks in columns with their pins facing
+logic channels, the rotators between them, the sequencer, the fill and
+``ahb_regs`` on the west edge. The payload buffers and payload_output sit at
+the notch's inner corner, and the ``pay_*`` pins are on the notch's inner
+face. The west arm holds ``u_lane0`` to ``u_lane5`` in three columns and two
+rows; the south arm holds ``u_lane6`` and ``u_lane7`` in one row, with a top
+corridor along the south edge under them. Lane pins are on the south edge
+in lane order, and AHB-Lite enters on the west.
+
+A partition has all its signal pins on its south edge and routes to M6.
+The top routes to M7, which runs north and south, so it reaches the upper
+row of partitions over the lower row. Channels between partitions are at
+most 12 um wide. Partitions start at 58% utilization. The first synthesis
+and placement set the sizes, and the outline is fixed at RTL freeze.
+
+Test
+----
+
+Scan is mux-D on every flip-flop but the reset synchronizers, with chains by
+clock domain in each partition and in the top, and ``scan_en`` driving the
+clock gates' test enable. In shift mode the reset ports are held inactive.
