@@ -137,8 +137,11 @@ The extrinsic array starts at zero and each half writes its outputs over it
 in place. Half 0 uses ``alpha = 0``, and halves 1 to 3 use ``ALPHA1`` to
 ``ALPHA3`` from the WEIGHTS register, all with ``BETA``. The last half keeps
 the decisions instead of writing extrinsic values. The payload is the
-decision array's 57 x 57 corner, and the codeword is flagged in error when
-any of the 64 column decodes of the last half failed.
+decision array's 57 x 57 corner. The codeword is flagged in error when any
+of the 64 column decodes of the last half failed, or when any of rows 0 to
+56 of the decision array is not a codeword. The row check is needed because
+with two or more test patterns some candidate is always valid, so a failed
+decode is rare even where the result is wrong.
 
 ``TEST_PATTERNS`` is a parameter of ``chase_decoder`` and ``fec_lane``
 (8, 16 or 32, default 16). Throughput does not depend on it.
@@ -332,7 +335,10 @@ reads rows 0 to 56 of that half, one row a cycle from all eight partitions
 (bit ``i`` of partition ``p``'s row is column ``p + 8i``), and packs the 57
 payload bits of each row into 64-bit words: bit ``i`` of word ``w`` is
 payload bit ``64w + i``. A codeword fills words 0 to 50 of a payload buffer,
-and the unused top 15 bits of word 50 are zero. The two payload buffers are
+and the unused top 15 bits of word 50 are zero. While it reads, the payload writer
+checks every row's 64 bits for a zero syndrome and even parity, and ORs the
+result with the partitions' fail flags into the codeword's error flag,
+which is known before its first beat leaves. The two payload buffers are
 used in turn.
 
 The payload writer must start reading a codeword's decisions within 48
@@ -468,10 +474,11 @@ all 16 exactly.
 * LOCKED: the marker is checked every 257 words at the locked offset. Four
   misses in a row return the lane to HUNT. A missed marker is still taken
   as the marker.
-* A realign request from the core returns a locked or verifying lane to
-  HUNT at its next expected marker word, and in that word matches at
-  offsets up to and including the rejected one are ignored. The hunt thus
-  resumes one value past the rejected marker position.
+* A realign request from the core clears the lane's lock at once and stops
+  its writes. The framer waits for its next expected marker word and
+  returns to HUNT there, ignoring in that word the matches at offsets up to
+  and including the rejected one. The hunt thus resumes one value past the
+  rejected marker position.
 
 While locked, the framer writes the 256 realigned data words of every
 superframe into the elastic buffer, each with two tags: codeword start
@@ -510,10 +517,11 @@ effect from the next codeword that starts filling.
 Fill and alignment
 ~~~~~~~~~~~~~~~~~~
 
-The fill runs only while all 8 lanes are locked in the core's view. It then
-pops each lane until a superframe start is at its head. From the first lane
-to show a superframe start at its head, all eight must show one within 32
-core cycles; the fill then pops all eight together, every other cycle at
+The fill runs only while all 8 lanes are locked in the core's view. It pops
+each lane until a superframe start is at its head and holds it there. A
+lane that locks shows a superframe start first, so a lane locked before the
+others is held, not discarded. From the first lane to show a superframe
+start at its head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
 most, and writes 32 words per codeword into the next channel slot. At every
 32nd word all eight heads must carry the codeword start tag, and at every
 256th the superframe start tag, or the partial codeword is dropped and the
@@ -524,10 +532,12 @@ sends every lane a realign request, so each lane resumes its hunt one value
 past its rejected marker position, and counts a realignment. The same
 happens after 8 consecutive codewords delivered in error, which is how a
 marker pattern inside the payload is escaped when it locks a lane one word
-off.
+off. After a realign request the fill ignores the lanes for 16 cycles,
+until their lock has cleared in the core's view.
 
 While any lane is out, the fill pops and discards what the other lanes
-deliver, so their buffers do not overflow, drops the partial codeword, and
+deliver, except a superframe start held within the window, so their
+buffers do not overflow, drops the partial codeword, and
 realigns at the next common superframe start once all lanes are back. A
 codeword is handed to the sequencer only if all lanes stayed locked until 4
 cycles after its last word was popped.
