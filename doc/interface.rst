@@ -82,7 +82,9 @@ Payload port
    * - pay_error
      - out
      - 1
-     - on every beat of a codeword whose decoding failed
+     - on every beat of a codeword whose decoding failed (a column decode
+       of the last half-iteration failed, or a decided payload row is not
+       a codeword)
 
 A beat is transferred at a rising ``core_clk`` edge that samples
 ``pay_valid`` and ``pay_ready`` both high. Once ``pay_valid`` is high it
@@ -232,10 +234,11 @@ Registers
 
 Counters are 32 bits and wrap. Unlisted addresses read as 0 and ignore
 writes; writes to RO registers are ignored. The reset column gives the
-value after ``hresetn``. The counters and LANE_FAULT events are kept in the
-core clock domain, so they are cleared by ``core_rst_n`` and not by
-``hresetn``, and the status registers show a snapshot that is at most 40
-``hclk`` cycles old.
+value after ``hresetn``. The counters are kept in the core clock domain, so
+they are cleared by ``core_rst_n`` and not by ``hresetn``. LANE_FAULT is
+cleared by ``hresetn``, and fault events that had not yet crossed appear
+after the release. Status registers show a snapshot at most 40 ``hclk``
+cycles old.
 
 Lane partition ports
 --------------------
@@ -346,8 +349,8 @@ Shared resources
        last read and the same codeword's next half reads 16 cycles later.
    * - decision write and payload read on one decision half
      - The payload writer starts reading within 48 cycles of completion or
-       drops the codeword; the next write to that half comes 54 cycles after
-       completion at the earliest.
+       drops the codeword; the next write to that half comes about 110 cycles
+       after completion at the earliest.
    * - payload writer and payload output on one payload buffer
      - A buffer is written only while it holds no undelivered codeword, and
        read only once its codeword is complete. The RAM is single-port and
@@ -375,8 +378,8 @@ Resets
      - what it clears and what is seen
    * - core_rst_n
      - The fill, the sequencer, the decoders' control, the decision flags,
-       the payload path, the counters and LANE_FAULT, and the core side of
-       every crossing. ``pay_valid`` falls at the first ``core_clk`` edge
+       the payload path, the counters, and the core side of every
+       crossing. ``pay_valid`` falls at the first ``core_clk`` edge
        after the reset asserts. A codeword that was leaving ends without
        ``pay_last``. After the release the lanes, still locked, are aligned
        at the next common superframe start and the first codeword filled

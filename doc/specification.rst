@@ -342,8 +342,10 @@ which is known before its first beat leaves. The two payload buffers are
 used in turn.
 
 The payload writer must start reading a codeword's decisions within 48
-cycles of their completion, because the next codeword of the same stream
-rewrites that half 54 cycles after completion at the earliest. If neither
+cycles of their completion. The next codeword of the same stream starts
+rewriting that half about 110 cycles after completion at the earliest, and
+the 57 row reads with their round trip through the partitions must end
+before then. If neither
 payload buffer is free by then, the codeword is dropped whole and counted
 in the DROPPED register. The sequencer never stalls.
 
@@ -355,8 +357,11 @@ cycle in which codeword ``n`` is complete in its buffer,
 and the first beat of codeword ``n`` is offered from ``due(n)`` or from the
 cycle after the last beat of codeword ``n - 1``, whichever is later. A
 codeword that is late after a stall therefore follows the previous one
-straight away, and the port recovers the lost time. Dropped codewords do
-not count in this sequence.
+straight away. A stall longer than the spare time of the payload buffers
+(about 14 cycles) also delays the payload writer, which moves the later due
+times once by the excess. Delays do not add up from stall to stall, so
+codewords are lost only when a stall outlasts both buffers. Dropped
+codewords do not count in this sequence.
 
 Clocks, resets and crossings
 ----------------------------
@@ -612,8 +617,10 @@ addresses read as 0 and ignore writes.
      - realign requests sent to the lanes, wrapping
 
 Status registers are snapshots copied from the core clock, at most 40
-``hclk`` cycles old. The counters and LANE_FAULT events are kept in the core
-and survive ``hresetn``; LANE_FAULT bits clear only by a write of 1.
+``hclk`` cycles old. The counters are kept in the core, so ``core_rst_n``
+clears them and ``hresetn`` does not. LANE_FAULT is cleared by ``hresetn``
+and by a write of 1; fault events not yet carried across the crossing
+survive ``hresetn`` in the core and appear after the release.
 
 AHB-Lite timing
 ~~~~~~~~~~~~~~~
