@@ -1,0 +1,32 @@
+# SYNTHESIS
+SYNTHESIS = gatesyn
+SYNTHESIS_SCRIPT = $(PROJECT_DIR)/tools/synth.tcl
+SYNTHESIS_VERSION = $(shell gatesyn --version 2>&1 | head -n 1)
+
+# Runs the synthesis script on the design that the SYNTH_* variables of the environment name.
+synthesize = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
+
+# PLACE AND ROUTE
+ROUTER = laypnr
+ROUTER_VERSION = $(shell laypnr -version 2>&1 | head -n 1)
+
+# Runs one stage script at the pinned thread count.
+route = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit
+
+# EQUIVALENCE
+EQUIVALENCE = eqcheck
+
+# The reference design from the RTL, with the outputs that the layout adds taken off.
+equivalence_reference = $(SYNTHESIS) ref --threads $(THREADS)
+
+# Runs a job file from its own folder, which must be a real path.
+equivalence = $(EQUIVALENCE) --config
+
+# SIMULATION
+SIMULATOR = poppy
+
+# A missing tool stops the build at once rather than part way through a stage.
+tools-check:
+	@for tool in $(SYNTHESIS) $(ROUTER) $(EQUIVALENCE) $(SIMULATOR) signoff openroad verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+.PHONY: tools-check
