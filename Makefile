@@ -1,0 +1,227 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+PROJECT_DIR := $(CURDIR)
+BUILD := $(PROJECT_DIR)/build/flow
+THREADS := 8
+
+include tools/tools.mk
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# RVT and LVT only. LVT gives the decoder's deep logic its speed, and leaving SLVT out keeps
+# it far below its share of 25% of cells.
+VT_FLAVORS := R L
+
+liberty = $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The SRAMs have one typical view, which serves every corner.
+SRAMS := fakeregfile_128x64 fakeram7_128x64
+SRAM_LIBS := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(LEF_DIR)/$(sram).lef)
+
+# Plain flip-flops without a scan twin, fractional drives that crowd pin access, latches,
+# and cells that only the RTL places (reset synchronizers and clock gates).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*
+
+# DESIGNS
+FEC_LANE_RTL := $(addprefix rtl/,fec_lane.v fec_clock_gate.v fec_reset_sync.v fec_sync.v) \
+  $(wildcard rtl/lane_*.v rtl/chase_*.v rtl/decision_*.v)
+SANTIAM_FEC_RTL := $(filter-out rtl/macros/%,$(wildcard rtl/*.v))
+
+fec_lane_RTL := $(FEC_LANE_RTL)
+fec_lane_BLACKBOX :=
+fec_lane_LIBS_SS := $(call liberty,SS)
+fec_lane_MACRO_LEFS :=
+fec_lane_UNITS := lane_framer lane_elastic_buffer lane_clamp chase_decoder decision_buffer
+
+ABSTRACT_DIR := $(BUILD)/fec_lane/abstract
+
+santiam_fec_RTL := $(SANTIAM_FEC_RTL)
+santiam_fec_BLACKBOX := fec_lane
+santiam_fec_LIBS_SS := $(call liberty,SS) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_SS.lib
+santiam_fec_MACRO_LEFS := $(SRAM_LEFS) $(ABSTRACT_DIR)/fec_lane.lef
+santiam_fec_SYNTH_LIBS := $(call liberty,SS) $(SRAM_LIBS)
+santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib
+santiam_fec_UNITS := bank_array fill_control iteration_sequencer read_rotator write_rotator payload_writer \
+  payload_output ahb_regs
+
+BLOCKS := fec_lane santiam_fec
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_scan_stitch 5_global_place 6_detail_place 7_cts
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a step's inputs and its settings, and is rewritten only when
+# they change, so a step is redone when the content of its inputs changes, not their dates.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(2)'; sha256sum $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+# The environment of every layout step of block $(1).
+layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+  THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+  LIBERTY='$($(1)_LIBS_SS)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc
+
+# Runs a step with its log and wall time.
+define run_logged
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(1) $(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee $(BUILD)/$(1)/logs/$(2).time
+endef
+
+COMMON_TCL := flow/common/setup.tcl
+
+comma := ,
+space := $(subst x, ,x)
+yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(strip $(1))))
+
+# SYNTHESIS
+define synthesis_rules
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.stamp
+	rm -rf $(BUILD)/$(1)/synth
+	$$(call run_logged,$(1),synth,SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS='$$(or $$($(1)_SYNTH_LIBS),$$($(1)_LIBS_SS))' SYNTH_DONT_USE='$(DONT_USE)' \
+	  SYNTH_BLACKBOX='$$($(1)_BLACKBOX)' SYNTH_RTL='$$(addprefix $(PROJECT_DIR)/,$$($(1)_RTL))' \
+	  SYNTH_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc $$(synthesize))
+	cp $(BUILD)/$(1)/logs/synth.log $(BUILD)/$(1)/synth/
+	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/synth.stamp: FORCE $$($(1)_RTL) constraints/$(1).func.sdc tools/synth.tcl
+	$$(call stamp,$$@,$(VT_FLAVORS) $(DONT_USE) $$($(1)_BLACKBOX) $$(SYNTHESIS_VERSION),$$(sort $$($(1)_RTL)) constraints/$(1).func.sdc tools/synth.tcl)
+
+$(1)-synth: $(BUILD)/$(1)/synth/$(1).v
+
+# The same synthesis with each unit kept whole, for a count of cells by unit.
+$(1)-units: $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/units
+	$$(call run_logged,$(1),units,SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/units SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS='$$(or $$($(1)_SYNTH_LIBS),$$($(1)_LIBS_SS))' SYNTH_DONT_USE='$(DONT_USE)' \
+	  SYNTH_BLACKBOX='$$($(1)_BLACKBOX)' SYNTH_KEEP='$$($(1)_UNITS)' SYNTH_RTL='$$(addprefix $(PROJECT_DIR)/,$$($(1)_RTL))' \
+	  SYNTH_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc $$(synthesize))
+	awk '/^=== /{unit=$$$$2} / cells$$$$/{printf "%-24s %8d %10.1f\n", unit, $$$$1, $$$$2}' \
+	  $(BUILD)/$(1)/units/cell_usage.rpt | tee $(BUILD)/$(1)/units/units.rpt
+endef
+
+# LAYOUT
+# Stage $(2) of block $(1) runs script $(3) on the database of stage $(4), or on the netlist.
+define stage_rules
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call run_logged,$(1),$(2),$$(call layout_env,$(1)) $$(route) $(3))
+
+$(BUILD)/$(1)/$(2).stamp: FORCE $(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $(5)
+	$$(call stamp,$$@,$(VT_FLAVORS) $(THREADS) $$(ROUTER_VERSION),$(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $(5))
+
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+endef
+
+define block_rules
+$(call synthesis_rules,$(1))
+$(call stage_rules,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/synth/$(1).v,flow/common/pins.tcl)
+$(call stage_rules,$(1),2_pdn,flow/$(1)/pdn.tcl,$(BUILD)/$(1)/1_floorplan.odb)
+$(call stage_rules,$(1),3_scan_swap,flow/common/scan_swap.tcl,$(BUILD)/$(1)/2_pdn.odb)
+$(call stage_rules,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(1)/3_scan_swap.odb,flow/common/scan.tcl)
+$(call stage_rules,$(1),5_global_place,flow/common/global_place.tcl,$(BUILD)/$(1)/4_scan_stitch.odb)
+$(call stage_rules,$(1),6_detail_place,flow/common/detail_place.tcl,$(BUILD)/$(1)/5_global_place.odb)
+$(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb)
+
+# A shell line with the environment of the layout steps, for running a script by hand.
+$(1)-env:
+	@printf '%s\n' "export $$(call layout_env,$(1))"
+
+$(1)-place: $(BUILD)/$(1)/6_detail_place.odb $(BUILD)/$(1)/6_detail_place.png
+
+# The picture is drawn by OpenROAD from the DEF, since the database is the router's own.
+$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/common/image.tcl
+	$$(call run_logged,$(1),$$*_image,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
+	  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+	  openroad -no_init -no_splash -exit flow/common/image.tcl)
+
+# Holds a stage to the constraints in both modes: no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no unconnected supply.
+$(1)-check-%: $(BUILD)/$(1)/%.odb flow/common/checks.tcl
+	$$(call run_logged,$(1),$$*_checks_func,$$(call layout_env,$(1)) STAGE=$$* CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).func.sdc \
+	  $$(route) flow/common/checks.tcl)
+	$$(call run_logged,$(1),$$*_checks_shift,$$(call layout_env,$(1)) STAGE=$$* CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).shift.sdc \
+	  $$(route) flow/common/checks.tcl)
+endef
+
+$(eval $(call block_rules,fec_lane))
+$(eval $(call block_rules,santiam_fec))
+
+# PARTITION ABSTRACT
+# The top places fec_lane from the LEF and timing views of its placed layout. Each corner is
+# written in a session of its own, from the constraints without the driving cells.
+ABSTRACT_CORNERS := SS TT FF
+
+$(ABSTRACT_DIR)/fec_lane_%.lib: $(BUILD)/fec_lane/abstract.stamp
+	$(call run_logged,fec_lane,abstract_$*,$(call layout_env,fec_lane) CORNER=$* LIBERTY='$(call liberty,$*)' \
+	  ABSTRACT_DIR=$(ABSTRACT_DIR) $(route) flow/common/abstract.tcl)
+
+$(ABSTRACT_DIR)/fec_lane.lef: $(ABSTRACT_DIR)/fec_lane_SS.lib
+
+$(BUILD)/fec_lane/abstract.stamp: FORCE $(BUILD)/fec_lane/6_detail_place.odb flow/common/abstract.tcl constraints/fec_lane.func.sdc
+	$(call stamp,$@,$(VT_FLAVORS) $(ROUTER_VERSION),$(BUILD)/fec_lane/6_detail_place.odb flow/common/abstract.tcl constraints/fec_lane.func.sdc)
+
+fec_lane-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(ABSTRACT_DIR)/fec_lane.lef
+
+# CI
+# The sign-off command's lock, design and bench groups, the partition through global placement
+# with its constraint and floorplan checks, the proof of its last netlist against the RTL,
+# and the early sign-off of each level: the partition on its placed DEF, the top on its
+# synthesized netlist.
+ci: ci-signoff ci-flow ci-equiv ci-early
+
+ci-signoff:
+	signoff run signoff/fec_lane.toml --only lock,design,bench
+	signoff run signoff/santiam_fec.toml --only lock,design,bench
+
+ci-flow: fec_lane-5_global_place fec_lane-check-5_global_place fec_lane-check-floorplan
+
+ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v
+	signoff run signoff/fec_lane.toml --early build/flow/fec_lane/5_global_place.def
+	signoff run signoff/santiam_fec.toml --early build/flow/santiam_fec/synth.v
+
+fec_lane-check-floorplan santiam_fec-check-floorplan: %-check-floorplan: $(BUILD)/%/5_global_place.odb scripts/check_floorplan.tcl
+	$(call run_logged,$*,check_floorplan,$(call layout_env,$*) STAGE=5_global_place $(route) scripts/check_floorplan.tcl)
+
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))/fec_lane/equivalence
+
+ci-equiv: $(BUILD)/fec_lane/5_global_place.odb flow/common/equivalence_netlist.tcl tools/fec_lane.equivalence.yaml
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
+	cp -r $(BUILD)/fec_lane/synth/stages $(EQUIV_DIR)/stages
+	$(call run_logged,fec_lane,equivalence_netlist,$(call layout_env,fec_lane) STAGE=5_global_place \
+	  NETLIST_OUT=$(EQUIV_DIR)/netlist/fec_lane.v $(route) flow/common/equivalence_netlist.tcl)
+	$(call run_logged,fec_lane,equivalence_reference,$(equivalence_reference) --top fec_lane \
+	  $(foreach lib,$(fec_lane_LIBS_SS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/reference/findings.txt -o $(EQUIV_DIR)/reference/fec_lane.v \
+	  $(addprefix $(PROJECT_DIR)/,$(fec_lane_RTL)))
+	sed -e "s|@LIBERTY@|$(call yaml_list,$(fec_lane_LIBS_SS))|" \
+	  tools/fec_lane.equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	$(call run_logged,fec_lane,equivalence,cd $(EQUIV_DIR) && $(equivalence) job.yaml)
+
+# LEVELS
+flow: fec_lane-place santiam_fec-place
+
+clean-flow:
+	rm -rf $(BUILD)
+
+.PHONY: FORCE flow clean-flow ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+  $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
+FORCE:

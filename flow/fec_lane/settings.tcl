@@ -1,0 +1,74 @@
+# FLOORPLAN
+set core_utilization 0.58
+set utilization_range {57 66}           ;# percent, checked after placement
+set core_aspect 1.0
+set core_space 1.08                     ;# four rows on every side
+set pin_layer M5
+set pin_margin 2.0                      ;# pin-free length at each end of the south edge
+
+# Pins are listed west to east. The lane bus and the fill port share the west end, where
+# the elastic buffer sits, and the decoder ports follow position by position, so each
+# position's channel, extrinsic and result pins lie together. core_clk sits in the middle of
+# the decoder ports.
+proc bus {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+proc decoder_positions {first last} {
+  set pins {}
+  for {set position $first} {$position <= $last} {incr position} {
+    set low [expr {4 * $position}]
+    set high [expr {$low + 3}]
+    lappend pins {*}[bus dec_in_channel $low $high]
+    lappend pins {*}[bus dec_in_extrinsic $low $high]
+    lappend pins {*}[bus dec_out_extrinsic $low $high]
+  }
+  return $pins
+}
+
+set pin_sides [dict create bottom [concat \
+  [bus lane_data 0 63] \
+  lane_clk lane_rst_n {scan_in[1]} {scan_out[1]} \
+  [bus fill_data 0 63] \
+  fill_valid fill_cw_start fill_sf_start fill_pop \
+  degrade realign_toggle lane_locked lane_clock_lost overflow_event underflow_event \
+  [bus dec_read_row 0 5] dec_read_buffer [bus dec_read_data 0 7] dec_read_fail \
+  [decoder_positions 0 15] \
+  dec_in_valid dec_in_second dec_in_last dec_in_buffer \
+  core_clk core_rst_n scan_en {scan_in[0]} {scan_out[0]} \
+  [bus dec_in_alpha 0 2] [bus dec_in_beta 0 2] [bus dec_in_index 0 2] dec_out_valid \
+  [decoder_positions 16 31]]]
+
+# The partition has no macros.
+set macro_orientations {}
+set macro_halo 0
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set upper_strap_layer M6
+set upper_strap_width 0.288
+set upper_strap_pitch 10.8
+
+# PLACEMENT
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+
+# CLOCK TREE
+set clock_max_skew 60                   ;# ps, within the 100 ps skew target
+
+# SCAN
+# Clock, scan input and scan output of each chain, in chain order.
+set scan_chains {
+  core_clk {scan_in[0]} {scan_out[0]}
+  lane_clk {scan_in[1]} {scan_out[1]}
+}

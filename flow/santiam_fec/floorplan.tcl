@@ -1,0 +1,124 @@
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+source $project_dir/flow/common/pins.tcl
+
+# NETLIST
+read_physical
+read_verilog $::env(NETLIST)
+link_design $block_name
+read_constraints
+
+# OUTLINE
+# The die is the L: its bounding box with the northeast notch cut out. Sizes are rounded up
+# to whole sites and rows, so the partitions and banks land on the placement grid.
+set site_width 0.054
+set row_height 0.27
+proc on_sites {value} {
+  expr {ceil($value / $::site_width - 1e-6) * $::site_width}
+}
+proc on_rows {value} {
+  expr {ceil($value / $::row_height - 1e-6) * $::row_height}
+}
+
+lassign [partition_size] partition_width partition_height
+set outline [l_outline $partition_width $partition_height]
+set corner_width [on_sites [dict get $outline corner_width]]
+set corner_height [on_rows [dict get $outline corner_height]]
+set width [on_sites [dict get $outline width]]
+set height [on_rows [dict get $outline height]]
+puts [format "L outline: %.3f x %.3f um, corner region %.3f x %.3f um" $width $height $corner_width $corner_height]
+
+set die [list 0 0 $width 0 $width $corner_height $corner_width $corner_height $corner_width $height 0 $height]
+set inner_x [expr {$corner_width - $core_space}]
+set inner_y [expr {$corner_height - $core_space}]
+set core [list $core_space $core_space [expr {$width - $core_space}] $core_space \
+  [expr {$width - $core_space}] $inner_y $inner_x $inner_y $inner_x [expr {$height - $core_space}] \
+  $core_space [expr {$height - $core_space}]]
+initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+proc place_fixed {name x y orientation} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no macro $name"
+  }
+  place_macro -macro_name $name -location [list [on_sites $x] [on_rows $y]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# PARTITIONS
+# The west arm's rows stand on the corner region, and the south arm's row hangs from the
+# notch's south face, with the corridor under it.
+set column_pitch [expr {$partition_width + $partition_channel}]
+set row_pitch [expr {$partition_height + $partition_channel}]
+set west_x [expr {$core_space + $arm_margin}]
+foreach {column row name} $west_arm {
+  place_fixed $name [expr {$west_x + $column * $column_pitch}] [expr {$corner_height + $row * $row_pitch}] R0
+}
+set south_x [expr {$corner_width + $payload_strip}]
+set south_y [expr {$corner_height - $arm_margin - $core_space - $partition_height}]
+foreach name $south_arm {
+  place_fixed $name $south_x $south_y R0
+  set south_x [expr {$south_x + $column_pitch}]
+}
+
+# BANKS
+# Banks fill the columns from the west, three to a column, channel bank b next to extrinsic
+# bank b.
+set banks {}
+for {set bank 0} {$bank < 16} {incr bank} {
+  lappend banks u_bank_array.u_channel$bank.u_memory u_bank_array.u_extrinsic$bank.u_memory
+}
+set columns [expr {int(ceil(double([llength $banks]) / $bank_rows))}]
+set pairs [expr {($columns + 1) / 2}]
+set pair_pitch [expr {2 * $bank_width + $bank_channel + $bank_gap}]
+set bank_x [expr {$inner_x - $bank_margin - $pairs * $pair_pitch + $bank_gap}]
+if {$bank_x < $core_space} {
+  error "the bank block is [expr {$pairs * $pair_pitch - $bank_gap}] um wide, wider than the corner region"
+}
+set index 0
+foreach bank $banks {
+  set column [expr {$index / $bank_rows}]
+  set row [expr {$index % $bank_rows}]
+  set x [expr {$bank_x + ($column / 2) * $pair_pitch + ($column % 2) * ($bank_width + $bank_channel)}]
+  set y [expr {$corner_height - $bank_top_gap - ($row + 1) * $bank_height - $row * 2 * $row_height}]
+  place_fixed $bank $x $y [expr {$column % 2 ? "R0" : "MY"}]
+  incr index
+}
+
+# PAYLOAD BUFFERS
+# Both buffers stand in the payload strip at the notch's inner corner, pins to the west.
+set payload_master [[ord::get_db] findMaster fakeram7_128x64]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set payload_width [expr {double([$payload_master getWidth]) / $dbu}]
+set payload_height [expr {double([$payload_master getHeight]) / $dbu}]
+set payload_x [expr {$corner_width + ($payload_strip - $payload_width) / 2}]
+set payload_y [expr {$inner_y - $arm_margin - $payload_height}]
+place_fixed u_payload_output.u_payload_ram0.u_memory $payload_x $payload_y R0
+place_fixed u_payload_output.u_payload_ram1.u_memory $payload_x [expr {$payload_y - $payload_height - 2 * $row_height}] R0
+
+# TAPS
+# Rows are cut around every macro with its keep-out, and pieces too short for a tap go.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# Each lane bus comes up under its partition: lanes 2c and 2c+1 share column c of the west
+# arm, west half and east half, and lanes 6 and 7 lie under their partitions.
+foreach {column row name} $west_arm {
+  set lane [string range $name end end]
+  set x [expr {$west_x + $column * $column_pitch + $row * $partition_width / 2}]
+  place_edge_pins [lane_pins $lane] bottom [expr {$x + 1}] [expr {$x + $partition_width / 2 - 1}] $pin_layer
+}
+place_edge_pins {core_clk core_rst_n} bottom $corner_width [expr {$corner_width + $payload_strip}] $pin_layer
+set south_x [expr {$corner_width + $payload_strip}]
+foreach name $south_arm {
+  set lane [string range $name end end]
+  place_edge_pins [lane_pins $lane] bottom [expr {$south_x + 1}] [expr {$south_x + $partition_width - 1}] $pin_layer
+  set south_x [expr {$south_x + $column_pitch}]
+}
+place_edge_pins [dict get $pin_sides left] left [expr {$core_space + 2}] [expr {$corner_height - 2}] $side_pin_layer
+lassign [pin_face notch] x0 y0 x1 y1
+place_edge_pins [dict get $pin_sides notch] top [expr {$x0 + 1}] [expr {$x1 - 1}] $pin_layer $y0
+
+save_stage 1_floorplan

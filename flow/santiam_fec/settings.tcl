@@ -1,0 +1,133 @@
+# FLOORPLAN
+set core_space 1.08                     ;# four rows on every side
+set partition_channel 12.0              ;# between neighbouring partitions
+set corridor_height 38.0                ;# south arm, under u_lane6 and u_lane7
+set payload_strip 24.0                  ;# south arm, between the corner region and u_lane6
+set arm_margin 2.0                      ;# from a partition to the core's edge
+set macro_halo 2.0
+set pin_layer M5
+set side_pin_layer M4
+# The outline follows from the partitions, so the top's own cells fill little of it. Its
+# placed utilization is held under a ceiling only.
+set utilization_range {0 50}            ;# percent, checked after placement
+
+# The west arm holds u_lane0 to u_lane5 column by column, so each column's two lane buses
+# come up side by side from the south edge. Entries are column, row and instance.
+set west_arm {
+  0 0 u_lane0
+  0 1 u_lane1
+  1 0 u_lane2
+  1 1 u_lane3
+  2 0 u_lane4
+  2 1 u_lane5
+}
+set south_arm {u_lane6 u_lane7}
+
+# The L outline from the partition's size, in um from the die's corner: the corner region is
+# as wide as the west arm and as tall as the south arm, and the notch is the northeast
+# rectangle that neither arm covers.
+proc l_outline {partition_width partition_height} {
+  global core_space partition_channel corridor_height payload_strip arm_margin
+  set corner_width [expr {2 * ($core_space + $arm_margin) + 3 * $partition_width + 2 * $partition_channel}]
+  set corner_height [expr {$core_space + $corridor_height + $partition_height + $arm_margin}]
+  set width [expr {$corner_width + $payload_strip + 2 * $partition_width + $partition_channel + $arm_margin + $core_space}]
+  set height [expr {$corner_height + 2 * $partition_height + $partition_channel + $arm_margin + $core_space}]
+  return [dict create corner_width $corner_width corner_height $corner_height width $width height $height]
+}
+
+proc partition_size {} {
+  set master [[ord::get_db] findMaster fec_lane]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# The payload port's face, the notch's south face over the payload strip: x0 y0 x1 y1 in um.
+proc pin_face {side} {
+  global payload_strip
+  set outline [l_outline {*}[partition_size]]
+  set x [dict get $outline corner_width]
+  set y [dict get $outline corner_height]
+  list $x $y [expr {$x + $payload_strip}] $y
+}
+
+# BANKS
+# The 32 banks stand in columns of three, in pairs of columns that face each other across a
+# logic channel, so the pins of every bank open onto rotator logic. A bank's pins are on its
+# west edge, so the west column of a pair is mirrored. The block sits against the east side
+# of the corner region, between the west arm above and the south arm to the east, and keeps
+# the rotator's spread, and so its wires, as small as the banks allow.
+set bank_width 8.36
+set bank_height 33.6
+set bank_rows 3
+set bank_channel 13.0                   ;# logic between the two columns of a pair
+set bank_gap 3.0                        ;# between the backs of neighbouring pairs
+set bank_margin 3.0                     ;# from the corner region's east core edge
+set bank_top_gap 4.0                    ;# under the lower row of the west arm
+
+# PINS
+proc bus {name first last} {
+  set bits {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# A lane's bus, clock and reset, then the scan ports of its partition's two chains, which are
+# timed at the core and lane clocks and so must stay near the partition.
+proc lane_pins {lane} {
+  set core_chain [expr {2 * $lane}]
+  set lane_chain [expr {$core_chain + 1}]
+  concat [bus lane${lane}_data 0 63] lane${lane}_clk lane${lane}_rst_n \
+    "scan_in\[$core_chain\]" "scan_out\[$core_chain\]" "scan_in\[$lane_chain\]" "scan_out\[$lane_chain\]"
+}
+
+# Lane buses sit on the south edge in lane order, each pair under its column of the west arm,
+# with the core clock and reset between lanes 5 and 6. AHB-Lite, the scan enable and the
+# top's own chains enter on the west, and the payload port leaves on the notch's inner face.
+set pin_sides [dict create \
+  bottom [concat [lane_pins 0] [lane_pins 1] [lane_pins 2] [lane_pins 3] [lane_pins 4] [lane_pins 5] \
+    core_clk core_rst_n [lane_pins 6] [lane_pins 7]] \
+  left [concat hclk hresetn ahb_hsel ahb_hready ahb_htrans\[0\] ahb_htrans\[1\] ahb_hwrite \
+    [bus ahb_hsize 0 2] [bus ahb_haddr 0 11] [bus ahb_hwdata 0 31] [bus ahb_hrdata 0 31] \
+    ahb_hreadyout ahb_hresp scan_en [bus scan_in 16 19] [bus scan_out 16 19]] \
+  notch [concat pay_valid pay_ready pay_last pay_error [bus pay_data 0 63]]]
+
+# MACROS
+set macro_orientations {
+  u_lane* {R0}
+  u_bank_array* {R0 MY}
+  u_payload_output* {R0}
+}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# POWER GRID
+set strap_layer M5
+set strap_width 0.12
+set strap_pitch 5.4
+set upper_strap_layer M6
+set upper_strap_width 0.288
+set upper_strap_pitch 10.8
+set top_strap_layer M7
+set top_strap_width 0.416
+set top_strap_pitch 21.6
+
+# PLACEMENT
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+
+# CLOCK TREE
+set clock_max_skew 60                   ;# ps, within the 100 ps skew target
+
+# SCAN
+# Chains 2p and 2p+1 run through u_lanep. The top's own core flip-flops share chains 16 to 18
+# by location, and its hclk flip-flops are chain 19.
+set scan_chains {
+  core_clk {scan_in[16]} {scan_out[16]}
+  core_clk {scan_in[17]} {scan_out[17]}
+  core_clk {scan_in[18]} {scan_out[18]}
+  hclk {scan_in[19]} {scan_out[19]}
+}
