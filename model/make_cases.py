@@ -18,7 +18,7 @@ from santiam_model.product import PAYLOAD_BITS, encode_codeword, pack, payload_o
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
-TEST_PATTERNS = 16
+TEST_PATTERNS = 32
 AMPLITUDE = 4
 LANES = lane.LANES
 SUPERFRAME_WORDS = lane.SUPERFRAME_WORDS

@@ -1,6 +1,6 @@
 // Lane partition: framer, elastic buffer, clamp, Chase decoder and decision buffer.
 module fec_lane #(
-  parameter TEST_PATTERNS = 16
+  parameter TEST_PATTERNS = 32
 ) (
   input          core_clk,
   input          core_rst_n,
