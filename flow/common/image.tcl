@@ -12,4 +12,8 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)

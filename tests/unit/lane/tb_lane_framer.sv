@@ -1,0 +1,341 @@
+// Testbench for the lane framer on synthetic streams.
+`timescale 1ns/1ps
+
+module tb_lane_framer;
+
+  import lane_stream_pkg::*;
+
+  integer passed = 0;
+  integer failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0t", name, $time);
+    end
+  endtask
+
+  // DEVICE
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [63:0] lane_data = 64'd0;
+  logic        realign_toggle = 1'b0;
+  logic        core_reset_n = 1'b1;
+  wire         locked;
+  wire         write_valid;
+  wire  [65:0] write_word;
+
+  lane_framer u_dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lane_data      (lane_data),
+    .realign_toggle (realign_toggle),
+    .core_reset_n   (core_reset_n),
+    .locked         (locked),
+    .write_valid    (write_valid),
+    .write_word     (write_word)
+  );
+
+  always #1 clk = !clk;
+
+  // STREAM DRIVER
+  lane_stream stream;
+  int bus_index = 0;
+
+  always @(posedge clk) begin
+    if (stream != null) begin
+      lane_data <= stream.bus_word(bus_index);
+      bus_index <= bus_index + 1;
+    end
+  end
+
+  // WRITE MONITOR
+  // Sampled mid-cycle, where the write that the next edge takes is stable.
+  int  first_written;
+  int  last_written;
+  int  written;
+  int  bad_words;
+  bit  checking;
+
+  always @(negedge clk) begin
+    if (write_valid && checking) begin
+      int index;
+      int position;
+      if (!decode_index(write_word[63:0], index) || write_word[63:0] != stream.words[index]) begin
+        bad_words++;
+        if (bad_words < 4) $display("bad word %h at %0t", write_word[63:0], $time);
+      end else begin
+        position = stream.position(index);
+        if (write_word[64] != ((position - 1) % 32 == 0) || write_word[65] != (position == 1)) begin
+          bad_words++;
+          $display("bad tags for word %0d at %0t", index, $time);
+        end
+        if (written != 0 && index != last_written + 1 && !(stream.is_marker(last_written + 1) && index == last_written + 2)) begin
+          bad_words++;
+          $display("gap from %0d to %0d at %0t", last_written, index, $time);
+        end
+        if (written == 0) first_written = index;
+        last_written = index;
+        written++;
+      end
+    end
+  end
+
+  task automatic start(input lane_stream next, input bit check_words);
+    checking = 1'b0;
+    rst_n = 1'b0;
+    stream = next;
+    bus_index = 0;
+    written = 0;
+    bad_words = 0;
+    first_written = -1;
+    last_written = -1;
+    repeat (4) @(posedge clk);
+    #0.2 rst_n = 1'b1;
+    checking = check_words;
+  endtask
+
+  task automatic wait_word(input int index);
+    wait (bus_index >= index);
+  endtask
+
+  task automatic expect_markers(input lane_stream next, input int expected[$], input string name);
+    int found[$];
+    next.find_markers(found);
+    check(found == expected, {name, " stream markers"});
+    if (found != expected) begin
+      foreach (found[i]) $display("  marker-like window at value %0d (word %0d)", found[i], found[i] / 16);
+    end
+  endtask
+
+  int lock_drops = 0;
+  always @(negedge locked) lock_drops++;
+
+  // Every write of the framer, and any write while it reports no lock.
+  int all_writes = 0;
+  int unlocked_writes = 0;
+
+  always @(negedge clk) begin
+    if (write_valid) begin
+      all_writes++;
+      if (!locked) unlocked_writes++;
+    end
+  end
+
+  // Toggles the request and follows the lock down.
+  int writes_at_drop;
+
+  task automatic request_realign(input string name);
+    int cycles;
+    realign_toggle = !realign_toggle;
+    cycles = 0;
+    while (locked && cycles < 20) begin
+      @(posedge clk);
+      #0.1;
+      cycles++;
+    end
+    $display("%s: lock dropped %0d lane cycles after the request", name, cycles);
+    check(!locked && cycles <= 5, {name, ": lock drops within 5 lane cycles"});
+    check(u_dut.waiting && !u_dut.verifying, {name, ": framer waits for the expected marker"});
+    writes_at_drop = all_writes;
+  endtask
+
+  task automatic expect_quiet_until_lock(input string name);
+    wait (locked);
+    check(all_writes == writes_at_drop && unlocked_writes == 0, {name, ": no word written until the new lock"});
+  endtask
+
+  int marker_values[$];
+  int skews[5] = '{0, 1, 5, 8, 15};
+  lane_stream next;
+
+  initial begin
+
+    // LOCK AT SEVERAL OFFSETS
+    foreach (skews[s]) begin
+      next = new(1400, 40, skews[s], 11 + s);
+      marker_values = {};
+      for (int m = 40; m < 1400; m += SUPERFRAME) marker_values.push_back(16 * m);
+      expect_markers(next, marker_values, $sformatf("lock skew %0d", skews[s]));
+      start(next, 1'b1);
+      wait_word(40 + SUPERFRAME);
+      check(!locked, $sformatf("skew %0d not locked before second marker", skews[s]));
+      wait_word(1300);
+      check(locked, $sformatf("skew %0d locked", skews[s]));
+      check(u_dut.offset == 4'((16 - skews[s]) % 16), $sformatf("skew %0d offset", skews[s]));
+      check(first_written == 40 + SUPERFRAME + 1, $sformatf("skew %0d first word after second marker", skews[s]));
+      check(last_written > 1290, $sformatf("skew %0d words written up to %0d", skews[s], last_written));
+      check(bad_words == 0, $sformatf("skew %0d words and tags", skews[s]));
+    end
+
+    // LOSS OF LOCK AFTER FOUR MISSED MARKERS
+    next = new(3300, 40, 6, 23);
+    // three misses, a good marker, then four misses
+    next.corrupt_marker(40 + 2 * SUPERFRAME);
+    next.corrupt_marker(40 + 3 * SUPERFRAME);
+    next.corrupt_marker(40 + 4 * SUPERFRAME);
+    for (int k = 6; k < 10; k++) next.corrupt_marker(40 + k * SUPERFRAME);
+    marker_values = {};
+    for (int k = 0; 40 + k * SUPERFRAME < 3300; k++) begin
+      if (!(k inside {2, 3, 4, 6, 7, 8, 9})) marker_values.push_back(16 * (40 + k * SUPERFRAME));
+    end
+    expect_markers(next, marker_values, "misses");
+    start(next, 1'b1);
+    wait_word(40 + 5 * SUPERFRAME + 20);
+    check(locked, "locked through three misses");
+    check(u_dut.misses == 2'd0, "good marker clears the misses");
+    wait_word(40 + 9 * SUPERFRAME - 10);
+    check(locked, "locked through three more misses");
+    check(u_dut.misses == 2'd3, "three misses counted");
+    wait_word(40 + 9 * SUPERFRAME + 10);
+    check(!locked, "lock lost at fourth miss");
+    check(last_written == 40 + 9 * SUPERFRAME - 1, "last word before fourth miss written");
+    check(bad_words == 0, "words through the misses");
+    written = 0;
+    wait_word(40 + 12 * SUPERFRAME + 10);
+    check(locked, "locked again");
+    check(first_written == 40 + 11 * SUPERFRAME + 1 && bad_words == 0, "words after relock");
+
+    // REALIGN PAST OFFSET 0 TAKES A LATER MATCH IN THE SAME WORD
+    next = new(1900, 40, 0, 31);
+    next.place_fake(16 * (40 + 3 * SUPERFRAME) + 14);
+    marker_values = {};
+    for (int k = 0; 40 + k * SUPERFRAME < 1900; k++) begin
+      marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      if (k == 3) marker_values.push_back(16 * (40 + k * SUPERFRAME) + 14);
+    end
+    expect_markers(next, marker_values, "realign offset 0");
+    start(next, 1'b0);
+    wait_word(40 + 3 * SUPERFRAME - 50);
+    check(locked && u_dut.offset == 4'd0, "locked at offset 0");
+    request_realign("realign offset 0");
+    wait_word(40 + 3 * SUPERFRAME - 2);
+    check(!locked && u_dut.waiting && u_dut.offset == 4'd0, "waiting up to the expected marker");
+    wait_word(40 + 3 * SUPERFRAME + 6);
+    check(!locked && u_dut.verifying && u_dut.offset == 4'd14, "hunt resumes past offset 0");
+    expect_quiet_until_lock("realign offset 0");
+    wait_word(40 + 5 * SUPERFRAME + 10);
+    check(locked && u_dut.offset == 4'd0, "locked again at offset 0");
+
+    // REALIGN PAST OFFSET 15 RESUMES IN THE NEXT WORD
+    next = new(1900, 40, 1, 37);
+    next.place_fake(16 * (40 + 3 * SUPERFRAME) - 14);
+    next.place_fake(16 * (40 + 3 * SUPERFRAME) + 14);
+    marker_values = {};
+    for (int k = 0; 40 + k * SUPERFRAME < 1900; k++) begin
+      if (k == 3) marker_values.push_back(16 * (40 + k * SUPERFRAME) - 14);
+      marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      if (k == 3) marker_values.push_back(16 * (40 + k * SUPERFRAME) + 14);
+    end
+    expect_markers(next, marker_values, "realign offset 15");
+    start(next, 1'b0);
+    wait_word(40 + 3 * SUPERFRAME - 50);
+    check(locked && u_dut.offset == 4'd15, "locked at offset 15");
+    request_realign("realign offset 15");
+    wait_word(40 + 3 * SUPERFRAME + 6);
+    check(!locked && u_dut.verifying && u_dut.offset == 4'd13, "hunt skips the lower match and resumes in the next word");
+    expect_quiet_until_lock("realign offset 15");
+    wait_word(40 + 6 * SUPERFRAME + 10);
+    check(locked && u_dut.offset == 4'd15, "locked again at offset 15");
+
+    // REALIGN OUT OF A FALSE LOCK
+    next = new(2200, 150, 3, 41);
+    for (int m = 150; m < 2200; m += SUPERFRAME) next.place_fake(16 * (m - 100) + 5);
+    marker_values = {};
+    for (int m = 150; m < 2200; m += SUPERFRAME) begin
+      marker_values.push_back(16 * (m - 100) + 5);
+      marker_values.push_back(16 * m);
+    end
+    marker_values.sort();
+    expect_markers(next, marker_values, "false lock");
+    start(next, 1'b0);
+    wait_word(150 + 2 * SUPERFRAME);
+    check(locked && u_dut.offset == 4'((16 - 3 + 5) % 16), "locked on the false marker");
+    request_realign("false lock");
+    wait_word(50 + 3 * SUPERFRAME + 10);
+    check(!locked && !u_dut.waiting, "false lock rejected at its next marker");
+    checking = 1'b1;
+    written = 0;
+    wait_word(150 + 5 * SUPERFRAME);
+    check(locked && u_dut.offset == 4'd13, "locked on the true marker");
+    check(first_written == 150 + 4 * SUPERFRAME + 1, "aligned words after the realign");
+    check(bad_words == 0, "no misaligned word once relocked");
+
+    // REALIGN TAKES A MATCH ONE VALUE PAST THE REJECTED ONE
+    // The false marker sits at value 5 of its word for two superframes and
+    // at value 6 in the word where the realign rejects it.
+    next = new(2200, 150, 3, 47);
+    next.place_fake(16 * 50 + 5);
+    next.place_fake(16 * (50 + SUPERFRAME) + 5);
+    next.place_fake(16 * (50 + 2 * SUPERFRAME) + 6);
+    marker_values = {16 * 50 + 5, 16 * (50 + SUPERFRAME) + 5, 16 * (50 + 2 * SUPERFRAME) + 6};
+    for (int m = 150; m < 2200; m += SUPERFRAME) marker_values.push_back(16 * m);
+    marker_values.sort();
+    expect_markers(next, marker_values, "one value past");
+    start(next, 1'b0);
+    wait_word(50 + SUPERFRAME + 100);
+    check(locked && u_dut.offset == 4'd2, "one value past: locked on the false marker at offset 2");
+    request_realign("one value past");
+    wait_word(50 + 2 * SUPERFRAME + 6);
+    check(!locked && u_dut.verifying && u_dut.offset == 4'd3, "one value past: hunt resumes at offset 3");
+    wait_word(50 + 3 * SUPERFRAME + 6);
+    check(!locked && !u_dut.verifying, "one value past: verify fails and the hunt goes on");
+    checking = 1'b1;
+    written = 0;
+    expect_quiet_until_lock("one value past");
+    check(u_dut.offset == 4'd13 && bus_index < 150 + 5 * SUPERFRAME, "one value past: locked on the true marker");
+    wait_word(150 + 5 * SUPERFRAME);
+    check(first_written == 150 + 4 * SUPERFRAME + 1 && bad_words == 0, "one value past: aligned words after the new lock");
+
+    // REALIGN DURING VERIFY
+    // No lock to drop, so the framer only waits and rejects the marker that it
+    // was verifying.
+    next = new(1400, 40, 0, 53);
+    next.place_fake(16 * (40 + SUPERFRAME) + 14);
+    start(next, 1'b1);
+    wait_word(40 + 100);
+    check(!locked && u_dut.verifying && u_dut.offset == 4'd0, "verify: verifying offset 0");
+    realign_toggle = !realign_toggle;
+    repeat (5) @(posedge clk);
+    #0.1;
+    check(!locked && u_dut.waiting && !u_dut.verifying, "verify: request taken while verifying");
+    wait_word(40 + SUPERFRAME + 6);
+    check(!locked && u_dut.verifying && u_dut.offset == 4'd14, "verify: hunt resumes past offset 0");
+    wait_word(40 + 3 * SUPERFRAME + 10);
+    check(locked && u_dut.offset == 4'd0 && first_written == 40 + 3 * SUPERFRAME + 1, "verify: locked at offset 0 a superframe later");
+    check(bad_words == 0 && unlocked_writes == 0, "verify: words after the lock");
+
+    // REQUESTS WHILE HUNTING AND AROUND A CORE RESET
+    next = new(2000, 60, 9, 43);
+    start(next, 1'b1);
+    wait_word(30);
+    realign_toggle = !realign_toggle;
+    wait_word(60 + 2 * SUPERFRAME);
+    check(locked, "request while hunting ignored");
+    // The core reset also clears the request toggle.
+    lock_drops = 0;
+    core_reset_n = 1'b0;
+    #1.3 realign_toggle = 1'b0;
+    #2.7 core_reset_n = 1'b1;
+    wait_word(60 + 6 * SUPERFRAME);
+    check(locked && lock_drops == 0, "core reset does not realign");
+    check(bad_words == 0 && written > 1000, "words through the core reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $error("tb_lane_framer failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #200000;
+    $display("FAIL timeout");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $error("tb_lane_framer timed out");
+    $finish;
+  end
+
+endmodule
