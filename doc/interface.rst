@@ -82,9 +82,8 @@ Payload port
    * - pay_error
      - out
      - 1
-     - on every beat of a codeword whose decoding failed (a column decode
-       of the last half-iteration failed, or a decided payload row is not
-       a codeword)
+     - on every beat of a codeword with a decided payload row that is not
+       a codeword
 
 A beat is transferred at a rising ``core_clk`` edge that samples
 ``pay_valid`` and ``pay_ready`` both high. Once ``pay_valid`` is high it
@@ -319,10 +318,10 @@ edge after they are driven. ``fill_pop`` is not registered.
      - in
      - 1, 6
      - decision row to read
-   * - dec_read_data, dec_read_fail
+   * - dec_read_data
      - out
-     - 8, 1
-     - bit ``i`` is column ``p + 8i``; a column of that half failed
+     - 8
+     - bit ``i`` is column ``p + 8i``
    * - scan_en, scan_in, scan_out
      - in, in, out
      - 1, 2, 2

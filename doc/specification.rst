@@ -123,14 +123,14 @@ and ``beta`` (0 to 7). ``P`` is log2 of ``TEST_PATTERNS``.
 6. Metric. ``M_t`` is the sum of ``r[j]`` over the positions where ``c_t``
    differs from ``h`` (at most ``P + 1`` positions, so at most 90).
 7. Decision. ``D`` is the valid candidate with the smallest metric, ties
-   going to the smaller ``t``. When no candidate is valid the decode fails:
-   the decision is ``h`` and the fail flag is set.
+   going to the smaller ``t``. Some candidate is always valid, because the
+   test words of ``t`` and ``t + 1`` (``t`` even) differ in parity and every
+   word of odd parity is corrected.
 8. Soft output. For each position, the competitor metric is the smallest
    ``M_t`` among the valid candidates with ``c_t[j] != D[j]``. Then
    ``w[j]`` is that metric minus ``M_D``, or ``beta`` when there is no
    competitor. The extrinsic output has sign ``D[j]`` and magnitude
-   ``min(w[j], 7)``. When the decode fails, every extrinsic output has sign
-   ``h[j]`` and magnitude 0.
+   ``min(w[j], 7)``.
 
 A codeword is decoded in four half-iterations: rows, columns, rows, columns.
 The extrinsic array starts at zero and each half writes its outputs over it
@@ -138,10 +138,8 @@ in place. Half 0 uses ``alpha = 0``, and halves 1 to 3 use ``ALPHA1`` to
 ``ALPHA3`` from the WEIGHTS register, all with ``BETA``. The last half keeps
 the decisions instead of writing extrinsic values. The payload is the
 decision array's 57 x 57 corner. The codeword is flagged in error when any
-of the 64 column decodes of the last half failed, or when any of rows 0 to
-56 of the decision array is not a codeword. The row check is needed because
-with two or more test patterns some candidate is always valid, so a failed
-decode is rare even where the result is wrong.
+of rows 0 to 56 of the decision array is not a codeword. The columns always
+are, since the last half decides them.
 
 ``TEST_PATTERNS`` is a parameter of ``chase_decoder`` and ``fec_lane``
 (8, 16 or 32, default 16). Throughput does not depend on it.
@@ -336,9 +334,9 @@ reads rows 0 to 56 of that half, one row a cycle from all eight partitions
 payload bits of each row into 64-bit words: bit ``i`` of word ``w`` is
 payload bit ``64w + i``. A codeword fills words 0 to 50 of a payload buffer,
 and the unused top 15 bits of word 50 are zero. While it reads, the payload writer
-checks every row's 64 bits for a zero syndrome and even parity, and ORs the
-result with the partitions' fail flags into the codeword's error flag,
-which is known before its first beat leaves. The two payload buffers are
+checks every row's 64 bits for a zero syndrome and even parity. The result
+is the codeword's error flag, which is known before its first beat
+leaves. The two payload buffers are
 used in turn.
 
 The payload writer must start reading a codeword's decisions within 48
@@ -837,11 +835,6 @@ All signal pins are on the south edge.
      - 8
      - core_clk
      - bit ``i`` is column ``p + 8i`` of that row
-   * - dec_read_fail
-     - out
-     - 1
-     - core_clk
-     - a column of that half failed to decode
    * - scan_en, scan_in, scan_out
      - in, in, out
      - 1, 2, 2
