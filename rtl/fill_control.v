@@ -1,0 +1,269 @@
+// Lane alignment, lockstep pops of the eight lanes and the channel bank fill.
+module fill_control (
+  input           clk,
+  input           rst_n,
+  input           cfg_enable,
+  input  [7:0]    cfg_degrade,
+  input  [7:0]    lane_valid,
+  input  [7:0]    lane_cw_start,
+  input  [7:0]    lane_sf_start,
+  input  [511:0]  lane_data,
+  input  [7:0]    lane_locked,
+  input  [7:0]    lane_clock_lost,
+  output [7:0]    lane_pop,
+  output [7:0]    lane_degrade,
+  output [7:0]    lane_realign_toggle,
+  output [15:0]   bank_write_enable,
+  output [111:0]  bank_write_address,
+  output [1023:0] bank_write_data,
+  output          filled_valid,
+  output [1:0]    filled_slot,
+  input           slot_release,
+  input  [1:0]    release_slot,
+  input           delivered,
+  input           delivered_error,
+  output          aligned,
+  output          realign_event
+);
+
+  // STATE
+  localparam [2:0] DISCARD = 3'b001;
+  localparam [2:0] ALIGN   = 3'b010;
+  localparam [2:0] FILL    = 3'b100;
+
+  reg  [2:0] state;
+  wire       discarding = state[0];
+  wire       aligning = state[1];
+  wire       filling = state[2];
+
+  // LANE STATUS
+  reg  [7:0] lane_out;                 // lock view of the previous cycle
+  reg  [7:0] seen_out;                 // out since the last realign request
+  wire       any_out = |lane_out;
+  wire       lanes_back = &seen_out & ~any_out;
+
+  always @(posedge clk) begin
+    lane_out <= ~lane_locked | lane_clock_lost;
+  end
+
+  // HEADS
+  reg  [7:0] pop;
+  reg        fill_pop;                 // lockstep pop of a codeword word
+  wire [7:0] pop_ready = lane_valid & ~pop;
+  wire [7:0] at_start = pop_ready & lane_sf_start;
+  wire       all_start = &at_start;
+  wire       any_start = |at_start;
+  wire       all_valid = &lane_valid;
+
+  // REALIGN REQUESTS
+  reg  [3:0] error_count;
+  reg        window_open;
+  reg  [4:0] timer;                    // settling time, then alignment window
+  reg        realign_toggle;
+  reg        realign_pulse;
+  wire       timer_end = timer == 5'd31;
+  wire       settled = discarding & lanes_back & timer_end;
+  wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
+  wire       window_expire = aligning & window_open & timer_end & ~all_start;
+  wire       realign = error_realign | window_expire;
+  wire       leave = any_out | realign;
+
+  // POP DECISION
+  wire       fill_next = ~leave & ((filling & ~fill_pop & all_valid) | (aligning & all_start));
+  wire [7:0] skip_next = pop_ready & ({8{discarding}} | ({8{aligning}} & ~lane_sf_start));
+  wire [7:0] pop_next = {8{fill_next}} | skip_next;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 8'd0;
+      fill_pop <= 1'b0;
+    end else begin
+      pop <= pop_next;
+      fill_pop <= fill_next;
+    end
+  end
+
+  // WORD CHECKS
+  reg  [4:0] word;                     // word of the codeword at the heads
+  reg  [2:0] codeword;                 // codeword of the superframe
+  reg        writing;                  // current codeword goes to the banks
+  reg  [1:0] fill_slot;
+  reg  [3:0] slot_busy;
+  wire       capture = filling & fill_pop;
+  wire       word_start = word == 5'd0;
+  wire       word_end = word == 5'd31;
+  wire       superframe_start = word_start & (codeword == 3'd0);
+  wire [7:0] cw_mismatch = lane_cw_start ^ {8{word_start}};
+  wire [7:0] sf_mismatch = lane_sf_start ^ {8{superframe_start}};
+  wire       tag_error = capture & ((|(cw_mismatch | sf_mismatch)) | ~all_valid);
+  wire       slot_released = slot_release & (release_slot == fill_slot);
+  wire       slot_free = ~slot_busy[fill_slot] | slot_released;
+  wire       busy_drop = capture & word_start & cfg_enable & ~slot_free;
+  wire       word_write = capture & ~tag_error & (word_start ? cfg_enable & slot_free : writing);
+  wire       finish = capture & ~tag_error & word_end & writing;
+
+  always @(posedge clk) begin
+    if (aligning) begin
+      word <= 5'd0;
+      codeword <= 3'd0;
+    end else if (capture) begin
+      word <= word + 5'd1;
+      if (word_end)
+        codeword <= codeword + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (capture & word_start)
+      writing <= cfg_enable & slot_free;
+  end
+
+  // STATE UPDATE
+  always @(posedge clk) begin
+    if (!rst_n)
+      state <= DISCARD;
+    else if (leave)
+      state <= DISCARD;
+    else if (settled)
+      state <= ALIGN;
+    else if (aligning & all_start)
+      state <= FILL;
+    else if (tag_error | busy_drop)
+      state <= ALIGN;
+  end
+
+  // A realign request restarts the collection, because the lanes drop their lock only at
+  // their next marker.
+  always @(posedge clk) begin
+    if (!rst_n)
+      seen_out <= 8'hff;
+    else if (realign)
+      seen_out <= lane_out;
+    else if (!discarding)
+      seen_out <= 8'hff;
+    else
+      seen_out <= seen_out | lane_out;
+  end
+
+  // SETTLING AND ALIGNMENT WINDOW
+  // Lanes relock at their own markers up to the skew apart, and the starts of that superframe can
+  // be discarded before the last lane is back. The fill therefore discards for 32 cycles after every
+  // lane is back and aligns at the superframe after.
+  always @(posedge clk) begin
+    if (!rst_n)
+      window_open <= 1'b0;
+    else
+      window_open <= aligning & ~leave & (window_open | any_start);
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | (discarding & ~lanes_back))
+      timer <= 5'd0;
+    else if (~discarding & ~window_open)
+      timer <= 5'd1;
+    else
+      timer <= timer + 5'd1;
+  end
+
+  // ERROR RUN
+  always @(posedge clk) begin
+    if (!rst_n)
+      error_count <= 4'd0;
+    else if (delivered & delivered_error & ~error_realign)
+      error_count <= error_count + 4'd1;
+    else if (delivered)
+      error_count <= 4'd0;
+  end
+
+  // The toggle is cleared by the core reset, so a reset after an odd number of requests
+  // reaches the lanes as one more request.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      realign_toggle <= 1'b0;
+      realign_pulse <= 1'b0;
+    end else begin
+      realign_toggle <= realign_toggle ^ realign;
+      realign_pulse <= realign;
+    end
+  end
+
+  // COMMIT
+  reg        commit_pending;
+  reg  [2:0] commit_count;
+  reg  [1:0] commit_slot;
+  reg        filled;
+  wire       cancel = leave | tag_error;
+  wire       commit = commit_pending & (commit_count == 3'd4) & ~cancel;
+  wire [3:0] release_mask = {3'd0, slot_release} << release_slot;
+  wire [3:0] commit_mask = {3'd0, commit} << commit_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+      fill_slot <= 2'd0;
+    end else if (cancel) begin
+      commit_pending <= 1'b0;
+      if (commit_pending)
+        fill_slot <= commit_slot;
+    end else if (finish) begin
+      commit_pending <= 1'b1;
+      fill_slot <= fill_slot + 2'd1;
+    end else if (commit) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (finish)
+      commit_slot <= fill_slot;
+  end
+
+  always @(posedge clk) begin
+    if (finish)
+      commit_count <= 3'd0;
+    else
+      commit_count <= commit_count + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= 1'b0;
+      slot_busy <= 4'd0;
+    end else begin
+      filled <= commit;
+      slot_busy <= (slot_busy & ~release_mask) | commit_mask;
+    end
+  end
+
+  // DEGRADE FLAGS
+  // The clamp acts on the head word, so the flags change only at the edge that pops a codeword's last word.
+  reg  [7:0] degrade;
+
+  always @(posedge clk) begin
+    if (~filling | (capture & word_end))
+      degrade <= cfg_degrade;
+  end
+
+  // BANK WRITES
+  fill_bank_writer u_writer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .lane_data          (lane_data),
+    .word_write         (word_write),
+    .word_index         (word),
+    .slot               (fill_slot),
+    .bank_write_enable  (bank_write_enable),
+    .bank_write_address (bank_write_address),
+    .bank_write_data    (bank_write_data)
+  );
+
+  // OUTPUTS
+  assign lane_pop = pop;
+  assign lane_degrade = degrade;
+  assign lane_realign_toggle = {8{realign_toggle}};
+  assign filled_valid = filled;
+  assign filled_slot = commit_slot;
+  assign aligned = filling;
+  assign realign_event = realign_pulse;
+
+endmodule

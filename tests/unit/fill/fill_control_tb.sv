@@ -1,0 +1,906 @@
+// Unit testbench of fill_control with a behavioral model of eight lane head registers.
+module fill_control_tb;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  always #1 clk = ~clk;
+
+  logic          rst_n = 1'b0;
+  logic          cfg_enable = 1'b1;
+  logic [7:0]    cfg_degrade = 8'd0;
+  logic          delivered = 1'b0;
+  logic          delivered_error = 1'b0;
+  logic [7:0]    lane_valid;
+  logic [7:0]    lane_cw_start;
+  logic [7:0]    lane_sf_start;
+  logic [511:0]  lane_data;
+  logic [7:0]    lane_locked;
+  logic [7:0]    lane_clock_lost;
+  logic          slot_release;
+  logic [1:0]    release_slot;
+  wire  [7:0]    lane_pop;
+  wire  [7:0]    lane_degrade;
+  wire  [7:0]    lane_realign_toggle;
+  wire  [15:0]   bank_write_enable;
+  wire  [111:0]  bank_write_address;
+  wire  [1023:0] bank_write_data;
+  wire           filled_valid;
+  wire  [1:0]    filled_slot;
+  wire           aligned;
+  wire           realign_event;
+
+  fill_control dut (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .cfg_enable          (cfg_enable),
+    .cfg_degrade         (cfg_degrade),
+    .lane_valid          (lane_valid),
+    .lane_cw_start       (lane_cw_start),
+    .lane_sf_start       (lane_sf_start),
+    .lane_data           (lane_data),
+    .lane_locked         (lane_locked),
+    .lane_clock_lost     (lane_clock_lost),
+    .lane_pop            (lane_pop),
+    .lane_degrade        (lane_degrade),
+    .lane_realign_toggle (lane_realign_toggle),
+    .bank_write_enable   (bank_write_enable),
+    .bank_write_address  (bank_write_address),
+    .bank_write_data     (bank_write_data),
+    .filled_valid        (filled_valid),
+    .filled_slot         (filled_slot),
+    .slot_release        (slot_release),
+    .release_slot        (release_slot),
+    .delivered           (delivered),
+    .delivered_error     (delivered_error),
+    .aligned             (aligned),
+    .realign_event       (realign_event)
+  );
+
+  // LINE FORMAT
+  localparam int SUPERFRAME_SLOTS = 257;
+  localparam int FIFO_DEPTH = 32;
+  localparam logic [63:0] SIGN_MASK = 64'h8888_8888_8888_8888;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        cw;
+    logic        sf;
+    logic [31:0] k;
+    logic [7:0]  t;
+  } word_t;
+
+  // Value i of word t of codeword k on a lane. Magnitudes are never 0, so a clamp is visible,
+  // and the signs of lane 0 word 0 carry k, so a filled slot names its codeword.
+  function automatic logic [3:0] soft_value(int k, int t, int lane, int i);
+    logic [31:0] h;
+    logic [2:0]  magnitude;
+    logic        sign;
+    h = k * 32'h9E37_79B1 ^ t * 32'h85EB_CA77 ^ lane * 32'hC2B2_AE3D ^ i * 32'h27D4_EB2F;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 12);
+    magnitude = 3'(h % 7 + 1);
+    sign = h[20];
+    if (t == 0 && lane == 0)
+      sign = 1'((k >> i) & 1);
+    return {sign, magnitude};
+  endfunction
+
+  function automatic logic [63:0] lane_word(int k, int t, int lane);
+    logic [63:0] word;
+    for (int i = 0; i < 16; i++)
+      word[4 * i +: 4] = soft_value(k, t, lane, i);
+    return word;
+  endfunction
+
+  function automatic logic [63:0] clamp(logic [63:0] word, logic degrade);
+    return degrade ? word & SIGN_MASK : word;
+  endfunction
+
+  // Bank of block (bi, bj), from the bank organization formula.
+  function automatic int block_bank(int bi, int bj);
+    return (bj + 2 * (bi / 2) + 8 * (bi % 2)) % 16;
+  endfunction
+
+  // RANDOM
+  logic [31:0] random_state = 32'h1234_5678;
+
+  function automatic int random_below(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state % limit);
+  endfunction
+
+  // TEST SETTINGS
+  string test_name;
+  int    skew [8];
+  int    skew_after_realign [8];
+  bit    jitter = 1'b1;
+  int    release_delay = 150;
+  bit    restart_request = 1'b0;
+
+  // LANE MODEL STATE
+  word_t fifo [8][FIFO_DEPTH];
+  int    fifo_read [8];
+  int    fifo_count [8];
+  bit    head_valid [8];
+  word_t head [8];
+  logic [63:0] garbage [8];
+  int    origin;
+  int    slot_index [8];
+  bit    framer_locked [8];
+  int    relock_slot [8];
+  bit    realign_wanted [8];
+  logic [2:0] toggle_sync [8];
+  int    out_from [8];
+  int    out_until [8];
+  int    stop_from [8];
+  int    stop_until [8];
+  int    stopped_cycles [8];
+  bit    clock_lost [8];
+  bit    view_locked [8];
+  int    lane_realigns [8];
+
+  // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
+  bit    port_valid [8];
+  word_t port_head [8];
+  logic [63:0] port_garbage [8];
+  bit    port_locked [8];
+  bit    port_clock_lost [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign lane_valid[lane] = port_valid[lane];
+    assign lane_cw_start[lane] = port_valid[lane] ? port_head[lane].cw : port_garbage[lane][0];
+    assign lane_sf_start[lane] = port_valid[lane] ? port_head[lane].sf : port_garbage[lane][1];
+    assign lane_data[64 * lane +: 64] = port_valid[lane] ? clamp(port_head[lane].data, lane_degrade[lane]) : port_garbage[lane];
+    assign lane_locked[lane] = port_locked[lane];
+    assign lane_clock_lost[lane] = port_clock_lost[lane];
+  end
+
+  // MONITOR STATE
+  int          now = 0;
+  int          monitor_errors;
+  bit          popped_before [8];
+  bit          flushed_before [8];
+  bit          log_lockstep [8];
+  int          log_k [8];
+  int          log_t [8];
+  logic [63:0] log_data [8][8];
+  logic [63:0] bank_memory [16][128];
+  int          written_k [4][16][16];
+  int          writes_of_k [int];
+  byte         expected_degrade [int];
+  int          last_pop_edge [int];
+  int          committed [$];
+  int          commit_edge [$];
+  int          expected_slot;
+  bit          slot_busy [4];
+  int          release_at [4];
+  int          toggle_changes;
+  int          realign_events;
+  logic        previous_toggle;
+  logic [7:0]  previous_degrade;
+  bit          previous_aligned;
+  int          last_word_edge;
+  int          aligned_low_cycles;
+  bit          ever_aligned;
+  int          word_pops [32];
+  int          fill_k;
+  int          fill_t;
+  int          arm_out_lane;
+  int          arm_out_word;
+  int          arm_out_delay;
+  int          arm_out_length;
+  int          armed_k;
+  int          armed_edge;
+
+  function automatic void monitor_error(string message);
+    monitor_errors++;
+    if (monitor_errors <= 10)
+      $display("  %s: edge %0d: %s", test_name, now, message);
+  endfunction
+
+  function automatic int arrival(int g, int lane);
+    logic [31:0] h;
+    h = g * 32'h9E37_79B1 + lane * 32'h7F4A_7C15;
+    return origin + 2 * (g + skew[lane]) + (jitter ? int'(h[13]) : 0);
+  endfunction
+
+  // MODEL RESTART
+  task automatic restart_model();
+    int first_slot;
+    first_slot = 2 * SUPERFRAME_SLOTS + random_below(SUPERFRAME_SLOTS);
+    origin = now + 4 - 2 * first_slot;
+    for (int lane = 0; lane < 8; lane++) begin
+      fifo_read[lane] = 0;
+      fifo_count[lane] = 0;
+      head_valid[lane] = 1'b0;
+      slot_index[lane] = first_slot;
+      framer_locked[lane] = 1'b0;
+      relock_slot[lane] = 0;
+      realign_wanted[lane] = 1'b0;
+      toggle_sync[lane] = {3{lane_realign_toggle[lane]}};
+      out_from[lane] = -1;
+      out_until[lane] = -1;
+      stop_from[lane] = -1;
+      stop_until[lane] = -1;
+      stopped_cycles[lane] = 0;
+      clock_lost[lane] = 1'b0;
+      view_locked[lane] = 1'b0;
+      lane_realigns[lane] = 0;
+      popped_before[lane] = 1'b0;
+      flushed_before[lane] = 1'b0;
+    end
+    for (int i = 0; i < 8; i++)
+      log_lockstep[i] = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s] = 1'b0;
+      release_at[s] = -1;
+      for (int bi = 0; bi < 16; bi++)
+        for (int bj = 0; bj < 16; bj++)
+          written_k[s][bi][bj] = -1;
+    end
+    for (int t = 0; t < 32; t++)
+      word_pops[t] = 0;
+    writes_of_k.delete();
+    expected_degrade.delete();
+    last_pop_edge.delete();
+    committed.delete();
+    commit_edge.delete();
+    monitor_errors = 0;
+    expected_slot = 0;
+    toggle_changes = 0;
+    realign_events = 0;
+    previous_toggle = lane_realign_toggle[0];
+    previous_degrade = lane_degrade;
+    previous_aligned = 1'b0;
+    last_word_edge = -1;
+    aligned_low_cycles = 0;
+    ever_aligned = 1'b0;
+    fill_k = -1;
+    fill_t = -1;
+    arm_out_lane = -1;
+    armed_k = -1;
+    armed_edge = -1;
+  endtask
+
+  // WRITE CHECK
+  task automatic check_write(int entry);
+    int k;
+    int t;
+    int slot;
+    int address;
+    int bi;
+    int bj;
+    int bank;
+    logic [15:0] expected_enable;
+    logic [63:0] expected_block;
+    k = log_k[entry];
+    t = log_t[entry];
+    if (!log_lockstep[entry]) begin
+      monitor_error("bank write without a lockstep pop of one word on all lanes");
+      return;
+    end
+    expected_enable = 16'd0;
+    slot = -1;
+    for (int n = 0; n < 2; n++) begin
+      for (int v = 0; v < 4; v++) begin
+        bi = 2 * (t / 4) + n;
+        bj = 4 * (t % 4) + v;
+        bank = block_bank(bi, bj);
+        expected_enable[bank] = 1'b1;
+        address = int'(bank_write_address[7 * bank +: 7]);
+        if (slot < 0)
+          slot = address / 16;
+        if (address != 16 * slot + bi || slot > 3)
+          monitor_error($sformatf("word %0d block (%0d,%0d) in bank %0d at address %0d", t, bi, bj, bank, address));
+        for (int u = 0; u < 4; u++)
+          expected_block[16 * u +: 16] = log_data[entry][4 * n + u][16 * v +: 16];
+        if (bank_write_data[64 * bank +: 64] != expected_block)
+          monitor_error($sformatf("word %0d block (%0d,%0d) data in bank %0d", t, bi, bj, bank));
+        if (slot >= 0 && slot < 4)
+          written_k[slot][bi][bj] = k;
+      end
+    end
+    if (bank_write_enable != expected_enable)
+      monitor_error($sformatf("word %0d enables %h, expected %h", t, bank_write_enable, expected_enable));
+    if (slot >= 0 && slot < 4 && slot_busy[slot])
+      monitor_error($sformatf("write into busy slot %0d", slot));
+    if (writes_of_k.exists(k))
+      writes_of_k[k]++;
+    else
+      writes_of_k[k] = 1;
+  endtask
+
+  // COMMIT CHECK
+  task automatic check_commit();
+    int slot;
+    int k;
+    int lane;
+    int t;
+    int errors;
+    int bank;
+    logic [63:0] word;
+    logic [3:0] stored;
+    logic [3:0] expected;
+    byte degrade;
+    slot = int'(filled_slot);
+    if (slot != expected_slot)
+      monitor_error($sformatf("filled slot %0d, expected %0d", slot, expected_slot));
+    expected_slot = (slot + 1) % 4;
+    k = 0;
+    for (int bj = 0; bj < 4; bj++)
+      for (int v = 0; v < 4; v++)
+        k = k | (int'(bank_memory[bj][16 * slot][4 * v + 3]) << (4 * bj + v));
+    if (committed.size() > 0 && k <= committed[committed.size() - 1])
+      monitor_error($sformatf("codeword %0d committed after %0d", k, committed[committed.size() - 1]));
+    degrade = expected_degrade.exists(k) ? expected_degrade[k] : 8'd0;
+    errors = 0;
+    for (int bi = 0; bi < 16; bi++) begin
+      for (int bj = 0; bj < 16; bj++) begin
+        bank = block_bank(bi, bj);
+        word = bank_memory[bank][16 * slot + bi];
+        if (written_k[slot][bi][bj] != k)
+          errors++;
+        for (int u = 0; u < 4; u++) begin
+          for (int v = 0; v < 4; v++) begin
+            lane = (4 * bi + u) % 8;
+            t = 4 * ((4 * bi + u) / 8) + (4 * bj + v) / 16;
+            expected = soft_value(k, t, lane, (4 * bj + v) % 16);
+            if (degrade[lane])
+              expected[2:0] = 3'd0;
+            stored = word[4 * (4 * u + v) +: 4];
+            if (stored != expected)
+              errors++;
+          end
+        end
+      end
+    end
+    if (errors != 0)
+      monitor_error($sformatf("codeword %0d in slot %0d: %0d mismatches against the codeword and its degrade flags %h", k, slot, errors, degrade));
+    if (last_pop_edge.exists(k) && now != last_pop_edge[k] + 6)
+      monitor_error($sformatf("codeword %0d committed %0d edges after its last pop", k, now - last_pop_edge[k]));
+    committed.push_back(k);
+    commit_edge.push_back(now);
+    slot_busy[slot] = 1'b1;
+    release_at[slot] = now + release_delay;
+  endtask
+
+  // LANE STREAM
+  task automatic process_slot(int lane);
+    int g;
+    int j;
+    int t;
+    int k;
+    word_t word;
+    g = slot_index[lane];
+    j = g % SUPERFRAME_SLOTS;
+    if (j == 0) begin
+      if (framer_locked[lane] && realign_wanted[lane]) begin
+        framer_locked[lane] = 1'b0;
+        realign_wanted[lane] = 1'b0;
+        relock_slot[lane] = g + 2 * SUPERFRAME_SLOTS;
+        lane_realigns[lane]++;
+        skew[lane] = skew_after_realign[lane];
+      end else if (!framer_locked[lane] && g >= relock_slot[lane]) begin
+        framer_locked[lane] = 1'b1;
+      end
+    end else if (framer_locked[lane] && view_locked[lane]) begin
+      t = (j - 1) % 32;
+      k = 8 * (g / SUPERFRAME_SLOTS) + (j - 1) / 32;
+      word.data = lane_word(k, t, lane);
+      word.cw = t == 0;
+      word.sf = j == 1;
+      word.k = k;
+      word.t = 8'(t);
+      if (fifo_count[lane] == FIFO_DEPTH) begin
+        monitor_error($sformatf("lane %0d elastic buffer overflow", lane));
+      end else begin
+        fifo[lane][(fifo_read[lane] + fifo_count[lane]) % FIFO_DEPTH] = word;
+        fifo_count[lane]++;
+      end
+    end
+    slot_index[lane] = g + 1;
+  endtask
+
+  // EDGE MODEL
+  always @(posedge clk) begin : model
+    bit   lockstep;
+    int   entry;
+    int   guard;
+    bit   forced;
+    bit   stopped;
+    int   due;
+
+    if (restart_request) begin
+      restart_model();
+      restart_request = 1'b0;
+    end
+
+    // Degrade flags load only at the edge that pops a codeword's last word, or while not aligned
+    if (lane_degrade != previous_degrade && previous_aligned && last_word_edge != now - 1)
+      monitor_error("degrade flags changed inside a codeword");
+    previous_degrade = lane_degrade;
+    previous_aligned = aligned;
+    if (aligned)
+      ever_aligned = 1'b1;
+    else if (ever_aligned)
+      aligned_low_cycles++;
+
+    // Pops of the cycle that ends here
+    lockstep = lane_pop == 8'hff;
+    for (int lane = 0; lane < 8; lane++) begin
+      // A pop decided before a lock loss may meet the flushed buffer.
+      if (lane_pop[lane] && !head_valid[lane] && !flushed_before[lane])
+        monitor_error($sformatf("pop of an empty head on lane %0d", lane));
+      if (lane_pop[lane] && popped_before[lane])
+        monitor_error($sformatf("pops in consecutive cycles on lane %0d", lane));
+      popped_before[lane] = lane_pop[lane];
+      if (!head_valid[lane] || head[lane].k != head[0].k || head[lane].t != head[0].t)
+        lockstep = 1'b0;
+    end
+    entry = now % 8;
+    log_lockstep[entry] = lockstep;
+    log_k[entry] = int'(head[0].k);
+    log_t[entry] = int'(head[0].t);
+    for (int lane = 0; lane < 8; lane++)
+      log_data[entry][lane] = clamp(head[lane].data, lane_degrade[lane]);
+    if (lockstep && aligned) begin
+      fill_k = int'(head[0].k);
+      fill_t = int'(head[0].t);
+      word_pops[fill_t]++;
+      if (fill_t == 0)
+        expected_degrade[fill_k] = cfg_degrade;
+      if (fill_t == 31) begin
+        last_pop_edge[fill_k] = now;
+        last_word_edge = now;
+      end
+      if (arm_out_lane >= 0 && fill_t == arm_out_word) begin
+        out_from[arm_out_lane] = now + arm_out_delay;
+        out_until[arm_out_lane] = now + arm_out_delay + arm_out_length;
+        armed_k = fill_k;
+        armed_edge = now;
+        arm_out_lane = -1;
+      end
+    end
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_pop[lane])
+        head_valid[lane] = 1'b0;
+
+    // Bank writes of the cycle that ends here
+    if (|bank_write_enable)
+      check_write((now + 6) % 8);
+    for (int bank = 0; bank < 16; bank++)
+      if (bank_write_enable[bank])
+        bank_memory[bank][bank_write_address[7 * bank +: 7]] = bank_write_data[64 * bank +: 64];
+
+    // Commits and slot releases
+    if (filled_valid)
+      check_commit();
+    slot_release <= 1'b0;
+    due = -1;
+    for (int s = 0; s < 4; s++)
+      if (due < 0 && slot_busy[s] && release_at[s] >= 0 && release_at[s] <= now)
+        due = s;
+    if (due >= 0) begin
+      slot_release <= 1'b1;
+      release_slot <= 2'(due);
+      slot_busy[due] = 1'b0;
+      release_at[due] = -1;
+    end
+
+    // Realign requests and degrade flags
+    if (lane_realign_toggle != {8{lane_realign_toggle[0]}})
+      monitor_error("realign toggles differ between lanes");
+    if (lane_realign_toggle[0] != previous_toggle)
+      toggle_changes++;
+    previous_toggle = lane_realign_toggle[0];
+    if (realign_event)
+      realign_events++;
+
+    // Lanes
+    for (int lane = 0; lane < 8; lane++) begin
+      toggle_sync[lane] = {toggle_sync[lane][1:0], lane_realign_toggle[lane]};
+      if (toggle_sync[lane][2] != toggle_sync[lane][1])
+        realign_wanted[lane] = framer_locked[lane];
+
+      forced = now >= out_from[lane] && now < out_until[lane];
+      stopped = now >= stop_from[lane] && now < stop_until[lane];
+      if (forced) begin
+        framer_locked[lane] = 1'b0;
+        relock_slot[lane] = slot_index[lane] + 1;
+      end
+      if (stopped) begin
+        stopped_cycles[lane]++;
+        if (stopped_cycles[lane] >= 16)
+          clock_lost[lane] = 1'b1;
+      end else if (stopped_cycles[lane] > 0) begin
+        stopped_cycles[lane] = 0;
+        clock_lost[lane] = 1'b0;
+        framer_locked[lane] = 1'b0;
+        relock_slot[lane] = 0;
+        while (arrival(slot_index[lane], lane) < now)
+          slot_index[lane]++;
+      end
+
+      if (!head_valid[lane] && fifo_count[lane] > 0) begin
+        head[lane] = fifo[lane][fifo_read[lane]];
+        head_valid[lane] = 1'b1;
+        fifo_read[lane] = (fifo_read[lane] + 1) % FIFO_DEPTH;
+        fifo_count[lane]--;
+      end
+
+      guard = 0;
+      while (!stopped && arrival(slot_index[lane], lane) <= now && guard < 1000) begin
+        process_slot(lane);
+        guard++;
+      end
+
+      view_locked[lane] = framer_locked[lane] && !clock_lost[lane];
+      flushed_before[lane] = !view_locked[lane];
+      if (!view_locked[lane]) begin
+        fifo_count[lane] = 0;
+        head_valid[lane] = 1'b0;
+      end
+      garbage[lane] = {random_state, random_state ^ 32'h5A5A_A5A5};
+      void'(random_below(2));
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      port_valid[lane] <= head_valid[lane];
+      port_head[lane] <= head[lane];
+      port_garbage[lane] <= garbage[lane];
+      port_locked[lane] <= view_locked[lane];
+      port_clock_lost[lane] <= clock_lost[lane];
+    end
+    now = now + 1;
+  end
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(bit condition, string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: %s", test_name, message);
+    end
+  endfunction
+
+  // TEST STEPS
+  task automatic start_test(string name);
+    test_name = name;
+    $display("%s", name);
+    rst_n <= 1'b0;
+    cfg_enable <= 1'b1;
+    cfg_degrade <= 8'd0;
+    delivered <= 1'b0;
+    delivered_error <= 1'b0;
+    repeat (4) @(posedge clk);
+    restart_request = 1'b1;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic random_skews();
+    for (int lane = 0; lane < 8; lane++)
+      skew[lane] = random_below(9);
+    skew[random_below(8)] = 0;
+    skew[random_below(8)] = 8;
+    for (int lane = 0; lane < 8; lane++)
+      skew_after_realign[lane] = skew[lane];
+  endtask
+
+  task automatic wait_commits(int count, int limit, output bit reached);
+    int waited;
+    waited = 0;
+    while (committed.size() < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    reached = committed.size() >= count;
+  endtask
+
+  task automatic wait_word(int t);
+    int seen;
+    int waited;
+    seen = word_pops[t];
+    waited = 0;
+    while (word_pops[t] == seen && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(word_pops[t] != seen, $sformatf("word %0d popped while filling", t));
+  endtask
+
+  function automatic bit consecutive(int first, int last);
+    for (int i = first + 1; i <= last; i++)
+      if (committed[i] != committed[i - 1] + 1)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit was_committed(int k);
+    foreach (committed[i])
+      if (committed[i] == k)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int first_commit_after(int k);
+    foreach (committed[i])
+      if (committed[i] > k)
+        return committed[i];
+    return -1;
+  endfunction
+
+  task automatic finish_test();
+    check(monitor_errors == 0, $sformatf("%0d monitor errors", monitor_errors));
+  endtask
+
+  // TESTS
+  task automatic test_alignment(int run);
+    bit   reached;
+    int   pace;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test($sformatf("alignment %0d, skews %0d %0d %0d %0d %0d %0d %0d %0d", run,
+                         skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
+    wait_commits(24, 24 * 70 + 4 * 514 + 1000, reached);
+    check(reached, "24 codewords committed");
+    if (reached) begin
+      check(committed[0] % 8 == 0, "first codeword is the first of a superframe");
+      check(consecutive(0, 23), "codewords committed in order without gaps");
+      pace = (commit_edge[23] - commit_edge[0]) * 100 / 23;
+      check(pace <= 6500, $sformatf("fill keeps the line rate (%0d.%02d cycles per codeword)", pace / 100, pace % 100));
+      check(writes_of_k[committed[0]] == 32, "first codeword written in 32 bank write cycles");
+    end
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    check(aligned == 1'b1 && aligned_low_cycles == 0, "aligned from the first fill on");
+    finish_test();
+  endtask
+
+  task automatic test_window();
+    bit reached;
+    int waited;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    skew[6] = 24;
+    skew_after_realign[6] = 3;
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("starts outside the window");
+    waited = 0;
+    while (realign_events == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(realign_events == 1, "one realign event");
+    check(toggle_changes == 1, "realign toggles changed once");
+    check(committed.size() == 0, "nothing committed before the realign");
+    wait_commits(8, 5000, reached);
+    check(reached, "8 codewords committed after the realign");
+    if (reached) begin
+      check(committed[0] % 8 == 0, "first codeword is the first of a superframe");
+      check(consecutive(0, 7), "codewords in order without gaps");
+    end
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == 1, $sformatf("lane %0d went back to hunting once", lane));
+    check(realign_events == 1 && toggle_changes == 1, "no further realign");
+    finish_test();
+  endtask
+
+  task automatic test_window_edge(int late);
+    bit reached;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = 0;
+      skew_after_realign[lane] = 0;
+    end
+    skew[4] = late;
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test($sformatf("one lane %0d words late", late));
+    wait_commits(8, 6000, reached);
+    check(reached, "8 codewords committed");
+    if (late <= 15)
+      check(realign_events == 0, "start accepted inside the 32-cycle window");
+    else
+      check(realign_events == 1, "start rejected outside the 32-cycle window");
+    finish_test();
+  endtask
+
+  task automatic test_lock_loss(bit clock_stop);
+    bit reached;
+    int k_lost;
+    int resumed;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test(clock_stop ? "lane clock stopped mid-codeword" : "lane loses lock mid-codeword");
+    wait_commits(4, 4000, reached);
+    check(reached, "4 codewords committed before the fault");
+    if (clock_stop) begin
+      wait_word(10);
+      stop_from[5] = now;
+      stop_until[5] = now + 100;
+    end else begin
+      arm_out_word = 10;
+      arm_out_delay = 0;
+      arm_out_length = 300;
+      arm_out_lane = 3;
+      wait_word(10);
+    end
+    k_lost = clock_stop ? fill_k : armed_k;
+    wait_commits(12, 5000, reached);
+    check(reached, "codewords committed after the lane returns");
+    check(!was_committed(k_lost), $sformatf("partial codeword %0d not committed", k_lost));
+    check(committed[3] == k_lost - 1, "codewords before the fault committed");
+    resumed = first_commit_after(k_lost);
+    check(resumed > k_lost && resumed % 8 == 0, $sformatf("fill resumed at a superframe start (%0d)", resumed));
+    check(aligned_low_cycles > 0, "aligned dropped while the lane was out");
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  task automatic test_commit_window(int delay);
+    bit reached;
+    random_skews();
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test($sformatf("lane out %0d cycles after the last pop", delay));
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    arm_out_word = 31;
+    arm_out_delay = delay;
+    arm_out_length = 40;
+    arm_out_lane = 2;
+    wait_word(31);
+    repeat (20) @(posedge clk);
+    if (delay >= 4) begin
+      check(was_committed(armed_k), $sformatf("codeword %0d committed", armed_k));
+      check(commit_edge[committed.size() - 1] == armed_edge + 6, "committed 5 cycles after the pop of its last word");
+    end else begin
+      check(!was_committed(armed_k), $sformatf("codeword %0d not committed", armed_k));
+    end
+    wait_commits(committed.size() + 2, 4000, reached);
+    check(reached, "fill resumes");
+    finish_test();
+  endtask
+
+  task automatic test_slot_busy();
+    bit reached;
+    int k_first;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 1 << 30;
+    start_test("next slot busy");
+    wait_commits(4, 4000, reached);
+    check(reached, "4 codewords committed");
+    k_first = committed[0];
+    repeat (150) @(posedge clk);
+    check(committed.size() == 4, "no commit while every slot is busy");
+    check(!writes_of_k.exists(k_first + 4), "dropped codeword never written");
+    check(aligned == 1'b0, "fill waits for the next superframe start");
+    release_delay = 150;
+    for (int s = 0; s < 4; s++)
+      release_at[s] = now;
+    wait_commits(5, 2000, reached);
+    check(reached, "fill resumes after the release");
+    if (reached)
+      check(committed[4] == k_first + 8, $sformatf("next codeword %0d is the next superframe start", committed[4]));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  task automatic test_degrade();
+    bit reached;
+    int flagged;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("degrade flags at codeword boundaries");
+    wait_commits(1, 4000, reached);
+    for (int i = 0; i < 14; i++) begin
+      wait_word(8 + random_below(16));
+      cfg_degrade <= 8'(random_below(256));
+    end
+    wait_commits(16, 4000, reached);
+    check(reached, "16 codewords committed");
+    flagged = 0;
+    foreach (committed[i])
+      if (expected_degrade.exists(committed[i]) && expected_degrade[committed[i]] != 0)
+        flagged++;
+    check(flagged >= 8, $sformatf("%0d codewords filled with degrade flags set", flagged));
+    finish_test();
+  endtask
+
+  task automatic deliver(bit error);
+    delivered <= 1'b1;
+    delivered_error <= error;
+    @(posedge clk);
+    delivered <= 1'b0;
+    delivered_error <= 1'b0;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic test_errors();
+    bit reached;
+    int count_before;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("8 consecutive codewords in error");
+    wait_commits(2, 4000, reached);
+    repeat (7) deliver(1'b1);
+    deliver(1'b0);
+    repeat (7) deliver(1'b1);
+    repeat (5) @(posedge clk);
+    check(realign_events == 0 && toggle_changes == 0, "no realign after 7 errors in a row");
+    deliver(1'b1);
+    repeat (5) @(posedge clk);
+    check(realign_events == 1 && toggle_changes == 1, "realign after the 8th error in a row");
+    count_before = committed.size();
+    wait_commits(count_before + 4, 5000, reached);
+    check(reached, "fill resumes after the realign");
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == 1, $sformatf("lane %0d went back to hunting", lane));
+    check(realign_events == 1, "a single realign");
+    finish_test();
+  endtask
+
+  task automatic test_enable();
+    bit reached;
+    int k_last;
+    int resumed;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("enable cleared and set");
+    wait_commits(2, 4000, reached);
+    wait_word(10);
+    cfg_enable <= 1'b0;
+    k_last = fill_k;
+    repeat (400) @(posedge clk);
+    check(committed[committed.size() - 1] == k_last, "codeword in progress finished");
+    check(!writes_of_k.exists(k_last + 1) && !writes_of_k.exists(k_last + 2), "no codeword started while disabled");
+    cfg_enable <= 1'b1;
+    wait_commits(committed.size() + 4, 2000, reached);
+    check(reached, "fill resumes after enable");
+    resumed = first_commit_after(k_last);
+    check(resumed > k_last + 1, $sformatf("fill resumed at codeword %0d", resumed));
+    check(consecutive(committed.size() - 4, committed.size() - 1), "codewords in order after enable");
+    check(aligned_low_cycles == 0, "lanes stay aligned");
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) | 32'd1;
+    for (int run = 0; run < 4; run++)
+      test_alignment(run);
+    test_window();
+    test_window_edge(15);
+    test_window_edge(17);
+    test_lock_loss(1'b0);
+    test_lock_loss(1'b1);
+    for (int delay = 0; delay < 6; delay++)
+      test_commit_window(delay);
+    test_slot_busy();
+    test_degrade();
+    test_errors();
+    test_enable();
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "fill_control unit tests failed");
+    $finish;
+  end
+
+endmodule
