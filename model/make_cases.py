@@ -43,18 +43,18 @@ class Case:
 # start is the transmit word in bus word 0 of a lane with no skew, counted
 # from the marker of superframe 0, so a negative start begins in superframe -1
 CASES = [
-    Case("smoke", 3, -60, 0.0, 101),
-    Case("workload", 7, -60, 1.6, 102,
+    Case("smoke", 4, -60, 0.0, 101),
+    Case("workload", 10, -60, 1.6, 102,
          offsets=(0, 3, 7, 12, 15, 1, 9, 4), skews=(0, 1, 3, 2, 0, 1, 2, 3)),
-    Case("noisy", 4, -60, 2.05, 103, corrected=False,
+    Case("noisy", 5, -60, 2.05, 103, corrected=False,
          offsets=(2, 2, 5, 5, 8, 8, 11, 11), skews=(1, 0, 1, 0, 2, 0, 2, 0)),
-    Case("degrade", 4, -60, 1.9, 104, degrade_mask=1 << 3, undegraded=True, corrected=False,
+    Case("degrade", 10, -60, 1.9, 104, degrade_mask=1 << 3, undegraded=True, corrected=False,
          offsets=(6, 0, 13, 3, 10, 14, 1, 7), skews=(0, 2, 1, 0, 1, 2, 0, 1)),
-    Case("skew", 4, -60, 1.6, 105,
+    Case("skew", 10, -60, 1.6, 105,
          offsets=(0, 5, 10, 15, 4, 9, 14, 3), skews=(0, 8, 3, 6, 1, 4, 7, 2)),
     Case("false_marker", 20, lane.codeword_first_word(0, 3) - 24, 0.0, 106,
          offsets=(5,) * LANES, repeated=True),
-    Case("weights", 4, -60, 2.0, 107, weights=Weights(4, 6, 7, 3), corrected=False,
+    Case("weights", 5, -60, 2.0, 107, weights=Weights(4, 6, 7, 3), corrected=False,
          offsets=(1, 4, 1, 4, 1, 4, 1, 4), skews=(0, 1, 0, 1, 0, 1, 0, 1)),
 ]
 

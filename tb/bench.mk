@@ -1,0 +1,41 @@
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_SEQ_MODEL ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+DESIGN_FILES ?= $(wildcard rtl/*.v) $(wildcard rtl/macros/*.v) $(ASAP7_SEQ_MODEL)
+BENCH_FILES := tb/santiam_fec_tb.sv
+BENCH_INCLUDES := $(wildcard tb/*.svh)
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 4
+BENCH_SEED ?= 1
+
+BENCH_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
+              backpressure registers false_marker weights
+
+BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module santiam_fec_tb \
+                   --x-assign unique --x-initial unique \
+                   --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj_dir
+
+.PHONY: bench-build bench-runs
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(DESIGN_FILES) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	verilator $(VERILATOR_FLAGS) -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run's log ends in BENCH PASS or BENCH FAIL; a run passes only on its last line
+$(BENCH_DIR)/%.log: $(BENCH_BINARY)
+	$(BENCH_BINARY) +test=$* +seed=$(BENCH_SEED) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	  +period_ns=1 > $@ 2>&1 || true
+
+bench-runs: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
+	@status=0; for run in $(BENCH_RUNS); do \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
+	    echo "PASS $$run"; else echo "FAIL $$run: $$last"; status=1; fi; \
+	done; exit $$status

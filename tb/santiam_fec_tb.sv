@@ -1,0 +1,327 @@
+// Self-checking top-level testbench of santiam_fec, driven by the reference model's cases.
+`timescale 1ns / 1ps
+
+module santiam_fec_tb;
+
+  // CONSTANTS
+  localparam int LANES = 8;
+  localparam int BEATS = 51;
+  localparam int CODEWORDS_PER_SUPERFRAME = 8;
+  localparam int SUPERFRAME_WORDS = 257;
+  localparam int MAX_CODEWORDS = 1024;
+  localparam int LANE_DEPTH = 16384;
+  localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
+  localparam int MIN_INTERVAL = 64;
+  localparam int QUIET_CYCLES = 100;        // no codeword can be complete this soon after a core reset
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CONTROL     = 12'h004;
+  localparam logic [11:0] REG_DEGRADE     = 12'h008;
+  localparam logic [11:0] REG_WEIGHTS     = 12'h00C;
+  localparam logic [11:0] REG_LANE_STATUS = 12'h010;
+  localparam logic [11:0] REG_LANE_FAULT  = 12'h014;
+  localparam logic [11:0] REG_CODEWORDS   = 12'h018;
+  localparam logic [11:0] REG_ERRORED     = 12'h01C;
+  localparam logic [11:0] REG_DROPPED     = 12'h020;
+  localparam logic [11:0] REG_REALIGNS    = 12'h024;
+
+  localparam logic [31:0] ID_VALUE       = 32'h5346_4543;
+  localparam logic [31:0] CONTROL_RESET  = 32'h0000_0001;
+  localparam logic [31:0] WEIGHTS_RESET  = 32'h0000_5432;
+  localparam logic [31:0] LANES_ALIGNED  = 32'h0001_00FF;
+
+  // DUT PORTS
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        lane_line_clk [LANES];       // recovered clock before the stop gate
+  logic        lane_gate [LANES];
+  wire         lane_clk [LANES];
+  logic        lane_rst_n [LANES];
+  logic [63:0] lane_word [LANES];
+  logic        hclk;
+  logic        hresetn;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire         ahb_hready;
+  wire  [31:0] ahb_hrdata;
+  wire         ahb_hreadyout;
+  wire         ahb_hresp;
+  wire  [63:0] pay_data;
+  wire         pay_valid;
+  logic        pay_ready;
+  wire         pay_last;
+  wire         pay_error;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  wire  [19:0] scan_out;
+
+  // The bus's ready follows this slave unless a test models another slave's wait state
+  logic        hready_forced;
+  logic        hready_force_value;
+  assign ahb_hready = hready_forced ? hready_force_value : ahb_hreadyout;
+
+  santiam_fec dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .lane0_clk     (lane_clk[0]),
+    .lane0_rst_n   (lane_rst_n[0]),
+    .lane0_data    (lane_word[0]),
+    .lane1_clk     (lane_clk[1]),
+    .lane1_rst_n   (lane_rst_n[1]),
+    .lane1_data    (lane_word[1]),
+    .lane2_clk     (lane_clk[2]),
+    .lane2_rst_n   (lane_rst_n[2]),
+    .lane2_data    (lane_word[2]),
+    .lane3_clk     (lane_clk[3]),
+    .lane3_rst_n   (lane_rst_n[3]),
+    .lane3_data    (lane_word[3]),
+    .lane4_clk     (lane_clk[4]),
+    .lane4_rst_n   (lane_rst_n[4]),
+    .lane4_data    (lane_word[4]),
+    .lane5_clk     (lane_clk[5]),
+    .lane5_rst_n   (lane_rst_n[5]),
+    .lane5_data    (lane_word[5]),
+    .lane6_clk     (lane_clk[6]),
+    .lane6_rst_n   (lane_rst_n[6]),
+    .lane6_data    (lane_word[6]),
+    .lane7_clk     (lane_clk[7]),
+    .lane7_rst_n   (lane_rst_n[7]),
+    .lane7_data    (lane_word[7]),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .pay_data      (pay_data),
+    .pay_valid     (pay_valid),
+    .pay_ready     (pay_ready),
+    .pay_last      (pay_last),
+    .pay_error     (pay_error),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  string cases_root = "tests/cases";
+  int    seed = 1;
+  int    codeword_request = 0;              // +codewords=N overrides a run's count
+  real   core_period = 1.0;
+  real   hclk_period = 2.5;
+  real   lane_nominal_period = 2.0;
+  real   lane_period [LANES];
+  real   lane_phase [LANES];
+  real   hclk_phase;
+  real   lane_last_rise [LANES];
+  real   watchdog_ns;
+  bit    setup_done = 0;
+  bit    clocks_on = 0;
+  bit    checking = 0;                      // outputs are judged only once reset has acted
+  int    errors = 0;
+  bit    finished = 0;
+  logic [31:0] random_state = 32'h1;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random32() % 1000000) / 1000000.0;
+  endfunction
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (errors >= 10) begin
+      $display("BENCH FAIL: stopping after %0d errors", errors);
+      finished = 1;
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  function automatic void finish_run();
+    finished = 1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_clk = 1'b0;
+    wait (clocks_on);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    wait (clocks_on);
+    #(hclk_phase);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  // LANES
+  logic [63:0] lane_mem [LANES * LANE_DEPTH];
+  int          lane_length [LANES];
+  int          lane_extra_skew [LANES];
+  bit          lane_stream_on [LANES];
+  int          lane_edges [LANES];
+  bit          lane_exhausted [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : lane
+    real edge_time;
+    int  word_index;
+    logic gate_q;
+
+    // Each edge is placed on its ideal time and rounded, so the mean period holds to the ppm
+    initial begin
+      lane_line_clk[n] = 1'b0;
+      wait (clocks_on);
+      #(lane_phase[n]);
+      edge_time = $realtime;
+      forever begin
+        edge_time = edge_time + lane_period[n] / 2.0;
+        #(edge_time - $realtime);
+        lane_line_clk[n] = ~lane_line_clk[n];
+      end
+    end
+
+    // A stop or restart takes effect while the clock is low, so the port never sees a short pulse
+    initial gate_q = 1'b1;
+    always @(negedge lane_line_clk[n])
+      gate_q = lane_gate[n];
+    assign lane_clk[n] = lane_line_clk[n] & gate_q;
+
+    // The line keeps sending while the port clock is stopped or the lane is in reset
+    always @(posedge lane_line_clk[n]) begin
+      lane_last_rise[n] = $realtime;
+      if (lane_stream_on[n])
+        lane_edges[n]++;
+      #(lane_period[n] * 0.25);
+      word_index = lane_edges[n] - START_EDGES - lane_extra_skew[n];
+      if (lane_stream_on[n] && word_index >= 0 && word_index < lane_length[n])
+        lane_word[n] = lane_mem[n * LANE_DEPTH + word_index];
+      else
+        lane_word[n] = '0;
+      if (lane_stream_on[n] && lane_length[n] > 0 && word_index >= lane_length[n])
+        lane_exhausted[n] = 1'b1;
+    end
+  end
+
+  function automatic bit any_lane_exhausted();
+    for (int n = 0; n < LANES; n++)
+      if (lane_exhausted[n])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  `include "tb/santiam_fec_tb_ahb.svh"
+  `include "tb/santiam_fec_tb_case.svh"
+  `include "tb/santiam_fec_tb_payload.svh"
+  `include "tb/santiam_fec_tb_runs.svh"
+
+  // SETUP
+  initial begin
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    pay_ready = 1'b1;
+    hready_forced = 1'b0;
+    hready_force_value = 1'b1;
+    ahb_hwdata = '0;
+    ahb_bus_idle();
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b1;
+      lane_gate[n] = 1'b1;
+      lane_word[n] = '0;
+      lane_length[n] = 0;
+      lane_extra_skew[n] = 0;
+      lane_stream_on[n] = 1'b0;
+      lane_edges[n] = 0;
+      lane_exhausted[n] = 1'b0;
+      lane_last_rise[n] = 0.0;
+    end
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_root));
+    void'($value$plusargs("codewords=%d", codeword_request));
+    void'($value$plusargs("period_ns=%f", core_period));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    // Independent phases keep the domains asynchronous
+    hclk_phase = random_fraction() * hclk_period;
+    for (int n = 0; n < LANES; n++) begin
+      lane_period[n] = lane_nominal_period;
+      lane_phase[n] = random_fraction();
+    end
+
+    watchdog_ns = run_watchdog_ns(test_name);
+    begin
+      int watchdog_us;
+      if ($value$plusargs("watchdog_us=%d", watchdog_us))
+        watchdog_ns = 1000.0 * watchdog_us;
+    end
+    note($sformatf("run %s, seed %0d, core clock %0.3f ns, watchdog %0.0f ns",
+                   test_name, seed, core_period, watchdog_ns));
+    setup_done = 1'b1;
+
+    case (test_name)
+      "smoke":        run_smoke();
+      "noisy":        run_noisy();
+      "workload":     run_workload();
+      "reset_alone":  run_reset_alone();
+      "reset_min":    run_reset_min();
+      "degrade":      run_degrade();
+      "lane_loss":    run_lane_loss();
+      "skew":         run_skew();
+      "backpressure": run_backpressure();
+      "registers":    run_registers();
+      "false_marker": run_false_marker();
+      "weights":      run_weights();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (setup_done);
+    #(watchdog_ns);
+    if (!finished) begin
+      fail($sformatf("watchdog: run %s still busy after %0.0f ns", test_name, watchdog_ns));
+      finish_run();
+    end
+  end
+
+endmodule
