@@ -180,12 +180,24 @@ $(BUILD)/fec_lane/abstract.stamp: FORCE $(BUILD)/fec_lane/6_detail_place.odb flo
 
 fec_lane-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(ABSTRACT_DIR)/fec_lane.lef
 
+# TESTS
+# The model's self-test and case check, then every unit testbench.
+test: tools-check
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+	$(MAKE) -C tests/unit/chase_decoder test four-state
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tests/unit/lane/run.sh
+	$(MAKE) -C tests/unit/fill test
+	$(MAKE) -C tests/unit/payload test
+	$(MAKE) -C tests/unit/ahb test
+	tests/unit/top/run.sh
+
 # CI
 # The sign-off command's lock, design and bench groups, the partition through global placement
 # with its constraint and floorplan checks, the proof of its last netlist against the RTL,
 # and the early sign-off of each level: the partition on its placed DEF, the top on its
 # synthesized netlist.
-ci: ci-signoff ci-flow ci-equiv ci-early
+ci: test ci-signoff ci-flow ci-equiv ci-early
 
 ci-signoff:
 	signoff run signoff/fec_lane.toml --only lock,design,bench
@@ -230,6 +242,6 @@ flow: fec_lane-place santiam_fec-place
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow clean-flow ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+.PHONY: FORCE flow clean-flow test ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
   $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:

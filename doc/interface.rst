@@ -376,7 +376,7 @@ Resets
    * - reset alone
      - what it clears and what is seen
    * - core_rst_n
-     - The fill, the sequencer, the decoders' control, the decision flags,
+     - The fill, the sequencer, the decoders' control,
        the payload path, the counters, and the core side of every
        crossing. ``pay_valid`` falls at the first ``core_clk`` edge
        after the reset asserts. A codeword that was leaving ends without

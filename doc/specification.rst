@@ -142,7 +142,7 @@ of rows 0 to 56 of the decision array is not a codeword. The columns always
 are, since the last half decides them.
 
 ``TEST_PATTERNS`` is a parameter of ``chase_decoder`` and ``fec_lane``
-(8, 16 or 32, default 16). Throughput does not depend on it.
+(8, 16 or 32; the design uses 32). Throughput does not depend on it.
 
 Architecture
 ------------
@@ -422,8 +422,8 @@ reset for two edges after release, but it is not specified.
    * - reset alone
      - effect
    * - core_rst_n
-     - Clears the fill, the sequencer, the decoders' control, the decision
-       buffer flags, the payload path and the core side of every crossing.
+     - Clears the fill, the sequencer, the decoders' control, the payload
+       path, the counters and the core side of every crossing.
        ``pay_valid`` falls at the first core clock edge after the reset
        asserts and stays low until a new codeword is complete. A codeword
        that was leaving ends without ``pay_last``. After the release the

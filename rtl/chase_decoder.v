@@ -22,8 +22,7 @@ module chase_decoder #(
   output         decision_second,
   output         decision_buffer,
   output [2:0]   decision_index,
-  output [31:0]  decision_bits,
-  output         decision_fail
+  output [31:0]  decision_bits
 );
 
   // CODE TABLE
@@ -373,7 +372,6 @@ module chase_decoder #(
   wire [2:0]     soft_corrected_magnitude;
   wire [5:0]     soft_corrected_syndrome;
   wire           soft_corrected;
-  wire           soft_fail;
 
   chase_pattern_syndrome #(
     .P (P),
@@ -401,8 +399,7 @@ module chase_decoder #(
     .lrp_flip             (soft_lrp_flip),
     .corrected_magnitude  (soft_corrected_magnitude),
     .corrected_syndrome   (soft_corrected_syndrome),
-    .corrected            (soft_corrected),
-    .fail                 (soft_fail)
+    .corrected            (soft_corrected)
   );
 
   // ROW DATA FOR THE OUTPUT STAGE
@@ -416,7 +413,6 @@ module chase_decoder #(
   reg [2:0]     output_corrected_magnitude;
   reg [5:0]     output_corrected_syndrome;
   reg           output_corrected;
-  reg           output_fail;
   reg [7:0]     control_output;
 
   always @(posedge clk) begin
@@ -431,7 +427,6 @@ module chase_decoder #(
       output_corrected_magnitude <= soft_corrected_magnitude;
       output_corrected_syndrome <= soft_corrected_syndrome;
       output_corrected <= soft_corrected;
-      output_fail <= soft_fail;
       control_output <= control_soft;
     end
   end
@@ -466,7 +461,6 @@ module chase_decoder #(
     .corrected_magnitude (output_corrected_magnitude),
     .corrected_syndrome  (output_corrected_syndrome),
     .corrected           (output_corrected),
-    .fail                (output_fail),
     .beta                (control_output[7:5]),
     .extrinsic           (half_extrinsic)
   );
@@ -480,7 +474,6 @@ module chase_decoder #(
   reg         decision_second_port;
   reg         decision_buffer_port;
   reg [2:0]   decision_index_port;
-  reg         decision_fail_port;
 
   wire half_out = row_stage[9] || row_stage[10];
 
@@ -499,7 +492,6 @@ module chase_decoder #(
     decision_second_port <= row_stage[10];
     decision_buffer_port <= control_output[3];
     decision_index_port <= control_output[2:0];
-    decision_fail_port <= output_fail;
   end
 
   assign out_valid = valid_port;
@@ -508,7 +500,6 @@ module chase_decoder #(
   assign decision_second = decision_second_port;
   assign decision_buffer = decision_buffer_port;
   assign decision_index = decision_index_port;
-  assign decision_fail = decision_fail_port;
 
   genvar bit_index;
   generate

@@ -7,11 +7,15 @@ module chase_input (
   output [127:0] reliability
 );
 
+  // Take e as zero when alpha is 0, because the first half does not read the
+  // extrinsic banks and its input is unknown in simulation.
+  wire use_extrinsic = alpha != 3'd0;
+
   genvar position;
   generate
     for (position = 0; position < 32; position = position + 1) begin : g_position
       wire [3:0] channel_value = channel[4 * position +: 4];
-      wire [3:0] extrinsic_value = extrinsic[4 * position +: 4];
+      wire [3:0] extrinsic_value = use_extrinsic ? extrinsic[4 * position +: 4] : 4'd0;
 
       // WEIGHTED EXTRINSIC
       // The arithmetic shift rounds a negative product down, which is a

@@ -16,7 +16,6 @@ module chase_output #(
   input  [2:0]       corrected_magnitude,
   input  [5:0]       corrected_syndrome,
   input              corrected,
-  input              fail,
   input  [2:0]       beta,
   output [127:0]     extrinsic
 );
@@ -112,7 +111,7 @@ module chase_output #(
 
       // SELECTION
       wire       is_corrected = corrected && corrected_match[slot];
-      wire [2:0] magnitude = fail ? 3'd0 : is_lrp ? lrp_value : is_corrected ? corrected_magnitude : has_bin ? bin_magnitude : beta;
+      wire [2:0] magnitude = is_lrp ? lrp_value : is_corrected ? corrected_magnitude : has_bin ? bin_magnitude : beta;
       wire       sign = hard[slot] ^ (is_lrp ? flipped : is_corrected);
 
       assign extrinsic[4 * slot +: 4] = {sign, magnitude};

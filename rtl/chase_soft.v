@@ -16,11 +16,8 @@ module chase_soft #(
   output [P-1:0]     lrp_flip,             // the decision differs from h there
   output [2:0]       corrected_magnitude,
   output [5:0]       corrected_syndrome,
-  output             corrected,            // the decision corrects the position of corrected_syndrome
-  output             fail
+  output             corrected             // the decision corrects the position of corrected_syndrome
 );
-
-  assign fail = (decision_metric == 7'd127);
 
   // CANDIDATES
   wire [T-1:0]   odd;
@@ -112,7 +109,7 @@ module chase_soft #(
         .minimum  (lrp_magnitude[3 * lrp +: 3])
       );
 
-      assign lrp_flip[lrp] = flip && !fail;
+      assign lrp_flip[lrp] = flip;
     end
   endgenerate
 
@@ -123,7 +120,7 @@ module chase_soft #(
   wire [T-1:0] other_mask;
 
   assign corrected_syndrome = pattern_syndrome[6 * decision_pattern +: 6];
-  assign corrected = odd[decision_pattern] && !fail;
+  assign corrected = odd[decision_pattern];
 
   generate
     for (pattern = 0; pattern < T; pattern = pattern + 1) begin : g_decided

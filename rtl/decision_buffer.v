@@ -1,7 +1,6 @@
 // Decision buffer: two halves of 8 columns by 64 rows and the row read port.
 module decision_buffer (
   input         clk,
-  input         rst_n,
   input         test_enable,
 
   input         write_valid,
@@ -9,41 +8,34 @@ module decision_buffer (
   input         write_buffer,
   input  [2:0]  write_index,      // column p + 8 * index
   input  [31:0] write_bits,
-  input         write_fail,
 
   input         read_buffer,
   input  [5:0]  read_row,
-  output reg [7:0] read_data,
-  output reg    read_fail
+  output reg [7:0] read_data
 );
 
   // COLUMN HALVES
-  // Group {buffer, index, second} holds 32 rows of one column and the fail
-  // flag of that write. The reset opens every gate to clear the flags.
+  // Group {buffer, index, second} holds 32 rows of one column.
   wire [1023:0] bits;
-  wire [31:0]   fails;
 
   genvar group;
   generate
     for (group = 0; group < 32; group = group + 1) begin : g_group
       wire        group_clk;
       reg  [31:0] group_bits;
-      reg         group_fail;
 
       fec_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (!rst_n || (write_valid && {write_buffer, write_index, write_second} == group)),
+        .enable      (write_valid && {write_buffer, write_index, write_second} == group),
         .test_enable (test_enable),
         .gated_clk   (group_clk)
       );
 
       always @(posedge group_clk) begin
         group_bits <= write_bits;
-        group_fail <= rst_n && write_fail;
       end
 
       assign bits[32 * group +: 32] = group_bits;
-      assign fails[group] = group_fail;
     end
   endgenerate
 
@@ -66,18 +58,8 @@ module decision_buffer (
     end
   endgenerate
 
-  wire half_failed = |fails[16 * read_buffer_port +: 16];
-
   always @(posedge clk) begin
     read_data <= row_bits;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      read_fail <= 1'b0;
-    end else begin
-      read_fail <= half_failed;
-    end
   end
 
 endmodule

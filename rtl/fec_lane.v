@@ -36,7 +36,6 @@ module fec_lane #(
   input          dec_read_buffer,
   input  [5:0]   dec_read_row,
   output [7:0]   dec_read_data,
-  output         dec_read_fail,
 
   input          scan_en,
   input  [1:0]   scan_in,
@@ -124,7 +123,6 @@ module fec_lane #(
   wire        decision_half;
   wire [2:0]  decision_index;
   wire [31:0] decision_bits;
-  wire        decision_fail;
 
   chase_decoder #(
     .TEST_PATTERNS (TEST_PATTERNS)
@@ -146,24 +144,20 @@ module fec_lane #(
     .decision_second (decision_second),
     .decision_buffer (decision_half),
     .decision_index  (decision_index),
-    .decision_bits   (decision_bits),
-    .decision_fail   (decision_fail)
+    .decision_bits   (decision_bits)
   );
 
   decision_buffer u_decision_buffer (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
     .test_enable  (scan_en),
     .write_valid  (decision_valid),
     .write_second (decision_second),
     .write_buffer (decision_half),
     .write_index  (decision_index),
     .write_bits   (decision_bits),
-    .write_fail   (decision_fail),
     .read_buffer  (dec_read_buffer),
     .read_row     (dec_read_row),
-    .read_data    (dec_read_data),
-    .read_fail    (dec_read_fail)
+    .read_data    (dec_read_data)
   );
 
   // SCAN

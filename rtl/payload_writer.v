@@ -9,7 +9,6 @@ module payload_writer (
   output reg        read_buffer,
   output reg [5:0]  read_row,
   input      [63:0] read_data,
-  input      [7:0]  read_fail,
 
   input      [1:0]  buffer_free,
   output reg        ram_write,
@@ -145,7 +144,6 @@ module payload_writer (
   reg        row_last;
   reg        row_target;
   reg [63:0] row_bits;
-  reg        row_fail;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -161,7 +159,6 @@ module payload_writer (
       row_last <= tag_last[1];
       row_target <= tag_target[1];
       row_bits <= row_columns;
-      row_fail <= |read_fail;
     end
   end
 
@@ -198,7 +195,6 @@ module payload_writer (
 
   reg       check_valid;
   reg       check_first;
-  reg       check_fail;
   reg [5:0] syndrome;
   reg       parity;
   reg       codeword_error;
@@ -214,7 +210,6 @@ module payload_writer (
   always @(posedge clk) begin
     if (row_valid) begin
       check_first <= row_first;
-      check_fail <= row_fail;
       syndrome <= syndrome_next;
       parity <= ^row_bits;
     end
@@ -224,7 +219,7 @@ module payload_writer (
   // the next codeword restarts it at that edge at the earliest.
   always @(posedge clk) begin
     if (check_valid) begin
-      codeword_error <= (codeword_error & ~check_first) | check_fail | (|syndrome) | parity;
+      codeword_error <= (codeword_error & ~check_first) | (|syndrome) | parity;
     end
   end
 

@@ -115,7 +115,6 @@ module santiam_fec (
   wire          decision_read_buffer;
   wire [5:0]    decision_read_row;
   wire [63:0]   decision_read_data;
-  wire [7:0]    decision_read_fail;
 
   wire [1:0]    buffer_free;
   wire          ram_write;
@@ -174,7 +173,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[7:0]),
-    .dec_read_fail     (decision_read_fail[0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1:0]),
     .scan_out          (scan_out[1:0])
@@ -211,7 +209,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[15:8]),
-    .dec_read_fail     (decision_read_fail[1]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:2]),
     .scan_out          (scan_out[3:2])
@@ -248,7 +245,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[23:16]),
-    .dec_read_fail     (decision_read_fail[2]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:4]),
     .scan_out          (scan_out[5:4])
@@ -285,7 +281,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[31:24]),
-    .dec_read_fail     (decision_read_fail[3]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:6]),
     .scan_out          (scan_out[7:6])
@@ -322,7 +317,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[39:32]),
-    .dec_read_fail     (decision_read_fail[4]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[9:8]),
     .scan_out          (scan_out[9:8])
@@ -359,7 +353,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[47:40]),
-    .dec_read_fail     (decision_read_fail[5]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[11:10]),
     .scan_out          (scan_out[11:10])
@@ -396,7 +389,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[55:48]),
-    .dec_read_fail     (decision_read_fail[6]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[13:12]),
     .scan_out          (scan_out[13:12])
@@ -433,7 +425,6 @@ module santiam_fec (
     .dec_read_buffer   (decision_read_buffer),
     .dec_read_row      (decision_read_row),
     .dec_read_data     (decision_read_data[63:56]),
-    .dec_read_fail     (decision_read_fail[7]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[15:14]),
     .scan_out          (scan_out[15:14])
@@ -557,7 +548,6 @@ module santiam_fec (
     .read_buffer       (decision_read_buffer),
     .read_row          (decision_read_row),
     .read_data         (decision_read_data),
-    .read_fail         (decision_read_fail),
     .buffer_free       (buffer_free),
     .ram_write         (ram_write),
     .ram_write_buffer  (ram_write_buffer),

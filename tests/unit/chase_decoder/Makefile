@@ -13,7 +13,7 @@ LVT_FILES := asap7sc7p5t_AO_LVT_SS_nldm_211120 asap7sc7p5t_INVBUF_LVT_SS_nldm_22
              asap7sc7p5t_OA_LVT_SS_nldm_211120 asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120 \
              asap7sc7p5t_SEQ_LVT_SS_nldm_220123
 
-.PHONY: test vectors lint parse cells timing
+.PHONY: test four-state vectors lint parse cells timing
 .SECONDARY:
 
 test: $(foreach t,$(PATTERNS),run-$(t))
@@ -22,8 +22,20 @@ run-%: $(BUILD)/sim_%/Vchase_decoder_tb
 	$< +vectors=$(CASES)/rows_$*.txt
 
 $(BUILD)/sim_%/Vchase_decoder_tb: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -GTEST_PATTERNS=$* \
 	  --top-module chase_decoder_tb --Mdir $(BUILD)/sim_$* $(RTL) $(BENCH)
+
+# FOUR-STATE RUN
+# Rows of alpha 0 get an unknown extrinsic input, as in the first half. The simulator's own
+# options stay in the tool settings, which must define simulate_four_state.
+-include $(ROOT)/tools/tools.mk
+
+four-state: $(foreach t,$(PATTERNS),four-state-$(t))
+
+four-state-%:
+	$(if $(simulate_four_state),,$(error the tool settings define no simulate_four_state))
+	$(call simulate_four_state,chase_decoder_tb,TEST_PATTERNS=$*,$(RTL) $(BENCH) +vectors=$(CASES)/rows_$*.txt +unknown_extrinsic)
 
 vectors:
 	python3 make_vectors.py

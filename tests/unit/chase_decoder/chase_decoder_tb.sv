@@ -25,7 +25,6 @@ module chase_decoder_tb;
   wire          decision_buffer;
   wire  [2:0]   decision_index;
   wire  [31:0]  decision_bits;
-  wire          decision_fail;
 
   chase_decoder #(
     .TEST_PATTERNS (TEST_PATTERNS)
@@ -47,8 +46,7 @@ module chase_decoder_tb;
     .decision_second (decision_second),
     .decision_buffer (decision_buffer),
     .decision_index  (decision_index),
-    .decision_bits   (decision_bits),
-    .decision_fail   (decision_fail)
+    .decision_bits   (decision_bits)
   );
 
   // EXPECTED OUTPUTS BY CYCLE
@@ -63,7 +61,6 @@ module chase_decoder_tb;
     bit          last;
     bit          buffer;
     logic [2:0]  index;
-    bit          fail;
   } expected_t;
 
   expected_t expected [int];
@@ -72,6 +69,13 @@ module chase_decoder_tb;
   int        driven = 0;
   int        failed_rows [int];
   int        mismatches = 0;
+  int        unknown_rows = 0;
+  int        unknown_outputs = 0;
+
+  // With +unknown_extrinsic, rows of alpha 0 and idle cycles get an unknown
+  // extrinsic input, as in the first half, whose extrinsic banks are not read.
+  // Only a four-state simulator sees the difference.
+  bit unknown_extrinsic = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -84,6 +88,11 @@ module chase_decoder_tb;
 
   always @(negedge clk) begin
     if (checking) begin
+      if ($isunknown({out_valid, decision_valid})
+          || (expected.exists(cycle)
+              && $isunknown({out_extrinsic, decision_bits, decision_second, decision_buffer, decision_index}))) begin
+        unknown_outputs++;
+      end
       if (expected.exists(cycle)) begin
         expected_t due;
         bit        good;
@@ -94,15 +103,14 @@ module chase_decoder_tb;
             && (!due.last || (decision_second === due.second
                               && decision_bits === due.decision
                               && decision_buffer === due.buffer
-                              && decision_index === due.index
-                              && decision_fail === due.fail));
+                              && decision_index === due.index));
         if (!good) begin
           mismatches++;
           failed_rows[due.row] = 1;
           if (mismatches <= 10) begin
-            $display("MISMATCH row %0d half %0d cycle %0d: valid %b extrinsic %h expected %h, decision valid %b bits %h expected %h fail %b",
+            $display("MISMATCH row %0d half %0d cycle %0d: valid %b extrinsic %h expected %h, decision valid %b bits %h expected %h",
                      due.row, due.second, cycle, out_valid, out_extrinsic, due.extrinsic,
-                     decision_valid, decision_bits, due.decision, decision_fail);
+                     decision_valid, decision_bits, due.decision);
           end
         end
         expected.delete(cycle);
@@ -127,7 +135,6 @@ module chase_decoder_tb;
     logic [255:0] extrinsic;
     logic [255:0] result;
     logic [63:0]  decision;
-    bit           fail;
   } row_t;
 
   row_t table_rows [$];
@@ -142,7 +149,6 @@ module chase_decoder_tb;
     int    index;
     int    alpha;
     int    beta;
-    int    fail;
     row_t  row;
     file = $fopen(vectors, "r");
     if (file == 0) begin
@@ -152,9 +158,9 @@ module chase_decoder_tb;
       if (line.len() == 0 || line.substr(0, 0) == "#") begin
         continue;
       end
-      fields = $sscanf(line, "%d %d %d %d %d %d %h %h %h %h %d",
-                       gap, last, buffer, index, alpha, beta, row.channel, row.extrinsic, row.result, row.decision, fail);
-      if (fields != 11) begin
+      fields = $sscanf(line, "%d %d %d %d %d %d %h %h %h %h",
+                       gap, last, buffer, index, alpha, beta, row.channel, row.extrinsic, row.result, row.decision);
+      if (fields != 10) begin
         $fatal(1, "bad vector line: %s", line);
       end
       row.gap = gap;
@@ -163,7 +169,6 @@ module chase_decoder_tb;
       row.index = index[2:0];
       row.alpha = alpha[2:0];
       row.beta = beta[2:0];
-      row.fail = fail[0];
       table_rows.push_back(row);
     end
     $fclose(file);
@@ -174,7 +179,11 @@ module chase_decoder_tb;
     in_valid = 1'b0;
     in_second = 1'($urandom_range(1));
     in_channel = {$urandom, $urandom, $urandom, $urandom};
-    in_extrinsic = {$urandom, $urandom, $urandom, $urandom};
+    if (unknown_extrinsic) begin
+      in_extrinsic = 'x;
+    end else begin
+      in_extrinsic = {$urandom, $urandom, $urandom, $urandom};
+    end
     in_alpha = 3'($urandom_range(7));
     in_last = 1'($urandom_range(1));
     @(negedge clk);
@@ -188,7 +197,11 @@ module chase_decoder_tb;
       in_valid = 1'b1;
       in_second = half[0];
       in_channel = row.channel[128 * half +: 128];
-      in_extrinsic = row.extrinsic[128 * half +: 128];
+      if (unknown_extrinsic && row.alpha == 3'd0) begin
+        in_extrinsic = 'x;
+      end else begin
+        in_extrinsic = row.extrinsic[128 * half +: 128];
+      end
       in_alpha = row.alpha;
       in_beta = row.beta;
       in_last = row.last;
@@ -201,10 +214,12 @@ module chase_decoder_tb;
       due.last = row.last;
       due.buffer = row.buffer;
       due.index = row.index;
-      due.fail = row.fail;
       // The port register captures at the next edge, cycle + 1.
       expected[cycle + 1 + LATENCY] = due;
       @(negedge clk);
+    end
+    if (unknown_extrinsic && row.alpha == 3'd0) begin
+      unknown_rows++;
     end
     driven++;
   endtask
@@ -235,6 +250,7 @@ module chase_decoder_tb;
       $fatal(1, "no +vectors= file given");
     end
     read_vectors(vectors);
+    unknown_extrinsic = $test$plusargs("unknown_extrinsic");
 
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
@@ -272,6 +288,10 @@ module chase_decoder_tb;
     end
     $display("TEST_PATTERNS %0d, %0d rows from the vectors and %0d rows around 12 resets, %0d half-row mismatches",
              TEST_PATTERNS, rows, driven - rows, mismatches);
+    if (unknown_extrinsic) begin
+      $display("%0d rows with an unknown extrinsic input, %0d cycles with an unknown output",
+               unknown_rows, unknown_outputs);
+    end
     $display("%0d passed, %0d failed", driven - failed_rows.size(), failed_rows.size() + (mismatches > 0 && failed_rows.size() == 0 ? 1 : 0));
     if (mismatches != 0) begin
       $fatal(1, "chase_decoder mismatches");

@@ -17,10 +17,16 @@ status=0
 
 record() {
   results+=("$1: $2")
-  if [[ $2 != PASS* ]]; then
+  if [[ $2 != PASS* && $2 != KNOWN* ]]; then
     status=1
   fi
 }
+
+# Verilator lets the second of two chained kit flip-flops take the first one's new value at
+# the same edge, so the reset synchronizer releases one edge early and a reset pulsed with the
+# clock stopped is lost. These two benches are therefore judged in the four-state simulator
+# (FOUR_STATE_SIM), and their Verilator results are printed as known misses.
+known_miss="tb_fec_wrappers tb_fec_lane.lane_reset_stopped"
 
 # LINT
 for top in fec_clock_gate fec_reset_sync fec_sync lane_framer lane_elastic_buffer lane_clamp decision_buffer fec_lane; do
@@ -51,6 +57,8 @@ run_bench() {
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [[ $code -eq 0 && $summary == *", 0 failed" ]]; then
     record "$name" "PASS ($summary)"
+  elif [[ " $known_miss " == *" $name "* ]]; then
+    record "$name" "KNOWN MISS in Verilator (${summary:-no summary}, exit $code, see $log)"
   else
     record "$name" "FAIL (${summary:-no summary}, exit $code, see $log)"
   fi
@@ -80,5 +88,33 @@ for top in tb_fec_wrappers tb_lane_framer tb_lane_clamp tb_decision_buffer tb_fe
   fi
 done
 
+# FOUR-STATE RUNS
+if [[ -z ${FOUR_STATE_SIM:-} ]]; then
+  record "four-state runs" "FAIL (FOUR_STATE_SIM is not set)"
+else
+  cd "$repo"
+  four_state() {
+    local name=$1
+    shift
+    local log=$build/$name.four_state.log
+    $FOUR_STATE_SIM --timescale 1ns/1ps -v "${cells#$repo/}" "$@" > "$log" 2>&1
+    local code=$?
+    local summary
+    summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+    if [[ $code -eq 0 && $summary == *", 0 failed" ]]; then
+      record "$name (four-state)" "PASS ($summary)"
+    else
+      record "$name (four-state)" "FAIL (${summary:-no summary}, exit $code, see $log)"
+    fi
+  }
+  four_state tb_fec_wrappers rtl/fec_reset_sync.v rtl/fec_clock_gate.v rtl/fec_sync.v \
+    tests/unit/lane/tb_fec_wrappers.sv --top tb_fec_wrappers --seed "$seed"
+  four_state tb_fec_lane.lane_reset_stopped -y rtl +libext+.v tests/unit/lane/lane_stream_pkg.sv \
+    tests/unit/lane/tb_fec_lane.sv --top tb_fec_lane --seed "$seed" +scenario=lane_reset_stopped
+fi
+
 printf '%s\n' "${results[@]}"
+passed=$(printf '%s\n' "${results[@]}" | grep -c ': PASS' || true)
+failed=$(printf '%s\n' "${results[@]}" | grep -c ': FAIL' || true)
+echo "$passed passed, $failed failed"
 exit $status

@@ -16,46 +16,39 @@ module tb_decision_buffer;
   endtask
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
   logic        write_valid = 1'b0;
   logic        write_second = 1'b0;
   logic        write_buffer = 1'b0;
   logic [2:0]  write_index = 3'd0;
   logic [31:0] write_bits = 32'd0;
-  logic        write_fail = 1'b0;
   logic        read_buffer = 1'b0;
   logic [5:0]  read_row = 6'd0;
   wire  [7:0]  read_data;
-  wire         read_fail;
 
   decision_buffer u_dut (
     .clk          (clk),
-    .rst_n        (rst_n),
     .test_enable  (1'b0),
     .write_valid  (write_valid),
     .write_second (write_second),
     .write_buffer (write_buffer),
     .write_index  (write_index),
     .write_bits   (write_bits),
-    .write_fail   (write_fail),
     .read_buffer  (read_buffer),
     .read_row     (read_row),
-    .read_data    (read_data),
-    .read_fail    (read_fail)
+    .read_data    (read_data)
   );
 
   always #0.5 clk = !clk;
 
   // MODEL
+  // A row is checked only once all eight of its columns have been written,
+  // because the buffer has no reset.
   logic [63:0] columns [2][8];
-  logic        flags [2][8][2];
+  bit   [63:0] written [2][8];
   logic [7:0]  expected_data;
-  logic        expected_fail;
   logic [7:0]  request_data;
-  logic        request_fail;
   bit          request_valid = 1'b0;
   bit          expect_valid = 1'b0;
-  bit          flags_known = 1'b0;
 
   function automatic logic [7:0] model_row(input logic buffer, input logic [5:0] row);
     logic [7:0] result;
@@ -65,10 +58,10 @@ module tb_decision_buffer;
     return result;
   endfunction
 
-  function automatic logic model_fail(input logic buffer);
-    logic result = 1'b0;
+  function automatic bit model_known(input logic buffer, input logic [5:0] row);
+    bit result = 1'b1;
     for (int column = 0; column < 8; column++) begin
-      result = result | flags[buffer][column][0] | flags[buffer][column][1];
+      result = result & written[buffer][column][row];
     end
     return result;
   endfunction
@@ -76,32 +69,21 @@ module tb_decision_buffer;
   // The row read at one edge shows the writes of that edge, not of the next.
   always @(posedge clk) begin
     expected_data = request_data;
-    expected_fail = request_fail;
     expect_valid = request_valid;
-    if (!rst_n) begin
-      // The reset opens every gate, so every column half takes the write bits.
-      expected_fail = 1'b0;
-      foreach (flags[b, c, h]) flags[b][c][h] = 1'b0;
-      foreach (columns[b, c]) columns[b][c] = {write_bits, write_bits};
-      flags_known = 1'b1;
-    end else if (write_valid) begin
+    if (write_valid) begin
       columns[write_buffer][write_index][32 * write_second +: 32] = write_bits;
-      flags[write_buffer][write_index][write_second] = write_fail;
+      written[write_buffer][write_index][32 * write_second +: 32] = '1;
     end
     request_data = model_row(read_buffer, read_row);
-    request_fail = model_fail(read_buffer);
-    request_valid = 1'b1;
+    request_valid = model_known(read_buffer, read_row);
   end
 
   int data_checks = 0;
 
   always @(negedge clk) begin
-    if (expect_valid && flags_known) begin
-        check(read_fail == expected_fail, "read fail");
-      if (!$isunknown(expected_data)) begin
-        check(read_data == expected_data, $sformatf("read data %h expected %h buffer %0d row %0d", read_data, expected_data, u_dut.read_buffer_port, u_dut.read_row_port));
-        data_checks++;
-      end
+    if (expect_valid) begin
+      check(read_data == expected_data, $sformatf("read data %h expected %h buffer %0d row %0d", read_data, expected_data, u_dut.read_buffer_port, u_dut.read_row_port));
+      data_checks++;
     end
   end
 
@@ -111,33 +93,19 @@ module tb_decision_buffer;
     write_buffer = 1'($urandom);
     write_index = 3'($urandom);
     write_bits = $urandom;
-    write_fail = ($urandom % 8) == 0;
     read_buffer = 1'($urandom);
     read_row = 6'($urandom);
   endtask
 
   initial begin
-    // RESET CLEARS THE FAIL FLAGS
-    foreach (columns[b, c]) columns[b][c] = 'x;
-    @(negedge clk);
-    write_valid = 1'b1;
-    write_fail = 1'b1;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    write_valid = 1'b0;
-    read_buffer = 1'b0;
+    foreach (written[b, c]) written[b][c] = '0;
     repeat (2) @(negedge clk);
-    check(read_fail == 1'b0, "flags clear after reset, half 0");
-    read_buffer = 1'b1;
-    repeat (2) @(negedge clk);
-    check(read_fail == 1'b0, "flags clear after reset, half 1");
 
     // FILL EVERY COLUMN HALF
     for (int group = 0; group < 32; group++) begin
       write_valid = 1'b1;
       {write_buffer, write_index, write_second} = 5'(group);
       write_bits = $urandom;
-      write_fail = 1'b0;
       @(negedge clk);
     end
     write_valid = 1'b0;
@@ -149,25 +117,7 @@ module tb_decision_buffer;
     end
 
     // RANDOM WRITES AND READS
-    for (int n = 0; n < 20000; n++) begin
-      drive_random(40);
-      @(negedge clk);
-    end
-
-    // RESET IN MID-TRAFFIC, THEN A READ IN THE FIRST CYCLE AFTER
-    rst_n = 1'b0;
-    repeat (4) begin
-      drive_random(100);
-      @(negedge clk);
-    end
-    rst_n = 1'b1;
-    write_valid = 1'b0;
-    read_buffer = 1'b1;
-    read_row = 6'd5;
-    @(negedge clk);
-    @(negedge clk);
-    check(read_fail == 1'b0, "no fail flag after reset");
-    for (int n = 0; n < 2000; n++) begin
+    for (int n = 0; n < 22000; n++) begin
       drive_random(40);
       @(negedge clk);
     end

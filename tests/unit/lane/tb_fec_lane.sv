@@ -53,7 +53,6 @@ module tb_fec_lane;
   wire           dec_out_valid;
   wire  [127:0]  dec_out_extrinsic;
   wire  [7:0]    dec_read_data;
-  wire           dec_read_fail;
   wire  [1:0]    scan_out;
 
   fec_lane u_dut (
@@ -87,7 +86,6 @@ module tb_fec_lane;
     .dec_read_buffer   (1'b0),
     .dec_read_row      (6'd0),
     .dec_read_data     (dec_read_data),
-    .dec_read_fail     (dec_read_fail),
     .scan_en           (1'b0),
     .scan_in           (2'b00),
     .scan_out          (scan_out)

@@ -44,7 +44,6 @@ module tb_payload;
   wire         read_buffer;
   wire  [5:0]  read_row;
   logic [63:0] read_data;
-  logic [7:0]  read_fail;
   wire  [1:0]  buffer_free;
   wire         ram_write;
   wire         ram_write_buffer;
@@ -70,7 +69,6 @@ module tb_payload;
     .read_buffer       (read_buffer),
     .read_row          (read_row),
     .read_data         (read_data),
-    .read_fail         (read_fail),
     .buffer_free       (buffer_free),
     .ram_write         (ram_write),
     .ram_write_buffer  (ram_write_buffer),
@@ -219,12 +217,8 @@ module tb_payload;
     return x;
   endfunction
 
-  function automatic logic [7:0] fail_flags(input int id);
-    return (id % 5 == 3) ? (8'h01 << (id % 8)) : 8'h00;
-  endfunction
-
   function automatic bit expected_error(input int id);
-    return fail_flags(id) != 8'h00 || fault_kind(id) != CLEAN;
+    return fault_kind(id) != CLEAN;
   endfunction
 
   function automatic logic [63:0] payload_word(input int id, input int word);
@@ -263,7 +257,6 @@ module tb_payload;
         read_data[8 * p + i] <= port_row_bits[p + 8 * i];
       end
     end
-    read_fail <= fail_flags(half_id[port_buffer]);
   end
 
   // SCHEDULE
@@ -322,7 +315,7 @@ module tb_payload;
   logic        previous_last;
   logic        previous_error;
   int          conflicts = 0;
-  int          kind_delivered [5] = '{0, 0, 0, 0, 0};   // clean, single, parity only, double, decode failed
+  int          kind_delivered [4] = '{0, 0, 0, 0};      // clean, single, parity only, double
   int          mismatches = 0;
   int          stability_errors = 0;
 
@@ -348,11 +341,7 @@ module tb_payload;
         mismatches++;
         $display("codeword %0d error flag %b, expected %b", found, word_error, expected_error(found));
       end
-      if (fail_flags(found) != 8'h00) begin
-        kind_delivered[4]++;
-      end else begin
-        kind_delivered[int'(fault_kind(found))]++;
-      end
+      kind_delivered[int'(fault_kind(found))]++;
       skipped += found - first_id - expected_next;
       expected_next = found - first_id + 1;
       delivered_id.push_back(found);
@@ -552,7 +541,7 @@ module tb_payload;
         if (fault_kind(previous_id) != CLEAN && fault_row(previous_id) == 56 && !expected_error(id)) begin
           after_last_row++;
         end
-        if (!expected_error(previous_id) && fault_kind(id) != CLEAN && fault_row(id) == 0 && fail_flags(id) == 8'h00) begin
+        if (!expected_error(previous_id) && fault_kind(id) != CLEAN && fault_row(id) == 0) begin
           before_first_row++;
         end
       end
@@ -608,10 +597,9 @@ module tb_payload;
     check(kind_delivered[1] > 0, $sformatf("row check: codewords with a single bit error delivered (%0d)", kind_delivered[1]));
     check(kind_delivered[2] > 0, $sformatf("row check: codewords with a parity-only error delivered (%0d)", kind_delivered[2]));
     check(kind_delivered[3] > 0, $sformatf("row check: codewords with a double error delivered (%0d)", kind_delivered[3]));
-    check(kind_delivered[4] > 0, $sformatf("row check: codewords with a failed column decode delivered (%0d)", kind_delivered[4]));
     check_boundaries("row check");
-    $display("row check: %0d clean, %0d single bit, %0d parity-only, %0d double error, %0d failed decode codewords delivered",
-             kind_delivered[0], kind_delivered[1], kind_delivered[2], kind_delivered[3], kind_delivered[4]);
+    $display("row check: %0d clean, %0d single bit, %0d parity-only, %0d double error codewords delivered",
+             kind_delivered[0], kind_delivered[1], kind_delivered[2], kind_delivered[3]);
 
     // 33-cycle stall in the middle of codeword 5
     core_reset();
