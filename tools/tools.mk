@@ -30,3 +30,7 @@ tools-check:
 	@for tool in $(SYNTHESIS) $(ROUTER) $(EQUIVALENCE) $(SIMULATOR) signoff openroad verilator; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 .PHONY: tools-check
+
+# Four-state simulation of a bench: top, parameter overrides, then files and plusargs.
+simulate_four_state = $(SIMULATOR) sim --top $(1) $(addprefix -G ,$(2)) --timescale 1ns/1ps --seed 1 $(3)
+FOUR_STATE_SIM = $(SIMULATOR) sim
