@@ -17,7 +17,9 @@
     "rtl/chase_metric.v",
     "rtl/chase_minimum.v",
     "rtl/chase_output.v",
+    "rtl/chase_pair_syndrome.v",
     "rtl/chase_pattern_syndrome.v",
+    "rtl/chase_slot_match.v",
     "rtl/chase_soft.v",
     "rtl/chase_syndrome.v",
     "rtl/decision_buffer.v"
