@@ -13,6 +13,7 @@ test: $(BUILD)/obj/Vtb_ahb_regs
 	$(BUILD)/obj/Vtb_ahb_regs +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/obj/Vtb_ahb_regs: tb_ahb_regs.sv tb_reset_sync.sv $(RTL)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique \
 	  --top-module tb_ahb_regs --Mdir $(BUILD)/obj tb_ahb_regs.sv tb_reset_sync.sv $(RTL)
 

@@ -13,6 +13,7 @@ test: $(BUILD)/sim/Vfill_control_tb
 	$(BUILD)/sim/Vfill_control_tb
 
 $(BUILD)/sim/Vfill_control_tb: $(RTL) $(BENCH)
+	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-INITIALDLY \
 	  --top-module fill_control_tb --Mdir $(BUILD)/sim $(RTL) $(BENCH)
 

@@ -19,6 +19,7 @@ test: $(BUILD)/obj/Vtb_payload
 	$(BUILD)/obj/Vtb_payload +verilator+rand+reset+2 +verilator+seed+$(SEED)
 
 $(BUILD)/obj/Vtb_payload: tb_payload.sv $(RTL) $(BUILD)/cells.vlt
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal --x-initial unique --x-assign unique --top-module tb_payload --Mdir $(BUILD)/obj \
 	  $(BUILD)/cells.vlt tb_payload.sv $(RTL) $(CELLS)
 
