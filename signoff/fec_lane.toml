@@ -21,3 +21,38 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
+
+# PORT BUDGETS
+# The partition's own budgets, derived from the top's transport stages in the partition's
+# functional constraints.
+[[timing.port]]
+name = ["lane_data*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["fill_pop", "degrade", "realign_toggle", "dec_in_*", "dec_read_buffer", "dec_read_row*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["fill_valid", "fill_cw_start", "fill_sf_start", "fill_data*", "lane_locked", "lane_clock_lost", "overflow_event", "underflow_event", "dec_out_*", "dec_read_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
