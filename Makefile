@@ -205,7 +205,7 @@ ci-signoff:
 
 ci-flow: fec_lane-5_global_place fec_lane-check-5_global_place fec_lane-check-floorplan
 
-ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v
+ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v fec_lane-abstract
 	signoff run signoff/fec_lane.toml --early build/flow/fec_lane/5_global_place.def
 	signoff run signoff/santiam_fec.toml --early build/flow/santiam_fec/synth.v
 

@@ -21,3 +21,9 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fec_lane"
+lef = "build/flow/fec_lane/abstract/fec_lane.lef"
+gds = "build/flow/fec_lane/final.gds"
+lib = { slow = "build/flow/fec_lane/abstract/fec_lane_SS.lib", typical = "build/flow/fec_lane/abstract/fec_lane_TT.lib", fast = "build/flow/fec_lane/abstract/fec_lane_FF.lib" }
