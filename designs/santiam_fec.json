@@ -174,7 +174,8 @@
   "model": "model/santiam_model/decoder.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fec_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -520,11 +520,13 @@ effect from the next codeword that starts filling.
 Fill and alignment
 ~~~~~~~~~~~~~~~~~~
 
-The fill runs only while all 8 lanes are locked in the core's view. It pops
-each lane until a superframe start is at its head and holds it there. A
-lane that locks shows a superframe start first, so a lane locked before the
-others is held, not discarded. From the first lane to show a superframe
-start at its head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
+The fill runs only while all 8 lanes are locked in the core's view. Once
+the last lane is back, it keeps discarding for 32 cycles, so that every
+lane has passed the superframe start at which it locked, and then pops each
+lane until a superframe start is at its head and holds it there. The lanes
+therefore align at the second superframe start after the last one locks,
+about 0.5 us later. From the first lane to show a superframe start at its
+head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
 most, and writes 32 words per codeword into the next channel slot. At every
 32nd word all eight heads must carry the codeword start tag, and at every
 256th the superframe start tag, or the partial codeword is dropped and the
@@ -539,8 +541,7 @@ off. After a realign request the fill ignores the lanes for 16 cycles,
 until their lock has cleared in the core's view.
 
 While any lane is out, the fill pops and discards what the other lanes
-deliver, except a superframe start held within the window, so their
-buffers do not overflow, drops the partial codeword, and
+deliver, so their buffers do not overflow, drops the partial codeword, and
 realigns at the next common superframe start once all lanes are back. A
 codeword is handed to the sequencer only if all lanes stayed locked until 4
 cycles after its last word was popped.

@@ -50,7 +50,7 @@ CASES = [
          offsets=(2, 2, 5, 5, 8, 8, 11, 11), skews=(1, 0, 1, 0, 2, 0, 2, 0)),
     Case("degrade", 10, -60, 1.9, 104, degrade_mask=1 << 3, undegraded=True, corrected=False,
          offsets=(6, 0, 13, 3, 10, 14, 1, 7), skews=(0, 2, 1, 0, 1, 2, 0, 1)),
-    Case("skew", 10, -60, 1.6, 105,
+    Case("skew", 14, -60, 1.6, 105,
          offsets=(0, 5, 10, 15, 4, 9, 14, 3), skews=(0, 8, 3, 6, 1, 4, 7, 2)),
     Case("false_marker", 20, lane.codeword_first_word(0, 3) - 24, 0.0, 106,
          offsets=(5,) * LANES, repeated=True),

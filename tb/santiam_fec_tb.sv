@@ -115,6 +115,13 @@ module santiam_fec_tb;
 
   // RUN SETTINGS
   string test_name;
+  string run_case;
+  typedef enum int {
+    RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
+    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS
+  } run_type;
+  run_type selected_run = RUN_NONE;
+  run_type active_run = RUN_NONE;           // the run's own process starts when this is set
   string cases_root = "tests/cases";
   int    seed = 1;
   int    codeword_request = 0;              // +codewords=N overrides a run's count
@@ -149,22 +156,32 @@ module santiam_fec_tb;
   endfunction
 
   // REPORTING
+  localparam int ERROR_LIMIT = 10;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    if (errors >= 10) begin
+  endfunction
+
+  // The stop is taken here, not in fail, so that fail stays a short function at every call
+  initial begin
+    wait (errors >= ERROR_LIMIT);
+    if (!finished) begin
       $display("BENCH FAIL: stopping after %0d errors", errors);
       finished = 1;
       $finish;
     end
-  endfunction
+  end
 
   function automatic void note(string message);
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
   function automatic void finish_run();
+    if (finished)
+      return;
     finished = 1;
+    note($sformatf("run %s ends", test_name));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -296,22 +313,73 @@ module santiam_fec_tb;
                    test_name, seed, core_period, watchdog_ns));
     setup_done = 1'b1;
 
+    // Each run's case and settings, before the clocks start
     case (test_name)
-      "smoke":        run_smoke();
-      "noisy":        run_noisy();
-      "workload":     run_workload();
-      "reset_alone":  run_reset_alone();
-      "reset_min":    run_reset_min();
-      "degrade":      run_degrade();
-      "lane_loss":    run_lane_loss();
-      "skew":         run_skew();
-      "backpressure": run_backpressure();
-      "registers":    run_registers();
-      "false_marker": run_false_marker();
-      "weights":      run_weights();
-      default:        fail($sformatf("unknown run %s", test_name));
+      "smoke": begin
+        selected_run = RUN_SMOKE;
+        run_case = "smoke";
+      end
+      "workload": begin
+        selected_run = RUN_WORKLOAD;
+        run_case = "workload";
+      end
+      "noisy": begin
+        selected_run = RUN_NOISY;
+        run_case = "noisy";
+      end
+      "reset_alone": begin
+        selected_run = RUN_RESET_ALONE;
+        run_case = "workload";
+      end
+      "reset_min": begin
+        selected_run = RUN_RESET_MIN;
+        run_case = "degrade";
+        current_variant = 1;
+      end
+      "degrade": begin
+        selected_run = RUN_DEGRADE;
+        run_case = "degrade";
+      end
+      "lane_loss": begin
+        selected_run = RUN_LANE_LOSS;
+        run_case = "skew";
+      end
+      "skew": begin
+        selected_run = RUN_SKEW;
+        run_case = "skew";
+        set_lane_ppm(3800.0);
+      end
+      "backpressure": begin
+        selected_run = RUN_BACKPRESSURE;
+        run_case = "workload";
+        gap_allowance = 8;
+      end
+      "registers": begin
+        selected_run = RUN_REGISTERS;
+        run_case = "";
+      end
+      "false_marker": begin
+        selected_run = RUN_FALSE_MARKER;
+        run_case = "false_marker";
+        tolerate_misaligned = 1'b1;
+      end
+      "weights": begin
+        selected_run = RUN_WEIGHTS;
+        run_case = "weights";
+      end
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+
+    // The run's own process takes over once the block is out of reset
+    if (!finished) begin
+      if (run_case != "")
+        load_case(run_case);
+      bring_up(selected_run == RUN_RESET_MIN);
+      active_run = selected_run;
+    end
   end
 
   // WATCHDOG

@@ -99,57 +99,11 @@
     ahb_drive_slot();
   endtask
 
-  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
-    bit error;
-    ahb_align();
-    ahb_access(1'b0, address, HSIZE_WORD, '0, data, error);
-    if (error)
-      fail($sformatf("AHB: read of 0x%03h got ERROR", address));
-  endtask
-
-  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] unused;
-    bit error;
-    ahb_align();
-    ahb_access(1'b1, address, HSIZE_WORD, data, unused, error);
-    if (error)
-      fail($sformatf("AHB: write of 0x%03h got ERROR", address));
-  endtask
-
-  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    ahb_read(address, data);
-    if (data !== expected)
-      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, expected));
-  endtask
-
-  task automatic ahb_expect_masked(input logic [11:0] address, input logic [31:0] mask,
-                                   input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    ahb_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
-                     what, address, data, expected, mask));
-  endtask
-
-  // An access that must get the two-cycle ERROR response
-  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size,
-                                  input logic [31:0] wdata);
-    logic [31:0] unused;
-    bit error;
-    ahb_align();
-    ahb_access(write, address, size, wdata, unused, error);
-    if (!error)
-      fail($sformatf("AHB: %s of 0x%03h with hsize %0d got OKAY, expected ERROR",
-                     write ? string'("write") : string'("read"), address, size));
-  endtask
-
   // A write with a read of the same register in its data phase
-  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] data,
-                                     output logic [31:0] rdata);
+  task automatic ahb_back_to_back(input logic [11:0] address, input logic [31:0] data,
+                                  output logic [31:0] rdata);
     bit timed_out;
     bit error;
-    logic [31:0] unused;
     ahb_align();
     ahb_address_phase(1'b1, address, HSIZE_WORD);
     ahb_wait_hready(timed_out);
@@ -169,7 +123,7 @@
   endtask
 
   // A cycle that starts no access, so the next cycle is an OKAY without wait
-  task automatic ahb_non_access(input bit select, input logic [1:0] trans, input bit bus_ready,
+  task automatic ahb_idle_cycle(input bit select, input logic [1:0] trans, input bit bus_ready,
                                 input logic [11:0] address, input logic [31:0] data);
     ahb_align();
     ahb_hsel = select;
@@ -188,4 +142,144 @@
     if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
       fail("AHB: a cycle without a transfer was answered with a wait or an ERROR");
     ahb_drive_slot();
+  endtask
+
+  // REQUEST SERVER
+  // Every access of the runs goes through this one process, so the bus tasks are expanded once.
+  localparam int REQUEST_ACCESS       = 0;
+  localparam int REQUEST_BACK_TO_BACK = 1;
+  localparam int REQUEST_IDLE_CYCLE   = 2;
+
+  localparam int EXPECT_NOTHING      = 0;  // results only
+  localparam int EXPECT_OKAY         = 1;
+  localparam int EXPECT_VALUE        = 2;  // OKAY, and the data under the mask
+  localparam int EXPECT_ERROR        = 3;
+  localparam int EXPECT_FIRST_CYCLE  = 4;  // the value, in the first cycle after hresetn
+
+  bit          request_busy = 1'b0;
+  int          request_kind;
+  bit          request_align;               // start at the next hclk edge
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_wdata;
+  int          request_expect;
+  logic [31:0] request_mask;
+  logic [31:0] request_value;
+  string       request_what;
+  bit          request_select;
+  logic [1:0]  request_trans;
+  bit          request_bus_ready;
+  logic [31:0] response_data;
+  bit          response_error;
+
+  initial begin
+    logic [31:0] data;
+    bit error;
+    forever begin
+      wait (request_busy);
+      error = 1'b0;
+      data = '0;
+      case (request_kind)
+        REQUEST_BACK_TO_BACK:
+          ahb_back_to_back(request_address, request_wdata, data);
+        REQUEST_IDLE_CYCLE:
+          ahb_idle_cycle(request_select, request_trans, request_bus_ready, request_address, request_wdata);
+        default: begin
+          if (request_align)
+            ahb_align();
+          ahb_access(request_write, request_address, request_size, request_wdata, data, error);
+        end
+      endcase
+      response_data = data;
+      response_error = error;
+
+      case (request_expect)
+        EXPECT_OKAY, EXPECT_VALUE:
+          if (error)
+            fail($sformatf("AHB: %s of 0x%03h got ERROR",
+                           request_write ? string'("write") : string'("read"), request_address));
+        EXPECT_ERROR:
+          if (!error)
+            fail($sformatf("AHB: %s of 0x%03h with hsize %0d got OKAY, expected ERROR",
+                           request_write ? string'("write") : string'("read"), request_address, request_size));
+        EXPECT_FIRST_CYCLE:
+          if (error || data !== request_value)
+            fail($sformatf("%s: read of 0x%03h in the first cycle after hresetn gives 0x%08h%s, expected 0x%08h",
+                           request_what, request_address, data, error ? string'(" with ERROR") : string'(""),
+                           request_value));
+        default: ;
+      endcase
+      if (request_expect == EXPECT_VALUE && (data & request_mask) !== (request_value & request_mask)) begin
+        if (request_mask == '1)
+          fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h",
+                         request_what, request_address, data, request_value));
+        else
+          fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                         request_what, request_address, data, request_value, request_mask));
+      end
+      request_busy = 1'b0;
+    end
+  end
+
+  // Hands one access to the server and returns when it is done
+  task automatic ahb_request(input int kind, input bit align, input bit write, input logic [11:0] address,
+                             input logic [2:0] size, input logic [31:0] wdata, input int expect_kind,
+                             input logic [31:0] mask, input logic [31:0] value, input string what);
+    request_kind = kind;
+    request_align = align;
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_wdata = wdata;
+    request_expect = expect_kind;
+    request_mask = mask;
+    request_value = value;
+    request_what = what;
+    request_busy = 1'b1;
+    wait (!request_busy);
+  endtask
+
+  // REQUESTS
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_request(REQUEST_ACCESS, 1'b1, 1'b0, address, HSIZE_WORD, '0, EXPECT_OKAY, '0, '0, "");
+    data = response_data;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    ahb_request(REQUEST_ACCESS, 1'b1, 1'b1, address, HSIZE_WORD, data, EXPECT_OKAY, '0, '0, "");
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    ahb_request(REQUEST_ACCESS, 1'b1, 1'b0, address, HSIZE_WORD, '0, EXPECT_VALUE, '1, expected, what);
+  endtask
+
+  task automatic ahb_expect_masked(input logic [11:0] address, input logic [31:0] mask,
+                                   input logic [31:0] expected, input string what);
+    ahb_request(REQUEST_ACCESS, 1'b1, 1'b0, address, HSIZE_WORD, '0, EXPECT_VALUE, mask, expected, what);
+  endtask
+
+  // An access that must get the two-cycle ERROR response
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                  input logic [31:0] wdata);
+    ahb_request(REQUEST_ACCESS, 1'b1, write, address, size, wdata, EXPECT_ERROR, '0, '0, "");
+  endtask
+
+  // Starts in the current drive slot, which the caller has placed in the first cycle after hresetn
+  task automatic expect_first_cycle_read(logic [11:0] address, logic [31:0] expected, string what);
+    ahb_request(REQUEST_ACCESS, 1'b0, 1'b0, address, HSIZE_WORD, '0, EXPECT_FIRST_CYCLE, '0, expected, what);
+  endtask
+
+  task automatic ahb_write_then_read(input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] rdata);
+    ahb_request(REQUEST_BACK_TO_BACK, 1'b1, 1'b1, address, HSIZE_WORD, data, EXPECT_NOTHING, '0, '0, "");
+    rdata = response_data;
+  endtask
+
+  task automatic ahb_non_access(input bit select, input logic [1:0] trans, input bit bus_ready,
+                                input logic [11:0] address, input logic [31:0] data);
+    request_select = select;
+    request_trans = trans;
+    request_bus_ready = bus_ready;
+    ahb_request(REQUEST_IDLE_CYCLE, 1'b1, 1'b1, address, HSIZE_WORD, data, EXPECT_NOTHING, '0, '0, "");
   endtask

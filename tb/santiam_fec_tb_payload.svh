@@ -57,6 +57,8 @@
   longint      first_beat_cycle;            // the cycle in which the first beat was offered
   longint      offer_cycle;
   longint      previous_first_cycle;
+  longint      previous_last_cycle;         // the cycle that took the previous codeword's last beat
+  longint      due_floor;                   // earliest possible due time of the previous codeword
   bit          have_previous = 1'b0;
   bit          reset_cut = 1'b0;
   int          reset_edges = 0;
@@ -203,14 +205,24 @@
     codeword_times.push_back($realtime);
     if (beat_error)
       errored_times.push_back($realtime);
+    // A codeword offered in the cycle after the previous one's last beat may be late, and then only a
+    // bound on its due time is known. Any other first beat is offered exactly at its due time.
     if (have_previous && !reset_cut) begin
       longint interval = first_beat_cycle - previous_first_cycle;
-      if (interval < MIN_INTERVAL)
-        fail($sformatf("first beats of consecutive codewords offered only %0d cycles apart", interval));
+      if (first_beat_cycle < due_floor + MIN_INTERVAL)
+        fail($sformatf("first beat offered %0d cycles after the previous one and %0d cycles before its due time",
+                       interval, due_floor + MIN_INTERVAL - first_beat_cycle));
       if (measuring)
         intervals.push_back(interval);
+      if (first_beat_cycle <= previous_last_cycle + 1)
+        due_floor += MIN_INTERVAL;
+      else
+        due_floor = first_beat_cycle;
+    end else begin
+      due_floor = first_beat_cycle;
     end
     previous_first_cycle = first_beat_cycle;
+    previous_last_cycle = core_cycle;
     have_previous = 1'b1;
     reset_cut = 1'b0;
     classify_codeword();

@@ -109,15 +109,6 @@
     hresetn = 1'b1;
   endtask
 
-  task automatic expect_first_cycle_read(logic [11:0] address, logic [31:0] expected, string what);
-    logic [31:0] data;
-    bit error;
-    ahb_access(1'b0, address, HSIZE_WORD, '0, data, error);
-    if (error || data !== expected)
-      fail($sformatf("%s: read of 0x%03h in the first cycle after hresetn gives 0x%08h%s, expected 0x%08h",
-                     what, address, data, error ? string'(" with ERROR") : string'(""), expected));
-  endtask
-
   task automatic stop_lane_clock(int lane_number);
     lane_gate[lane_number] = 1'b0;
     #(lane_period[lane_number]);
@@ -223,9 +214,8 @@
   endtask
 
   // SMOKE
-  task automatic run_smoke();
-    load_case("smoke");
-    bring_up(1'b0);
+  initial begin
+    wait (active_run == RUN_SMOKE);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(requested(8), requested(8) * CODEWORD_NS, "smoke traffic");
@@ -234,24 +224,25 @@
     ahb_expect(REG_DROPPED, 32'h0, "smoke");
     ahb_expect(REG_REALIGNS, 32'h0, "smoke");
     check_counters("smoke");
-  endtask
+    finish_run();
+  end
 
   // NOISY
-  task automatic run_noisy();
-    load_case("noisy");
-    bring_up(1'b0);
+  initial begin
+    wait (active_run == RUN_NOISY);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(requested(16), requested(16) * CODEWORD_NS, "noisy traffic");
     ahb_expect(REG_LANE_FAULT, 32'h0, "noisy");
     check_counters("noisy");
-  endtask
+    finish_run();
+  end
 
   // WORKLOAD
-  task automatic run_workload();
-    int count = requested(40);
-    load_case("workload");
-    bring_up(1'b0);
+  initial begin
+    int count;
+    wait (active_run == RUN_WORKLOAD);
+    count = requested(40);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
 
@@ -266,17 +257,16 @@
     ahb_expect(REG_LANE_FAULT, 32'h0, "workload");
     ahb_expect(REG_DROPPED, 32'h0, "workload");
     check_counters("workload");
-  endtask
+    finish_run();
+  end
 
   // RESETS ALONE
-  task automatic run_reset_alone();
+  initial begin
     int lane_number;
     int earlier;
     real release_ns;
     logic [31:0] value;
-
-    load_case("workload");
-    bring_up(1'b0);
+    wait (active_run == RUN_RESET_ALONE);
     wait_codewords(3, FIRST_CODEWORD_NS, "traffic before the resets");
 
     // hresetn, with traffic running on
@@ -327,16 +317,16 @@
     check_lane_fault(32'h0, 32'h1 << (24 + lane_number), "lock-lost bit written with 1");
     ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after lane reset");
     wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after lane reset");
-  endtask
+    finish_run();
+  end
 
   // MINIMUM RESETS AND SWEEPS
-  task automatic run_reset_min();
-    localparam int HRESET_STEPS = 12;
-    localparam int CORE_STEPS = 16;
+  localparam int HRESET_STEPS = 12;
+  localparam int CORE_STEPS = 16;
+
+  initial begin
     logic [31:0] flags;
-    load_case("degrade");
-    current_variant = 1;
-    bring_up(1'b1);
+    wait (active_run == RUN_RESET_MIN);
     wait_codewords(3, FIRST_CODEWORD_NS, "traffic after minimum resets together");
     check_first_delivered();
 
@@ -382,14 +372,13 @@
     wait_codewords(requested(8), RESUME_NS + requested(8) * CODEWORD_NS, "traffic after core reset sweep");
     ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after core reset sweep");
     check_counters("after core reset sweep");
-  endtask
+    finish_run();
+  end
 
   // DEGRADE
-  task automatic run_degrade();
+  initial begin
     int written;
-    load_case("degrade");
-    current_variant = 0;
-    bring_up(1'b0);
+    wait (active_run == RUN_DEGRADE);
     ahb_write(REG_DEGRADE, 32'(case_degrade_mask));
     ahb_expect(REG_DEGRADE, 32'(case_degrade_mask), "degrade");
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
@@ -406,16 +395,16 @@
     else if (switch_matched - written > 7)
       fail($sformatf("%0d codewords still clamped after DEGRADE was cleared", switch_matched - written));
     check_counters("degrade");
-  endtask
+    finish_run();
+  end
 
   // LANE CLOCK LOSS
-  task automatic run_lane_loss();
+  initial begin
     int healthy;
     int latest;
     int earlier;
     logic [31:0] value;
-    load_case("skew");
-    bring_up(1'b0);
+    wait (active_run == RUN_LANE_LOSS);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     latest = latest_lane();
     healthy = (latest + 4) % LANES;
@@ -459,13 +448,12 @@
     check_lane_fault((32'h1 << (16 + latest)) | (32'h1 << (24 + latest)), 32'h0000_00FF, "after latest lane restart");
     ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after latest lane restart");
     wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after latest lane restart");
-  endtask
+    finish_run();
+  end
 
   // SKEW AND LANE CLOCK OFFSET
-  task automatic run_skew();
-    load_case("skew");
-    set_lane_ppm(3800.0);
-    bring_up(1'b0);
+  initial begin
+    wait (active_run == RUN_SKEW);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(7, 7 * CODEWORD_NS, "traffic at +3800 ppm");
@@ -475,15 +463,14 @@
     ahb_expect(REG_LANE_FAULT, 32'h0, "skew");
     ahb_expect(REG_REALIGNS, 32'h0, "skew");
     check_counters("skew");
-  endtask
+    finish_run();
+  end
 
   // PAYLOAD BACKPRESSURE
-  task automatic run_backpressure();
+  initial begin
     int gaps_before;
     logic [31:0] dropped;
-    load_case("workload");
-    gap_allowance = 8;
-    bring_up(1'b0);
+    wait (active_run == RUN_BACKPRESSURE);
     wait_codewords(2, FIRST_CODEWORD_NS, "first codewords");
 
     ready_percent = 85;
@@ -513,17 +500,17 @@
       fail($sformatf("DROPPED reads %0d, %0d codewords missing at the port", dropped, gaps_total));
     ahb_expect(REG_LANE_FAULT, 32'h0, "backpressure");
     check_counters("backpressure");
-  endtask
+    finish_run();
+  end
 
   // REGISTERS
-  task automatic run_registers();
+  initial begin
     logic [31:0] data;
-    bit error;
     logic [11:0] read_only [5] = '{REG_LANE_STATUS, REG_CODEWORDS, REG_ERRORED, REG_DROPPED, REG_REALIGNS};
     logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
     logic [11:0] misaligned_address [4] = '{12'h00D, 12'h00E, 12'h00F, 12'h001};
     logic [2:0]  wrong_size [4] = '{HSIZE_BYTE, HSIZE_HALF, HSIZE_DOUBLE, 3'b111};
-    bring_up(1'b0);
+    wait (active_run == RUN_REGISTERS);
     #(200.0);
 
     // reset values
@@ -621,20 +608,19 @@
 
     // a write in the first cycle after hresetn lands
     pulse_hreset(4);
-    ahb_access(1'b1, REG_WEIGHTS, HSIZE_WORD, 32'h0000_3111, data, error);
-    if (error)
+    ahb_request(REQUEST_ACCESS, 1'b0, 1'b1, REG_WEIGHTS, HSIZE_WORD, 32'h0000_3111, EXPECT_NOTHING, '0, '0, "");
+    if (response_error)
       fail("write in the first cycle after hresetn got ERROR");
     note($sformatf("write in the first cycle after hresetn took %0d wait states", ahb_waits));
     ahb_expect(REG_WEIGHTS, 32'h0000_3111, "write in the first cycle after hresetn");
     ahb_expect(REG_ID, ID_VALUE, "after hresetn");
-  endtask
+    finish_run();
+  end
 
   // FALSE MARKER
-  task automatic run_false_marker();
+  initial begin
     logic [31:0] realigns;
-    load_case("false_marker");
-    tolerate_misaligned = 1'b1;
-    bring_up(1'b0);
+    wait (active_run == RUN_FALSE_MARKER);
     wait_codewords(1, 12000.0, "first decodable codeword");
     tolerate_misaligned = 1'b0;
     note($sformatf("%0d errored codewords before the first match, at codeword %0d", misaligned, first_index));
@@ -645,12 +631,12 @@
     if (case_realign_requests > 0 && realigns == 0)
       fail("REALIGNS reads 0 after a false marker lock");
     check_counters("false marker");
-  endtask
+    finish_run();
+  end
 
   // WEIGHTS
-  task automatic run_weights();
-    load_case("weights");
-    bring_up(1'b0);
+  initial begin
+    wait (active_run == RUN_WEIGHTS);
     ahb_write(REG_WEIGHTS, case_weights);
     ahb_expect(REG_WEIGHTS, case_weights, "weights");
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
@@ -663,4 +649,5 @@
     ahb_expect(REG_WEIGHTS, case_weights, "WEIGHTS kept over a core reset");
     wait_codewords(requested(6), 1500.0 + requested(6) * CODEWORD_NS, "traffic after core reset");
     check_counters("weights");
-  endtask
+    finish_run();
+  end

@@ -36,9 +36,17 @@ module fakeregfile_128x64 (
   // READ PORT
   // The write pins are compared at the read edge, because both clocks are
   // one net wherever the macro is placed. Only a certain collision stops the
-  // simulation, so unknown pins before reset give unknown data instead.
+  // simulation, so unknown pins before reset give unknown data instead. The
+  // check starts at the first edge with both ports idle, which the design's
+  // reset gives, since the controls hold power-up values until then and a
+  // collision there only leaves the read data undefined.
+  reg idle_seen = 1'b0;
+
   always @(posedge rclk) begin
-    assert (!collision) else $error("fakeregfile_128x64 %m: read and write of address %0d at one edge", raddr_in);
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      idle_seen <= 1'b1;
+    end
+    assert (!(collision && idle_seen)) else $error("fakeregfile_128x64 %m: read and write of address %0d at one edge", raddr_in);
     if (ren_in !== 1'b0) begin
       if (ren_in !== 1'b1 || ^raddr_in === 1'bx || wen_in !== 1'b0 && address_match !== 1'b0) begin
         read_word <= {64{1'bx}};
