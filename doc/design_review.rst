@@ -41,8 +41,8 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - serious
      - Reset synchronizers of ``DFFASRHQNx1`` off the scan chains, asserting
        at once and releasing two edges after the clock runs.
-     - run ``lane_loss`` (lane reset with its clock stopped); scan shift
-       simulation
+     - run ``lane_loss`` (lane reset with its clock stopped); the scan
+       shift simulation is not written yet
    * - R4
      - A stopped lane clock leaves its lock at locked; the fill waits for it
        and the other seven buffers overflow 8 ns later, blaming the healthy
@@ -60,7 +60,7 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - ``pay_valid`` from a register cleared at the first edge after the
        reset asserts (see S5). Address phase in flip-flops without reset,
        with wait states until the logic is out of reset (see S4).
-     - runs ``reset_alone`` and ``ahb``
+     - runs ``reset_alone`` and ``registers``
    * - R6
      - Without a mux cell every mux bit is an AO22, and the rotators and
        loop registers alone come to about 17,900 cells, so the top cannot
@@ -124,7 +124,7 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - ``ahb_hreadyout`` is high while in reset; each capture records
        whether the logic was out of reset, and an access captured before
        the reset is discarded while one captured during the release waits.
-     - run ``ahb``
+     - run ``registers``
    * - S5
      - ``core_rst_n`` asserted alone in mid-traffic drops ``pay_valid``
        through a gate at an arbitrary time, for example 20 ps before the
