@@ -40,7 +40,9 @@ module fakeregfile_128x64 (
   // check starts at the first edge with both ports idle, which the design's
   // reset gives, since the controls hold power-up values until then and a
   // collision there only leaves the read data undefined.
-  reg idle_seen = 1'b0;
+  reg idle_seen;
+
+  initial idle_seen = 1'b0;
 
   always @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0) begin
