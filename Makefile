@@ -181,16 +181,34 @@ $(BUILD)/fec_lane/abstract.stamp: FORCE $(BUILD)/fec_lane/6_detail_place.odb flo
 fec_lane-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(ABSTRACT_DIR)/fec_lane.lef
 
 # TESTS
-# The model's self-test and case check, then every unit testbench.
+# The model's self-test and case check, then every unit testbench. The suites are
+# independent, so make runs them side by side.
+UNIT_SUITES := unit-model unit-chase unit-lane unit-fill unit-payload unit-ahb unit-top
+
 test: tools-check
+	$(MAKE) -j $(words $(UNIT_SUITES)) $(UNIT_SUITES)
+
+unit-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+
+unit-chase:
 	$(MAKE) -C tests/unit/chase_decoder test four-state
-	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' tests/unit/lane/run.sh
+
+unit-lane:
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' JOBS=2 tests/unit/lane/run.sh
+
+unit-fill:
 	$(MAKE) -C tests/unit/fill test
+
+unit-payload:
 	$(MAKE) -C tests/unit/payload test
+
+unit-ahb:
 	$(MAKE) -C tests/unit/ahb test
-	tests/unit/top/run.sh
+
+unit-top:
+	JOBS=6 tests/unit/top/run.sh
 
 # CI
 # The sign-off command's lock, design and bench groups, the partition through global placement
@@ -242,6 +260,6 @@ flow: fec_lane-place santiam_fec-place
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow clean-flow test ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+.PHONY: FORCE flow clean-flow test $(UNIT_SUITES) ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
   $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:
