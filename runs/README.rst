@@ -95,6 +95,11 @@ Open items
 ----------
 
 * No level has a clock tree, routing, GDS or a whole sign-off run yet.
+* ``signoff run --only mutants`` on santiam_fec fails before any mutant
+  is drawn: with no mutant on, every traffic run of the testbench on the
+  flattened RTL stops on the register-file model's collision check (first
+  at 1,475 ns, for example ``u_channel12`` address 4), while the testbench
+  passes on the RTL as written. Not diagnosed yet.
 * Hold is not repaired and the fast corner is not loaded in the flow.
 * The top places about 40,000 repair buffers on its long nets, which
   needs a look at layer assignment before routing.

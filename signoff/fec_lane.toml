@@ -56,3 +56,12 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# MUTANTS
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural model of the register-file macro, not design logic; its read/write collision check must run as written"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "behavioural model of the payload RAM macro, not design logic"

@@ -27,3 +27,12 @@ name = "fec_lane"
 lef = "build/flow/fec_lane/abstract/fec_lane.lef"
 gds = "build/flow/fec_lane/final.gds"
 lib = { slow = "build/flow/fec_lane/abstract/fec_lane_SS.lib", typical = "build/flow/fec_lane/abstract/fec_lane_TT.lib", fast = "build/flow/fec_lane/abstract/fec_lane_FF.lib" }
+
+# MUTANTS
+[[mutants.keep]]
+module = "fakeregfile_128x64"
+reason = "behavioural model of the register-file macro, not design logic; its read/write collision check must run as written"
+
+[[mutants.keep]]
+module = "fakeram7_128x64"
+reason = "behavioural model of the payload RAM macro, not design logic"

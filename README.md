@@ -57,6 +57,11 @@ Open:
   IR drop;
 * the scan shift simulation, flat timing and the project's other own
   checks;
+* mutants are not yet in CI: the sign-off command's mutant check fails
+  before drawing a mutant, because its run of the testbench on the RTL as
+  Yosys reads it (flattened) hits the register-file model's read/write
+  collision check at about 1,475 ns in every traffic run, while the same
+  testbench passes on the RTL as written; the cause is not found yet;
 * Verilator lets the second of two chained kit flip-flops take the first
   one's new value, so two reset-synchronizer unit tests fail there; they
   pass in the four-state simulator, which `make test` uses for them.
