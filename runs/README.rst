@@ -99,7 +99,14 @@ Open items
   is drawn: with no mutant on, every traffic run of the testbench on the
   flattened RTL stops on the register-file model's collision check (first
   at 1,475 ns, for example ``u_channel12`` address 4), while the testbench
-  passes on the RTL as written. Not diagnosed yet.
+  passes on the RTL as written. A flattened copy of the RTL (Yosys
+  read_slang, proc, flatten) reproduces it in Verilator: from 1,469 ns the
+  fill writes channel slot 0 (write addresses 3 to 5) while the sequencer
+  reads slot 0 (read addresses 0 to 14), so the fill there takes a slot
+  that is still being decoded, which the RTL as written never does. The
+  cause is not found yet; the clock-gated head register of each lane and
+  the lanes' first alignment (codeword 9 flattened against 17 as written)
+  are the first things to compare.
 * Hold is not repaired and the fast corner is not loaded in the flow.
 * The top places about 40,000 repair buffers on its long nets, which
   needs a look at layer assignment before routing.
