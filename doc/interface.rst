@@ -167,6 +167,30 @@ with ``ahb_hreadyout`` low until the register logic is out of reset, then
 completes normally, so an access in the first cycle after the reset ends
 succeeds.
 
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - scan_in, scan_out
+     - in, out
+     - 20
+     - chains ``2p`` and ``2p + 1`` are the core and lane chains of
+       ``u_lanep``, chains 16 to 18 the top's core chains and chain 19 its
+       hclk chain
+
+Scan is mux-D, so each chain shifts on the rising edge of its own clock.
+Shift mode holds every reset port high.
+
 Registers
 ---------
 
@@ -329,7 +353,10 @@ edge after they are driven. ``fill_pop`` is not registered.
 
 A head word shown with ``fill_valid`` is consumed by ``fill_pop`` at the
 next edge, and the following word appears one cycle after that, so a lane
-is popped at most every other cycle.
+is popped at most every other cycle. The first half-row captured at edge
+``E`` leaves its extrinsic values in the output register at edge ``E + 10``
+and the second half at ``E + 11``. A decision read captured at edge ``E``
+shows its row at edge ``E + 1``.
 
 Shared resources
 ----------------

@@ -546,307 +546,12 @@ realigns at the next common superframe start once all lanes are back. A
 codeword is handed to the sequencer only if all lanes stayed locked until 4
 cycles after its last word was popped.
 
-Registers
----------
+Ports and registers
+-------------------
 
-The AHB-Lite slave decodes a 4 KiB window. Every register is 32 bits and
-is accessed as a whole word: an access with ``ahb_hsize`` other than word
-or with ``ahb_haddr[1:0]`` not zero gets an ERROR response. Unmapped
-addresses read as 0 and ignore writes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - offset
-     - name
-     - access
-     - reset
-     - fields
-   * - 0x000
-     - ID
-     - RO
-     - 0x53464543
-     - identification
-   * - 0x004
-     - CONTROL
-     - RW
-     - 0x00000001
-     - bit 0 ENABLE: the fill starts new codewords only while set
-   * - 0x008
-     - DEGRADE
-     - RW
-     - 0x00000000
-     - bits 7:0, one degrade flag per lane
-   * - 0x00C
-     - WEIGHTS
-     - RW
-     - 0x00005432
-     - ALPHA1 bits 2:0, ALPHA2 bits 6:4, ALPHA3 bits 10:8, BETA bits 14:12
-   * - 0x010
-     - LANE_STATUS
-     - RO
-     - 0
-     - bits 7:0 locked in the core's view, bits 15:8 clock lost,
-       bit 16 fill aligned
-   * - 0x014
-     - LANE_FAULT
-     - W1C
-     - 0
-     - bits 7:0 overflow, 15:8 underflow, 23:16 clock lost, 31:24 lock lost;
-       a bit set by an event in the cycle in which a write clears it stays set
-   * - 0x018
-     - CODEWORDS
-     - RO
-     - 0
-     - codewords delivered (counted at ``pay_last``), wrapping
-   * - 0x01C
-     - ERRORED
-     - RO
-     - 0
-     - codewords delivered with ``pay_error``, wrapping
-   * - 0x020
-     - DROPPED
-     - RO
-     - 0
-     - codewords dropped for lack of a payload buffer, wrapping
-   * - 0x024
-     - REALIGNS
-     - RO
-     - 0
-     - realign requests sent to the lanes, wrapping
-
-Status registers are snapshots copied from the core clock, at most 40
-``hclk`` cycles old. The counters are kept in the core, so ``core_rst_n``
-clears them and ``hresetn`` does not. LANE_FAULT is cleared by ``hresetn``
-and by a write of 1; fault events not yet carried across the crossing
-survive ``hresetn`` in the core and appear after the release.
-
-AHB-Lite timing
-~~~~~~~~~~~~~~~
-
-Every access completes in its first data-phase cycle, except the ERROR
-response, which takes two. The address phase is captured in flip-flops
-without reset, together with a flag that says whether the interface was out
-of reset at the capture. While ``hresetn`` is low, ``ahb_hreadyout`` is
-high. An access captured before a reset is discarded; an access captured in
-the first cycles after the reset ends waits (``ahb_hreadyout`` low) until
-the logic is out of reset and then completes normally.
-
-Ports
------
-
-santiam_fec
-~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - clock
-     - function
-   * - core_clk, core_rst_n
-     - in
-     - 1
-     - 
-     - core clock and its reset
-   * - laneN_clk, laneN_rst_n (N 0 to 7)
-     - in
-     - 1
-     - 
-     - lane clock from the CDR and its reset
-   * - laneN_data
-     - in
-     - 64
-     - laneN_clk
-     - 16 soft values
-   * - hclk, hresetn
-     - in
-     - 1
-     - 
-     - AHB clock and reset
-   * - ahb_hsel, ahb_hwrite, ahb_hready
-     - in
-     - 1
-     - hclk
-     - AHB-Lite
-   * - ahb_haddr
-     - in
-     - 12
-     - hclk
-     - byte address
-   * - ahb_htrans
-     - in
-     - 2
-     - hclk
-     - 
-   * - ahb_hsize
-     - in
-     - 3
-     - hclk
-     - 
-   * - ahb_hwdata
-     - in
-     - 32
-     - hclk
-     - 
-   * - ahb_hrdata
-     - out
-     - 32
-     - hclk
-     - 
-   * - ahb_hreadyout, ahb_hresp
-     - out
-     - 1
-     - hclk
-     - 
-   * - pay_data
-     - out
-     - 64
-     - core_clk
-     - payload word
-   * - pay_valid, pay_last, pay_error
-     - out
-     - 1
-     - core_clk
-     - beat valid, last of 51 beats, codeword in error (all its beats)
-   * - pay_ready
-     - in
-     - 1
-     - core_clk
-     - 
-   * - scan_en
-     - in
-     - 1
-     - 
-     - scan shift enable, also the clock gates' test enable
-   * - scan_in, scan_out
-     - in, out
-     - 20
-     - 
-     - chains ``2p`` and ``2p + 1``: core and lane chains of ``u_lanep``;
-       16 to 18: top core chains; 19: top hclk chain
-
-fec_lane
-~~~~~~~~
-
-All signal pins are on the south edge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - clock
-     - function
-   * - core_clk, core_rst_n, lane_clk, lane_rst_n
-     - in
-     - 1
-     - 
-     - clocks and raw resets
-   * - lane_data
-     - in
-     - 64
-     - lane_clk
-     - lane bus
-   * - fill_pop
-     - in
-     - 1
-     - core_clk
-     - consume the head word
-   * - fill_valid, fill_cw_start, fill_sf_start
-     - out
-     - 1
-     - core_clk
-     - head word present and its tags
-   * - fill_data
-     - out
-     - 64
-     - core_clk
-     - head word, clamped
-   * - degrade
-     - in
-     - 1
-     - core_clk
-     - clamp the lane
-   * - realign_toggle
-     - in
-     - 1
-     - core_clk
-     - each change requests a realign
-   * - lane_locked, lane_clock_lost
-     - out
-     - 1
-     - core_clk
-     - lock in the core's view, clock loss
-   * - overflow_event, underflow_event
-     - out
-     - 1
-     - core_clk
-     - one-cycle pulses
-   * - dec_in_valid, dec_in_second
-     - in
-     - 1
-     - core_clk
-     - half-row present, second half (positions 32 to 63)
-   * - dec_in_channel, dec_in_extrinsic
-     - in
-     - 128
-     - core_clk
-     - 32 values, position ``j`` in bits ``4j + 3`` to ``4j``
-   * - dec_in_alpha, dec_in_beta
-     - in
-     - 3
-     - core_clk
-     - weights of this row or column
-   * - dec_in_last, dec_in_buffer
-     - in
-     - 1
-     - core_clk
-     - last half (write decisions), decision buffer half
-   * - dec_in_index
-     - in
-     - 3
-     - core_clk
-     - ``k``: the column ``p + 8k`` in the last half
-   * - dec_out_valid
-     - out
-     - 1
-     - core_clk
-     - extrinsic half-row present
-   * - dec_out_extrinsic
-     - out
-     - 128
-     - core_clk
-     - 32 extrinsic values
-   * - dec_read_buffer
-     - in
-     - 1
-     - core_clk
-     - decision half to read
-   * - dec_read_row
-     - in
-     - 6
-     - core_clk
-     - row to read
-   * - dec_read_data
-     - out
-     - 8
-     - core_clk
-     - bit ``i`` is column ``p + 8i`` of that row
-   * - scan_en, scan_in, scan_out
-     - in, in, out
-     - 1, 2, 2
-     - 
-     - chain 0 core_clk, chain 1 lane_clk
-
-The partition captures every ``dec_in_*`` and ``dec_read_*`` input in a port
-register. The first half-row captured at edge ``E`` leaves its extrinsic
-values in the output register at edge ``E + 10`` and the second half at
-``E + 11``. A read captured at edge ``E`` shows its row at edge ``E + 1``.
-``fill_pop`` is not registered: the head moves at the edge that samples it.
+The ports of both levels, the register map and the timing of each
+interface are given in the Santiam-FEC interface note, which is part of
+this specification.
 
 Floorplan
 ---------
