@@ -104,9 +104,11 @@ Open items
   fill writes channel slot 0 (write addresses 3 to 5) while the sequencer
   reads slot 0 (read addresses 0 to 14), so the fill there takes a slot
   that is still being decoded, which the RTL as written never does. The
-  cause is not found yet; the clock-gated head register of each lane and
-  the lanes' first alignment (codeword 9 flattened against 17 as written)
-  are the first things to compare.
+  cause is not found yet. Replacing the clock gate of each lane's head
+  register by an enable, in a scratch copy, did not change it, so that
+  gate is ruled out; the other clock-gated registers and the lanes' first
+  alignment (codeword 9 flattened against 17 as written) are the next
+  things to compare.
 * Hold is not repaired and the fast corner is not loaded in the flow.
 * The top places about 40,000 repair buffers on its long nets, which
   needs a look at layer assignment before routing.
