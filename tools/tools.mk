@@ -34,3 +34,10 @@ tools-check:
 # Four-state simulation of a bench: top, parameter overrides, then files and plusargs.
 simulate_four_state = $(SIMULATOR) sim --top $(1) $(addprefix -G ,$(2)) --timescale 1ns/1ps --seed 1 $(3)
 FOUR_STATE_SIM = $(SIMULATOR) sim
+
+# Four-state simulation of the lane unit benches, followed by the file of kit cell models.
+FOUR_STATE_SIM_WITH_CELLS = $(SIMULATOR) sim --timescale 1ns/1ps -v
+
+# Four-state simulation with the kit's cell models, whose timing blocks are left out: top,
+# parameter overrides, then files and plusargs.
+simulate_with_cells = $(call simulate_four_state,$(1),$(2),-nospecify $(3))
