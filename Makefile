@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SUFFIXES:
+.SECONDEXPANSION:
 
 PROJECT_DIR := $(CURDIR)
 BUILD := $(PROJECT_DIR)/build/flow
@@ -45,6 +46,7 @@ SANTIAM_FEC_RTL := $(filter-out rtl/macros/%,$(wildcard rtl/*.v))
 fec_lane_RTL := $(FEC_LANE_RTL)
 fec_lane_BLACKBOX :=
 fec_lane_LIBS_SS := $(call liberty,SS)
+fec_lane_LIBS_FF := $(call liberty,FF)
 fec_lane_MACRO_LEFS :=
 fec_lane_UNITS := lane_framer lane_elastic_buffer lane_clamp chase_decoder decision_buffer
 
@@ -53,14 +55,16 @@ ABSTRACT_DIR := $(BUILD)/fec_lane/abstract
 santiam_fec_RTL := $(SANTIAM_FEC_RTL)
 santiam_fec_BLACKBOX := fec_lane
 santiam_fec_LIBS_SS := $(call liberty,SS) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_SS.lib
+santiam_fec_LIBS_FF := $(call liberty,FF) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_FF.lib
 santiam_fec_MACRO_LEFS := $(SRAM_LEFS) $(ABSTRACT_DIR)/fec_lane.lef
 santiam_fec_SYNTH_LIBS := $(call liberty,SS) $(SRAM_LIBS)
-santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib
+santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib $(ABSTRACT_DIR)/fec_lane_FF.lib
 santiam_fec_UNITS := bank_array fill_control iteration_sequencer read_rotator write_rotator payload_writer \
   payload_output ahb_regs
 
 BLOCKS := fec_lane santiam_fec
-STAGES := 1_floorplan 2_pdn 3_scan_swap 4_scan_stitch 5_global_place 6_detail_place 7_cts
+STAGES := 1_floorplan 2_pdn 3_scan_swap 4_scan_stitch 5_global_place 6_detail_place 7_cts 8_global_route \
+  9_detail_route final
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a step's inputs and its settings, and is rewritten only when
@@ -74,7 +78,7 @@ endef
 # The environment of every layout step of block $(1).
 layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
   THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
-  LIBERTY='$($(1)_LIBS_SS)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+  LIBERTY='$($(1)_LIBS_SS)' LIBERTY_FF='$($(1)_LIBS_FF)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
   SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc
 
 # Runs a step with its log and wall time.
@@ -138,7 +142,10 @@ $(call stage_rules,$(1),3_scan_swap,flow/common/scan_swap.tcl,$(BUILD)/$(1)/2_pd
 $(call stage_rules,$(1),4_scan_stitch,flow/common/scan_stitch.tcl,$(BUILD)/$(1)/3_scan_swap.odb,flow/common/scan.tcl)
 $(call stage_rules,$(1),5_global_place,flow/common/global_place.tcl,$(BUILD)/$(1)/4_scan_stitch.odb)
 $(call stage_rules,$(1),6_detail_place,flow/common/detail_place.tcl,$(BUILD)/$(1)/5_global_place.odb)
-$(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb)
+$(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb,flow/$(1)/clock.tcl)
+$(call stage_rules,$(1),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(1)/7_cts.odb)
+$(call stage_rules,$(1),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(1)/8_global_route.odb)
+$(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/9_detail_route.odb)
 
 # A shell line with the environment of the layout steps, for running a script by hand.
 $(1)-env:
@@ -164,19 +171,42 @@ endef
 $(eval $(call block_rules,fec_lane))
 $(eval $(call block_rules,santiam_fec))
 
+# GDS
+# The routed DEF is streamed out by KLayout with the cells' own layouts merged in. The
+# SRAMs have no layout in the kit and stay empty cells; the partition's is its own GDS.
+KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+fec_lane_GDS := $(CELL_GDS)
+santiam_fec_GDS := $(CELL_GDS) $(BUILD)/fec_lane/final.gds
+
+$(BUILD)/%/klayout.lyt:
+	mkdir -p $(dir $@)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --reference-dir $(dir $@)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt flow/common/gds_merge.py $$($$*_GDS)
+	$(call run_logged,$*,gds,klayout -zz -r flow/common/gds_merge.py -rd tech=$(BUILD)/$*/klayout.lyt \
+	  -rd def_file=$(BUILD)/$*/final.def -rd top=$* -rd cells='$($*_GDS)' -rd empty='fake.*' -rd out=$@)
+
 # PARTITION ABSTRACT
-# The top places fec_lane from the LEF and timing views of its placed layout. Each corner is
+# The top places fec_lane from the LEF and timing views of its routed layout. Each corner is
 # written in a session of its own, from the constraints without the driving cells.
 ABSTRACT_CORNERS := SS TT FF
 
 $(ABSTRACT_DIR)/fec_lane_%.lib: $(BUILD)/fec_lane/abstract.stamp
-	$(call run_logged,fec_lane,abstract_$*,$(call layout_env,fec_lane) CORNER=$* LIBERTY='$(call liberty,$*)' \
+	$(call run_logged,fec_lane,abstract_$*,$(call layout_env,fec_lane) CORNER=$* LIBERTY='$(call liberty,$*)' ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  ABSTRACT_DIR=$(ABSTRACT_DIR) $(route) flow/common/abstract.tcl)
 
 $(ABSTRACT_DIR)/fec_lane.lef: $(ABSTRACT_DIR)/fec_lane_SS.lib
 
-$(BUILD)/fec_lane/abstract.stamp: FORCE $(BUILD)/fec_lane/6_detail_place.odb flow/common/abstract.tcl constraints/fec_lane.func.sdc
-	$(call stamp,$@,$(VT_FLAVORS) $(ROUTER_VERSION),$(BUILD)/fec_lane/6_detail_place.odb flow/common/abstract.tcl constraints/fec_lane.func.sdc)
+# CI's early check of the top takes the views of the placed partition (ABSTRACT_STAGE=6_detail_place).
+ABSTRACT_STAGE := final
+ABSTRACT_SOURCE := $(BUILD)/fec_lane/$(ABSTRACT_STAGE).odb $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/fec_lane/final.spef)
+
+$(BUILD)/fec_lane/final.spef: $(BUILD)/fec_lane/final.odb
+
+$(BUILD)/fec_lane/abstract.stamp: FORCE $(ABSTRACT_SOURCE) flow/common/abstract.tcl constraints/fec_lane.func.sdc
+	$(call stamp,$@,$(VT_FLAVORS) $(ROUTER_VERSION) $(ABSTRACT_STAGE),$(ABSTRACT_SOURCE) flow/common/abstract.tcl constraints/fec_lane.func.sdc)
 
 fec_lane-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(ABSTRACT_DIR)/fec_lane.lef
 
@@ -196,7 +226,7 @@ unit-chase:
 	$(MAKE) -C tests/unit/chase_decoder test four-state
 
 unit-lane:
-	FOUR_STATE_SIM='$(FOUR_STATE_SIM)' JOBS=2 tests/unit/lane/run.sh
+	FOUR_STATE_SIM='$(FOUR_STATE_SIM_WITH_CELLS)' JOBS=2 tests/unit/lane/run.sh
 
 unit-fill:
 	$(MAKE) -C tests/unit/fill test
@@ -223,7 +253,8 @@ ci-signoff:
 
 ci-flow: fec_lane-5_global_place fec_lane-check-5_global_place fec_lane-check-floorplan
 
-ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v fec_lane-abstract
+ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v
+	$(MAKE) fec_lane-abstract ABSTRACT_STAGE=6_detail_place
 	signoff run signoff/fec_lane.toml --early build/flow/fec_lane/5_global_place.def
 	signoff run signoff/santiam_fec.toml --early build/flow/santiam_fec/synth.v
 
@@ -255,11 +286,43 @@ doc/images/santiam_fec.png: $(BUILD)/santiam_fec/6_detail_place.odb flow/common/
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
 
 # LEVELS
-flow: fec_lane-place santiam_fec-place
+# Both levels to GDS, the partition first, since the top places it from its views.
+flow: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds) fec_lane-abstract
+
+# SIGN-OFF
+# Every level from this checkout to GDS, then the sign-off command on each level and the
+# project's own checks. Each of them runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_JOBS := 8
+
+signoff: flow
+	status=0; \
+	for block in $(BLOCKS); do \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) -k own-layout-checks sim-checks || status=1; \
+	exit $$status
+
+# HAND-OFF
+# The views that chip integration takes: GDS, LEF, Liberty by corner, netlist, SPEF and the
+# constraints of both modes.
+HANDOFF := $(PROJECT_DIR)/build/handoff
+
+handoff: flow
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/fec_lane $(HANDOFF)/santiam_fec
+	cp $(BUILD)/fec_lane/final.gds $(BUILD)/fec_lane/final.v $(BUILD)/fec_lane/final.spef $(HANDOFF)/fec_lane/
+	cp $(ABSTRACT_DIR)/fec_lane.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(HANDOFF)/fec_lane/
+	cp constraints/fec_lane.*.sdc $(HANDOFF)/fec_lane/
+	cp $(BUILD)/santiam_fec/final.gds $(BUILD)/santiam_fec/final.v $(BUILD)/santiam_fec/final.spef $(HANDOFF)/santiam_fec/
+	cp constraints/santiam_fec.*.sdc $(HANDOFF)/santiam_fec/
 
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow clean-flow test $(UNIT_SUITES) ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
   $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:
+
+include scripts/simulation.mk
+include scripts/layout_checks.mk

@@ -57,11 +57,38 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
-# MUTANTS
-[[mutants.keep]]
-module = "fakeregfile_128x64"
-reason = "behavioural model of the register-file macro, not design logic; its read/write collision check must run as written"
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and the chains stitched after the floorplan, so synthesis has neither"
 
-[[mutants.keep]]
-module = "fakeram7_128x64"
-reason = "behavioural model of the payload RAM macro, not design logic"
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["realign_port", "u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_elastic_buffer.overflow_toggle", "u_framer.locked"]
+reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle and the lock flag into the core clock, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_elastic_buffer.g_entry[*].word"]
+to = ["u_clamp.head"]
+reason = "elastic buffer words, read into the head register only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+reason = "raw core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane_rst_n"]
+to = ["u_lane_reset_sync.u_first", "u_lane_reset_sync.u_second"]
+reason = "raw lane reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_second"]
+reason = "the core reset also clears the lane side of the elastic buffer, through a synchronizer of the lane clock"

@@ -1,5 +1,9 @@
+# Views are written from the routed layout. An early check may take them from the placed
+# one instead, before the partition is routed.
+set stage $::env(ABSTRACT_STAGE)
+set ::clock_tree_built [expr {$stage eq "final"}]
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-read_db $flow_dir/6_detail_place.odb
+read_db $flow_dir/$stage.odb
 
 # CONSTRAINTS
 # The model counts a port's driving cell into every arc from it, so the views are written
@@ -20,7 +24,12 @@ close $channel
 read_constraints $sdc
 
 # TIMING VIEW
-estimate_parasitics -placement
+# One corner is loaded in this session, so the view holds that corner's delays alone.
+if {$stage eq "final"} {
+  read_spef $flow_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name fec_lane_$corner -cell_name fec_lane $abstract_dir/fec_lane_$corner.lib
 
 # LEF VIEW

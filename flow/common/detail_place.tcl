@@ -1,9 +1,19 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 load_stage 5_global_place
 
+# Density limits steer global placement only. They are taken off here, since the placement
+# check counts the taps under them as blocked.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # REPAIR
 # scan_en is held by case analysis in functional mode, so it gets its buffer tree only when
 # repair takes in the ports under case analysis.
+# Every port that switches gets a buffer of its own, so the outside sees one known cell.
+buffer_ports
 estimate_parasitics -placement
 repair_design -case_ports
 

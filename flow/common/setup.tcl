@@ -6,9 +6,20 @@ set project_dir $::env(PROJECT_DIR)
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
-# Timing is at SS until the clock tree, where the fast corner joins for hold.
-foreach lib $::env(LIBERTY) {
-  read_liberty $lib
+# Timing is at SS until the clock tree. A stage that repairs hold sets fast_corner before it
+# sources this file, and the fast corner is then loaded beside the slow one.
+if {[info exists ::fast_corner] && $::fast_corner} {
+  define_corners SS FF
+  foreach lib $::env(LIBERTY) {
+    read_liberty -corner SS $lib
+  }
+  foreach lib $::env(LIBERTY_FF) {
+    read_liberty -corner FF $lib
+  }
+} else {
+  foreach lib $::env(LIBERTY) {
+    read_liberty $lib
+  }
 }
 
 # BLOCK SETTINGS
@@ -29,17 +40,34 @@ proc load_stage {name} {
 # A warning while the constraints are read means that one of them matched nothing or did
 # nothing, so it stops the stage.
 proc read_constraints {{sdc ""}} {
-  if {$sdc eq ""} {
+  set flow_constraints [expr {$sdc eq ""}]
+  if {$flow_constraints} {
     set sdc $::env(SDC_FUNC)
   }
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
   set faults [regexp -all -inline -line {^\[(?:WARNING|ERROR) [^\]]+\].*$} $messages]
+  # The fast library's XOR and XNOR cells lack one arc group that the slow library has. The
+  # timer reports it when the constraints first build the graph, and it is no fault of theirs.
+  set faults [lsearch -all -inline -not $faults {\[WARNING STA-1122\]*}]
   if {[llength $faults]} {
     error "[llength $faults] faults in [file tail $sdc]:\n[join $faults \n]"
   }
   source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  if {[info exists ::signal_wire_layers]} {
+    set_wire_rc -signal -layers $::signal_wire_layers
+  }
   set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_cells
+
+  # The flow times scan_en too, which functional mode holds at 0, so that hold is also
+  # repaired on the paths that only shift mode uses. Their setup is judged in shift mode,
+  # at its 10 ns period, so it is not held to the functional clock here.
+  if {$flow_constraints} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+  }
 }
 
 proc save_stage {name} {
@@ -54,4 +82,19 @@ proc scan_twin {master_name} {
     return SDFHx${size}_ASAP7_75t_$flavor
   }
   return ""
+}
+
+# Setup and hold paths of a stage, and its summary figures, worst over the loaded corners.
+proc stage_reports {name} {
+  set reports $::flow_dir/reports
+  file mkdir $reports
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/${name}_hold.rpt
+  set summary $reports/${name}_summary.rpt
+  report_worst_slack -max -digits 1 > $summary
+  report_tns -max -digits 1 >> $summary
+  report_worst_slack -min -digits 1 >> $summary
+  report_tns -min -digits 1 >> $summary
+  report_design_area >> $summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary
 }

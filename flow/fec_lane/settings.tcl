@@ -51,6 +51,11 @@ set macro_halo 0
 set min_routing_layer M2
 set max_routing_layer M6
 
+# Share of each layer's tracks that global routing leaves for pin access and rails.
+set route_adjustment_m2 0.5
+set route_adjustment_m3 0.3
+set route_adjustment_upper 0.15
+
 # POWER GRID
 set strap_layer M5
 set strap_width 0.12
@@ -61,10 +66,27 @@ set upper_strap_pitch 10.8
 
 # PLACEMENT
 set place_density 0.70
+set global_place_options {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
 # CLOCK TREE
-set clock_max_skew 60                   ;# ps, within the 100 ps skew target
+# Clock wires are estimated on M5, where most of their wire lies. The platform's average
+# clock wire is more resistive than M5, and would size the tree for wires never drawn.
+set clock_wire_layer M5
+set clock_max_skew 40                   ;# ps, within the 100 ps skew target and the port window
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# HOLD
+# Repair aims 10 ps past the hold limit, because timing across the hierarchy reads hold
+# inside a partition a few ps worse than the partition alone.
+set hold_margin 10                      ;# ps
+# The delay cells of 20 to 60 ps, which the fractional-drive pattern above bars, pay hold
+# with a quarter of the cells that plain buffers take.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SCAN
 # Clock, scan input and scan output of each chain, in chain order.

@@ -42,7 +42,8 @@ proc place_fixed {name x y orientation} {
   if {$inst eq "NULL"} {
     error "no macro $name"
   }
-  place_macro -macro_name $name -location [list [on_sites $x] [on_rows $y]] -orientation $orientation -exact
+  # Without -exact the macro is moved onto the routing tracks, so that its pins can be reached.
+  place_macro -macro_name $name -location [list [on_sites $x] [on_rows $y]] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
@@ -50,7 +51,8 @@ proc place_fixed {name x y orientation} {
 # The west arm's rows stand on the corner region, and the south arm's row hangs from the
 # notch's south face, with the corridor under it.
 set column_pitch [expr {$partition_width + $partition_channel}]
-set row_pitch [expr {$partition_height + $partition_channel}]
+# Channels are whole rows and sites no wider than the specification's 12 um.
+set row_pitch [expr {$partition_height + floor($partition_channel / $row_height + 1e-6) * $row_height}]
 set west_x [expr {$core_space + $arm_margin}]
 foreach {column row name} $west_arm {
   place_fixed $name [expr {$west_x + $column * $column_pitch}] [expr {$corner_height + $row * $row_pitch}] R0
@@ -62,9 +64,31 @@ foreach name $south_arm {
   set south_x [expr {$south_x + $column_pitch}]
 }
 
+# CHANNELS
+# The channels between neighbouring partitions of a row carry the wires to the upper row and
+# along the south arm. Cells placed there would pull those wires into the channel instead
+# of over the partitions on M7, so the channels are kept free of cells.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set channels {}
+proc block_channel {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $::dbu)}}]
+  odb::dbBlockage_create $block {*}$box
+  lappend ::channels $box
+}
+foreach row {0 1} {
+  set y [expr {$corner_height + $row * $row_pitch}]
+  for {set column 1} {$column < 3} {incr column} {
+    set x [expr {$west_x + $column * $column_pitch - $partition_channel}]
+    block_channel $x $y [expr {$x + $partition_channel}] [expr {$y + $partition_height}]
+  }
+}
+set x [expr {$corner_width + $payload_strip + $partition_width}]
+block_channel $x $south_y [expr {$x + $partition_channel}] [expr {$south_y + $partition_height}]
+
 # BANKS
-# Banks fill the columns from the west, three to a column, channel bank b next to extrinsic
-# bank b.
+# Banks fill the columns from the west, two to a column, channel bank b next to extrinsic
+# bank b. The block is centred in the corner region.
 set banks {}
 for {set bank 0} {$bank < 16} {incr bank} {
   lappend banks u_bank_array.u_channel$bank.u_memory u_bank_array.u_extrinsic$bank.u_memory
@@ -72,24 +96,38 @@ for {set bank 0} {$bank < 16} {incr bank} {
 set columns [expr {int(ceil(double([llength $banks]) / $bank_rows))}]
 set pairs [expr {($columns + 1) / 2}]
 set pair_pitch [expr {2 * $bank_width + $bank_channel + $bank_gap}]
-set bank_x [expr {$inner_x - $bank_margin - $pairs * $pair_pitch + $bank_gap}]
+set block_width [expr {$pairs * $pair_pitch - $bank_gap}]
+set bank_x [expr {($core_space + $inner_x - $block_width) / 2}]
 if {$bank_x < $core_space} {
-  error "the bank block is [expr {$pairs * $pair_pitch - $bank_gap}] um wide, wider than the corner region"
+  error "the bank block is $block_width um wide, wider than the corner region"
 }
 set index 0
 foreach bank $banks {
   set column [expr {$index / $bank_rows}]
   set row [expr {$index % $bank_rows}]
   set x [expr {$bank_x + ($column / 2) * $pair_pitch + ($column % 2) * ($bank_width + $bank_channel)}]
-  set y [expr {$corner_height - $bank_top_gap - ($row + 1) * $bank_height - $row * 2 * $row_height}]
+  set y [expr {$core_space + $bank_bottom_gap + $row * ($bank_height + 2 * $row_height)}]
   place_fixed $bank $x $y [expr {$column % 2 ? "R0" : "MY"}]
   incr index
+}
+
+# The channel of each pair holds the bank's own registers and the tie-offs at its pins, but
+# not the rotators. Rotator cells placed there pull their wires east and west over the
+# banks, where M6 alone runs that way, so the channels are held to a low density and the
+# rotators sit in the rows above the banks.
+set bank_top [expr {$core_space + $bank_bottom_gap + $bank_rows * $bank_height + ($bank_rows - 1) * 2 * $row_height}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set x [expr {$bank_x + $pair * $pair_pitch + $bank_width}]
+  set box [lmap value [list $x [expr {$core_space + $bank_bottom_gap}] [expr {$x + $bank_channel}] $bank_top] {
+    expr {round($value * $dbu)}
+  }]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$box]
+  $blockage setMaxDensity $bank_channel_density
 }
 
 # PAYLOAD BUFFERS
 # Both buffers stand in the payload strip at the notch's inner corner, pins to the west.
 set payload_master [[ord::get_db] findMaster fakeram7_128x64]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set payload_width [expr {double([$payload_master getWidth]) / $dbu}]
 set payload_height [expr {double([$payload_master getHeight]) / $dbu}]
 set payload_x [expr {$corner_width + ($payload_strip - $payload_width) / 2}]
@@ -101,6 +139,19 @@ place_fixed u_payload_output.u_payload_ram1.u_memory $payload_x [expr {$payload_
 # Rows are cut around every macro with its keep-out, and pieces too short for a tap go.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The short rows left in the channels get no taps or end caps, since nothing may be placed there.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R"} continue
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
 
 # PINS
 # Each lane bus comes up under its partition: lanes 2c and 2c+1 share column c of the west

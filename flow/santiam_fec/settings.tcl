@@ -1,7 +1,11 @@
 # FLOORPLAN
 set core_space 1.08                     ;# four rows on every side
 set partition_channel 12.0              ;# between neighbouring partitions
-set corridor_height 38.0                ;# south arm, under u_lane6 and u_lane7
+# The corner region is as tall as the south arm, corridor and partition. Its rows above the
+# banks carry the rotators' east-west wires, and global routing of the first layouts needed
+# about 4,300 tracks across the corner region against 3,500 with a 38 um corridor, so the
+# corridor, and with it the corner region, is 20 um taller.
+set corridor_height 58.0                ;# south arm, under u_lane6 and u_lane7
 set payload_strip 24.0                  ;# south arm, between the corner region and u_lane6
 set arm_margin 2.0                      ;# from a partition to the core's edge
 set macro_halo 2.0
@@ -51,18 +55,20 @@ proc pin_face {side} {
 }
 
 # BANKS
-# The 32 banks stand in columns of three, in pairs of columns that face each other across a
-# logic channel, so the pins of every bank open onto rotator logic. A bank's pins are on its
-# west edge, so the west column of a pair is mirrored. The block sits against the east side
-# of the corner region, between the west arm above and the south arm to the east, and keeps
-# the rotator's spread, and so its wires, as small as the banks allow.
+# The 32 banks stand in two rows along the south edge of the corner region, in pairs of
+# columns that face each other across a logic channel, so the pins of every bank open onto
+# the read and write registers. A bank's pins are on its west edge, so the west column of a
+# pair is mirrored. The banks block M1 to M4, which leaves only M6 for wires that run east
+# and west over them, while the rotators move most of their 2,048 bits that way. The rows
+# north of the banks, under the west arm, are therefore kept free of macros for the
+# rotators, where M2, M4 and M6 all run east and west.
 set bank_width 8.36
 set bank_height 33.6
-set bank_rows 3
-set bank_channel 13.0                   ;# logic between the two columns of a pair
+set bank_rows 2
+set bank_channel 17.0                   ;# logic between the two columns of a pair
+set bank_channel_density 25            ;# percent of the channel that cells may fill
 set bank_gap 3.0                        ;# between the backs of neighbouring pairs
-set bank_margin 3.0                     ;# from the corner region's east core edge
-set bank_top_gap 4.0                    ;# under the lower row of the west arm
+set bank_bottom_gap 10.0                ;# over the south edge, for the lane buses and their hold cells
 
 # PINS
 proc bus {name first last} {
@@ -104,6 +110,17 @@ set macro_orientations {
 set min_routing_layer M2
 set max_routing_layer M7
 
+# Share of each layer's tracks that global routing leaves for pin access and rails.
+set route_adjustment_m2 0.35
+set route_adjustment_m3 0.3
+set route_adjustment_upper 0.15
+
+# The top's signal wires are mostly the transport between the banks and the partitions,
+# hundreds of um long, which global routing puts on M5 to M7 by their resistance. They are
+# estimated on M5 and M6 from the start, because the platform's average wire, closer to M2
+# and M3, buffers every one of them several times over before routing.
+set signal_wire_layers {M5 M6}
+
 # POWER GRID
 set strap_layer M5
 set strap_width 0.12
@@ -116,11 +133,34 @@ set top_strap_width 0.416
 set top_strap_pitch 21.6
 
 # PLACEMENT
-set place_density 0.70
+# The top's cells fill a tenth of its core, and at the usual density they gather around the
+# banks in heaps that no routing can serve, so they are spread thinner.
+set place_density 0.35
+# Timing-driven placement keeps the buffers of its own repairs, which on the top's long
+# wires made up most of its cells and crowded M2 around the banks. Buffering is left to
+# the repairs after placement, which see the final places.
+set global_place_options {-keep_resize_below_overflow 0}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
 # CLOCK TREE
-set clock_max_skew 60                   ;# ps, within the 100 ps skew target
+# Clock wires are estimated on M5, where most of their wire lies. The platform's average
+# clock wire is more resistive than M5, and would size the tree for wires never drawn.
+set clock_wire_layer M5
+set clock_max_skew 40                   ;# ps, within the 100 ps skew target and the port window
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# HOLD
+# Repair aims 10 ps past the hold limit, because timing across the hierarchy reads hold
+# inside a partition a few ps worse than the partition alone.
+set hold_margin 10                      ;# ps
+# The delay cells of 20 to 60 ps, which the fractional-drive pattern above bars, pay hold
+# with a quarter of the cells that plain buffers take.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SCAN
 # Chains 2p and 2p+1 run through u_lanep. The top's own core flip-flops share chains 16 to 18

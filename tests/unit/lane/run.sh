@@ -97,7 +97,7 @@ else
     local name=$1
     shift
     local log=$build/$name.four_state.log
-    $FOUR_STATE_SIM --timescale 1ns/1ps -v "${cells#$repo/}" "$@" > "$log" 2>&1
+    $FOUR_STATE_SIM "${cells#$repo/}" "$@" > "$log" 2>&1
     local code=$?
     local summary
     summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)

@@ -1,0 +1,33 @@
+set fast_corner 1
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+load_stage 7_cts
+
+# GLOBAL ROUTE
+# The lower layers lose part of their tracks to pin access and the supply rails, so the
+# router is told to leave them that room.
+set_global_routing_layer_adjustment M2 $route_adjustment_m2
+set_global_routing_layer_adjustment M3 $route_adjustment_m3
+set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+file mkdir $flow_dir/reports
+global_route -congestion_report_file $flow_dir/reports/8_congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+# Wires are now priced by the layers of their routes.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# The repairs moved cells, so their nets are placed and routed again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/8_congestion_final.rpt
+check_placement -verbose
+
+save_stage 8_global_route
+
+# REPORTS
+estimate_parasitics -global_routing
+stage_reports 8_global_route
