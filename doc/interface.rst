@@ -293,14 +293,18 @@ edge after they are driven. ``fill_pop`` is not registered.
      - in
      - 1
      - consume the head word
-   * - fill_valid, fill_cw_start, fill_sf_start
+   * - fill_valid
      - out
      - 1
-     - head word present, its codeword and superframe start tags
+     - head word present
+   * - fill_cw_start, fill_sf_start
+     - out
+     - 1
+     - codeword and superframe start tags of the head word, defined only while ``fill_valid`` is high
    * - fill_data
      - out
      - 64
-     - head word, clamped when ``degrade`` is set
+     - head word, clamped when ``degrade`` is set, defined only while ``fill_valid`` is high
    * - degrade
      - in
      - 1

@@ -9,6 +9,8 @@ module fec_bank (
   input  [63:0] write_data
 );
 
+  // Every write is of a whole word. The mask follows the write enable rather than a constant,
+  // which would take a tie cell at each of the 64 mask pins of every bank.
   fakeregfile_128x64 u_memory (
     .rclk      (clk),
     .wclk      (clk),
@@ -17,7 +19,7 @@ module fec_bank (
     .raddr_in  (read_address),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}}),
+    .wmask_in  ({64{write_enable}}),
     .rdata_out (read_data)
   );
 

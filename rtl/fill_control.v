@@ -98,8 +98,10 @@ module fill_control (
   wire       tag_error = capture & ((|(cw_mismatch | sf_mismatch)) | ~all_valid);
   wire       slot_released = slot_release & (release_slot == fill_slot);
   wire       slot_free = ~slot_busy[fill_slot] | slot_released;
-  wire       busy_drop = capture & word_start & cfg_enable & ~slot_free;
-  wire       word_write = capture & ~tag_error & (word_start ? cfg_enable & slot_free : writing);
+  reg        paused;                   // ENABLE was low at a codeword start
+  wire       resume = cfg_enable & (~paused | superframe_start);
+  wire       busy_drop = capture & word_start & resume & ~slot_free;
+  wire       word_write = capture & ~tag_error & (word_start ? resume & slot_free : writing);
   wire       finish = capture & ~tag_error & word_end & writing;
 
   always @(posedge clk) begin
@@ -115,7 +117,15 @@ module fill_control (
 
   always @(posedge clk) begin
     if (capture & word_start)
-      writing <= cfg_enable & slot_free;
+      writing <= resume & slot_free;
+  end
+
+  // Once ENABLE has held a codeword back, filling resumes only at a common superframe start.
+  always @(posedge clk) begin
+    if (!rst_n)
+      paused <= 1'b0;
+    else if (capture & word_start & ~tag_error)
+      paused <= ~resume;
   end
 
   // STATE UPDATE

@@ -28,6 +28,13 @@ lef = "build/flow/fec_lane/abstract/fec_lane.lef"
 gds = "build/flow/fec_lane/final.gds"
 lib = { slow = "build/flow/fec_lane/abstract/fec_lane_SS.lib", typical = "build/flow/fec_lane/abstract/fec_lane_TT.lib", fast = "build/flow/fec_lane/abstract/fec_lane_FF.lib" }
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in and the chains stitched after the floorplan, so synthesis has neither"
+
 # MUTANTS
 [[mutants.keep]]
 module = "fakeregfile_128x64"
@@ -36,3 +43,9 @@ reason = "behavioural model of the register-file macro, not design logic; its re
 [[mutants.keep]]
 module = "fakeram7_128x64"
 reason = "behavioural model of the payload RAM macro, not design logic"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "payload_writer"
+text = ["end else if (kept != 2'b11) begin"]
+reason = "both decision halves never wait at once: codewords complete at least 48 cycles apart (one fill per 64 cycles at most, streams on alternate 16-cycle slots) and a waiting codeword starts or is dropped within 46 cycles"

@@ -212,6 +212,15 @@
     return error_mem[variant * MAX_CODEWORDS + index] != 0;
   endfunction
 
+  // The lane whose stream runs earliest, by the skew in its case
+  function automatic int earliest_lane();
+    int lane_number = 0;
+    for (int n = 1; n < LANES; n++)
+      if (case_skew[n] + lane_extra_skew[n] < case_skew[lane_number] + lane_extra_skew[lane_number])
+        lane_number = n;
+    return lane_number;
+  endfunction
+
   // The lane whose stream runs latest, by the skew in its case
   function automatic int latest_lane();
     int lane_number = 0;

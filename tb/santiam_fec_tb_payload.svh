@@ -31,6 +31,7 @@
   bit  resync_allowed = 1'b0;               // a later superframe start may replace next_index
   int  gap_allowance = 0;                   // codewords that may be skipped at once, for drops
   bit  tolerate_misaligned = 1'b0;          // errored codewords that match nothing, before the first match
+  bit  tolerate_garbled = 1'b0;             // codewords that match nothing, while a lane delivers shifted words
   int  current_variant = 0;
   bit  variant_switch_allowed = 1'b0;
   bit  variant_switched = 1'b0;
@@ -39,6 +40,7 @@
   int  delivered = 0;
   int  matched = 0;
   int  misaligned = 0;
+  int  garbled = 0;
   int  resyncs = 0;
   int  gaps_total = 0;
   int  cut_codewords = 0;
@@ -155,6 +157,10 @@
         misaligned++;
         return;
       end
+      if (tolerate_garbled) begin
+        garbled++;
+        return;
+      end
       fail($sformatf("delivered codeword %0d matches nothing allowed: %s", delivered, describe_mismatch()));
       return;
     end
@@ -194,7 +200,7 @@
     cut_codewords++;
     if (codeword_total > 0) begin
       find_codeword(beat_count, index, variant, kind);
-      if (index < 0 && !(tolerate_misaligned && beat_error === 1'b1))
+      if (index < 0 && !(tolerate_misaligned && beat_error === 1'b1) && !tolerate_garbled)
         fail($sformatf("codeword cut by core reset after %0d beats matches nothing allowed", beat_count));
     end
     beat_count = 0;

@@ -14,6 +14,7 @@
       "false_marker": return 14000.0;
       "reset_alone",
       "reset_min",
+      "skew",
       "lane_loss":    return 12000.0;
       default:        return 8000.0;
     endcase
@@ -25,11 +26,8 @@
 
   // Lanes at the full skew budget share a phase with the earliest lane, so the ports see exactly 16 ns
   function automatic void align_skew_phases();
-    int earliest = 0;
+    int earliest = earliest_lane();
     int latest = latest_lane();
-    for (int n = 1; n < LANES; n++)
-      if (case_skew[n] + lane_extra_skew[n] < case_skew[earliest] + lane_extra_skew[earliest])
-        earliest = n;
     for (int n = 0; n < LANES; n++)
       if (case_skew[n] + lane_extra_skew[n] == case_skew[latest] + lane_extra_skew[latest])
         lane_phase[n] = lane_phase[earliest];
@@ -54,6 +52,24 @@
       check_data_left(what);
       if ($realtime > limit) begin
         fail($sformatf("%s: %0d of %0d codewords within %0.0f ns", what, matched - start, count, timeout_ns));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Returns once no codeword has left for quiet_ns
+  task automatic wait_quiet(real quiet_ns, real timeout_ns, string what);
+    int last = delivered;
+    real since = $realtime;
+    real limit = $realtime + timeout_ns;
+    while ($realtime - since < quiet_ns) begin
+      @(posedge core_clk);
+      if (delivered != last || beat_count != 0) begin
+        last = delivered;
+        since = $realtime;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s: codewords still leaving after %0.0f ns", what, timeout_ns));
         finish_run();
       end
     end
@@ -112,6 +128,13 @@
   task automatic stop_lane_clock(int lane_number);
     lane_gate[lane_number] = 1'b0;
     #(lane_period[lane_number]);
+  endtask
+
+  // The gate drops that many rising edges, so the write pointer rests for one edge more
+  task automatic skip_lane_edges(int lane_number, int edges);
+    lane_gate[lane_number] = 1'b0;
+    #(edges * lane_period[lane_number]);
+    lane_gate[lane_number] = 1'b1;
   endtask
 
   task automatic restart_lane_clock(int lane_number);
@@ -224,6 +247,13 @@
     ahb_expect(REG_DROPPED, 32'h0, "smoke");
     ahb_expect(REG_REALIGNS, 32'h0, "smoke");
     check_counters("smoke");
+
+    // every lane clock stops at once, so each lane's own monitor must see its clock lost
+    for (int n = 0; n < LANES; n++)
+      lane_gate[n] = 1'b0;
+    #(180.0);
+    ahb_expect(REG_LANE_STATUS, 32'h0000_FF00, "every lane clock stopped");
+    check_lane_fault(32'h00FF_0000, 32'h0000_00FF, "every lane clock stopped");
     finish_run();
   end
 
@@ -375,7 +405,11 @@
     finish_run();
   end
 
-  // DEGRADE
+  // DEGRADE AND ENABLE
+  localparam int  ENABLE_DRAIN = 8;         // 4 channel slots, 2 payload buffers and the crossing
+  localparam real ENABLE_QUIET_NS = 300.0;
+  localparam real ENABLE_OFF_NS = 600.0;
+
   initial begin
     int written;
     wait (active_run == RUN_DEGRADE);
@@ -395,6 +429,35 @@
     else if (switch_matched - written > 7)
       fail($sformatf("%0d codewords still clamped after DEGRADE was cleared", switch_matched - written));
     check_counters("degrade");
+    variant_switch_allowed = 1'b0;
+
+    // ENABLE cleared in the middle of a codeword
+    wait_beat(25, "ENABLE cleared");
+    ahb_write(REG_CONTROL, 32'h0);
+    written = delivered;
+    wait_quiet(ENABLE_QUIET_NS, 1500.0, "ENABLE cleared");
+    note($sformatf("%0d codewords left after ENABLE was cleared", delivered - written));
+    if (delivered - written > ENABLE_DRAIN)
+      fail($sformatf("%0d codewords left after ENABLE was cleared, at most %0d fit in the block",
+                     delivered - written, ENABLE_DRAIN));
+    written = delivered;
+    #(ENABLE_OFF_NS);
+    if (delivered != written || beat_count != 0)
+      fail("a codeword left while ENABLE was clear");
+
+    // Filling resumes at a common superframe start. Any later codeword is taken here, so that a wrong
+    // restart fails once and the traffic after it is still checked in order.
+    gap_allowance = codeword_total;
+    ahb_write(REG_CONTROL, 32'h1);
+    wait_codewords(1, 1500.0, "first codeword after ENABLE is set");
+    if (!superframe_start[last_index])
+      fail($sformatf("filling resumed at codeword %0d after ENABLE was set, which does not start a superframe",
+                     last_index));
+    gap_allowance = 0;
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after ENABLE is set");
+    ahb_expect(REG_DROPPED, 32'h0, "ENABLE");
+    ahb_expect(REG_LANE_FAULT, 32'h0, "ENABLE");
+    check_counters("ENABLE");
     finish_run();
   end
 
@@ -451,8 +514,15 @@
     finish_run();
   end
 
-  // SKEW AND LANE CLOCK OFFSET
+  // SKEW, LANE CLOCK OFFSET AND SHORT STOPS
+  localparam int  SHORT_STOPS = 8;          // 40 words lost, more than the buffer holds
+  localparam int  SHORT_STOP_EDGES = 5;     // pointer rests 12 core cycles
+  localparam real SHORT_STOP_GAP = 3.0;
+
   initial begin
+    int latest;
+    int earlier;
+    logic [31:0] value;
     wait (active_run == RUN_SKEW);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
@@ -463,6 +533,29 @@
     ahb_expect(REG_LANE_FAULT, 32'h0, "skew");
     ahb_expect(REG_REALIGNS, 32'h0, "skew");
     check_counters("skew");
+
+    // Short stops of the latest lane stall the lockstep pops while the other lanes keep writing. Each
+    // stop is shorter than a lost clock, so the buffer of every other lane must overflow.
+    latest = latest_lane();
+    earlier = resyncs;
+    resync_allowed = 1'b1;
+    tolerate_garbled = 1'b1;
+    repeat (SHORT_STOPS) begin
+      skip_lane_edges(latest, SHORT_STOP_EDGES);
+      #(SHORT_STOP_GAP * lane_period[latest]);
+    end
+    #(200.0);
+    check_lane_fault(32'h0000_00FF & ~(32'h1 << latest), (32'h1 << latest) | (32'h1 << (16 + latest)),
+                     "short stops of the latest lane");
+    wait_resync(earlier, RESUME_NS, "short stops of the latest lane");
+    tolerate_garbled = 1'b0;
+    resync_allowed = 1'b0;
+    note($sformatf("%0d codewords garbled by the short stops", garbled));
+    ahb_read(REG_REALIGNS, value);
+    if (value == 0)
+      fail("REALIGNS reads 0 after the lanes lost their common superframe start");
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after short stops");
+    check_counters("short stops");
     finish_run();
   end
 
@@ -500,6 +593,12 @@
       fail($sformatf("DROPPED reads %0d, %0d codewords missing at the port", dropped, gaps_total));
     ahb_expect(REG_LANE_FAULT, 32'h0, "backpressure");
     check_counters("backpressure");
+
+    // the status registers read their reset values after hresetn, then show the core's counts again
+    pulse_hreset(4);
+    expect_first_cycle_read(REG_DROPPED, 32'h0, "DROPPED in the first cycle after hresetn");
+    #(120.0);
+    ahb_expect(REG_DROPPED, 32'(gaps_total), "DROPPED after hresetn");
     finish_run();
   end
 
