@@ -132,9 +132,16 @@ module iteration_sequencer (
     end
   end
 
+  // FIFO entries and stream states are written through constant part-selects. Yosys reads a
+  // written part-select with a variable base as a select with a negative base, and Verilator
+  // simulates that text with the wrong bits, which breaks the mutant check's runs.
+  integer entry;
+
   always @(posedge clk) begin
-    if (push) begin
-      fifo_slot[2*fifo_write +: 2] <= filled_slot;
+    for (entry = 0; entry < 4; entry = entry + 1) begin
+      if (push && fifo_write == entry[1:0]) begin
+        fifo_slot[2*entry +: 2] <= filled_slot;
+      end
     end
   end
 
@@ -165,18 +172,30 @@ module iteration_sequencer (
         channel_slot <= stream_channel[2*next_stream +: 2];
         alpha <= proceed_alpha;
         beta <= stream_beta[3*next_stream +: 3];
-        stream_half[2*next_stream +: 2] <= proceed_half + 2'd1;
       end else if (start) begin
         half <= 2'd0;
         channel_slot <= start_slot;
         alpha <= 3'd0;
         beta <= cfg_beta;
-        stream_half[2*next_stream +: 2] <= 2'd1;
-        stream_channel[2*next_stream +: 2] <= start_slot;
-        stream_alpha1[3*next_stream +: 3] <= cfg_alpha1;
-        stream_alpha2[3*next_stream +: 3] <= cfg_alpha2;
-        stream_alpha3[3*next_stream +: 3] <= cfg_alpha3;
-        stream_beta[3*next_stream +: 3] <= cfg_beta;
+      end
+    end
+  end
+
+  integer index;
+
+  always @(posedge clk) begin
+    for (index = 0; index < 2; index = index + 1) begin
+      if (slot_end && next_stream == index[0]) begin
+        if (proceed) begin
+          stream_half[2*index +: 2] <= proceed_half + 2'd1;
+        end else if (start) begin
+          stream_half[2*index +: 2] <= 2'd1;
+          stream_channel[2*index +: 2] <= start_slot;
+          stream_alpha1[3*index +: 3] <= cfg_alpha1;
+          stream_alpha2[3*index +: 3] <= cfg_alpha2;
+          stream_alpha3[3*index +: 3] <= cfg_alpha3;
+          stream_beta[3*index +: 3] <= cfg_beta;
+        end
       end
     end
   end
