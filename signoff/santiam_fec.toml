@@ -28,6 +28,12 @@ lef = "build/flow/fec_lane/abstract/fec_lane.lef"
 gds = "build/flow/fec_lane/final.gds"
 lib = { slow = "build/flow/fec_lane/abstract/fec_lane_SS.lib", typical = "build/flow/fec_lane/abstract/fec_lane_TT.lib", fast = "build/flow/fec_lane/abstract/fec_lane_FF.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: the registers answer SEQ and NONSEQ alike and ignore IDLE and BUSY, so htrans[1] alone decides"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -49,3 +55,37 @@ reason = "behavioural model of the payload RAM macro, not design logic"
 module = "payload_writer"
 text = ["end else if (kept != 2'b11) begin"]
 reason = "both decision halves never wait at once: codewords complete at least 48 cycles apart (one fill per 64 cycles at most, streams on alternate 16-cycle slots) and a waiting codeword starts or is dropped within 46 cycles"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_config_crossing.request", "u_ahb_regs.u_config_crossing.acknowledge", "u_ahb_regs.u_status_crossing.request", "u_ahb_regs.u_status_crossing.acknowledge"]
+reason = "request and acknowledge of the two register handshakes between hclk and core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_config_crossing.snapshot"]
+reason = "configuration snapshot, held while the handshake crosses and taken into the core registers only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_status_crossing.snapshot"]
+reason = "status snapshot, held while the handshake crosses and taken into the hclk registers only on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second"]
+reason = "raw core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_hclk_reset_sync.u_first", "u_hclk_reset_sync.u_second"]
+reason = "raw AHB reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lane*_rst_n"]
+to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
+reason = "raw resets into the partitions, each of which releases them through synchronizers of its own, judged by the partition's crossings check"

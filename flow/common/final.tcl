@@ -12,8 +12,10 @@ save_stage final
 write_verilog $flow_dir/final.v
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners. A layout that the
+# router left with violations is still extracted, for its timing, and the violations stand
+# in the route report.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $flow_dir/final.spef
 read_spef $flow_dir/final.spef
 

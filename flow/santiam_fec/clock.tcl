@@ -21,15 +21,21 @@ set_routing_layers -clock M4-M7
 clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable
 
-# Each SRAM's read clock gets a buffer of its own, beside the leaf buffers of the registers
-# nearest to it and on the same input net, because its clock pins load a leaf several times
-# over. The bank write clocks stay on that input net, one leaf stage ahead of the registers,
-# which is the write clock offset of the skew schedule.
+# Each SRAM's clock pins get a buffer of their own, because they load a leaf several times
+# over. The buffer hangs one level above the leaf buffers of the registers nearest to the
+# SRAM, so the SRAM is clocked about one leaf stage ahead of them: the bank read clock early
+# for the read stage, and the write clock early for the SRAM's hold at its write pins. These
+# are the offsets of the skew schedule.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_*_core_clk [$inst getName]]} continue
   lassign [$inst getLocation] x y
-  lappend leaves [list $x $y [[$inst findITerm A] getNet]]
+  set net [[$inst findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lappend leaves [list $x $y $net]
 }
 if {![llength $leaves]} {
   error "core_clk has no leaf buffers"
@@ -52,13 +58,10 @@ dict for {name iterms} $sram_pins {
       set best $net
     }
   }
-  set buffered {}
+  set pins {}
   foreach iterm $iterms {
     $iterm connect $best
-    set pin [[$iterm getMTerm] getName]
-    if {$pin ne "wclk"} {
-      lappend buffered $name/$pin
-    }
+    lappend pins $name/[[$iterm getMTerm] getName]
   }
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $buffered -buffer_name sram_clock -net_name sram_clock
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -buffer_name sram_clock -net_name sram_clock
 }

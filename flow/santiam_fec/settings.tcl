@@ -116,10 +116,11 @@ set route_adjustment_m3 0.3
 set route_adjustment_upper 0.15
 
 # The top's signal wires are mostly the transport between the banks and the partitions,
-# hundreds of um long, which global routing puts on M5 to M7 by their resistance. They are
-# estimated on M5 and M6 from the start, because the platform's average wire, closer to M2
-# and M3, buffers every one of them several times over before routing.
-set signal_wire_layers {M5 M6}
+# hundreds of um long. They are estimated on M4 and M5 from the start, because the
+# platform's average wire buffers every one of them several times over before routing. An
+# estimate on M5 and M6 left global routing to find 34,000 more buffers and a WNS of
+# -531 ps, and M4 and M5 left -219 ps.
+set signal_wire_layers {M4 M5}
 
 # POWER GRID
 set strap_layer M5
@@ -128,9 +129,12 @@ set strap_pitch 5.4
 set upper_strap_layer M6
 set upper_strap_width 0.288
 set upper_strap_pitch 10.8
+# The M7 straps are the top's supply pins. The banks draw about 4.7 W/mm2 under the
+# rotators' rows, and with straps every 21.6 um their region sagged by 4.7% (the top's share
+# is 2%), so the straps stand twice as close.
 set top_strap_layer M7
 set top_strap_width 0.416
-set top_strap_pitch 21.6
+set top_strap_pitch 10.8
 
 # PLACEMENT
 # The top's cells fill a tenth of its core, and at the usual density they gather around the

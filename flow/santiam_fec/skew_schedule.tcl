@@ -1,0 +1,9 @@
+# Scheduled clock offsets of the top, in ps against the mean arrival at the registers. Each
+# entry is a pin or instance pattern, its offset and its reason, and the skew schedule note
+# gives the paths. The clock tree script builds them, and the layout checks take them out of
+# the skew.
+set skew_schedule {
+  {u_bank_array.*.u_memory/rclk -40 "bank read clock early: the read stage holds the 218 ps access and four mux levels in one cycle"}
+  {u_bank_array.*.u_memory/wclk -40 "bank write clock early: pays the SRAM's 50 ps hold at its write pins without hold buffers"}
+  {u_payload_output.*.u_memory/clk -40 "payload buffer clock on the same buffer level as the banks"}
+}
