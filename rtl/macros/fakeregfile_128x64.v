@@ -37,18 +37,23 @@ module fakeregfile_128x64 (
   // The write pins are compared at the read edge, because both clocks are
   // one net wherever the macro is placed. Only a certain collision stops the
   // simulation, so unknown pins before reset give unknown data instead. The
-  // check starts at the first edge with both ports idle, which the design's
-  // reset gives, since the controls hold power-up values until then and a
-  // collision there only leaves the read data undefined.
-  reg idle_seen;
+  // check starts after three edges in a row with both ports idle, which a
+  // reset of its minimum length of 4 cycles always gives. Power-up values
+  // of the controls, random in a gate-level run, can give one idle edge
+  // before reset, and a collision there only leaves the read data undefined.
+  reg [1:0] idle_edges;
 
-  initial idle_seen = 1'b0;
+  initial idle_edges = 2'd0;
+
+  wire armed = idle_edges == 2'd3;
 
   always @(posedge rclk) begin
-    if (ren_in === 1'b0 && wen_in === 1'b0) begin
-      idle_seen <= 1'b1;
+    if (ren_in === 1'b0 && wen_in === 1'b0 && !armed) begin
+      idle_edges <= idle_edges + 2'd1;
+    end else if (!armed) begin
+      idle_edges <= 2'd0;
     end
-    assert (!(collision && idle_seen)) else $error("fakeregfile_128x64 %m: read and write of address %0d at one edge", raddr_in);
+    assert (!(collision && armed)) else $error("fakeregfile_128x64 %m: read and write of address %0d at one edge", raddr_in);
     if (ren_in !== 1'b0) begin
       if (ren_in !== 1'b1 || ^raddr_in === 1'bx || wen_in !== 1'b0 && address_match !== 1'b0) begin
         read_word <= {64{1'bx}};

@@ -19,11 +19,12 @@ module tb_bank_collision;
   initial clk = 1'b0;
   always #500 clk = ~clk;
 
-  // Both ports idle at the first edge, as after the reset, arms the model's check.
+  // Both ports idle for three edges, as during a reset of minimum length, arms the model's
+  // check.
   initial begin
     read_enable = 1'b0;
     write_enable = 1'b0;
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     write_enable = 1'b1;
     @(negedge clk);
     read_enable = 1'b1;
