@@ -1,6 +1,7 @@
 # SIMULATION CHECKS
 # The scan shift runs on the netlists of SCAN_SHIFT_STAGE, and the reset check on the RTL and
-# the synthesized netlists. Each writes to build/simchecks/BLOCK.
+# the synthesized netlists. Each writes to build/simchecks/BLOCK. Neither builds what it
+# reads: a missing database or netlist fails the check.
 SIM_CHECKS := $(PROJECT_DIR)/build/simchecks
 SIM_CHECK_TIMEOUT ?= 1800
 SCAN_SHIFT_STAGE ?= final
@@ -18,16 +19,12 @@ sim_check_env = BLOCK=$(1) BUILD=$(BUILD) PROJECT_DIR=$(PROJECT_DIR) PARTITION=$
   MACRO_MODELS='$(MACRO_MODELS)'
 
 # SCAN SHIFT
-fec_lane-scan-shift: $(BUILD)/fec_lane/$(SCAN_SHIFT_STAGE).odb
-santiam_fec-scan-shift: $(BUILD)/santiam_fec/$(SCAN_SHIFT_STAGE).odb $(BUILD)/fec_lane/$(SCAN_SHIFT_STAGE).odb
 
 fec_lane-scan-shift santiam_fec-scan-shift: %-scan-shift: scripts/scan_shift/run.sh tests/scan/%_scan_tb.sv
 	$(call sim_check_env,$*) OUT=$(SIM_CHECKS)/$*/scan_shift STAGE=$(SCAN_SHIFT_STAGE) ROUTE='$(route)' \
 	  SIMULATE='$(call simulate_with_cells,$*_scan_tb)' scripts/scan_shift/run.sh
 
 # RESET CHECK
-fec_lane-reset-x: $(BUILD)/fec_lane/synth/fec_lane.v
-santiam_fec-reset-x: $(BUILD)/santiam_fec/synth/santiam_fec.v $(BUILD)/fec_lane/synth/fec_lane.v
 
 fec_lane-reset-x santiam_fec-reset-x: %-reset-x: scripts/reset_x/run.sh scripts/reset_x/%_reset_tb.sv
 	$(call sim_check_env,$*) OUT=$(SIM_CHECKS)/$*/reset_x RTL='$(addprefix $(PROJECT_DIR)/,$($*_RTL))' \
