@@ -241,22 +241,33 @@ unit-top:
 	JOBS=6 tests/unit/top/run.sh
 
 # CI
-# The sign-off command's lock, design and bench groups, the partition through global placement
-# with its constraint and floorplan checks, the proof of its last netlist against the RTL,
-# and the early sign-off of each level: the partition on its placed DEF, the top on its
-# synthesized netlist.
-ci: test ci-signoff ci-flow ci-equiv ci-early
+# Three independent lines run side by side: the unit tests, the sign-off command's function
+# checks of each level, and the partition through global placement with its checks, the
+# proof of its netlist against the RTL and the early sign-off of each level. Each sign-off
+# run writes to a folder of its own. The top's mutant check takes about half an hour on its
+# own, beyond CI's time, so CI draws the partition's mutants and make signoff the top's.
+CI_SIGNOFF := $(PROJECT_DIR)/build/signoff
+CI_SIGNOFF_JOBS := 5
+fec_lane_CI_CHECKS := lock,design,bench,coverage,mutants
+santiam_fec_CI_CHECKS := lock,design,bench,coverage
 
-ci-signoff:
-	signoff run signoff/fec_lane.toml --only lock,design,bench
-	signoff run signoff/santiam_fec.toml --only lock,design,bench
+ci:
+	$(MAKE) -j 4 ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout
+
+ci-test: test
+
+ci-function-fec_lane ci-function-santiam_fec: ci-function-%:
+	signoff run signoff/$*.toml --only $($*_CI_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF)/ci_$*
+
+ci-layout: ci-flow
+	$(MAKE) ci-equiv ci-early
 
 ci-flow: fec_lane-5_global_place fec_lane-check-5_global_place fec_lane-check-floorplan
 
 ci-early: $(BUILD)/fec_lane/5_global_place.odb $(BUILD)/santiam_fec/synth/santiam_fec.v
 	$(MAKE) fec_lane-abstract ABSTRACT_STAGE=6_detail_place
-	signoff run signoff/fec_lane.toml --early build/flow/fec_lane/5_global_place.def
-	signoff run signoff/santiam_fec.toml --early build/flow/santiam_fec/synth.v
+	signoff run signoff/fec_lane.toml --early build/flow/fec_lane/5_global_place.def --out $(CI_SIGNOFF)/early_fec_lane
+	signoff run signoff/santiam_fec.toml --early build/flow/santiam_fec/synth.v --out $(CI_SIGNOFF)/early_santiam_fec
 
 fec_lane-check-floorplan santiam_fec-check-floorplan: %-check-floorplan: $(BUILD)/%/5_global_place.odb scripts/check_floorplan.tcl
 	$(call run_logged,$*,check_floorplan,$(call layout_env,$*) STAGE=5_global_place $(route) scripts/check_floorplan.tcl)
@@ -320,7 +331,7 @@ handoff: flow
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-signoff ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
   $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:
 
