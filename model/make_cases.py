@@ -22,6 +22,7 @@ TEST_PATTERNS = 32
 AMPLITUDE = 4
 LANES = lane.LANES
 SUPERFRAME_WORDS = lane.SUPERFRAME_WORDS
+REALIGN_ERRORED = 8
 
 
 @dataclass
@@ -29,7 +30,7 @@ class Case:
     name: str
     superframes: int
     start: int
-    sigma: float
+    sigma: object                         # one sigma, or a tuple taken in turn per codeword
     seed: int
     offsets: tuple = (0,) * LANES
     skews: tuple = (0,) * LANES
@@ -43,10 +44,10 @@ class Case:
 # start is the transmit word in bus word 0 of a lane with no skew, counted
 # from the marker of superframe 0, so a negative start begins in superframe -1
 CASES = [
-    Case("smoke", 4, -60, 0.0, 101),
+    Case("smoke", 5, -60, 0.0, 101),
     Case("workload", 10, -60, 1.6, 102,
          offsets=(0, 3, 7, 12, 15, 1, 9, 4), skews=(0, 1, 3, 2, 0, 1, 2, 3)),
-    Case("noisy", 5, -60, 2.05, 103, corrected=False,
+    Case("noisy", 7, -60, (2.6, 2.3, 2.6, 1.6), 103, corrected=False,
          offsets=(2, 2, 5, 5, 8, 8, 11, 11), skews=(1, 0, 1, 0, 2, 0, 2, 0)),
     Case("degrade", 10, -60, 1.9, 104, degrade_mask=1 << 3, undegraded=True, corrected=False,
          offsets=(6, 0, 13, 3, 10, 14, 1, 7), skews=(0, 2, 1, 0, 1, 2, 0, 1)),
@@ -60,6 +61,10 @@ CASES = [
 
 
 # CODEWORD CONTENT
+
+def noise_sigmas(case):
+    return tuple(case.sigma) if isinstance(case.sigma, tuple) else (case.sigma,)
+
 
 def random_payload(random_state):
     return [int(bit) for bit in random_state.randint(0, 2, PAYLOAD_BITS)]
@@ -118,6 +123,7 @@ def build(case):
 
     # payload and channel of every codeword, in stream order
     codewords = {}
+    sigmas = noise_sigmas(case)
     if case.repeated:
         repeated = repeated_codeword(random_state, case.offsets[0])
     for superframe in range(first_superframe, last_superframe + 1):
@@ -128,7 +134,8 @@ def build(case):
                 payload = random_payload(random_state)
                 word = encode_codeword(payload)
             bits = [bit for row in word for bit in row]
-            values = transmit(bits, AMPLITUDE, case.sigma, random_state)
+            sigma = sigmas[len(codewords) % len(sigmas)]
+            values = transmit(bits, AMPLITUDE, sigma, random_state)
             channel = [values[64 * r:64 * r + 64] for r in range(64)]
             codewords[superframe, index] = (payload, channel)
 
@@ -191,6 +198,14 @@ def decode_all(listed, codewords, degrade_mask, weights):
     return payloads, errors
 
 
+def longest_run(errors):
+    longest = run = 0
+    for error in errors:
+        run = run + 1 if error else 0
+        longest = max(longest, run)
+    return longest
+
+
 def payload_lines(payloads):
     return ["%016x" % beat for payload in payloads for beat in pack(payload)]
 
@@ -207,7 +222,8 @@ def generate(case, folder):
     write_lines(os.path.join(folder, "sent.hex"), payload_lines(sent))
     write_lines(os.path.join(folder, "expected.hex"), payload_lines(decoded))
     write_lines(os.path.join(folder, "error.hex"), ["%d" % error for error in errors])
-    summary = {"wrong": sum(a != b for a, b in zip(decoded, sent)), "flagged": sum(errors)}
+    summary = {"wrong": sum(a != b for a, b in zip(decoded, sent)), "flagged": sum(errors),
+               "flagged_in_a_row": longest_run(errors)}
 
     if case.undegraded:
         plain, plain_errors = decode_all(listed, codewords, 0, case.weights)
@@ -215,6 +231,7 @@ def generate(case, folder):
         write_lines(os.path.join(folder, "error_undegraded.hex"), ["%d" % error for error in plain_errors])
         summary["undegraded_wrong"] = sum(a != b for a, b in zip(plain, sent))
         summary["undegraded_flagged"] = sum(plain_errors)
+        summary["undegraded_flagged_in_a_row"] = longest_run(plain_errors)
         summary["clamp_changes"] = sum(a != b for a, b in zip(plain, decoded))
 
     if case.weights != Weights():
@@ -246,7 +263,7 @@ def case_lines(case, lanes, listed, prediction):
         "test_patterns %d" % TEST_PATTERNS,
         "weights 0x%08x" % case.weights.register,
         "degrade_mask 0x%02x" % case.degrade_mask,
-        "noise_sigma %.2f" % case.sigma,
+        "noise_sigma %s" % " ".join("%.2f" % sigma for sigma in noise_sigmas(case)),
         "amplitude %d" % AMPLITUDE,
         "seed %d" % case.seed,
         "lane_offset %s" % " ".join(str(offset) for offset in case.offsets),
@@ -269,6 +286,10 @@ def problems(case, summary, prediction):
         found.append("the clamp changes nothing or the undegraded decode fails")
     if case.weights != Weights() and not summary["weights_changes"]:
         found.append("the weights change nothing")
+    # Degrade runs clear the clamp within a few codewords, so the unclamped decode is the one held to this
+    in_a_row = summary["undegraded_flagged_in_a_row" if case.undegraded else "flagged_in_a_row"]
+    if in_a_row >= REALIGN_ERRORED:
+        found.append("%d flagged codewords in a row, which make the fill realign" % in_a_row)
     if prediction["aligned"] is None or not isinstance(prediction["aligned"], int):
         found.append("the lanes do not align on one superframe")
     return found

@@ -280,6 +280,25 @@ def lock_after_second_marker():
     assert result["aligned"] == 258
 
 
+# CASES
+
+@test
+def case_noise_taken_in_turn():
+    import make_cases
+    case = make_cases.Case("turns", 1, -60, (0.0, 2.5), 19)
+    _, _, codewords = make_cases.build(case)
+    for position, (_, channel) in enumerate(codewords.values()):
+        clean = all(value & 7 == make_cases.AMPLITUDE for row in channel for value in row)
+        assert clean == (position % 2 == 0)
+
+
+@test
+def flagged_runs():
+    from make_cases import longest_run
+    assert longest_run([]) == 0
+    assert longest_run([1, 1, 0, 1, 1, 1, 0]) == 3
+
+
 # RUNNER
 
 def main():

@@ -13,6 +13,7 @@
   logic [31:0] case_weights;
   logic [7:0]  case_degrade_mask;
   int          case_skew [LANES];
+  int          case_lock_word [LANES];      // bus word at which the lane first locks, model estimate
   int          case_first_delivered;
   int          case_realign_requests;
   real         case_noise_sigma;
@@ -119,6 +120,9 @@
         "lane_skew":
           for (int i = 1; i < words.size() && i <= LANES; i++)
             case_skew[i - 1] = int'(parse_number(words[i]));
+        "lock_word":
+          for (int i = 1; i < words.size() && i <= LANES; i++)
+            case_lock_word[i - 1] = int'(parse_number(words[i]));
         default: ;
       endcase
     end
@@ -139,8 +143,10 @@
     case_noise_sigma = -1.0;
     case_has_correctable = 1'b0;
     case_correctable = 1'b0;
-    for (int n = 0; n < LANES; n++)
+    for (int n = 0; n < LANES; n++) begin
       case_skew[n] = 0;
+      case_lock_word[n] = -1;
+    end
     for (int c = 0; c < MAX_CODEWORDS; c++)
       superframe_start[c] = 1'b0;
     for (int v = 0; v < VARIANTS; v++)

@@ -237,8 +237,39 @@
   endtask
 
   // SMOKE
+  localparam int RELOCK_MARGIN = 60;        // bus words left before the earliest lock after the second reset
+
   initial begin
+    int lock_first;
+    int window_end;
+    logic [31:0] value;
     wait (active_run == RUN_SMOKE);
+
+    // Every lane is reset again halfway through the verification of its first marker. The hunt then
+    // starts over, so no lane may lock within one superframe of that reset.
+    lock_first = case_lock_word[0];
+    for (int n = 1; n < LANES; n++)
+      if (case_lock_word[n] < lock_first)
+        lock_first = case_lock_word[n];
+    if (lock_first < SUPERFRAME_WORDS) begin
+      fail($sformatf("case %s gives no lock word a superframe after the start", case_name));
+      finish_run();
+    end
+    wait (lane_edges[0] - START_EDGES >= lock_first - SUPERFRAME_WORDS / 2);
+    for (int n = 0; n < LANES; n++)
+      lane_rst_n[n] = 1'b0;
+    #(4.0 * lane_nominal_period);
+    for (int n = 0; n < LANES; n++)
+      lane_rst_n[n] = 1'b1;
+    window_end = lock_first + SUPERFRAME_WORDS - RELOCK_MARGIN;
+    while (lane_edges[0] - START_EDGES < window_end) begin
+      ahb_read(REG_LANE_STATUS, value);
+      if (value[7:0] != 8'h00) begin
+        fail($sformatf("LANE_STATUS 0x%08h: a lane reset during verification locked within a superframe", value));
+        break;
+      end
+    end
+
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(requested(8), requested(8) * CODEWORD_NS, "smoke traffic");
@@ -262,7 +293,7 @@
     wait (active_run == RUN_NOISY);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
-    wait_codewords(requested(16), requested(16) * CODEWORD_NS, "noisy traffic");
+    wait_codewords(requested(38), requested(38) * CODEWORD_NS, "noisy traffic");
     ahb_expect(REG_LANE_FAULT, 32'h0, "noisy");
     check_counters("noisy");
     finish_run();
@@ -554,8 +585,20 @@
     ahb_read(REG_REALIGNS, value);
     if (value == 0)
       fail("REALIGNS reads 0 after the lanes lost their common superframe start");
+    note($sformatf("REALIGNS reads %0d", value));
     wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after short stops");
     check_counters("short stops");
+
+    // A core reset clears the realign request toggle, and the lanes must not take that as a request
+    ahb_write(REG_LANE_FAULT, 32'hFFFF_FFFF);
+    check_lane_fault(32'h0, 32'hFFFF_FFFF, "LANE_FAULT written with ones");
+    wait_beat(20, "core reset after the realignment");
+    #(0.3 * core_period);
+    pulse_core_reset(4.0 * core_period);
+    wait_codewords(1, 1500.0, "first codeword after a core reset that follows a realignment");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "core reset after a realignment");
+    check_lane_fault(32'h0, 32'hFF00_0000, "core reset after a realignment");
+    ahb_expect(REG_REALIGNS, 32'h0, "core reset after a realignment");
     finish_run();
   end
 
