@@ -290,9 +290,9 @@ ci-equiv: $(BUILD)/fec_lane/5_global_place.odb flow/common/equivalence_netlist.t
 
 # README PICTURE
 # The small layout picture that the README shows, at 0.5 um a pixel.
-doc/images/santiam_fec.png: $(BUILD)/santiam_fec/6_detail_place.odb flow/common/image.tcl
+doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 DEF=$(BUILD)/santiam_fec/6_detail_place.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 DEF=$(BUILD)/santiam_fec/final.def IMAGE=$@ \
 	  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
 

@@ -557,21 +557,43 @@ Floorplan
 ---------
 
 The outline is an L around the host-side die-to-die PHY in the northeast
-corner: the bounding box with the notch cut out. The corner region
-(southwest) holds the top: the 32 banks in columns with their pins facing
-logic channels, the rotators between them, the sequencer, the fill and
-``ahb_regs`` on the west edge. The payload buffers and payload_output sit at
-the notch's inner corner, and the ``pay_*`` pins are on the notch's inner
-face. The west arm holds ``u_lane0`` to ``u_lane5`` in three columns and two
-rows; the south arm holds ``u_lane6`` and ``u_lane7`` in one row, with a top
-corridor along the south edge under them. Lane pins are on the south edge
-in lane order, and AHB-Lite enters on the west.
+corner: the bounding box with the notch cut out. The west arm holds
+``u_lane0`` to ``u_lane5`` in three columns and two rows; the south arm
+holds ``u_lane6`` and ``u_lane7`` in one row, with a corridor along the
+south edge under them. The corner region (southwest) holds the top. The
+payload buffers and payload_output sit at the notch's inner corner, in a
+24 um strip between the corner region and ``u_lane6``, and the ``pay_*``
+pins are on the notch's inner face. Lane pins are on the south edge in lane
+order, each pair under its column of the west arm, and AHB-Lite enters on
+the west.
+
+The 32 banks stand in two rows along the south edge of the corner region,
+in eight pairs of columns. The two columns of a pair face each other across
+a 17 um channel, so the pins of every bank open onto the bank's own
+registers. The banks block M1 to M4, which leaves only M6 for wires that
+run east and west over them, while the rotators move most of their 2,048
+bits that way. The rows north of the banks, under the west arm, are kept
+for the rotators, the sequencer and the fill, where M2, M4 and M6 all run
+east and west. During global placement the bank channels are held to 25%
+density, so the rotators settle in those rows.
 
 A partition has all its signal pins on its south edge and routes to M6.
 The top routes to M7, which runs north and south, so it reaches the upper
 row of partitions over the lower row. Channels between partitions are at
-most 12 um wide. Partitions start at 58% utilization. The first synthesis
-and placement set the sizes, and the outline is fixed at RTL freeze.
+most 12 um wide (11.99 um between columns and 11.88 um between rows, whole
+sites and rows), and no cell is placed in them, so the wires to the upper
+row cross the lower row on M7 instead of crowding the channels.
+Partitions start at 58% utilization.
+
+The sizes follow from the partition, which is 89.48 x 89.91 um at 58%,
+and from the top's routing. The corner region is 298.6 um wide (three
+partitions, two channels, margins) and 151.2 um tall: a partition, a
+58 um corridor and the margins. The corridor was first 38 um; the top's
+first global routes needed about 4,300 tracks east and west across the
+corner region against 3,500, so the corridor, and with it the corner
+region, grew by 20 um. The die's bounding box is 516.7 x 346.1 um and the
+notch 218.1 x 194.9 um. The outline is fixed at RTL freeze, which has not
+been declared.
 
 Test
 ----

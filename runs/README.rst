@@ -3,10 +3,14 @@ Runs
 
 Each row is one run of the flow from a clean build folder at the commit
 named, at 8 threads. Slack is setup at SS (0.63 V, 100 C) with 5% OCV and
-30 ps of uncertainty, on the placed design with ideal clocks and estimated
-wires. Hold, overflow and DRC are not measured before clock tree synthesis
-and routing, so those columns are empty until then. Area is the cell area
-that the placer reports, macros included at the top.
+30 ps of uncertainty, and hold at FF, both in ps. Trial runs were judged on
+the placed design with ideal clocks and estimated wires, where hold,
+overflow and DRC are not measured. Route runs were judged on the extracted
+layout, by the flow's own report (route-1) or by the sign-off command
+(route-2). Overflow is the global router's count of overflowed edges that
+it reports at the end, DRC the detailed router's violations. Area is the
+design area that the router reports, macros included at the top, except
+for the sign-off row of the partition, which gives cell area.
 
 .. list-table::
    :header-rows: 1
@@ -89,28 +93,65 @@ that the placer reports, macros included at the top.
      - 83,721
      - `Trial netlist`_
 
+   * - route-1
+     - cdef16a
+     - fec_lane
+     - GDS, extracted
+     - +22.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,863
+     - `First pass`_
+   * - route-1
+     - cdef16a
+     - santiam_fec
+     - GDS, extracted
+     - -165.3
+     - -58,957
+     - +8.5
+     - 10,002 edges
+     - 7,960
+     - 86,072
+     - `First pass`_
+   * - route-2
+     - 6360b4b
+     - fec_lane
+     - GDS, sign-off run
+     - +35.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,830
+     - `First pass`_
+   * - route-2
+     - 6360b4b
+     - santiam_fec
+     - GDS, sign-off run
+     - -49.7
+     - -235
+     - +9.4
+     - 12,706 edges
+     - 7,621
+     - 85,311
+     - `First pass`_
+
 .. _Trial netlist: trial_netlist.rst
+.. _First pass: first_pass.rst
 
 Open items
 ----------
 
-* No level has a clock tree, routing, GDS or a whole sign-off run yet.
-* ``signoff run --only mutants`` on santiam_fec fails before any mutant
-  is drawn: with no mutant on, every traffic run of the testbench on the
-  flattened RTL stops on the register-file model's collision check (first
-  at 1,475 ns, for example ``u_channel12`` address 4), while the testbench
-  passes on the RTL as written. A flattened copy of the RTL (Yosys
-  read_slang, proc, flatten) reproduces it in Verilator: from 1,469 ns the
-  fill writes channel slot 0 (write addresses 3 to 5) while the sequencer
-  reads slot 0 (read addresses 0 to 14), so the fill there takes a slot
-  that is still being decoded, which the RTL as written never does. The
-  cause is not found yet. Replacing the clock gate of each lane's head
-  register by an enable, in a scratch copy, did not change it, so that
-  gate is ruled out; the other clock-gated registers and the lanes' first
-  alignment (codeword 9 flattened against 17 as written) are the next
-  things to compare.
-* Hold is not repaired and the fast corner is not loaded in the flow.
-* The top places about 40,000 repair buffers on its long nets, which
-  needs a look at layer assignment before routing.
-* The power grid of the top hangs its M7 straps over the partitions; IR
-  drop has not been analysed.
+The list with figures is the sign-off command's pending list of the project. In short:
+
+* The top misses setup at SS by about 50 ps on the fill's capture from the farthest
+  partitions, and its detailed route leaves 7,621 violations, most of them M4 and M6
+  spacing in the bank block and at the SRAM pins, with 235 shorts in its GDS.
+* The top's IR drop is 2.55% on VDD and 2.96% on VSS against its share of 2%.
+* The planned early bank clocks are not early on the layout: the SRAM buffers hang one
+  level above the leaves and arrive with the registers or later, and the top's skew is
+  133 ps at SS.
+* Shift mode: ``lane0_data`` and ``scan_out[1]`` read 105 ps off the mean clock arrival in
+  the sign-off command's constraint check, while lanes 1 to 7 pass; not yet explained.

@@ -11,57 +11,68 @@ each codeword on a 64-bit valid/ready port, one codeword per 64 cycles. The
 block is built in ASAP7 and has two hardened levels: the top `santiam_fec`
 and the lane partition `fec_lane`, placed eight times.
 
-![santiam_fec after placement](doc/images/santiam_fec.png)
+![santiam_fec after routing](doc/images/santiam_fec.png)
 
-The picture shows the placed top: the west arm holds `u_lane0` to
-`u_lane5`, the south arm `u_lane6` and `u_lane7`, and the corner region the
-32 banks in column pairs, with the two payload buffers at the notch's inner
-corner. It is drawn by `make doc/images/santiam_fec.png`.
+The picture shows the routed top: the west arm holds `u_lane0` to
+`u_lane5`, the south arm `u_lane6` and `u_lane7` over the corridor, and the
+corner region the 32 banks in two rows of column pairs along the south
+edge, with the rotator rows above them and the two payload buffers at the
+notch's inner corner. It is drawn by `make doc/images/santiam_fec.png`.
 
 ## Status
 
-The design is **not signed off**. This is a trial netlist: both levels are
-synthesized at full size, scan-stitched and placed, and the testbench
-passes on the RTL. No level has a clock tree, routing or a whole sign-off
-run yet. Layout figures come from run trial-3 (commit 8843fcb, whose
-synthesized RTL is unchanged since), and the throughput from the sign-off
-command's bench check at commit 460ee13; `runs/README.rst` has every
-run.
+The design is **not signed off**. Both levels reach GDS from committed
+files and have had whole sign-off runs. The partition passes every check of
+the sign-off command but the record of its run; the top misses setup by
+about 50 ps, leaves routing violations and misses its IR-drop share. RTL
+freeze is not declared, because the top's timing may still need RTL
+changes (`runs/first_pass.rst`). The open items with their figures stand in
+`signoff/pending`. Figures below come from the layouts of commit 6360b4b
+(runs route-2 of `runs/README.rst`) and its sign-off runs; the coverage
+and mutant figures from the testbench of the same commit.
 
-| target | specification | measured | run |
+| target | specification | fec_lane | santiam_fec |
 |---|---|---|---|
-| setup at SS, fec_lane (placed, ideal clock) | 1.0 ns | WNS +37.4 ps, TNS 0 | trial-3 |
-| setup at SS, santiam_fec (placed, ideal clock) | 1.0 ns | WNS +41.6 ps, TNS 0 | trial-3 |
-| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | bench `workload` |
-| fec_lane size | about 25,000 cells | 26,935 cells, TEST_PATTERNS = 32 | trial-3 |
-| santiam_fec size, top alone | 20,000 cells (limit 40,000) | 31,180 cells | trial-3 |
-| partition utilization at start | 58% | 58% at floorplan, 59.9% placed | trial-3 |
-| clock tree, hold at FF, hold buffers, SLVT share | see the specification | not run yet | |
-| IR drop, DRC, LVS, antennas | see the specification | not run yet | |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +35.6 ps | -49.7 ps, 15 endpoints |
+| hold at FF | met | +9.4 ps | +9.4 ps |
+| setup across the hierarchy, SS (own script) | met | | -54.5 ps (estimated parasitics on 283 nets) |
+| clock insertion | at most 595 ps | 162 ps (core), 187 ps (lane) | 457 ps at SS |
+| clock skew, offsets taken out | at most 100 ps | 13 ps | 133 ps at SS, 103 ps at FF |
+| scheduled offsets | at most 60 ps each | none | -40 ps planned on bank and payload buffer clocks |
+| hold buffers | under 10% of cell area | 3.0% | 5.2%; 3.5% for the whole block |
+| SLVT | at most 25% of cells | 0% | 0% |
+| static IR drop | 1% partition, 2% top | 0.51% | VDD 2.55%, VSS 2.96% |
+| router and DRC violations | none | 0 | 7,621 router markers, 235 shorts |
+| channels between partitions | at most 12 um | | 11.88 to 11.99 um |
+| utilization at start | 58% | 58.0% | |
+| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) |
+| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | passes (`make signoff`) |
+| size | 25,000 and 20,000 cells | 26,935, `TEST_PATTERNS` = 32 | 31,270 |
+| power at the workload (estimate, SRAMs typical) | | 10.0 mW | 335 mW |
 
 Closed:
 
-* the specification, interface note and design review, with the second
-  review's six cases settled in the design;
+* the specification, interface note, design review and skew schedule;
 * the bit-exact reference model and its cases;
-* the RTL of both levels at full size, and `TEST_PATTERNS` set from the
-  first synthesis;
-* the testbench: all 12 runs pass in the sign-off command's bench check;
-* constraints of both modes, and placement of both levels within 50 ps of
-  timing.
+* the RTL of both levels at full size;
+* the testbench: all 12 runs pass, and they reach every reachable line and
+  branch;
+* the flow of both levels from synthesis to GDS, with clock trees, hold
+  repair at FF, routing, fill, extraction and the GDS merge;
+* the partition's sign-off run, with every check but its record passing;
+* the scan shift through all 20 chains of the top (53,987 flip-flops) and
+  both chains of the partition, and the four-state reset check of both
+  levels, on the RTL and the netlists;
+* mutants in CI for the partition.
 
-Open:
+Open (each stands in `signoff/pending` with its figure):
 
-* clock trees, routing, GDS and a whole sign-off run of both levels;
-* the skew schedule, hold repair at the fast corner and the power grid's
-  IR drop;
-* the scan shift simulation, flat timing and the project's other own
-  checks;
-* mutants are not yet in CI: the sign-off command's mutant check fails
-  before drawing a mutant, because its run of the testbench on the RTL as
-  Yosys reads it (flattened) hits the register-file model's read/write
-  collision check at about 1,475 ns in every traffic run, while the same
-  testbench passes on the RTL as written; the cause is not found yet;
+* the top's setup (-50 ps), routing violations and shorts, IR drop, skew and
+  the shift-mode delays of `lane0_data` against the mean clock arrival;
+* the top's mutant check runs in `make signoff` only, since it takes about
+  half an hour;
+* RTL freeze and the outline's freeze;
 * Verilator lets the second of two chained kit flip-flops take the first
   one's new value, so two reset-synchronizer unit tests fail there; they
   pass in the four-state simulator, which `make test` uses for them.
@@ -70,13 +81,13 @@ Open:
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface note, the design review |
+| `doc/` | the specification, the interface note, the design review, the skew schedule |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the SRAM simulation models |
 | `tb/` | the top-level testbench and its test plan |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | unit testbenches (`tests/unit/`) and generated cases (`tests/cases/`) |
-| `constraints/` | SDC of both levels in the func and shift modes |
-| `flow/` | the Tcl flow: setup, floorplan, power grid, scan and placement per block |
+| `tests/` | unit testbenches (`tests/unit/`), scan benches (`tests/scan/`) and generated cases (`tests/cases/`) |
+| `constraints/` | SDC of both levels in the func and shift modes, and the flat design's additions |
+| `flow/` | the Tcl flow: setup, floorplan, power grid, clock and stage scripts per block |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `scripts/` | the project's own checks |
@@ -89,14 +100,21 @@ The test command is
 
     make ci
 
-It runs the model's self-test and the case check, the unit testbenches,
-the sign-off command's lock, design and bench groups on both levels, the
-partition's flow through global placement with its constraint and floorplan
-checks, the equivalence proof of that netlist against the RTL, and the
-early sign-off of both levels. `make flow` synthesizes and places both
-levels. Build results go to `build/`.
+It runs the model's self-test and the case check and the unit testbenches;
+the sign-off command's lock, design, bench and coverage checks on both
+levels and its mutant check on the partition; and the partition's flow
+through global placement with its constraint and floorplan checks, the
+equivalence proof of that netlist against the RTL, and the early sign-off
+of both levels. The three lines run side by side.
+
+`make flow` takes both levels to GDS, `make signoff` does that and then
+runs the sign-off command on both levels and the project's own checks
+(`make own-layout-checks sim-checks`), and `make handoff` collects the
+GDS, LEF, Liberty, netlist, SPEF and constraints in `build/handoff/`. Build
+results go to `build/`.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD, Verilator, Yosys,
-Python 3 with NumPy, and the ASAP7 platform under `$FLOW_HOME`.
+equivalence tools named in `tools/README.rst`, OpenROAD, KLayout,
+Verilator, Yosys, Python 3 with NumPy, and the ASAP7 platform under
+`$FLOW_HOME`.
