@@ -145,3 +145,46 @@ Yosys writes ``fifo_slot[2*fifo_write +: 2] <= ...`` as a select with a negative
 which IEEE 1800-2017 (section 11.5.1) reads as x where out of range, Icarus Verilog reads
 so, and Verilator 5.046 reads as other bits. Stream 1 then kept half 0 and read channel
 slot 0 while the fill wrote it.
+
+Mutants
+-------
+
+With the sequencer's writes rewritten, the mutant check ran on both levels. The decoder's
+survivors needed noisier codewords than one noise level gives without eight errored
+codewords in a row, which makes the fill realign. The noisy case now takes its noise in
+turn, sigma 2.6, 2.3, 2.6 and 1.6 per codeword (seed 103), and the testbench gained checks
+of every lane's clock loss, of overflow on every lane in the short stops, of DROPPED after
+``hresetn``, of a lane reset during marker verification and of a core reset after a
+realignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - time at 4 cores
+   * - fec_lane, before
+     - 25
+     - 15
+     - 301 s
+   * - fec_lane, after
+     - 28
+     - 16
+     - 270 s
+   * - santiam_fec, before
+     - 22
+     - 14
+     - 1,630 s
+   * - santiam_fec, after
+     - 29
+     - 15
+     - 1,244 s
+
+Of the survivors left, the metric bit of ``chase_decoder.v:306`` is equivalent (pattern 1's
+metric never reaches bit 6), the realignment toggle, ``misses`` and ``overflow_toggle``
+mutants change nothing that reaches a port, and the ``payload_writer`` arm is unreachable
+(it is excluded from coverage too). The ``waiting`` mutant of the framer relocks a lane one
+superframe early after a realignment, which the specification does not bound, and one
+``chase_output.v`` mutant changes about one payload in 300 codewords; neither has a test yet.
+

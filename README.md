@@ -22,9 +22,10 @@ notch's inner corner. It is drawn by `make doc/images/santiam_fec.png`.
 ## Status
 
 The design is **not signed off**. Both levels reach GDS from committed
-files and have had whole sign-off runs. The partition passes every check of
-the sign-off command but the record of its run; the top misses setup by
-about 50 ps, leaves routing violations and misses its IR-drop share. RTL
+files and have had whole sign-off runs. The partition `fec_lane` gives
+SIGNOFF PASS (its figures are in `runs/signoff.csv`), and its own checks
+pass; the top misses setup by about 50 ps, leaves routing violations and
+misses its IR-drop share. RTL
 freeze is not declared, because the top's timing may still need RTL
 changes (`runs/first_pass.rst`). The open items with their figures stand in
 `signoff/pending`. Figures below come from the layouts of commit 6360b4b
@@ -47,7 +48,7 @@ and mutant figures from the testbench of the same commit.
 | utilization at start | 58% | 58.0% | |
 | throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) |
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 15 | passes (`make signoff`) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 29, 15 (in `make signoff`) |
 | size | 25,000 and 20,000 cells | 26,935, `TEST_PATTERNS` = 32 | 31,270 |
 | power at the workload (estimate, SRAMs typical) | | 10.0 mW | 335 mW |
 
@@ -60,7 +61,7 @@ Closed:
   branch;
 * the flow of both levels from synthesis to GDS, with clock trees, hold
   repair at FF, routing, fill, extraction and the GDS merge;
-* the partition's sign-off run, with every check but its record passing;
+* the partition's sign-off: SIGNOFF PASS, and its own checks pass;
 * the scan shift through all 20 chains of the top (53,987 flip-flops) and
   both chains of the partition, and the four-state reset check of both
   levels, on the RTL and the netlists;
