@@ -56,3 +56,15 @@ The early read clock takes the same amount off the hold slack of the read path, 
 passes four mux levels before the read register and has slack to spare. The early write
 clock takes it off the setup slack of the write path, from a register beside the bank to
 its pins. Both are measured at SS and FF on the final layout by the clock tree check.
+
+Measured
+--------
+
+On the layout of run route-2 the clock tree check finds the offsets not yet built. The
+SRAM buffers hang one level above the leaves, but the tree's levels differ in delay, and
+the bank clocks arrive with the latest registers instead of 40 ps ahead of the mean. At SS
+the latest bank read clock arrives at 446.9 ps and the registers between 354.1 and 456.5
+ps, so ``core_clk`` shows 132.8 ps of skew at SS and 103.1 ps at FF with the planned
+offsets taken out. The read stage and the write-pin hold close on this layout without the
+offsets, and the skew miss stands in the pending list. The offsets are next to be built
+from the measured arrival of each bank's leaf, rather than from the tree's level.
