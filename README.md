@@ -29,13 +29,16 @@ misses its IR-drop share. RTL
 freeze is not declared, because the top's timing may still need RTL
 changes (`runs/first_pass.rst`). The open items with their figures stand in
 `signoff/pending`. Figures below come from the layouts of commit 6360b4b
-(runs route-2 of `runs/README.rst`) and its sign-off runs; the coverage
-and mutant figures from the testbench of the same commit.
+(runs route-2 of `runs/README.rst`) and the whole sign-off runs of both
+levels on them at commit 094e598, which changed only the testbench and its
+cases; those runs wrote `runs/signoff.csv`. The top's run leaves seven checks
+open (routing, DRC, LVS, IR, slack, electrical, SDC), each with a pending
+row, and passes the other 23 that apply.
 
 | target | specification | fec_lane | santiam_fec |
 |---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +35.6 ps | -49.7 ps, 15 endpoints |
-| hold at FF | met | +9.4 ps | +9.4 ps |
+| hold at FF | met | +9.4 ps | +6.0 ps |
 | setup across the hierarchy, SS (own script) | met | | -54.5 ps (estimated parasitics on 283 nets) |
 | clock insertion | at most 595 ps | 162 ps (core), 187 ps (lane) | 457 ps at SS |
 | clock skew, offsets taken out | at most 100 ps | 13 ps | 133 ps at SS, 103 ps at FF |
@@ -50,7 +53,7 @@ and mutant figures from the testbench of the same commit.
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 29, 15 (in `make signoff`) |
 | size | 25,000 and 20,000 cells | 26,935, `TEST_PATTERNS` = 32 | 31,270 |
-| power at the workload (estimate, SRAMs typical) | | 10.0 mW | 335 mW |
+| power at the workload (estimate, SRAMs typical) | | 10.0 mW | 414 mW |
 
 Closed:
 
