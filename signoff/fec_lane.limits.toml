@@ -27,3 +27,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE
+# Frozen with the RTL: 89.48 x 89.91 um at 58% start utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 8046

@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_codeword"
 max = 64
+
+# OUTLINE
+# Frozen with the RTL: the bounding box of the L, 516.672 x 346.140 um, with the northeast notch cut out.
+[[goal]]
+figure = "die_area_um2"
+max = 178842
