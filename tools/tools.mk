@@ -41,3 +41,7 @@ FOUR_STATE_SIM_WITH_CELLS = $(SIMULATOR) sim --timescale 1ns/1ps -v
 # Four-state simulation with the kit's cell models, whose timing blocks are left out: top,
 # parameter overrides, then files and plusargs.
 simulate_with_cells = $(call simulate_four_state,$(1),$(2),-nospecify $(3))
+
+# Router settings of each block, sourced wherever a layout step reads its constraints.
+santiam_fec_ROUTER_SETTINGS = tools/santiam_fec.router.tcl
+fec_lane_ROUTER_SETTINGS =
