@@ -80,7 +80,8 @@ endef
 layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
   THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
   LIBERTY='$($(1)_LIBS_SS)' LIBERTY_FF='$($(1)_LIBS_FF)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
-  SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc
+  SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc \
+  ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))'
 
 # Runs a step with its log and wall time.
 define run_logged
@@ -129,8 +130,8 @@ define stage_rules
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	$$(call run_logged,$(1),$(2),$$(call layout_env,$(1)) $$(route) $(3))
 
-$(BUILD)/$(1)/$(2).stamp: FORCE $(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $(5)
-	$$(call stamp,$$@,$(VT_FLAVORS) $(THREADS) $$(ROUTER_VERSION),$(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $(5))
+$(BUILD)/$(1)/$(2).stamp: FORCE $(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $$($(1)_ROUTER_SETTINGS) $(5)
+	$$(call stamp,$$@,$(VT_FLAVORS) $(THREADS) $$(ROUTER_VERSION),$(4) $(3) $(COMMON_TCL) flow/$(1)/settings.tcl constraints/$(1).func.sdc $$($(1)_VIEWS) $$($(1)_ROUTER_SETTINGS) $(5))
 
 $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 endef

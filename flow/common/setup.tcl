@@ -61,6 +61,11 @@ proc read_constraints {{sdc ""}} {
   set_dont_use $::dont_use_cells
   unset_dont_use $::hold_cells
 
+  # Settings of the router's own, which the tool folder keeps for each block
+  if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+    source $::env(ROUTER_SETTINGS)
+  }
+
   # The flow times scan_en too, which functional mode holds at 0, so that hold is also
   # repaired on the paths that only shift mode uses. Their setup is judged in shift mode,
   # at its 10 ns period, so it is not held to the functional clock here.

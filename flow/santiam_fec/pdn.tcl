@@ -25,7 +25,9 @@ add_pdn_connect -grid core -layers [list $upper_strap_layer $top_strap_layer] -c
 # The core grid's M7 straps run on over the partitions, which block only up to M6, and drop
 # onto their M6 supply pins. Straps of a grid of their own would be trimmed short of the
 # core's and left apart.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_lane
+# The core grid's M6 straps end a halo short of each partition, since a strap of that width
+# wants 72 nm to the partition's M6, and flush with it they stood 68 nm away.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells fec_lane -halo $partition_grid_halo
 add_pdn_connect -grid partitions -layers [list $upper_strap_layer $top_strap_layer] -cut_pitch $top_cut_pitch
 
 # BANKS

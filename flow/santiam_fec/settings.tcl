@@ -159,6 +159,7 @@ set sram_strap_offset 0.6
 # bank rows. At 2 um the core grid's M5 straps stopped short of the first row above the
 # banks, whose rails then had no via up.
 set sram_grid_halo [list $macro_halo 0.19]   ;# left and right, top and bottom
+set partition_grid_halo 0.1             ;# um, core M6 strap ends to a partition
 
 # PLACEMENT
 # The top's cells fill a tenth of its core, and at the usual density they gather around the
