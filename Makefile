@@ -321,24 +321,86 @@ signoff: flow
 	exit $$status
 
 # HAND-OFF
-# The views that chip integration takes: GDS, LEF, Liberty by corner, netlist, SPEF and the
-# constraints of both modes.
+# The views that chip integration takes, for each level: the GDS, the LEF abstract, Liberty
+# at each corner, the netlist, the SPEF and the constraints of both modes. ASAP7 has one
+# set of extraction rules, so one SPEF serves every corner.
 HANDOFF := $(PROJECT_DIR)/build/handoff
+MODES := func shift
 
-handoff: flow
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/fec_lane $(HANDOFF)/santiam_fec
-	cp $(BUILD)/fec_lane/final.gds $(BUILD)/fec_lane/final.v $(BUILD)/fec_lane/final.spef $(HANDOFF)/fec_lane/
-	cp $(ABSTRACT_DIR)/fec_lane.lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane_$(corner).lib) $(HANDOFF)/fec_lane/
-	cp constraints/fec_lane.*.sdc $(HANDOFF)/fec_lane/
-	cp $(BUILD)/santiam_fec/final.gds $(BUILD)/santiam_fec/final.v $(BUILD)/santiam_fec/final.spef $(HANDOFF)/santiam_fec/
-	cp constraints/santiam_fec.*.sdc $(HANDOFF)/santiam_fec/
+# The top's views are written like the partition's, each corner with the partition's
+# Liberty of that corner loaded.
+TOP_ABSTRACT_DIR := $(BUILD)/santiam_fec/abstract
+
+$(BUILD)/santiam_fec/final.spef $(BUILD)/santiam_fec/final.v: $(BUILD)/santiam_fec/final.odb
+$(BUILD)/fec_lane/final.v: $(BUILD)/fec_lane/final.odb
+
+$(TOP_ABSTRACT_DIR)/santiam_fec_%.lib: $(BUILD)/santiam_fec/final.odb $(BUILD)/santiam_fec/final.spef \
+  $(ABSTRACT_DIR)/fec_lane_%.lib flow/common/abstract.tcl constraints/santiam_fec.func.sdc
+	$(call run_logged,santiam_fec,abstract_$*,$(call layout_env,santiam_fec) CORNER=$* \
+	  LIBERTY='$(call corner_libs,santiam_fec,$*)' ABSTRACT_STAGE=final ABSTRACT_DIR=$(TOP_ABSTRACT_DIR) \
+	  $(route) flow/common/abstract.tcl)
+
+$(TOP_ABSTRACT_DIR)/santiam_fec.lef: $(TOP_ABSTRACT_DIR)/santiam_fec_SS.lib
+
+santiam_fec-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(TOP_ABSTRACT_DIR)/santiam_fec_$(corner).lib) \
+  $(TOP_ABSTRACT_DIR)/santiam_fec.lef
+
+# The constraints of mode $(2) at corner $(3), with every number resolved on the final
+# layout of level $(1), so that they stand alone.
+define handoff_constraints
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef constraints/$(1).$(2).sdc \
+  flow/common/handoff_sdc.tcl $(if $(filter santiam_fec,$(1)),$(ABSTRACT_DIR)/fec_lane_$(3).lib)
+	@mkdir -p $$(@D)
+	$$(call run_logged,$(1),handoff_sdc_$(2)_$(3),$$(call layout_env,$(1)) LIBERTY='$$(call corner_libs,$(1),$(3))' \
+	  SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc SDC_OUT=$$@ $$(route) flow/common/handoff_sdc.tcl)
+endef
+
+$(foreach block,$(BLOCKS),$(foreach mode,$(MODES),$(foreach corner,$(ABSTRACT_CORNERS), \
+  $(eval $(call handoff_constraints,$(block),$(mode),$(corner))))))
+
+define handoff_views
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef \
+  $(foreach corner,$(ABSTRACT_CORNERS),_$(corner).lib) \
+  $(foreach mode,$(MODES),$(foreach corner,$(ABSTRACT_CORNERS),.$(mode).$(corner).sdc)))
+
+$(1)-handoff: $$($(1)_HANDOFF)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call handoff_views,$(block))))
+
+# The skew schedule goes with the top's views, since its offsets explain the top's clock
+# arrivals.
+$(HANDOFF)/skew_schedule.rst: doc/skew_schedule.rst
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(foreach block,$(BLOCKS),$(block)-handoff) $(HANDOFF)/skew_schedule.rst
 
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
-  $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
+.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout ci-flow ci-equiv ci-early fec_lane-abstract santiam_fec-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+  $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-handoff $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:
 
 include scripts/simulation.mk
