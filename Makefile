@@ -383,7 +383,16 @@ $(1)_HANDOFF := $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v .spef .lef \
   $(foreach corner,$(ABSTRACT_CORNERS),_$(corner).lib) \
   $(foreach mode,$(MODES),$(foreach corner,$(ABSTRACT_CORNERS),.$(mode).$(corner).sdc)))
 
-$(1)-handoff: $$($(1)_HANDOFF)
+# A fresh session reads each handed-over constraint file and must meet no unmatched object
+# and give every slack that the project's own constraints give.
+$(BUILD)/$(1)/reports/handoff_sdc.rpt: $$($(1)_HANDOFF) scripts/handoff_sdc/run.sh scripts/handoff_sdc/slacks.tcl
+	@mkdir -p $$(@D)
+	@BLOCK=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(BUILD)/$(1) HANDOFF=$(HANDOFF)/$(1) \
+	  OUT=$(BUILD)/$(1)/handoff_sdc REPORT=$$@ ROUTE='$$(route)' MODES='$(MODES)' CORNERS='$(ABSTRACT_CORNERS)' \
+	  $$(foreach corner,$(ABSTRACT_CORNERS),LIBERTY_$$(corner)='$$(call corner_libs,$(1),$$(corner))') \
+	  scripts/handoff_sdc/run.sh
+
+$(1)-handoff: $$($(1)_HANDOFF) $(BUILD)/$(1)/reports/handoff_sdc.rpt
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call handoff_views,$(block))))
