@@ -295,12 +295,22 @@ ci-equiv: $(BUILD)/fec_lane/5_global_place.odb flow/common/equivalence_netlist.t
 	$(call run_logged,fec_lane,equivalence,cd $(EQUIV_DIR) && $(equivalence) job.yaml)
 
 # README PICTURE
-# The small layout picture that the README shows, at 0.5 um a pixel.
+# The small layout picture that the README shows, at 0.5 um a pixel. A row of cells is a
+# pixel tall only at 0.25 um a pixel, so the cells are drawn there and scaled down, and the
+# wires, drawn at 0.5 um a pixel, are laid over them at half strength.
+README_IMAGE := $(BUILD)/santiam_fec/readme_image
+readme_image = QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/santiam_fec/final.def TECH_LEF='$(TECH_LEF)' \
+  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' $(1) \
+  openroad -no_init -no_splash -exit flow/common/image.tcl
+
 doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 DEF=$(BUILD)/santiam_fec/final.def IMAGE=$@ \
-	  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' \
-	  openroad -no_init -no_splash -exit flow/common/image.tcl > $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
+	mkdir -p doc/images $(README_IMAGE) $(BUILD)/santiam_fec/logs
+	$(call readme_image,IMAGE_RESOLUTION=0.25 IMAGE=$(README_IMAGE)/cells.png) > $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
+	$(call readme_image,IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE=$(README_IMAGE)/wires.png) >> $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
+	size=$$(magick identify -format %wx%h $(README_IMAGE)/wires.png); \
+	magick $(README_IMAGE)/cells.png -filter Box -resize "$$size!" \
+	  \( $(README_IMAGE)/wires.png -transparent black -channel A -evaluate multiply 0.5 +channel \) \
+	  -compose over -composite -colors 256 $@
 
 # LEVELS
 # Both levels to GDS, the partition first, since the top places it from its views.

@@ -13,11 +13,13 @@ and the lane partition `fec_lane`, placed eight times.
 
 ![santiam_fec after routing](doc/images/santiam_fec.png)
 
-The picture shows the routed top: the west arm holds `u_lane0` to
-`u_lane5`, the south arm `u_lane6` and `u_lane7` over the corridor, and the
-corner region the 32 banks in two rows of column pairs along the south
-edge, with the rotator rows above them and the two payload buffers at the
-notch's inner corner. It is drawn by `make doc/images/santiam_fec.png`.
+The picture shows the routed top of run route-7: the west arm holds
+`u_lane0` to `u_lane5`, the south arm `u_lane6` and `u_lane7` over the
+corridor, and the corner region the 32 banks in two rows of column pairs
+along the south edge, with the rotator rows above them and the two payload
+buffers at the notch's inner corner. The top's own cells show grey, and its
+signal and clock wires are laid over them at half strength, M7 running north
+over the partitions. It is drawn by `make doc/images/santiam_fec.png`.
 
 ## Status
 
