@@ -1,0 +1,443 @@
+Santiam-FEC integration notes
+=============================
+
+Santiam-FEC is placed once for each of the chiplet's eight fibers. Each copy is one hard
+macro, ``santiam_fec``, which contains eight copies of the hardened lane partition
+``fec_lane``. These notes give what chip integration needs to place, supply, clock,
+constrain and test a copy. The ports and registers are specified in the Santiam-FEC
+interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
+
+The layout figures below come from run route-7, the top's last routed layout in the
+table of runs. They will be measured again on the final run, and every figure that names
+route-7 is to be read as provisional until then. The design is not signed off (see Open
+items).
+
+Outline and placement
+---------------------
+
+The block is an L around the host-side die-to-die PHY. The die is its bounding box of
+516.672 x 346.140 um with the northeast notch of 218.052 x 194.940 um cut out, frozen with
+the RTL as the specification's Floorplan section gives it. With the origin at the
+southwest corner, its vertices are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vertex
+     - x (um)
+     - y (um)
+   * - southwest
+     - 0
+     - 0
+   * - northwest
+     - 0
+     - 346.140
+   * - notch, west face top
+     - 298.620
+     - 346.140
+   * - notch, inner corner
+     - 298.620
+     - 151.200
+   * - notch, south face east end
+     - 516.672
+     - 151.200
+   * - southeast
+     - 516.672
+     - 0
+
+We expect the host-side PHY and its adapter in the notch. The payload port leaves on the
+notch's south face, in the 24 um strip between x = 298.620 and 322.620 um, so the
+adapter should sit on that face over the strip. The notch's west face carries no pins. The
+lane buses leave on the south edge toward the optical PHY, and AHB-Lite enters on the west
+edge.
+
+The abstract blocks M1 to M7 over the L polygon only. M8 and M9 are free over the whole
+block, and so is every layer in the notch. The block is placed in R0, since its pins
+face the PHYs named here.
+
+Pins
+----
+
+Every signal pin stands on the die edge, on one routing track each, in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - span (um)
+     - order
+   * - lane N bus (N = 0 to 5)
+     - south
+     - M5
+     - under column N div 2 of the west arm, lane 2c in its west half, lane 2c + 1 in
+       its east half (lane 0 at x = 4.092 to 46.812, lane 5 at 251.820 to 294.492)
+     - west to east ``laneN_data[0]`` to ``[63]``, ``laneN_clk``, ``laneN_rst_n``,
+       ``scan_in[2N]``, ``scan_out[2N]``, ``scan_in[2N+1]``, ``scan_out[2N+1]``
+   * - lane 6 and lane 7 buses
+     - south
+     - M5
+     - under ``u_lane6`` (323.628 to 411.084) and ``u_lane7`` (425.100 to 512.556)
+     - as for lanes 0 to 5
+   * - core clock and reset
+     - south
+     - M5
+     - 298.620 and 322.620, under the payload strip
+     - ``core_clk`` west of ``core_rst_n``
+   * - payload
+     - notch south face, y = 151.200
+     - M5
+     - 299.628 to 321.564
+     - west to east ``pay_valid``, ``pay_ready``, ``pay_last``, ``pay_error``,
+       ``pay_data[0]`` to ``[63]``
+   * - AHB-Lite, its clock and reset
+     - west
+     - M4
+     - y = 3.084 to 135.516
+     - south to north ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_hready``,
+       ``ahb_htrans[0:1]``, ``ahb_hwrite``, ``ahb_hsize[0:2]``, ``ahb_haddr[0:11]``,
+       ``ahb_hwdata[0:31]``, ``ahb_hrdata[0:31]``, ``ahb_hreadyout``, ``ahb_hresp``
+   * - scan enable and the top's chains
+     - west
+     - M4
+     - y = 137.004 to 149.196
+     - south to north ``scan_en``, ``scan_in[16:19]``, ``scan_out[16:19]``
+
+Clocks
+------
+
+All clocks are asynchronous to each other, and no path between two of them needs a
+phase relation outside the block. In shift mode every clock runs at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - frequency
+     - insertion, latest (SS / FF)
+     - mean arrival (SS / FF)
+   * - ``core_clk``
+     - chiplet PLL
+     - 1.0 GHz
+     - 438.3 / 277.7 ps
+     - 394.0 / 243.4 ps
+   * - ``laneN_clk``
+     - lane N's CDR, within 3,800 ppm of 500 MHz
+     - 500 MHz
+     - 233.1 to 318.2 / 136.5 to 205.8 ps (table below)
+     - not used (below)
+   * - ``hclk``
+     - AHB fabric
+     - 400 MHz
+     - 106.2 / 66.8 ps
+     - 101.2 / 63.7 ps
+
+Insertion is the delay from the clock pin to the latest register clock pin. The mean
+arrival is taken over the registers of the level that the clock drives, which is the top
+for ``core_clk`` and ``hclk``. A lane clock drives only its partition, so its insertion is
+the top's wire and buffers to the partition pin plus the partition's own tree. The core
+clock's latest sink is a payload
+register, and the scheduled offsets of the skew schedule are part of these figures
+(banks and payload buffers 40 ps early, 1,024 write registers 30 ps late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - insertion at SS (ps)
+     - 247.3
+     - 293.6
+     - 251.7
+     - 318.2
+     - 251.4
+     - 295.9
+     - 235.3
+     - 233.1
+   * - insertion at FF (ps)
+     - 152.5
+     - 183.2
+     - 154.9
+     - 205.8
+     - 154.9
+     - 185.0
+     - 138.4
+     - 136.5
+
+These figures were measured on the final layout of route-7 by the project's clock tree
+check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, and the
+mean arrivals by the timer with the functional constraints at each corner. The same run
+misses the 100 ps skew target by 2.1 ps at SS.
+
+Resets
+------
+
+Each reset is active low, asserts at once even with its clock stopped, and is released
+two edges of its own clock after the port rises. Each must be held low for at least four
+cycles of its own running clock. Shift mode needs every reset port held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum length
+     - clears
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 ns
+     - fill, sequencer, decoders' control, payload path, counters and the core side of
+       every crossing. ``pay_valid`` falls at the first core edge. The AHB registers keep
+       their values.
+   * - ``laneN_rst_n``
+     - ``laneN_clk``
+     - 8 ns
+     - lane N's framer and the write side of its elastic buffer. The other lanes realign
+       once lane N locks again.
+   * - ``hresetn``
+     - ``hclk``
+     - 10 ns
+     - every register to its reset value and the hclk side of the crossings. The core
+       takes the reset configuration at its next codeword boundary.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers, not from the clock pin,
+so the time outside the block starts at the clock edge at the pin plus that mean. Ports timed
+on a lane clock are the exception. Their registers are inside the partitions, which the
+top times through their models, so their budgets count from the edge at the ``laneN_clk``
+pin and the partition's tree is part of the path inside the block.
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
+10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func: delay outside the block
+     - shift: delay outside the block
+   * - ``laneN_data``
+     - ``laneN_clk``
+     - input 900 ps
+     - input 4.0 ns
+   * - ``pay_data``, ``pay_valid``, ``pay_last``, ``pay_error``
+     - ``core_clk``
+     - output 350 ps
+     - output 4.0 ns
+   * - ``pay_ready``
+     - ``core_clk``
+     - input 350 ps
+     - input 4.0 ns
+   * - ``ahb_*`` inputs and outputs
+     - ``hclk``
+     - 1.25 ns each way
+     - 4.0 ns each way
+   * - ``scan_in``, ``scan_out`` of core chains
+     - ``core_clk``
+     - 400 ps
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out`` of lane chains
+     - ``laneN_clk``
+     - 800 ps
+     - 4.0 ns
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 1.0 ns
+     - 4.0 ns
+   * - ``scan_en``
+     - every clock
+     - 40% of each period
+     - 4.0 ns
+   * - ``core_rst_n``, ``laneN_rst_n``, ``hresetn``
+     - own clock
+     - at most one period from the pin, no hold check
+     - held high
+
+Every minimum delay outside the block is 0 ps.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
+wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
+bank (98 VDD and 104 VSS pin shapes). The chip's grid must land on every one of them from
+M8. The block draws its current through no other layer.
+
+The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
+to the partition, since the partitions' pins sit on the top's grid and the drops add. The
+drop is measured from the M7 straps, so the chip's grid and bumps are not in it. The banks were charged 3 mW each and
+the payload buffers 2 mW each, as the specification asks, in addition to their own
+Liberty power at the workload (about 8.6 mW per bank in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top (limit 2%)
+     - partition (limit 1%)
+     - sum (limit 3%)
+   * - VDD
+     - 1.100%
+     - 0.511%
+     - 1.611%
+   * - VSS
+     - 1.195%
+     - 0.393%
+     - 1.588%
+
+These drops are from the sign-off run of route-7, which feeds each net over all its M7
+straps.
+
+Scan
+----
+
+Scan is mux-D on every flip-flop but the reset synchronizers. There are 20 chains, each in
+one clock domain, and ``scan_en`` high selects shift and also enables every clock gate.
+Chains shift on the rising edge of their own clock at 100 MHz, with every reset port held
+high. The scan flip-flops have an inverting output, so a chain returns its input after as
+many cycles as it has flip-flops, inverted when that count is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flip-flops
+     - where
+   * - 2p (p = 0 to 7)
+     - ``scan_in[2p]``, ``scan_out[2p]``
+     - ``core_clk``
+     - 3,530 each
+     - ``u_lanep``
+   * - 2p + 1 (p = 0 to 7)
+     - ``scan_in[2p+1]``, ``scan_out[2p+1]``
+     - ``lanep_clk``
+     - 2,291 each
+     - ``u_lanep``
+   * - 16, 17, 18
+     - ``scan_in[16:18]``, ``scan_out[16:18]``
+     - ``core_clk``
+     - 2,593, 2,591, 2,591
+     - top
+   * - 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``hclk``
+     - 248
+     - top
+
+The chain lengths are those of route-7 and of the partition's final layout. On their
+netlists a shift through all 20 chains (54,591 flip-flops) passed in the simulator, with
+every pattern back after the chain's length (``make santiam_fec-scan-shift``).
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``, one folder for
+each level, and copies the skew schedule beside them. Every view comes from the level's
+final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner
+     - mode
+   * - layout
+     - ``LEVEL.gds``
+     - 
+     - 
+   * - abstract
+     - ``LEVEL.lef``
+     - 
+     - 
+   * - timing model
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - SS (0.63 V, 100 C), TT, FF
+     - func
+   * - netlist
+     - ``LEVEL.v``
+     - 
+     - 
+   * - parasitics
+     - ``LEVEL.spef``
+     - every corner
+     - 
+   * - constraints
+     - ``LEVEL.MODE.CORNER.sdc``
+     - SS, TT, FF
+     - func, shift
+
+The top's GDS contains the partitions' layouts. The SRAMs are empty cells in it, since
+the kit has no layout for them. The top's netlist instantiates ``fec_lane``, whose netlist
+is in the partition's folder. ASAP7 has one set of extraction rules, so one SPEF serves
+every corner.
+
+Each timing model is written with one corner loaded, from the functional constraints
+without their driving cells, and with the clocks propagated, so it carries every clock
+pin's insertion delay. The top's model is written with the partition's model of the same
+corner in place of each partition.
+
+The constraints are the project's own, written back by the timer after they are read on
+the final layout, so they need no other file. Each port budget then counts from one named
+register clock pin, the one nearest the mean arrival at that corner, so each corner has a
+file of its own. ``make handoff`` reads every file in a fresh session and requires no
+message and the same setup and hold slack as the project's constraints at every port and
+register input. On route-7 the functional files give these worst slacks, equal for both
+sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS
+     - hold at FF
+   * - ``fec_lane``
+     - +22.8 ps
+     - +9.5 ps
+   * - ``santiam_fec``
+     - -86.9 ps
+     - -0.6 ps
+
+These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
+the sign-off figures, which come from a fresh extraction.
+
+Estimates
+---------
+
+* The banks and payload buffers have a typical Liberty view only, which serves every
+  corner with a 10% derate either way. Every figure through an SRAM at SS or FF is an
+  estimate, and so are the top's models at those corners.
+* The top's models and figures see each partition through its timing model. A timing
+  model leaves out exceptions that name ``-through`` or ``-to`` points, so it may be
+  tighter than the partition's own timing.
+* The power of the SRAMs, and with it the IR drop, rests on their typical views and the
+  specification's figures per macro.
+
+Open items
+----------
+
+The pending list holds what route-7 still misses:
+
+* Setup at SS misses by 88.4 ps on two transport paths into ``u_lane5``, and by 8.7 ps at
+  ``scan_out[6]``.
+* Hold at FF misses by 0.24 ps on one scan path of the write-align registers.
+* Slew is over the 320 ps limit on 120 pins, worst 880 ps, on a wire that detours round
+  the crossing of the west arm's channels.
+* Core clock skew is 102.1 ps at SS against 100 ps.
+* Timing across the hierarchy is 87.3 ps short at SS into ``u_lane5``.
+
+The views will change when these are closed, and integration should take them again from
+the final run.

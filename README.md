@@ -76,10 +76,13 @@ Closed:
 * the top's routing, DRC, LVS, IR drop (also summed with the partition's),
   constraints in both modes, crossings, clocks and power in its sign-off
   run;
-* the scan shift through all 20 chains of the top (53,987 flip-flops) and
-  both chains of the partition, and the four-state reset check of both
-  levels, on the RTL and the netlists;
-* mutants in CI for the partition.
+* the scan shift through all 20 chains of the top (54,591 flip-flops on
+  the netlists of run route-7) and both chains of the partition, and the
+  four-state reset check of both levels, on the RTL and the netlists;
+* mutants in CI for the partition;
+* the hand-off views of both levels from route-7, whose constraints give
+  every slack of the project's own in a fresh session, and the integration
+  notes.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -98,7 +101,7 @@ Open (each stands in `signoff/pending` with its figure):
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface note, the design review, the skew schedule |
+| `doc/` | the specification, the interface note, the integration notes, the design review, the skew schedule |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` the SRAM simulation models |
 | `tb/` | the top-level testbench and its test plan |
 | `model/` | the bit-exact reference model and the case generator |
@@ -126,9 +129,13 @@ of both levels. The three lines run side by side.
 
 `make flow` takes both levels to GDS, `make signoff` does that and then
 runs the sign-off command on both levels and the project's own checks
-(`make own-layout-checks sim-checks`), and `make handoff` collects the
-GDS, LEF, Liberty, netlist, SPEF and constraints in `build/handoff/`. Build
-results go to `build/`.
+(`make own-layout-checks sim-checks`), and `make handoff` writes the views
+of both levels into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, and the constraints of both modes at each corner, standing
+alone. It then reads each handed-over constraint file afresh and checks that
+it gives every slack of the project's own constraints. The integration notes
+(`doc/integration.rst`) describe the views and what chip integration needs.
+Build results go to `build/`.
 
 Required tools: the installed `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
