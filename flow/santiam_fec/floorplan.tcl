@@ -86,15 +86,6 @@ foreach row {0 1} {
 set x [expr {$corner_width + $payload_strip + $partition_width}]
 block_channel $x $south_y [expr {$x + $partition_channel}] [expr {$south_y + $partition_height}]
 
-# The row channel of the west arm lies in front of the upper row's pin faces. With cells
-# allowed there, the repairs and the fill's capture registers filled it with 6,500 cells
-# (route-7), whose own wires took 78% of its east-west tracks, and the wires to the upper
-# row detoured round it. It is kept free of cells over its whole length, crossings included,
-# so each wire to the upper row climbs over the lower row on M7 from a driver in the corner
-# region and drops straight onto its pin.
-set row_channel_y [expr {$corner_height + $partition_height}]
-block_channel $core_space $row_channel_y $inner_x [expr {$corner_height + $row_pitch}]
-
 # PIN FACES
 # The south arm's partitions face the corridor with over 450 signal pins each. The repair
 # buffers of their long wires piled up in front of u_lane6's west end, at about 2,300 in a
