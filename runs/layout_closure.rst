@@ -137,4 +137,7 @@ A new survivor of the top's mutant draw is ``fill_control.v:109``, ``fill_slot[1
 at 0 in ``release_slot == fill_slot``. Catching it needs a run in which the sequencer
 releases a slot that differs from the fill's next slot only in its upper bit, in the
 cycle in which the fill checks that slot's first word, while that slot is still busy.
-Since the mutant survives, no run of the testbench makes that case; a test for it is open.
+No input can make that case. A slot is released at least 43 cycles before the fill checks its
+first word again, so the compare never decides anything and the mutant changes nothing at
+the ports. The bounds and the probe that measured them are in the testbench's notes on
+coverage. The top's draw stays at 28 of 30 and 15 of 20, above the bars of 26 and 14.
