@@ -242,23 +242,28 @@ unit-top:
 	JOBS=6 tests/unit/top/run.sh
 
 # CI
-# Three independent lines run side by side: the unit tests, the sign-off command's function
-# checks of each level, and the partition through global placement with its checks, the
-# proof of its netlist against the RTL and the early sign-off of each level. Each sign-off
-# run writes to a folder of its own. The top's mutant check takes about half an hour on its
-# own, beyond CI's time, so CI draws the partition's mutants and make signoff the top's.
+# Five independent lines run side by side: the unit tests, the sign-off command's function
+# checks of each level, the top's mutant draw, and the partition through global placement
+# with its checks, the proof of its netlist against the RTL and the early sign-off of each
+# level. Each sign-off run writes to a folder of its own. The top's mutant draw is the
+# longest line, so it gets the most jobs.
 CI_SIGNOFF := $(PROJECT_DIR)/build/signoff
-CI_SIGNOFF_JOBS := 5
 fec_lane_CI_CHECKS := lock,design,bench,coverage,mutants
 santiam_fec_CI_CHECKS := lock,design,bench,coverage
+fec_lane_CI_JOBS := 3
+santiam_fec_CI_JOBS := 3
+CI_MUTANT_JOBS := 6
 
 ci:
-	$(MAKE) -j 4 ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout
+	$(MAKE) -j 5 ci-test ci-function-fec_lane ci-function-santiam_fec ci-mutants-santiam_fec ci-layout
 
 ci-test: test
 
 ci-function-fec_lane ci-function-santiam_fec: ci-function-%:
-	signoff run signoff/$*.toml --only $($*_CI_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF)/ci_$*
+	signoff run signoff/$*.toml --only $($*_CI_CHECKS) -j $($*_CI_JOBS) --out $(CI_SIGNOFF)/ci_$*
+
+ci-mutants-santiam_fec:
+	signoff run signoff/santiam_fec.toml --only mutants -j $(CI_MUTANT_JOBS) --out $(CI_SIGNOFF)/ci_mutants_santiam_fec
 
 ci-layout: ci-flow
 	$(MAKE) ci-equiv ci-early
@@ -337,7 +342,7 @@ handoff: flow
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-test ci-function-fec_lane ci-function-santiam_fec ci-layout ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
+.PHONY: FORCE flow signoff handoff clean-flow test $(UNIT_SUITES) ci ci-test ci-function-fec_lane ci-function-santiam_fec ci-mutants-santiam_fec ci-layout ci-flow ci-equiv ci-early fec_lane-abstract fec_lane-check-floorplan santiam_fec-check-floorplan \
   $(foreach block,$(BLOCKS),$(block)-synth $(block)-units $(block)-env $(block)-place $(addprefix $(block)-,$(STAGES)))
 FORCE:
 

@@ -77,16 +77,14 @@ Closed:
 * the scan shift through all 20 chains of the top (53,987 flip-flops) and
   both chains of the partition, and the four-state reset check of both
   levels, on the RTL and the netlists;
-* mutants in CI for the partition.
+* mutants in CI for both levels. One survivor of the top's draw, in the
+  fill's slot release, changes only a case that no input can reach, as the
+  testbench's notes on coverage explain.
 
 Open (each stands in `signoff/pending` with its figure):
 
 * the top's setup into `u_lane5` and at `scan_out[6]`, one hold path,
   slew on detoured wires, and clock skew at SS (own check, 102 ps);
-* one mutant of the fill's slot release survives the top's testbench
-  (`runs/layout_closure.rst`);
-* the top's mutant check runs in `make signoff` only, since it takes about
-  half an hour;
 * Verilator lets the second of two chained kit flip-flops take the first
   one's new value, so two reset-synchronizer unit tests fail there; they
   pass in the four-state simulator, which `make test` uses for them. The
@@ -115,12 +113,17 @@ The test command is
 
     make ci
 
-It runs the model's self-test and the case check and the unit testbenches;
-the sign-off command's lock, design, bench and coverage checks on both
-levels and its mutant check on the partition; and the partition's flow
-through global placement with its constraint and floorplan checks, the
-equivalence proof of that netlist against the RTL, and the early sign-off
-of both levels. The three lines run side by side.
+It runs five lines side by side:
+
+* the model's self-test, the case check and the unit testbenches;
+* the sign-off command's lock, design, bench, coverage and mutant checks on
+  the partition;
+* the lock, design, bench and coverage checks on the top;
+* the mutant check on the top, which is the longest line and gets the most
+  jobs;
+* the partition's flow through global placement with its constraint and
+  floorplan checks, the equivalence proof of that netlist against the RTL,
+  and the early sign-off of both levels.
 
 `make flow` takes both levels to GDS, `make signoff` does that and then
 runs the sign-off command on both levels and the project's own checks
