@@ -246,13 +246,15 @@ unit-top:
 # checks of each level, the top's mutant draw, and the partition through global placement
 # with its checks, the proof of its netlist against the RTL and the early sign-off of each
 # level. Each sign-off run writes to a folder of its own. The top's mutant draw is the
-# longest line, so it gets the most jobs.
+# longest line and spends its first four minutes reading the RTL and building its bench on
+# a core or two, while the other lines take most of the cores. It gets 10 jobs, so that it
+# and the partition's line fill the 15 cores once the others have ended.
 CI_SIGNOFF := $(PROJECT_DIR)/build/signoff
 fec_lane_CI_CHECKS := lock,design,bench,coverage,mutants
 santiam_fec_CI_CHECKS := lock,design,bench,coverage
 fec_lane_CI_JOBS := 3
 santiam_fec_CI_JOBS := 3
-CI_MUTANT_JOBS := 6
+CI_MUTANT_JOBS := 10
 
 ci:
 	$(MAKE) -j 5 ci-test ci-function-fec_lane ci-function-santiam_fec ci-mutants-santiam_fec ci-layout
