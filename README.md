@@ -57,7 +57,7 @@ its record check, since its figures had moved from route-2's, and
 | utilization at start | 58% | 58.0% | |
 | throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) |
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 15 (in `make signoff`) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 15 (also in CI at cfc4746) |
 | size | 25,000 and 20,000 cells | 26,935, `TEST_PATTERNS` = 32 | 32,421 |
 | power at the workload (estimate, SRAMs typical) | | 10.0 mW | 415 mW |
 
@@ -124,6 +124,11 @@ It runs five lines side by side:
 * the partition's flow through global placement with its constraint and
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
+
+CI took 14 min (14 min 12 s) on a clean clone at commit cfc4746, on a
+machine of 15 cores and 47 GB that other work shared. The partition's
+function checks, with their own mutant draw, ended after about 8 minutes,
+and the top's mutant draw ended last, after 847 s at 10 jobs.
 
 `make flow` takes both levels to GDS, `make signoff` does that and then
 runs the sign-off command on both levels and the project's own checks
