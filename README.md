@@ -59,7 +59,7 @@ its record check, since its figures had moved from route-2's, and
 | utilization at start | 58% | 58.0% | |
 | throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) |
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 15 (in `make signoff`) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 15 (also in CI at cfc4746) |
 | size | 25,000 and 20,000 cells | 26,935, `TEST_PATTERNS` = 32 | 32,421 |
 | power at the workload (estimate, SRAMs typical) | | 10.0 mW | 415 mW |
 
@@ -79,7 +79,9 @@ Closed:
 * the scan shift through all 20 chains of the top (54,591 flip-flops on
   the netlists of run route-7) and both chains of the partition, and the
   four-state reset check of both levels, on the RTL and the netlists;
-* mutants in CI for the partition;
+* mutants in CI for both levels. One survivor of the top's draw, in the
+  fill's slot release, changes only a case that no input can reach, as the
+  testbench's notes on coverage explain;
 * the hand-off views of both levels from route-7, whose constraints give
   every slack of the project's own in a fresh session, and the integration
   notes.
@@ -88,10 +90,6 @@ Open (each stands in `signoff/pending` with its figure):
 
 * the top's setup into `u_lane5` and at `scan_out[6]`, one hold path,
   slew on detoured wires, and clock skew at SS (own check, 102 ps);
-* one mutant of the fill's slot release survives the top's testbench
-  (`runs/layout_closure.rst`);
-* the top's mutant check runs in `make signoff` only, since it takes about
-  half an hour;
 * Verilator lets the second of two chained kit flip-flops take the first
   one's new value, so two reset-synchronizer unit tests fail there; they
   pass in the four-state simulator, which `make test` uses for them. The
@@ -120,12 +118,22 @@ The test command is
 
     make ci
 
-It runs the model's self-test and the case check and the unit testbenches;
-the sign-off command's lock, design, bench and coverage checks on both
-levels and its mutant check on the partition; and the partition's flow
-through global placement with its constraint and floorplan checks, the
-equivalence proof of that netlist against the RTL, and the early sign-off
-of both levels. The three lines run side by side.
+It runs five lines side by side:
+
+* the model's self-test, the case check and the unit testbenches;
+* the sign-off command's lock, design, bench, coverage and mutant checks on
+  the partition;
+* the lock, design, bench and coverage checks on the top;
+* the mutant check on the top, which is the longest line and gets the most
+  jobs;
+* the partition's flow through global placement with its constraint and
+  floorplan checks, the equivalence proof of that netlist against the RTL,
+  and the early sign-off of both levels.
+
+CI took 14 min (14 min 12 s) on a clean clone at commit cfc4746, on a
+machine of 15 cores and 47 GB that other work shared. The partition's
+function checks, with their own mutant draw, ended after about 8 minutes,
+and the top's mutant draw ended last, after 847 s at 10 jobs.
 
 `make flow` takes both levels to GDS, `make signoff` does that and then
 runs the sign-off command on both levels and the project's own checks
