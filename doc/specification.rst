@@ -211,6 +211,179 @@ wrapper modules ``fec_bank``, ``fec_payload_ram``, ``fec_clock_gate``,
 (two-flop synchronizer). The kit has no usable model of either SRAM, so the
 project has its own behavioral models, written from the LEF and Liberty pins.
 
+Size
+~~~~
+
+The requirements estimate 25,000 cells for a partition and 20,000 for the
+top, and our own itemized estimate of the top was about 26,000 (design
+review, R6). Synthesis of the frozen RTL gives 26,935 cells for ``fec_lane``
+at ``TEST_PATTERNS`` = 32 and 32,421 for the top, and we now plan with these
+figures. The counts are of standard cells, so they leave out the SRAMs and
+the partitions placed in the top.
+
+The counts by unit come from the same synthesis with every unit kept whole
+(``make fec_lane-units`` and ``make santiam_fec-units`` at commit bf2bdfb,
+whose RTL is that of the freeze). Kept units cost 57 cells in the partition
+and 72 in the top. The flat netlists of this synthesis have the same
+checksums as those that both sign-off runs below took.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fec_lane unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - chase_decoder
+     - 20,967
+     - 2,378
+     - 2,681.7
+   * - lane_elastic_buffer
+     - 3,458
+     - 2,182
+     - 811.5
+   * - decision_buffer
+     - 1,675
+     - 1,039
+     - 394.4
+   * - lane_framer
+     - 746
+     - 154
+     - 102.3
+   * - lane_clamp
+     - 135
+     - 67
+     - 24.9
+   * - fec_lane itself
+     - 11
+     - 5
+     - 2.2
+   * - units kept
+     - 26,992
+     - 5,825
+     - 4,017.0
+   * - flat netlist
+     - 26,935
+     - 5,825
+     - 4,019.4
+
+The partition is 1,935 cells (8%) over the estimate. The test-pattern count
+is the parameter that moves it most. At 16 patterns the partition had 19,160
+cells (run trial-1 of the run record "Trial netlist"), so 32 is the count
+nearest to 25,000. The decoder takes 78% of the cells. The partition has
+5,825 flip-flops against the 4,000 of design review R7, because the elastic
+buffer is 32 words deep (design review, S6) and the decoder holds 2,378.
+
+.. list-table::
+   :header-rows: 1
+
+   * - santiam_fec unit
+     - cells
+     - flip-flops
+     - area (um2)
+     - planned cells
+   * - read_rotator
+     - 12,121
+     - 2,048
+     - 1,642.1
+     - 8,200 and loop registers
+   * - write_rotator
+     - 7,208
+     - 2,048
+     - 1,164.5
+     - 4,100 and loop registers
+   * - fill_control
+     - 6,669
+     - 2,191
+     - 1,029.7
+     - 2,700
+   * - ahb_regs
+     - 2,515
+     - 702
+     - 358.2
+     -
+   * - payload_writer
+     - 1,546
+     - 267
+     - 206.2
+     -
+   * - payload_output
+     - 1,443
+     - 375
+     - 205.4
+     -
+   * - iteration_sequencer
+     - 963
+     - 392
+     - 152.7
+     -
+   * - santiam_fec itself
+     - 28
+     - 4
+     - 6.3
+     -
+   * - units kept
+     - 32,493
+     - 8,027
+     - 4,765.0
+     - about 26,000
+   * - flat netlist
+     - 32,421
+     - 8,027
+     - 4,718.0
+     -
+
+The top is 12,421 cells over the requirements' estimate and about 6,400
+over our own. Two units make the difference:
+
+* The rotators and their loop registers have 19,329 cells against 16,400
+  planned. The 4,096 loop registers are as planned, but the rotation logic
+  came out about a quarter larger (10,073 and 5,160 cells against 8,200 and
+  4,100).
+* The fill has 6,669 cells against 2,700 planned. It holds 2,048 data
+  flip-flops that the estimate did not count: the registered heads of the
+  eight lanes (512 bits), the capture register (512 bits) and the bank write
+  register (1,024 bits).
+
+The other units have 6,495 cells together, about what the estimate left for
+them.
+
+Layout adds buffers and the clock tree to both levels. The sign-off runs
+count the standard cells of the final layouts, taps and fill aside, as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - final layout
+     - cell area (um2)
+     - run
+   * - fec_lane
+     - 26,935
+     - 31,570
+     - 4,829.7
+     - sign-off at 39886f1, layout of route-2
+   * - santiam_fec
+     - 32,421
+     - 87,883
+     - 11,109.3
+     - sign-off at 54cee41, route-7
+   * - whole block (top and eight partitions)
+     - 247,901
+     - 340,443
+     - 49,746.6
+     - both runs
+
+The whole block thus has about 340,000 cells as placed, against the
+requirements' 220,000. Most of the growth is in the top, whose final layout
+holds about 47,500 buffers that repair slew and wire length on the long
+wires of the L, 6,340 hold buffers and 473 clock buffers (counted by their
+instance names in the final layout of route-7). The partition adds 2,355
+hold buffers, 1,520 timing repair buffers, 556 port buffers and 336 clock
+buffers.
+
 Bank organization
 ~~~~~~~~~~~~~~~~~
 
@@ -668,3 +841,101 @@ Test
 Scan is mux-D on every flip-flop but the reset synchronizers, with chains by
 clock domain in each partition and in the top, and ``scan_en`` driving the
 clock gates' test enable. In shift mode the reset ports are held inactive.
+
+Throughput and power as built
+-----------------------------
+
+Throughput
+~~~~~~~~~~
+
+The testbench's ``workload`` run feeds all lanes at the line rate and
+measures the intervals between the first beats of consecutive codewords from
+1,528 to 4,104 ns. It prints their median as ``FIGURE cycles_per_codeword``
+and their mean as ``FIGURE mean_cycles_per_codeword``. Both sign-off runs
+simulate it on the RTL. Their gate-level check runs it again on the
+synthesized and on the final netlist of their own level, without cell
+delays, from four start states (three random seeds and all ones). The
+partition's run takes ``fec_lane`` from its netlist and the top from the
+RTL, and the top's run does the reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - median (cycles)
+     - mean (cycles)
+     - run
+   * - RTL
+     - 64
+     - 64.40
+     - sign-off at 39886f1 and at 54cee41
+   * - ``fec_lane`` synthesized netlist
+     - 64
+     - 64.40
+     - sign-off at 39886f1
+   * - ``fec_lane`` final netlist of route-2
+     - 64
+     - 64.40
+     - sign-off at 39886f1
+   * - ``santiam_fec`` synthesized netlist
+     - 64
+     - 64.40
+     - sign-off at 54cee41
+   * - ``santiam_fec`` final netlist of route-7
+     - 64
+     - 64.40
+     - sign-off at 54cee41
+
+Every netlist run printed the same figures from each of its start states.
+The gate-level check does not record them in the sign-off report, so they
+are taken from the logs of its workload runs. The window holds 40
+intervals, 39 of 64 cycles and one of 80, so over this short window the
+mean is above the long-run 64.25.
+
+Power
+~~~~~
+
+The sign-off power check takes the activity of the workload run on the
+final netlist, without cell delays, so glitch power is left out. It gives
+the power at TT with extracted parasitics, averaged over the whole run of
+4,140 ns, start-up included. These figures are estimates, because the SRAMs
+have a typical Liberty view only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power at the workload
+     - run
+   * - ``fec_lane``
+     - 10.03 mW
+     - sign-off at 39886f1, layout of route-2
+   * - ``santiam_fec``, whole block
+     - 415 mW
+     - sign-off at 54cee41, route-7
+
+The partition's figure is that of the copy ``u_lane0``, which its sign-off
+takes as the partition's instance in the testbench. Of it, the clock tree
+draws 1.47 mW, the flip-flops 4.56 mW and the logic 4.00 mW. Leakage
+accounts for 9 uW of the total.
+
+The top counts each partition at that figure and adds the requirements'
+3 mW per bank and 2 mW per payload buffer to their Liberty power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the top's figure
+     - power (mW)
+   * - the top's own cells (clock 6.4, flip-flops 12.3, logic 33.1)
+     - 51.8
+   * - 32 banks, Liberty power at the workload
+     - 177.3
+   * - 2 payload buffers, Liberty power at the workload
+     - 5.7
+   * - the requirements' power per bank and payload buffer
+     - 100.0
+   * - 8 partitions at 10.03 mW
+     - 80.2
+   * - total
+     - 415.0
