@@ -35,19 +35,20 @@ set_input_delay {*}$lane_clock -min 0 [get_ports lane_data*]
 
 # CORE PORTS
 # Each core port is one transport stage of the top, 1000 ps less 30 ps of uncertainty, shared
-# with the top. The top's longest route, from the bank array to the upper row of the west
-# arm, is about 360 ps of buffered wire at SS.
-#   inputs:  50 ps top clock to output + 360 ps wire + 60 ps scheduled late offset of the
-#            top's launching register + 100 ps top clock skew = 570 ps, taken as 600 ps
-#   outputs: 360 ps wire + 30 ps setup of the top's capturing register = 390 ps, taken as 400 ps
-# The partition keeps 370 ps from an input pin to its port register and 570 ps from its
-# output register to an output pin.
+# with the top. Measured on the extracted top at SS (route-10), an input arrives at most
+# 587 ps after the partition's registers are clocked, and an output must leave 513 ps before
+# the top's register takes it, less that register's setup time, on the route from u_lane1 to
+# the payload writer.
+#   inputs:  587 ps, taken as 600 ps
+#   outputs: 513 ps + 30 ps setup of the top's capturing register = 543 ps, taken as 550 ps
+# The partition keeps 370 ps from an input pin to its port register and 420 ps from its
+# clock pin to an output pin.
 set core_inputs [get_ports {fill_pop degrade realign_toggle dec_in_* dec_read_buffer dec_read_row*}]
 set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 
 set core_outputs [get_ports {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost overflow_event underflow_event dec_out_* dec_read_data*}]
-set_output_delay {*}$core_clock -max 400 $core_outputs
+set_output_delay {*}$core_clock -max 550 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # SCAN PORTS

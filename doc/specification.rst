@@ -497,6 +497,23 @@ clock pins get a scheduled clock offset of at most 60 ps, listed with its
 path and reason in the skew schedule. A partition's port registers get no
 offset.
 
+The transport stages are shared between the top and the partition, which
+is built alone against port budgets counted from its registers' clock. We
+first took the top's longest route as 360 ps of buffered wire and gave the
+partition's core inputs 600 ps and its core outputs 400 ps from outside. On
+the extracted top at SS (run route-10, measured by
+``scripts/measure/transport_delay.tcl``) the longest routes are 493 ps to
+``u_lane7`` and 516 ps from ``u_lane5`` into the fill, because the south
+arm and the upper row lie 300 to 400 um from the banks and the payload
+writer sits at the notch. An input arrives at most 587 ps after the
+partition's registers are clocked, so its 600 ps holds. An output must
+leave 513 ps before the top's register takes it, on the route from
+``u_lane1`` to the payload writer, which with that register's 30 ps setup
+breaks the 400 ps budget. The output budget is therefore 550 ps, and the
+partition keeps 420 ps from its clock pin to an output pin, which its
+registered outputs meet with over 60 ps to spare. Timing across the
+hierarchy checks that both levels meet the budgets against each other.
+
 Payload path
 ~~~~~~~~~~~~
 

@@ -171,3 +171,17 @@ own-layout-checks:
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_LAYOUT_CHECKS)
 
 .PHONY: own-layout-checks $(OWN_LAYOUT_CHECKS)
+
+# TRANSPORT DELAY
+# A measurement, not a check: the longest routes between the top's registers and the
+# partitions' core ports at SS, as port delays of the partition, against the budgets that
+# its functional constraints state. PARTITION_INSERTION is the mean insertion of the
+# partition's core clock at SS from its clock tree check.
+PARTITION_INSERTION := 155
+
+santiam_fec-transport-delay: $(call final_db,santiam_fec)
+	$(call run_logged,santiam_fec,transport_delay,$(call layout_env,santiam_fec) PARTITION_INSERTION=$(PARTITION_INSERTION) \
+	  REPORT=$(BUILD)/santiam_fec/reports/transport_delay.rpt $(route) scripts/measure/transport_delay.tcl)
+	cat $(BUILD)/santiam_fec/reports/transport_delay.rpt
+
+.PHONY: santiam_fec-transport-delay

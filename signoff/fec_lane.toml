@@ -38,7 +38,7 @@ input_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["fill_valid", "fill_cw_start", "fill_sf_start", "fill_data*", "lane_locked", "lane_clock_lost", "overflow_event", "underflow_event", "dec_out_*", "dec_read_data*"]
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = ["scan_*"]
