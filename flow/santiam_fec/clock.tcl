@@ -5,19 +5,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # SRAM CLOCK PINS OFF THE TREE
 # The tree builder puts macros on a tree of their own, which clocks the banks well ahead of
 # the registers beside them. The SRAM clock pins are therefore taken off core_clk for the
-# tree, and each SRAM later gets a branch of its own, hung from the tree where the measured
-# arrival suits its offset.
-set branches [dict create]
+# tree, and the SRAMs later get a tree of their own, hung from one point of the register
+# tree.
+set sram_pins [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram7_128x64}} continue
+  if {[[$inst getMaster] getName] ni [list $bank_macro $payload_macro]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {rclk wclk clk}} {
-      dict lappend branches [$inst getName] $iterm
+      dict lappend sram_pins [$inst getName] $iterm
       $iterm disconnect
     }
   }
 }
-puts "[dict size $branches] SRAMs off the tree"
+puts "[dict size $sram_pins] SRAMs off the tree"
 
 # CLOCK TREES
 set_routing_layers -clock M4-M7
@@ -85,15 +85,16 @@ proc scheduled_offset {name} {
   return 0
 }
 
-# Mean arrival at the top's registers without a scheduled offset.
-proc register_mean {registers} {
+# Mean arrival at the top's registers without a scheduled offset. Derates are off, so the
+# late arrival is that of SS and the early one that of FF.
+proc register_mean {registers {property arrival_max_rise}} {
   set sum 0.0
   set count 0
   foreach pin $registers {
     set name [get_full_name $pin]
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "fec_lane"} continue
     if {[scheduled_offset $name] != 0 || [scheduled_offset [file dirname $name]] != 0} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $pin $property]}]
     incr count
   }
   expr {$sum / $count}
@@ -155,181 +156,298 @@ proc location {object} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# SRAM BRANCHES
-# Each SRAM gets one buffer beside its clock pins, fed from a tap point within reach: a pin
-# of an ungated net of the register tree. The tap point and the buffer's size are those
-# whose arrival, plus the buffer's delay, is nearest the SRAM's target, the register mean
-# plus its scheduled offset. The buffer's delay is measured on the routes after each round
-# and taken into the next.
-set partitions [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fec_lane"} continue
-  $inst getName
-}]
+# SRAM CLOCK TREE
+# The banks stand in pairs of columns whose clock pins face each other across the pair's
+# channel. Every bank has its own buffer just outside its keep-out, level with its clock
+# pins, since one buffer for the eight pins of a pair (200 fF) gave 200 ps edges whose delay
+# followed every detour of the wires. The four bank buffers of a pair hang from one pair
+# buffer in the channel, level with the midpoint between the lower and upper bank, and the
+# pair buffers are the leaves of a binary tree along the row just above the banks. Every
+# buffer of the tree stands midway between the two that it drives, and every level has one
+# cell, so the 32 bank clocks match by construction and move as a whole with the choice of
+# the tree's one tap on the register tree. The two payload buffers share one buffer beside
+# their clock pins.
+set sram_buffers {}
 
+proc clock_buffer {name cell x y} {
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::sram_buffers $inst
+  dict set ::planned_locations $name [list $x $y]
+  return $inst
+}
+
+proc drive {driver iterms} {
+  set net [[$driver findITerm Y] getNet]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+
+# Banks are grouped by the x of their clock pins. The two columns of a pair face each
+# other, so consecutive pin columns from the west make the pairs.
+set pin_columns [dict create]
+set pin_rows {}
+dict for {name iterms} $sram_pins {
+  if {[[[$block findInst $name] getMaster] getName] ne $bank_macro} continue
+  lassign [location [lindex $iterms 0]] x y
+  dict lappend pin_columns [format %.3f $x] $name
+  lappend pin_rows $y
+}
+set pin_xs [lsort -real [dict keys $pin_columns]]
+set pair_count [expr {[llength $pin_xs] / 2}]
+if {[llength $pin_xs] % 2 || $pair_count & ($pair_count - 1)} {
+  error "bank clock pins stand in [llength $pin_xs] columns, not a power of two of pairs"
+}
+set pair_y [expr {([tcl::mathfunc::min {*}$pin_rows] + [tcl::mathfunc::max {*}$pin_rows]) / 2}]
+set bank_top 0
+dict for {name iterms} $sram_pins {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] eq $bank_macro} {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set trunk_y [expr {$bank_top + $macro_halo + $row_height}]
+
+# A place just outside an SRAM's keep-out, level with its clock pins, on their side.
+proc beside_pins {name} {
+  set box [[$::block findInst $name] getBBox]
+  set iterms [dict get $::sram_pins $name]
+  lassign [location [lindex $iterms 0]] x y0
+  lassign [location [lindex $iterms end]] x y1
+  set left [expr {[$box xMin] / double($::dbu)}]
+  set right [expr {[$box xMax] / double($::dbu)}]
+  set margin [expr {$::macro_halo + 1.0}]
+  if {$x - $left < $right - $x} {
+    return [list [expr {$left - $margin}] [expr {($y0 + $y1) / 2}]]
+  }
+  list [expr {$right + $margin}] [expr {($y0 + $y1) / 2}]
+}
+
+# BANK AND PAIR BUFFERS
+set level {}
+set index 0
+foreach {west east} $pin_xs {
+  if {$east - $west > 2 * $bank_channel} {
+    error "bank clock pins at x $west and $east do not face each other across a channel"
+  }
+  set x [expr {($west + $east) / 2}]
+  set pair [clock_buffer sram_clock_pair$index $trunk_buffer_cell $x $pair_y]
+  foreach name [concat [dict get $pin_columns $west] [dict get $pin_columns $east]] {
+    regexp {u_(\w+)\.u_memory$} $name -> bank
+    set buffer [clock_buffer sram_clock_$bank $bank_buffer_cell {*}[beside_pins $name]]
+    drive $buffer [dict get $sram_pins $name]
+    drive $pair [list [$buffer findITerm A]]
+  }
+  lappend level [list $x $pair]
+  incr index
+}
+
+# TRUNK
+set depth 0
+while {[llength $level] > 1} {
+  incr depth
+  set next {}
+  set index 0
+  foreach {west east} $level {
+    set x [expr {([lindex $west 0] + [lindex $east 0]) / 2}]
+    set buffer [clock_buffer sram_clock_trunk${depth}_$index $trunk_buffer_cell $x $trunk_y]
+    drive $buffer [list [[lindex $west 1] findITerm A] [[lindex $east 1] findITerm A]]
+    lappend next [list $x $buffer]
+    incr index
+  }
+  set level $next
+}
+set bank_root [lindex $level 0 1]
+
+# The router's detours through the crowded rows above the banks, on wires of the usual
+# width, set the east half of the tree 11 ps behind the west half. The trunk and pair nets
+# are therefore drawn at twice the width and spacing, which halved that.
+create_ndr -name sram_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach inst $sram_buffers {
+  if {[regexp {^sram_clock_(trunk|pair)} [$inst getName]]} {
+    assign_ndr -ndr sram_clock -net [$inst getName]
+  }
+}
+puts [format "bank clock tree: %d pairs, %d trunk levels, trunk at y %.2f um, pair buffers at y %.2f um" \
+  $pair_count $depth $trunk_y $pair_y]
+
+# PAYLOAD BUFFERS
+# They stand one above the other with their clock pins on the same edge.
+set payload_names {}
+set payload_ys {}
+dict for {name iterms} $sram_pins {
+  if {[[[$block findInst $name] getMaster] getName] ne $payload_macro} continue
+  lappend payload_names $name
+  lassign [beside_pins $name] payload_x y
+  lappend payload_ys $y
+}
+set payload_y [expr {([tcl::mathfunc::min {*}$payload_ys] + [tcl::mathfunc::max {*}$payload_ys]) / 2}]
+set payload_root [clock_buffer sram_clock_payload $bank_buffer_cell $payload_x $payload_y]
+foreach name $payload_names {
+  drive $payload_root [dict get $sram_pins $name]
+}
+
+# Each root, the SRAMs below it and the first guess of its delay to them.
+set sram_roots [dict create \
+  $bank_root [list [lmap name [dict keys $sram_pins] {
+    if {$name in $payload_names} continue
+    set name
+  }] $bank_tree_delay] \
+  $payload_root [list $payload_names $payload_tree_delay]]
+
+# The tree's buffers are set where their wires balance, and legalizing moves them a little.
+# They are then fixed, so that no later placement moves one branch and not its twin.
+detailed_placement
+set moved 0.0
+foreach inst $sram_buffers {
+  lassign [dict get $planned_locations [$inst getName]] x y
+  lassign [location $inst] placed_x placed_y
+  set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
+  $inst setPlacementStatus FIRM
+}
+puts [format "%d SRAM clock buffers placed, at most %.2f um from their planned places" [llength $sram_buffers] $moved]
+
+# TAP POINTS
+# A root is fed from a pin of an ungated net of the register tree, the one whose arrival,
+# plus the wire to the root and the delay from the root to its SRAMs, is nearest their
+# target. After each round the delay is measured from the estimate at the chosen tap point
+# to the SRAMs, so that the estimate of that tap point is right in the next round.
 proc tap_points {} {
   set points {}
   foreach tap $::taps {
     set driver [get_cells -of_objects $tap]
-    if {[regexp {^(offset_|partition_clock)} [get_full_name $driver]]} continue
+    if {[regexp {^(offset_|partition_clock|sram_clock)} [get_full_name $driver]]} continue
     foreach pin [get_pins -of_objects [get_nets -of_objects $tap]] {
       set cell [get_cells -of_objects $pin]
       set ref [get_property $cell ref_name]
-      if {$ref eq "fec_lane" || [string match offset_* [get_full_name $cell]]} continue
+      if {$ref eq "fec_lane" || [regexp {^(offset_|sram_clock)} [get_full_name $cell]]} continue
       set inst [$::block findInst [get_full_name $cell]]
       lappend points [list $pin {*}[location [$inst findITerm [get_property $pin lib_pin_name]]] \
-        [get_property $pin arrival_max_rise] [get_full_name [get_nets -of_objects $pin]]]
+        [get_property $pin arrival_max_rise]]
     }
   }
   return $points
 }
 
-# The reach widens step by step where no tap point near the SRAM lands within the tolerance.
-# A net feeds a few branches at most, since each stub slows the net's other loads.
-proc pick_tap {name target} {
-  lassign [beside_pins $name] x y
-  set taken [dict create]
-  dict for {other tap} $::branch_taps {
-    if {$other ne $name} {
-      dict incr taken [get_full_name [get_nets -of_objects [get_pins [lindex $tap 0]]]]
-    }
-  }
+# The reach widens step by step where no tap point near the root lands within the tolerance.
+proc pick_tap {root target delay} {
+  lassign [location $root] x y
   set best ""
+  set best_distance 0
   set best_error inf
-  foreach reach $::branch_reach {
+  foreach reach $::tap_reach {
     foreach point $::points {
-      lassign $point pin tap_x tap_y arrival net
-      if {[dict exists $taken $net] && [dict get $taken $net] >= $::branches_per_net} continue
+      lassign $point pin tap_x tap_y arrival
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
       if {$distance > $reach} continue
-      foreach {cell extra} $::branch_buffer_cells {
-        set error [expr {abs($arrival + [dict get $::branch_delays $name] + $extra \
-          + $::branch_wire_linear * $distance - $target)}]
-        if {$error < $best_error} {
-          set best_error $error
-          set best [list $pin $cell $distance]
-        }
+      set error [expr {abs($arrival + $::tap_wire_linear * $distance + $delay - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $pin
+        set best_distance $distance
       }
     }
-    if {$best_error <= $::branch_tolerance} break
+    if {$best_error <= $::tap_tolerance} break
   }
-  lassign $best pin cell distance
-  dict set ::branch_taps $name [list [get_full_name $pin] $distance $cell]
-  return [list $pin $cell]
+  dict set ::tap_choices $root [list [get_full_name $best] $best_distance]
+  return $best
 }
 
-proc hang_branch {name tap_pin cell} {
-  set net [$::block findNet [get_full_name [get_nets -of_objects $tap_pin]]]
-  if {[dict exists $::branch_buffers $name]} {
-    set buffer [dict get $::branch_buffers $name]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect $net
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    return
-  }
-  set pins {}
-  foreach iterm [dict get $::branches $name] {
-    $iterm connect $net
-    lappend pins $name/[[$iterm getMTerm] getName]
-  }
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
-    -location [beside_pins $name] -buffer_name offset_sram_clock -net_name offset_sram_clock]
-  dict set ::branch_buffers $name $buffer
+proc hang_root {root tap_pin} {
+  set input [$root findITerm A]
+  $input disconnect
+  $input connect [$::block findNet [get_full_name [get_nets -of_objects $tap_pin]]]
 }
 
-# A place just outside the SRAM's keep-out, level with its clock pins, on the side where
-# they are.
-proc beside_pins {name} {
-  set box [[$::block findInst $name] getBBox]
-  lassign [location [lindex [dict get $::branches $name] 0]] x y
-  set left [expr {[$box xMin] / double($::dbu)}]
-  set right [expr {[$box xMax] / double($::dbu)}]
-  set margin [expr {$::macro_halo + 1.0}]
-  if {$x - $left < $right - $x} {
-    return [list [expr {$left - $margin}] $y]
-  }
-  list [expr {$right + $margin}] $y
+proc sram_arrival {name {property arrival_max_rise}} {
+  set iterm [lindex [dict get $::sram_pins $name] 0]
+  get_property [get_pins $name/[[$iterm getMTerm] getName]] $property
 }
 
-proc branch_target {name mean} {
-  set iterm [lindex [dict get $::branches $name] 0]
+proc sram_target {name mean} {
+  set iterm [lindex [dict get $::sram_pins $name] 0]
   expr {$mean + [scheduled_offset $name/[[$iterm getMTerm] getName]]}
 }
 
-proc branch_arrival {name} {
-  set iterm [lindex [dict get $::branches $name] 0]
-  get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise
+# Mean arrival at a root's SRAMs, and their mean target.
+proc root_figures {root mean {property arrival_max_rise}} {
+  set names [lindex [dict get $::sram_roots $root] 0]
+  set arrival 0.0
+  set target 0.0
+  foreach name $names {
+    set arrival [expr {$arrival + [sram_arrival $name $property] / [llength $names]}]
+    set target [expr {$target + [sram_target $name $mean] / [llength $names]}]
+  }
+  list $arrival $target
 }
 
+lassign [core_tree] registers taps
 set mean [register_mean $registers]
 set points [tap_points]
-set branch_buffers [dict create]
-set branch_delays [dict create]
-set branch_taps [dict create]
+set root_delays [dict create]
+set tap_choices [dict create]
 set best_taps [dict create]
-dict for {name iterms} $branches {
-  dict set branch_delays $name $branch_delay
-  hang_branch $name {*}[pick_tap $name [branch_target $name $mean]]
+dict for {root entry} $sram_roots {
+  lassign $entry names delay
+  dict set root_delays $root $delay
+  set target [lindex [root_figures $root $mean] 1]
+  hang_root $root [pick_tap $root $target $delay]
 }
-detailed_placement
-global_route -allow_congestion
-estimate_parasitics -global_routing
 
-# Each round measures the delay from the buffer to the SRAM pins of every branch that is off
-# by more than the tolerance, and chooses its tap point again with that delay. The buffer
-# stays where it is, so only the wire from the tap point changes.
-for {set round 1} {$round <= $branch_rounds} {incr round} {
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   lassign [core_tree] registers taps
   set mean [register_mean $registers]
   set off {}
-  dict for {name iterms} $branches {
-    set error [expr {abs([branch_arrival $name] - [branch_target $name $mean])}]
-    if {![dict exists $best_taps $name] || $error < [lindex [dict get $best_taps $name] 0]} {
-      lassign [dict get $branch_taps $name] tap distance cell
-      dict set best_taps $name [list $error $tap $cell]
+  dict for {root entry} $sram_roots {
+    lassign [root_figures $root $mean] arrival target
+    set tap_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$root getName]/A]] -filter "direction == output"]
+    set error [expr {$arrival - $target}]
+    puts [format "tap round %d: %s mean %.1f ps against %.1f ps (register mean %.1f ps), error %+.1f ps, fed by %s" \
+      $round [$root getName] $arrival $target $mean $error [get_full_name $tap_pin]]
+    if {![dict exists $best_taps $root] || abs($error) < [lindex [dict get $best_taps $root] 0]} {
+      dict set best_taps $root [list [expr {abs($error)}] [get_full_name [get_nets -of_objects [get_pins [$root getName]/A]]]]
     }
-    if {$error > $branch_tolerance} {
-      lappend off $name
+    lassign [dict get $tap_choices $root] tap_point distance
+    set estimate [expr {[get_property [get_pins $tap_point] arrival_max_rise] + $tap_wire_linear * $distance}]
+    dict set root_delays $root [expr {$arrival - $estimate}]
+    if {abs($error) > $tap_tolerance} {
+      lappend off $root
     }
   }
-  set errors [lmap name [dict keys $branches] {expr {[branch_arrival $name] - [branch_target $name $mean]}}]
-  puts [format "branch round %d: register mean %.1f ps, %d of %d SRAMs off by more than %s ps, errors %.1f to %.1f ps" \
-    $round $mean [llength $off] [dict size $branches] $branch_tolerance [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
   if {![llength $off]} break
   set points [tap_points]
-  foreach name $off {
-    set buffer [[dict get $branch_buffers $name] getName]
-    set cell [lindex [dict get $branch_taps $name] 2]
-    set delay [expr {[branch_arrival $name] - [get_property [get_pins $buffer/A] arrival_max_rise] \
-      - [dict get $branch_buffer_cells $cell]}]
-    dict set branch_delays $name $delay
-    hang_branch $name {*}[pick_tap $name [branch_target $name $mean]]
-  }
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-}
-
-# Taps chosen anew can pull each other's nets about, so a branch that ended worse than in
-# an earlier round goes back to the tap of that round.
-lassign [core_tree] registers taps
-set mean [register_mean $registers]
-set moved 0
-dict for {name iterms} $branches {
-  set error [expr {abs([branch_arrival $name] - [branch_target $name $mean])}]
-  lassign [dict get $best_taps $name] best_error tap cell
-  if {$error > $best_error + $branch_tolerance} {
-    hang_branch $name [get_pins $tap] $cell
-    incr moved
+  foreach root $off {
+    if {$round == $tap_rounds} {
+      set input [$root findITerm A]
+      $input disconnect
+      $input connect [$block findNet [lindex [dict get $best_taps $root] 1]]
+      continue
+    }
+    set target [lindex [root_figures $root $mean] 1]
+    hang_root $root [pick_tap $root $target [dict get $root_delays $root]]
   }
 }
 global_route -allow_congestion
 estimate_parasitics -global_routing
-puts "$moved SRAMs back on their best tap"
 
 # PARTITION CLOCK PINS
 # A partition whose flip-flops the balanced tree clocks early by more than half a buffer
 # stage gets that many buffers in front of its core_clk pin. None can be made earlier
 # without taking it off the tree, and none was late by that much on the layouts so far.
+set partitions [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fec_lane"} continue
+  $inst getName
+}]
 lassign [core_tree] registers taps
 set mean [register_mean $registers]
 set partition_buffers {}
@@ -347,24 +465,47 @@ puts "[llength $partition_buffers] partition clock pin buffers"
 
 # Repairs and later steps size or remove cells of the tree, and keep those put in by hand
 # only when told to.
-foreach buffer [concat [dict values $branch_buffers] $late_buffers $partition_buffers] {
+foreach buffer [concat $sram_buffers $late_buffers $partition_buffers] {
   set_dont_touch [get_cells [$buffer getName]]
 }
 
-# BRANCH REPORT
+# CLOCK REPORT
+# Arrivals on the last global routes without derates, at SS (late) and FF (early), against
+# the register mean of the same corner plus the scheduled offset.
 lassign [core_tree] registers taps
 set mean [register_mean $registers]
-puts [format "core_clk register mean %.1f ps at SS on global routes" $mean]
-dict for {name iterms} $branches {
-  set tap_pin [get_pins -of_objects [get_nets -of_objects [get_pins [[dict get $branch_buffers $name] getName]/A]] -filter "direction == output"]
-  puts [format "  %-42s target %6.1f ps, arrival %6.1f ps, from %s at %.1f ps" $name [branch_target $name $mean] \
-    [branch_arrival $name] [get_full_name $tap_pin] [get_property $tap_pin arrival_max_rise]]
+set fast_mean [register_mean $registers arrival_min_rise]
+set report [open $flow_dir/reports/7_cts_sram_clocks.rpt w]
+proc report_line {text} {
+  puts $text
+  puts $::report $text
+}
+
+report_line [format "core_clk register mean %.1f ps at SS and %.1f ps at FF on global routes" $mean $fast_mean]
+dict for {root entry} $sram_roots {
+  set names [lindex $entry 0]
+  set tap_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$root getName]/A]] -filter "direction == output"]
+  report_line [format "%s: %d SRAMs, fed by %s at %.1f ps" [$root getName] [llength $names] \
+    [get_full_name $tap_pin] [get_property $tap_pin arrival_max_rise]]
+  foreach corner {SS FF} property {arrival_max_rise arrival_min_rise} corner_mean [list $mean $fast_mean] {
+    set arrivals [lmap name $names {sram_arrival $name $property}]
+    lassign [root_figures $root $corner_mean $property] arrival target
+    report_line [format "  %s: arrivals %.1f to %.1f ps, spread %.1f ps, mean %.1f ps against %.1f ps, error %+.1f ps" \
+      $corner [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $arrival $target \
+      [expr {$arrival - $target}]]
+  }
+}
+foreach name [lsort -dictionary [dict keys $sram_pins]] {
+  report_line [format "  %-42s SS target %6.1f arrival %6.1f ps, FF target %6.1f arrival %6.1f ps" $name \
+    [sram_target $name $mean] [sram_arrival $name] [sram_target $name $fast_mean] [sram_arrival $name arrival_min_rise]]
 }
 foreach name $partitions {
-  puts [format "  %-42s target %6.1f ps, arrival %6.1f ps with its own tree" $name $mean [partition_arrival $name]]
+  report_line [format "  %-42s SS target %6.1f arrival %6.1f ps with its own tree" $name $mean [partition_arrival $name]]
 }
 foreach buffer $late_buffers {
   set pin [lindex [get_pins -of_objects [get_nets -of_objects [get_pins [$buffer getName]/Y]] -filter "direction == input"] 0]
-  puts [format "  %-42s target %6.1f ps, arrival %6.1f ps" [get_full_name $pin] \
+  report_line [format "  %-42s SS target %6.1f arrival %6.1f ps" [get_full_name $pin] \
     [expr {$mean + [scheduled_offset [get_full_name [get_cells -of_objects $pin]]]}] [get_property $pin arrival_max_rise]]
 }
+close $report

@@ -180,25 +180,19 @@ set clock_max_skew 40                   ;# ps, within the 100 ps skew target and
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
-# SRAM branches. A branch's delay is first taken as that of a BUFx12f into a bank's two clock
-# pins (50 fF) and then measured on global routes, round by round. Each buffer is picked by
-# size together with its tap, which fills the steps of 30 to 40 ps between the levels of the
-# tree near the banks. Entries are the cell and its delay beyond that of BUFx12f into 50 fF
-# at SS.
-set branch_buffer_cells {
-  BUFx12f_ASAP7_75t_L 0.0
-  BUFx16f_ASAP7_75t_L -1.5
-  BUFx12_ASAP7_75t_L 9.6
-  BUFx10_ASAP7_75t_L 10.8
-  BUFx8_ASAP7_75t_L 20.4
-  BUFx6f_ASAP7_75t_L 21.2
-}
-set branch_reach {15 30 45 60}         ;# um, from the buffer to its tap point, widened in steps
-set branches_per_net 3
-set branch_delay 48.0                   ;# ps, BUFx12f into a bank as measured
-set branch_wire_linear 0.25             ;# ps per um of wire from the tap point to the buffer
-set branch_rounds 4
-set branch_tolerance 4.0                ;# ps
+# SRAM clock tree. A bank buffer drives its bank's two clock pins (50 fF), and a pair or
+# trunk buffer two to four buffers over 45 to 150 um of wire. The delays are first guesses
+# at SS from a root's input to its SRAMs, measured on global routes after the first round.
+set bank_macro fakeregfile_128x64
+set payload_macro fakeram7_128x64
+set bank_buffer_cell BUFx12f_ASAP7_75t_L
+set trunk_buffer_cell BUFx16f_ASAP7_75t_L
+set bank_tree_delay 200.0               ;# ps, three trunk levels, the pair and the bank buffer
+set payload_tree_delay 45.0             ;# ps
+set tap_reach {20 40 60 80}             ;# um, from a root to its tap point, widened in steps
+set tap_wire_linear 0.25                ;# ps per um of wire from the tap point to the root
+set tap_rounds 4
+set tap_tolerance 3.0                   ;# ps
 
 # Late registers, one buffer stage behind their leaf, and delay in front of a partition that
 # the tree clocks early.
