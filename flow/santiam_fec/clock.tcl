@@ -295,13 +295,13 @@ foreach name $payload_names {
   drive $payload_root [dict get $sram_pins $name]
 }
 
-# Each root, the SRAMs below it and the first guess of its delay to them.
+# Each root, the SRAMs below it and the first guess of its delay to them, by root cell.
 set sram_roots [dict create \
   $bank_root [list [lmap name [dict keys $sram_pins] {
     if {$name in $payload_names} continue
     set name
-  }] $bank_tree_delay] \
-  $payload_root [list $payload_names $payload_tree_delay]]
+  }] [list $trunk_buffer_cell $bank_tree_delay]] \
+  $payload_root [list $payload_names [list $bank_buffer_cell $payload_tree_delay]]]
 
 # The tree's buffers are set where their wires balance, and legalizing moves them a little.
 # They are then fixed, so that no later placement moves one branch and not its twin.
@@ -318,8 +318,11 @@ puts [format "%d SRAM clock buffers placed, at most %.2f um from their planned p
 # TAP POINTS
 # A root is fed from a pin of an ungated net of the register tree, the one whose arrival,
 # plus the wire to the root and the delay from the root to its SRAMs, is nearest their
-# target. After each round the delay is measured from the estimate at the chosen tap point
-# to the SRAMs, so that the estimate of that tap point is right in the next round.
+# target. The root's cell is picked with the tap, since the upper nets of the register
+# tree, the only ones early enough, lie about 24 ps apart, and the root cells fill those
+# steps. After each round the delay from the estimate at the chosen tap point to the SRAMs
+# is measured for every root cell on the same routes, so that the estimate of that tap
+# point is right in the next round.
 proc tap_points {} {
   set points {}
   foreach tap $::taps {
@@ -338,33 +341,35 @@ proc tap_points {} {
 }
 
 # The reach widens step by step where no tap point near the root lands within the tolerance.
-proc pick_tap {root target delay} {
+proc pick_tap {root target delays} {
   lassign [location $root] x y
   set best ""
-  set best_distance 0
   set best_error inf
   foreach reach $::tap_reach {
     foreach point $::points {
       lassign $point pin tap_x tap_y arrival
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
       if {$distance > $reach} continue
-      set error [expr {abs($arrival + $::tap_wire_linear * $distance + $delay - $target)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best $pin
-        set best_distance $distance
+      foreach {cell delay} $delays {
+        set error [expr {abs($arrival + $::tap_wire_linear * $distance + $delay - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best [list $pin $cell $distance]
+        }
       }
     }
     if {$best_error <= $::tap_tolerance} break
   }
-  dict set ::tap_choices $root [list [get_full_name $best] $best_distance]
-  return $best
+  lassign $best pin cell distance
+  dict set ::tap_choices $root [list [get_full_name $pin] $distance]
+  return [list [get_full_name [get_nets -of_objects $pin]] $cell]
 }
 
-proc hang_root {root tap_pin} {
+proc hang_root {root net cell} {
   set input [$root findITerm A]
   $input disconnect
-  $input connect [$::block findNet [get_full_name [get_nets -of_objects $tap_pin]]]
+  $input connect [$::block findNet $net]
+  $root swapMaster [[ord::get_db] findMaster $cell]
 }
 
 proc sram_arrival {name {property arrival_max_rise}} {
@@ -396,10 +401,9 @@ set root_delays [dict create]
 set tap_choices [dict create]
 set best_taps [dict create]
 dict for {root entry} $sram_roots {
-  lassign $entry names delay
-  dict set root_delays $root $delay
+  lassign $entry names delays
   set target [lindex [root_figures $root $mean] 1]
-  hang_root $root [pick_tap $root $target $delay]
+  hang_root $root {*}[pick_tap $root $target $delays]
 }
 
 for {set round 1} {$round <= $tap_rounds} {incr round} {
@@ -412,14 +416,21 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     lassign [root_figures $root $mean] arrival target
     set tap_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$root getName]/A]] -filter "direction == output"]
     set error [expr {$arrival - $target}]
-    puts [format "tap round %d: %s mean %.1f ps against %.1f ps (register mean %.1f ps), error %+.1f ps, fed by %s" \
-      $round [$root getName] $arrival $target $mean $error [get_full_name $tap_pin]]
+    puts [format "tap round %d: %s (%s) mean %.1f ps against %.1f ps (register mean %.1f ps), error %+.1f ps, fed by %s" \
+      $round [$root getName] [[$root getMaster] getName] $arrival $target $mean $error [get_full_name $tap_pin]]
+    set cell [[$root getMaster] getName]
     if {![dict exists $best_taps $root] || abs($error) < [lindex [dict get $best_taps $root] 0]} {
-      dict set best_taps $root [list [expr {abs($error)}] [get_full_name [get_nets -of_objects [get_pins [$root getName]/A]]]]
+      dict set best_taps $root [list [expr {abs($error)}] [get_full_name [get_nets -of_objects [get_pins [$root getName]/A]]] $cell]
     }
     lassign [dict get $tap_choices $root] tap_point distance
     set estimate [expr {[get_property [get_pins $tap_point] arrival_max_rise] + $tap_wire_linear * $distance}]
-    dict set root_delays $root [expr {$arrival - $estimate}]
+    set delays {}
+    foreach candidate $root_buffer_cells {
+      $root swapMaster [[ord::get_db] findMaster $candidate]
+      lappend delays $candidate [expr {[lindex [root_figures $root $mean] 0] - $estimate}]
+    }
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    dict set root_delays $root $delays
     if {abs($error) > $tap_tolerance} {
       lappend off $root
     }
@@ -428,13 +439,11 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
   set points [tap_points]
   foreach root $off {
     if {$round == $tap_rounds} {
-      set input [$root findITerm A]
-      $input disconnect
-      $input connect [$block findNet [lindex [dict get $best_taps $root] 1]]
+      hang_root $root {*}[lrange [dict get $best_taps $root] 1 2]
       continue
     }
     set target [lindex [root_figures $root $mean] 1]
-    hang_root $root [pick_tap $root $target [dict get $root_delays $root]]
+    hang_root $root {*}[pick_tap $root $target [dict get $root_delays $root]]
   }
 }
 global_route -allow_congestion
