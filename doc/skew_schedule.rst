@@ -73,20 +73,88 @@ The clock script of the top builds the tree in these steps:
   tree repair then evens the tree out on these wires.
 * Every leaf net that reaches write registers gets one BUFx8 in front of their clock pins.
   This adds 25 to 35 ps at SS.
-* Each SRAM gets one buffer just outside its keep-out, level with its clock pins. The
-  buffer hangs from a tap point, a pin of an ungated net of the register tree within 15 to
-  60 um, and its size (BUFx6f to BUFx16f) is picked with the tap. The tap and size are
-  those whose measured arrival, plus the measured delay of the buffer into the SRAM, is
-  nearest the mean less 40 ps. A BUFx12f into a bank's two clock pins (50 fF) takes about
-  48 ps at SS, and the sizes fill the steps of 30 to 40 ps between the tree's levels near
-  the banks. After each new global route the script measures every
-  branch, takes its measured delay into the next choice, and at the end puts each SRAM
-  back on the tap that came nearest.
+* The SRAMs get a clock tree of their own, described below, whose root hangs from one pin
+  of the register tree.
 * A partition whose flip-flops are early by more than half a buffer stage gets that many
   BUFx8 in front of its ``core_clk`` pin.
 
 Every measurement in these steps follows a whole new global route. Incremental routes of
 the changed nets missed the later full route by up to 40 ps.
+
+SRAM clock tree
+---------------
+
+The 32 banks stand in eight pairs of columns, two banks to a column, and the clock pins of
+a pair's two columns face each other across the pair's 17 um channel. The SRAM tree
+follows that array, so that its branches match by construction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - count
+     - place
+     - wire to each load
+   * - root
+     - BUFx6f to BUFx16f, picked with the tap
+     - 1
+     - row above the banks, middle of the bank block
+     - 73.4 um east or west
+   * - trunk
+     - BUFx16f
+     - 2
+     - row above the banks, middle of each half
+     - 36.7 um east or west
+   * - trunk
+     - BUFx16f
+     - 4
+     - row above the banks, between two pairs
+     - 18.4 um east or west and 21.2 um down the channel
+   * - pair
+     - BUFx16f
+     - 8
+     - channel centre, midway between the clock pins of the lower and upper bank
+     - 5.5 um across and 17.0 um up or down
+   * - bank
+     - BUFx12f
+     - 32
+     - 3 um in front of the bank's clock pins, level with them
+     - 3 um to ``rclk`` and ``wclk`` (50 fF)
+
+Every buffer stands midway between the buffers it drives, and every level has one cell,
+so every bank sees the same cells and the same wire lengths. The script finds the banks
+by their master, pairs their pin columns from the west and places the buffers from the
+pins' coordinates. It then legalizes the buffers, which moves them by at most 1.0 um, and
+fixes them, so that no later placement moves one branch and not its twin.
+
+A first version drove the eight clock pins of a pair (200 fF) from one BUFx16f. Its edges
+took 200 ps at SS, and where the wire to one side of a pair took a detour, that side was
+8 ps late, so every bank now has a buffer of its own. The trunk runs through the crowded
+rows above the banks, where the router's detours set the east half of the tree 11 ps
+behind the west half. The trunk and pair nets are therefore drawn at twice the width and
+spacing on M4 to M7. That halved the gap in a trial route, but on the flow's own routes
+the eastern pairs still lie 7 to 14 ps behind the western ones, which lie within 3 ps of
+each other.
+
+From its root to the bank pins the tree takes about 200 ps at SS, so its root needs the
+clock at about the register mean less 240 ps, which only the upper levels of the register
+tree give. The script picks the pin of an ungated net of the register tree, within 20 to
+80 um of the root, whose arrival plus the wire to the root and the tree's delay is nearest
+the bank target, the register mean less 40 ps. The upper nets lie about 24 ps apart, so
+the root's cell is picked with the tap. The script measures the tree's delay for every
+root cell on a new global route, picks again, and keeps the best of four rounds. A tap on
+an upper net loads a large part of the register tree, so the register mean moves by up to
+5 ps with the choice, and successive global routes of the same tree differ by up to 5 ps.
+
+The two payload buffers stand one above the other with their clock pins on one edge. They
+share one buffer in front of that edge, midway between their pins, whose tap and cell are
+picked the same way.
+
+At the end of the tree stage the arrivals are measured once more, and the stage's log and
+its report ``7_cts_sram_clocks.rpt`` give every SRAM's target and arrival at SS and FF.
+The offset comes from an earlier tap, not from a delay that holds across corners, so at FF
+the banks lie a little under half as far ahead of the register mean as at SS.
 
 Measured
 --------
@@ -94,7 +162,8 @@ Measured
 The clock tree check reads the extracted final layout at SS and FF, adds the partition's
 own insertion from its timing view, and takes the offsets above out of the skew. Run
 route-2 had the SRAM buffers one level above the nearest leaf and no write register offset.
-Run route-7 is the layout of commit 54cee41, with the frozen RTL and this tree script.
+Run route-7 is the layout of commit 54cee41, with the frozen RTL and one branch buffer for
+each SRAM, hung from the pin of the register tree whose arrival came nearest its target.
 
 .. list-table::
    :header-rows: 1
@@ -124,15 +193,11 @@ Run route-7 is the layout of commit 54cee41, with the frozen RTL and this tree s
      - 5.23%
      - 3.75%
 
-At SS both ends of the skew are bank read clocks: ``u_extrinsic14`` 448.7 ps and
+At SS both ends of the skew on route-7 are bank read clocks: ``u_extrinsic14`` 448.7 ps and
 ``u_extrinsic11`` 346.6 ps, with the 40 ps offset taken out. The registers and the
-partitions lie well inside that range, so the skew miss is the spread of the SRAM branches.
+partitions lie well inside that range, so the skew miss is the spread of those branches.
+A branch that moved its tap changed the load, and so the arrival, of the branches beside
+it, and the branches did not converge. The SRAM tree above replaces them.
 
-On the netlist of route-2 the same script placed the branches within 27 ps of their
-targets and the check read 58.5 ps at SS, so the spread depends on the layout around the
-banks. What is still open:
-
-* The SRAM branches do not converge. A branch that moves its tap changes the load, and so
-  the arrival, of the branches beside it, and each SRAM goes back to the best tap it had.
-* The write-align registers sit behind a clock gate whose subtree the tree builder
-  balances late, so the inverse stage gains less than its 30 ps.
+The write-align registers sit behind a clock gate whose subtree the tree builder balances
+late, so the inverse stage gains less than its 30 ps.

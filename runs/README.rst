@@ -159,11 +159,34 @@ for the sign-off row of the partition, which gives cell area.
      - 8
      - 85,432
      - `Layout after the freeze`_
+   * - clock-3
+     - 4c2fcfb
+     - santiam_fec
+     - final, flow's report
+     - -8.0
+     - -14
+     - -7.1
+     - 0 edges short of tracks
+     - 8
+     - 85,519
+     - `Bank clock tree`_
+   * - clock-4
+     - 82d77fb
+     - santiam_fec
+     - final, flow's report
+     - -83.5
+     - -240
+     - +1.1
+     - 0 edges short of tracks
+     - 8
+     - 85,477
+     - `Bank clock tree`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
 .. _RTL freeze: rtl_freeze.rst
 .. _Layout after the freeze: layout_closure.rst
+.. _Bank clock tree: bank_clock_tree.rst
 
 Open items
 ----------
@@ -175,6 +198,7 @@ route-7:
   ``scan_out[6]``; hold at FF by 0.24 ps on one scan path. Slew is over the limit at 120
   pins. All of these lie on wires that detour round the crossing of the west arm's row
   and column channels, where global routing is most crowded.
-* The own clock check reads 102.1 ps of skew at SS, from the spread of the SRAM branches.
+* The own clock check read 102.1 ps of skew at SS, from the spread of the SRAM branches.
+  With the SRAM tree of clock-4 it reads 54.4 ps at SS and 46.4 ps at FF, and passes.
 * The detailed router leaves 8 markers between core M6 straps and ``u_lane6``, which the
   sign-off routing and DRC checks do not count.
