@@ -141,11 +141,22 @@ none of them starts or ends at an SRAM. The final hold miss of clock-3 lay on sc
 into the write-align registers, whose gated subtree had a 50.8 ps stage at FF on a
 detoured wire. Clock-4 has none.
 
+On the global routes of clock-4, priced as the flow's report prices them, the bank read
+paths have -8.4 ps and the paths into the bank pins +7.9 ps of setup slack. Global routes
+read setup 60 to 70 ps worse than the extracted layout on these paths.
+
+The own hold buffer check on clock-4 passes with 4.38% of the top's cell area (7,777
+cells, 180 of them at SRAM pins) and 3.33% of the whole block, against 3.75% and 3.19% on
+route-7. The own flat timing check on clock-4 reads -85.4 ps of setup at SS in func mode,
+from ``lane5_data[43]`` into ``u_lane5``'s framer (-87.3 ps on route-7), and +1.1 ps of
+hold at FF (-0.6 ps on route-7), so it still fails on setup.
+
 Not run or still open
 ---------------------
 
-* The sign-off command, the GDS and the other own layout checks were not run on these
-  layouts, so setup, hold and slew stand as the flow's reports give them.
+* The sign-off command, the GDS and the own checks other than the clock tree, hold buffer
+  and flat timing checks were not run on these layouts, so slew stands unchecked and setup
+  and hold stand as the flow's reports and the flat timing check give them.
 * The bank mean lies 30.6 ps ahead of the register mean at SS against the schedule's
   40 ps. Half of the shortfall is the noise between global routes and the other half the
   tree's drift from global routes to extraction.
