@@ -42,7 +42,7 @@ set_input_delay {*}$lane_clock -min 0 [get_ports lane_data*]
 #   inputs:  587 ps, taken as 600 ps
 #   outputs: 513 ps + 30 ps setup of the top's capturing register = 543 ps, taken as 550 ps
 # The partition keeps 370 ps from an input pin to its port register and 420 ps from its
-# clock pin to an output pin.
+# registers' clock to an output pin.
 set core_inputs [get_ports {fill_pop degrade realign_toggle dec_in_* dec_read_buffer dec_read_row*}]
 set_input_delay {*}$core_clock -max 600 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs

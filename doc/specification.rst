@@ -510,7 +510,7 @@ partition's registers are clocked, so its 600 ps holds. An output must
 leave 513 ps before the top's register takes it, on the route from
 ``u_lane1`` to the payload writer, which with that register's 30 ps setup
 breaks the 400 ps budget. The output budget is therefore 550 ps, and the
-partition keeps 420 ps from its clock pin to an output pin, which its
+partition keeps 420 ps from its registers' clock to an output pin, which its
 registered outputs meet with over 60 ps to spare. Timing across the
 hierarchy checks that both levels meet the budgets against each other.
 
