@@ -65,7 +65,7 @@ santiam_fec_UNITS := bank_array fill_control iteration_sequencer read_rotator wr
 
 BLOCKS := fec_lane santiam_fec
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_scan_stitch 5_global_place 6_detail_place 7_cts 8_global_route \
-  9_detail_route final
+  9_detail_route 10_eco final
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a step's inputs and its settings, and is rewritten only when
@@ -146,7 +146,8 @@ $(call stage_rules,$(1),6_detail_place,flow/common/detail_place.tcl,$(BUILD)/$(1
 $(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb,flow/$(1)/clock.tcl)
 $(call stage_rules,$(1),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(1)/7_cts.odb)
 $(call stage_rules,$(1),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(1)/8_global_route.odb)
-$(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/9_detail_route.odb)
+$(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb)
+$(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/10_eco.odb)
 
 # A shell line with the environment of the layout steps, for running a script by hand.
 $(1)-env:

@@ -1,7 +1,7 @@
 set fast_corner 1
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-load_stage 9_detail_route
+load_stage 10_eco
 
 # FILL
 filler_placement $filler_cells

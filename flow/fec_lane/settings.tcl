@@ -85,6 +85,12 @@ set hold_margin 10                      ;# ps
 # with a quarter of the cells that plain buffers take.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# ECO
+# The ECO repairs the slew and capacitance limits with a margin, because the flow's own
+# extraction of the routed top read 97 pins over the slew limit where sign-off read 120.
+set eco_slew_margin 10                  ;# percent
+set eco_cap_margin 5                    ;# percent
+
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 

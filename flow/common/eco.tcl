@@ -1,0 +1,439 @@
+set fast_corner 1
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/common/setup.tcl
+load_stage 9_detail_route
+
+set block [ord::get_db_block]
+set reports $flow_dir/reports
+file mkdir $reports
+
+# The timer sees the routed wires only through a SPEF, so every extraction is written and
+# read back.
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+  write_spef $::flow_dir/$name.spef
+  read_spef $::flow_dir/$name.spef
+}
+
+proc violators {check corner} {
+  with_output_to_variable text { report_check_types $check -violators -corner $corner }
+  regexp -all {VIOLATED} $text
+}
+
+# Setup at SS, hold at both corners and the electrical limits at SS, in ps and pin counts.
+proc eco_figures {} {
+  set figures {}
+  foreach {corner side key} {SS max setup_ss FF min hold_ff SS min hold_ss} {
+    set scene [sta::find_scene $corner]
+    dict set figures ${key}_wns [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+    dict set figures ${key}_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+  }
+  dict set figures slew_ss [violators -max_slew SS]
+  dict set figures capacitance_ss [violators -max_capacitance SS]
+  dict set figures fanout_ss [violators -max_fanout SS]
+  return $figures
+}
+
+proc still_failing {figures} {
+  expr {[dict get $figures setup_ss_wns] < 0 || [dict get $figures hold_ff_wns] < $::hold_margin
+    || [dict get $figures hold_ss_wns] < $::hold_margin || [dict get $figures slew_ss] > 0
+    || [dict get $figures capacitance_ss] > 0 || [dict get $figures fanout_ss] > 0}
+}
+
+# BEFORE
+extract_routed 10_eco_before
+set before [eco_figures]
+puts "eco before: $before"
+
+# SNAPSHOT
+# Every cell's master and place and every signal pin's net, to find what the repairs change.
+set cells_before {}
+set pin_nets_before {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set cells_before $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set pin_nets_before $name/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+}
+
+# REPAIR SCOPE
+# A repair on the routed layout changes only the nets and cells of what fails. Every other
+# net and cell is set dont_touch while it runs, because the repairs otherwise buffer
+# thousands of nets that meet their limits, in channels that the router had barely closed.
+proc confine {nets insts} {
+  set ::confined {}
+  foreach net [$::block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend ::confined $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $insts [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend ::confined $inst
+    }
+  }
+  puts "eco: repair confined to [dict size $nets] nets and [dict size $insts] cells"
+}
+
+proc release {} {
+  foreach object $::confined {
+    $object setDoNotTouch 0
+  }
+  set ::confined {}
+}
+
+# CONGESTION
+# Cells in or next to the places where global routing left the most overflow are kept out
+# of the repairs. The router closed those places only by detours, and ECO cells there left
+# thousands of violations that it could not clear. A place is a square of 5 um, and it is
+# left out where its gcells lacked 20 tracks or more in all.
+set congestion_bin 5.0                  ;# um
+set congestion_limit 20                 ;# tracks
+set dbu [$block getDbUnitsPerMicron]
+set overflow {}
+# Global routing writes its report only where overflow is left.
+set congestion_report $reports/8_congestion_final.rpt
+if {[file exists $congestion_report]} {
+  set channel [open $congestion_report]
+  foreach {match capacity usage x y} [regexp -all -inline {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(([\d.]+), ([\d.]+)\)} [read $channel]] {
+    dict incr overflow [expr {int($x / $congestion_bin)}],[expr {int($y / $congestion_bin)}] [expr {$usage - $capacity}]
+  }
+  close $channel
+}
+set congested {}
+dict for {bin tracks} $overflow {
+  if {$tracks < $congestion_limit} continue
+  lassign [split $bin ,] i j
+  foreach di {-1 0 1} {
+    foreach dj {-1 0 1} {
+      dict set congested [expr {$i + $di}],[expr {$j + $dj}] 1
+    }
+  }
+}
+puts "eco: [dict size $congested] squares of $congestion_bin um left out for congestion"
+
+proc in_congestion {cell_name} {
+  set inst [$::block findInst $cell_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set i [expr {int($x / $::dbu / $::congestion_bin)}]
+  set j [expr {int($y / $::dbu / $::congestion_bin)}]
+  dict exists $::congested $i,$j
+}
+
+# The net of a pin and the cells that drive it, unless one of the net's cells lies in
+# congestion.
+proc add_pin_net {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
+    return
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return
+  }
+  set drivers {}
+  foreach net_pin [get_pins -quiet -of_objects $net] {
+    set cell [get_full_name [get_cells -of_objects $net_pin]]
+    if {[in_congestion $cell]} {
+      dict set ::left $pin_name 1
+      return
+    }
+    if {[get_property $net_pin direction] eq "output"} {
+      lappend drivers $cell
+    }
+  }
+  dict set ::scope_nets [get_full_name $net] 1
+  foreach cell $drivers {
+    dict set ::scope_insts $cell 1
+  }
+}
+
+# Pins over a limit, or within its margin, at SS.
+proc limit_scope {check margin} {
+  with_output_to_variable text { report_check_types $check -corner SS -max_count 100000 }
+  foreach line [split $text \n] {
+    lassign $line pin limit value
+    if {[string is double -strict $limit] && [string is double -strict $value]
+        && $value > (1.0 - $margin / 100.0) * $limit} {
+      add_pin_net $pin
+    }
+  }
+}
+
+# The data path of every endpoint under the slack, startpoint's clock pin excluded.
+proc path_scope {delay corner slack} {
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $slack] {
+    set start [get_full_name [$path_end startpoint]]
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {$name eq $start} break
+      add_pin_net $name
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && ![in_congestion [get_full_name $cell]]} {
+        dict set ::scope_insts [get_full_name $cell] 1
+      }
+    }
+  }
+}
+
+set left_limits 0
+set left_paths 0
+set repaired [still_failing $before]
+if {$repaired} {
+  set_global_routing_layer_adjustment M2 $route_adjustment_m2
+  set_global_routing_layer_adjustment M3 $route_adjustment_m3
+  set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  global_route -start_incremental
+
+  # Limits first, since a slow edge on a long wire also costs setup.
+  set left {}
+  set scope_nets {}
+  set scope_insts {}
+  limit_scope -max_slew $eco_slew_margin
+  limit_scope -max_capacitance $eco_cap_margin
+  limit_scope -max_fanout 0
+  confine $scope_nets $scope_insts
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  release
+  set left_limits [dict size $left]
+
+  # Setup at SS by sizing alone, since a new buffer is placed for a straight wire that the
+  # router may then lead round the congestion. Hold at both corners follows, and must not
+  # cost setup.
+  set scope_nets {}
+  set scope_insts {}
+  path_scope max SS 0
+  confine $scope_nets $scope_insts
+  repair_timing -setup -skip_buffering -skip_buffer_removal
+  release
+
+  set scope_nets {}
+  set scope_insts {}
+  path_scope min FF $hold_margin
+  path_scope min SS $hold_margin
+  confine $scope_nets $scope_insts
+  repair_timing -hold -hold_margin $hold_margin
+  release
+  set left_paths [expr {[dict size $left] - $left_limits}]
+}
+
+# CHANGES
+# A cell that changed only its threshold flavor keeps its layout, so its wires stay.
+proc layout_name {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
+}
+
+set changed {}
+set flavor_swaps 0
+set touched_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    dict set changed $name $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne $master_name} {
+    if {[layout_name [lindex [dict get $cells_before $name] 0]] eq [layout_name $master_name]} {
+      incr flavor_swaps
+    } else {
+      dict set changed $name $inst
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move and the routed wires
+# of all others stay valid.
+if {[dict size $changed]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# TOUCHED NETS
+# A net is routed again where one of its pins moved, changed cell or changed net.
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] 1
+    }
+  }
+}
+dict for {pin net_name} $pin_nets_before {
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set touched_nets $net_name 1
+    }
+    continue
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set touched_nets $net_name 1
+    }
+  } elseif {[$net getName] ne $net_name} {
+    dict set touched_nets [$net getName] 1
+    if {[$block findNet $net_name] ne "NULL"} {
+      dict set touched_nets $net_name 1
+    }
+  }
+}
+dict for {name cell} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $cell 1 3]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+}
+
+proc destroy_wires {net_names} {
+  set count 0
+  foreach name $net_names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# ROUTING
+proc route_eco {round} {
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
+    -output_drc $::reports/10_eco_drc_$round.rpt -verbose 1
+}
+
+# Nets of the router's violations that are signal nets. The partition abstracts' obstructions
+# against the supply straps are the floorplan's and are counted apart.
+proc violation_nets {report} {
+  set nets {}
+  set supply 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set signal {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend signal $name
+      }
+    }
+    if {[llength $signal]} {
+      lappend nets {*}$signal
+    } else {
+      incr supply
+    }
+  }
+  close $channel
+  list [lsort -unique $nets] $supply
+}
+
+set rerouted 0
+set signal_violations 0
+set supply_violations 0
+if {[dict size $touched_nets]} {
+  destroy_wires [dict keys $touched_nets]
+  set rerouted [dict size $touched_nets]
+  global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt
+  route_eco 1
+  lassign [violation_nets $reports/10_eco_drc_1.rpt] nets supply_violations
+  set signal_violations [llength $nets]
+
+  # The router can stop on pins without access on nets that were not touched. Their wires
+  # are taken out and the route is run once more.
+  if {$signal_violations} {
+    puts "eco: [llength $nets] signal nets with violations, routed again"
+    destroy_wires $nets
+    incr rerouted [llength $nets]
+    route_eco 2
+    lassign [violation_nets $reports/10_eco_drc_2.rpt] nets supply_violations
+    set signal_violations [llength $nets]
+  }
+} elseif {$repaired} {
+  global_route -end_incremental
+}
+
+save_stage 10_eco
+
+# AFTER
+extract_routed 10_eco
+set after [eco_figures]
+puts "eco after: $after"
+
+# REPORT
+set report [open $reports/10_eco.rpt w]
+puts $report "ECO on 9_detail_route of $block_name, hold margin $hold_margin ps, slew margin $eco_slew_margin %"
+puts $report ""
+puts $report [format "%-28s %12s %12s" figure before after]
+foreach {key label} {
+  setup_ss_wns "setup WNS at SS (ps)"
+  setup_ss_tns "setup TNS at SS (ps)"
+  hold_ff_wns "hold WNS at FF (ps)"
+  hold_ff_tns "hold TNS at FF (ps)"
+  hold_ss_wns "hold WNS at SS (ps)"
+  hold_ss_tns "hold TNS at SS (ps)"
+} {
+  puts $report [format "%-28s %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key]]
+}
+foreach {key label} {
+  slew_ss "max slew pins at SS"
+  capacitance_ss "max capacitance pins at SS"
+  fanout_ss "max fanout pins at SS"
+} {
+  puts $report [format "%-28s %12d %12d" $label [dict get $before $key] [dict get $after $key]]
+}
+puts $report ""
+puts $report "cells added or resized: [dict size $changed], flavor swaps: $flavor_swaps, removed: $removed"
+puts $report "squares of $congestion_bin um left out for congestion: [dict size $congested]"
+puts $report "pins over a limit left in congestion: $left_limits"
+puts $report "path pins left in congestion: $left_paths"
+puts $report "nets routed again: $rerouted"
+puts $report "router violations on signal nets: $signal_violations"
+puts $report "router violations between supply and obstructions: $supply_violations"
+close $report
+puts [read [set channel [open $reports/10_eco.rpt]]]
+close $channel
+
+stage_reports 10_eco
+
+if {$signal_violations} {
+  error "eco: $signal_violations signal nets with router violations, see $reports/10_eco_drc_2.rpt"
+}
