@@ -35,7 +35,7 @@ proc eco_figures {} {
 }
 
 proc still_failing {figures} {
-  expr {[dict get $figures setup_ss_wns] < 0 || [dict get $figures hold_ff_wns] < $::hold_margin
+  expr {[dict get $figures setup_ss_wns] < $::eco_setup_margin || [dict get $figures hold_ff_wns] < $::hold_margin
     || [dict get $figures hold_ss_wns] < $::hold_margin || [dict get $figures slew_ss] > 0
     || [dict get $figures capacitance_ss] > 0 || [dict get $figures fanout_ss] > 0}
 }
@@ -216,9 +216,9 @@ if {$repaired} {
   # cost setup.
   set scope_nets {}
   set scope_insts {}
-  path_scope max SS 0
+  path_scope max SS $eco_setup_margin
   confine $scope_nets $scope_insts
-  repair_timing -setup -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
   release
 
   set scope_nets {}
@@ -400,7 +400,7 @@ puts "eco after: $after"
 
 # REPORT
 set report [open $reports/10_eco.rpt w]
-puts $report "ECO on 9_detail_route of $block_name, hold margin $hold_margin ps, slew margin $eco_slew_margin %"
+puts $report "ECO on 9_detail_route of $block_name, setup margin $eco_setup_margin ps, hold margin $hold_margin ps, slew margin $eco_slew_margin %"
 puts $report ""
 puts $report [format "%-28s %12s %12s" figure before after]
 foreach {key label} {

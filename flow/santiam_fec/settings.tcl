@@ -220,6 +220,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # extraction of the routed top read 97 pins over the slew limit where sign-off read 120.
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 5                    ;# percent
+# Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
+# -7.7 ps where the flow read +2.0 ps.
+set eco_setup_margin 10                 ;# ps
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
