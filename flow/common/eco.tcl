@@ -322,17 +322,14 @@ dict for {name cell} $cells_before {
 }
 
 proc destroy_wires {net_names} {
-  set count 0
   foreach name $net_names {
     set net [$::block findNet $name]
     if {$net eq "NULL" || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr count
     }
   }
-  return $count
 }
 
 # ROUTING
@@ -341,11 +338,11 @@ proc route_eco {round} {
     -output_drc $::reports/10_eco_drc_$round.rpt -verbose 1
 }
 
-# Nets of the router's violations that are signal nets. The partition abstracts' obstructions
-# against the supply straps are the floorplan's and are counted apart.
+# Signal nets of the router's violations. Violations without a signal net, such as supply
+# straps against a partition's obstruction, come from the floorplan and are counted apart.
 proc violation_nets {report} {
   set nets {}
-  set supply 0
+  set others 0
   set channel [open $report]
   foreach line [split [read $channel] \n] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
@@ -359,22 +356,22 @@ proc violation_nets {report} {
     if {[llength $signal]} {
       lappend nets {*}$signal
     } else {
-      incr supply
+      incr others
     }
   }
   close $channel
-  list [lsort -unique $nets] $supply
+  list [lsort -unique $nets] $others
 }
 
 set rerouted 0
 set signal_violations 0
-set supply_violations 0
+set other_violations 0
 if {[dict size $touched_nets]} {
   destroy_wires [dict keys $touched_nets]
   set rerouted [dict size $touched_nets]
   global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt
   route_eco 1
-  lassign [violation_nets $reports/10_eco_drc_1.rpt] nets supply_violations
+  lassign [violation_nets $reports/10_eco_drc_1.rpt] nets other_violations
   set signal_violations [llength $nets]
 
   # The router can stop on pins without access on nets that were not touched. Their wires
@@ -384,7 +381,7 @@ if {[dict size $touched_nets]} {
     destroy_wires $nets
     incr rerouted [llength $nets]
     route_eco 2
-    lassign [violation_nets $reports/10_eco_drc_2.rpt] nets supply_violations
+    lassign [violation_nets $reports/10_eco_drc_2.rpt] nets other_violations
     set signal_violations [llength $nets]
   }
 } elseif {$repaired} {
@@ -427,7 +424,7 @@ puts $report "pins over a limit left in congestion: $left_limits"
 puts $report "path pins left in congestion: $left_paths"
 puts $report "nets routed again: $rerouted"
 puts $report "router violations on signal nets: $signal_violations"
-puts $report "router violations between supply and obstructions: $supply_violations"
+puts $report "router violations without a signal net: $other_violations"
 close $report
 puts [read [set channel [open $reports/10_eco.rpt]]]
 close $channel
