@@ -175,7 +175,9 @@ proc clock_buffer {name cell x y} {
   $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2.0)}] \
     [expr {round($y * $::dbu - [$master getHeight] / 2.0)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  # The net takes a name of its own, since a netlist may not give one name to a cell and a
+  # wire.
+  set net [odb::dbNet_create $::block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lappend ::sram_buffers $inst
@@ -273,7 +275,7 @@ set bank_root [lindex $level 0 1]
 create_ndr -name sram_clock -width {M4:M7 *2} -spacing {M4:M7 *2}
 foreach inst $sram_buffers {
   if {[regexp {^sram_clock_(trunk|pair)} [$inst getName]]} {
-    assign_ndr -ndr sram_clock -net [$inst getName]
+    assign_ndr -ndr sram_clock -net [[[$inst findITerm Y] getNet] getName]
   }
 }
 puts [format "bank clock tree: %d pairs, %d trunk levels, trunk at y %.2f um, pair buffers at y %.2f um" \
