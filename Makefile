@@ -329,12 +329,14 @@ flow: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds) fec_lane-abstract
 # Every level from this checkout to GDS, then the sign-off command on each level and the
 # project's own checks. Each of them runs even when an earlier one fails, and the target
 # fails at the end if any did.
+# SIGNOFF_ARGS=--release holds the runs to the release bars as well.
 SIGNOFF_JOBS := 8
+SIGNOFF_ARGS :=
 
 signoff: flow
 	status=0; \
 	for block in $(BLOCKS); do \
-	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) -k own-layout-checks sim-checks || status=1; \
 	exit $$status

@@ -160,44 +160,70 @@ Measured
 --------
 
 The clock tree check reads the extracted final layout at SS and FF, adds the partition's
-own insertion from its timing view, and takes the offsets above out of the skew. Run
-route-2 had the SRAM buffers one level above the nearest leaf and no write register offset.
-Run route-7 is the layout of commit 54cee41, with the frozen RTL and one branch buffer for
-each SRAM, hung from the pin of the register tree whose arrival came nearest its target.
+own insertion from its timing view, and takes the scheduled offsets out of the skew. Run
+route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hung from
+the register tree. Run route-11 is the signed-off layout, with the SRAM tree above.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - route-2
      - route-7
+     - route-11
    * - insertion at SS (ps)
-     - 456.5
      - 438.3
+     - 425.7
    * - skew at SS, offsets out (ps)
-     - 132.8
      - 102.1
+     - 28.0
    * - insertion at FF (ps)
-     - 280.6
      - 277.7
+     - 255.6
    * - skew at FF, offsets out (ps)
-     - 103.1
      - 72.5
-   * - register mean at SS on the tree stage's global routes (ps)
-     - 
-     - 395.3
-   * - SRAM branches against their targets, last round (ps)
-     - 
-     - -50.8 to +54.3
+     - 51.7
    * - hold buffers of the top (share of cell area)
-     - 5.23%
      - 3.75%
+     - 5.14%
 
-At SS both ends of the skew on route-7 are bank read clocks: ``u_extrinsic14`` 448.7 ps and
-``u_extrinsic11`` 346.6 ps, with the 40 ps offset taken out. The registers and the
-partitions lie well inside that range, so the skew miss is the spread of those branches.
-A branch that moved its tap changed the load, and so the arrival, of the branches beside
-it, and the branches did not converge. The SRAM tree above replaces them.
+The offsets as built, against the mean arrival of the top's 6,755 other core clock
+registers (412.0 ps at SS, 252.3 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-11 by ``make santiam_fec-skew-offsets``:
 
-The write-align registers sit behind a clock gate whose subtree the tree builder balances
-late, so the inverse stage gains less than its 30 ps.
+.. list-table::
+   :header-rows: 1
+
+   * - clock pins
+     - scheduled (ps)
+     - at SS (ps)
+     - at FF (ps)
+     - hold of the paths moved, SS / FF (ps)
+   * - ``rclk`` of the 32 banks
+     - -40
+     - -35.7 (369.4 to 383.1)
+     - -17.7 (229.4 to 239.6)
+     - bank read to read register: +227.4 / +210.5
+   * - ``wclk`` of the 32 banks
+     - -40
+     - -36.2
+     - -18.2
+     - write register to bank write pins: +52.5 / +15.4
+   * - ``clk`` of the payload buffers
+     - -40
+     - -51.6
+     - -33.5
+     - 
+   * - ``u_write_rotator.bank_data``
+     - +30
+     - +28.9 (432.7 to 446.9)
+     - +10.9
+     - into the write registers: +49.8 / +15.4
+
+The banks come out 4 ps short of their scheduled offset at SS, because the tree is slower
+once extracted than on the tree stage's global routes, and about half as far ahead at FF,
+since the offset comes from an earlier tap and not from a delay that holds across corners.
+The payload buffers' single buffer lands 11.6 ps further
+ahead at SS, inside the 60 ps limit. The hold that the offsets cost is paid by the hold
+repair at FF: the paths into the late write registers and from them to the bank pins keep
+15.4 ps at FF, above the 10 ps margin, and the top's hold buffers take 5.14% of its cell
+area against the 10% limit.

@@ -185,3 +185,17 @@ santiam_fec-transport-delay: $(call final_db,santiam_fec)
 	cat $(BUILD)/santiam_fec/reports/transport_delay.rpt
 
 .PHONY: santiam_fec-transport-delay
+
+# SKEW SCHEDULE
+# A measurement, not a check: the offsets of the skew schedule as built, against the mean
+# of the top's other registers, and the hold slack of the paths that they move, at SS and FF.
+skew_offsets_run = $(call run_logged,santiam_fec,skew_offsets_$(1),$(call layout_env,santiam_fec) \
+  LIBERTY='$(call corner_libs,santiam_fec,$(1))' CORNER=$(1) \
+  REPORT=$(BUILD)/santiam_fec/reports/skew_offsets_$(1).rpt $(route) scripts/measure/skew_offsets.tcl)
+
+santiam_fec-skew-offsets: $(call final_db,santiam_fec)
+	$(call skew_offsets_run,SS)
+	$(call skew_offsets_run,FF)
+	cat $(BUILD)/santiam_fec/reports/skew_offsets_SS.rpt $(BUILD)/santiam_fec/reports/skew_offsets_FF.rpt
+
+.PHONY: santiam_fec-skew-offsets
