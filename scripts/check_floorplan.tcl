@@ -96,6 +96,10 @@ if {[info exists frozen_outline]} {
     lassign $point x y
     lappend points [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  # A rectangular die's polygon repeats its first vertex at the end.
+  if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
+    set points [lrange $points 0 end-1]
+  }
   set frozen {}
   foreach {x y} $frozen_outline {
     lappend frozen [format "%.3f %.3f" $x $y]

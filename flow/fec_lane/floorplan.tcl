@@ -31,7 +31,12 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_height [expr {sqrt($cell_area / $core_utilization * $core_aspect)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($cell_area / $core_utilization / ($rows * $row_height) / $site_width))}]
-puts "Core for [format %.1f $cell_area] um2 of cells: $rows rows of $sites sites"
+puts [format "Core for %.1f um2 of cells at %.0f%%: %d rows of %d sites" $cell_area [expr {100 * $core_utilization}] $rows $sites]
+
+# Since the RTL freeze the core keeps its frozen size.
+lassign $frozen_core rows sites
+puts [format "Frozen core: %d rows of %d sites, %.2f%% utilization" $rows $sites \
+  [expr {100 * $cell_area / ($rows * $row_height * $sites * $site_width)}]]
 
 initialize_floorplan -rows $rows -sites $sites -core_space $core_space -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

@@ -3,6 +3,16 @@ set core_utilization 0.58
 set utilization_range {57 66}           ;# percent, checked after placement
 set core_aspect 1.0
 set core_space 1.08                     ;# four rows on every side
+# The outline as frozen with the RTL: the core in rows and sites, and the die's vertices in
+# um. The first synthesis and placement sized it at 58% utilization; a later netlist keeps
+# it, so the top's outline does not move.
+set frozen_core {325 1617}              ;# rows and sites
+set frozen_outline {
+  0 0
+  0 89.910
+  89.478 89.910
+  89.478 0
+}
 set pin_layer M5
 set pin_margin 2.0                      ;# pin-free length at each end of the south edge
 
