@@ -162,33 +162,33 @@ Measured
 The clock tree check reads the extracted final layout at SS and FF, adds the partition's
 own insertion from its timing view, and takes the scheduled offsets out of the skew. Run
 route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hung from
-the register tree. Run route-11 is the signed-off layout, with the SRAM tree above.
+the register tree. Run route-12 is the final layout, with the SRAM tree above.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - route-7
-     - route-11
+     - route-12
    * - insertion at SS (ps)
      - 438.3
-     - 425.7
+     - 436.0
    * - skew at SS, offsets out (ps)
      - 102.1
-     - 28.0
+     - 37.1
    * - insertion at FF (ps)
      - 277.7
-     - 255.6
+     - 268.6
    * - skew at FF, offsets out (ps)
      - 72.5
-     - 51.7
+     - 45.4
    * - hold buffers of the top (share of cell area)
      - 3.75%
-     - 5.14%
+     - 6.35%
 
 The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (412.0 ps at SS, 252.3 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-11 by ``make santiam_fec-skew-offsets``:
+registers (421.0 ps at SS, 262.5 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-12 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
    :header-rows: 1
@@ -200,30 +200,28 @@ each corner, were read from route-11 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -35.7 (369.4 to 383.1)
-     - -17.7 (229.4 to 239.6)
-     - bank read to read register: +227.4 / +210.5
+     - -39.4 (375.9 to 387.3)
+     - -21.6 (236.6 to 245.1)
+     - bank read to read register: +200.0 / +189.5
    * - ``wclk`` of the 32 banks
      - -40
-     - -36.2
-     - -18.2
-     - write register to bank write pins: +52.5 / +15.4
+     - -39.9
+     - -22.1
+     - write register to bank write pins: +43.4 / +10.8
    * - ``clk`` of the payload buffers
      - -40
-     - -51.6
-     - -33.5
+     - -41.4
+     - -21.0
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +28.9 (432.7 to 446.9)
-     - +10.9
-     - into the write registers: +49.8 / +15.4
+     - +27.2 (441.5 to 457.8)
+     - +12.6
+     - into the write registers: +47.0 / +14.6
 
-The banks come out 4 ps short of their scheduled offset at SS, because the tree is slower
-once extracted than on the tree stage's global routes, and about half as far ahead at FF,
-since the offset comes from an earlier tap and not from a delay that holds across corners.
-The payload buffers' single buffer lands 11.6 ps further
-ahead at SS, inside the 60 ps limit. The hold that the offsets cost is paid by the hold
-repair at FF: the paths into the late write registers and from them to the bank pins keep
-15.4 ps at FF, above the 10 ps margin, and the top's hold buffers take 5.14% of its cell
-area against the 10% limit.
+At FF the banks lie about half as far ahead of the register mean as at SS, since the
+offset comes from an earlier tap and not from a delay that holds across corners. The hold
+that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
+into the late write registers and from them to the bank pins keep 14.6 ps and 10.8 ps at
+FF, and the top's hold buffers take 6.35% of its cell area (3.47% of the whole block)
+against the 10% limit.

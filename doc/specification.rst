@@ -500,19 +500,38 @@ offset.
 The transport stages are shared between the top and the partition, which
 is built alone against port budgets counted from its registers' clock. We
 first took the top's longest route as 360 ps of buffered wire and gave the
-partition's core inputs 600 ps and its core outputs 400 ps from outside. On
-the extracted top at SS (run route-10, measured by
-``scripts/measure/transport_delay.tcl``) the longest routes are 493 ps to
-``u_lane7`` and 516 ps from ``u_lane5`` into the fill, because the south
-arm and the upper row lie 300 to 400 um from the banks and the payload
-writer sits at the notch. An input arrives at most 587 ps after the
-partition's registers are clocked, so its 600 ps holds. An output must
-leave 513 ps before the top's register takes it, on the route from
-``u_lane1`` to the payload writer, which with that register's 30 ps setup
-breaks the 400 ps budget. The output budget is therefore 550 ps, and the
-partition keeps 420 ps from its registers' clock to an output pin, which its
-registered outputs meet with over 60 ps to spare. Timing across the
-hierarchy checks that both levels meet the budgets against each other.
+partition's core inputs 600 ps and its core outputs 400 ps from outside.
+The top's routes are longer, because the south arm and the upper row lie
+300 to 400 um from the banks and the payload writer sits at the notch.
+``make santiam_fec-transport-delay`` measures them on the extracted top at
+SS, as port delays of the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - longest route in (ps)
+     - largest input delay (ps)
+     - largest output delay, with 30 ps setup (ps)
+   * - route-10
+     - 493
+     - 587
+     - 543
+   * - route-12
+     - 509
+     - 637
+     - 625
+
+On route-10 the inputs fit their 600 ps and the outputs broke their
+400 ps, so the output budget was restated at 550 ps, which the partition's
+registered outputs meet with over 60 ps to spare. The measured figures move
+by 40 to 80 ps from one layout of the top to the next, and on route-12 both
+exceed their budgets. A split that each level meets alone was not found: an
+input budget of 650 ps fails the partition's clamp clock gate enable by
+9.4 ps, and going by their slack at 400 ps, an output budget of 630 ps would leave its outputs about
+20 ps short. The budgets therefore stand at 600 ps and 550 ps, and the sum is
+held by timing across the hierarchy, which reads both levels' extracted
+layouts together and passes on route-12 with 25.7 ps of setup at SS.
 
 Payload path
 ~~~~~~~~~~~~
