@@ -181,24 +181,93 @@ for the sign-off row of the partition, which gives cell area.
      - 8
      - 85,477
      - `Bank clock tree`_
+   * - eco-1
+     - 4db3e93
+     - santiam_fec
+     - route-7 with the ECO stage, sign-off timing
+     - -7.7
+     - 
+     - +8.97
+     - 
+     - 8
+     - 
+     - `Transport to the upper row`_
+   * - route-8
+     - 0ada80a
+     - santiam_fec
+     - detailed route
+     - +9.0 (global route)
+     - 0
+     - +10.3
+     - 1,850 tracks
+     - 171
+     - 81,263
+     - `Transport to the upper row`_
+   * - route-9
+     - 0ada80a with a strip under the lower row
+     - santiam_fec
+     - detailed route
+     - -0.2 (global route)
+     - -0.2
+     - +10.2
+     - 4,163 tracks
+     - 155
+     - 81,267
+     - `Transport to the upper row`_
+   * - route-10
+     - 09e06c2
+     - santiam_fec
+     - GDS, sign-off timing
+     - +115.1
+     - 0
+     - +5.2
+     - 3,566 tracks
+     - 0
+     - 81,252
+     - `Transport to the upper row`_
+   * - route-11
+     - 1135658
+     - both
+     - GDS, sign-off stopped on the netlist
+     - +44.4 (flow)
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 
+     - `Transport to the upper row`_
+   * - route-12
+     - 621eba0
+     - fec_lane
+     - GDS, whole sign-off run
+     - +34.1
+     - 0
+     - +9.6
+     - 
+     - 0
+     - 4,825 (cells)
+     - `Transport to the upper row`_
+   * - route-12
+     - 621eba0
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +77.9
+     - 0
+     - +7.9
+     - 8,211 tracks, 0 edges short
+     - 0
+     - 81,222
+     - `Transport to the upper row`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
 .. _RTL freeze: rtl_freeze.rst
 .. _Layout after the freeze: layout_closure.rst
 .. _Bank clock tree: bank_clock_tree.rst
+.. _Transport to the upper row: transport.rst
 
 Open items
 ----------
 
-The list with figures is the sign-off command's pending list of the project. In short, on
-route-7:
-
-* Setup at SS misses by 88 ps on two transport paths into ``u_lane5``, and by 9 ps at
-  ``scan_out[6]``; hold at FF by 0.24 ps on one scan path. Slew is over the limit at 120
-  pins. All of these lie on wires that detour round the crossing of the west arm's row
-  and column channels, where global routing is most crowded.
-* The own clock check read 102.1 ps of skew at SS, from the spread of the SRAM branches.
-  With the SRAM tree of clock-4 it reads 54.4 ps at SS and 46.4 ps at FF, and passes.
-* The detailed router leaves 8 markers between core M6 straps and ``u_lane6``, which the
-  sign-off routing and DRC checks do not count.
+Route-12 is the final layout of both levels. The README gives its sign-off runs and what
+stays open; ``signoff/pending`` lists any miss of those runs with its figure.
