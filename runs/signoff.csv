@@ -23,12 +23,12 @@ santiam_fec,bench_workload_start_ns,1528
 santiam_fec,cell_area_um2,6899.6
 santiam_fec,core_area_um2,176980
 santiam_fec,die_area_um2,178840
-santiam_fec,excepted_endpoints,145330
+santiam_fec,excepted_endpoints,145334
 santiam_fec,exceptions,20
 santiam_fec,hold_slack_ns,0.007873
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,320.38
+santiam_fec,power_mw,401.538
 santiam_fec,setup_slack_ns,0.077856
 santiam_fec,synth_cells,32421
 santiam_fec,timed_endpoints,55225
