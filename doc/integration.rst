@@ -7,10 +7,8 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-7, the top's last routed layout in the
-table of runs. They will be measured again on the final run, and every figure that names
-route-7 is to be read as provisional until then. The design is not signed off (see Open
-items).
+The layout figures below come from run route-12 at commit 621eba0, the final layout of
+both levels in the table of runs. The design is not signed off (see Open items).
 
 Outline and placement
 ---------------------
@@ -121,26 +119,32 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 438.3 / 277.7 ps
-     - 394.0 / 243.4 ps
+     - 436.0 / 268.6 ps
+     - 395.7 / 247.0 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz
-     - 233.1 to 318.2 / 136.5 to 205.8 ps (table below)
+     - 235.0 to 303.2 / 138.3 to 192.7 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 106.2 / 66.8 ps
-     - 101.2 / 63.7 ps
+     - 107.1 / 67.9 ps
+     - 102.3 / 64.9 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
-arrival is taken over the registers of the level that the clock drives, which is the top
-for ``core_clk`` and ``hclk``. A lane clock drives only its partition, so its insertion is
-the top's wire and buffers to the partition pin plus the partition's own tree. The core
-clock's latest sink is a payload
-register, and the scheduled offsets of the skew schedule are part of these figures
-(banks and payload buffers 40 ps early, 1,024 write registers 30 ps late).
+arrival is the timer's, midway between the early and the late arrival under the 5% OCV
+derate, and is taken over the registers of the level that the clock drives, which is the
+top for ``core_clk`` and ``hclk``. A lane clock drives only its partition, so its
+insertion is the top's wire and buffers to the partition pin plus the partition's own
+tree.
+
+The scheduled offsets of the skew schedule are part of these figures. The core clock's
+latest sink at both corners is a write register (``u_write_rotator.bank_data[636]``),
+which is scheduled 30 ps late. As built, against the late arrival of the top's other
+registers (421.0 ps at SS), the bank clocks are 39.4 ps (``rclk``) and 39.9 ps (``wclk``)
+early, the payload buffers 41.4 ps early and the 1,024 write registers 27.2 ps late. At FF
+these offsets are about half as large, as the skew schedule's section "Measured" gives.
 
 .. list-table::
    :header-rows: 1
@@ -155,28 +159,29 @@ register, and the scheduled offsets of the skew schedule are part of these figur
      - 6
      - 7
    * - insertion at SS (ps)
-     - 247.3
-     - 293.6
-     - 251.7
-     - 318.2
-     - 251.4
-     - 295.9
-     - 235.3
-     - 233.1
+     - 252.5
+     - 299.2
+     - 254.9
+     - 303.2
+     - 253.9
+     - 300.5
+     - 236.5
+     - 235.0
    * - insertion at FF (ps)
-     - 152.5
-     - 183.2
-     - 154.9
-     - 205.8
-     - 154.9
-     - 185.0
-     - 138.4
-     - 136.5
+     - 156.7
+     - 187.9
+     - 157.6
+     - 192.7
+     - 157.1
+     - 189.0
+     - 139.0
+     - 138.3
 
-These figures were measured on the final layout of route-7 by the project's clock tree
+These figures were measured on the final layout of route-12 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, and the
-mean arrivals by the timer with the functional constraints at each corner. The same run
-misses the 100 ps skew target by 2.1 ps at SS.
+mean arrivals by the timer with the functional constraints at each corner. With the
+scheduled offsets taken out, the core clock's skew is 37.1 ps at SS and 45.4 ps at FF, and
+that of ``hclk`` is 2.3 ps at both, against the limit of 100 ps.
 
 Resets
 ------
@@ -266,19 +271,31 @@ Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as load
 
 Every minimum delay outside the block is 0 ps.
 
+The partition is built alone against budgets at its core ports, which share the
+transport stages of the iteration loop with the top. Its constraints give 600 ps outside
+its core inputs and 550 ps outside its core outputs, counted from the mean arrival of its
+core clock. On route-12 the top's routes to the farthest partitions take more than that at
+SS, 637 ps at an input and 625 ps at an output with the capturing register's setup, as the
+specification's section "The iteration loop" explains. These paths are therefore met
+only by the two levels together. They are checked by the top's timing through the
+partition's models and by timing across the hierarchy, which reads both extracted layouts
+at once and passes on route-12 with 25.7 ps of setup at SS and 10.0 ps of hold at FF. A
+new layout of either level must be checked across the hierarchy again, because meeting
+the partition's own budgets does not cover them.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (98 VDD and 104 VSS pin shapes). The chip's grid must land on every one of them from
-M8. The block draws its current through no other layer.
+bank (97 VDD and 102 VSS pin shapes on route-12). The chip's grid must land on every one
+of them from M8. The block draws its current through no other layer.
 
 The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
 to the partition, since the partitions' pins sit on the top's grid and the drops add. The
-drop is measured from the M7 straps, so the chip's grid and bumps are not in it. The banks were charged 3 mW each and
-the payload buffers 2 mW each, as the specification asks, in addition to their own
-Liberty power at the workload (about 8.6 mW per bank in all).
+drop is measured from the M7 straps, so the chip's grid and bumps are not in it. The banks
+were charged 3 mW each and the payload buffers 2 mW each, as the specification asks, in
+addition to their own Liberty power at the workload (about 8.6 mW per bank in all).
 
 .. list-table::
    :header-rows: 1
@@ -288,16 +305,17 @@ Liberty power at the workload (about 8.6 mW per bank in all).
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.100%
-     - 0.511%
-     - 1.611%
+     - 1.314%
+     - 0.590%
+     - 1.905%
    * - VSS
-     - 1.195%
-     - 0.393%
-     - 1.588%
+     - 1.201%
+     - 0.443%
+     - 1.644%
 
-These drops are from the sign-off run of route-7, which feeds each net over all its M7
-straps.
+The drops of each level are from the sign-off runs of route-12, which feed each net over
+all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
+IR drop check (``make santiam_fec-check-ir-drop``) on the same runs.
 
 Scan
 ----
@@ -337,9 +355,9 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 248
      - top
 
-The chain lengths are those of route-7 and of the partition's final layout. On their
-netlists a shift through all 20 chains (54,591 flip-flops) passed in the simulator, with
-every pattern back after the chain's length (``make santiam_fec-scan-shift``).
+The chain lengths are those of route-12 at both levels. On its netlists a shift through
+all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
+the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``).
 
 Views
 -----
@@ -395,7 +413,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-7 the functional files give these worst slacks, equal for both
+register input. On route-12 the functional files give these worst slacks, equal for both
 sets:
 
 .. list-table::
@@ -405,14 +423,15 @@ sets:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +22.8 ps
-     - +9.5 ps
+     - +25.7 ps
+     - +10.0 ps
    * - ``santiam_fec``
-     - -86.9 ps
-     - -0.6 ps
+     - +72.9 ps
+     - +10.0 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
-the sign-off figures, which come from a fresh extraction.
+These are the timer's figures on the flow's extraction, and differ by up to 9 ps from
+the sign-off figures of route-12 (+34.1 and +9.6 ps for ``fec_lane``, +77.9 and +7.9 ps
+for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
 ---------
@@ -429,15 +448,18 @@ Estimates
 Open items
 ----------
 
-The pending list holds what route-7 still misses:
+``make signoff`` was run on the layouts of route-12. The partition gives SIGNOFF PASS, and
+the project's own layout checks, timing across the hierarchy, the scan shift and the
+four-state reset check pass at both levels. The top passes every check of the sign-off
+command but its record check, so the design is not signed off. The pending list is empty
+and does not yet hold that failure.
 
-* Setup at SS misses by 88.4 ps on two transport paths into ``u_lane5``, and by 8.7 ps at
-  ``scan_out[6]``.
-* Hold at FF misses by 0.24 ps on one scan path of the write-align registers.
-* Slew is over the 320 ps limit on 120 pins, worst 880 ps, on a wire that detours round
-  the crossing of the west arm's channels.
-* Core clock skew is 102.1 ps at SS against 100 ps.
-* Timing across the hierarchy is 87.3 ps short at SS into ``u_lane5``.
+* The top's record check fails because two of its figures differ from the recorded ones.
+  Power at the workload is 401.5 mW against 320.4 mW, and the excepted endpoints are
+  145,334 against 145,330.
+* The top's measured transport on route-12 exceeds the partition's core port budgets
+  (637 ps against 600 ps at the inputs, 625 ps against 550 ps at the outputs, at SS),
+  while timing across the hierarchy passes with 25.7 ps of setup at SS (see Port
+  budgets).
 
-The views will change when these are closed, and integration should take them again from
-the final run.
+Integration should take the views of route-12 from ``build/handoff/``.
