@@ -13,56 +13,67 @@ and the lane partition `fec_lane`, which is placed eight times.
 
 <img src="doc/images/santiam_fec.png" alt="santiam_fec after routing" width="440">
 
-The picture shows the routed top of run route-7, with six partitions in the
-west arm, two in the south arm over the corridor, and the 32 banks in column
-pairs along the south edge of the corner region. It is drawn by
+The picture shows the routed top of run route-12: six partitions in the west
+arm, whose upper row is reached on M7 straight over the lower row, two in
+the south arm over the corridor, and the 32 banks in column pairs along the
+south edge of the corner region. It is drawn by
 `make doc/images/santiam_fec.png`.
 
 ## Status
 
-The design is **not signed off**. The partition `fec_lane` gives SIGNOFF
-PASS and passes its own checks. The top passes every sign-off check but
-slack and slew, and its own checks of clock skew and of timing across the
-hierarchy fail. RTL freeze is at commit d597797, and the outline is frozen
-with it.
+**Release 1.0 is at commit 5e7b729.** Both levels give **SIGNOFF PASS**
+against the release bars, and every project check passes, on the layouts
+of run route-12. RTL freeze is at commit d597797, and the outline is frozen
+with it. The release section below names the runs.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +35.6 ps | -88.4 ps, 2 endpoints; scan_out[6] -8.7 ps | S1, S2 |
-| hold at FF | met | +9.4 ps | -0.24 ps, 1 endpoint | S1, S2 |
-| setup across the hierarchy, SS | met | | -87.3 ps; hold at FF -0.6 ps | O2 |
-| clock insertion | at most 595 ps | 162 ps (core), 187 ps (lane) | 438 ps at SS | O1, O2 |
-| clock skew, offsets taken out | at most 100 ps | 13 ps | 102.1 ps at SS, 72.5 ps at FF | O1, O2 |
-| scheduled offsets | at most 60 ps each | none | -40 ps on bank and payload buffer clocks, +30 ps on the write registers | O2 |
-| hold buffers | under 10% of cell area | 3.0% | 3.75%; 3.19% for the whole block | O1, O2 |
-| SLVT | at most 25% of cells | 0% | 0% | O1, O2 |
-| static IR drop | 1% partition, 2% top | 0.51% | VDD 1.10%, VSS 1.20% | S1, S2 |
-| router markers, LVS shorts | none | 0, 0 | 0, 0 | S1, S2 |
-| DRC | none | clean | clean | S1, S2 |
-| slew | 320 ps | met | 120 pins over, worst 880 ps | S1, S2 |
-| channels between partitions | at most 12 um | | 11.88 to 11.99 um | O2 |
-| utilization at start | 58% | 58.0% | | O1 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +34.1 ps | +77.9 ps | S1, S2 |
+| hold at FF | met | +9.6 ps | +7.9 ps | S1, S2 |
+| timing across the hierarchy, SS setup and FF hold | met | | +25.7 ps, +10.0 ps | O1 |
+| clock insertion at SS | at most 595 ps | 167 ps (core), 189 ps (lane) | 436 ps | O1 |
+| clock skew, offsets taken out, SS and FF | at most 100 ps | 12.4 ps, 10.6 ps | 37.1 ps, 45.4 ps | O1 |
+| scheduled offsets, as built at SS | at most 60 ps each | none | banks -39.4 ps, payload buffers -41.4 ps, write registers +27.2 ps | O2 |
+| hold buffers | under 10% of cell area | 2.95% | 6.35%; 3.47% for the whole block | O1 |
+| SLVT | at most 25% of cells | 0% | 0% | O1 |
+| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.59%, 0.44% | 1.31%, 1.20%; summed 1.91%, 1.64% | S1, S2, O1 |
+| router markers, LVS, DRC | none | none | none | S1, S2 |
+| slew, capacitance | 320 ps, Liberty | met | met | S1, S2 |
+| channels between partitions | at most 12 um | | 11.88 to 12.00 um | O1 |
+| utilization at start | 58% | 57.95% (frozen core) | | O1 |
 | throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S1, S2, on the RTL and both netlists |
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S1, S2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28, 16 | 28, 15 | S1, S2 |
-| size, cells after synthesis | 25,000 and 20,000 | 26,935, `TEST_PATTERNS` = 32 | 32,421 | S1, S2 |
-| power at the workload, TT (estimate, SRAMs typical) | | 10.0 mW | 415 mW | S1, S2 |
+| size, cells after synthesis | 25,000 and 20,000 | 26,932, `TEST_PATTERNS` = 32 | 32,421 | S1, S2 |
+| power at the workload, TT (estimate, SRAMs typical) | | 10.1 mW | 401.5 mW, partitions included | S1, S2 |
 
 | run | commit | what ran |
 |---|---|---|
-| S1 | 39886f1 | the whole sign-off run of `fec_lane`, on the layout of route-2, whose final DEF is unchanged since |
-| S2 | 54cee41 | the whole sign-off run of `santiam_fec`, on route-7 |
-| O1 | 6360b4b | the project's own checks on the partition's layout of route-2 |
-| O2 | 54cee41 | the project's own checks on route-7, with timing across the hierarchy by the check of 68a0c64 |
+| S1 | 621eba0 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of `fec_lane`, SIGNOFF PASS |
+| S2 | 5e7b729 | the whole sign-off run of `santiam_fec` with `--release`, SIGNOFF PASS |
+| O1 | 621eba0 | the project's own checks in that `make signoff` run (`make own-layout-checks sim-checks`), all passing |
+| O2 | 621eba0 | `make santiam_fec-skew-offsets` and `make santiam_fec-transport-delay` on route-12 |
 
-Route-2 and route-7 are rows of the run table in `runs/README.rst`, and
-`runs/signoff.csv` holds the recorded figures of S1 and S2. S2 also failed
-its record check, because its figures had moved from those of route-2, and
-`runs/signoff.csv` was updated to them afterwards. Its routing, IR, DRC and
-LVS checks failed only on pending rows under which nothing failed any more,
-and those rows were removed. The specification's section
-"Throughput and power as built" gives the netlist runs and the parts of each
-power figure.
+The `make signoff` run of 621eba0 also ran the top, which passed every
+check but its record check, because `runs/signoff.csv` held two figures
+taken from a partial run (power without the partitions' own runs, and a
+rounded count of excepted endpoints). Commit 5e7b729 recorded the figures
+of that run, and S2 is the top's whole run again on the same layout, since
+the layouts of both levels do not change after 621eba0 (later commits touch
+documents and records only). Route-12 is a row of the run table in
+`runs/README.rst`; `runs/transport.rst` and `runs/bank_clock_tree.rst` give
+the runs that led to it. The specification's section "Throughput and power
+as built" gives the netlist runs and the parts of each power figure.
+
+## Release 1.0
+
+Release 1.0 is commit 5e7b729. Its layouts are those of route-12, built
+by `make flow` from committed files; `make signoff SIGNOFF_ARGS=--release`
+and `make handoff` ran on them (S1, S2, O1 above), and `runs/release.rst`
+keeps the record. The hand-off views are build results in
+`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+standalone constraints of both modes for each level, and the skew schedule.
+The integration notes list them.
 
 Closed:
 
@@ -71,20 +82,22 @@ Closed:
 * the RTL of both levels at full size and the outline, frozen at d597797
 * the testbench, whose 12 runs pass, also from a random start state, and
   reach every reachable line and branch
-* the flow of both levels from synthesis to GDS, and the hand-off views of
-  route-7, whose constraints give every slack of the project's own
-* the partition's sign-off, and the top's routing, DRC, LVS, IR drop (also
-  summed with the partition's), constraints, crossings, clocks and power
-* the scan shift through all 20 chains of the top and both chains of the
-  partition, and the four-state reset check of both levels, on the RTL and
-  the netlists
+* the flow of both levels from synthesis to GDS, with the ECO stage after
+  detailed routing, and the hand-off views, whose constraints give every
+  slack of the project's own in a fresh session
+* the sign-off of both levels, and every own check: clock tree, timing
+  across the hierarchy, hold buffers, SLVT, summed IR drop, channels,
+  utilization, floorplan and scan targets, the scan shift through all 20
+  chains of the top and both chains of the partition, and the four-state
+  reset check of both levels on the RTL and the netlists
 
 Open:
 
-* the top's setup into `u_lane5` and at `scan_out[6]`, one hold path, slew
-  on wires that detour round the crowded crossing of the west arm's
-  channels, clock skew at SS, and timing across the hierarchy, each listed
-  in `signoff/pending` with its figure
+* the partition's core port budgets (600 ps in, 550 ps out) are exceeded
+  by the top's measured transport on route-12 (637 ps and 625 ps); timing
+  across the hierarchy, which reads both extracted layouts together,
+  passes, and the specification's transport section says why no split
+  that each level meets alone was found
 * one survivor of the top's mutant draw, in the fill's slot release, which
   changes only a case that no input can reach (the testbench's notes on
   coverage give the reason), so no test catches it
@@ -129,14 +142,16 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 14 min (14 min 12 s) on a clean clone at commit cfc4746, on a
-machine of 15 cores and 47 GB that other work shared. The partition's
-function checks, with their own mutant draw, ended after about 8 minutes,
-and the top's mutant draw ended last, after 847 s at 10 jobs.
+CI took 14 min (14 min 14 s) on a clean clone at commit b502b19, on a
+machine of 15 cores and 47 GB that a whole sign-off run of the top shared.
+The top's mutant draw, at 10 jobs, is the longest line.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
 the sign-off command on both levels and the project's own checks
-(`make own-layout-checks sim-checks`). `make handoff` writes GDS, LEF,
+(`make own-layout-checks sim-checks`); `SIGNOFF_ARGS=--release` holds
+both runs to the release bars. `make santiam_fec-skew-offsets` and
+`make santiam_fec-transport-delay` measure the skew schedule as built and
+the transport against the partition's budgets. `make handoff` writes GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and standalone constraints of both
 modes into `build/handoff/` and checks that each handed-over constraint
 file gives every slack of the project's own. The integration notes
