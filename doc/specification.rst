@@ -361,28 +361,26 @@ follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,935
-     - 31,570
-     - 4,829.7
-     - sign-off at 39886f1, layout of route-2
+     - 26,932
+     - 31,506
+     - 4,824.7
+     - sign-off at 621eba0, route-12
    * - santiam_fec
      - 32,421
-     - 87,883
-     - 11,109.3
-     - sign-off at 54cee41, route-7
+     - 50,309
+     - 6,899.6
+     - sign-off at 5e7b729, route-12
    * - whole block (top and eight partitions)
-     - 247,901
-     - 340,443
-     - 49,746.6
+     - 247,831
+     - 302,357
+     - 45,497.4
      - both runs
 
-The whole block thus has about 340,000 cells as placed, against the
-requirements' 220,000. Most of the growth is in the top, whose final layout
-holds about 47,500 buffers that repair slew and wire length on the long
-wires of the L, 6,340 hold buffers and 473 clock buffers (counted by their
-instance names in the final layout of route-7). The partition adds 2,355
-hold buffers, 1,520 timing repair buffers, 556 port buffers and 336 clock
-buffers.
+The whole block thus has about 302,000 cells as placed, against the
+requirements' 220,000. The top grows from 32,421 to 50,309 cells by the
+repair buffers on the long wires of the L, its hold buffers (6.35% of its
+cell area) and its clock trees, and the partition from 26,932 to 31,506 by
+its hold, repair, port and clock buffers.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -904,23 +902,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off at 39886f1 and at 54cee41
+     - sign-off at 621eba0 and at 5e7b729
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 39886f1
-   * - ``fec_lane`` final netlist of route-2
+     - sign-off at 621eba0
+   * - ``fec_lane`` final netlist of route-12
      - 64
      - 64.40
-     - sign-off at 39886f1
+     - sign-off at 621eba0
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 54cee41
-   * - ``santiam_fec`` final netlist of route-7
+     - sign-off at 5e7b729
+   * - ``santiam_fec`` final netlist of route-12
      - 64
      - 64.40
-     - sign-off at 54cee41
+     - sign-off at 5e7b729
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -944,15 +942,15 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.03 mW
-     - sign-off at 39886f1, layout of route-2
+     - 10.14 mW
+     - sign-off at 621eba0, route-12
    * - ``santiam_fec``, whole block
-     - 415 mW
-     - sign-off at 54cee41, route-7
+     - 401.5 mW
+     - sign-off at 5e7b729, route-12
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. Of it, the clock tree
-draws 1.47 mW, the flip-flops 4.56 mW and the logic 4.00 mW. Leakage
+draws 1.57 mW, the flip-flops 4.57 mW and the logic 4.01 mW. Leakage
 accounts for 9 uW of the total.
 
 The top counts each partition at that figure and adds the requirements'
@@ -963,15 +961,13 @@ The top counts each partition at that figure and adds the requirements'
 
    * - part of the top's figure
      - power (mW)
-   * - the top's own cells (clock 6.4, flip-flops 12.3, logic 33.1)
-     - 51.8
-   * - 32 banks, Liberty power at the workload
-     - 177.3
-   * - 2 payload buffers, Liberty power at the workload
-     - 5.7
+   * - the top's own cells (clock 6.2, flip-flops 10.4, logic 18.9)
+     - 35.5
+   * - 32 banks and 2 payload buffers, Liberty power at the workload
+     - 184.8
    * - the requirements' power per bank and payload buffer
      - 100.0
-   * - 8 partitions at 10.03 mW
-     - 80.2
+   * - 8 partitions at 10.14 mW
+     - 81.2
    * - total
-     - 415.0
+     - 401.5
