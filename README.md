@@ -142,8 +142,8 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 14 min (14 min 14 s) on a clean clone at commit b502b19, on a
-machine of 15 cores and 47 GB that a whole sign-off run of the top shared.
+CI took 13 min (12 min 47 s) on a clean clone at commit 8608fe4, on a
+machine of 15 cores and 47 GB.
 The top's mutant draw, at 10 jobs, is the longest line.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
