@@ -226,7 +226,7 @@ if {$repaired} {
   path_scope min FF $hold_margin
   path_scope min SS $hold_margin
   confine $scope_nets $scope_insts
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
   release
   set left_paths [expr {[dict size $left] - $left_limits}]
 }

@@ -18,7 +18,7 @@ global_route -congestion_report_file $flow_dir/reports/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # The repairs moved cells, so their nets are placed and routed again.
 global_route -start_incremental

@@ -59,7 +59,6 @@ proc read_constraints {{sdc ""}} {
     set_wire_rc -signal -layers $::signal_wire_layers
   }
   set_dont_use $::dont_use_cells
-  unset_dont_use $::hold_cells
 
   # Settings of the router's own, which the tool folder keeps for each block
   if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
@@ -73,6 +72,15 @@ proc read_constraints {{sdc ""}} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
   }
+}
+
+# The delay cells serve hold repair alone. Left free, buffer_ports and the setup and slew
+# repairs took them as port buffers and repeaters, and each put 80 to 125 ps on a transport
+# wire to a partition.
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
 }
 
 proc save_stage {name} {
