@@ -59,7 +59,8 @@ santiam_fec_LIBS_SS := $(call liberty,SS) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_
 santiam_fec_LIBS_FF := $(call liberty,FF) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_FF.lib
 santiam_fec_MACRO_LEFS := $(SRAM_LEFS) $(ABSTRACT_DIR)/fec_lane.lef
 santiam_fec_SYNTH_LIBS := $(call liberty,SS) $(SRAM_LIBS)
-santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib $(ABSTRACT_DIR)/fec_lane_FF.lib
+santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib $(ABSTRACT_DIR)/fec_lane_FF.lib \
+  $(ABSTRACT_DIR)/fec_lane_SS.insertion constraints/fec_lane.func.sdc
 santiam_fec_UNITS := bank_array fill_control iteration_sequencer read_rotator write_rotator payload_writer \
   payload_output ahb_regs
 
@@ -91,7 +92,7 @@ define run_logged
 	echo "$(1) $(2): $$(( $$(date +%s) - start )) s at $(THREADS) threads" | tee $(BUILD)/$(1)/logs/$(2).time
 endef
 
-COMMON_TCL := flow/common/setup.tcl
+COMMON_TCL := flow/common/setup.tcl flow/common/port_budgets.tcl
 
 comma := ,
 space := $(subst x, ,x)
@@ -200,7 +201,7 @@ $(ABSTRACT_DIR)/fec_lane_%.lib: $(BUILD)/fec_lane/abstract.stamp
 	$(call run_logged,fec_lane,abstract_$*,$(call layout_env,fec_lane) CORNER=$* LIBERTY='$(call liberty,$*)' ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  ABSTRACT_DIR=$(ABSTRACT_DIR) $(route) flow/common/abstract.tcl)
 
-$(ABSTRACT_DIR)/fec_lane.lef: $(ABSTRACT_DIR)/fec_lane_SS.lib
+$(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.insertion: $(ABSTRACT_DIR)/fec_lane_SS.lib
 
 # CI's early check of the top takes the views of the placed partition (ABSTRACT_STAGE=6_detail_place).
 ABSTRACT_STAGE := final

@@ -34,22 +34,47 @@ set_input_delay {*}$lane_clock -max 1000 [get_ports lane_data*]
 set_input_delay {*}$lane_clock -min 0 [get_ports lane_data*]
 
 # CORE PORTS
-# Each core port is one transport stage of the top, 1000 ps less 30 ps of uncertainty, shared
-# with the top. Measured on the extracted top at SS (route-10), an input arrives at most
-# 587 ps after the partition's registers are clocked, and an output must leave 513 ps before
-# the top's register takes it, less that register's setup time, on the route from u_lane1 to
-# the payload writer.
-#   inputs:  587 ps, taken as 600 ps
-#   outputs: 513 ps + 30 ps setup of the top's capturing register = 543 ps, taken as 550 ps
-# The partition keeps 370 ps from an input pin to its port register and 420 ps from its
-# registers' clock to an output pin.
-set core_inputs [get_ports {fill_pop degrade realign_toggle dec_in_* dec_read_buffer dec_read_row*}]
-set_input_delay {*}$core_clock -max 600 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
+# Each core port shares one transport stage, 1000 ps less 30 ps of uncertainty, with the
+# top's route to or from it. Its budget is the top's share, counted from this partition's
+# mean clock arrival. The groups differ because each group's longest route and its slowest
+# path inside the partition differ, and each budget leaves both levels a margin (the
+# specification's section on the iteration loop). The top's flow holds its routes to these
+# figures, and its transport check measures them.
+set fill_request [get_ports fill_pop]
+set_input_delay {*}$core_clock -max 520 $fill_request
+set_input_delay {*}$core_clock -min 0 $fill_request
 
-set core_outputs [get_ports {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost overflow_event underflow_event dec_out_* dec_read_data*}]
-set_output_delay {*}$core_clock -max 550 $core_outputs
-set_output_delay {*}$core_clock -min 0 $core_outputs
+set lane_control [get_ports {degrade realign_toggle}]
+set_input_delay {*}$core_clock -max 640 $lane_control
+set_input_delay {*}$core_clock -min 0 $lane_control
+
+set decoder_inputs [get_ports dec_in_*]
+set_input_delay {*}$core_clock -max 640 $decoder_inputs
+set_input_delay {*}$core_clock -min 0 $decoder_inputs
+
+set decision_request [get_ports {dec_read_buffer dec_read_row*}]
+set_input_delay {*}$core_clock -max 640 $decision_request
+set_input_delay {*}$core_clock -min 0 $decision_request
+
+set fill_flags [get_ports {fill_valid fill_cw_start fill_sf_start}]
+set_output_delay {*}$core_clock -max 640 $fill_flags
+set_output_delay {*}$core_clock -min 0 $fill_flags
+
+set fill_word [get_ports fill_data*]
+set_output_delay {*}$core_clock -max 450 $fill_word
+set_output_delay {*}$core_clock -min 0 $fill_word
+
+set lane_status [get_ports {lane_locked lane_clock_lost overflow_event underflow_event}]
+set_output_delay {*}$core_clock -max 560 $lane_status
+set_output_delay {*}$core_clock -min 0 $lane_status
+
+set decoder_outputs [get_ports dec_out_*]
+set_output_delay {*}$core_clock -max 510 $decoder_outputs
+set_output_delay {*}$core_clock -min 0 $decoder_outputs
+
+set decision_data [get_ports dec_read_data*]
+set_output_delay {*}$core_clock -max 640 $decision_data
+set_output_delay {*}$core_clock -min 0 $decision_data
 
 # SCAN PORTS
 # Chain 0 is on core_clk and chain 1 on lane_clk. The enable reaches both domains.

@@ -164,7 +164,7 @@ santiam_fec-check-flat-timing:
 
 # ALL
 OWN_LAYOUT_CHECKS := $(foreach block,fec_lane santiam_fec,$(addprefix $(block)-check-,utilization clock-tree hold-buffers slvt)) \
-  santiam_fec-check-ir-drop santiam_fec-check-channels santiam_fec-check-flat-timing \
+  santiam_fec-check-ir-drop santiam_fec-check-channels santiam_fec-check-flat-timing santiam_fec-check-transport \
   fec_lane-check-floorplan santiam_fec-check-floorplan
 
 own-layout-checks:
@@ -172,17 +172,21 @@ own-layout-checks:
 
 .PHONY: own-layout-checks $(OWN_LAYOUT_CHECKS)
 
-# TRANSPORT DELAY
-# A measurement, not a check: the longest routes between the top's registers and the
-# partitions' core ports at SS, as port delays of the partition, against the budgets that
-# its functional constraints state. PARTITION_INSERTION is the mean insertion of the
-# partition's core clock at SS from its clock tree check.
-PARTITION_INSERTION := 155
+# TRANSPORT
+# The top's routes to and from the partitions' core ports at SS on the extracted final
+# layout, against the port budgets of the partition's functional constraints, counted from
+# the partition's mean clock as its timing view gives it. TRANSPORT_BUDGETS names the
+# constraints that hold the budgets.
+TRANSPORT_BUDGETS := constraints/$(PARTITION).func.sdc
 
-santiam_fec-transport-delay: $(call final_db,santiam_fec)
-	$(call run_logged,santiam_fec,transport_delay,$(call layout_env,santiam_fec) PARTITION_INSERTION=$(PARTITION_INSERTION) \
-	  REPORT=$(BUILD)/santiam_fec/reports/transport_delay.rpt $(route) scripts/measure/transport_delay.tcl)
-	cat $(BUILD)/santiam_fec/reports/transport_delay.rpt
+santiam_fec-check-transport:
+	$(call check_start,santiam_fec,transport)
+	$(call check_run,santiam_fec,transport,$(call layout_env,santiam_fec) DATABASE=$(call final_db,santiam_fec) \
+	  PARASITICS=$(call final_spef,santiam_fec) PARTITION_SDC=$(abspath $(TRANSPORT_BUDGETS)) \
+	  REPORT=$(call check_report,santiam_fec,transport) $(route) $(LAYOUT_CHECKS)/transport.tcl,transport)
+	$(call check_finish,santiam_fec,transport)
+
+santiam_fec-transport-delay: santiam_fec-check-transport
 
 .PHONY: santiam_fec-transport-delay
 

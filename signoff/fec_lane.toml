@@ -23,7 +23,7 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
 # PORT BUDGETS
-# The partition's own budgets, derived from the top's transport stages in the partition's
+# The partition's own budgets for the top's transport stages, set per group in its
 # functional constraints.
 [[timing.port]]
 name = ["lane_data*"]
@@ -31,14 +31,34 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 
 [[timing.port]]
-name = ["fill_pop", "degrade", "realign_toggle", "dec_in_*", "dec_read_buffer", "dec_read_row*"]
+name = ["fill_pop"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.52]
 
 [[timing.port]]
-name = ["fill_valid", "fill_cw_start", "fill_sf_start", "fill_data*", "lane_locked", "lane_clock_lost", "overflow_event", "underflow_event", "dec_out_*", "dec_read_data*"]
+name = ["degrade", "realign_toggle", "dec_in_*", "dec_read_buffer", "dec_read_row*"]
 modes = ["func"]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["fill_valid", "fill_cw_start", "fill_sf_start", "dec_read_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = ["fill_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["lane_locked", "lane_clock_lost", "overflow_event", "underflow_event"]
+modes = ["func"]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["dec_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = ["scan_*"]

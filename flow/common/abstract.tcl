@@ -33,6 +33,24 @@ if {$stage eq "final"} {
 }
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $abstract_dir/${block_name}_$corner.lib
 
+# MEAN INSERTION
+# Port budgets count from the mean clock arrival at the registers, taken at the reference
+# pin that the constraints name. The level above measures its routes against them from the
+# clock pin of this level, so that pin's insertion is written beside the view. Before the
+# tree, clocks are ideal and the insertion is zero.
+set channel [open $abstract_dir/${block_name}_$corner.insertion w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set mean [at_mean_arrival $name]
+  set insertion 0.0
+  if {[dict exists $mean -reference_pin]} {
+    set reference [get_pins [dict get $mean -reference_pin]]
+    set insertion [expr {[get_property $reference arrival_max_rise] - [get_property [get_ports $name] arrival_max_rise]}]
+  }
+  puts $channel [format "%s %.1f" $name $insertion]
+}
+close $channel
+
 # LEF VIEW
 # Every layer that the level uses is blocked over its whole area, so the level above crosses
 # it only on higher layers.

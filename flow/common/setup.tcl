@@ -24,6 +24,7 @@ if {[info exists ::fast_corner] && $::fast_corner} {
 
 # BLOCK SETTINGS
 source $project_dir/flow/$block_name/settings.tcl
+source $project_dir/flow/common/port_budgets.tcl
 
 proc read_physical {} {
   read_lef $::env(TECH_LEF)
@@ -71,6 +72,11 @@ proc read_constraints {{sdc ""}} {
   if {$flow_constraints} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
+  }
+
+  # A level that holds partitions holds its routes to them to their port budgets.
+  if {$flow_constraints && [info exists ::transport_margin]} {
+    hold_transport_budgets
   }
 }
 

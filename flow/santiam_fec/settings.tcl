@@ -203,6 +203,14 @@ set write_offset_buffer BUFx8_ASAP7_75t_L
 set partition_delay_buffer BUFx8_ASAP7_75t_L
 set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pin
 
+# TRANSPORT
+# The routes between the top's registers and the partitions' core ports are held to the
+# partition's port budgets less this margin, which the specification derives in its section
+# on the iteration loop.
+set transport_margin 60                 ;# ps
+set partition_master fec_lane
+set partition_constraints constraints/fec_lane.func.sdc
+
 # HOLD
 # Repair aims 10 ps past the hold limit, because timing across the hierarchy reads hold
 # inside a partition a few ps worse than the partition alone.
