@@ -45,3 +45,17 @@ simulate_with_cells = $(call simulate_four_state,$(1),$(2),-nospecify $(3))
 # Router settings of each block, sourced wherever a layout step reads its constraints.
 santiam_fec_ROUTER_SETTINGS = tools/santiam_fec.router.tcl
 fec_lane_ROUTER_SETTINGS =
+
+# COUPLING
+# A measurement, not a check: the coupling of the top's wires between its registers and the
+# partitions' core ports on the final layout, and their slack with the couplings doubled and
+# removed and with the router's crosstalk forecast. The layout is extracted again with coupling
+# pairs into a file of its own, and the flow's SPEF is left as it is.
+santiam_fec-coupling:
+	@mkdir -p $(BUILD)/santiam_fec/reports
+	$(call run_logged,santiam_fec,coupling,$(call layout_env,santiam_fec) COUPLING_SPEF=$(BUILD)/santiam_fec/coupling.spef \
+	  REPORT=$(BUILD)/santiam_fec/reports/coupling.rpt TABLE=$(BUILD)/santiam_fec/reports/coupling_paths.tsv \
+	  $(route) tools/coupling.tcl)
+	cat $(BUILD)/santiam_fec/reports/coupling.rpt
+
+.PHONY: santiam_fec-coupling
