@@ -1,7 +1,11 @@
 set fast_corner 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 set ::clock_tree_built 1
-load_stage final
+
+# The constraints as sign-off reads them, in functional mode, without the flow's path delays
+# on the transport routes.
+read_db $flow_dir/final.odb
+read_constraints $::env(SDC_FUNC)
 
 # EXTRACTION WITH COUPLING PAIRS
 # The flow's SPEF lists only part of the couplings and grounds the rest. The layout is
