@@ -188,7 +188,14 @@ santiam_fec-check-transport:
 
 santiam_fec-transport-delay: santiam_fec-check-transport
 
-.PHONY: santiam_fec-transport-delay
+# A measurement, not a check: the partition's side of the same stages, the worst slack and
+# the time used inside the partition for each port group, at SS on its final layout.
+fec_lane-port-slack: $(call final_db,fec_lane)
+	$(call run_logged,fec_lane,port_slack,$(call layout_env,fec_lane) REPORT=$(BUILD)/fec_lane/reports/port_slack.rpt \
+	  $(route) scripts/measure/port_slack.tcl)
+	cat $(BUILD)/fec_lane/reports/port_slack.rpt
+
+.PHONY: santiam_fec-transport-delay fec_lane-port-slack
 
 # SKEW SCHEDULE
 # A measurement, not a check: the offsets of the skew schedule as built, against the mean
