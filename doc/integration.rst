@@ -272,16 +272,39 @@ Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as load
 Every minimum delay outside the block is 0 ps.
 
 The partition is built alone against budgets at its core ports, which share the
-transport stages of the iteration loop with the top. Its constraints give 600 ps outside
-its core inputs and 550 ps outside its core outputs, counted from the mean arrival of its
-core clock. On route-12 the top's routes to the farthest partitions take more than that at
-SS, 637 ps at an input and 625 ps at an output with the capturing register's setup, as the
-specification's section "The iteration loop" explains. These paths are therefore met
-only by the two levels together. They are checked by the top's timing through the
-partition's models and by timing across the hierarchy, which reads both extracted layouts
-at once and passes on route-12 with 25.7 ps of setup at SS and 10.0 ps of hold at FF. A
-new layout of either level must be checked across the hierarchy again, because meeting
-the partition's own budgets does not cover them.
+transport stages of the iteration loop with the top. Each group of core ports has its own
+budget, counted from the mean arrival of the partition's core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - direction
+     - budget outside the partition
+   * - ``fill_pop``
+     - input
+     - 520 ps
+   * - ``degrade``, ``realign_toggle``, ``dec_in_*``, ``dec_read_buffer``, ``dec_read_row``
+     - input
+     - 640 ps
+   * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``, ``dec_read_data``
+     - output
+     - 640 ps
+   * - ``fill_data``
+     - output
+     - 450 ps
+   * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
+     - output
+     - 560 ps
+   * - ``dec_out_*``
+     - output
+     - 510 ps
+
+On route-14 the top keeps at least 167.1 ps of each budget and the partition at least
+95.6 ps of its share, at SS (the specification's section "Transport budgets" gives each
+group). The partition's views are built against these budgets, and the top's transport
+check holds its routes to them. Timing across the hierarchy, which reads both extracted
+layouts at once, passes on route-14 with 30.2 ps of setup at SS and 2.6 ps of hold at FF.
 
 Power
 -----

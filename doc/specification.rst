@@ -495,41 +495,120 @@ clock pins get a scheduled clock offset of at most 60 ps, listed with its
 path and reason in the skew schedule. A partition's port registers get no
 offset.
 
+Transport budgets
+~~~~~~~~~~~~~~~~~
+
 The transport stages are shared between the top and the partition, which
-is built alone against port budgets counted from its registers' clock. We
-first took the top's longest route as 360 ps of buffered wire and gave the
-partition's core inputs 600 ps and its core outputs 400 ps from outside.
-The top's routes are longer, because the south arm and the upper row lie
-300 to 400 um from the banks and the payload writer sits at the notch.
-``make santiam_fec-transport-delay`` measures them on the extracted top at
-SS, as port delays of the partition:
+is built alone against budgets at its core ports. A budget is the top's
+share of the stage's 970 ps (the period less 30 ps of uncertainty),
+counted from the partition's mean clock arrival. An input must reach the
+partition pin no later than the budget after that mean clock. An output
+must leave the pin early enough for the top to take it within the budget,
+the top's setup included. The partition keeps the rest of the 970 ps for
+its own path between the pin and its register. A partition's port
+registers get no clock offset.
+
+Release 1.0 had one budget for all core inputs and one for all core outputs
+(600 ps and 550 ps), and no split of that kind could be met by both levels.
+Each direction's longest top route and its slowest partition path belong to
+different port groups. On route-12 the slowest input inside the partition
+was ``fill_pop`` (320 ps, since the pop selects the elastic buffer's read
+pointer and the clamp's clock gate enable), while the longest top route went
+to ``dec_in_*`` of ``u_lane7`` (648 ps). The slowest output was
+``dec_out_*`` (339 ps from the mean clock, because the register that drives
+each sign bit also feeds the decision buffer), while the longest top path
+ran from the fill flags of ``u_lane5`` through the fill's pop decision
+(658 ps). Each group of core ports now has its own budget.
+
+The top's routes were also slower than they had to be. The partition's
+timing view gives its real times from pin to register, which left these
+routes 100 to 200 ps of slack, so the repairs had left them on small
+repeaters and had used hold delay cells as repeaters (80 to 125 ps each).
+The delay cells now serve hold repair alone, and the top's flow holds every
+route to its budget less a margin of 60 ps. With both changes the longest
+routes of each group fell by 30 to 220 ps.
+
+We set each budget near the middle of its group's spare time, which is the
+970 ps less the top's transport and the partition's own time, as measured on
+route-13 (the first layouts with budgets by group), and rounded it to
+10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
+before its flow held it to the budgets (route-10 to route-12), so we require
+at least 80 ps of margin on each side. On the final layouts (route-14):
 
 .. list-table::
    :header-rows: 1
 
-   * - run
-     - longest route in (ps)
-     - largest input delay (ps)
-     - largest output delay, with 30 ps setup (ps)
-   * - route-10
-     - 493
-     - 587
-     - 543
-   * - route-12
-     - 509
-     - 637
-     - 625
+   * - port group
+     - budget (ps)
+     - top's transport (ps)
+     - top's margin (ps)
+     - partition's time (ps)
+     - partition's margin (ps)
+   * - ``fill_pop``
+     - 520
+     - 294.3
+     - 225.7
+     - 350.5
+     - 99.5
+   * - ``degrade``, ``realign_toggle``
+     - 640
+     - 378.3
+     - 261.7
+     - 198.2
+     - 131.8
+   * - ``dec_in_*``
+     - 640
+     - 430.6
+     - 209.4
+     - 209.4
+     - 120.6
+   * - ``dec_read_buffer``, ``dec_read_row``
+     - 640
+     - 429.5
+     - 210.5
+     - 188.9
+     - 141.1
+   * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
+     - 640
+     - 472.9
+     - 167.1
+     - 223.7
+     - 106.3
+   * - ``fill_data``
+     - 450
+     - 211.0
+     - 239.0
+     - 392.9
+     - 127.1
+   * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
+     - 560
+     - 342.6
+     - 217.4
+     - 260.7
+     - 149.3
+   * - ``dec_out_*``
+     - 510
+     - 310.4
+     - 199.6
+     - 364.4
+     - 95.6
+   * - ``dec_read_data``
+     - 640
+     - 429.2
+     - 210.8
+     - 187.3
+     - 142.7
 
-On route-10 the inputs fit their 600 ps and the outputs broke their
-400 ps, so the output budget was restated at 550 ps, which the partition's
-registered outputs meet with over 60 ps to spare. The measured figures move
-by 40 to 80 ps from one layout of the top to the next, and on route-12 both
-exceed their budgets. A split that each level meets alone was not found: an
-input budget of 650 ps fails the partition's clamp clock gate enable by
-9.4 ps, and going by their slack at 400 ps, an output budget of 630 ps would leave its outputs about
-20 ps short. The budgets therefore stand at 600 ps and 550 ps, and the sum is
-held by timing across the hierarchy, which reads both levels' extracted
-layouts together and passes on route-12 with 25.7 ps of setup at SS.
+The first four rows are inputs and the rest outputs. ``make
+santiam_fec-check-transport`` measures the top's transport on its extracted
+layout at SS and fails where a route exceeds its budget, and ``make
+fec_lane-port-slack`` gives the partition's time from its own layout. Both
+count from the partition's mean clock as its timing view gives it, from an
+ideal edge at its clock pin. The top's clock edge at that pin has a slew of
+about 15 ps, which clocks the partition's registers about 4 ps later, and
+the margins cover that. The top's flow holds the routes only as a target.
+The transport check, the partition's sign-off at its budgets and timing
+across the hierarchy are what judge them.
 
 Payload path
 ~~~~~~~~~~~~

@@ -208,3 +208,35 @@ Not analysed
   share most of its nets.
 * The eight ``dec_out_valid`` pins are not timed, since the top leaves them unconnected.
 * Only route-12 was measured. A new final layout needs the same make target again.
+
+Route-14
+--------
+
+Route-14 holds every transport route to its port budget less 60 ps (the record "Budgets
+by port group"), so the routes are 30 to 220 ps faster than on route-12. We ran the same
+target at commit 0863811 on the final layout of route-14:
+
+.. code-block:: none
+
+   setup SS   extracted                 +304.8      0  u_lane3/fill_pop
+   setup SS   doubled                   +152.2      0  u_lane7/dec_in_extrinsic[121]
+   setup SS   forecast                   +34.0      0  u_lane7/dec_in_extrinsic[121]
+   hold both  extracted                  +30.4      0  u_lane1/dec_out_extrinsic[73]
+   hold both  removed                    +32.5      0  u_lane0/dec_out_extrinsic[51]
+   hold both  forecast                   +27.8      0  u_lane1/dec_out_extrinsic[55]
+
+Every transport path now meets setup in both estimates, and hold in every case. The coupled
+share is about the same (79.9% of the transport nets' capacitance, 60.6% of that to other
+transport bits). The rest of the top still fails both estimates:
+
+.. code-block:: none
+
+   extracted  setup    +55.4     0   hold     +2.6     0
+   doubled    setup   -138.7   233   hold     +0.2     0
+   removed    setup    +59.7     0   hold    -15.2    25
+   forecast   setup   -185.0  1455   hold    -30.6   262
+
+The setup misses are the read rotator's partition registers, the fill's bank data and the
+write rotator's bank data, and the hold misses the lane buses into the partitions and the
+bank write pins. Crosstalk inside the top therefore stays an open risk outside the
+transport, and the points under "Not analysed" hold for route-14 too.
