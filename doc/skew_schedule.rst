@@ -162,7 +162,9 @@ Measured
 The clock tree check reads the extracted final layout at SS and FF, adds the partition's
 own insertion from its timing view, and takes the scheduled offsets out of the skew. Run
 route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hung from
-the register tree. Run route-12 is the final layout, with the SRAM tree above.
+the register tree. Run route-12 is the layout of release 1.0, with the SRAM tree above,
+and run route-14 the final layout, whose routes to the partitions are held to their port
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -170,25 +172,31 @@ the register tree. Run route-12 is the final layout, with the SRAM tree above.
    * - figure
      - route-7
      - route-12
+     - route-14
    * - insertion at SS (ps)
      - 438.3
      - 436.0
+     - 409.0
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
+     - 44.3
    * - insertion at FF (ps)
      - 277.7
      - 268.6
+     - 258.6
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
+     - 54.8
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
+     - 6.08%
 
 The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (421.0 ps at SS, 262.5 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-12 by ``make santiam_fec-skew-offsets``:
+registers (391.8 ps at SS, 244.0 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-14 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
    :header-rows: 1
@@ -200,28 +208,28 @@ each corner, were read from route-12 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -39.4 (375.9 to 387.3)
-     - -21.6 (236.6 to 245.1)
-     - bank read to read register: +200.0 / +189.5
+     - -35.3 (350.3 to 363.3)
+     - -14.1 (225.7 to 235.2)
+     - bank read to read register: +236.9 / +210.9
    * - ``wclk`` of the 32 banks
      - -40
-     - -39.9
-     - -22.1
-     - write register to bank write pins: +43.4 / +10.8
+     - -36.0
+     - -14.6
+     - write register to bank write pins: +43.2 / +11.3
    * - ``clk`` of the payload buffers
      - -40
-     - -41.4
-     - -21.0
+     - -44.0
+     - -22.7
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +27.2 (441.5 to 457.8)
-     - +12.6
-     - into the write registers: +47.0 / +14.6
+     - +32.7 (417.9 to 429.5)
+     - +12.2
+     - into the write registers: +33.0 / +11.3
 
 At FF the banks lie about half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
-into the late write registers and from them to the bank pins keep 14.6 ps and 10.8 ps at
-FF, and the top's hold buffers take 6.35% of its cell area (3.47% of the whole block)
-against the 10% limit.
+into the late write registers and from them to the bank pins keep 11.3 ps each at FF,
+and the top's hold buffers take 6.08% of its cell area (3.42% of the whole block) against
+the 10% limit.
