@@ -227,7 +227,7 @@ each corner, were read from route-14 by ``make santiam_fec-skew-offsets``:
      - +12.2
      - into the write registers: +33.0 / +11.3
 
-At FF the banks lie about half as far ahead of the register mean as at SS, since the
+At FF the banks lie less than half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
 into the late write registers and from them to the bank pins keep 11.3 ps each at FF,
