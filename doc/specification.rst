@@ -520,11 +520,12 @@ each sign bit also feeds the decision buffer), while the longest top path
 ran from the fill flags of ``u_lane5`` through the fill's pop decision
 (658 ps). Each group of core ports now has its own budget.
 
-The two slow partition paths were read and left as they are. ``fill_pop``
-passes ten gates to the read pointer and the clock gate enable, and the
-sign bits of ``dec_out_*`` drive their pins through two buffer stages past
-the decision buffer's 34 loads. Neither register stands far from the pin
-face or is clocked late. Their budgets leave them more than 95 ps, and a
+The two slow partition paths were read and left as they are. On route-14
+``fill_pop`` passes five gates to the elastic buffer's read pointer, one of
+them a buffer of fanout 14, and the register of a ``dec_out_*`` sign bit
+reaches its pin through an inverter of fanout 14, a buffer of fanout 20 and
+the port buffer, since it also drives the decision buffer. Neither register
+stands far from the pin face or is clocked late. Their budgets leave them more than 95 ps, and a
 faster path would need a register of its own for the decision bits, an RTL
 change that the budgets do not call for.
 
