@@ -258,6 +258,39 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,222
      - `Transport to the upper row`_
+   * - route-13
+     - trial of the first budgets by group
+     - santiam_fec
+     - GDS, transport check
+     - +53.5 (flow)
+     - 0
+     - +10.0
+     - 
+     - 0
+     - 81,209
+     - `Budgets by port group`_
+   * - route-14
+     - 44b3faa
+     - fec_lane
+     - GDS, sign-off timing
+     - +43.9
+     - 0
+     - +9.6
+     - 2 tracks
+     - 0
+     - 4,858
+     - `Budgets by port group`_
+   * - route-14
+     - 44b3faa
+     - santiam_fec
+     - GDS, sign-off timing
+     - +61.6
+     - 0
+     - +1.2
+     - 2,180 tracks, 0 edges short
+     - 0
+     - 81,272
+     - `Budgets by port group`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -265,9 +298,10 @@ for the sign-off row of the partition, which gives cell area.
 .. _Layout after the freeze: layout_closure.rst
 .. _Bank clock tree: bank_clock_tree.rst
 .. _Transport to the upper row: transport.rst
+.. _Budgets by port group: port_budgets.rst
 
 Open items
 ----------
 
-Route-12 is the final layout of both levels. The README gives its sign-off runs and what
+Route-14 is the final layout of both levels, and route-12 that of release 1.0. The README gives its sign-off runs and what
 stays open; ``signoff/pending`` lists any miss of those runs with its figure.
