@@ -19,8 +19,9 @@
   real         case_noise_sigma;
   bit          case_has_correctable;
 
+  // A carriage return is given by its code, because IEEE 1800 has no \r escape
   function automatic bit is_space(byte character);
-    return character == " " || character == "\t" || character == "\n" || character == "\r";
+    return character == " " || character == "\t" || character == "\n" || character == 8'h0D;
   endfunction
 
   function automatic bit is_hex_digit(byte character);
