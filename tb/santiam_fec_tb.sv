@@ -210,10 +210,15 @@ module santiam_fec_tb;
   bit          lane_stream_on [LANES];
   int          lane_edges [LANES];
   bit          lane_exhausted [LANES];
+  int          marker_first [LANES];        // bus word of the lane's first marker, -1 until located
+  real         marker_ns [LANES];           // when the lane's latest marker word was driven
+  int          damage_from [LANES];         // first marker sent with a wrong sign, counted from marker_first
+  int          damage_count [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : lane
     real edge_time;
     int  word_index;
+    int  marker_index;
     logic gate_q;
 
     // Each edge is placed on its ideal time and rounded, so the mean period holds to the ppm
@@ -242,10 +247,20 @@ module santiam_fec_tb;
         lane_edges[n]++;
       #(lane_period[n] * 0.25);
       word_index = lane_edges[n] - START_EDGES - lane_extra_skew[n];
-      if (lane_stream_on[n] && word_index >= 0 && word_index < lane_length[n])
+      if (lane_stream_on[n] && word_index >= 0 && word_index < lane_length[n]) begin
         lane_word[n] = lane_mem[n * LANE_DEPTH + word_index];
-      else
+
+        // Value 15 of a marker word is a marker value at every offset, so inverting its sign misses the marker
+        if (marker_first[n] >= 0 && word_index >= marker_first[n]
+            && (word_index - marker_first[n]) % SUPERFRAME_WORDS == 0) begin
+          marker_index = (word_index - marker_first[n]) / SUPERFRAME_WORDS;
+          marker_ns[n] = $realtime;
+          if (marker_index >= damage_from[n] && marker_index < damage_from[n] + damage_count[n])
+            lane_word[n][63] = ~lane_word[n][63];
+        end
+      end else begin
         lane_word[n] = '0;
+      end
       if (lane_stream_on[n] && lane_length[n] > 0 && word_index >= lane_length[n])
         lane_exhausted[n] = 1'b1;
     end
@@ -284,6 +299,10 @@ module santiam_fec_tb;
       lane_edges[n] = 0;
       lane_exhausted[n] = 1'b0;
       lane_last_rise[n] = 0.0;
+      marker_first[n] = -1;
+      marker_ns[n] = 0.0;
+      damage_from[n] = 0;
+      damage_count[n] = 0;
     end
 
     if (!$value$plusargs("test=%s", test_name))

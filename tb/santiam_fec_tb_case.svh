@@ -219,6 +219,69 @@
     return error_mem[variant * MAX_CODEWORDS + index] != 0;
   endfunction
 
+  // MARKERS
+  localparam logic [15:0] MARKER = 16'hF4A3;
+
+  int marker_lane_offset [LANES];           // value position of the lane's marker in its bus word
+
+  // Offsets at which the pair of bus words from this one on holds the marker signs
+  function automatic logic [15:0] marker_matches(int lane_number, int word);
+    logic [127:0] pair;
+    logic [15:0]  found = '0;
+    if (word < 0 || word + 1 >= lane_length[lane_number])
+      return found;
+    pair = {lane_mem[lane_number * LANE_DEPTH + word + 1], lane_mem[lane_number * LANE_DEPTH + word]};
+    for (int offset = 0; offset < 16; offset++) begin
+      found[offset] = 1'b1;
+      for (int i = 0; i < 16; i++)
+        if (pair[4 * (offset + i) + 3] != MARKER[i])
+          found[offset] = 1'b0;
+    end
+    return found;
+  endfunction
+
+  // The model's lock word follows a marker word, and every 257th word from there must hold the marker
+  function automatic void locate_markers();
+    for (int n = 0; n < LANES; n++) begin
+      int first;
+      logic [15:0] found;
+      if (case_lock_word[n] < 1) begin
+        fail($sformatf("case %s gives no lock word for lane %0d", case_name, n));
+        continue;
+      end
+      first = (case_lock_word[n] - 1) % SUPERFRAME_WORDS;
+      found = marker_matches(n, first);
+      marker_lane_offset[n] = -1;
+      for (int offset = 15; offset >= 0; offset--)
+        if (found[offset])
+          marker_lane_offset[n] = offset;
+      for (int word = first; word + 1 < lane_length[n]; word += SUPERFRAME_WORDS) begin
+        found = marker_matches(n, word);
+        if (marker_lane_offset[n] < 0 || !found[marker_lane_offset[n]]) begin
+          fail($sformatf("case %s: lane %0d has no marker at bus word %0d", case_name, n, word));
+          marker_lane_offset[n] = -1;
+          break;
+        end
+      end
+      if (marker_lane_offset[n] >= 0)
+        marker_first[n] = first;
+    end
+  endfunction
+
+  // True where the lane's words from first to last hold the marker signs anywhere but at its own markers
+  function automatic bit foreign_marker(int lane_number, int first, int last);
+    if (marker_first[lane_number] < 0)
+      return 1'b1;
+    for (int word = first < 0 ? 0 : first; word <= last; word++) begin
+      logic [15:0] found = marker_matches(lane_number, word);
+      if (word >= marker_first[lane_number] && (word - marker_first[lane_number]) % SUPERFRAME_WORDS == 0)
+        found[marker_lane_offset[lane_number]] = 1'b0;
+      if (found != '0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // The lane whose stream runs earliest, by the skew in its case
   function automatic int earliest_lane();
     int lane_number = 0;

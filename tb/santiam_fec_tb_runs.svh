@@ -201,6 +201,32 @@
                      first_index, case_first_delivered));
   endtask
 
+  function automatic int current_word(int lane_number);
+    return lane_edges[lane_number] - START_EDGES - lane_extra_skew[lane_number];
+  endfunction
+
+  // Each lane sends its next markers with a wrong sign
+  function automatic void miss_markers(int count);
+    for (int n = 0; n < LANES; n++) begin
+      int word = current_word(n);
+      damage_from[n] = word < marker_first[n] ? 0 : (word - marker_first[n]) / SUPERFRAME_WORDS + 1;
+      damage_count[n] = count;
+    end
+  endfunction
+
+  // Returns once every lane has sent its first intact marker after the missed ones
+  task automatic wait_missed_markers(string what);
+    bit passed;
+    do begin
+      @(posedge core_clk);
+      check_data_left(what);
+      passed = 1'b1;
+      for (int n = 0; n < LANES; n++)
+        if (current_word(n) <= marker_first[n] + (damage_from[n] + damage_count[n]) * SUPERFRAME_WORDS)
+          passed = 1'b0;
+    end while (!passed);
+  endtask
+
   // All resets assert together. At minimum length they start from a random state and last 4 cycles each
   task automatic bring_up(bit minimum);
     real lane_hold = 4.0 * lane_period[0];
@@ -289,11 +315,19 @@
   end
 
   // NOISY
+  localparam int MISSED_MARKERS = 3;        // one fewer than unlocks a lane
+
   initial begin
     wait (active_run == RUN_NOISY);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
+
+    // Every lane misses three markers in a row and must stay locked, with its traffic in order
+    locate_markers();
+    miss_markers(MISSED_MARKERS);
     wait_codewords(requested(38), requested(38) * CODEWORD_NS, "noisy traffic");
+    wait_missed_markers("the marker after three missed ones");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "three markers missed");
     ahb_expect(REG_LANE_FAULT, 32'h0, "noisy");
     check_counters("noisy");
     finish_run();
@@ -552,10 +586,110 @@
     finish_run();
   end
 
+  // RELOCK AFTER A REALIGN REQUEST
+  localparam int RELOCK_SLACK_HCLK = 48;    // snapshot age of 40 cycles, a read and the lock crossing
+  localparam int REQUEST_SPREAD_EDGES = 2;  // each lane takes the request through its own synchronizer
+
+  // Lanes locked on their markers drop the lock at one request, and each relocks two superframes
+  // after its first marker that follows the request. A lane can therefore read locked ahead of
+  // another only by as much as its markers lead that lane's. A marker pattern in the payload
+  // while a lane hunts can start a false verification, so such a lane is left out.
+  task automatic check_relock(logic [7:0] lanes, real timeout_ns, string what);
+    logic [31:0] value;
+    logic [7:0]  pending;
+    logic [7:0]  compared;
+    real         seen [LANES];
+    int          drop_word [LANES];
+    int          seen_word [LANES];
+    real         slack = RELOCK_SLACK_HCLK * hclk_period;
+    real         limit = $realtime + timeout_ns;
+    real         dropped_ns;
+    real         first_relock = timeout_ns;
+    real         last_relock = 0.0;
+
+    do begin
+      ahb_read(REG_LANE_STATUS, value);
+      if ($realtime > limit) begin
+        fail($sformatf("%s: LANE_STATUS 0x%08h, lanes 0x%02h never read unlocked together", what, value, lanes));
+        return;
+      end
+    end while ((value[7:0] & lanes) != 8'h00);
+
+    // The hunt starts no earlier than the first marker after the earliest time of the request
+    dropped_ns = $realtime;
+    for (int n = 0; n < LANES; n++) begin
+      int earliest = current_word(n) - int'(slack / lane_period[n]) - 1 - marker_first[n];
+      if (earliest < 0)
+        earliest = 0;
+      drop_word[n] = marker_first[n] + (earliest + SUPERFRAME_WORDS - 1) / SUPERFRAME_WORDS * SUPERFRAME_WORDS;
+    end
+
+    pending = lanes;
+    limit = $realtime + timeout_ns;
+    while (pending != 8'h00) begin
+      ahb_read(REG_LANE_STATUS, value);
+      for (int n = 0; n < LANES; n++)
+        if (pending[n] && value[n]) begin
+          seen[n] = $realtime;
+          seen_word[n] = current_word(n);
+          pending[n] = 1'b0;
+        end
+      if (pending != 8'h00 && $realtime > limit) begin
+        fail($sformatf("%s: lanes 0x%02h not locked again within %0.0f ns", what, pending, timeout_ns));
+        return;
+      end
+    end
+
+    // A lane hunts for at most the superframe before its verification
+    compared = lanes;
+    for (int n = 0; n < LANES; n++)
+      if (lanes[n] && foreign_marker(n, drop_word[n], seen_word[n] - SUPERFRAME_WORDS)) begin
+        note($sformatf("%s: lane %0d carries a marker pattern in its payload and is not compared", what, n));
+        compared[n] = 1'b0;
+      end
+    for (int a = 0; a < LANES; a++)
+      for (int b = 0; b < LANES; b++) begin
+        real superframe_ns = SUPERFRAME_WORDS * lane_period[a];
+        real lead = marker_ns[b] - marker_ns[a];
+        if (!compared[a] || !compared[b])
+          continue;
+        while (lead > superframe_ns / 2.0)
+          lead -= superframe_ns;
+        while (lead <= -superframe_ns / 2.0)
+          lead += superframe_ns;
+        if (lead >= REQUEST_SPREAD_EDGES * lane_period[a] && seen[b] - seen[a] > lead + slack)
+          fail($sformatf("%s: lane %0d read locked %0.0f ns before lane %0d, whose markers it leads by %0.1f ns",
+                         what, a, seen[b] - seen[a], b, lead));
+      end
+
+    for (int n = 0; n < LANES; n++)
+      if (lanes[n]) begin
+        if (seen[n] - dropped_ns < first_relock)
+          first_relock = seen[n] - dropped_ns;
+        if (seen[n] - dropped_ns > last_relock)
+          last_relock = seen[n] - dropped_ns;
+      end
+    note($sformatf("%s: lanes read locked %0.0f to %0.0f ns after they read unlocked", what, first_relock, last_relock));
+  endtask
+
   // SKEW, LANE CLOCK OFFSET AND SHORT STOPS
   localparam int  SHORT_STOPS = 8;          // 40 words lost, more than the buffer holds
   localparam int  SHORT_STOP_EDGES = 5;     // pointer rests 12 core cycles
   localparam real SHORT_STOP_GAP = 3.0;
+
+  // The stops run in their own process, so that the relock check can read the status meanwhile
+  bit short_stops_started = 1'b0;
+  bit short_stops_ended = 1'b0;
+  int short_stop_lane;
+
+  initial begin
+    wait (short_stops_started);
+    repeat (SHORT_STOPS) begin
+      skip_lane_edges(short_stop_lane, SHORT_STOP_EDGES);
+      #(SHORT_STOP_GAP * lane_period[short_stop_lane]);
+    end
+    short_stops_ended = 1'b1;
+  end
 
   initial begin
     int latest;
@@ -573,16 +707,17 @@
     check_counters("skew");
 
     // Short stops of the latest lane stall the lockstep pops while the other lanes keep writing. Each
-    // stop is shorter than a lost clock, so the buffer of every other lane must overflow.
+    // stop is shorter than a lost clock, so the buffer of every other lane must overflow. The latest lane
+    // then frames on a shifted word count, and the other lanes' relock after the realign request is timed.
     latest = latest_lane();
     earlier = resyncs;
     resync_allowed = 1'b1;
     tolerate_garbled = 1'b1;
-    repeat (SHORT_STOPS) begin
-      skip_lane_edges(latest, SHORT_STOP_EDGES);
-      #(SHORT_STOP_GAP * lane_period[latest]);
-    end
-    #(200.0);
+    locate_markers();
+    short_stop_lane = latest;
+    short_stops_started = 1'b1;
+    check_relock(8'hFF & ~(8'h1 << latest), RESUME_NS, "realignment after the short stops");
+    wait (short_stops_ended);
     check_lane_fault(32'h0000_00FF & ~(32'h1 << latest), (32'h1 << latest) | (32'h1 << (16 + latest)),
                      "short stops of the latest lane");
     wait_resync(earlier, RESUME_NS, "short stops of the latest lane");
