@@ -211,7 +211,6 @@ module santiam_fec_tb;
   int          lane_edges [LANES];
   bit          lane_exhausted [LANES];
   int          marker_first [LANES];        // bus word of the lane's first marker, -1 until located
-  real         marker_ns [LANES];           // when the lane's latest marker word was driven
   int          damage_from [LANES];         // first marker sent with a wrong sign, counted from marker_first
   int          damage_count [LANES];
 
@@ -254,7 +253,6 @@ module santiam_fec_tb;
         if (marker_first[n] >= 0 && word_index >= marker_first[n]
             && (word_index - marker_first[n]) % SUPERFRAME_WORDS == 0) begin
           marker_index = (word_index - marker_first[n]) / SUPERFRAME_WORDS;
-          marker_ns[n] = $realtime;
           if (marker_index >= damage_from[n] && marker_index < damage_from[n] + damage_count[n])
             lane_word[n][63] = ~lane_word[n][63];
         end
@@ -300,7 +298,6 @@ module santiam_fec_tb;
       lane_exhausted[n] = 1'b0;
       lane_last_rise[n] = 0.0;
       marker_first[n] = -1;
-      marker_ns[n] = 0.0;
       damage_from[n] = 0;
       damage_count[n] = 0;
     end

@@ -588,24 +588,25 @@
 
   // RELOCK AFTER A REALIGN REQUEST
   localparam int RELOCK_SLACK_HCLK = 48;    // snapshot age of 40 cycles, a read and the lock crossing
-  localparam int REQUEST_SPREAD_EDGES = 2;  // each lane takes the request through its own synchronizer
+  localparam int SKEW_WORDS = 8;            // port skew between lanes
 
-  // Lanes locked on their markers drop the lock at one request, and each relocks two superframes
-  // after its first marker that follows the request. A lane can therefore read locked ahead of
-  // another only by as much as its markers lead that lane's. A marker pattern in the payload
-  // while a lane hunts can start a false verification, so such a lane is left out.
+  // An expired alignment window sends its request at least 32 core cycles after the superframe
+  // start that opened it, and the lanes' markers lie within the port skew of each other. Each
+  // lane's first marker after the request is therefore the one after its last marker 8 words
+  // before the lanes read unlocked. The lane skips its rejected offset there, finds the marker a
+  // superframe later and verifies it for one more, so it relocks at its third marker from there.
+  // A marker pattern in the payload while a lane hunts can start a false verification, so such a
+  // lane is left out.
   task automatic check_relock(logic [7:0] lanes, real timeout_ns, string what);
     logic [31:0] value;
     logic [7:0]  pending;
-    logic [7:0]  compared;
-    real         seen [LANES];
-    int          drop_word [LANES];
+    int          relock_word [LANES];
     int          seen_word [LANES];
-    real         slack = RELOCK_SLACK_HCLK * hclk_period;
+    int          slack_words;
     real         limit = $realtime + timeout_ns;
     real         dropped_ns;
-    real         first_relock = timeout_ns;
-    real         last_relock = 0.0;
+    int          nearest = SUPERFRAME_WORDS;
+    int          farthest = -SUPERFRAME_WORDS;
 
     do begin
       ahb_read(REG_LANE_STATUS, value);
@@ -614,14 +615,10 @@
         return;
       end
     end while ((value[7:0] & lanes) != 8'h00);
-
-    // The hunt starts no earlier than the first marker after the earliest time of the request
     dropped_ns = $realtime;
     for (int n = 0; n < LANES; n++) begin
-      int earliest = current_word(n) - int'(slack / lane_period[n]) - 1 - marker_first[n];
-      if (earliest < 0)
-        earliest = 0;
-      drop_word[n] = marker_first[n] + (earliest + SUPERFRAME_WORDS - 1) / SUPERFRAME_WORDS * SUPERFRAME_WORDS;
+      int passed = (current_word(n) - SKEW_WORDS - marker_first[n]) / SUPERFRAME_WORDS;
+      relock_word[n] = marker_first[n] + (passed + 3) * SUPERFRAME_WORDS;
     end
 
     pending = lanes;
@@ -630,7 +627,6 @@
       ahb_read(REG_LANE_STATUS, value);
       for (int n = 0; n < LANES; n++)
         if (pending[n] && value[n]) begin
-          seen[n] = $realtime;
           seen_word[n] = current_word(n);
           pending[n] = 1'b0;
         end
@@ -640,36 +636,29 @@
       end
     end
 
-    // A lane hunts for at most the superframe before its verification
-    compared = lanes;
-    for (int n = 0; n < LANES; n++)
-      if (lanes[n] && foreign_marker(n, drop_word[n], seen_word[n] - SUPERFRAME_WORDS)) begin
-        note($sformatf("%s: lane %0d carries a marker pattern in its payload and is not compared", what, n));
-        compared[n] = 1'b0;
+    // The lock reaches the status a few words after the marker, and the snapshot adds its age
+    for (int n = 0; n < LANES; n++) begin
+      if (!lanes[n])
+        continue;
+      slack_words = int'(RELOCK_SLACK_HCLK * hclk_period / lane_period[n]) + 4;
+      if (foreign_marker(n, relock_word[n] - 2 * SUPERFRAME_WORDS, relock_word[n] - SUPERFRAME_WORDS)) begin
+        note($sformatf("%s: lane %0d has a marker pattern in its payload while it hunts and is not timed",
+                       what, n));
+        continue;
       end
-    for (int a = 0; a < LANES; a++)
-      for (int b = 0; b < LANES; b++) begin
-        real superframe_ns = SUPERFRAME_WORDS * lane_period[a];
-        real lead = marker_ns[b] - marker_ns[a];
-        if (!compared[a] || !compared[b])
-          continue;
-        while (lead > superframe_ns / 2.0)
-          lead -= superframe_ns;
-        while (lead <= -superframe_ns / 2.0)
-          lead += superframe_ns;
-        if (lead >= REQUEST_SPREAD_EDGES * lane_period[a] && seen[b] - seen[a] > lead + slack)
-          fail($sformatf("%s: lane %0d read locked %0.0f ns before lane %0d, whose markers it leads by %0.1f ns",
-                         what, a, seen[b] - seen[a], b, lead));
-      end
-
-    for (int n = 0; n < LANES; n++)
-      if (lanes[n]) begin
-        if (seen[n] - dropped_ns < first_relock)
-          first_relock = seen[n] - dropped_ns;
-        if (seen[n] - dropped_ns > last_relock)
-          last_relock = seen[n] - dropped_ns;
-      end
-    note($sformatf("%s: lanes read locked %0.0f to %0.0f ns after they read unlocked", what, first_relock, last_relock));
+      if (seen_word[n] <= relock_word[n])
+        fail($sformatf("%s: lane %0d read locked at its word %0d, before its third marker after the request at %0d",
+                       what, n, seen_word[n], relock_word[n]));
+      else if (seen_word[n] > relock_word[n] + slack_words)
+        fail($sformatf("%s: lane %0d read locked at its word %0d, %0d words after its third marker after the request",
+                       what, n, seen_word[n], seen_word[n] - relock_word[n]));
+      if (seen_word[n] - relock_word[n] < nearest)
+        nearest = seen_word[n] - relock_word[n];
+      if (seen_word[n] - relock_word[n] > farthest)
+        farthest = seen_word[n] - relock_word[n];
+    end
+    note($sformatf("%s: lanes read locked %0d to %0d words after their third marker, %0.0f ns after the drop",
+                   what, nearest, farthest, $realtime - dropped_ns));
   endtask
 
   // SKEW, LANE CLOCK OFFSET AND SHORT STOPS
