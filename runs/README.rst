@@ -300,6 +300,14 @@ for the sign-off row of the partition, which gives cell area.
 .. _Transport to the upper row: transport.rst
 .. _Budgets by port group: port_budgets.rst
 
+Testbench records
+-----------------
+
+`Partition mutant survivors`_ records the mutant checks of the partition that led to the
+testbench's missed-marker and relock checks.
+
+.. _Partition mutant survivors: lane_mutants.rst
+
 Open items
 ----------
 
