@@ -7,8 +7,8 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-12 at commit 621eba0, the final layout of
-both levels in the table of runs, which is signed off as release 1.0.
+The layout figures below come from run route-14 at commit 44b3faa, the final layout of
+both levels in the table of runs. Release 1.0 was signed off on route-12.
 
 Outline and placement
 ---------------------
@@ -119,18 +119,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 436.0 / 268.6 ps
-     - 395.7 / 247.0 ps
+     - 409.0 / 258.6 ps
+     - 368.7 / 229.3 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz
-     - 235.0 to 303.2 / 138.3 to 192.7 ps (table below)
+     - 232.6 to 302.8 / 137.1 to 193.5 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 107.1 / 67.9 ps
-     - 102.3 / 64.9 ps
+     - 107.6 / 68.1 ps
+     - 102.4 / 65.0 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -140,11 +140,12 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink at both corners is a write register (``u_write_rotator.bank_data[636]``),
-which is scheduled 30 ps late. As built, against the late arrival of the top's other
-registers (421.0 ps at SS), the bank clocks are 39.4 ps (``rclk``) and 39.9 ps (``wclk``)
-early, the payload buffers 41.4 ps early and the 1,024 write registers 27.2 ps late. At FF
-these offsets are about half as large, as the skew schedule's section "Measured" gives.
+latest sink at SS is a write register (``u_write_rotator.bank_data[447]``), which is
+scheduled 30 ps late, and at FF a write-align register (``u_write_rotator.aligned[183]``).
+As built, against the late arrival of the top's other registers (391.8 ps at SS), the bank
+clocks are 35.3 ps (``rclk``) and 36.0 ps (``wclk``) early, the payload buffers 44.0 ps
+early and the 1,024 write registers 32.7 ps late. At FF these offsets are between 12.2 and
+22.7 ps, as the skew schedule's section "Measured" gives.
 
 .. list-table::
    :header-rows: 1
@@ -159,29 +160,29 @@ these offsets are about half as large, as the skew schedule's section "Measured"
      - 6
      - 7
    * - insertion at SS (ps)
-     - 252.5
-     - 299.2
-     - 254.9
-     - 303.2
-     - 253.9
-     - 300.5
-     - 236.5
-     - 235.0
+     - 246.2
+     - 294.3
+     - 251.2
+     - 302.8
+     - 249.6
+     - 299.3
+     - 232.6
+     - 234.0
    * - insertion at FF (ps)
-     - 156.7
-     - 187.9
-     - 157.6
-     - 192.7
-     - 157.1
-     - 189.0
-     - 139.0
-     - 138.3
+     - 153.1
+     - 185.2
+     - 156.1
+     - 193.5
+     - 155.1
+     - 189.1
+     - 137.1
+     - 137.8
 
-These figures were measured on the final layout of route-12 by the project's clock tree
+These figures were measured on the final layout of route-14 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, and the
 mean arrivals by the timer with the functional constraints at each corner. With the
-scheduled offsets taken out, the core clock's skew is 37.1 ps at SS and 45.4 ps at FF, and
-that of ``hclk`` is 2.3 ps at both, against the limit of 100 ps.
+scheduled offsets taken out, the core clock's skew is 44.3 ps at SS and 54.8 ps at FF, and
+that of ``hclk`` is 2.9 ps at SS and 2.5 ps at FF, against the limit of 100 ps.
 
 Resets
 ------
@@ -311,7 +312,7 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS pin shapes on route-12). The chip's grid must land on every one
+bank (97 VDD and 102 VSS pin shapes on route-14). The chip's grid must land on every one
 of them from M8. The block draws its current through no other layer.
 
 The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
@@ -328,15 +329,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.314%
-     - 0.590%
-     - 1.905%
+     - 1.172%
+     - 0.533%
+     - 1.705%
    * - VSS
-     - 1.201%
-     - 0.443%
-     - 1.644%
+     - 1.205%
+     - 0.430%
+     - 1.634%
 
-The drops of each level are from the sign-off runs of route-12, which feed each net over
+The drops of each level are from the sign-off runs of route-14, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
 IR drop check (``make santiam_fec-check-ir-drop``) on the same runs.
 
@@ -378,7 +379,7 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 248
      - top
 
-The chain lengths are those of route-12 at both levels. On its netlists a shift through
+The chain lengths are those of route-14 at both levels. On its netlists a shift through
 all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``).
 
@@ -436,7 +437,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-12 the functional files give these worst slacks, equal for both
+register input. On route-14 the functional files give these worst slacks, equal for both
 sets:
 
 .. list-table::
@@ -446,14 +447,14 @@ sets:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +25.7 ps
+     - +30.2 ps
      - +10.0 ps
    * - ``santiam_fec``
-     - +72.9 ps
-     - +10.0 ps
+     - +55.4 ps
+     - +2.6 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 9 ps from
-the sign-off figures of route-12 (+34.1 and +9.6 ps for ``fec_lane``, +77.9 and +7.9 ps
+These are the timer's figures on the flow's extraction, and differ by up to 14 ps from
+the sign-off figures of route-14 (+43.9 and +9.6 ps for ``fec_lane``, +61.6 and +1.2 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
