@@ -472,15 +472,24 @@ Estimates
 Open items
 ----------
 
-Release 1.0 is signed off. ``make signoff SIGNOFF_ARGS=--release`` on route-12 gave
-SIGNOFF PASS for the partition and passed every own check, and the top's whole run
-against the release bars gave SIGNOFF PASS once its recorded figures had been corrected
-(the README's release section and the run record of the release give the runs). The
+Release 1.1 is signed off on route-14. ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS for both levels and passed every own check, the transport check among them
+(the README's release section and the run record "Release 1.1" give the runs). The
 pending list is empty.
 
-* The top's measured transport on route-12 exceeds the partition's core port budgets
-  (637 ps against 600 ps at the inputs, 625 ps against 550 ps at the outputs, at SS),
-  while timing across the hierarchy passes with 25.7 ps of setup at SS (see Port
-  budgets).
+* Crosstalk inside the top is not verified. The sign-off timing takes every coupling to
+  ground, and the top is routed without the router's noise cures. On route-14 every
+  transport path to and from the partitions meets setup with the couplings doubled
+  (+152.2 ps at worst) and in the router's crosstalk forecast (+34.0 ps), and hold in
+  every case. Elsewhere in the top, the read rotator's partition registers and the bank
+  data of the fill and the write rotator miss setup in both estimates (-138.7 ps and
+  -185.0 ps at worst), and the lane buses into the partitions and a few bank write pins
+  miss hold with the couplings removed (-15.2 ps) and in the forecast (-30.6 ps).
+  Glitches on quiet wires are not analysed, because the ASAP7 libraries carry no noise
+  data. The run record "Coupling on the transport wires" gives the figures.
+* Hold at FF is thin at one bank write data pin of the top
+  (``u_bank_array.u_channel10.u_memory/wdata_in[39]``), +1.2 ps at sign-off and +2.6 ps
+  across the hierarchy. Detailed routing takes about 9 ps from it, and it lies in a
+  square that the ECO leaves alone for congestion.
 
-Integration should take the views of route-12 from ``build/handoff/``.
+Integration should take the views of route-14 from ``build/handoff/``.

@@ -291,6 +291,28 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,272
      - `Budgets by port group`_
+   * - route-14
+     - cb5e8b3
+     - fec_lane
+     - GDS, whole sign-off run
+     - +43.9
+     - 0
+     - +9.6
+     - 2 tracks
+     - 0
+     - 4,825 (cells)
+     - `Release 1.1`_
+   * - route-14
+     - cb5e8b3
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +61.6
+     - 0
+     - +1.2
+     - 2,180 tracks, 0 edges short
+     - 0
+     - 81,272
+     - `Release 1.1`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -299,6 +321,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Bank clock tree: bank_clock_tree.rst
 .. _Transport to the upper row: transport.rst
 .. _Budgets by port group: port_budgets.rst
+.. _Release 1.1: release_1_1.rst
 
 Testbench records
 -----------------
