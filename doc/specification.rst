@@ -361,26 +361,27 @@ follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,932
-     - 31,506
-     - 4,824.7
-     - sign-off at 621eba0, route-12
+     - 26,808
+     - 31,398
+     - 4,824.6
+     - sign-off at cb5e8b3, route-14
    * - santiam_fec
      - 32,421
-     - 50,309
-     - 6,899.6
-     - sign-off at 5e7b729, route-12
+     - 49,416
+     - 6,949.7
+     - sign-off at cb5e8b3, route-14
    * - whole block (top and eight partitions)
-     - 247,831
-     - 302,357
-     - 45,497.4
+     - 246,885
+     - 300,600
+     - 45,546.3
      - both runs
 
-The whole block thus has about 302,000 cells as placed, against the
-requirements' 220,000. The top grows from 32,421 to 50,309 cells by the
-repair buffers on the long wires of the L, its hold buffers (6.35% of its
-cell area) and its clock trees, and the partition from 26,932 to 31,506 by
-its hold, repair, port and clock buffers.
+The whole block thus has about 301,000 cells as placed, against the
+requirements' 220,000. The top grows from 32,421 to 49,416 cells by the
+repair buffers on the long wires of the L, its hold buffers (6.08% of its
+cell area) and its clock trees, and the partition from 26,808 to 31,398 by
+its hold, repair, port and clock buffers. The partition's netlist changed
+from 26,932 to 26,808 cells with its budgets by port group.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -990,23 +991,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off at 621eba0 and at 5e7b729
+     - sign-off of both levels at cb5e8b3
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 621eba0
-   * - ``fec_lane`` final netlist of route-12
+     - sign-off at cb5e8b3
+   * - ``fec_lane`` final netlist of route-14
      - 64
      - 64.40
-     - sign-off at 621eba0
+     - sign-off at cb5e8b3
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 5e7b729
-   * - ``santiam_fec`` final netlist of route-12
+     - sign-off at cb5e8b3
+   * - ``santiam_fec`` final netlist of route-14
      - 64
      - 64.40
-     - sign-off at 5e7b729
+     - sign-off at cb5e8b3
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1031,15 +1032,15 @@ have a typical Liberty view only.
      - run
    * - ``fec_lane``
      - 10.14 mW
-     - sign-off at 621eba0, route-12
+     - sign-off at cb5e8b3, route-14
    * - ``santiam_fec``, whole block
-     - 401.5 mW
-     - sign-off at 5e7b729, route-12
+     - 401.8 mW
+     - sign-off at cb5e8b3, route-14
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. Of it, the clock tree
-draws 1.57 mW, the flip-flops 4.57 mW and the logic 4.01 mW. Leakage
-accounts for 9 uW of the total.
+draws 1.48 mW, the flip-flops 4.56 mW and the logic 4.10 mW. Leakage
+accounts for 10 uW of the total.
 
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power:
@@ -1049,13 +1050,13 @@ The top counts each partition at that figure and adds the requirements'
 
    * - part of the top's figure
      - power (mW)
-   * - the top's own cells (clock 6.2, flip-flops 10.4, logic 18.9)
-     - 35.5
+   * - the top's own cells (clock 6.2, flip-flops 10.5, logic 19.1)
+     - 35.8
    * - 32 banks and 2 payload buffers, Liberty power at the workload
-     - 184.8
+     - 184.9
    * - the requirements' power per bank and payload buffer
      - 100.0
    * - 8 partitions at 10.14 mW
-     - 81.2
+     - 81.1
    * - total
-     - 401.5
+     - 401.8
