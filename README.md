@@ -55,10 +55,11 @@ The release section below names the runs.
 | O3 | cb5e8b3 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the transport check among them |
 | O4 | b6b5ee7, 0863811, 49d4c21 | `make fec_lane-port-slack`, `make santiam_fec-coupling` and `make santiam_fec-skew-offsets` on route-14, each at the commit that holds its script as run |
 
-The figures of S3 were recorded in `runs/signoff.csv` by a whole
-`make signoff SIGNOFF_ARGS=--record` run of the same layouts at cb5e8b3,
-which also gave SIGNOFF PASS for both levels and passed every own check;
-the sign-off command takes `--record` only in a run of its own. Route-14 is
+The figures that S3 compares were recorded in `runs/signoff.csv` by a
+whole `make signoff SIGNOFF_ARGS=--record` run of the same layouts at
+c7806d9, which also gave SIGNOFF PASS for both levels and passed every own
+check, and commit cb5e8b3 holds them. The sign-off command takes `--record`
+only in a run of its own. Route-14 is
 a row of the run table in `runs/README.rst`, and `runs/port_budgets.rst`
 gives the runs that led to it. The specification's section "Transport
 budgets" derives the budgets and gives each group's figures, and its
