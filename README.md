@@ -117,15 +117,20 @@ Open:
 * hold at FF at the top is thin at one bank write data pin (+1.2 ps at
   sign-off, +2.6 ps across the hierarchy), which the ECO leaves alone for
   congestion (`runs/port_budgets.rst`)
-* survivors of the mutant draws. The partition's four (`chase_decoder.v:306`,
-  `fec_lane.v:67`, `lane_framer.v:66`, `lane_elastic_buffer.v:52`) and the
-  top's `fill_control.v:109` are shown to change no output, so no test can
-  catch them, and the testbench's notes argue each one; the partition's
-  `lane_elastic_buffer.v:52` is a real hazard in silicon that no simulation
-  with ideal synchronizers can show. The top's draw of the release run left
-  five more that are not yet analysed: `chase_output.v:91` (in `u_lane6`),
-  `lane_elastic_buffer.v:52` (inverted, in `u_lane4`), `payload_writer.v:61`,
-  `ahb_regs.v:280` and `iteration_sequencer.v:143`
+* survivors of the mutant draws. Seven are shown to change no output, so
+  no test can catch them, and the testbench's notes argue each one: the
+  partition's `chase_decoder.v:306`, `fec_lane.v:67`, `lane_framer.v:66`
+  and `lane_elastic_buffer.v:52`, and the top's `fill_control.v:109`,
+  `lane_elastic_buffer.v:52` (inverted, in `u_lane4`), `payload_writer.v:61`
+  and `iteration_sequencer.v:143`. The elastic buffer's is a real hazard in
+  silicon that no simulation with ideal synchronizers can show. Two of the
+  top's draw are still open: `ahb_regs.v:280` (DROPPED copies the snapshot
+  at every `hclk` edge) can be shown by reading DROPPED and CODEWORDS back
+  to back after `hresetn` alone, while DROPPED holds a count, and no such
+  test is written yet; for `chase_output.v:91` (in `u_lane6`) no codeword
+  was found whose decisions the lowered magnitude changes, and none is shown
+  not to exist. The argument for the top's `iteration_sequencer.v:143`
+  rests on the 31-cycle start bound, which a probe met exactly
 * the top-level testbench passes in the four-state simulator only from a
   random two-state start: from an unknown start, the sequencer's
   `release_slot`, which has no reset, leaves the fill's slot flags unknown
