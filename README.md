@@ -117,7 +117,7 @@ Open:
 * hold at FF at the top is thin at one bank write data pin (+1.2 ps at
   sign-off, +2.6 ps across the hierarchy), which the ECO leaves alone for
   congestion (`runs/port_budgets.rst`)
-* survivors of the mutant draws. Seven are shown to change no output, so
+* survivors of the mutant draws. Eight are shown to change no output, so
   no test can catch them, and the testbench's notes argue each one: the
   partition's `chase_decoder.v:306`, `fec_lane.v:67`, `lane_framer.v:66`
   and `lane_elastic_buffer.v:52`, and the top's `fill_control.v:109`,
