@@ -180,10 +180,9 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 17 min (16 min 59 s) on a clean clone at commit cb5e8b3, on a
-machine of 15 cores and 47 GB, at a lower priority beside a whole sign-off
-run of both levels (13 min alone at commit 8608fe4). The top's mutant draw,
-at 10 jobs, is the longest line.
+CI took 12 min (11 min 41 s) on a clean clone at commit 691a0f4, on a
+machine of 15 cores and 47 GB; later commits change this README only. The
+top's mutant draw, at 10 jobs, is the longest line.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
 the sign-off command on both levels and the project's own checks
