@@ -246,6 +246,12 @@
     data = response_data;
   endtask
 
+  // Starts in the current drive slot, so reads follow each other without an idle cycle
+  task automatic ahb_read_next(input logic [11:0] address, output logic [31:0] data);
+    ahb_request(REQUEST_ACCESS, 1'b0, 1'b0, address, HSIZE_WORD, '0, EXPECT_OKAY, '0, '0, "");
+    data = response_data;
+  endtask
+
   task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
     ahb_request(REQUEST_ACCESS, 1'b1, 1'b1, address, HSIZE_WORD, data, EXPECT_OKAY, '0, '0, "");
   endtask

@@ -737,6 +737,7 @@
   initial begin
     int gaps_before;
     logic [31:0] dropped;
+    real release_ns;
     wait (active_run == RUN_BACKPRESSURE);
     wait_codewords(2, FIRST_CODEWORD_NS, "first codewords");
 
@@ -770,11 +771,49 @@
 
     // the status registers read their reset values after hresetn, then show the core's counts again
     pulse_hreset(4);
+    release_ns = $realtime;
     expect_first_cycle_read(REG_DROPPED, 32'h0, "DROPPED in the first cycle after hresetn");
-    #(120.0);
-    ahb_expect(REG_DROPPED, 32'(gaps_total), "DROPPED after hresetn");
+    check_one_snapshot(release_ns, gaps_total);
     finish_run();
   end
+
+  // DROPPED and CODEWORDS, read alternately from the release, must leave their reset values in the same
+  // snapshot and within 40 hclk cycles. Both counts are non-zero in the core here.
+  task automatic check_one_snapshot(real release_ns, int dropped_expected);
+    logic [31:0] value;
+    bit dropped_shown = 1'b0;
+    bit codewords_shown = 1'b0;
+    bit read_dropped = 1'b0;
+    int cycles = 0;
+    while (!(dropped_shown && codewords_shown) && cycles < 40) begin
+      if (read_dropped) begin
+        ahb_read_next(REG_DROPPED, value);
+        cycles = int'(($realtime - release_ns) / hclk_period);
+        if (value != 0) begin
+          dropped_shown = 1'b1;
+          if (int'(value) != dropped_expected)
+            fail($sformatf("DROPPED reads %0d after hresetn, %0d codewords missing at the port",
+                           value, dropped_expected));
+        end else if (codewords_shown)
+          fail($sformatf("DROPPED still reads 0 %0d hclk cycles after hresetn, after CODEWORDS showed its count",
+                         cycles));
+      end else begin
+        ahb_read_next(REG_CODEWORDS, value);
+        cycles = int'(($realtime - release_ns) / hclk_period);
+        if (value != 0)
+          codewords_shown = 1'b1;
+        else if (dropped_shown)
+          fail($sformatf("CODEWORDS still reads 0 %0d hclk cycles after hresetn, after DROPPED showed its count",
+                         cycles));
+      end
+      read_dropped = !read_dropped;
+    end
+    if (!dropped_shown || !codewords_shown || cycles > 40)
+      fail($sformatf("DROPPED and CODEWORDS %s their counts %0d hclk cycles after hresetn, 40 at most",
+                     dropped_shown && codewords_shown ? string'("show") : string'("do not yet show"), cycles));
+    else
+      note($sformatf("DROPPED and CODEWORDS show their counts %0d hclk cycles after hresetn", cycles));
+  endtask
 
   // REGISTERS
   initial begin
