@@ -53,7 +53,15 @@ The release section below names the runs.
 |---|---|---|
 | S3 | cb5e8b3 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
 | O3 | cb5e8b3 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the transport check among them |
+| M1 | e3f2b74 | `signoff run signoff/santiam_fec.toml --only mutants` after the release, with the new snapshot check of the backpressure run: 28 of 30, 17 of 20 caught, `ahb_regs.v:280` among them |
 | O4 | b6b5ee7, 0863811, 49d4c21 | `make fec_lane-port-slack`, `make santiam_fec-coupling` and `make santiam_fec-skew-offsets` on route-14, each at the commit that holds its script as run |
+
+After the release, commit e3f2b74 adds one check to the testbench's
+backpressure run: after `hresetn` alone, DROPPED and CODEWORDS must show
+their counts from one status snapshot. It changes no design file, so the
+layouts and figures of release 1.1 stand; the top's mutant check (M1), both
+levels' bench checks and CI ran at it, and a whole sign-off run was not
+repeated.
 
 The figures that S3 compares were recorded in `runs/signoff.csv` by a
 whole `make signoff SIGNOFF_ARGS=--record` run of the same layouts at
@@ -123,14 +131,13 @@ Open:
   and `lane_elastic_buffer.v:52`, and the top's `fill_control.v:109`,
   `lane_elastic_buffer.v:52` (inverted, in `u_lane4`), `payload_writer.v:61`
   and `iteration_sequencer.v:143`. The elastic buffer's is a real hazard in
-  silicon that no simulation with ideal synchronizers can show. Two of the
-  top's draw are still open: `ahb_regs.v:280` (DROPPED copies the snapshot
-  at every `hclk` edge) can be shown by reading DROPPED and CODEWORDS back
-  to back after `hresetn` alone, while DROPPED holds a count, and no such
-  test is written yet; for `chase_output.v:91` (in `u_lane6`) no codeword
-  was found whose decisions the lowered magnitude changes, and none is shown
-  not to exist. The argument for the top's `iteration_sequencer.v:143`
-  rests on the 31-cycle start bound, which a probe met exactly
+  silicon that no simulation with ideal synchronizers can show. The top's
+  `chase_output.v:91` (in `u_lane6`) is still open: no codeword was found
+  whose decisions the lowered magnitude changes, and none is shown not to
+  exist. The argument for the top's `iteration_sequencer.v:143` rests on the
+  31-cycle start bound, which a probe met exactly. The top's
+  `ahb_regs.v:280` survived the release run and is caught since commit
+  e3f2b74 (run M1)
 * the top-level testbench passes in the four-state simulator only from a
   random two-state start: from an unknown start, the sequencer's
   `release_slot`, which has no reset, leaves the fill's slot flags unknown
