@@ -45,7 +45,7 @@ The release section below names the runs.
 | utilization at start | 58% | 57.82% (frozen core) | | O3 |
 | throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S3, on the RTL and both netlists |
 | coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 16 | S3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 16; 28, 17 since e3f2b74 | S3, M1 |
 | size, cells after synthesis | 25,000 and 20,000 | 26,808, `TEST_PATTERNS` = 32 | 32,421 | S3 |
 | power at the workload, TT (estimate, SRAMs typical) | | 10.1 mW | 401.8 mW, partitions included | S3 |
 
