@@ -187,9 +187,10 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 12 min (11 min 41 s) on a clean clone at commit 691a0f4, on a
+CI took 12 min (11 min 43 s) on a clean clone at commit e3f2b74, on a
 machine of 15 cores and 47 GB; later commits change this README only. The
-top's mutant draw, at 10 jobs, is the longest line.
+top's mutant draw, at 10 jobs, is the longest line, and at e3f2b74 it left
+the five survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
 the sign-off command on both levels and the project's own checks
