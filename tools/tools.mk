@@ -46,6 +46,12 @@ simulate_with_cells = $(call simulate_four_state,$(1),$(2),-nospecify $(3))
 santiam_fec_ROUTER_SETTINGS = tools/santiam_fec.router.tcl
 fec_lane_ROUTER_SETTINGS =
 
+# CROSSTALK
+# Hooks of the crosstalk check: the extraction with the couplings of every pair of nets, and
+# the router's crosstalk forecast.
+CROSSTALK_EXTRACT := tools/crosstalk_extract.tcl
+CROSSTALK_FORECAST := tools/crosstalk_forecast.tcl
+
 # COUPLING
 # A measurement, not a check: the coupling of the top's wires between its registers and the
 # partitions' core ports on the final layout, and their slack with the couplings doubled and
