@@ -162,9 +162,27 @@ santiam_fec-check-flat-timing:
 	$(call flat_timing_run,shift,FF)
 	$(call check_finish,santiam_fec,flat_timing)
 
+# CROSSTALK
+# Each level on its own final layout, in both modes: setup at SS with every coupling between
+# nets doubled, and hold at SS and FF with every one removed, at every endpoint. The layout
+# is extracted again with the couplings of every pair of nets, by the hook that the tool
+# folder names, and the router's crosstalk forecast is reported beside it.
+crosstalk_run = $(call check_run,$(1),crosstalk,$(call layout_env,$(1)) MODE=$(2) DATABASE=$(call final_db,$(1)) \
+  SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc COUPLING_SPEF=$(BUILD)/$(1)/crosstalk.spef \
+  FORECAST_HOOK=$(PROJECT_DIR)/$(CROSSTALK_FORECAST) \
+  PATHS_REPORT=$(BUILD)/$(1)/reports/crosstalk_$(2)_paths.rpt REPORT=$(call check_report,$(1),crosstalk) \
+  $(route) $(LAYOUT_CHECKS)/crosstalk.tcl,$(2))
+
+fec_lane-check-crosstalk santiam_fec-check-crosstalk: %-check-crosstalk:
+	$(call check_start,$*,crosstalk)
+	$(call crosstalk_run,$*,func)
+	$(call crosstalk_run,$*,shift)
+	$(call check_finish,$*,crosstalk)
+
 # ALL
 OWN_LAYOUT_CHECKS := $(foreach block,fec_lane santiam_fec,$(addprefix $(block)-check-,utilization clock-tree hold-buffers slvt)) \
   santiam_fec-check-ir-drop santiam_fec-check-channels santiam_fec-check-flat-timing santiam_fec-check-transport \
+  fec_lane-check-crosstalk santiam_fec-check-crosstalk \
   fec_lane-check-floorplan santiam_fec-check-floorplan
 
 own-layout-checks:
