@@ -183,8 +183,14 @@ realignment.
 
 Of the survivors left, the metric bit of ``chase_decoder.v:306`` is equivalent (pattern 1's
 metric never reaches bit 6), the realignment toggle, ``misses`` and ``overflow_toggle``
-mutants change nothing that reaches a port, and the ``payload_writer`` arm is unreachable
+mutants change nothing that reaches a port [#corrected]_, and the ``payload_writer`` arm is unreachable
 (it is excluded from coverage too). The ``waiting`` mutant of the framer relocks a lane one
-superframe early after a realignment, which the specification does not bound, and one
+superframe early after a realignment, which the specification does not bound [#corrected]_, and one
 ``chase_output.v`` mutant changes about one payload in 300 codewords; neither has a test yet.
+
+.. [#corrected] Corrected later: the claims on ``misses`` here and on ``waiting`` below are
+   wrong. Both mutants reach the partition's ports (a lane unlocks after two missed markers
+   instead of four, and relocks one superframe early after a realign request), and both are
+   now caught by checks written from the specification. The record "Partition mutant
+   survivors" holds the right account.
 
