@@ -130,7 +130,7 @@ proc paths_report {label check file} {
   lassign [dict get {setup_SS {max SS} hold_SS {min SS} hold_FF {min FF}} $check] delay corner
   puts $file "\n==== $label, $check"
   with_output_to_variable text {
-    report_checks -path_delay $delay -corner $corner -group_path_count 5 -format full_clock_expanded \
+    report_checks -path_delay $delay -corner $corner -group_path_count 5 -sort_by_slack -format full_clock_expanded \
       -fields {cap slew fanout} -digits 1
   }
   puts $file $text
