@@ -82,7 +82,7 @@ layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJ
   THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
   LIBERTY='$($(1)_LIBS_SS)' LIBERTY_FF='$($(1)_LIBS_FF)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
   SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc \
-  ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))'
+  ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))' COUPLING_EXTRACT=$(PROJECT_DIR)/$(CROSSTALK_EXTRACT)
 
 # Runs a step with its log and wall time.
 define run_logged
@@ -148,7 +148,7 @@ $(call stage_rules,$(1),6_detail_place,flow/common/detail_place.tcl,$(BUILD)/$(1
 $(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb,flow/$(1)/clock.tcl)
 $(call stage_rules,$(1),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(1)/7_cts.odb)
 $(call stage_rules,$(1),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(1)/8_global_route.odb)
-$(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb)
+$(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb,$(CROSSTALK_EXTRACT))
 $(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/10_eco.odb)
 
 # A shell line with the environment of the layout steps, for running a script by hand.

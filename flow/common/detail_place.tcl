@@ -15,6 +15,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Every port that switches gets a buffer of its own, so the outside sees one known cell.
 buffer_ports
 estimate_parasitics -placement
+if {[info exists place_max_fanout]} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 repair_design -case_ports
 
 # Setup repair before the tree sizes the long transport wires that the placer left on

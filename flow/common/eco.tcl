@@ -15,6 +15,23 @@ proc extract_routed {name} {
   read_spef $::flow_dir/$name.spef
 }
 
+# The couplings of every pair of nets, extracted by the hook that the tool folder names. Setup
+# is timed with every coupling doubled and hold with every coupling removed, the clock nets'
+# too, which is the specification's crosstalk target. Each reading comes from a file read
+# anew, so the coupled figures are those of two timings.
+proc extract_coupled {name} {
+  set ::spef $::flow_dir/$name.spef
+  uplevel #0 [list source $::env(COUPLING_EXTRACT)]
+}
+
+proc coupled_figures {} {
+  read_spef -coupling_reduction_factor 2 $::spef
+  set setup [eco_figures]
+  read_spef -coupling_reduction_factor 0 $::spef
+  set hold [eco_figures]
+  dict merge $hold [dict filter $setup key setup_*]
+}
+
 proc violators {check corner} {
   with_output_to_variable text { report_check_types $check -violators -corner $corner }
   regexp -all {VIOLATED} $text
@@ -34,9 +51,13 @@ proc eco_figures {} {
   return $figures
 }
 
-proc still_failing {figures} {
+proc timing_failing {figures} {
   expr {[dict get $figures setup_ss_wns] < $::eco_setup_margin || [dict get $figures hold_ff_wns] < $::hold_margin
-    || [dict get $figures hold_ss_wns] < $::hold_margin || [dict get $figures slew_ss] > 0
+    || [dict get $figures hold_ss_wns] < $::hold_margin}
+}
+
+proc still_failing {figures} {
+  expr {[timing_failing $figures] || [dict get $figures slew_ss] > 0
     || [dict get $figures capacitance_ss] > 0 || [dict get $figures fanout_ss] > 0}
 }
 
@@ -44,21 +65,9 @@ proc still_failing {figures} {
 extract_routed 10_eco_before
 set before [eco_figures]
 puts "eco before: $before"
-
-# SNAPSHOT
-# Every cell's master and place and every signal pin's net, to find what the repairs change.
-set cells_before {}
-set pin_nets_before {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set cells_before $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set pin_nets_before $name/[[$iterm getMTerm] getName] [$net getName]
-    }
-  }
-}
+extract_coupled 10_eco_coupled_before
+set coupled_before [coupled_figures]
+puts "eco before, coupled: $coupled_before"
 
 # REPAIR SCOPE
 # A repair on the routed layout changes only the nets and cells of what fails. Every other
@@ -81,6 +90,41 @@ proc confine {nets insts} {
   puts "eco: repair confined to [dict size $nets] nets and [dict size $insts] cells"
 }
 
+# Timing repairs go where they need to, outside the congestion. Cells in it, and their nets,
+# are set dont_touch while they run. Confined to the failing paths alone, setup repair had
+# sized only some sixty cells a round, since it may not touch the loads beside a path.
+proc fence_congestion {} {
+  set ::confined {}
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isDoNotTouch] || ![in_congestion [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    lappend ::confined $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    $net setDoNotTouch 1
+    lappend ::confined $net
+  }
+  puts "eco: timing repair fenced off [llength $::confined] cells and nets in congestion"
+}
+
+# Hold repair that may only add delay cells. Allowed to resize, it turned port and slew
+# buffers on the lane buses into delay cells, whose slews then reached 960 ps.
+proc hold_cells_only {} {
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend ::confined $inst
+    }
+  }
+}
+
 proc release {} {
   foreach object $::confined {
     $object setDoNotTouch 0
@@ -90,7 +134,8 @@ proc release {} {
 
 # CONGESTION
 # Cells in or next to the places where global routing left the most overflow are kept out
-# of the repairs. The router closed those places only by detours, and ECO cells there left
+# of the limits repair, and out of the timing repairs unless the block's settings let them
+# in. The router closed those places only by detours, and new buffers there had once left
 # thousands of violations that it could not clear. A place is a square of 5 um, and it is
 # left out where its gcells lacked 20 tracks or more in all.
 set congestion_bin 5.0                  ;# um
@@ -118,7 +163,11 @@ dict for {bin tracks} $overflow {
 }
 puts "eco: [dict size $congested] squares of $congestion_bin um left out for congestion"
 
+set congestion_kept 1
 proc in_congestion {cell_name} {
+  if {!$::congestion_kept} {
+    return 0
+  }
   set inst [$::block findInst $cell_name]
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     return 0
@@ -189,136 +238,9 @@ proc path_scope {delay corner slack} {
   }
 }
 
-set left_limits 0
-set left_paths 0
-set repaired [still_failing $before]
-if {$repaired} {
-  set_global_routing_layer_adjustment M2 $route_adjustment_m2
-  set_global_routing_layer_adjustment M3 $route_adjustment_m3
-  set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-  global_route -start_incremental
-
-  # Limits first, since a slow edge on a long wire also costs setup.
-  set left {}
-  set scope_nets {}
-  set scope_insts {}
-  limit_scope -max_slew $eco_slew_margin
-  limit_scope -max_capacitance $eco_cap_margin
-  limit_scope -max_fanout 0
-  confine $scope_nets $scope_insts
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  release
-  set left_limits [dict size $left]
-
-  # Setup at SS by sizing alone, since a new buffer is placed for a straight wire that the
-  # router may then lead round the congestion. Hold at both corners follows, and must not
-  # cost setup.
-  set scope_nets {}
-  set scope_insts {}
-  path_scope max SS $eco_setup_margin
-  confine $scope_nets $scope_insts
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
-  release
-
-  set scope_nets {}
-  set scope_insts {}
-  path_scope min FF $hold_margin
-  path_scope min SS $hold_margin
-  confine $scope_nets $scope_insts
-  repair_hold -hold_margin $hold_margin
-  release
-  set left_paths [expr {[dict size $left] - $left_limits}]
-}
-
-# CHANGES
 # A cell that changed only its threshold flavor keeps its layout, so its wires stay.
 proc layout_name {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
-}
-
-set changed {}
-set flavor_swaps 0
-set touched_nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master_name [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
-    dict set changed $name $inst
-  } elseif {[lindex [dict get $cells_before $name] 0] ne $master_name} {
-    if {[layout_name [lindex [dict get $cells_before $name] 0]] eq [layout_name $master_name]} {
-      incr flavor_swaps
-    } else {
-      dict set changed $name $inst
-    }
-  }
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-
-# LEGALIZATION
-# Unchanged cells are locked, so that only new and resized cells move and the routed wires
-# of all others stay valid.
-if {[dict size $changed]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# TOUCHED NETS
-# A net is routed again where one of its pins moved, changed cell or changed net.
-foreach inst [dict values $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] 1
-    }
-  }
-}
-dict for {pin net_name} $pin_nets_before {
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    if {[$block findNet $net_name] ne "NULL"} {
-      dict set touched_nets $net_name 1
-    }
-    continue
-  }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if {$net eq "NULL"} {
-    if {[$block findNet $net_name] ne "NULL"} {
-      dict set touched_nets $net_name 1
-    }
-  } elseif {[$net getName] ne $net_name} {
-    dict set touched_nets [$net getName] 1
-    if {[$block findNet $net_name] ne "NULL"} {
-      dict set touched_nets $net_name 1
-    }
-  }
-}
-dict for {name cell} $cells_before {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $cell 1 3]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched_nets [$net getName] 1
-      }
-    }
-  }
 }
 
 proc destroy_wires {net_names} {
@@ -332,10 +254,9 @@ proc destroy_wires {net_names} {
   }
 }
 
-# ROUTING
-proc route_eco {round} {
+proc route_eco {name} {
   detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
-    -output_drc $::reports/10_eco_drc_$round.rpt -verbose 1
+    -output_drc $::reports/10_eco_drc_$name.rpt -verbose 1
 }
 
 # Signal nets of the router's violations. Violations without a signal net, such as supply
@@ -363,29 +284,230 @@ proc violation_nets {report} {
   list [lsort -unique $nets] $others
 }
 
+# ROUNDS
+# Each round repairs what fails, places and routes the changes, and extracts again. The
+# limits are repaired on the flow's own extraction, as sign-off reads them, and setup and
+# hold on the coupled one. The block's settings choose the scope of the timing repairs:
+# the failing paths alone (paths), or everything outside the congestion (fence).
+set eco_rounds $eco_round_limit
+set rounds_run 0
+set changed_total 0
+set flavor_swaps_total 0
+set removed_total 0
+set left_limits 0
+set left_paths 0
 set rerouted 0
 set signal_violations 0
 set other_violations 0
-if {[dict size $touched_nets]} {
-  destroy_wires [dict keys $touched_nets]
-  set rerouted [dict size $touched_nets]
-  global_route -end_incremental -congestion_report_file $reports/10_eco_congestion.rpt
-  route_eco 1
-  lassign [violation_nets $reports/10_eco_drc_1.rpt] nets other_violations
-  set signal_violations [llength $nets]
+set coupled $coupled_before
+set plain $before
+set plain_spef $flow_dir/10_eco_before.spef
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {![still_failing $plain] && ($eco_timing_view ne "coupled" || ![timing_failing $coupled])} break
+  incr rounds_run
 
-  # The router can stop on pins without access on nets that were not touched. Their wires
-  # are taken out and the route is run once more.
-  if {$signal_violations} {
-    puts "eco: [llength $nets] signal nets with violations, routed again"
-    destroy_wires $nets
-    incr rerouted [llength $nets]
-    route_eco 2
-    lassign [violation_nets $reports/10_eco_drc_2.rpt] nets other_violations
-    set signal_violations [llength $nets]
+  # Every cell's master and place and every signal pin's net, to find what the repairs change.
+  set cells_before {}
+  set pin_nets_before {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set cells_before $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set pin_nets_before $name/[[$iterm getMTerm] getName] [$net getName]
+      }
+    }
   }
-} elseif {$repaired} {
-  global_route -end_incremental
+
+  set_global_routing_layer_adjustment M2 $route_adjustment_m2
+  set_global_routing_layer_adjustment M3 $route_adjustment_m3
+  set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+  global_route -start_incremental
+
+  # Limits first, since a slow edge on a long wire also costs setup.
+  read_spef $plain_spef
+  set left {}
+  set scope_nets {}
+  set scope_insts {}
+  limit_scope -max_slew $eco_slew_margin
+  limit_scope -max_capacitance $eco_cap_margin
+  limit_scope -max_fanout 0
+  confine $scope_nets $scope_insts
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  release
+  set left_limits [dict size $left]
+
+  # Setup at SS with the couplings doubled, then hold at both corners with them removed. Hold
+  # repair keeps the setup that it sees there, and a setup miss that it leaves with the
+  # couplings doubled is the next round's.
+  if {$eco_timing_view eq "coupled"} {
+    read_spef -coupling_reduction_factor 2 $spef
+  }
+  if {$eco_repair_scope eq "paths"} {
+    set congestion_kept [expr {!$eco_timing_in_congestion}]
+    set scope_nets {}
+    set scope_insts {}
+    path_scope max SS $eco_setup_margin
+    confine $scope_nets $scope_insts
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+    release
+
+    # A change of threshold flavor keeps a cell's layout and wires, so it may also be made
+    # in the congestion, where the paths through the corner region keep their slowest cells.
+    if {$eco_flavor_swaps} {
+      set congestion_kept 0
+      set scope_nets {}
+      set scope_insts {}
+      path_scope max SS $eco_setup_margin
+      confine $scope_nets $scope_insts
+      repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+      release
+      set congestion_kept [expr {!$eco_timing_in_congestion}]
+    }
+
+    if {$eco_timing_view eq "coupled"} {
+      read_spef -coupling_reduction_factor 0 $spef
+    }
+    set scope_nets {}
+    set scope_insts {}
+    path_scope min FF $hold_margin
+    path_scope min SS $hold_margin
+    confine $scope_nets [expr {$eco_hold_resize ? $scope_insts : {}}]
+    repair_hold -hold_margin $hold_margin
+    release
+    set congestion_kept 1
+  } else {
+    fence_congestion
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+    if {$eco_timing_view eq "coupled"} {
+      read_spef -coupling_reduction_factor 0 $spef
+    }
+    if {!$eco_hold_resize} {
+      hold_cells_only
+    }
+    repair_hold -hold_margin $hold_margin
+    release
+  }
+  set left_paths [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+
+  # CHANGES
+  set changed {}
+  set touched_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $cells_before $name]} {
+      dict set changed $name $inst
+    } elseif {[lindex [dict get $cells_before $name] 0] ne $master_name} {
+      if {[layout_name [lindex [dict get $cells_before $name] 0]] eq [layout_name $master_name]} {
+        incr flavor_swaps_total
+      } else {
+        dict set changed $name $inst
+      }
+    }
+  }
+  foreach name [dict keys $cells_before] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed_total
+    }
+  }
+  incr changed_total [dict size $changed]
+
+  # LEGALIZATION
+  # Unchanged cells are locked, so that only new and resized cells move and the routed wires
+  # of all others stay valid.
+  if {[dict size $changed]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+
+  # TOUCHED NETS
+  # A net is routed again where one of its pins moved, changed cell or changed net.
+  foreach inst [dict values $changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] 1
+      }
+    }
+  }
+  dict for {pin net_name} $pin_nets_before {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      if {[$block findNet $net_name] ne "NULL"} {
+        dict set touched_nets $net_name 1
+      }
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL"} {
+      if {[$block findNet $net_name] ne "NULL"} {
+        dict set touched_nets $net_name 1
+      }
+    } elseif {[$net getName] ne $net_name} {
+      dict set touched_nets [$net getName] 1
+      if {[$block findNet $net_name] ne "NULL"} {
+        dict set touched_nets $net_name 1
+      }
+    }
+  }
+  dict for {name cell} $cells_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $cell 1 3]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched_nets [$net getName] 1
+        }
+      }
+    }
+  }
+
+  # ROUTING
+  if {[dict size $touched_nets]} {
+    destroy_wires [dict keys $touched_nets]
+    incr rerouted [dict size $touched_nets]
+    global_route -end_incremental -congestion_report_file $reports/10_eco_congestion_$round.rpt
+    route_eco ${round}_1
+    lassign [violation_nets $reports/10_eco_drc_${round}_1.rpt] nets other_violations
+    set signal_violations [llength $nets]
+
+    # The router can stop on pins without access on nets that were not touched. Their wires
+    # are taken out and the route is run once more.
+    if {$signal_violations} {
+      puts "eco: [llength $nets] signal nets with violations, routed again"
+      destroy_wires $nets
+      incr rerouted [llength $nets]
+      route_eco ${round}_2
+      lassign [violation_nets $reports/10_eco_drc_${round}_2.rpt] nets other_violations
+      set signal_violations [llength $nets]
+    }
+  } else {
+    global_route -end_incremental
+  }
+  if {$signal_violations} break
+
+  extract_routed 10_eco_round$round
+  set plain_spef $flow_dir/10_eco_round$round.spef
+  set plain [eco_figures]
+  puts "eco round $round: $plain"
+  extract_coupled 10_eco_coupled_round$round
+  set coupled [coupled_figures]
+  puts "eco round $round, coupled: $coupled"
+  if {![dict size $touched_nets]} break
 }
 
 save_stage 10_eco
@@ -394,12 +516,17 @@ save_stage 10_eco
 extract_routed 10_eco
 set after [eco_figures]
 puts "eco after: $after"
+extract_coupled 10_eco_coupled
+set coupled_after [coupled_figures]
+puts "eco after, coupled: $coupled_after"
+read_spef $flow_dir/10_eco.spef
 
 # REPORT
 set report [open $reports/10_eco.rpt w]
 puts $report "ECO on 9_detail_route of $block_name, setup margin $eco_setup_margin ps, hold margin $hold_margin ps, slew margin $eco_slew_margin %"
+puts $report "coupled: every coupling between nets doubled for setup and removed for hold"
 puts $report ""
-puts $report [format "%-28s %12s %12s" figure before after]
+puts $report [format "%-28s %12s %12s %12s %12s" figure before after "coupled before" "coupled after"]
 foreach {key label} {
   setup_ss_wns "setup WNS at SS (ps)"
   setup_ss_tns "setup TNS at SS (ps)"
@@ -408,7 +535,8 @@ foreach {key label} {
   hold_ss_wns "hold WNS at SS (ps)"
   hold_ss_tns "hold TNS at SS (ps)"
 } {
-  puts $report [format "%-28s %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key]]
+  puts $report [format "%-28s %12.1f %12.1f %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key] \
+    [dict get $coupled_before $key] [dict get $coupled_after $key]]
 }
 foreach {key label} {
   slew_ss "max slew pins at SS"
@@ -418,10 +546,11 @@ foreach {key label} {
   puts $report [format "%-28s %12d %12d" $label [dict get $before $key] [dict get $after $key]]
 }
 puts $report ""
-puts $report "cells added or resized: [dict size $changed], flavor swaps: $flavor_swaps, removed: $removed"
+puts $report "rounds: $rounds_run of $eco_rounds"
+puts $report "cells added or resized: $changed_total, flavor swaps: $flavor_swaps_total, removed: $removed_total"
 puts $report "squares of $congestion_bin um left out for congestion: [dict size $congested]"
-puts $report "pins over a limit left in congestion: $left_limits"
-puts $report "path pins left in congestion: $left_paths"
+puts $report "pins over a limit left in congestion, last round: $left_limits"
+puts $report "hold endpoints below 0 with the couplings removed, last round: $left_paths"
 puts $report "nets routed again: $rerouted"
 puts $report "router violations on signal nets: $signal_violations"
 puts $report "router violations without a signal net: $other_violations"
@@ -432,5 +561,5 @@ close $channel
 stage_reports 10_eco
 
 if {$signal_violations} {
-  error "eco: $signal_violations signal nets with router violations, see $reports/10_eco_drc_2.rpt"
+  error "eco: $signal_violations signal nets with router violations, see the route reports 10_eco_drc_*.rpt"
 }

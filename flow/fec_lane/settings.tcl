@@ -103,6 +103,17 @@ set eco_cap_margin 5                    ;# percent
 # Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
 # -7.7 ps where the flow read +2.0 ps.
 set eco_setup_margin 10                 ;# ps
+# Setup and hold are repaired on the coupled extraction. The partition's repairs may change
+# any cell and buffer any net, since it has no congestion to keep out of. Confined to the
+# failing paths, setup repair sized only some sixty cells a round, as it may not touch the
+# loads beside a path.
+set eco_timing_view coupled
+set eco_repair_scope fence
+set eco_setup_options {}
+set eco_hold_resize 1
+set eco_timing_in_congestion 0
+set eco_flavor_swaps 0
+set eco_round_limit 4
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -169,6 +169,11 @@ set place_density 0.35
 # wires made up most of its cells and crowded M2 around the banks. Buffering is left to
 # the repairs after placement, which see the final places.
 set global_place_options {-keep_resize_below_overflow 0}
+# The sequencer's write enable reaches 1,040 pins. Repair after placement builds a tree for
+# such a net by its fanout, since by the slew limit alone it once strung repeaters to a
+# single BUFx24 that drove all of them at a 1.8 ns slew. The limit leaves the other nets to
+# the slew limit, as before.
+set place_max_fanout 256
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
 # CLOCK TREE
@@ -227,6 +232,20 @@ set eco_cap_margin 5                    ;# percent
 # Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
 # -7.7 ps where the flow read +2.0 ps.
 set eco_setup_margin 10                 ;# ps
+# Setup and hold are repaired on the coupled extraction, on the failing paths alone and
+# by sizing, since repairs everywhere outside the congestion with buffers left hundreds of
+# pins over the slew limit once routed. Hold repair only adds delay cells: allowed to
+# resize, it turned the lane buses' port and slew buffers into delay cells. The paths
+# through the corner region keep their slowest cells in the congestion, so sizing, flavor
+# swaps and hold cells go there too, and the router closed these changes without a
+# violation. Each round gains less, and twelve are allowed.
+set eco_timing_view coupled
+set eco_repair_scope paths
+set eco_setup_options {-skip_buffering -skip_buffer_removal}
+set eco_hold_resize 0
+set eco_timing_in_congestion 1
+set eco_flavor_swaps 1
+set eco_round_limit 12
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
