@@ -65,3 +65,15 @@ santiam_fec-coupling:
 	cat $(BUILD)/santiam_fec/reports/coupling.rpt
 
 .PHONY: santiam_fec-coupling
+
+# FORECAST TRACE
+# A measurement, not a check: the router's crosstalk forecast at its worst endpoints of the
+# top's final layout, against the static estimates, and timed again with every coupling
+# removed, to show how much of its loss rests on the extracted couplings.
+santiam_fec-forecast-trace:
+	@mkdir -p $(BUILD)/santiam_fec/reports
+	$(call run_logged,santiam_fec,forecast_trace,$(call layout_env,santiam_fec) COUPLING_SPEF=$(BUILD)/santiam_fec/forecast_trace.spef \
+	  REPORT=$(BUILD)/santiam_fec/reports/forecast_trace.rpt $(route) tools/forecast_trace.tcl)
+	cat $(BUILD)/santiam_fec/reports/forecast_trace.rpt
+
+.PHONY: santiam_fec-forecast-trace
