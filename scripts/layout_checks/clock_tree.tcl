@@ -226,6 +226,16 @@ foreach clock [all_clocks] {
   result [format "%s %s: skew %.1f ps, latest %s %.1f ps (offset %s taken out), earliest %s %.1f ps (offset %s taken out), limit %s ps: %s" \
     $name $corner $skew [get_full_name [lindex $late 0]] [lindex $late 1] [lindex $late 2] \
     [get_full_name [lindex $early 0]] [lindex $early 1] [lindex $early 2] $skew_limit [expr {$skew_pass ? "pass" : "FAIL"}]]
+
+  # The mean arrival from which the port budgets count, as the constraints measure it. A
+  # clock that reaches only partition pins has no register of this level to take it over.
+  if {$partition_pins < [llength $pins]} {
+    set mean [mean_clock_arrival $name]
+    if {![string is double -strict $mean]} {
+      cannot_run "no mean arrival of $name"
+    }
+    result [format "%s %s: mean arrival %.1f ps over the registers of this level, reported" $name $corner $mean]
+  }
 }
 
 # OFFSETS
