@@ -326,8 +326,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   global_route -start_incremental
 
-  # Limits first, since a slow edge on a long wire also costs setup.
+  # Limits first, since a slow edge on a long wire also costs setup. Where the block's timing
+  # repairs go into the congestion, so do these, since a delay cell added there in an
+  # earlier round can drive its wire within the margin of the slew limit.
   read_spef $plain_spef
+  set congestion_kept [expr {!$eco_timing_in_congestion}]
   set left {}
   set scope_nets {}
   set scope_insts {}
@@ -337,6 +340,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   confine $scope_nets $scope_insts
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   release
+  set congestion_kept 1
   set left_limits [dict size $left]
 
   # Setup at SS with the couplings doubled, then hold at both corners with them removed. Hold
