@@ -163,8 +163,8 @@ The clock tree check reads the extracted final layout at SS and FF, adds the par
 own insertion from its timing view, and takes the scheduled offsets out of the skew. Run
 route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hung from
 the register tree. Run route-12 is the layout of release 1.0, with the SRAM tree above,
-and run route-14 the final layout, whose routes to the partitions are held to their port
-budgets.
+run route-14 the layout of release 1.1, whose routes to the partitions are held to their
+port budgets, and run route-15 the final layout, repaired for crosstalk.
 
 .. list-table::
    :header-rows: 1
@@ -173,30 +173,36 @@ budgets.
      - route-7
      - route-12
      - route-14
+     - route-15
    * - insertion at SS (ps)
      - 438.3
      - 436.0
      - 409.0
+     - 428.4
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
      - 44.3
+     - 42.0
    * - insertion at FF (ps)
      - 277.7
      - 268.6
      - 258.6
+     - 271.4
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
      - 54.8
+     - 55.4
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
      - 6.08%
+     - 6.41%
 
 The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (391.8 ps at SS, 244.0 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-14 by ``make santiam_fec-skew-offsets``:
+registers (416.9 ps at SS, 255.6 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-15 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +214,29 @@ each corner, were read from route-14 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -35.3 (350.3 to 363.3)
-     - -14.1 (225.7 to 235.2)
-     - bank read to read register: +236.9 / +210.9
+     - -34.1 (376.2 to 389.9)
+     - -18.2 (232.8 to 242.6)
+     - bank read to read register: +239.3 / +212.9
    * - ``wclk`` of the 32 banks
      - -40
-     - -36.0
-     - -14.6
-     - write register to bank write pins: +43.2 / +11.3
+     - -34.7
+     - -18.7
+     - write register to bank write pins: +43.4 / +13.8
    * - ``clk`` of the payload buffers
      - -40
-     - -44.0
-     - -22.7
+     - -44.3
+     - -24.8
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +32.7 (417.9 to 429.5)
-     - +12.2
-     - into the write registers: +33.0 / +11.3
+     - +27.6 (440.2 to 449.8)
+     - +7.5
+     - into the write registers: +43.4 / +13.8
 
-At FF the banks lie less than half as far ahead of the register mean as at SS, since the
+At FF the banks lie about half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
-into the late write registers and from them to the bank pins keep 11.3 ps each at FF,
-and the top's hold buffers take 6.08% of its cell area (3.42% of the whole block) against
-the 10% limit.
+into the late write registers and from them to the bank pins keep 13.8 ps each at FF,
+and the top's hold buffers take 6.41% of its cell area (5.12% of the whole block) against
+the 10% limit. On route-14 the same paths kept 11.3 ps, and the offsets read -35.3, -36.0,
+-44.0 and +32.7 ps at SS.

@@ -526,7 +526,7 @@ The two slow partition paths were read and left as they are. On route-14
 them a buffer of fanout 14, and the register of a ``dec_out_*`` sign bit
 reaches its pin through an inverter of fanout 14, a buffer of fanout 20 and
 the port buffer, since it also drives the decision buffer. Neither register
-stands far from the pin face or is clocked late. Their budgets leave them more than 95 ps, and a
+stands far from the pin face or is clocked late. Their budgets leave them more than 90 ps, and a
 faster path would need a register of its own for the decision bits, an RTL
 change that the budgets do not call for.
 
@@ -543,7 +543,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-14):
+at least 80 ps of margin on each side. On the final layouts (route-15):
 
 .. list-table::
    :header-rows: 1
@@ -556,58 +556,58 @@ at least 80 ps of margin on each side. On the final layouts (route-14):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 294.3
-     - 225.7
-     - 350.5
-     - 99.5
+     - 306.0
+     - 214.0
+     - 357.8
+     - 92.2
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 378.3
-     - 261.7
-     - 198.2
-     - 131.8
+     - 398.3
+     - 241.7
+     - 199.1
+     - 130.9
    * - ``dec_in_*``
      - 640
-     - 430.6
-     - 209.4
-     - 209.4
-     - 120.6
+     - 395.8
+     - 244.2
+     - 220.1
+     - 109.9
    * - ``dec_read_buffer``, ``dec_read_row``
      - 640
-     - 429.5
-     - 210.5
-     - 188.9
-     - 141.1
+     - 395.2
+     - 244.8
+     - 211.4
+     - 118.6
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 472.9
-     - 167.1
+     - 452.4
+     - 187.6
      - 223.7
      - 106.3
    * - ``fill_data``
      - 450
-     - 211.0
-     - 239.0
+     - 234.7
+     - 215.3
      - 392.9
      - 127.1
    * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
      - 560
-     - 342.6
-     - 217.4
+     - 319.6
+     - 240.4
      - 260.7
      - 149.3
    * - ``dec_out_*``
      - 510
-     - 310.4
-     - 199.6
-     - 364.4
-     - 95.6
+     - 310.5
+     - 199.5
+     - 362.8
+     - 97.2
    * - ``dec_read_data``
      - 640
-     - 429.2
-     - 210.8
-     - 187.3
-     - 142.7
+     - 413.5
+     - 226.5
+     - 187.2
+     - 142.8
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -957,6 +957,75 @@ grid and the drops add. The sign-off IR check charges each bank its
 Liberty power at the workload plus the 3 mW of the specification, about
 8.6 mW in all, and each payload buffer its own power plus 2 mW, so its
 figures are pessimistic against the specification's 3 mW and 2 mW.
+
+Signal integrity
+----------------
+
+Sign-off timing takes every coupling capacitance to ground, which holds only when a wire's
+neighbours are quiet on average. On both levels about four fifths of a wire's capacitance
+is coupling, and most neighbours are bits of the same bus, launched by the same clock edge.
+A neighbour that switches against a wire acts as about twice its coupling, and one that
+switches with it as none. We therefore set a static crosstalk target for both levels:
+
+* The final layout is extracted with the coupling of every pair of nets, on every layer
+  and without a threshold.
+* Every endpoint meets setup at SS with every coupling counted twice, and hold at SS and
+  at FF with every coupling removed.
+* Both modes are held to it, with the constraints' uncertainty unchanged (30 ps for setup
+  and 10 ps for hold) and no exception added for it.
+
+Clock nets take the same factor as signal nets, on both levels. Their wires run beside
+signal wires like any other, and the factor delays or hastens the launch and the capture
+alike, so most of it cancels between the two. On the worst transport path of route-12 the
+clocks' share was about 5 ps of a 258 ps loss. One factor for every net keeps each reading
+one consistent case of the neighbours' switching. Bounding the clocks apart (their
+couplings doubled where they launch and removed where they capture for setup) read the
+partition's route-14 setup 28 ps worse, and we do not hold the design to that bound.
+
+The target is met by repair where the coupling lands. The flow's ECO extracts the routed
+layout with every pair, repairs setup with the couplings doubled and hold with them
+removed, routes the changes and extracts again, in rounds. The partition's repairs may
+change any cell. The top's stay on the failing paths, size cells, swap their threshold
+flavor and add delay cells for hold, also in its congested squares. Hold repair never
+resizes a cell there, since that had turned port and slew buffers into delay cells. ``make
+fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold every endpoint to
+the target, and ``make signoff`` runs them. On the final layouts (route-15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup at SS, couplings doubled
+     - hold at SS, couplings removed
+     - hold at FF, couplings removed
+   * - ``fec_lane``, functional
+     - +9.4 ps
+     - +36.8 ps
+     - +11.6 ps
+   * - ``fec_lane``, scan shift
+     - +4041.5 ps
+     - +36.8 ps
+     - +11.6 ps
+   * - ``santiam_fec``, functional
+     - +10.1 ps
+     - +15.7 ps
+     - +10.0 ps
+   * - ``santiam_fec``, scan shift
+     - +2747.9 ps
+     - +15.7 ps
+     - +10.0 ps
+
+The router's crosstalk forecast is reported beside it. It nearly meets at the partition
+(+0.5 ps setup, +7.3 ps hold at FF) and misses at the top (-66.9 ps setup on the bank paths
+of the write rotator and the fill, -18.9 ps hold at FF on the lane buses in functional mode,
+-45.7 ps in shift mode). On setup it takes about 1.3 times the static estimate's loss on
+long bus wires whose neighbours all switch on the same edge. On hold its loss at the lane
+buses does not come from the layout's couplings, since it stays with every coupling
+removed. The run record on crosstalk gives the trace.
+
+Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
+noise limit can be applied. Coupling to metal without a net, such as the supply grid and
+the covers of the partitions and banks, stays grounded.
 
 Test
 ----
