@@ -313,6 +313,50 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,272
      - `Release 1.1`_
+   * - crosstalk P1 to P3
+     - 2b0c630 to 448daff, trials
+     - fec_lane
+     - ECO on the coupled extraction, crosstalk check
+     - -100.9 to +9.4 (couplings doubled)
+     - 
+     - +6.4 to +11.6 (couplings removed)
+     - 
+     - 0
+     - 
+     - `Crosstalk timing`_
+   * - crosstalk T1 to T8
+     - 2b0c630 to 93f9667, trials
+     - santiam_fec
+     - ECO on the coupled extraction, crosstalk check
+     - -839.5 to +10.1 (couplings doubled)
+     - 
+     - -8.3 to +10.0 (couplings removed)
+     - 5,248 tracks, 0 edges short
+     - 0
+     - 
+     - `Crosstalk timing`_
+   * - route-15
+     - 93f9667
+     - fec_lane
+     - GDS, crosstalk check
+     - +65.9 (flow)
+     - 0
+     - +12.3 (flow)
+     - 2 tracks
+     - 0
+     - 4,962
+     - `Crosstalk timing`_
+   * - route-15
+     - 93f9667
+     - santiam_fec
+     - GDS, crosstalk check, sign-off timing
+     - +46.6
+     - 0
+     - +11.0
+     - 5,248 tracks, 0 edges short
+     - 0
+     - 81,320
+     - `Crosstalk timing`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -322,6 +366,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Transport to the upper row: transport.rst
 .. _Budgets by port group: port_budgets.rst
 .. _Release 1.1: release_1_1.rst
+.. _Crosstalk timing: crosstalk.rst
 
 Testbench records
 -----------------
@@ -334,5 +379,6 @@ testbench's missed-marker and relock checks.
 Open items
 ----------
 
-Route-14 is the final layout of both levels, and route-12 that of release 1.0. The README gives its sign-off runs and what
+Route-15 is the final layout of both levels, route-14 that of release 1.1 and route-12
+that of release 1.0. The README gives its sign-off runs and what
 stays open; ``signoff/pending`` lists any miss of those runs with its figure.

@@ -240,3 +240,14 @@ The setup misses are the read rotator's partition registers, the fill's bank dat
 write rotator's bank data, and the hold misses the lane buses into the partitions and the
 bank write pins. Crosstalk inside the top therefore stays an open risk outside the
 transport, and the points under "Not analysed" hold for route-14 too.
+
+Later measurement
+-----------------
+
+This measurement extracted with the router's pair extraction at its default threshold,
+which grounds every coupling under that threshold. The crosstalk check that replaced it
+as the judge of the whole design extracts with no threshold, and on route-14's top it read
+setup with the couplings doubled at -191.3 ps where this record has -138.7 ps, and hold at
+FF with them removed at -28.8 ps where this record has -15.2 ps. The run record "Crosstalk
+timing" gives those runs and the repairs that followed. ``make santiam_fec-coupling``
+stays as a measurement of the transport nets alone.
