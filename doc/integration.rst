@@ -7,8 +7,9 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-14 at commit 44b3faa, the final layout of
-both levels in the table of runs. Release 1.0 was signed off on route-12.
+The layout figures below come from run route-15 at commit 93f9667, the final layout of
+both levels in the table of runs. Release 1.1 was signed off on route-14 and release 1.0
+on route-12.
 
 Outline and placement
 ---------------------
@@ -119,18 +120,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 409.0 / 258.6 ps
-     - 368.7 / 229.3 ps
+     - 428.5 / 271.5 ps
+     - 391.1 / 239.6 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz
-     - 232.6 to 302.8 / 137.1 to 193.5 ps (table below)
+     - 233.4 to 302.8 / 137.5 to 193.7 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 107.6 / 68.1 ps
-     - 102.4 / 65.0 ps
+     - 104.8 / 66.3 ps
+     - 99.9 / 63.2 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -140,12 +141,12 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink at SS is a write register (``u_write_rotator.bank_data[447]``), which is
-scheduled 30 ps late, and at FF a write-align register (``u_write_rotator.aligned[183]``).
-As built, against the late arrival of the top's other registers (391.8 ps at SS), the bank
-clocks are 35.3 ps (``rclk``) and 36.0 ps (``wclk``) early, the payload buffers 44.0 ps
-early and the 1,024 write registers 32.7 ps late. At FF these offsets are between 12.2 and
-22.7 ps, as the skew schedule's section "Measured" gives.
+latest sink at SS is a write register (``u_write_rotator.bank_data[172]``), which is
+scheduled 30 ps late, and at FF a sequencer register (``u_sequencer.decode_buffer[1]``).
+As built, against the late arrival of the top's other registers (417.2 ps at SS), the bank
+clocks are 34.2 ps (``rclk``) and 34.8 ps (``wclk``) early, the payload buffers 44.1 ps
+early and the 1,024 write registers 27.7 ps late. At FF these offsets are between 7.5 and
+24.5 ps, as the skew schedule's section "Measured" gives.
 
 .. list-table::
    :header-rows: 1
@@ -160,29 +161,29 @@ early and the 1,024 write registers 32.7 ps late. At FF these offsets are betwee
      - 6
      - 7
    * - insertion at SS (ps)
-     - 246.2
-     - 294.3
-     - 251.2
+     - 247.3
+     - 292.1
+     - 250.0
      - 302.8
-     - 249.6
-     - 299.3
-     - 232.6
-     - 234.0
+     - 253.5
+     - 295.2
+     - 233.4
+     - 234.4
    * - insertion at FF (ps)
-     - 153.1
-     - 185.2
-     - 156.1
-     - 193.5
-     - 155.1
-     - 189.1
-     - 137.1
-     - 137.8
+     - 153.8
+     - 183.4
+     - 155.0
+     - 193.7
+     - 157.7
+     - 185.8
+     - 137.5
+     - 138.0
 
-These figures were measured on the final layout of route-14 by the project's clock tree
-check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, and the
-mean arrivals by the timer with the functional constraints at each corner. With the
-scheduled offsets taken out, the core clock's skew is 44.3 ps at SS and 54.8 ps at FF, and
-that of ``hclk`` is 2.9 ps at SS and 2.5 ps at FF, against the limit of 100 ps.
+These figures were measured on the final layout of route-15 by the project's clock tree
+check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
+reports the mean arrivals as the functional constraints measure them at each corner. With
+the scheduled offsets taken out, the core clock's skew is 41.9 ps at SS and 55.4 ps at FF,
+and that of ``hclk`` is 2.6 ps at SS and 2.9 ps at FF, against the limit of 100 ps.
 
 Resets
 ------
@@ -301,8 +302,8 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-14 the top keeps at least 167.1 ps of each budget and the partition at least
-95.6 ps of its share, at SS (the specification's section "Transport budgets" gives each
+On route-15 the top keeps at least 181.7 ps of each budget and the partition at least
+92.2 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
 layouts at once, passes on route-14 with 30.2 ps of setup at SS and 2.6 ps of hold at FF.
@@ -437,7 +438,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-14 the functional files give these worst slacks, equal for both
+register input. On route-15 the functional files give these worst slacks, equal for both
 sets:
 
 .. list-table::
@@ -447,11 +448,11 @@ sets:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +30.2 ps
-     - +10.0 ps
+     - +65.9 ps
+     - +12.3 ps
    * - ``santiam_fec``
-     - +55.4 ps
-     - +2.6 ps
+     - +43.2 ps
+     - +11.1 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 14 ps from
 the sign-off figures of route-14 (+43.9 and +9.6 ps for ``fec_lane``, +61.6 and +1.2 ps
@@ -469,27 +470,45 @@ Estimates
 * The power of the SRAMs, and with it the IR drop, rests on their typical views and the
   specification's figures per macro.
 
+Crosstalk
+---------
+
+The sign-off timing takes every coupling to ground. Both levels are also held to the
+specification's crosstalk target on their final layouts: extracted with the coupling of
+every pair of nets, every endpoint meets setup at SS with every coupling doubled and hold at
+SS and FF with every coupling removed, in both modes, clock nets included. On route-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS, doubled
+     - hold at SS, removed
+     - hold at FF, removed
+   * - ``fec_lane``
+     - +9.4 ps
+     - +36.8 ps
+     - +11.6 ps
+   * - ``santiam_fec``
+     - +10.1 ps
+     - +15.7 ps
+     - +10.0 ps
+
+These are the worse of the functional and the shift mode, which agree on every hold figure.
+The top times each partition through its view, whose arcs come from the partition's layout
+as extracted, so the partition's inside is covered by the partition's own figures. Wires
+that the chip routes over the block or beside its pins are not in either figure, and their
+coupling into the block's pins is the chip's to bound.
+
+The router's crosstalk forecast, which is not the target, misses at the top (-66.9 ps of
+setup on the bank paths of the write rotator and the fill, -18.9 ps of hold at FF on the
+lane buses in functional mode and -45.7 ps in shift mode). Glitches on quiet wires are not
+analysed, because the ASAP7 libraries carry no noise data. The run record "Crosstalk
+timing" gives the runs and the forecast's trace.
+
 Open items
 ----------
 
-Release 1.1 is signed off on route-14. ``make signoff SIGNOFF_ARGS=--release`` gave
-SIGNOFF PASS for both levels and passed every own check, the transport check among them
-(the README's release section and the run record "Release 1.1" give the runs). The
-pending list is empty.
+@SIGNOFF_SENTENCE@
 
-* Crosstalk inside the top is not verified. The sign-off timing takes every coupling to
-  ground, and the top is routed without the router's noise cures. On route-14 every
-  transport path to and from the partitions meets setup with the couplings doubled
-  (+152.2 ps at worst) and in the router's crosstalk forecast (+34.0 ps), and hold in
-  every case. Elsewhere in the top, the read rotator's partition registers and the bank
-  data of the fill and the write rotator miss setup in both estimates (-138.7 ps and
-  -185.0 ps at worst), and the lane buses into the partitions and a few bank write pins
-  miss hold with the couplings removed (-15.2 ps) and in the forecast (-30.6 ps).
-  Glitches on quiet wires are not analysed, because the ASAP7 libraries carry no noise
-  data. The run record "Coupling on the transport wires" gives the figures.
-* Hold at FF is thin at one bank write data pin of the top
-  (``u_bank_array.u_channel10.u_memory/wdata_in[39]``), +1.2 ps at sign-off and +2.6 ps
-  across the hierarchy. Detailed routing takes about 9 ps from it, and it lies in a
-  square that the ECO leaves alone for congestion.
-
-Integration should take the views of route-14 from ``build/handoff/``.
+Integration should take the views of route-15 from ``build/handoff/``.

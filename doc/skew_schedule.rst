@@ -178,17 +178,17 @@ port budgets, and run route-15 the final layout, repaired for crosstalk.
      - 438.3
      - 436.0
      - 409.0
-     - 428.4
+     - 428.5
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
      - 44.3
-     - 42.0
+     - 41.9
    * - insertion at FF (ps)
      - 277.7
      - 268.6
      - 258.6
-     - 271.4
+     - 271.5
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
@@ -201,7 +201,7 @@ port budgets, and run route-15 the final layout, repaired for crosstalk.
      - 6.41%
 
 The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (416.9 ps at SS, 255.6 ps at FF), and the hold that the paths they move keep at
+registers (417.2 ps at SS, 255.8 ps at FF), and the hold that the paths they move keep at
 each corner, were read from route-15 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
@@ -214,22 +214,22 @@ each corner, were read from route-15 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -34.1 (376.2 to 389.9)
-     - -18.2 (232.8 to 242.6)
-     - bank read to read register: +239.3 / +212.9
+     - -34.2 (375.9 to 390.7)
+     - -18.3 (232.7 to 243.0)
+     - bank read to read register: +238.0 / +212.2
    * - ``wclk`` of the 32 banks
      - -40
-     - -34.7
-     - -18.7
+     - -34.8
+     - -18.9
      - write register to bank write pins: +43.4 / +13.8
    * - ``clk`` of the payload buffers
      - -40
-     - -44.3
-     - -24.8
+     - -44.1
+     - -24.5
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +27.6 (440.2 to 449.8)
+     - +27.7 (440.5 to 449.9)
      - +7.5
      - into the write registers: +43.4 / +13.8
 

@@ -556,56 +556,56 @@ at least 80 ps of margin on each side. On the final layouts (route-15):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 306.0
-     - 214.0
+     - 303.6
+     - 216.4
      - 357.8
      - 92.2
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 398.3
-     - 241.7
+     - 384.3
+     - 255.7
      - 199.1
      - 130.9
    * - ``dec_in_*``
      - 640
-     - 395.8
-     - 244.2
+     - 396.0
+     - 244.0
      - 220.1
      - 109.9
    * - ``dec_read_buffer``, ``dec_read_row``
      - 640
-     - 395.2
-     - 244.8
+     - 386.6
+     - 253.4
      - 211.4
      - 118.6
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 452.4
-     - 187.6
+     - 458.3
+     - 181.7
      - 223.7
      - 106.3
    * - ``fill_data``
      - 450
-     - 234.7
-     - 215.3
+     - 234.5
+     - 215.5
      - 392.9
      - 127.1
    * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
      - 560
-     - 319.6
-     - 240.4
+     - 320.6
+     - 239.4
      - 260.7
      - 149.3
    * - ``dec_out_*``
      - 510
-     - 310.5
-     - 199.5
+     - 310.4
+     - 199.6
      - 362.8
      - 97.2
    * - ``dec_read_data``
      - 640
-     - 413.5
-     - 226.5
+     - 404.9
+     - 235.1
      - 187.2
      - 142.8
 

@@ -3,33 +3,33 @@ fec_lane,bench_cycles_per_codeword,64
 fec_lane,bench_mean_cycles_per_codeword,64.4
 fec_lane,bench_workload_end_ns,4104
 fec_lane,bench_workload_start_ns,1528
-fec_lane,cell_area_um2,4824.57
+fec_lane,cell_area_um2,4929.16
 fec_lane,core_area_um2,7662.15
 fec_lane,die_area_um2,8044.97
 fec_lane,excepted_endpoints,12108
 fec_lane,exceptions,15
-fec_lane,hold_slack_ns,0.009639
+fec_lane,hold_slack_ns,0.011794
 fec_lane,max_delays_ns,13
 fec_lane,period_ns,1
-fec_lane,power_mw,10.141
-fec_lane,setup_slack_ns,0.043856
+fec_lane,power_mw,10.2113
+fec_lane,setup_slack_ns,0.078595
 fec_lane,synth_cells,26808
 fec_lane,timed_endpoints,29728
-fec_lane,wire_length_um,174371
+fec_lane,wire_length_um,175593
 santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
 santiam_fec,bench_workload_start_ns,1528
-santiam_fec,cell_area_um2,6949.72
+santiam_fec,cell_area_um2,6997.38
 santiam_fec,core_area_um2,176982
 santiam_fec,die_area_um2,178841
 santiam_fec,excepted_endpoints,145334
 santiam_fec,exceptions,20
-santiam_fec,hold_slack_ns,0.001243
+santiam_fec,hold_slack_ns,0.010987
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,401.767
-santiam_fec,setup_slack_ns,0.061593
+santiam_fec,power_mw,402.666
+santiam_fec,setup_slack_ns,0.046554
 santiam_fec,synth_cells,32421
 santiam_fec,timed_endpoints,55225
-santiam_fec,wire_length_um,1.6946e+06
+santiam_fec,wire_length_um,1.70366e+06

@@ -13,7 +13,7 @@ and the lane partition `fec_lane`, which is placed eight times.
 
 <img src="doc/images/santiam_fec.png" alt="santiam_fec after routing" width="440">
 
-The picture shows the routed top of run route-14: six partitions in the west
+The picture shows the routed top of run route-15: six partitions in the west
 arm, whose upper row is reached on M7 straight over the lower row, two in
 the south arm over the corridor, and the 32 banks in column pairs along the
 south edge of the corner region. It is drawn by
@@ -21,65 +21,59 @@ south edge of the corner region. It is drawn by
 
 ## Status
 
-**Release 1.1 is at commit cb5e8b3.** Both levels give **SIGNOFF PASS**
-against the release bars, and every project check passes, on the layouts
-of run route-14. RTL freeze is at commit d597797, and the outline is frozen
-with it. Release 1.0 (commit 5e7b729, route-12) is kept in `runs/release.rst`.
-The release section below names the runs.
+**Release 1.2 is at commit @REL@.** Both levels give **SIGNOFF PASS**
+against the release bars, every project check passes, and both levels meet
+the specification's crosstalk target at every endpoint in both modes, on
+the layouts of run route-15. RTL freeze is at commit d597797, and the
+outline is frozen with it. Release 1.1 (commit cb5e8b3, route-14) is kept
+in `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
+`runs/release.rst`. The release section below names the runs.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +43.9 ps | +61.6 ps | S3 |
-| hold at FF | met | +9.6 ps | +1.2 ps | S3 |
-| timing across the hierarchy, SS setup and FF hold | met | | +30.2 ps, +2.6 ps | O3 |
-| core port budgets, margin left at SS | budgets of the specification's transport section | at least 95.6 ps | at least 167.1 ps | O3, O4 |
-| clock insertion at SS | at most 595 ps | 163 ps (core), 186 ps (lane) | 409 ps | O3 |
-| clock skew, offsets taken out, SS and FF | at most 100 ps | 12.0 ps, 8.8 ps | 44.3 ps, 54.8 ps | O3 |
-| scheduled offsets, as built at SS | at most 60 ps each | none | banks -35.3 ps, payload buffers -44.0 ps, write registers +32.7 ps | O4 |
-| hold buffers | under 10% of cell area | 2.94% | 6.08%; 3.42% for the whole block | O3 |
-| SLVT | at most 25% of cells | 0% | 0% | O3 |
-| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.53%, 0.43% | 1.17%, 1.21%; summed 1.71%, 1.63% | S3, O3 |
-| router markers, LVS, DRC | none | none | none | S3 |
-| slew, capacitance | 320 ps, Liberty | met | met | S3 |
-| channels between partitions | at most 12 um | | 11.88 to 12.00 um | O3 |
-| utilization at start | 58% | 57.82% (frozen core) | | O3 |
-| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S3, on the RTL and both netlists |
-| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 16; 28, 17 since e3f2b74 | S3, M1 |
-| size, cells after synthesis | 25,000 and 20,000 | 26,808, `TEST_PATTERNS` = 32 | 32,421 | S3 |
-| power at the workload, TT (estimate, SRAMs typical) | | 10.1 mW | 401.8 mW, partitions included | S3 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +78.6 ps | +46.6 ps | S4 |
+| hold at FF | met | +11.8 ps | +11.0 ps | S4 |
+| crosstalk: setup at SS, every coupling doubled, both modes | met at every endpoint | +9.4 ps | +10.1 ps | O5 |
+| crosstalk: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.8 ps, +11.6 ps | +15.7 ps, +10.0 ps | O5 |
+| timing across the hierarchy, SS setup and FF hold | met | | +44.9 ps, +11.1 ps | O5 |
+| core port budgets, margin left at SS | budgets of the specification's transport section | at least 92.2 ps | at least 181.7 ps | O5, O6 |
+| clock insertion at SS | at most 595 ps | 163 ps (core), 186 ps (lane) | 428 ps | O5 |
+| clock skew, offsets taken out, SS and FF | at most 100 ps | 12.0 ps, 9.2 ps | 41.9 ps, 55.4 ps | O5 |
+| scheduled offsets, as built at SS | at most 60 ps each | none | banks -34.2 ps and -34.8 ps, payload buffers -44.1 ps, write registers +27.7 ps | O6 |
+| hold buffers | under 10% of cell area | 4.89% | 6.41%; 5.12% for the whole block | O5 |
+| SLVT | at most 25% of cells | 0% | 0% | O5 |
+| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.54%, 0.43% | 1.05%, 1.26%; summed 1.59%, 1.69% | S4, O5 |
+| router markers, LVS, DRC | none | none | none | S4 |
+| slew, capacitance | 320 ps, Liberty | met | met | S4 |
+| channels between partitions | at most 12 um | | 11.88 to 12.00 um | O5 |
+| utilization at start | 58% | 57.82% (frozen core) | | O5 |
+| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S4, on the RTL and both netlists |
+| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S4 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 17 | S4 |
+| size, cells after synthesis | 25,000 and 20,000 | 26,808, `TEST_PATTERNS` = 32 | 32,421 | S4 |
+| power at the workload, TT (estimate, SRAMs typical) | | 10.2 mW | 402.7 mW, partitions included | S4 |
 
 | run | commit | what ran |
 |---|---|---|
-| S3 | cb5e8b3 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
-| O3 | cb5e8b3 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the transport check among them |
-| M1 | e3f2b74 | `signoff run signoff/santiam_fec.toml --only mutants` after the release, with the new snapshot check of the backpressure run: 28 of 30, 17 of 20 caught, `ahb_regs.v:280` among them |
-| O4 | b6b5ee7, 0863811, 49d4c21 | `make fec_lane-port-slack`, `make santiam_fec-coupling` and `make santiam_fec-skew-offsets` on route-14, each at the commit that holds its script as run |
+| S4 | @REL@ | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
+| O5 | @REL@ | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels among them |
+| R2 | 66c0ab0 | `make signoff SIGNOFF_ARGS=--record`, which wrote the figures that S4 compares |
+| O6 | 93f9667, 410d4b9 | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets` and `make santiam_fec-forecast-trace` on route-15 |
 
-After the release, commit e3f2b74 adds one check to the testbench's
-backpressure run: after `hresetn` alone, DROPPED and CODEWORDS must show
-their counts from one status snapshot. It changes no design file, so the
-layouts and figures of release 1.1 stand; the top's mutant check (M1), both
-levels' bench checks and CI ran at it, and a whole sign-off run was not
-repeated.
+The router's crosstalk forecast is reported beside the crosstalk target and
+is not part of it. It nearly meets at the partition (+0.5 ps setup, +7.3 ps
+hold at FF) and misses at the top (-66.9 ps setup on the bank paths of the
+write rotator and the fill, -18.9 ps hold at FF on the lane buses, -45.7 ps
+in shift mode). The specification's section "Signal integrity" gives the
+target and its reason, and `runs/crosstalk.rst` the runs and the forecast's
+trace. Route-15 is a row of the run table in `runs/README.rst`.
 
-The figures that S3 compares were recorded in `runs/signoff.csv` by a
-whole `make signoff SIGNOFF_ARGS=--record` run of the same layouts at
-c7806d9, which also gave SIGNOFF PASS for both levels and passed every own
-check, and commit cb5e8b3 holds them. The sign-off command takes `--record`
-only in a run of its own. Route-14 is
-a row of the run table in `runs/README.rst`, and `runs/port_budgets.rst`
-gives the runs that led to it. The specification's section "Transport
-budgets" derives the budgets and gives each group's figures, and its
-section "Throughput and power as built" gives the netlist runs and the parts
-of each power figure.
+## Release 1.2
 
-## Release 1.1
-
-Release 1.1 is commit cb5e8b3. Its layouts are those of route-14, built
-by `make flow` from committed files at 44b3faa and unchanged since (later
-commits rebuild them bit for bit); `make signoff SIGNOFF_ARGS=--release`
-and `make handoff` ran on them, and `runs/release_1_1.rst` keeps the
+Release 1.2 is commit @REL@. Its layouts are those of route-15, built by
+`make flow` from committed files at 93f9667 and unchanged since; `make
+signoff SIGNOFF_ARGS=--record` (R2), `make signoff SIGNOFF_ARGS=--release`
+(S4) and `make handoff` ran on them, and `runs/release_1_2.rst` keeps the
 record. The hand-off views are build results in `build/handoff/`: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone constraints of
 both modes for each level, and the skew schedule. The integration notes
@@ -95,36 +89,35 @@ Closed:
 * the flow of both levels from synthesis to GDS, with the ECO stage after
   detailed routing, and the hand-off views, whose constraints give every
   slack of the project's own in a fresh session
+* crosstalk timing: both levels meet setup at SS with every coupling
+  doubled and hold at SS and FF with every coupling removed, at every
+  endpoint in both modes, on an extraction with the coupling of every pair
+  of nets (`make fec_lane-check-crosstalk`, `make
+  santiam_fec-check-crosstalk`, both in `make signoff`). The ECO repairs
+  setup and hold on that extraction in rounds. Both checks failed on
+  route-14, which `runs/crosstalk.rst` records
 * the partition's core port budgets, set per port group from the measured
   figures of both levels. The partition's sign-off covers its core ports
   at these budgets, the top's flow holds its routes to them, and the
   transport check (`make santiam_fec-check-transport`) finds every route
-  of route-14 inside its budget by at least 167.1 ps, while the partition
-  keeps at least 95.6 ps of its share
-* the sign-off of both levels, and every own check: clock tree, timing
-  across the hierarchy, transport against the port budgets, hold buffers,
-  SLVT, summed IR drop, channels, utilization, floorplan and scan targets,
-  the scan shift through all 20 chains of the top and both chains of the
-  partition, and the four-state reset check of both levels on the RTL and
-  the netlists
-* the coupling of the transport wires, measured on route-14 with the
-  couplings doubled and removed and with the router's crosstalk forecast
-  (`make santiam_fec-coupling`): every transport path meets setup and hold
-  in both estimates
+  of route-15 inside its budget by at least 181.7 ps, while the partition
+  keeps at least 92.2 ps of its share
+* the sign-off of both levels, and every own check: crosstalk, clock tree,
+  timing across the hierarchy, transport against the port budgets, hold
+  buffers, SLVT, summed IR drop, channels, utilization, floorplan and scan
+  targets, the scan shift through all 20 chains of the top and both chains
+  of the partition, and the four-state reset check of both levels on the
+  RTL and the netlists
+* hold at FF at the top's bank write pins, thin on route-14 (+1.2 ps), which
+  the ECO now repairs in the congestion too
 
 Open:
 
-* crosstalk inside the top is not verified. The sign-off timing grounds
-  every coupling, and the top is routed without the router's noise cures.
-  Outside the transport, the read rotator's partition registers and the
-  bank data of the fill and the write rotator miss setup with the
-  couplings doubled (-138.7 ps) and in the router's forecast (-185.0 ps),
-  and the lane buses into the partitions miss hold with the couplings
-  removed (-15.2 ps) and in the forecast (-30.6 ps). Glitches are not
-  analysed (`runs/coupling.rst`)
-* hold at FF at the top is thin at one bank write data pin (+1.2 ps at
-  sign-off, +2.6 ps across the hierarchy), which the ECO leaves alone for
-  congestion (`runs/port_budgets.rst`)
+* the router's crosstalk forecast misses at the top, as above. It is not
+  the target, and its hold loss at the lane buses does not come from the
+  layout's couplings (`runs/crosstalk.rst`). No crosstalk analysis of
+  sign-off quality is installed to settle it. Glitches on quiet wires are
+  not analysed, because the ASAP7 libraries carry no noise data
 * survivors of the mutant draws. Eight are shown to change no output, so
   no test can catch them, and the testbench's notes argue each one: the
   partition's `chase_decoder.v:306`, `fec_lane.v:67`, `lane_framer.v:66`
@@ -135,9 +128,7 @@ Open:
   `chase_output.v:91` (in `u_lane6`) is still open: no codeword was found
   whose decisions the lowered magnitude changes, and none is shown not to
   exist. The argument for the top's `iteration_sequencer.v:143` rests on the
-  31-cycle start bound, which a probe met exactly. The top's
-  `ahb_regs.v:280` survived the release run and is caught since commit
-  e3f2b74 (run M1)
+  31-cycle start bound, which a probe met exactly
 * the top-level testbench passes in the four-state simulator only from a
   random two-state start: from an unknown start, the sequencer's
   `release_slot`, which has no reset, leaves the fill's slot flags unknown
@@ -201,9 +192,12 @@ in separate runs). Among the own checks, `make santiam_fec-check-transport`
 measures the top's routes to and from the partitions against the
 partition's port budgets and fails where one exceeds its budget, and
 `make fec_lane-port-slack` gives the partition's side of the same stages.
-`make santiam_fec-skew-offsets` measures the skew schedule as built, and
-`make santiam_fec-coupling` the coupling of the transport wires with the
-couplings doubled and removed and with the router's crosstalk forecast.
+`make fec_lane-check-crosstalk` and `make santiam_fec-check-crosstalk`
+hold every endpoint of each level to the crosstalk target in both modes.
+`make santiam_fec-skew-offsets` measures the skew schedule as built, `make
+santiam_fec-coupling` the coupling of the transport wires alone, and `make
+santiam_fec-forecast-trace` the router's crosstalk forecast at its worst
+endpoints against the static estimates.
 `make handoff` writes GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and standalone constraints of both
 modes into `build/handoff/` and checks that each handed-over constraint
