@@ -306,14 +306,14 @@ On route-15 the top keeps at least 181.7 ps of each budget and the partition at 
 92.2 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
-layouts at once, passes on route-14 with 30.2 ps of setup at SS and 2.6 ps of hold at FF.
+layouts at once, passes on route-15 with 44.9 ps of setup at SS and 11.1 ps of hold at FF.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS pin shapes on route-14). The chip's grid must land on every one
+bank (97 VDD and 102 VSS pin shapes on route-15). The chip's grid must land on every one
 of them from M8. The block draws its current through no other layer.
 
 The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
@@ -330,15 +330,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.172%
-     - 0.533%
-     - 1.705%
+     - 1.053%
+     - 0.536%
+     - 1.589%
    * - VSS
-     - 1.205%
-     - 0.430%
-     - 1.634%
+     - 1.257%
+     - 0.431%
+     - 1.688%
 
-The drops of each level are from the sign-off runs of route-14, which feed each net over
+The drops of each level are from the sign-off runs of route-15, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
 IR drop check (``make santiam_fec-check-ir-drop``) on the same runs.
 
@@ -380,7 +380,7 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 248
      - top
 
-The chain lengths are those of route-14 at both levels. On its netlists a shift through
+The chain lengths are those of route-15 at both levels. On its netlists a shift through
 all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``).
 
@@ -454,8 +454,8 @@ sets:
      - +43.2 ps
      - +11.1 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 14 ps from
-the sign-off figures of route-14 (+43.9 and +9.6 ps for ``fec_lane``, +61.6 and +1.2 ps
+These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
+the sign-off figures of route-15 (+78.6 and +11.8 ps for ``fec_lane``, +46.6 and +11.0 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
@@ -509,6 +509,10 @@ timing" gives the runs and the forecast's trace.
 Open items
 ----------
 
-@SIGNOFF_SENTENCE@
+Release 1.2 is signed off on route-15. ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS for both levels and passed every own check, the crosstalk checks among them
+(the README's release section and the run record "Release 1.2" give the runs). The
+pending list is empty. The crosstalk section above lists what the crosstalk target leaves
+out.
 
 Integration should take the views of route-15 from ``build/handoff/``.

@@ -362,25 +362,27 @@ follows.
      - run
    * - fec_lane
      - 26,808
-     - 31,398
-     - 4,824.6
-     - sign-off at cb5e8b3, route-14
+     - 33,093
+     - 4,929.2
+     - sign-off at 128f222, route-15
    * - santiam_fec
      - 32,421
-     - 49,416
-     - 6,949.7
-     - sign-off at cb5e8b3, route-14
+     - 50,174
+     - 6,997.4
+     - sign-off at 128f222, route-15
    * - whole block (top and eight partitions)
      - 246,885
-     - 300,600
-     - 45,546.3
+     - 314,918
+     - 46,430.7
      - both runs
 
-The whole block thus has about 301,000 cells as placed, against the
-requirements' 220,000. The top grows from 32,421 to 49,416 cells by the
-repair buffers on the long wires of the L, its hold buffers (6.08% of its
-cell area) and its clock trees, and the partition from 26,808 to 31,398 by
-its hold, repair, port and clock buffers. The partition's netlist changed
+The whole block thus has about 315,000 cells as placed, against the
+requirements' 220,000. The top grows from 32,421 to 50,174 cells by the
+repair buffers on the long wires of the L, its hold buffers (6.41% of its
+cell area) and its clock trees, and the partition from 26,808 to 33,093 by
+its hold, repair, port and clock buffers. The crosstalk repairs of route-15
+added about 1,700 cells to the partition (hold buffers went from 2.94% to
+4.89% of its cell area) and about 760 to the top, against route-14. The partition's netlist changed
 from 26,932 to 26,808 cells with its budgets by port group.
 
 Bank organization
@@ -1060,23 +1062,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at cb5e8b3
+     - sign-off of both levels at 128f222
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at cb5e8b3
-   * - ``fec_lane`` final netlist of route-14
+     - sign-off at 128f222
+   * - ``fec_lane`` final netlist of route-15
      - 64
      - 64.40
-     - sign-off at cb5e8b3
+     - sign-off at 128f222
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at cb5e8b3
-   * - ``santiam_fec`` final netlist of route-14
+     - sign-off at 128f222
+   * - ``santiam_fec`` final netlist of route-15
      - 64
      - 64.40
-     - sign-off at cb5e8b3
+     - sign-off at 128f222
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1100,16 +1102,16 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.14 mW
-     - sign-off at cb5e8b3, route-14
+     - 10.21 mW
+     - sign-off at 128f222, route-15
    * - ``santiam_fec``, whole block
-     - 401.8 mW
-     - sign-off at cb5e8b3, route-14
+     - 402.7 mW
+     - sign-off at 128f222, route-15
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. Of it, the clock tree
-draws 1.48 mW, the flip-flops 4.56 mW and the logic 4.10 mW. Leakage
-accounts for 10 uW of the total.
+draws 1.48 mW, the flip-flops 4.58 mW and the logic 4.15 mW. Leakage
+accounts for 11 uW of the total.
 
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power:
@@ -1119,13 +1121,13 @@ The top counts each partition at that figure and adds the requirements'
 
    * - part of the top's figure
      - power (mW)
-   * - the top's own cells (clock 6.2, flip-flops 10.5, logic 19.1)
-     - 35.8
+   * - the top's own cells (clock 6.1, flip-flops 10.4, logic 19.6)
+     - 36.1
    * - 32 banks and 2 payload buffers, Liberty power at the workload
      - 184.9
    * - the requirements' power per bank and payload buffer
      - 100.0
-   * - 8 partitions at 10.14 mW
-     - 81.1
+   * - 8 partitions at 10.21 mW
+     - 81.7
    * - total
-     - 401.8
+     - 402.7

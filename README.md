@@ -21,7 +21,7 @@ south edge of the corner region. It is drawn by
 
 ## Status
 
-**Release 1.2 is at commit @REL@.** Both levels give **SIGNOFF PASS**
+**Release 1.2 is at commit 128f222.** Both levels give **SIGNOFF PASS**
 against the release bars, every project check passes, and both levels meet
 the specification's crosstalk target at every endpoint in both modes, on
 the layouts of run route-15. RTL freeze is at commit d597797, and the
@@ -55,8 +55,8 @@ in `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
 
 | run | commit | what ran |
 |---|---|---|
-| S4 | @REL@ | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
-| O5 | @REL@ | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels among them |
+| S4 | 128f222 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
+| O5 | 128f222 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels among them |
 | R2 | 66c0ab0 | `make signoff SIGNOFF_ARGS=--record`, which wrote the figures that S4 compares |
 | O6 | 93f9667, 410d4b9 | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets` and `make santiam_fec-forecast-trace` on route-15 |
 
@@ -70,7 +70,7 @@ trace. Route-15 is a row of the run table in `runs/README.rst`.
 
 ## Release 1.2
 
-Release 1.2 is commit @REL@. Its layouts are those of route-15, built by
+Release 1.2 is commit 128f222. Its layouts are those of route-15, built by
 `make flow` from committed files at 93f9667 and unchanged since; `make
 signoff SIGNOFF_ARGS=--record` (R2), `make signoff SIGNOFF_ARGS=--release`
 (S4) and `make handoff` ran on them, and `runs/release_1_2.rst` keeps the
