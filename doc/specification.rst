@@ -988,10 +988,11 @@ The target is met by repair where the coupling lands. The flow's ECO extracts th
 layout with every pair, repairs setup with the couplings doubled and hold with them
 removed, routes the changes and extracts again, in rounds. The partition's repairs may
 change any cell. The top's stay on the failing paths, size cells, swap their threshold
-flavor and add delay cells for hold, also in its congested squares. Hold repair never
-resizes a cell there, since that had turned port and slew buffers into delay cells. ``make
-fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold every endpoint to
-the target, and ``make signoff`` runs them. On the final layouts (route-15):
+flavor and add delay cells for hold, also in its congested squares. At the top, hold
+repair never resizes a cell, since that had turned port and slew buffers into delay
+cells. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold
+every endpoint to the target, and ``make signoff`` runs them. On the final layouts
+(route-15):
 
 .. list-table::
    :header-rows: 1
