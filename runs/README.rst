@@ -357,6 +357,28 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,320
      - `Crosstalk timing`_
+   * - route-15
+     - 128f222
+     - fec_lane
+     - GDS, whole sign-off run
+     - +78.6
+     - 0
+     - +11.8
+     - 2 tracks
+     - 0
+     - 4,929 (cells)
+     - `Release 1.2`_
+   * - route-15
+     - 128f222
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +46.6
+     - 0
+     - +11.0
+     - 5,248 tracks, 0 edges short
+     - 0
+     - 81,320
+     - `Release 1.2`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -367,6 +389,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Budgets by port group: port_budgets.rst
 .. _Release 1.1: release_1_1.rst
 .. _Crosstalk timing: crosstalk.rst
+.. _Release 1.2: release_1_2.rst
 
 Testbench records
 -----------------
