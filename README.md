@@ -58,7 +58,7 @@ in `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
 | S4 | 128f222 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
 | O5 | 128f222 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels among them |
 | R2 | 66c0ab0 | `make signoff SIGNOFF_ARGS=--record`, which wrote the figures that S4 compares |
-| O6 | 93f9667, 410d4b9 | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets` and `make santiam_fec-forecast-trace` on route-15 |
+| O6 | 448daff, 66c0ab0, 93f9667 | `make fec_lane-port-slack` at 448daff (whose partition route-15 keeps), `make santiam_fec-skew-offsets` at 66c0ab0 and `make santiam_fec-forecast-trace` at 93f9667, on route-15 |
 
 The router's crosstalk forecast is reported beside the crosstalk target and
 is not part of it. It nearly meets at the partition (+0.5 ps setup, +7.3 ps
@@ -178,9 +178,9 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 12 min (11 min 43 s) on a clean clone at commit e3f2b74, on a
+CI took 12 min (11 min 54 s) on a clean clone at commit f349071, on a
 machine of 15 cores and 47 GB; later commits change this README only. The
-top's mutant draw, at 10 jobs, is the longest line, and at e3f2b74 it left
+top's mutant draw, at 10 jobs, is the longest line, and at f349071 it left
 the five survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
