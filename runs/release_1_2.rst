@@ -5,8 +5,9 @@ Release 1.2 is built from the layouts of route-15, the first that meet the
 specification's crosstalk target on both levels. Both levels were taken to GDS by ``make
 flow`` at commit 93f9667, and no layout changes after it. Later commits touch the clock
 tree check's report (a mean arrival line), documents, run records and
-``runs/signoff.csv``. The run record "Crosstalk timing" gives the runs that led to
-route-15.
+``runs/signoff.csv``. ``make flow`` on a clean clone of f349071, in another folder,
+rebuilt the final DEF of both levels byte for byte. The run record "Crosstalk timing"
+gives the runs that led to route-15.
 
 Runs
 ----
@@ -93,6 +94,7 @@ Against release 1.1
      - 10.14 mW, 401.8 mW
      - 10.21 mW, 402.7 mW
 
-Not run for the release: a ``make signoff`` from an empty build folder (the stages were
-reused by content), and the sign-off of the views that ``make handoff`` writes, which are
-build results of the same layouts.
+Not run for the release: a whole ``make signoff`` from an empty build folder (the stages
+were reused by content, and only ``make flow`` was repeated from a clean clone), and the
+sign-off of the views that ``make handoff`` writes, which are build results of the same
+layouts.

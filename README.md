@@ -71,7 +71,8 @@ trace. Route-15 is a row of the run table in `runs/README.rst`.
 ## Release 1.2
 
 Release 1.2 is commit 128f222. Its layouts are those of route-15, built by
-`make flow` from committed files at 93f9667 and unchanged since; `make
+`make flow` from committed files at 93f9667 and unchanged since (a `make
+flow` on a clean clone of f349071 rebuilt both final DEFs byte for byte); `make
 signoff SIGNOFF_ARGS=--record` (R2), `make signoff SIGNOFF_ARGS=--release`
 (S4) and `make handoff` ran on them, and `runs/release_1_2.rst` keeps the
 record. The hand-off views are build results in `build/handoff/`: GDS,
