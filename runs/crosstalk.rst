@@ -29,8 +29,8 @@ threshold, and the top's setup with the couplings doubled read -138.7 ps then ag
 First measurement
 -----------------
 
-We ran both checks, as committed in 2b0c630, on the final layouts of route-14 (the top's as saved
-before the next build, with the partition's views of release 1.1). Both failed:
+We ran both checks, as committed in 2b0c630, on the final layouts of route-14 (the top's
+as saved before the next build, with the partition's views of release 1.1). Both failed:
 
 .. code-block:: none
 
