@@ -164,9 +164,9 @@ santiam_fec-check-flat-timing:
 
 # CROSSTALK
 # Each level on its own final layout, in both modes: setup at SS with every coupling between
-# nets doubled, and hold at SS and FF with every one removed, at every endpoint. The layout
-# is extracted again with the couplings of every pair of nets, by the hook that the tool
-# folder names, and the router's crosstalk forecast is reported beside it.
+# nets doubled, hold at SS and FF with every one removed, and the three under the router's
+# crosstalk forecast, at every endpoint. The layout is extracted again with the couplings of
+# every pair of nets, by the hook that the tool folder names.
 crosstalk_run = $(call check_run,$(1),crosstalk,$(call layout_env,$(1)) MODE=$(2) DATABASE=$(call final_db,$(1)) \
   SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc COUPLING_SPEF=$(BUILD)/$(1)/crosstalk.spef \
   FORECAST_HOOK=$(PROJECT_DIR)/$(CROSSTALK_FORECAST) \

@@ -156,8 +156,10 @@ measure removed
 paths_report removed hold_SS $paths
 paths_report removed hold_FF $paths
 
-# The router's crosstalk forecast is reported beside the target and not judged. The hook
-# times it on the extracted couplings through measure, as the label forecast.
+# The router's crosstalk forecast on the extracted couplings, which weighs each neighbour by
+# its timing window and the victim's own edge. The hook times it through measure, as the
+# label forecast, after a control run without its crosstalk terms that must agree with the
+# extracted timing.
 read_spef $spef
 if {[catch {source $::env(FORECAST_HOOK)} message]} {
   cannot_run "forecast: $message"
@@ -166,13 +168,14 @@ if {![dict exists $results forecast]} {
   cannot_run "the forecast gave no timing"
 }
 paths_report forecast setup_SS $paths
+paths_report forecast hold_SS $paths
 paths_report forecast hold_FF $paths
 close $paths
 
 # REPORT
-# Setup at SS with the couplings doubled, and hold at SS and FF with them removed, must meet
-# at every endpoint.
-set judged {doubled setup_SS removed hold_SS removed hold_FF}
+# Setup at SS with the couplings doubled, hold at SS and FF with them removed, and all three
+# under the forecast must meet at every endpoint.
+set judged {doubled setup_SS removed hold_SS removed hold_FF forecast setup_SS forecast hold_SS forecast hold_FF}
 result [format "%-9s %-10s %11s %15s  %s" check timing worst endpoints "worst endpoint"]
 foreach {label checks} {extracted {setup_SS hold_SS hold_FF} doubled setup_SS removed {hold_SS hold_FF}
     forecast {setup_SS hold_SS hold_FF}} {
@@ -188,15 +191,9 @@ foreach {label check} $judged {
   incr misses [expr {!$pass}]
   set groups [lsort -integer -decreasing -stride 2 -index 1 [dict get $values groups]]
   set shown [lmap {group count} [lrange $groups 0 15] {format "%s %d" $group $count}]
-  result [format "%s %s %s, couplings %s: %s%s" $block_name $mode $check $label [expr {$pass ? "pass" : "FAIL"}] \
+  set estimate [expr {$label eq "forecast" ? "forecast" : "couplings $label"}]
+  result [format "%s %s %s, %s: %s%s" $block_name $mode $check $estimate [expr {$pass ? "pass" : "FAIL"}] \
     [expr {[llength $shown] ? " ([join $shown {, }])" : ""}]]
-}
-foreach {label check} {forecast setup_SS forecast hold_SS forecast hold_FF} {
-  set groups [lsort -integer -decreasing -stride 2 -index 1 [dict get $results $label $check groups]]
-  if {[llength $groups]} {
-    set shown [lmap {group count} [lrange $groups 0 15] {format "%s %d" $group $count}]
-    result "$block_name $mode $check, $label (not judged): [join $shown {, }]"
-  }
 }
 result "paths: $::env(PATHS_REPORT)"
 result [expr {$misses ? "FAIL" : "PASS"}]
