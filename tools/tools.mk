@@ -77,3 +77,21 @@ santiam_fec-forecast-trace:
 	cat $(BUILD)/santiam_fec/reports/forecast_trace.rpt
 
 .PHONY: santiam_fec-forecast-trace
+
+# FORECAST PARTS
+# A measurement, not a check: the router's crosstalk forecast on a level's final layout in
+# both modes, timed again with one of its parts changed at a time (couplings removed from the
+# extraction, crosstalk terms off, coupling factor 1, virtual clocks not followed, the layout
+# parts off, holds through copies of blocks off, fitted terms on, no slew at the lane inputs).
+forecast_parts_run = $(call run_logged,$(1),forecast_parts_$(2),$(call layout_env,$(1)) MODE=$(2) \
+  SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc COUPLING_SPEF=$(BUILD)/$(1)/forecast_parts.spef \
+  REPORT=$(BUILD)/$(1)/reports/forecast_parts_$(2).rpt $(route) tools/forecast_parts.tcl)
+
+fec_lane-forecast-parts santiam_fec-forecast-parts: %-forecast-parts:
+	@mkdir -p $(BUILD)/$*/reports
+	@rm -f $(BUILD)/$*/forecast_parts.spef
+	$(call forecast_parts_run,$*,func)
+	$(call forecast_parts_run,$*,shift)
+	cat $(BUILD)/$*/reports/forecast_parts_func.rpt $(BUILD)/$*/reports/forecast_parts_shift.rpt
+
+.PHONY: fec_lane-forecast-parts santiam_fec-forecast-parts
