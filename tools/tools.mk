@@ -51,6 +51,7 @@ fec_lane_ROUTER_SETTINGS =
 # the router's crosstalk forecast.
 CROSSTALK_EXTRACT := tools/crosstalk_extract.tcl
 CROSSTALK_FORECAST := tools/crosstalk_forecast.tcl
+CROSSTALK_AIM := tools/crosstalk_aim.tcl
 
 # COUPLING
 # A measurement, not a check: the coupling of the top's wires between its registers and the
