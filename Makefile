@@ -17,18 +17,22 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# RVT and LVT only. LVT gives the decoder's deep logic its speed, and leaving SLVT out keeps
-# it far below its share of 25% of cells.
+# RVT and LVT for synthesis and every layout step. LVT gives the decoder's deep logic its
+# speed. The top's ECO may also swap cells of its failing paths to SLVT, which every other
+# step of the top keeps out, so SLVT stays far below its share of 25% of cells.
 VT_FLAVORS := R L
+TOP_VT_FLAVORS := R L SL
 
-liberty = $(foreach vt,$(VT_FLAVORS), \
+liberty_of = $(foreach vt,$(2), \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+liberty = $(call liberty_of,$(1),$(VT_FLAVORS))
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
-CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_lefs_of = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LEFS := $(call cell_lefs_of,$(VT_FLAVORS))
 
 # The SRAMs have one typical view, which serves every corner.
 SRAMS := fakeregfile_128x64 fakeram7_128x64
@@ -48,6 +52,7 @@ fec_lane_RTL := $(FEC_LANE_RTL)
 fec_lane_BLACKBOX :=
 fec_lane_LIBS_SS := $(call liberty,SS)
 fec_lane_LIBS_FF := $(call liberty,FF)
+fec_lane_CELL_LEFS := $(CELL_LEFS)
 fec_lane_MACRO_LEFS :=
 fec_lane_UNITS := lane_framer lane_elastic_buffer lane_clamp chase_decoder decision_buffer
 
@@ -55,8 +60,9 @@ ABSTRACT_DIR := $(BUILD)/fec_lane/abstract
 
 santiam_fec_RTL := $(SANTIAM_FEC_RTL)
 santiam_fec_BLACKBOX := fec_lane
-santiam_fec_LIBS_SS := $(call liberty,SS) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_SS.lib
-santiam_fec_LIBS_FF := $(call liberty,FF) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_FF.lib
+santiam_fec_LIBS_SS := $(call liberty_of,SS,$(TOP_VT_FLAVORS)) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_SS.lib
+santiam_fec_LIBS_FF := $(call liberty_of,FF,$(TOP_VT_FLAVORS)) $(SRAM_LIBS) $(ABSTRACT_DIR)/fec_lane_FF.lib
+santiam_fec_CELL_LEFS := $(call cell_lefs_of,$(TOP_VT_FLAVORS))
 santiam_fec_MACRO_LEFS := $(SRAM_LEFS) $(ABSTRACT_DIR)/fec_lane.lef
 santiam_fec_SYNTH_LIBS := $(call liberty,SS) $(SRAM_LIBS)
 santiam_fec_VIEWS := $(ABSTRACT_DIR)/fec_lane.lef $(ABSTRACT_DIR)/fec_lane_SS.lib $(ABSTRACT_DIR)/fec_lane_FF.lib \
@@ -79,10 +85,11 @@ endef
 
 # The environment of every layout step of block $(1).
 layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
-  THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+  THREADS=$(THREADS) TECH_LEF='$(TECH_LEF)' CELL_LEFS='$($(1)_CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
   LIBERTY='$($(1)_LIBS_SS)' LIBERTY_FF='$($(1)_LIBS_FF)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
   SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc \
-  ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))' COUPLING_EXTRACT=$(PROJECT_DIR)/$(CROSSTALK_EXTRACT)
+  ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))' COUPLING_EXTRACT=$(PROJECT_DIR)/$(CROSSTALK_EXTRACT) \
+  CROSSTALK_AIM=$(PROJECT_DIR)/$(CROSSTALK_AIM)
 
 # Runs a step with its log and wall time.
 define run_logged
@@ -148,7 +155,7 @@ $(call stage_rules,$(1),6_detail_place,flow/common/detail_place.tcl,$(BUILD)/$(1
 $(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.odb,flow/$(1)/clock.tcl)
 $(call stage_rules,$(1),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(1)/7_cts.odb)
 $(call stage_rules,$(1),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(1)/8_global_route.odb)
-$(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb,$(CROSSTALK_EXTRACT))
+$(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb,$(CROSSTALK_EXTRACT) $(CROSSTALK_AIM))
 $(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/10_eco.odb)
 
 # A shell line with the environment of the layout steps, for running a script by hand.
@@ -160,7 +167,7 @@ $(1)-place: $(BUILD)/$(1)/6_detail_place.odb $(BUILD)/$(1)/6_detail_place.png
 # The picture is drawn by OpenROAD from the DEF, since the database is the router's own.
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb flow/common/image.tcl
 	$$(call run_logged,$(1),$$*_image,QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/$$*.def IMAGE=$$@ \
-	  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
+	  TECH_LEF='$(TECH_LEF)' CELL_LEFS='$($(1)_CELL_LEFS)' MACRO_LEFS='$($(1)_MACRO_LEFS)' \
 	  openroad -no_init -no_splash -exit flow/common/image.tcl)
 
 # Holds a stage to the constraints in both modes: no unconstrained endpoint, no constraint that
@@ -179,14 +186,18 @@ $(eval $(call block_rules,santiam_fec))
 # The routed DEF is streamed out by KLayout with the cells' own layouts merged in. The
 # SRAMs have no layout in the kit and stay empty cells; the partition's is its own GDS.
 KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-fec_lane_GDS := $(CELL_GDS)
-santiam_fec_GDS := $(CELL_GDS) $(BUILD)/fec_lane/final.gds
+cell_gds_of = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+fec_lane_GDS := $(call cell_gds_of,$(VT_FLAVORS))
+santiam_fec_GDS := $(call cell_gds_of,$(TOP_VT_FLAVORS)) $(BUILD)/fec_lane/final.gds
 
-$(BUILD)/%/klayout.lyt:
+# The technology file is written again when its list of LEFs changes.
+$(BUILD)/%/klayout.stamp: FORCE
+	$(call stamp,$@,$(TECH_LEF) $($*_CELL_LEFS) $($*_MACRO_LEFS),$(KLAYOUT_TEMPLATE))
+
+$(BUILD)/%/klayout.lyt: $(BUILD)/%/klayout.stamp
 	mkdir -p $(dir $@)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --reference-dir $(dir $@)
+	  --lef-files $(TECH_LEF) $($*_CELL_LEFS) $($*_MACRO_LEFS) --reference-dir $(dir $@)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt flow/common/gds_merge.py $$($$*_GDS)
 	$(call run_logged,$*,gds,klayout -zz -r flow/common/gds_merge.py -rd tech=$(BUILD)/$*/klayout.lyt \
@@ -304,13 +315,44 @@ ci-equiv: $(BUILD)/fec_lane/5_global_place.odb flow/common/equivalence_netlist.t
 	  tools/fec_lane.equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	$(call run_logged,fec_lane,equivalence,cd $(EQUIV_DIR) && $(equivalence) job.yaml)
 
+# EQUIVALENCE OF THE FINAL NETLISTS
+# Each level's final netlist, as the final stage wrote it, against its RTL. The top keeps
+# the partition as a black box, so its eight instances and the SRAMs are compared at their
+# pins. The partition's job is the one that CI runs on its placed netlist.
+BUILD_REAL := $(shell mkdir -p $(BUILD) && readlink -f $(BUILD))
+
+# Every library that a level's final netlist may use: the top's ECO swaps to SLVT.
+fec_lane_EQUIV_LIBS := $(fec_lane_LIBS_SS)
+santiam_fec_EQUIV_LIBS := $(call liberty_of,SS,$(TOP_VT_FLAVORS)) $(SRAM_LIBS)
+
+define final_equivalence_rules
+$(1)_FINAL_EQUIV_DIR := $(BUILD_REAL)/$(1)/equivalence_final
+
+$(1)-equivalence: $(BUILD)/$(1)/final.v flow/common/equivalence_netlist.tcl tools/$(1).equivalence.yaml
+	rm -rf $$($(1)_FINAL_EQUIV_DIR)
+	mkdir -p $$($(1)_FINAL_EQUIV_DIR)/reference $$($(1)_FINAL_EQUIV_DIR)/netlist
+	cp -r $(BUILD)/$(1)/synth/stages $$($(1)_FINAL_EQUIV_DIR)/stages
+	$$(call run_logged,$(1),equivalence_final_netlist,$$(call layout_env,$(1)) NETLIST_IN=$(BUILD)/$(1)/final.v \
+	  NETLIST_OUT=$$($(1)_FINAL_EQUIV_DIR)/netlist/$(1).v $$(route) flow/common/equivalence_netlist.tcl)
+	$$(call run_logged,$(1),equivalence_final_reference,$$(equivalence_reference) --top $(1) \
+	  $$(addprefix --blackbox ,$$($(1)_BLACKBOX)) $$(foreach lib,$$($(1)_EQUIV_LIBS),--lib $$(lib)) --remove-port scan_out \
+	  --findings $$($(1)_FINAL_EQUIV_DIR)/reference/findings.txt -o $$($(1)_FINAL_EQUIV_DIR)/reference/$(1).v \
+	  $$(addprefix $(PROJECT_DIR)/,$$($(1)_RTL)))
+	sed -e "s|@LIBERTY@|$$(call yaml_list,$$($(1)_EQUIV_LIBS))|" \
+	  tools/$(1).equivalence.yaml > $$($(1)_FINAL_EQUIV_DIR)/job.yaml
+	$$(call run_logged,$(1),equivalence_final,cd $$($(1)_FINAL_EQUIV_DIR) && $$(equivalence) job.yaml)
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call final_equivalence_rules,$(block))))
+.PHONY: $(foreach block,$(BLOCKS),$(block)-equivalence)
+
 # README PICTURE
 # The small layout picture that the README shows, at 0.5 um a pixel. A row of cells is a
 # pixel tall only at 0.25 um a pixel, so the cells are drawn there and scaled down, and the
 # wires, drawn at 0.5 um a pixel, are laid over them at half strength.
 README_IMAGE := $(BUILD)/santiam_fec/readme_image
 readme_image = QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/santiam_fec/final.def TECH_LEF='$(TECH_LEF)' \
-  CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' $(1) \
+  CELL_LEFS='$(santiam_fec_CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' $(1) \
   openroad -no_init -no_splash -exit flow/common/image.tcl
 
 doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl
@@ -324,7 +366,7 @@ doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl
 
 # LEVELS
 # Both levels to GDS, the partition first, since the top places it from its views.
-flow: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds) fec_lane-abstract
+flow: $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds $(block)-equivalence) fec_lane-abstract
 
 # SIGN-OFF
 # Every level from this checkout to GDS, then the sign-off command on each level and the

@@ -1,7 +1,23 @@
 set fast_corner 1
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-load_stage 9_detail_route
+source $::env(CROSSTALK_AIM)
+set hold_at_loads $eco_hold_at_loads
+set hold_scenes {FF SS}
+if {$eco_forecast} {
+  read_db $flow_dir/9_detail_route.odb
+  set_mode func
+  read_constraints
+
+  # Shift mode is timed beside the functional one, in scenes of its own, because the
+  # router's crosstalk forecast asks more hold at the partitions' lane bus pins in that mode.
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  define_scene SS_shift -mode shift -liberty $::env(LIBERTY)
+  define_scene FF_shift -mode shift -liberty $::env(LIBERTY_FF)
+  lappend hold_scenes FF_shift SS_shift
+} else {
+  load_stage 9_detail_route
+}
 
 set block [ord::get_db_block]
 set reports $flow_dir/reports
@@ -25,11 +41,34 @@ proc extract_coupled {name} {
 }
 
 proc coupled_figures {} {
-  read_spef -coupling_reduction_factor 2 $::spef
+  timing_view doubled
   set setup [eco_figures]
-  read_spef -coupling_reduction_factor 0 $::spef
+  timing_view removed
   set hold [eco_figures]
   dict merge $hold [dict filter $setup key setup_*]
+}
+
+# The router's crosstalk forecast on the same extraction, which weighs each neighbour by
+# whether its timing window meets the victim's and by the victim's own edge.
+proc forecast_figures {} {
+  timing_view forecast
+  set figures [eco_figures]
+  timing_view extracted
+  return $figures
+}
+
+proc timing_view {name} {
+  forecast_off
+  switch $name {
+    extracted { read_spef $::spef }
+    doubled { read_spef -coupling_reduction_factor 2 $::spef }
+    removed { read_spef -coupling_reduction_factor 0 $::spef }
+    forecast {
+      read_spef $::spef
+      forecast_on
+    }
+    plain {}
+  }
 }
 
 proc violators {check corner} {
@@ -40,10 +79,20 @@ proc violators {check corner} {
 # Setup at SS, hold at both corners and the electrical limits at SS, in ps and pin counts.
 proc eco_figures {} {
   set figures {}
-  foreach {corner side key} {SS max setup_ss FF min hold_ff SS min hold_ss} {
+  foreach {corner side key} {SS max setup_ss FF min hold_ff SS min hold_ss FF_shift min hold_ff_shift
+      SS_shift min hold_ss_shift} {
+    if {$corner ni $::hold_scenes && $corner ne "SS"} {
+      dict set figures ${key}_wns 1e6
+      dict set figures ${key}_tns 0.0
+      continue
+    }
     set scene [sta::find_scene $corner]
     dict set figures ${key}_wns [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
     dict set figures ${key}_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+  }
+  set worst [find_timing_paths -path_delay max -corner SS -group_path_count 1 -sort_by_slack]
+  if {[llength $worst]} {
+    dict set figures setup_ss_endpoint [get_full_name [get_property [lindex $worst 0] endpoint]]
   }
   dict set figures slew_ss [violators -max_slew SS]
   dict set figures capacitance_ss [violators -max_capacitance SS]
@@ -52,8 +101,18 @@ proc eco_figures {} {
 }
 
 proc timing_failing {figures} {
-  expr {[dict get $figures setup_ss_wns] < $::eco_setup_margin || [dict get $figures hold_ff_wns] < $::hold_margin
-    || [dict get $figures hold_ss_wns] < $::hold_margin}
+  set failing [expr {[dict get $figures setup_ss_wns] < $::eco_setup_margin}]
+  foreach key {hold_ff hold_ss hold_ff_shift hold_ss_shift} {
+    if {[dict get $figures ${key}_wns] < $::hold_margin} {
+      set failing 1
+    }
+  }
+  return $failing
+}
+
+# Setup and hold under every estimate that the ECO repairs on.
+proc coupled_failing {} {
+  expr {[timing_failing $::coupled] || ($::eco_forecast && [timing_failing $::forecast])}
 }
 
 proc still_failing {figures} {
@@ -68,6 +127,11 @@ puts "eco before: $before"
 extract_coupled 10_eco_coupled_before
 set coupled_before [coupled_figures]
 puts "eco before, coupled: $coupled_before"
+set forecast_before {}
+if {$eco_forecast} {
+  set forecast_before [forecast_figures]
+  puts "eco before, forecast: $forecast_before"
+}
 
 # REPAIR SCOPE
 # A repair on the routed layout changes only the nets and cells of what fails. Every other
@@ -238,6 +302,22 @@ proc path_scope {delay corner slack} {
   }
 }
 
+# The data paths from input ports and to output ports under the slack.
+proc port_path_scope {slack} {
+  foreach ports [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    foreach path_end [find_timing_paths {*}$ports -path_delay max -corner SS -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $slack] {
+      foreach pin [[$path_end path] pins] {
+        add_pin_net [get_full_name $pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && ![in_congestion [get_full_name $cell]]} {
+          dict set ::scope_insts [get_full_name $cell] 1
+        }
+      }
+    }
+  }
+}
+
 # A cell that changed only its threshold flavor keeps its layout, so its wires stay.
 proc layout_name {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
@@ -284,6 +364,86 @@ proc violation_nets {report} {
   list [lsort -unique $nets] $others
 }
 
+# DRIVERS FOR THEIR LOAD
+# Setup repair sizes for the period's price in area, and under the crosstalk forecast it
+# left buffers of size 2 and 3 driving 11 to 18 fF of bus wire, where a buffer of size 8
+# gained 108 ps on one path. On the worst path of each endpoint under the margin, every
+# buffer, inverter and scan flip-flop is therefore given at least the size that its load
+# calls for, in the low threshold flavor.
+set driver_sizes {
+  BUF {6 4 10 6f 16 8 25 12f}
+  INV {6 4 10 6 16 8 25 11}
+  SDFH {4 2 8 3 12 4}
+}
+# A port's delay counts from a reference register that the constraints choose when they are
+# read, and sign-off, reading them on the final layout, chose one whose clock came 20 ps
+# later. Paths from and to ports are therefore sized with a wider margin.
+set port_margin 30                      ;# ps
+proc size_drivers {margin} {
+  set resized 0
+  set seen {}
+  set path_ends [find_timing_paths -path_delay max -corner SS -group_path_count 300 -endpoint_path_count 1 \
+    -sort_by_slack -slack_max $margin]
+  foreach ports [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    lappend path_ends {*}[find_timing_paths {*}$ports -path_delay max -corner SS -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack -slack_max [expr {$margin + $::port_margin}]]
+  }
+  foreach path_end $path_ends {
+    set endpoint [get_property $path_end endpoint]
+    with_output_to_variable text {
+      report_checks -path_delay max -corner SS -to $endpoint -fields {cap slew} -digits 2
+    }
+    foreach {match load inst master} [regexp -all -inline -line \
+        {^\s+([\d.]+)\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)$} $text] {
+      if {[dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      if {![regexp {^(BUF|INV|SDFH)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast flavor]} continue
+      set wanted ""
+      foreach {least target} [dict get $::driver_sizes $kind] {
+        if {$load >= $least} {
+          set wanted $target
+        }
+      }
+      if {$wanted eq "" || [string trimright $wanted f] <= $size} continue
+      replace_cell $inst ${kind}x${wanted}_ASAP7_75t_L
+      incr resized
+    }
+  }
+  puts "eco: $resized drivers sized for their load"
+}
+
+# DELAY CELLS ON LONG WIRES
+# Earlier hold repair turned port buffers and repeaters of the lane buses into delay cells
+# that drive long wires, and crosstalk brings such a cell's slow edge forward by up to half
+# its delay. Every delay cell whose loads spread over more than the span of a moved delay
+# cell becomes a buffer again, and hold repair then puts its delay next to the loads.
+set long_wire_buffer BUFx4_ASAP7_75t_R
+proc delay_cells_off_long_wires {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set swapped 0
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::hold_cells [[$inst getMaster] getName]] < 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      foreach other [concat [$net getITerms] [$net getBTerms]] {
+        set box [$other getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= $::hold_load_span * $dbu} continue
+    replace_cell [$inst getName] $::long_wire_buffer
+    incr swapped
+  }
+  puts "eco: $swapped delay cells on long wires made buffers"
+}
+
 # ROUNDS
 # Each round repairs what fails, places and routes the changes, and extracts again. The
 # limits are repaired on the flow's own extraction, as sign-off reads them, and setup and
@@ -300,10 +460,11 @@ set rerouted 0
 set signal_violations 0
 set other_violations 0
 set coupled $coupled_before
+set forecast $forecast_before
 set plain $before
 set plain_spef $flow_dir/10_eco_before.spef
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {![still_failing $plain] && ($eco_timing_view ne "coupled" || ![timing_failing $coupled])} break
+  if {![still_failing $plain] && ($eco_timing_view ne "coupled" || ![coupled_failing])} break
   incr rounds_run
 
   # Every cell's master and place and every signal pin's net, to find what the repairs change.
@@ -318,6 +479,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         dict set pin_nets_before $name/[[$iterm getMTerm] getName] [$net getName]
       }
     }
+  }
+
+  if {$round == 1 && $eco_hold_at_loads} {
+    delay_cells_off_long_wires
   }
 
   set_global_routing_layer_adjustment M2 $route_adjustment_m2
@@ -343,57 +508,88 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set congestion_kept 1
   set left_limits [dict size $left]
 
-  # Setup at SS with the couplings doubled, then hold at both corners with them removed. Hold
-  # repair keeps the setup that it sees there, and a setup miss that it leaves with the
-  # couplings doubled is the next round's.
+  # Setup at SS with the couplings doubled, then hold at both corners with them removed, then
+  # both again under the forecast. Hold repair keeps the setup that it sees there, and a
+  # setup miss that it leaves is the next round's.
+  set views {plain plain}
   if {$eco_timing_view eq "coupled"} {
-    read_spef -coupling_reduction_factor 2 $spef
+    set views {doubled removed}
+    if {$eco_forecast} {
+      lappend views forecast forecast
+    }
   }
-  if {$eco_repair_scope eq "paths"} {
-    set congestion_kept [expr {!$eco_timing_in_congestion}]
-    set scope_nets {}
-    set scope_insts {}
-    path_scope max SS $eco_setup_margin
-    confine $scope_nets $scope_insts
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
-    release
-
-    # A change of threshold flavor keeps a cell's layout and wires, so it may also be made
-    # in the congestion, where the paths through the corner region keep their slowest cells.
-    if {$eco_flavor_swaps} {
-      set congestion_kept 0
+  foreach {setup_view hold_view} $views {
+    timing_view $setup_view
+    if {$eco_repair_scope eq "paths"} {
+      set congestion_kept [expr {!$eco_timing_in_congestion}]
       set scope_nets {}
       set scope_insts {}
       path_scope max SS $eco_setup_margin
       confine $scope_nets $scope_insts
-      repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+      repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
       release
-      set congestion_kept [expr {!$eco_timing_in_congestion}]
-    }
+      if {$eco_size_drivers} {
+        size_drivers $eco_setup_margin
 
-    if {$eco_timing_view eq "coupled"} {
-      read_spef -coupling_reduction_factor 0 $spef
+        # Port paths are repaired to the wider margin too, with buffers, since a long wire
+        # from a port can be cut where no driver is small.
+        set scope_nets {}
+        set scope_insts {}
+        port_path_scope [expr {$eco_setup_margin + $port_margin}]
+        if {[dict size $scope_nets]} {
+          confine $scope_nets $scope_insts
+          repair_timing -setup -setup_margin [expr {$eco_setup_margin + $port_margin}]
+          release
+        }
+      }
+
+      # A change of threshold flavor keeps a cell's layout and wires, so it may also be made
+      # in the congestion, where the paths through the corner region keep their slowest cells.
+      if {$eco_flavor_swaps} {
+        set congestion_kept 0
+        set scope_nets {}
+        set scope_insts {}
+        path_scope max SS $eco_setup_margin
+        confine $scope_nets $scope_insts
+        if {$eco_slvt_swaps} {
+          unset_dont_use $slvt_cells
+          set_dont_use [lsearch -all -inline -not -exact $dont_use_cells $slvt_cells]
+        }
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+        if {$eco_slvt_swaps} {
+          set_dont_use $slvt_cells
+        }
+        release
+        set congestion_kept [expr {!$eco_timing_in_congestion}]
+      }
+
+      timing_view $hold_view
+      set scope_nets {}
+      set scope_insts {}
+      foreach scene $hold_scenes {
+        path_scope min $scene $hold_margin
+      }
+      confine $scope_nets [expr {$eco_hold_resize ? $scope_insts : {}}]
+      repair_hold -hold_margin $hold_margin
+      release
+      set congestion_kept 1
+    } else {
+      fence_congestion
+      repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
+      if {$eco_size_drivers} {
+        release
+        size_drivers $eco_setup_margin
+        fence_congestion
+      }
+      timing_view $hold_view
+      if {!$eco_hold_resize} {
+        hold_cells_only
+      }
+      repair_hold -hold_margin $hold_margin
+      release
     }
-    set scope_nets {}
-    set scope_insts {}
-    path_scope min FF $hold_margin
-    path_scope min SS $hold_margin
-    confine $scope_nets [expr {$eco_hold_resize ? $scope_insts : {}}]
-    repair_hold -hold_margin $hold_margin
-    release
-    set congestion_kept 1
-  } else {
-    fence_congestion
-    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_options
-    if {$eco_timing_view eq "coupled"} {
-      read_spef -coupling_reduction_factor 0 $spef
-    }
-    if {!$eco_hold_resize} {
-      hold_cells_only
-    }
-    repair_hold -hold_margin $hold_margin
-    release
   }
+  timing_view [lindex $views 1]
   set left_paths [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 
   # CHANGES
@@ -511,6 +707,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_coupled 10_eco_coupled_round$round
   set coupled [coupled_figures]
   puts "eco round $round, coupled: $coupled"
+  if {$eco_forecast} {
+    set forecast [forecast_figures]
+    puts "eco round $round, forecast: $forecast"
+  }
   if {![dict size $touched_nets]} break
 }
 
@@ -523,14 +723,22 @@ puts "eco after: $after"
 extract_coupled 10_eco_coupled
 set coupled_after [coupled_figures]
 puts "eco after, coupled: $coupled_after"
+set forecast_after {}
+if {$eco_forecast} {
+  set forecast_after [forecast_figures]
+  puts "eco after, forecast: $forecast_after"
+  forecast_off
+}
 read_spef $flow_dir/10_eco.spef
 
 # REPORT
 set report [open $reports/10_eco.rpt w]
 puts $report "ECO on 9_detail_route of $block_name, setup margin $eco_setup_margin ps, hold margin $hold_margin ps, slew margin $eco_slew_margin %"
 puts $report "coupled: every coupling between nets doubled for setup and removed for hold"
+puts $report "forecast: the router's crosstalk forecast on the extraction with every coupling"
 puts $report ""
-puts $report [format "%-28s %12s %12s %12s %12s" figure before after "coupled before" "coupled after"]
+puts $report [format "%-30s %10s %10s %10s %10s %10s %10s" figure before after "coupled" "coupled" "forecast" "forecast"]
+puts $report [format "%-30s %10s %10s %10s %10s %10s %10s" "" "" "" before after before after]
 foreach {key label} {
   setup_ss_wns "setup WNS at SS (ps)"
   setup_ss_tns "setup TNS at SS (ps)"
@@ -538,9 +746,15 @@ foreach {key label} {
   hold_ff_tns "hold TNS at FF (ps)"
   hold_ss_wns "hold WNS at SS (ps)"
   hold_ss_tns "hold TNS at SS (ps)"
+  hold_ff_shift_wns "shift hold WNS at FF (ps)"
+  hold_ss_shift_wns "shift hold WNS at SS (ps)"
 } {
-  puts $report [format "%-28s %12.1f %12.1f %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key] \
+  set line [format "%-30s %10.1f %10.1f %10.1f %10.1f" $label [dict get $before $key] [dict get $after $key] \
     [dict get $coupled_before $key] [dict get $coupled_after $key]]
+  if {$eco_forecast} {
+    append line [format " %10.1f %10.1f" [dict get $forecast_before $key] [dict get $forecast_after $key]]
+  }
+  puts $report $line
 }
 foreach {key label} {
   slew_ss "max slew pins at SS"

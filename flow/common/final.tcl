@@ -4,7 +4,16 @@ source $::env(PROJECT_DIR)/flow/common/setup.tcl
 load_stage 10_eco
 
 # FILL
-filler_placement $filler_cells
+# A row takes the implant of the flavor beside it, so every flavor that the ECO has placed
+# brings its own fillers.
+set fillers $filler_cells
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
+    lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+    break
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -84,9 +84,75 @@ proc read_constraints {{sdc ""}} {
 # repairs took them as port buffers and repeaters, and each put 80 to 125 ps on a transport
 # wire to a partition.
 proc repair_hold {args} {
+  set existing {}
+  if {$::hold_at_loads} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set existing [$inst getName] 1
+    }
+  }
   unset_dont_use $::hold_cells
   repair_timing -hold {*}$args
   set_dont_use $::hold_cells
+  if {$::hold_at_loads} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $existing [$inst getName]]} {
+        lappend added $inst
+      }
+    }
+    hold_cells_to_loads $added
+  }
+}
+
+# Repair puts a delay cell beside the driver, where it drives the whole wire with a slow
+# edge, which crosstalk then brings forward by up to half its delay. Where a stage sets
+# hold_at_loads, each new delay cell whose loads lie close together is moved next to them,
+# the last of a chain first, so that the driver keeps the long wire and the delay cells
+# drive short ones.
+set hold_at_loads 0
+set hold_load_span 20.0                 ;# um, largest spread of the loads of a moved cell
+set hold_move_distance 5.0              ;# um
+proc hold_cells_to_loads {cells} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set moved_now 0
+    foreach inst $cells {
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output eq "" || $output eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} continue
+        set box [$load getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      foreach bterm [$output getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {![llength $xs]} continue
+      set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+      if {$span > $::hold_load_span * $dbu} continue
+      set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+      set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      lassign [$inst getLocation] cell_x cell_y
+      if {hypot($x - $cell_x, $y - $cell_y) < $::hold_move_distance * $dbu} continue
+      $inst setLocation [expr {int($x)}] [expr {int($y)}]
+      incr moved_now
+    }
+    incr moved $moved_now
+    if {!$moved_now} break
+  }
+  puts "hold repair: [llength $cells] cells added, $moved moves toward their loads"
 }
 
 proc save_stage {name} {

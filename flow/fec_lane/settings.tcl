@@ -114,6 +114,12 @@ set eco_hold_resize 1
 set eco_timing_in_congestion 0
 set eco_flavor_swaps 0
 set eco_round_limit 4
+# The partition meets the router's crosstalk forecast as routed, and its ECO keeps to the
+# static bound alone.
+set eco_forecast 0
+set eco_size_drivers 0
+set eco_hold_at_loads 0
+set eco_slvt_swaps 0
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

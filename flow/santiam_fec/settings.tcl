@@ -174,7 +174,9 @@ set global_place_options {-keep_resize_below_overflow 0}
 # single BUFx24 that drove all of them at a 1.8 ns slew. The limit leaves the other nets to
 # the slew limit, as before.
 set place_max_fanout 256
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+# SLVT is kept out of every step but the ECO's flavor swaps.
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*} $slvt_cells]
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
@@ -246,6 +248,16 @@ set eco_hold_resize 0
 set eco_timing_in_congestion 1
 set eco_flavor_swaps 1
 set eco_round_limit 12
+# Both repairs run again under the router's crosstalk forecast in each round, on the same
+# extraction, since neither estimate bounds the other on every path. Drivers on the failing
+# paths are sized for their load, and new delay cells stand next to the pins that they
+# delay (the ECO's own notes give the reasons).
+set eco_forecast 1
+set eco_size_drivers 1
+set eco_hold_at_loads 1
+# The flavor swaps on failing paths may go to SLVT. Their paths' last misses were chains of
+# mux cells already in LVT (the run record on the crosstalk forecast).
+set eco_slvt_swaps 1
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
