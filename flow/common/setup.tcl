@@ -78,6 +78,18 @@ proc read_constraints {{sdc ""}} {
   if {$flow_constraints && [info exists ::transport_margin]} {
     hold_transport_budgets
   }
+
+  # The lane buses' routes to the partitions are held to a budget too. Hold repair at the top
+  # had lengthened them to 1 ns at SS, past what the lane period leaves inside the partition
+  # (timing across the hierarchy), since the top alone saw a nanosecond of setup slack there.
+  if {$flow_constraints && [info exists ::lane_route_budget]} {
+    foreach partition [get_cells -filter "ref_name == $::partition_master" *] {
+      set name [get_full_name $partition]
+      if {![regexp {^u_lane(\d+)$} $name -> lane]} continue
+      set_max_delay [expr {$::lane_input_delay + $::lane_route_budget}] -ignore_clock_latency \
+        -from [get_ports lane${lane}_data*] -to [get_pins $name/lane_data*]
+    }
+  }
 }
 
 # The delay cells serve hold repair alone. Left free, buffer_ports and the setup and slew
