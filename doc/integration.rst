@@ -7,9 +7,9 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-15 at commit 93f9667, the final layout of
-both levels in the table of runs. Release 1.1 was signed off on route-14 and release 1.0
-on route-12.
+The layout figures below come from run route-16 at commit 621e69c, the final layout of
+both levels in the table of runs. Release 1.2 was signed off on route-15, release 1.1 on
+route-14 and release 1.0 on route-12.
 
 Outline and placement
 ---------------------
@@ -120,18 +120,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 428.5 / 271.5 ps
-     - 391.1 / 239.6 ps
+     - 422.2 / 264.3 ps
+     - 366.6 / 228.6 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz
-     - 233.4 to 302.8 / 137.5 to 193.7 ps (table below)
+     - 233.9 to 299.3 / 137.8 to 190.8 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 104.8 / 66.3 ps
-     - 99.9 / 63.2 ps
+     - 105.3 / 67.2 ps
+     - 100.4 / 63.9 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -141,12 +141,11 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink at SS is a write register (``u_write_rotator.bank_data[172]``), which is
-scheduled 30 ps late, and at FF a sequencer register (``u_sequencer.decode_buffer[1]``).
-As built, against the late arrival of the top's other registers (417.2 ps at SS), the bank
-clocks are 34.2 ps (``rclk``) and 34.8 ps (``wclk``) early, the payload buffers 44.1 ps
-early and the 1,024 write registers 27.7 ps late. At FF these offsets are between 7.5 and
-24.5 ps, as the skew schedule's section "Measured" gives.
+latest sink at both corners is a write register (``u_write_rotator.bank_data[984]``), which
+is scheduled 30 ps late. As built, against the mean arrival of the top's other registers
+(388.6 ps at SS), the bank clocks are 46.4 ps (``rclk``) and 47.1 ps (``wclk``) early, the
+payload buffers 46.3 ps early and the 1,024 write registers 46.4 ps late. At FF these
+offsets are between 24.6 and 36.3 ps, as the skew schedule's section "Measured" gives.
 
 .. list-table::
    :header-rows: 1
@@ -161,29 +160,29 @@ early and the 1,024 write registers 27.7 ps late. At FF these offsets are betwee
      - 6
      - 7
    * - insertion at SS (ps)
-     - 247.3
-     - 292.1
+     - 246.1
+     - 292.9
      - 250.0
-     - 302.8
-     - 253.5
-     - 295.2
-     - 233.4
-     - 234.4
+     - 299.3
+     - 251.7
+     - 297.5
+     - 233.9
+     - 234.5
    * - insertion at FF (ps)
-     - 153.8
-     - 183.4
-     - 155.0
-     - 193.7
-     - 157.7
-     - 185.8
-     - 137.5
-     - 138.0
+     - 153.0
+     - 184.1
+     - 154.9
+     - 190.8
+     - 156.0
+     - 187.6
+     - 137.8
+     - 138.2
 
-These figures were measured on the final layout of route-15 by the project's clock tree
+These figures were measured on the final layout of route-16 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
 reports the mean arrivals as the functional constraints measure them at each corner. With
-the scheduled offsets taken out, the core clock's skew is 41.9 ps at SS and 55.4 ps at FF,
-and that of ``hclk`` is 2.6 ps at SS and 2.9 ps at FF, against the limit of 100 ps.
+the scheduled offsets taken out, the core clock's skew is 59.9 ps at SS and 55.7 ps at FF,
+and that of ``hclk`` is 2.5 ps at SS and 2.9 ps at FF, against the limit of 100 ps.
 
 Resets
 ------
@@ -302,11 +301,15 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-15 the top keeps at least 181.7 ps of each budget and the partition at least
+On route-16 the top keeps at least 194.7 ps of each budget and the partition at least
 92.2 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
-layouts at once, passes on route-15 with 44.9 ps of setup at SS and 11.1 ps of hold at FF.
+layouts at once, passes on route-16 with 65.9 ps of setup at SS and 11.9 ps of hold at FF.
+The lane buses have no budget in the partition's views beyond their 900 ps outside. The
+top's flow holds each lane route to 850 ps at SS, because hold repair under the crosstalk
+forecast had lengthened them past what the lane period leaves inside the partition, which
+only timing across the hierarchy showed.
 
 Power
 -----
@@ -438,7 +441,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-15 the functional files give these worst slacks, equal for both
+register input. On route-16 the functional files give these worst slacks, equal for both
 sets:
 
 .. list-table::
@@ -451,8 +454,8 @@ sets:
      - +65.9 ps
      - +12.3 ps
    * - ``santiam_fec``
-     - +43.2 ps
-     - +11.1 ps
+     - +81.1 ps
+     - +11.9 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
 the sign-off figures of route-15 (+78.6 and +11.8 ps for ``fec_lane``, +46.6 and +11.0 ps
@@ -474,37 +477,46 @@ Crosstalk
 ---------
 
 The sign-off timing takes every coupling to ground. Both levels are also held to the
-specification's crosstalk target on their final layouts: extracted with the coupling of
-every pair of nets, every endpoint meets setup at SS with every coupling doubled and hold at
-SS and FF with every coupling removed, in both modes, clock nets included. On route-15:
+specification's two crosstalk targets on their final layouts, extracted with the coupling
+of every pair of nets: the static bound (setup at SS with every coupling doubled, hold at
+SS and FF with every coupling removed, clock nets included) and the router's crosstalk
+forecast (setup at SS and hold at SS and FF), in both modes. On route-16:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - setup at SS, doubled
-     - hold at SS, removed
      - hold at FF, removed
+     - setup at SS, forecast
+     - hold at SS, forecast
+     - hold at FF, forecast
    * - ``fec_lane``
      - +9.4 ps
-     - +36.8 ps
      - +11.6 ps
+     - +0.5 ps
+     - +34.4 ps
+     - +7.3 ps
    * - ``santiam_fec``
      - +10.1 ps
-     - +15.7 ps
-     - +10.0 ps
+     - +10.1 ps
+     - +12.1 ps
+     - +13.4 ps
+     - +8.4 ps
 
-These are the worse of the functional and the shift mode, which agree on every hold figure.
-The top times each partition through its view, whose arcs come from the partition's layout
-as extracted, so the partition's inside is covered by the partition's own figures. Wires
-that the chip routes over the block or beside its pins are not in either figure, and their
-coupling into the block's pins is the chip's to bound.
+These are the worse of the functional and the shift mode. Hold with the couplings removed
+is at least 30.9 ps at SS on both levels. The top times each partition through its view,
+whose arcs come from the partition's layout as extracted, so the partition's inside is
+covered by the partition's own figures. Wires that the chip routes over the block or beside
+its pins are not in either figure, and their coupling into the block's pins is the chip's
+to bound.
 
-The router's crosstalk forecast, which is not the target, misses at the top (-66.9 ps of
-setup on the bank paths of the write rotator and the fill, -18.9 ps of hold at FF on the
-lane buses in functional mode and -45.7 ps in shift mode). Glitches on quiet wires are not
-analysed, because the ASAP7 libraries carry no noise data. The run record "Crosstalk
-timing" gives the runs and the forecast's trace.
+The forecast brings forward the early edge of a cell that drives a long wire, most of all
+that of a weak cell. A lane bus pin of the block should therefore be driven from outside
+by a cell no weaker than the ``BUFx4`` that the constraints assume, and the chip's own hold
+margin on the lane buses should not rest on a delay cell driving the route to the pins.
+Glitches on quiet wires are not analysed, because the ASAP7 libraries carry no noise data.
+The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and traces.
 
 Open items
 ----------

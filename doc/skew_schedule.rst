@@ -164,7 +164,8 @@ own insertion from its timing view, and takes the scheduled offsets out of the s
 route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hung from
 the register tree. Run route-12 is the layout of release 1.0, with the SRAM tree above,
 run route-14 the layout of release 1.1, whose routes to the partitions are held to their
-port budgets, and run route-15 the final layout, repaired for crosstalk.
+port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
+bound, and run route-16 the final layout, repaired for the router's crosstalk forecast too.
 
 .. list-table::
    :header-rows: 1
@@ -174,35 +175,41 @@ port budgets, and run route-15 the final layout, repaired for crosstalk.
      - route-12
      - route-14
      - route-15
+     - route-16
    * - insertion at SS (ps)
      - 438.3
      - 436.0
      - 409.0
      - 428.5
+     - 422.2
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
      - 44.3
      - 41.9
+     - 59.9
    * - insertion at FF (ps)
      - 277.7
      - 268.6
      - 258.6
      - 271.5
+     - 264.3
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
      - 54.8
      - 55.4
+     - 55.7
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
      - 6.08%
      - 6.41%
+     - 8.29%
 
 The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (417.2 ps at SS, 255.8 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-15 by ``make santiam_fec-skew-offsets``:
+registers (388.6 ps at SS, 241.7 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-16 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
    :header-rows: 1
@@ -214,29 +221,31 @@ each corner, were read from route-15 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -34.2 (375.9 to 390.7)
-     - -18.3 (232.7 to 243.0)
-     - bank read to read register: +238.0 / +212.2
+     - -46.4 (335.9 to 350.1)
+     - -24.6 (212.5 to 222.9)
+     - bank read to read register: +220.5 / +201.9
    * - ``wclk`` of the 32 banks
      - -40
-     - -34.8
-     - -18.9
-     - write register to bank write pins: +43.4 / +13.8
+     - -47.1
+     - -25.2
+     - write register to bank write pins: +45.2 / +12.4
    * - ``clk`` of the payload buffers
      - -40
-     - -44.1
-     - -24.5
+     - -46.3
+     - -36.3
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +27.7 (440.5 to 449.9)
-     - +7.5
-     - into the write registers: +43.4 / +13.8
+     - +46.4 (427.7 to 443.3)
+     - +26.5
+     - into the write registers: +45.2 / +12.4
 
 At FF the banks lie about half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
-into the late write registers and from them to the bank pins keep 13.8 ps each at FF,
-and the top's hold buffers take 6.41% of its cell area (5.12% of the whole block) against
-the 10% limit. On route-14 the same paths kept 11.3 ps, and the offsets read -35.3, -36.0,
--44.0 and +32.7 ps at SS.
+into the late write registers and from them to the bank pins keep 12.4 ps each at FF,
+and the top's hold buffers take 8.29% of its cell area (5.43% of the whole block) against
+the 10% limit. Route-16's tree is further from its register mean at SS than route-15's
+(-34.2, -34.8, -44.1 and +27.7 ps), and every offset stays within the 60 ps allowed. On
+route-14 the same paths kept 11.3 ps, and the offsets read -35.3, -36.0, -44.0 and
++32.7 ps at SS.

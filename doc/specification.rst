@@ -364,26 +364,28 @@ follows.
      - 26,808
      - 33,093
      - 4,929.2
-     - sign-off at 128f222, route-15
+     - own checks at 621e69c, route-16
    * - santiam_fec
      - 32,421
-     - 50,174
-     - 6,997.4
-     - sign-off at 128f222, route-15
+     - 52,754
+     - 7,547.3
+     - own checks at 621e69c, route-16
    * - whole block (top and eight partitions)
      - 246,885
-     - 314,918
-     - 46,430.7
+     - 317,498
+     - 46,980.6
      - both runs
 
-The whole block thus has about 315,000 cells as placed, against the
-requirements' 220,000. The top grows from 32,421 to 50,174 cells by the
-repair buffers on the long wires of the L, its hold buffers (6.41% of its
+The whole block thus has about 317,000 cells as placed, against the
+requirements' 220,000. The top grows from 32,421 to 52,754 cells by the
+repair buffers on the long wires of the L, its hold buffers (8.29% of its
 cell area) and its clock trees, and the partition from 26,808 to 33,093 by
 its hold, repair, port and clock buffers. The crosstalk repairs of route-15
 added about 1,700 cells to the partition (hold buffers went from 2.94% to
-4.89% of its cell area) and about 760 to the top, against route-14. The partition's netlist changed
-from 26,932 to 26,808 cells with its budgets by port group.
+4.89% of its cell area) and about 760 to the top, against route-14, and the
+repairs for the crosstalk forecast of route-16 about 2,600 more to the top.
+The partition's netlist changed from 26,932 to 26,808 cells with its budgets
+by port group.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -545,7 +547,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-15):
+at least 80 ps of margin on each side. On the final layouts (route-16):
 
 .. list-table::
    :header-rows: 1
@@ -558,56 +560,56 @@ at least 80 ps of margin on each side. On the final layouts (route-15):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 303.6
-     - 216.4
+     - 284.1
+     - 235.9
      - 357.8
      - 92.2
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 384.3
-     - 255.7
+     - 338.2
+     - 301.8
      - 199.1
      - 130.9
    * - ``dec_in_*``
      - 640
-     - 396.0
-     - 244.0
+     - 351.0
+     - 289.0
      - 220.1
      - 109.9
    * - ``dec_read_buffer``, ``dec_read_row``
      - 640
-     - 386.6
-     - 253.4
+     - 303.7
+     - 336.3
      - 211.4
      - 118.6
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 458.3
-     - 181.7
+     - 445.3
+     - 194.7
      - 223.7
      - 106.3
    * - ``fill_data``
      - 450
-     - 234.5
-     - 215.5
+     - 211.9
+     - 238.1
      - 392.9
      - 127.1
    * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
      - 560
-     - 320.6
-     - 239.4
+     - 316.9
+     - 243.1
      - 260.7
      - 149.3
    * - ``dec_out_*``
      - 510
-     - 310.4
-     - 199.6
+     - 281.2
+     - 228.8
      - 362.8
      - 97.2
    * - ``dec_read_data``
      - 640
-     - 404.9
-     - 235.1
+     - 354.3
+     - 285.7
      - 187.2
      - 142.8
 
@@ -966,65 +968,100 @@ Signal integrity
 Sign-off timing takes every coupling capacitance to ground, which holds only when a wire's
 neighbours are quiet on average. On both levels about four fifths of a wire's capacitance
 is coupling, and most neighbours are bits of the same bus, launched by the same clock edge.
-A neighbour that switches against a wire acts as about twice its coupling, and one that
-switches with it as none. We therefore set a static crosstalk target for both levels:
+We hold both levels to two crosstalk targets on one extraction of the final layout, with
+the coupling of every pair of nets, on every layer and without a threshold:
 
-* The final layout is extracted with the coupling of every pair of nets, on every layer
-  and without a threshold.
-* Every endpoint meets setup at SS with every coupling counted twice, and hold at SS and
-  at FF with every coupling removed.
-* Both modes are held to it, with the constraints' uncertainty unchanged (30 ps for setup
-  and 10 ps for hold) and no exception added for it.
+* The static bound. Every endpoint meets setup at SS with every coupling counted twice,
+  and hold at SS and at FF with every coupling removed.
+* The router's crosstalk forecast. Every endpoint meets setup at SS and hold at SS and at
+  FF with the forecast's crosstalk terms, which weigh each neighbour by whether its timing
+  window meets the victim's and by the victim's own edge, and bring early edges forward
+  by the net's share of wire, the input's slew and the gate. Its fitted terms, which have
+  no basis in the wires, are left out.
 
-Clock nets take the same factor as signal nets, on both levels. Their wires run beside
-signal wires like any other, and the factor delays or hastens the launch and the capture
-alike, so most of it cancels between the two. On the worst transport path of route-12 the
-clocks' share was about 5 ps of a 258 ps loss. One factor for every net keeps each reading
-one consistent case of the neighbours' switching. Bounding the clocks apart (their
-couplings doubled where they launch and removed where they capture for setup) read the
-partition's route-14 setup 28 ps worse, and we do not hold the design to that bound.
+Both modes are held to both targets, with the constraints' uncertainty unchanged (30 ps
+for setup and 10 ps for hold) and no exception added.
 
-The target is met by repair where the coupling lands. The flow's ECO extracts the routed
-layout with every pair, repairs setup with the couplings doubled and hold with them
-removed, routes the changes and extracts again, in rounds. The partition's repairs may
-change any cell. The top's stay on the failing paths, size cells, swap their threshold
-flavor and add delay cells for hold, also in its congested squares. At the top, hold
-repair never resizes a cell, since that had turned port and slew buffers into delay
-cells. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold
-every endpoint to the target, and ``make signoff`` runs them. On the final layouts
-(route-15):
+Neither estimate bounds the other on every path, so both are held. The static bound was
+the worse on the read rotator's select paths, whose launching register sits at the end of
+a deep clock branch that also slows with its couplings doubled (-82.0 ps against -58.7 ps
+under the forecast in one trial). The forecast is the worse on long runs of one bus driven
+by small cells, whose neighbours switch on the same edge: on route-15 it took about 1.3
+times the static loss on such wires and missed the top's setup by 66.9 ps where the static
+bound met it. On hold it brings forward the edges of delay
+cells that drive long wires by up to two thirds of their delay, which removing the
+couplings does not show, and in shift mode it asks 8 to 36 ps more hold at the
+partitions' lane bus pins.
+
+Clock nets take the same factor as signal nets in the static bound, on both levels. Their
+wires run beside signal wires like any other, and the factor delays or hastens the launch
+and the capture alike, so most of it cancels between the two. One factor for every net
+keeps each reading one consistent case of the neighbours' switching. Bounding the clocks
+apart (their couplings doubled where they launch and removed where they capture for
+setup) read the partition's route-14 setup 28 ps worse, and we do not hold the design to
+that bound.
+
+We traced the forecast's hold loss at the lane buses with control runs that change one
+part of it at a time. It goes with the crosstalk terms and with the coupling factor, it
+grows when every coupling is removed from the extraction, and it does not move with the
+virtual clocks, the layout parts, the holds through copies of blocks or the slew at the
+lane inputs. It is therefore a crosstalk term read from the layout and the cells, and it
+stays in the target. Its cause on route-15 was a delay cell driving each lane bus's long
+wire from its port.
+
+The targets are met by repair where the coupling lands. The flow's ECO extracts the routed
+layout with every pair and, in rounds, repairs setup with the couplings doubled and hold
+with them removed, then both again under the forecast, with shift mode timed beside the
+functional one. The top's repairs stay on the failing paths. They size cells, give every
+buffer, inverter and scan flip-flop on a failing path at least the size that its load
+calls for, swap threshold flavors (to SLVT only there), and add delay cells next to the
+pins that they delay. Delay cells that drove long wires become buffers again before the
+first round. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk``
+hold every endpoint to both targets, and ``make signoff`` runs them. On the final layouts
+(route-16):
 
 .. list-table::
    :header-rows: 1
 
    * - level, mode
-     - setup at SS, couplings doubled
-     - hold at SS, couplings removed
-     - hold at FF, couplings removed
+     - setup at SS, doubled
+     - hold at SS, removed
+     - hold at FF, removed
+     - setup at SS, forecast
+     - hold at SS, forecast
+     - hold at FF, forecast
    * - ``fec_lane``, functional
      - +9.4 ps
      - +36.8 ps
      - +11.6 ps
+     - +0.5 ps
+     - +35.2 ps
+     - +7.8 ps
    * - ``fec_lane``, scan shift
      - +4041.5 ps
      - +36.8 ps
      - +11.6 ps
+     - +4050.7 ps
+     - +34.4 ps
+     - +7.3 ps
    * - ``santiam_fec``, functional
      - +10.1 ps
-     - +15.7 ps
-     - +10.0 ps
+     - +30.9 ps
+     - +10.1 ps
+     - +12.1 ps
+     - +22.0 ps
+     - +10.5 ps
    * - ``santiam_fec``, scan shift
-     - +2747.9 ps
-     - +15.7 ps
-     - +10.0 ps
+     - +1904.1 ps
+     - +30.9 ps
+     - +10.1 ps
+     - +1560.4 ps
+     - +13.4 ps
+     - +8.4 ps
 
-The router's crosstalk forecast is reported beside it. It nearly meets at the partition
-(+0.5 ps setup, +7.3 ps hold at FF) and misses at the top (-66.9 ps setup on the bank paths
-of the write rotator and the fill, -18.9 ps hold at FF on the lane buses in functional mode,
--45.7 ps in shift mode). On setup it takes about 1.3 times the static estimate's loss on
-long bus wires whose neighbours all switch on the same edge. On hold its loss at the lane
-buses does not come from the layout's couplings, since it stays with every coupling
-removed. The run record on crosstalk gives the trace.
+The partition meets the forecast as routed and its ECO repairs on the static bound alone.
+Its thinnest figure, +0.5 ps of setup under the forecast, is a decoder path into the
+clamp's head register.
 
 Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
 noise limit can be applied. Coupling to metal without a net, such as the supply grid and
