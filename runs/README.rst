@@ -379,6 +379,39 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,320
      - `Release 1.2`_
+   * - forecast A to I
+     - 0cf0658 to ced17ad, trials
+     - santiam_fec
+     - ECO on the coupled extraction and under the forecast, crosstalk check
+     - -203 to +10.1 (couplings doubled), -237 to +4.1 (forecast)
+     - 
+     - -137 to +10.3 (forecast)
+     - 3,010 to 8,097 tracks
+     - 0
+     - 
+     - `Crosstalk forecast`_
+   * - route-16
+     - 621e69c
+     - fec_lane
+     - GDS, crosstalk check
+     - +65.9 (flow)
+     - 0
+     - +12.3 (flow)
+     - 2 tracks
+     - 0
+     - 4,962
+     - `Crosstalk forecast`_
+   * - route-16
+     - 621e69c
+     - santiam_fec
+     - GDS, crosstalk check
+     - +81.1 (flow)
+     - 0
+     - +11.9 (flow)
+     - 3,010 tracks, 4 edges short
+     - 0
+     - 81,870
+     - `Crosstalk forecast`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -390,6 +423,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Release 1.1: release_1_1.rst
 .. _Crosstalk timing: crosstalk.rst
 .. _Release 1.2: release_1_2.rst
+.. _Crosstalk forecast: forecast.rst
 
 Testbench records
 -----------------
@@ -402,6 +436,6 @@ testbench's missed-marker and relock checks.
 Open items
 ----------
 
-Route-15 is the final layout of both levels, route-14 that of release 1.1 and route-12
-that of release 1.0. The README gives its sign-off runs and what
+Route-16 is the final layout of both levels, route-15 that of release 1.2, route-14 that of
+release 1.1 and route-12 that of release 1.0. The README gives its sign-off runs and what
 stays open; ``signoff/pending`` lists any miss of those runs with its figure.

@@ -264,3 +264,11 @@ Not checked
   layout as extracted, so the partition's inside is judged by the partition's own check.
 * The crosstalk check is not compared with the sign-off command, which has no crosstalk
   check.
+
+Later
+-----
+
+The run record "Crosstalk forecast" continues from here. The forecast became a second
+target, its hold loss at the lane buses was traced with control runs to its crosstalk terms
+(the early edges of delay cells that drive long wires), and route-16 meets both targets on
+both levels.
