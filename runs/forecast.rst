@@ -32,6 +32,14 @@ the partition's passed:
 
    fec_lane func: setup_SS forecast +0.5 ps, hold_FF forecast +7.8 ps: PASS
 
+The control run's guard was seen to fail too. With a copy of the forecast hook whose
+control run kept its crosstalk terms, the partition's check on its final layout stopped:
+
+.. code-block:: none
+
+   fec_lane func: cannot run, forecast: without its crosstalk terms the forecast moves setup_SS from 65.899536 to 0.484252 ps
+   FAIL
+
 Hold trace
 ----------
 
