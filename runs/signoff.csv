@@ -11,7 +11,7 @@ fec_lane,exceptions,15
 fec_lane,hold_slack_ns,0.011794
 fec_lane,max_delays_ns,13
 fec_lane,period_ns,1
-fec_lane,power_mw,10.2113
+fec_lane,power_mw,10.2114
 fec_lane,setup_slack_ns,0.078595
 fec_lane,synth_cells,26808
 fec_lane,timed_endpoints,29728
@@ -20,16 +20,16 @@ santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
 santiam_fec,bench_workload_start_ns,1528
-santiam_fec,cell_area_um2,6997.38
+santiam_fec,cell_area_um2,7547.29
 santiam_fec,core_area_um2,176982
 santiam_fec,die_area_um2,178841
 santiam_fec,excepted_endpoints,145334
 santiam_fec,exceptions,20
-santiam_fec,hold_slack_ns,0.010987
+santiam_fec,hold_slack_ns,0.011826
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,402.666
-santiam_fec,setup_slack_ns,0.046554
+santiam_fec,power_mw,404.911
+santiam_fec,setup_slack_ns,0.083232
 santiam_fec,synth_cells,32421
 santiam_fec,timed_endpoints,55225
-santiam_fec,wire_length_um,1.70366e+06
+santiam_fec,wire_length_um,1.71662e+06
