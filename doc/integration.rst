@@ -333,15 +333,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.053%
+     - 1.110%
      - 0.536%
-     - 1.589%
+     - 1.646%
    * - VSS
-     - 1.257%
+     - 1.351%
      - 0.431%
-     - 1.688%
+     - 1.782%
 
-The drops of each level are from the sign-off runs of route-15, which feed each net over
+The drops of each level are from the sign-off runs of route-16, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
 IR drop check (``make santiam_fec-check-ir-drop``) on the same runs.
 
@@ -383,7 +383,7 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 248
      - top
 
-The chain lengths are those of route-15 at both levels. On its netlists a shift through
+The chain lengths are those of route-16 at both levels. On its netlists a shift through
 all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``).
 
@@ -458,7 +458,7 @@ sets:
      - +11.9 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
-the sign-off figures of route-15 (+78.6 and +11.8 ps for ``fec_lane``, +46.6 and +11.0 ps
+the sign-off figures of route-16 (+78.6 and +11.8 ps for ``fec_lane``, +83.2 and +11.8 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
@@ -521,10 +521,10 @@ The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and tr
 Open items
 ----------
 
-Release 1.2 is signed off on route-15. ``make signoff SIGNOFF_ARGS=--release`` gave
-SIGNOFF PASS for both levels and passed every own check, the crosstalk checks among them
-(the README's release section and the run record "Release 1.2" give the runs). The
-pending list is empty. The crosstalk section above lists what the crosstalk target leaves
-out.
+Release 1.3 is signed off on route-16. ``make signoff SIGNOFF_ARGS=--release`` gave
+SIGNOFF PASS for both levels and passed every own check, the crosstalk checks with both
+targets among them (the README's release section and the run record "Release 1.3" give the
+runs). The pending list is empty. The crosstalk section above lists what the crosstalk
+targets leave out, and the partition meets the forecast's setup by 0.5 ps only.
 
-Integration should take the views of route-15 from ``build/handoff/``.
+Integration should take the views of route-16 from ``build/handoff/``.

@@ -1100,23 +1100,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at 128f222
+     - sign-off of both levels at f321a76
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 128f222
-   * - ``fec_lane`` final netlist of route-15
+     - sign-off at f321a76
+   * - ``fec_lane`` final netlist of route-16
      - 64
      - 64.40
-     - sign-off at 128f222
+     - sign-off at f321a76
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 128f222
-   * - ``santiam_fec`` final netlist of route-15
+     - sign-off at f321a76
+   * - ``santiam_fec`` final netlist of route-16
      - 64
      - 64.40
-     - sign-off at 128f222
+     - sign-off at f321a76
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1141,10 +1141,10 @@ have a typical Liberty view only.
      - run
    * - ``fec_lane``
      - 10.21 mW
-     - sign-off at 128f222, route-15
+     - sign-off at f321a76, route-16
    * - ``santiam_fec``, whole block
-     - 402.7 mW
-     - sign-off at 128f222, route-15
+     - 404.9 mW
+     - sign-off at f321a76, route-16
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. Of it, the clock tree
@@ -1159,8 +1159,8 @@ The top counts each partition at that figure and adds the requirements'
 
    * - part of the top's figure
      - power (mW)
-   * - the top's own cells (clock 6.1, flip-flops 10.4, logic 19.6)
-     - 36.1
+   * - the top's own cells (clock 6.2, flip-flops 10.7, logic 21.4)
+     - 38.4
    * - 32 banks and 2 payload buffers, Liberty power at the workload
      - 184.9
    * - the requirements' power per bank and payload buffer
@@ -1168,4 +1168,4 @@ The top counts each partition at that figure and adds the requirements'
    * - 8 partitions at 10.21 mW
      - 81.7
    * - total
-     - 402.7
+     - 404.9

@@ -412,6 +412,28 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,870
      - `Crosstalk forecast`_
+   * - route-16
+     - f321a76
+     - fec_lane
+     - GDS, whole sign-off run
+     - +78.6
+     - 0
+     - +11.8
+     - 2 tracks
+     - 0
+     - 4,929 (cells)
+     - `Release 1.3`_
+   * - route-16
+     - f321a76
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +83.2
+     - 0
+     - +11.8
+     - 3,010 tracks, 4 edges short
+     - 0
+     - 81,870
+     - `Release 1.3`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -424,6 +446,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Crosstalk timing: crosstalk.rst
 .. _Release 1.2: release_1_2.rst
 .. _Crosstalk forecast: forecast.rst
+.. _Release 1.3: release_1_3.rst
 
 Testbench records
 -----------------

@@ -13,7 +13,7 @@ and the lane partition `fec_lane`, which is placed eight times.
 
 <img src="doc/images/santiam_fec.png" alt="santiam_fec after routing" width="440">
 
-The picture shows the routed top of run route-15: six partitions in the west
+The picture shows the routed top of run route-16: six partitions in the west
 arm, whose upper row is reached on M7 straight over the lower row, two in
 the south arm over the corridor, and the 32 banks in column pairs along the
 south edge of the corner region. It is drawn by
@@ -21,60 +21,62 @@ south edge of the corner region. It is drawn by
 
 ## Status
 
-**Release 1.2 is at commit 128f222.** Both levels give **SIGNOFF PASS**
+**Release 1.3 is at commit f321a76.** Both levels give **SIGNOFF PASS**
 against the release bars, every project check passes, and both levels meet
-the specification's crosstalk target at every endpoint in both modes, on
-the layouts of run route-15. RTL freeze is at commit d597797, and the
-outline is frozen with it. Release 1.1 (commit cb5e8b3, route-14) is kept
-in `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
+both crosstalk targets of the specification, the static bound and the
+router's crosstalk forecast, at every endpoint in both modes, on the
+layouts of run route-16. RTL freeze is at commit d597797, and the outline
+is frozen with it. Release 1.2 (commit 128f222, route-15) is kept in
+`runs/release_1_2.rst`, release 1.1 (commit cb5e8b3, route-14) in
+`runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
 `runs/release.rst`. The release section below names the runs.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +78.6 ps | +46.6 ps | S4 |
-| hold at FF | met | +11.8 ps | +11.0 ps | S4 |
-| crosstalk: setup at SS, every coupling doubled, both modes | met at every endpoint | +9.4 ps | +10.1 ps | O5 |
-| crosstalk: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.8 ps, +11.6 ps | +15.7 ps, +10.0 ps | O5 |
-| timing across the hierarchy, SS setup and FF hold | met | | +44.9 ps, +11.1 ps | O5 |
-| core port budgets, margin left at SS | budgets of the specification's transport section | at least 92.2 ps | at least 181.7 ps | O5, O6 |
-| clock insertion at SS | at most 595 ps | 163 ps (core), 186 ps (lane) | 428 ps | O5 |
-| clock skew, offsets taken out, SS and FF | at most 100 ps | 12.0 ps, 9.2 ps | 41.9 ps, 55.4 ps | O5 |
-| scheduled offsets, as built at SS | at most 60 ps each | none | banks -34.2 ps and -34.8 ps, payload buffers -44.1 ps, write registers +27.7 ps | O6 |
-| hold buffers | under 10% of cell area | 4.89% | 6.41%; 5.12% for the whole block | O5 |
-| SLVT | at most 25% of cells | 0% | 0% | O5 |
-| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.54%, 0.43% | 1.05%, 1.26%; summed 1.59%, 1.69% | S4, O5 |
-| router markers, LVS, DRC | none | none | none | S4 |
-| slew, capacitance | 320 ps, Liberty | met | met | S4 |
-| channels between partitions | at most 12 um | | 11.88 to 12.00 um | O5 |
-| utilization at start | 58% | 57.82% (frozen core) | | O5 |
-| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S4, on the RTL and both netlists |
-| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S4 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 17 | S4 |
-| size, cells after synthesis | 25,000 and 20,000 | 26,808, `TEST_PATTERNS` = 32 | 32,421 | S4 |
-| power at the workload, TT (estimate, SRAMs typical) | | 10.2 mW | 402.7 mW, partitions included | S4 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns | +78.6 ps | +83.2 ps | S5 |
+| hold at FF | met | +11.8 ps | +11.8 ps | S5 |
+| crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | +9.4 ps | +10.1 ps | O7 |
+| crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.8 ps, +11.6 ps | +30.9 ps, +10.1 ps | O7 |
+| crosstalk, forecast: setup at SS, both modes | met at every endpoint | +0.5 ps | +12.1 ps | O7 |
+| crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | +34.4 ps, +7.3 ps | +13.4 ps, +8.4 ps | O7 |
+| timing across the hierarchy, SS setup and FF hold | met | | +65.9 ps, +11.9 ps | O7 |
+| core port budgets, margin left at SS | budgets of the specification's transport section | at least 92.2 ps | at least 194.7 ps | O7, O8 |
+| clock insertion at SS | at most 595 ps | 163 ps (core), 186 ps (lane) | 422 ps | O7 |
+| clock skew, offsets taken out, SS and FF | at most 100 ps | 12.0 ps, 9.2 ps | 59.9 ps, 55.7 ps | O7 |
+| scheduled offsets, as built at SS | at most 60 ps each | none | banks -46.4 ps and -47.1 ps, payload buffers -46.3 ps, write registers +46.4 ps | O8 |
+| hold buffers | under 10% of cell area | 4.89% | 8.29%; 5.43% for the whole block | O7 |
+| SLVT | at most 25% of cells | 0% | 0.90%; 0.15% for the whole block | O7 |
+| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.54%, 0.43% | 1.11%, 1.35%; summed 1.65%, 1.78% | S5, O7 |
+| router markers, LVS, DRC | none | none | none | S5 |
+| slew, capacitance | 320 ps, Liberty | met | met | S5 |
+| channels between partitions | at most 12 um | | 11.88 to 12.00 um | O7 |
+| utilization at start | 58% | 57.82% (frozen core) | | O7 |
+| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S5, on the RTL and both netlists |
+| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S5 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 28, 17 | S5 |
+| size, cells after synthesis | 25,000 and 20,000 | 26,808, `TEST_PATTERNS` = 32 | 32,421 | S5 |
+| final netlist equal to the RTL (equivalence step of `make flow`) | proof | proved, 6 s | proved, 5 s, partitions and SRAMs at their pins | F3 |
+| power at the workload, TT (estimate, SRAMs typical) | | 10.2 mW | 404.9 mW, partitions included | S5 |
 
 | run | commit | what ran |
 |---|---|---|
-| S4 | 128f222 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
-| O5 | 128f222 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels among them |
-| R2 | 66c0ab0 | `make signoff SIGNOFF_ARGS=--record`, which wrote the figures that S4 compares |
-| O6 | 448daff, 66c0ab0, 93f9667 | `make fec_lane-port-slack` at 448daff (whose partition route-15 keeps), `make santiam_fec-skew-offsets` at 66c0ab0 and `make santiam_fec-forecast-trace` at 93f9667, on route-15 |
+| S5 | f321a76 | `make signoff SIGNOFF_ARGS=--release`: the whole sign-off run of both levels, SIGNOFF PASS for each, the record check passing |
+| O7 | f321a76 | the project's own checks in that run (`make own-layout-checks sim-checks`), all passing, the crosstalk checks of both levels with both targets among them |
+| R3 | 234580e | `make signoff SIGNOFF_ARGS=--record`, which wrote the figures that S5 compares |
+| O8 | 621e69c | `make fec_lane-port-slack` and `make santiam_fec-skew-offsets` on route-16 |
+| F3 | 621e69c | the equivalence step of `make flow` on route-16's final netlists |
 
-The router's crosstalk forecast is reported beside the crosstalk target and
-is not part of it. It nearly meets at the partition (+0.5 ps setup, +7.3 ps
-hold at FF) and misses at the top (-66.9 ps setup on the bank paths of the
-write rotator and the fill, -18.9 ps hold at FF on the lane buses, -45.7 ps
-in shift mode). The specification's section "Signal integrity" gives the
-target and its reason, and `runs/crosstalk.rst` the runs and the forecast's
-trace. Route-15 is a row of the run table in `runs/README.rst`.
+The specification's section "Signal integrity" gives both crosstalk
+targets and why both are held, and `runs/forecast.rst` the check, the
+trace of the forecast's hold loss, the trials and route-16. Route-16 is a
+row of the run table in `runs/README.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 128f222. Its layouts are those of route-15, built by
-`make flow` from committed files at 93f9667 and unchanged since (a `make
-flow` on a clean clone of f349071 rebuilt both final DEFs byte for byte); `make
-signoff SIGNOFF_ARGS=--record` (R2), `make signoff SIGNOFF_ARGS=--release`
-(S4) and `make handoff` ran on them, and `runs/release_1_2.rst` keeps the
+Release 1.3 is commit f321a76. Its layouts are those of route-16, built by
+`make flow` from committed files at 621e69c and unchanged since; `make
+signoff SIGNOFF_ARGS=--record` (R3), `make signoff SIGNOFF_ARGS=--release`
+(S5) and `make handoff` ran on them, and `runs/release_1_3.rst` keeps the
 record. The hand-off views are build results in `build/handoff/`: GDS,
 LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone constraints of
 both modes for each level, and the skew schedule. The integration notes
@@ -86,39 +88,56 @@ Closed:
   integration notes, and the bit-exact reference model with its cases
 * the RTL of both levels at full size and the outline, frozen at d597797
 * the testbench, whose 12 runs pass, also from a random two-state start,
-  and reach every reachable line and branch
+  and reach every reachable line and branch. Its sources are unchanged
+  since release 1.2
 * the flow of both levels from synthesis to GDS, with the ECO stage after
-  detailed routing, and the hand-off views, whose constraints give every
-  slack of the project's own in a fresh session
-* crosstalk timing: both levels meet setup at SS with every coupling
-  doubled and hold at SS and FF with every coupling removed, at every
-  endpoint in both modes, on an extraction with the coupling of every pair
-  of nets (`make fec_lane-check-crosstalk`, `make
-  santiam_fec-check-crosstalk`, both in `make signoff`). The ECO repairs
-  setup and hold on that extraction in rounds. Both checks failed on
-  route-14, which `runs/crosstalk.rst` records
+  detailed routing, the proof of each level's final netlist against its
+  RTL as the last step of `make flow`, and the hand-off views, whose
+  constraints give every slack of the project's own in a fresh session
+* crosstalk timing on both targets of the specification: both levels
+  meet setup at SS with every coupling doubled and hold at SS and FF with
+  every coupling removed, and setup at SS and hold at SS and FF under the
+  router's crosstalk forecast, at every endpoint in both modes, on an
+  extraction with the coupling of every pair of nets (`make
+  fec_lane-check-crosstalk`, `make santiam_fec-check-crosstalk`, both in
+  `make signoff`). The top's check failed on route-15, which
+  `runs/forecast.rst` records. The forecast's hold loss at the lane buses
+  was traced with control runs (`make santiam_fec-forecast-parts`) to its
+  crosstalk terms, the early edges of delay cells that drove the buses'
+  long wires. The top's ECO now repairs under both estimates and in both
+  modes, sizes the drivers of failing paths for their load, may swap
+  their cells to SLVT, turns delay cells on long wires back into buffers
+  and adds new ones next to the pins that they delay
 * the partition's core port budgets, set per port group from the measured
   figures of both levels. The partition's sign-off covers its core ports
-  at these budgets, the top's flow holds its routes to them, and the
-  transport check (`make santiam_fec-check-transport`) finds every route
-  of route-15 inside its budget by at least 181.7 ps, while the partition
-  keeps at least 92.2 ps of its share
+  at these budgets, the top's flow holds its routes to them and its lane
+  bus routes to 850 ps, and the transport check (`make
+  santiam_fec-check-transport`) finds every route of route-16 inside its
+  budget by at least 194.7 ps, while the partition keeps at least 92.2 ps
+  of its share
 * the sign-off of both levels, and every own check: crosstalk, clock tree,
   timing across the hierarchy, transport against the port budgets, hold
   buffers, SLVT, summed IR drop, channels, utilization, floorplan and scan
   targets, the scan shift through all 20 chains of the top and both chains
   of the partition, and the four-state reset check of both levels on the
   RTL and the netlists
-* hold at FF at the top's bank write pins, thin on route-14 (+1.2 ps), which
-  the ECO now repairs in the congestion too
 
 Open:
 
-* the router's crosstalk forecast misses at the top, as above. It is not
-  the target, and its hold loss at the lane buses does not come from the
-  layout's couplings (`runs/crosstalk.rst`). No crosstalk analysis of
-  sign-off quality is installed to settle it. Glitches on quiet wires are
+* the partition meets the forecast's setup by +0.5 ps only (a decoder path
+  into the clamp's head register), and its ECO repairs on the static bound
+  alone, since it met the forecast as routed. Glitches on quiet wires are
   not analysed, because the ASAP7 libraries carry no noise data
+* the top's hold buffers take 8.29% of its cell area (6.41% in release
+  1.2), most of the rise from the delay that the forecast asks at the lane
+  buses and the bank write pins. The whole block stays at 5.43%
+* the reading of the forecast's worst paths called for a transition limit
+  on data nets. At 150 ps it made the top's placement add 4,800 buffers
+  and left global routing 240 ps short, and at 200 ps it moved the top's
+  placement to layouts whose ECO did not converge, so no limit was set and
+  the ECO sizes the drivers of failing paths instead (`runs/forecast.rst`).
+  Non-default rules on the bank buses and a new placement of the bank
+  registers were not tried
 * survivors of the mutant draws. Eight are shown to change no output, so
   no test can catch them, and the testbench's notes argue each one: the
   partition's `chase_decoder.v:306`, `fec_lane.v:67`, `lane_framer.v:66`
@@ -179,10 +198,11 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 12 min (11 min 54 s) on a clean clone at commit f349071, on a
-machine of 15 cores and 47 GB; later commits change this README only. The
-top's mutant draw, at 10 jobs, is the longest line, and at f349071 it left
-the five survivors that the open list names.
+CI took 16 min (16 min 12 s) on a clean clone at commit f321a76, on a
+machine of 15 cores and 47 GB, run at low priority beside the release's
+sign-off run (12 min alone at release 1.2); later commits change documents
+and run records only. The top's mutant draw, at 10 jobs, is the longest
+line, and it leaves the five survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
 the sign-off command on both levels and the project's own checks
@@ -194,11 +214,13 @@ measures the top's routes to and from the partitions against the
 partition's port budgets and fails where one exceeds its budget, and
 `make fec_lane-port-slack` gives the partition's side of the same stages.
 `make fec_lane-check-crosstalk` and `make santiam_fec-check-crosstalk`
-hold every endpoint of each level to the crosstalk target in both modes.
+hold every endpoint of each level to both crosstalk targets in both modes.
 `make santiam_fec-skew-offsets` measures the skew schedule as built, `make
 santiam_fec-coupling` the coupling of the transport wires alone, and `make
 santiam_fec-forecast-trace` the router's crosstalk forecast at its worst
-endpoints against the static estimates.
+endpoints against the static estimates, and `make BLOCK-forecast-parts`
+the forecast with one of its parts changed at a time. `make flow` ends
+with the proof of each level's final netlist against its RTL.
 `make handoff` writes GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and standalone constraints of both
 modes into `build/handoff/` and checks that each handed-over constraint
