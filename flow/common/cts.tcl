@@ -5,6 +5,15 @@ load_stage 6_detail_place
 # CLOCK TREE
 source $project_dir/flow/$block_name/clock.tcl
 
+# The spare flip-flops are on the tree now and are held like the other spares.
+set spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+set_dont_touch [get_cells $spare_flops]
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the mean arrival of each clock at its registers, which the
 # constraints measure only once the tree is built, so they are read again.

@@ -67,9 +67,18 @@ repair_design -case_ports
 # chains of small buffers.
 repair_timing -setup
 
+# SPARE CELLS
+source $project_dir/flow/common/spares.tcl
+
 # DETAILED PLACEMENT
+# The spares are fixed once legal, so that no later step moves them.
 detailed_placement
 optimize_mirroring
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose
 
 save_stage 6_detail_place

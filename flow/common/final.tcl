@@ -3,17 +3,44 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 load_stage 10_eco
 
+# SPARE CELLS
+# Every spare that the detailed placement stage listed must still stand where it was fixed,
+# as the same cell.
+set block [ord::get_db_block]
+set spare_list [open $flow_dir/spares.txt]
+set listed 0
+while {[gets $spare_list line] >= 0} {
+  lassign $line name master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "spare $name was removed"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    error "spare $name is a [[$inst getMaster] getName], not a $master"
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    error "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  incr listed
+}
+close $spare_list
+puts "spare cells: $listed in place"
+
 # FILL
-# A row takes the implant of the flavor beside it, so every flavor that the ECO has placed
-# brings its own fillers.
+# Decoupling cells take every gap that one fits, and fillers the rest, in one pass, since a
+# gap must be filled whole. A row takes the
+# implant of the flavor beside it, so every flavor that the ECO has placed brings its own
+# fillers.
+set decaps $decap_cells
 set fillers $filler_cells
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_SL$} [[$inst getMaster] getName]]} {
+    lappend decaps {*}[string map {_R _SL} [lsearch -all -inline $decap_cells *_R]]
     lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
     break
   }
 }
-filler_placement $fillers
+filler_placement [concat $decaps $fillers]
 global_connect
 check_placement -verbose
 

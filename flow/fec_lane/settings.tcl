@@ -79,6 +79,41 @@ set place_density 0.70
 set global_place_options {}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
+# SPARE CELLS
+# A group holds the functions that the control units' netlists use most, and the select,
+# inversion and storage that small fixes need. The mix and its reasons are in the
+# specification's section on spare cells.
+set spare_prefix spare_
+set spare_group {
+  INVx2_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 2
+  OR2x2_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
+  AO21x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 3
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12                 ;# spare inputs on one tie cell
+set spare_control_width 16              ;# bits, widest register counted as control
+set spare_keep_clear 0.15               ;# share of tiles, by wire demand
+set spare_demand_fanout 64              ;# pins, widest net in the wire demand
+set spare_pitch 18.0                    ;# um, base grid
+set spare_tile 5.0                      ;# um, wire demand and group places
+set spare_control_units {u_framer u_elastic_buffer u_decoder u_decision_buffer u_clamp}
+set spare_control_tile 10.0             ;# um
+set spare_control_registers 24          ;# control registers that call for one more group
+set spare_control_spacing 12.0          ;# um, to the nearest group
+set spare_row_length 4.5                ;# um
+set spare_macro_margin 2.0              ;# um
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
 # clock wire is more resistive than M5, and would size the tree for wires never drawn.
@@ -114,14 +149,20 @@ set eco_hold_resize 1
 set eco_timing_in_congestion 0
 set eco_flavor_swaps 0
 set eco_round_limit 4
-# The partition meets the router's crosstalk forecast as routed, and its ECO keeps to the
-# static bound alone.
-set eco_forecast 0
+# Both repairs run again under the router's crosstalk forecast in each round, in both
+# modes, as at the top, since the partition met the forecast's setup by half a picosecond
+# on the static bound's repairs alone.
+set eco_forecast 1
 set eco_size_drivers 0
 set eco_hold_at_loads 0
 set eco_slvt_swaps 0
 
 # FILL
+# Decoupling cells go into the fill first, where one fits.
+set decap_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SCAN

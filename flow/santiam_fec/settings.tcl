@@ -178,6 +178,41 @@ set place_max_fanout 256
 set slvt_cells {*_ASAP7_75t_SL}
 set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*} $slvt_cells]
 
+# SPARE CELLS
+# A group holds the functions that the control units' netlists use most, and the select,
+# inversion and storage that small fixes need. The mix and its reasons are in the
+# specification's section on spare cells.
+set spare_prefix spare_
+set spare_group {
+  INVx2_ASAP7_75t_R 3
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AND2x2_ASAP7_75t_R 2
+  OR2x2_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  XNOR2x1_ASAP7_75t_R 1
+  AOI22x1_ASAP7_75t_R 1
+  OAI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 2
+  AO21x1_ASAP7_75t_R 1
+  AO32x1_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_R 3
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 12                 ;# spare inputs on one tie cell
+set spare_control_width 16              ;# bits, widest register counted as control
+set spare_keep_clear 0.15               ;# share of tiles, by wire demand
+set spare_demand_fanout 64              ;# pins, widest net in the wire demand
+set spare_pitch 36.0                     ;# um, base grid
+set spare_tile 10.0                     ;# um, wire demand and group places
+set spare_control_units {u_sequencer u_fill u_payload_writer u_payload_output u_ahb_regs u_read_rotator u_write_rotator}
+set spare_control_tile 20.0             ;# um
+set spare_control_registers 16          ;# control registers that call for one more group
+set spare_control_spacing 18.0          ;# um, to the nearest group
+set spare_row_length 6.0                ;# um
+set spare_macro_margin 3.0              ;# um, from banks, payload buffers and partitions
+
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
 # clock wire is more resistive than M5, and would size the tree for wires never drawn.
@@ -266,6 +301,11 @@ set eco_hold_at_loads 1
 set eco_slvt_swaps 1
 
 # FILL
+# Decoupling cells go into the fill first, where one fits.
+set decap_cells {
+  DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+  DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+}
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # SCAN
