@@ -199,7 +199,11 @@ $(BUILD)/%/klayout.lyt: $(BUILD)/%/klayout.stamp
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) --output $@ \
 	  --lef-files $(TECH_LEF) $($*_CELL_LEFS) $($*_MACRO_LEFS) --reference-dir $(dir $@)
 
-$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt flow/common/gds_merge.py $$($$*_GDS)
+# A content stamp, like the layout stages', so that a new checkout does not write the GDS again.
+$(BUILD)/%/gds.stamp: FORCE $(BUILD)/%/final.odb $(BUILD)/%/klayout.lyt $$($$*_GDS)
+	$(call stamp,$@,$($*_GDS),$(BUILD)/$*/final.def $(BUILD)/$*/klayout.lyt flow/common/gds_merge.py $($*_GDS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	$(call run_logged,$*,gds,klayout -zz -r flow/common/gds_merge.py -rd tech=$(BUILD)/$*/klayout.lyt \
 	  -rd def_file=$(BUILD)/$*/final.def -rd top=$* -rd cells='$($*_GDS)' -rd empty='fake.*' -rd out=$@)
 

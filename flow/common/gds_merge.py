@@ -42,5 +42,9 @@ for cell in merged.each_cell():
 if faults:
     sys.exit(f"{faults} faults, no GDS written")
 
-merged.write(out)
+# The GDS carries no dates, so that a layout written again is the same file and the sign-off
+# reports that name its checksum still hold.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"wrote {out}: {merged.cells()} cells")
