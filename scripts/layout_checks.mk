@@ -228,3 +228,18 @@ santiam_fec-skew-offsets: $(call final_db,santiam_fec)
 	cat $(BUILD)/santiam_fec/reports/skew_offsets_SS.rpt $(BUILD)/santiam_fec/reports/skew_offsets_FF.rpt
 
 .PHONY: santiam_fec-skew-offsets
+
+# SPARE CELLS
+# A measurement, not a check: the spare groups of a level on its final layout, the largest
+# distance from a design cell to a group with each kind of gate, what a wire of that length
+# costs at SS against the setup slack of the control registers, and the groups that lie in
+# the gcells of the congestion reports. It reads what the flow has made and builds nothing.
+spare_congestion = $(BUILD)/$(1)/reports/8_congestion.rpt $(BUILD)/$(1)/reports/8_congestion_final.rpt
+
+fec_lane-spare-reach santiam_fec-spare-reach: %-spare-reach:
+	@mkdir -p $(BUILD)/$*/reports
+	$(call run_logged,$*,spare_reach,$(call layout_env,$*) CONGESTION_REPORTS='$(call spare_congestion,$*)' \
+	  REPORT=$(BUILD)/$*/reports/spare_reach.rpt $(route) scripts/measure/spare_reach.tcl)
+	cat $(BUILD)/$*/reports/spare_reach.rpt
+
+.PHONY: fec_lane-spare-reach santiam_fec-spare-reach
