@@ -239,7 +239,8 @@ spare_congestion = $(BUILD)/$(1)/reports/8_congestion.rpt $(BUILD)/$(1)/reports/
 fec_lane-spare-reach santiam_fec-spare-reach: %-spare-reach:
 	@mkdir -p $(BUILD)/$*/reports
 	$(call run_logged,$*,spare_reach,$(call layout_env,$*) CONGESTION_REPORTS='$(call spare_congestion,$*)' \
-	  REPORT=$(BUILD)/$*/reports/spare_reach.rpt $(route) scripts/measure/spare_reach.tcl)
+	  ROUTE_STAMP=$(BUILD)/$*/8_global_route.stamp REPORT=$(BUILD)/$*/reports/spare_reach.rpt \
+	  $(route) scripts/measure/spare_reach.tcl)
 	cat $(BUILD)/$*/reports/spare_reach.rpt
 
 .PHONY: fec_lane-spare-reach santiam_fec-spare-reach

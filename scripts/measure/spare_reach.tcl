@@ -6,7 +6,8 @@ set congestion_reports $::env(CONGESTION_REPORTS)
 if {[llength $congestion_reports] == 0} {
   error "spare reach: no congestion report named"
 }
-foreach file [list $flow_dir/final.odb $flow_dir/final.spef] {
+set route_stamp $::env(ROUTE_STAMP)
+foreach file [list $flow_dir/final.odb $flow_dir/final.spef $route_stamp] {
   if {![file exists $file]} {
     error "spare reach: missing $file"
   }
@@ -413,13 +414,19 @@ puts $report [format "below the worst wire cost of %.1f ps: %d; below the median
 
 # CONGESTION
 # A group counts where any of its cells overlaps a gcell that global routing reported. Global
-# routing writes no report where it leaves no overflow, so a missing report may mean either
-# that or a report never made. It fails the measurement once the rest is written.
+# routing writes no report where it leaves no overflow, and the report of an earlier run then
+# stays beside the new layout. A report older than the stamp of the stage's inputs is such a
+# one. A missing or older report fails the measurement once the rest is written.
 puts $report "\ngroups in the gcells of the congestion reports"
 set missing {}
 foreach file $congestion_reports {
   if {![file exists $file]} {
     puts $report "[file tail $file]: missing, not measured"
+    lappend missing $file
+    continue
+  }
+  if {[file mtime $file] < [file mtime $route_stamp]} {
+    puts $report "[file tail $file]: older than [file tail $route_stamp], so from an earlier run, not measured"
     lappend missing $file
     continue
   }
@@ -482,5 +489,5 @@ foreach file $congestion_reports {
 }
 close $report
 if {[llength $missing]} {
-  error "spare reach: missing [join $missing {, }]"
+  error "spare reach: no current congestion report in [join $missing {, }]"
 }
