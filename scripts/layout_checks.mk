@@ -114,7 +114,9 @@ santiam_fec-check-slvt:
 
 # IR DROP
 # The sign-off command judges each level against its own share. Their drops add, since the
-# partition's supply pins sit on the top's grid.
+# partition's supply pins sit on the top's grid. Each report is tied to the final layout
+# files of both levels by the checksums that it records, so a report of an earlier layout
+# fails the check.
 SIGNOFF_REPORTS := $(PROJECT_DIR)/build/signoff
 IR_TOP_REPORT := $(SIGNOFF_REPORTS)/santiam_fec/report.json
 IR_PARTITION_REPORT := $(SIGNOFF_REPORTS)/fec_lane/report.json
@@ -122,8 +124,10 @@ IR_DROP_LIMIT := 3
 
 santiam_fec-check-ir-drop:
 	$(call check_start,santiam_fec,ir_drop)
-	$(call check_run,santiam_fec,ir_drop,python3 $(LAYOUT_CHECKS)/ir_drop.py --top $(IR_TOP_REPORT) \
-	  --partition $(IR_PARTITION_REPORT) --limit $(IR_DROP_LIMIT) | tee -a $(call check_report,santiam_fec,ir_drop),reports)
+	$(call check_run,santiam_fec,ir_drop,python3 $(LAYOUT_CHECKS)/ir_drop.py --root $(PROJECT_DIR) \
+	  --top $(IR_TOP_REPORT) --top-layout $(BUILD)/santiam_fec \
+	  --partition $(IR_PARTITION_REPORT) --partition-layout $(BUILD)/$(PARTITION) \
+	  --limit $(IR_DROP_LIMIT) | tee -a $(call check_report,santiam_fec,ir_drop),reports)
 	$(call check_finish,santiam_fec,ir_drop)
 
 # CHANNELS
