@@ -343,7 +343,9 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
 
 The drops of each level are from the sign-off runs of route-16, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
-IR drop check (``make santiam_fec-check-ir-drop``) on the same runs.
+IR drop check (``make santiam_fec-check-ir-drop``) on the same runs. The check ties each
+report to the final layout of both levels by the checksums of the DEF and GDS that the
+report records, and fails on a report of any other layout.
 
 Scan
 ----
