@@ -28,9 +28,11 @@ set core_clock [at_mean_arrival core_clk]
 set lane_clock [at_mean_arrival lane_clk]
 
 # LANE BUS
-# The top's 900 ps lane budget, plus 100 ps for the difference between the top's buffered
-# routes of lane_clk and lane_data from the south edge to this partition.
-set_input_delay {*}$lane_clock -max 1000 [get_ports lane_data*]
+# The 900 ps outside the block plus 710 ps for the top's route from its port to this pin at
+# SS. The top's lane clock route delays the outside launch and this partition's clock alike,
+# so only the spread of its late and early arrival counts against the 710 ps (the
+# specification's transport section). The top's flow and transport check read this figure.
+set_input_delay {*}$lane_clock -max 1610 [get_ports lane_data*]
 set_input_delay {*}$lane_clock -min 0 [get_ports lane_data*]
 
 # CORE PORTS

@@ -34,6 +34,35 @@ proc read_port_budgets {sdc} {
   return $budgets
 }
 
+# The partition's lane bus budget, read from the same constraints: the -max input delay of
+# lane_data from its lane clock's mean arrival, which is the 900 ps outside plus the share of
+# the top's routes. The section holds that delay and a -min delay of 0 and nothing else.
+proc read_lane_budget {sdc} {
+  set channel [open $sdc]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set section [lsearch -exact $lines "# LANE BUS"]
+  if {$section < 0} {
+    error "read_lane_budget: no LANE BUS section in $sdc"
+  }
+  set delays {}
+  foreach line [lrange $lines [expr {$section + 1}] end] {
+    set line [string trim $line]
+    if {[regexp {^# [A-Z][A-Z ]+$} $line]} break
+    if {$line eq "" || [string match "#*" $line]} continue
+    if {[regexp {^set_input_delay \{\*\}\$lane_clock -max ([0-9.]+) \[get_ports lane_data\*\]$} $line -> delay]} {
+      lappend delays $delay
+    } elseif {![regexp {^set_input_delay \{\*\}\$lane_clock -min 0 \[get_ports lane_data\*\]$} $line]} {
+      error "read_lane_budget: unexpected line in the LANE BUS section of $sdc: $line"
+    }
+  }
+  if {[llength $delays] != 1} {
+    error "read_lane_budget: [llength $delays] -max delays of lane_data in $sdc, not one"
+  }
+  return [lindex $delays 0]
+}
+
 # The partition's insertion from its clock pin at SS, written beside its timing view.
 proc view_insertion {clock} {
   foreach lib $::env(LIBERTY) {

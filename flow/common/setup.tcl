@@ -79,15 +79,50 @@ proc read_constraints {{sdc ""}} {
     hold_transport_budgets
   }
 
-  # The lane buses' routes to the partitions are held to a budget too. Hold repair at the top
-  # had lengthened them to 1 ns at SS, past what the lane period leaves inside the partition
-  # (timing across the hierarchy), since the top alone saw a nanosecond of setup slack there.
-  if {$flow_constraints && [info exists ::lane_route_budget]} {
+  # The lane buses' routes are held to the partition's lane budget less the margin, since the
+  # top alone reads them against the whole lane period, and hold repair once made them 1 ns
+  # long. Across the hierarchy the 900 ps outside count from the lane clock at the partition's
+  # registers, so the top's clock route delays launch and capture alike and the path delays
+  # ignore clock latency. Only the route's spread between late and early arrival counts, and
+  # it comes off the limit. The view's setup time at a pin comes off too, and holds the
+  # partition's own path behind it (up to 110 ps at lane_data[56]), so a first path delay at
+  # the limit reads it and a second one adds it back.
+  if {$flow_constraints && [info exists ::lane_input_delay]} {
+    set lane_budget [expr {[read_lane_budget $::project_dir/$::partition_constraints] - $::lane_input_delay}]
+    set lane_limits [dict create]
     foreach partition [get_cells -filter "ref_name == $::partition_master" *] {
       set name [get_full_name $partition]
       if {![regexp {^u_lane(\d+)$} $name -> lane]} continue
-      set_max_delay [expr {$::lane_input_delay + $::lane_route_budget}] -ignore_clock_latency \
-        -from [get_ports lane${lane}_data*] -to [get_pins $name/lane_data*]
+      set clock_pin [get_pins $name/lane_clk]
+      set spread [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pin arrival_min_rise]}]
+      set limit [expr {$::lane_input_delay + $lane_budget - $::transport_margin - $spread}]
+      dict set lane_limits $name [list $limit [get_pins $name/lane_data*]]
+    }
+    if {![dict size $lane_limits]} {
+      error "no lane bus pin of $::partition_master"
+    }
+
+    # Reads and path delays are kept apart, since each path delay starts the timing over.
+    dict for {name entry} $lane_limits {
+      lassign $entry limit pins
+      set_max_delay $limit -ignore_clock_latency -to $pins
+    }
+    set lane_delays [dict create]
+    dict for {name entry} $lane_limits {
+      lassign $entry limit pins
+      foreach pin $pins {
+        set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+        if {$path eq ""} {
+          error "no timed path to [get_full_name $pin]"
+        }
+        dict lappend lane_delays [format %.0f [expr {2 * $limit - [get_property $path required]}]] $pin
+      }
+    }
+    dict for {name entry} $lane_limits {
+      unset_path_exceptions -to [lindex $entry 1]
+    }
+    dict for {delay pins} $lane_delays {
+      set_max_delay $delay -ignore_clock_latency -to $pins
     }
   }
 }

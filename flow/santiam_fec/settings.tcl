@@ -215,12 +215,10 @@ set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pi
 # partition's port budgets less this margin, which the specification derives in its section
 # on the iteration loop.
 set transport_margin 60                 ;# ps
-# A lane bus route from its port to a partition pin at SS, after the 900 ps outside. Timing
-# across the hierarchy allows about 890 ps, and hold at FF under the crosstalk forecast in
-# shift mode needs about 190 ps there, some 420 ps at SS. At 600 ps hold repair could not
-# meet both.
+# The lane bus routes are held to the partition's lane budget less the same margin. The
+# budget is the partition's -max lane input delay less the 900 ps outside, so that one figure
+# in its constraints moves both levels.
 set lane_input_delay 900                ;# ps
-set lane_route_budget 850               ;# ps
 set partition_master fec_lane
 set partition_constraints constraints/fec_lane.func.sdc
 
