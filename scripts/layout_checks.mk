@@ -193,8 +193,9 @@ own-layout-checks:
 # TRANSPORT
 # The top's routes to and from the partitions' core ports at SS on the extracted final
 # layout, against the port budgets of the partition's functional constraints, counted from
-# the partition's mean clock as its timing view gives it. TRANSPORT_BUDGETS names the
-# constraints that hold the budgets.
+# the partition's mean clock as its timing view gives it, and its lane bus routes against
+# the lane budget of the same constraints. TRANSPORT_BUDGETS names the constraints that hold
+# the budgets.
 TRANSPORT_BUDGETS := constraints/$(PARTITION).func.sdc
 
 santiam_fec-check-transport:

@@ -84,6 +84,66 @@ foreach entry $budgets {
     set failed 1
   }
 }
+
+# LANE BUSES
+# A lane route is the latest arrival at the partition's lane_data pin less the 900 ps outside,
+# plus the spread between the late and early arrival of the lane clock at its lane_clk pin.
+# Timing across the hierarchy counts the 900 ps from the lane clock at the partition's
+# registers, so the clock route itself cancels. Every route is held to the lane budget of the
+# partition's constraints.
+if {![info exists lane_input_delay]} {
+  cannot_run "no lane input delay in the settings of $block_name"
+}
+if {[catch {read_lane_budget $::env(PARTITION_SDC)} lane_delay]} {
+  cannot_run $lane_delay
+}
+set lane_budget [expr {$lane_delay - $lane_input_delay}]
+result [format "%s: lane routes at SS against the partition's lane budget, %.0f ps" $block_name $lane_budget]
+result [format "%-12s %5s %8s %8s %8s %6s  %s" partition bits "clock" spread route margin "worst pin"]
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  if {![regexp {^u_lane(\d+)$} $name -> lane]} {
+    cannot_run "$name is not a lane partition"
+  }
+  set clock_pin [get_pins -quiet $name/lane_clk]
+  if {$clock_pin eq ""} {
+    cannot_run "no pin $name/lane_clk"
+  }
+  set late [get_property $clock_pin arrival_max_rise]
+  set early [get_property $clock_pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    cannot_run "lane${lane}_clk does not reach $name/lane_clk"
+  }
+  set spread [expr {$late - $early}]
+
+  set ports [get_ports -quiet lane${lane}_data*]
+  set pins [get_pins -quiet $name/lane_data*]
+  if {![llength $pins] || [llength $ports] != [llength $pins]} {
+    cannot_run "[llength $ports] ports lane${lane}_data against [llength $pins] pins $name/lane_data"
+  }
+  set worst -1e9
+  set worst_pin ""
+  foreach pin $pins {
+    regexp {\[(\d+)\]$} [get_full_name $pin] -> bit
+    set port "lane${lane}_data\[$bit\]"
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq "" || [get_full_name [get_property $path startpoint]] ne $port} {
+      cannot_run "no timed route from $port to [get_full_name $pin]"
+    }
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set route [expr {$arrival - $lane_input_delay + $spread}]
+    if {$route > $worst} {
+      set worst $route
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set margin [expr {$lane_budget - $worst}]
+  result [format "%-12s %5d %8.1f %8.1f %8.1f %6.1f  %s" $name [llength $pins] $early $spread $worst $margin $worst_pin]
+  if {$margin < 0} {
+    set failed 1
+  }
+}
+
 result [expr {$failed ? "FAIL" : "PASS"}]
 close $report
 exit $failed
