@@ -306,10 +306,11 @@ On route-16 the top keeps at least 194.7 ps of each budget and the partition at 
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
 layouts at once, passes on route-16 with 65.9 ps of setup at SS and 11.9 ps of hold at FF.
-The lane buses have no budget in the partition's views beyond their 900 ps outside. The
-top's flow holds each lane route to 850 ps at SS, because hold repair under the crosstalk
-forecast had lengthened them past what the lane period leaves inside the partition, which
-only timing across the hierarchy showed.
+The lane buses have one budget of 710 ps at SS for the top's route from each port to the
+partition pin, plus the spread of the lane clock route's late and early arrival. The
+partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
+900 ps outside and that budget, and the top's transport check holds every lane route to it.
+On route-16 the longest route, on ``u_lane3``, is 700.2 ps.
 
 Power
 -----

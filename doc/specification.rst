@@ -624,6 +624,100 @@ the margins cover that. The top's flow holds the routes only as a target.
 The transport check, the partition's sign-off at its budgets and timing
 across the hierarchy are what judge them.
 
+The lane buses cross the same boundary on their own clocks, and one budget
+``B`` is shared there too. The partition counts the 900 ps outside plus
+``B`` from its mean lane clock arrival, and the top holds its route from each
+``laneN_data`` port to the partition pin to ``B``. Timing across the
+hierarchy counts the 900 ps from the lane clock's mean arrival at the
+partition's registers, which comes after the top's clock route, so that
+route delays the outside launch and the capture alike and cancels. What
+counts against ``B`` is the data route at SS plus the spread between the
+late and early arrival of the clock route at the partition's ``lane_clk``
+pin, which the 5% OCV gives.
+
+Release 1.3 gave the partition 1,000 ps, taking ``B`` as the difference
+between the data and clock routes (100 ps), while the top's flow held the
+data routes to 850 ps. Neither level was held to the other's figure, and
+only timing across the hierarchy judged the sum. We measured route-16 as
+follows (hold is the top's slack at the partition pins with the minimum
+input delay of 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - clock route, early (ps)
+     - spread (ps)
+     - longest data route (ps)
+     - route and spread (ps)
+     - hold at FF (ps)
+   * - 0
+     - 71.4
+     - 11.4
+     - 590.4
+     - 601.8
+     - 54.1
+   * - 1
+     - 115.5
+     - 17.2
+     - 678.8
+     - 696.0
+     - 75.4
+   * - 2
+     - 75.0
+     - 11.6
+     - 651.9
+     - 663.5
+     - 69.0
+   * - 3
+     - 121.1
+     - 18.0
+     - 682.2
+     - 700.2
+     - 79.0
+   * - 4
+     - 76.6
+     - 11.8
+     - 635.5
+     - 647.3
+     - 68.0
+   * - 5
+     - 119.5
+     - 17.6
+     - 663.3
+     - 680.9
+     - 75.9
+   * - 6
+     - 60.8
+     - 8.8
+     - 534.1
+     - 542.9
+     - 40.1
+   * - 7
+     - 61.4
+     - 8.8
+     - 491.1
+     - 499.9
+     - 36.6
+
+The top therefore needs ``B`` of at least 700.2 ps. Inside the partition the
+slowest lane input is ``lane_data[56]``, which passes four hold cells to the
+framer's first register. It leaves ``B`` at most 790.8 ps at SS, 725 ps with
+every coupling doubled and 718 ps under the router's crosstalk forecast, the
+partition's crosstalk targets. The two levels share between 18 and 91 ps on
+these layouts, far less than the 80 ps a side of the core ports. We set
+``B`` to 710 ps, so the partition's ``lane_data`` inputs have a maximum input
+delay of 1,610 ps. On route-16 the top keeps 9.8 ps (``u_lane3``), and the
+partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps under
+the forecast. Timing across the hierarchy reads 173.2 ps at the lane buses
+(``lane3_data[5]``), more than either share, because the two levels' worst
+bits differ.
+
+The top's flow holds each lane route and its spread to ``B`` less the 60 ps
+margin, and ``make santiam_fec-check-transport`` measures every bit of every
+lane against ``B`` on the extracted layout. Hold is unchanged, with a
+minimum input delay of 0 at the partition and hold repair at the top.
+
 Payload path
 ~~~~~~~~~~~~
 
