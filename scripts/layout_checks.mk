@@ -233,3 +233,15 @@ santiam_fec-skew-offsets: $(call final_db,santiam_fec)
 	cat $(BUILD)/santiam_fec/reports/skew_offsets_SS.rpt $(BUILD)/santiam_fec/reports/skew_offsets_FF.rpt
 
 .PHONY: santiam_fec-skew-offsets
+
+# DECOUPLING CELLS
+# A measurement, not a check: the capacitance between the rails and the leakage of the kit's
+# decoupling cells at TT and SS, from their extracted netlists, with an inverter's input pin
+# against its Liberty view for reference.
+ASAP7_KIT ?= /opt/pdk/asap7
+
+decap-capacitance:
+	OUT=$(BUILD)/measure/decap ASAP7_KIT=$(ASAP7_KIT) LEF_DIR=$(LEF_DIR) LIB_DIR=$(LIB_DIR) \
+	  nice scripts/measure/decap/run.sh
+
+.PHONY: decap-capacitance
