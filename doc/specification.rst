@@ -1070,8 +1070,8 @@ the coupling of every pair of nets, on every layer and without a threshold:
 * The router's crosstalk forecast. Every endpoint meets setup at SS and hold at SS and at
   FF with the forecast's crosstalk terms, which weigh each neighbour by whether its timing
   window meets the victim's and by the victim's own edge, and bring early edges forward
-  by the net's share of wire, the input's slew and the gate. Its fitted terms, which have
-  no basis in the wires, are left out.
+  by the net's share of wire and the input's slew. Its fitted terms have no basis in the
+  wires and are left out, and the gate's part of early edges is one of them.
 
 Both modes are held to both targets, with the constraints' uncertainty unchanged (30 ps
 for setup and 10 ps for hold) and no exception added.
