@@ -369,11 +369,15 @@ proc violation_nets {report} {
 # left buffers of size 2 and 3 driving 11 to 18 fF of bus wire, where a buffer of size 8
 # gained 108 ps on one path. On the worst path of each endpoint under the margin, every
 # buffer, inverter and scan flip-flop is therefore given at least the size that its load
-# calls for, in the low threshold flavor.
+# calls for, in the low threshold flavor. The rotators' select cells are sized so too, since
+# a size 1 select that ends a rotator's chain drove 11 fF to its register at a 174 ps slew.
 set driver_sizes {
   BUF {6 4 10 6f 16 8 25 12f}
   INV {6 4 10 6 16 8 25 11}
   SDFH {4 2 8 3 12 4}
+  AO32 {6 2}
+  AO22 {6 2}
+  AO21 {6 2}
 }
 # A port's delay counts from a reference register that the constraints choose when they are
 # read, and sign-off, reading them on the final layout, chose one whose clock came 20 ps
@@ -397,7 +401,7 @@ proc size_drivers {margin} {
         {^\s+([\d.]+)\s+[\d.]+\s+[-\d.]+\s+[-\d.]+\s+[v^]\s+(\S+)/\S+\s+\((\S+)\)$} $text] {
       if {[dict exists $seen $inst]} continue
       dict set seen $inst 1
-      if {![regexp {^(BUF|INV|SDFH)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast flavor]} continue
+      if {![regexp {^(BUF|INV|SDFH|AO32|AO22|AO21)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size fast flavor]} continue
       set wanted ""
       foreach {least target} [dict get $::driver_sizes $kind] {
         if {$load >= $least} {

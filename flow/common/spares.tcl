@@ -31,13 +31,18 @@ proc inside {x y boxes} {
 }
 
 # BLOCKED AREA
-# Macros and partitions with a margin, and the hard placement blockages of the floorplan.
+# Macros with a margin, the channels between partitions, which carry the top's routes to
+# the upper row and the south arm, and the hard placement blockages of the floorplan.
 set blocked {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set margin $spare_macro_margin
+  if {[info exists partition_master] && [$master getName] eq $partition_master} {
+    set margin $spare_partition_margin
+  }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  lappend blocked [list [expr {$x0 - $spare_macro_margin}] [expr {$y0 - $spare_macro_margin}] \
-    [expr {$x1 + $spare_macro_margin}] [expr {$y1 + $spare_macro_margin}]]
+  lappend blocked [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
@@ -314,8 +319,8 @@ foreach anchor $anchors {
   set index 0
   foreach master_name $cells {
     set master [$db findMaster $master_name]
-    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} function
-    set name [format "%s_%s%d" $prefix [string tolower $function] $index]
+    regsub {(x\d+(p\d+)?f?)?_ASAP7_75t_[A-Z]+$} $master_name {} function
+    set name [format "%s_%s_%d" $prefix [string tolower $function] $index]
     set inst [odb::dbInst_create $block $master $name]
     set cell_width [expr {[$master getWidth] / double($dbu)}]
     if {$cursor_x + $cell_width > $x + $spare_row_length / 2.0 && $cursor_x > $x - $spare_row_length / 2.0} {
@@ -327,7 +332,7 @@ foreach anchor $anchors {
     set cursor_x [expr {$cursor_x + $cell_width}]
 
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       set iterm [$inst findITerm [$mterm getName]]
       if {[$master isSequential] && [$mterm getName] eq "CLK"} {
         set clock [nearest_clock $x $y]

@@ -211,7 +211,8 @@ set spare_control_tile 20.0             ;# um
 set spare_control_registers 16          ;# control registers that call for one more group
 set spare_control_spacing 18.0          ;# um, to the nearest group
 set spare_row_length 6.0                ;# um
-set spare_macro_margin 3.0              ;# um, from banks, payload buffers and partitions
+set spare_macro_margin 3.0              ;# um, from banks and payload buffers
+set spare_partition_margin 7.0          ;# um, more than half a channel between partitions
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
