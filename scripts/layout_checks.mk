@@ -42,8 +42,9 @@ define check_finish
 endef
 
 # UTILIZATION
-# A partition starts at the specification's 58%, and rounding to whole rows and sites may
-# move it by a few hundredths. Placed and final figures are reported.
+# A partition starts at the specification's 58% of the design's cells, and rounding to whole
+# rows and sites may move it by a few hundredths. Placed and final figures are reported for
+# the design's cells alone and with the spare cells and decaps.
 START_UTILIZATION := 58
 START_TOLERANCE := 0.5
 
