@@ -82,12 +82,13 @@ fec_lane-check-clock-tree santiam_fec-check-clock-tree: %-check-clock-tree:
 
 # HOLD BUFFERS AND SLVT
 # Each level is counted alone, and the top also counts the whole block, for which it first
-# counts the partition into a file of its own.
+# counts the partition into a file of its own. Spare cells are counted apart, outside both
+# shares.
 HOLD_AREA_LIMIT := 10
 SLVT_LIMIT := 25
 
-count_run = $(call check_run,$(1),$(2),BLOCK=$(3) DATABASE=$(call final_db,$(3)) PARTITION=$(PARTITION) \
-  HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
+count_run = $(call check_run,$(1),$(2),BLOCK=$(3) PROJECT_DIR=$(PROJECT_DIR) DATABASE=$(call final_db,$(3)) \
+  PARTITION=$(PARTITION) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
   REPORT=$(call check_report,$(1),$(2)) $(route) $(LAYOUT_CHECKS)/$(2).tcl,$(3))
 partition_counts = $(BUILD)/santiam_fec/reports/check_$(1).$(PARTITION)
 

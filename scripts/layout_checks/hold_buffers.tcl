@@ -1,4 +1,5 @@
 set block_name $::env(BLOCK)
+source $::env(PROJECT_DIR)/flow/$block_name/settings.tcl
 set report [open $::env(REPORT) a]
 proc result {text} {
   puts $text
@@ -20,8 +21,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
 # Hold repair names its buffers hold1, hold2 and so on. The delay cells of the skew schedule
-# are named offset_* where they are placed. Taps, fill and decaps are not counted.
-set count [dict create cells 0 cell_area 0.0 hold_cells 0 hold_area 0.0 offset_cells 0 offset_area 0.0 partitions 0]
+# are named offset_* where they are placed. Taps, fill and decaps are not counted, and spare
+# cells (the settings' spare prefix) are counted apart, outside the share.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
+set count [dict create cells 0 cell_area 0.0 hold_cells 0 hold_area 0.0 offset_cells 0 offset_area 0.0 \
+  spare_cells 0 spare_area 0.0 partitions 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -32,9 +38,14 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  set name [$inst getName]
+  if {[string first $spare_prefix $name] == 0} {
+    dict incr count spare_cells
+    dict set count spare_area [expr {[dict get $count spare_area] + $area}]
+    continue
+  }
   dict incr count cells
   dict set count cell_area [expr {[dict get $count cell_area] + $area}]
-  set name [$inst getName]
   if {[regexp {^hold[0-9]+$} $name]} {
     dict incr count hold_cells
     dict set count hold_area [expr {[dict get $count hold_area] + $area}]
@@ -61,12 +72,14 @@ proc judge {what count} {
   set share [expr {100.0 * [dict get $count hold_area] / [dict get $count cell_area]}]
   set pass [expr {$share < $::limit}]
   incr ::misses [expr {!$pass}]
-  result [format "%s: hold buffers %d cells of %.1f um2, %.2f%% of %.1f um2 of cells, limit under %s%%: %s" \
+  result [format "%s: hold buffers %d cells of %.1f um2, %.2f%% of %.1f um2 of the design's cells, limit under %s%%: %s" \
     $what [dict get $count hold_cells] [dict get $count hold_area] $share [dict get $count cell_area] $::limit \
     [expr {$pass ? "pass" : "FAIL"}]]
   result [format "%s: offset delay cells %d cells of %.1f um2, %.2f%% of cells, no limit: reported" \
     $what [dict get $count offset_cells] [dict get $count offset_area] \
     [expr {100.0 * [dict get $count offset_area] / [dict get $count cell_area]}]]
+  result [format "%s: spare cells %d of %.1f um2, outside the share: reported" \
+    $what [dict get $count spare_cells] [dict get $count spare_area]]
 }
 judge "$block_name [file tail $database]" $count
 
@@ -83,7 +96,7 @@ if {[info exists ::env(PARTITION_COUNTS)] && $::env(PARTITION_COUNTS) ne ""} {
     cannot_run "$database holds no $::env(PARTITION)"
   }
   set whole {}
-  foreach key {cells cell_area hold_cells hold_area offset_cells offset_area} {
+  foreach key {cells cell_area hold_cells hold_area offset_cells offset_area spare_cells spare_area} {
     if {[catch {expr {[dict get $count $key] + $copies * [dict get $partition $key]}} total]} {
       cannot_run "the partition figures lack $key"
     }

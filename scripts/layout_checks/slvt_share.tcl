@@ -1,4 +1,5 @@
 set block_name $::env(BLOCK)
+source $::env(PROJECT_DIR)/flow/$block_name/settings.tcl
 set report [open $::env(REPORT) a]
 proc result {text} {
   puts $text
@@ -18,8 +19,12 @@ read_db $database
 set block [ord::get_db_block]
 
 # CELLS
-# Every standard cell counts but taps, fill and decaps. ASAP7 names its SLVT masters *_SL.
-set count [dict create cells 0 slvt_cells 0 partitions 0]
+# Every standard cell counts but taps, fill and decaps. Spare cells (the settings' spare
+# prefix) are counted apart, outside the share. ASAP7 names its SLVT masters *_SL.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
+set count [dict create cells 0 slvt_cells 0 spare_cells 0 spare_slvt_cells 0 partitions 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -29,9 +34,13 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} continue
-  dict incr count cells
-  if {[string match *_SL [$master getName]]} {
-    dict incr count slvt_cells
+  set slvt [string match *_SL [$master getName]]
+  if {[string first $spare_prefix [$inst getName]] == 0} {
+    dict incr count spare_cells
+    dict incr count spare_slvt_cells $slvt
+  } else {
+    dict incr count cells
+    dict incr count slvt_cells $slvt
   }
 }
 if {[dict get $count cells] == 0} {
@@ -52,8 +61,10 @@ proc judge {what count} {
   set share [expr {100.0 * [dict get $count slvt_cells] / [dict get $count cells]}]
   set pass [expr {$share <= $::limit}]
   incr ::misses [expr {!$pass}]
-  result [format "%s: SLVT %d of %d cells, %.2f%%, limit %s%%: %s" $what [dict get $count slvt_cells] \
+  result [format "%s: SLVT %d of %d cells of the design, %.2f%%, limit %s%%: %s" $what [dict get $count slvt_cells] \
     [dict get $count cells] $share $::limit [expr {$pass ? "pass" : "FAIL"}]]
+  result [format "%s: spare cells %d, %d of them SLVT, outside the share: reported" $what \
+    [dict get $count spare_cells] [dict get $count spare_slvt_cells]]
 }
 judge "$block_name [file tail $database]" $count
 
@@ -70,7 +81,7 @@ if {[info exists ::env(PARTITION_COUNTS)] && $::env(PARTITION_COUNTS) ne ""} {
     cannot_run "$database holds no $::env(PARTITION)"
   }
   set whole {}
-  foreach key {cells slvt_cells} {
+  foreach key {cells slvt_cells spare_cells spare_slvt_cells} {
     if {[catch {expr {[dict get $count $key] + $copies * [dict get $partition $key]}} total]} {
       cannot_run "the partition figures lack $key"
     }
