@@ -147,8 +147,8 @@ santiam_fec-check-channels:
 ESTIMATED_PARASITICS := 0
 flat_extra_sdc = $(wildcard $(PROJECT_DIR)/constraints/santiam_fec.flat.$(1).sdc)
 
-flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec THREADS=$(THREADS) MODE=$(1) CORNER=$(2) \
-  PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
+flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec PROJECT_DIR=$(PROJECT_DIR) THREADS=$(THREADS) \
+  MODE=$(1) CORNER=$(2) PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
   TOP_NETLIST=$(call final_netlist,santiam_fec) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
   TOP_SPEF=$(call final_spef,santiam_fec,$(2)) PARTITION_SPEF=$(call final_spef,$(PARTITION),$(2)) \
   SDC=$(PROJECT_DIR)/constraints/santiam_fec.$(1).sdc EXTRA_SDC='$(call flat_extra_sdc,$(1))' \

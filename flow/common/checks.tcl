@@ -12,11 +12,60 @@ file mkdir [file dirname $report]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $report
 set text [read [set channel [open $report]]]
 close $channel
+set unconstrained {}
+set listing 0
 foreach line [split $text \n] {
   if {[regexp {^Warning: (.*)$} $line -> warning]} {
-    lappend faults "$mode: $warning"
+    set listing [regexp {unconstrained endpoints?\.$} $warning]
+    if {!$listing} {
+      lappend faults "$mode: $warning"
+    }
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unconstrained $pin
+  } else {
+    set listing 0
   }
 }
+
+# SPARE ENDPOINTS
+# A spare flip-flop (the settings' spare prefix) has D, SI and SE on a spare tie cell, and
+# such a pin is listed apart. Any other unconstrained endpoint is a fault. The router's timer
+# takes pins on a tie cell for constants and does not list them, but another timer may.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
+proc is_spare_endpoint {name prefix} {
+  if {![regexp {(?:^|/)([^/]+)/[^/]+$} $name -> instance] || [string first $prefix $instance] != 0} {
+    return 0
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set drivers {}
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      lappend drivers [get_cells -of_objects $other]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set tie [lindex $drivers 0]
+  expr {[string first $prefix [lindex [split [get_full_name $tie] /] end]] == 0 &&
+        [string match TIE* [get_property $tie ref_name]]}
+}
+
+set spare_endpoints 0
+foreach pin $unconstrained {
+  if {[is_spare_endpoint $pin $spare_prefix]} {
+    puts "spare endpoint $pin"
+    incr spare_endpoints
+  } else {
+    lappend faults "$mode: unconstrained endpoint $pin"
+  }
+}
+puts "$::env(STAGE), $mode: $spare_endpoints unconstrained endpoints of spare flip-flops on their tie cells"
 
 # MACROS
 # Every macro is fixed inside the core on the manufacturing grid, upright or mirrored, and

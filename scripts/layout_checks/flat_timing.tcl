@@ -1,4 +1,5 @@
 set block_name $::env(BLOCK)
+source $::env(PROJECT_DIR)/flow/$block_name/settings.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -118,6 +119,75 @@ if {[llength $faults]} {
 }
 set_propagated_clock [all_clocks]
 
+# UNCONSTRAINED ENDPOINTS
+# A pin of a spare flip-flop (the settings' spare prefix, in either level) on a spare tie
+# cell is counted apart, though the router's timer takes such pins for constants and does not
+# list them. So is an input port that drives nothing: the netlist reader gives it a net, and
+# the timer then lists it in functional mode (ahb_htrans[0], which the AHB slave does not
+# read). Any other unconstrained endpoint fails the check.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
+proc is_spare_endpoint {name prefix} {
+  if {![regexp {(?:^|/)([^/]+)/[^/]+$} $name -> instance] || [string first $prefix $instance] != 0} {
+    return 0
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set drivers {}
+  foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+    if {[get_property $other direction] eq "output"} {
+      lappend drivers [get_cells -of_objects $other]
+    }
+  }
+  if {[llength $drivers] != 1} {
+    return 0
+  }
+  set tie [lindex $drivers 0]
+  expr {[string first $prefix [lindex [split [get_full_name $tie] /] end]] == 0 &&
+        [string match TIE* [get_property $tie ref_name]]}
+}
+proc is_unread_input {name} {
+  set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+  expr {[llength $port] == 1 && [get_property $port direction] eq "input" &&
+        ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]}
+}
+
+with_output_to_variable setup_text { check_setup -verbose -unconstrained_endpoints }
+set unconstrained {}
+set listing 0
+foreach line [split $setup_text \n] {
+  if {[regexp {^Warning: .*unconstrained endpoints?\.$} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unconstrained $pin
+  } elseif {[string trim $line] ne ""} {
+    cannot_run "unparsed line from the constraint check: $line"
+  }
+}
+set spare_endpoints 0
+set unread_inputs {}
+set others {}
+foreach pin $unconstrained {
+  if {[is_spare_endpoint $pin $spare_prefix]} {
+    puts "flat $mode $corner: spare endpoint $pin"
+    incr spare_endpoints
+  } elseif {[is_unread_input $pin]} {
+    lappend unread_inputs $pin
+  } else {
+    lappend others $pin
+  }
+}
+set misses [expr {[llength $others] > 0}]
+set unread_list [expr {[llength $unread_inputs] ? " ([join $unread_inputs {, }])" : ""}]
+set first_other [expr {[llength $others] ? ", the first [lindex $others 0]" : ""}]
+set counts [format "%d unconstrained endpoints, %d of them pins of spare flip-flops on their tie cells" \
+  [llength $unconstrained] $spare_endpoints]
+result [format "flat %s %s: %s, %d unread input ports%s, %d others%s, limit 0 others: %s" $mode $corner $counts \
+  [llength $unread_inputs] $unread_list [llength $others] $first_other [expr {$misses ? "FAIL" : "pass"}]]
+
 # SLACK
 # Setup and hold, their totals, and the worst path of each.
 set paths $::env(PATHS_REPORT)
@@ -126,7 +196,6 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $paths
 result "flat $mode $corner: worst paths of each group in $paths"
 
-set misses 0
 foreach {side check} {max setup min hold} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
