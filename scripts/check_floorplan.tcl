@@ -62,11 +62,17 @@ foreach net [$block getNets] {
 
 # UTILIZATION
 # Cells over the core that macros leave, within the range that the settings give: for a
-# partition its starting utilization with room for repair buffers on top.
+# partition its starting utilization with room for repair buffers on top. Spare cells (the
+# settings' spare prefix) are counted apart and left out of the range.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
 set core [$block getCoreArea]
 set core_area [area_um2 $core]
 set cell_area 0.0
 set macro_area 0.0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set twin [scan_twin [$master getName]]
@@ -76,6 +82,9 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string first $spare_prefix [$inst getName]] == 0} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
   } elseif {![string match TAPCELL* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -83,6 +92,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "Utilization %.1f%% (%.0f um2 of cells in %.0f um2 of core, %.0f um2 of macros)" \
   $utilization $cell_area $core_area $macro_area]
+puts [format "Spare cells: %d of %.1f um2, %.1f%% with them" $spare_cells $spare_area \
+  [expr {100.0 * ($cell_area + $spare_area) / ($core_area - $macro_area)}]]
 lassign $utilization_range least most
 if {$utilization < $least || $utilization > $most} {
   fault [format "utilization %.1f%% is outside %.0f%% to %.0f%%" $utilization $least $most]
@@ -188,7 +199,8 @@ foreach inst [$block getInsts] {
 # Every flip-flop but the reset synchronizers is a scan flip-flop whose enable comes from
 # scan_en through a buffer tree. Each chain runs from its scan input to its scan output on
 # one clock, takes each synchronizer's first stage straight into its second, and has the
-# length written at stitching.
+# length written at stitching. Spare flip-flops are on no chain, with SI and SE on a spare
+# tie cell and the clock from a clock port.
 set scan_enable [$block findNet scan_en]
 if {[llength [$scan_enable getITerms]] > 64} {
   fault "scan_en drives [llength [$scan_enable getITerms]] pins without a buffer tree"
@@ -203,10 +215,30 @@ proc from_scan_enable {net} {
   }
   return 1
 }
+proc on_spare_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  expr {$driver ne "NULL" && [string first $::spare_prefix [[$driver getInst] getName]] == 0 &&
+        [[[$driver getInst] getMaster] getType] in {CORE_TIELOW CORE_TIEHIGH}}
+}
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && [string first $spare_prefix [$inst getName]] == 0} {
+    dict set spare_flops $inst 0
+    foreach pin {SI SE} {
+      if {![on_spare_tie [$inst findITerm $pin]]} {
+        fault "spare flip-flop [$inst getName] has $pin off a spare tie cell"
+      }
+    }
+    if {[clock_port [$inst findITerm CLK]] eq ""} {
+      fault "spare flip-flop [$inst getName] has no clock port behind CLK"
+    }
+  } elseif {[is_scan_flop $inst]} {
     dict set scan_flops $inst 0
     set enable [[$inst findITerm SE] getNet]
     if {$enable eq "NULL" || ![from_scan_enable $enable]} {
@@ -272,6 +304,10 @@ foreach {clock scan_in scan_out} $scan_chains {
   while 1 {
     set flop [next_scan_input $net]
     if {$flop eq "NULL"} break
+    if {[dict exists $spare_flops $flop]} {
+      fault "chain $chain takes the spare flip-flop [$flop getName]"
+      break
+    }
     if {![dict exists $scan_flops $flop] || [dict get $scan_flops $flop]} {
       fault "chain $chain meets [$flop getName] twice or off the scan flip-flops"
       break
@@ -305,6 +341,7 @@ dict for {flop seen} $scan_flops {
     fault "scan flip-flop [$flop getName] is on no chain"
   }
 }
+puts "Spare flip-flops on no chain: [dict size $spare_flops]"
 
 # VERDICT
 if {[llength $faults]} {
