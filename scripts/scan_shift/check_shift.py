@@ -7,6 +7,8 @@ CHAIN_LINE = re.compile(r"chain (\d+) (\S+) scan_in\[(\d+)\] scan_out\[(\d+)\] (
 FLOP_LINE = re.compile(r"  \S+$")
 LOG_HEADER = re.compile(r"chains (\d+) cycles (\d+)$")
 LOG_LINE = re.compile(r"(\d+) ([01]+) ([01xz]+)$")
+SCAN_INSTANCE = re.compile(r"^\s*SDF\w+\s+(\S+)\s*\(", re.M)
+OTHER_INSTANCE = re.compile(r"^\s*(?:DFF(?!ASRHQN)|DHL|DLL)\w+\s", re.M)
 
 
 class CheckError(Exception):
@@ -14,8 +16,10 @@ class CheckError(Exception):
 
 
 def read_chains(path):
-    """Chains of one list as {port bit: (clock, length)}, checked against their flip-flop lines."""
+    """Chains of one list as {port bit: (clock, length)}, checked against their flip-flop lines,
+    and the names of their flip-flops."""
     chains = {}
+    names = set()
     current = None
     count = 0
 
@@ -39,12 +43,39 @@ def read_chains(path):
                 count = 0
             elif FLOP_LINE.match(line) and current is not None:
                 count += 1
+                names.add(line.strip().replace("\\", ""))
             else:
                 raise CheckError(f"{path}:{number}: unparsed line: {line}")
     close()
     if not chains:
         raise CheckError(f"{path}: no chain")
-    return chains
+    return chains, names
+
+
+def read_flops(path):
+    """Names of the scan flip-flops of a netlist, and its count of other flip-flops and latches
+    but the reset synchronizers."""
+    with open(path) as handle:
+        text = handle.read()
+    scan = {name.lstrip("\\") for name in SCAN_INSTANCE.findall(text)}
+    others = len(OTHER_INSTANCE.findall(text))
+    return scan, others
+
+
+def off_chain(level, path, chained, prefix):
+    """Spare flip-flops of a level's netlist on no chain. Any other scan flip-flop on no chain,
+    or a chain flip-flop missing from the netlist, stops the check."""
+    scan, others = read_flops(path)
+    if others:
+        raise CheckError(f"{path} holds {others} flip-flops or latches without scan")
+    spares = sorted(name for name in scan - chained if name.startswith(prefix))
+    unchained = sorted(scan - chained - set(spares))
+    if unchained:
+        raise CheckError(f"{level}: {len(unchained)} scan flip-flops on no chain, the first {unchained[0]}")
+    missing = sorted(chained - scan)
+    if missing:
+        raise CheckError(f"{level}: {len(missing)} chain flip-flops are not in {path}, the first {missing[0]}")
+    return spares
 
 
 def read_log(path, chains):
@@ -100,15 +131,17 @@ def main():
     parser.add_argument("--chains", required=True, help="the block's own chain list")
     parser.add_argument("--partition-chains", help="chain list of the partition placed in the block")
     parser.add_argument("--partitions", type=int, default=0, help="partitions, whose chains come first")
-    parser.add_argument("--netlist", action="append", default=[], help="FILE or FILE:COPIES, to count scan flip-flops")
+    parser.add_argument("--netlist", required=True, help="the block's own netlist")
+    parser.add_argument("--partition-netlist", help="netlist of the partition placed in the block")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--log", required=True)
     options = parser.parse_args()
 
     try:
-        own = read_chains(options.chains)
+        own, own_names = read_chains(options.chains)
         expected = {}
         if options.partitions:
-            partition = read_chains(options.partition_chains)
+            partition, partition_names = read_chains(options.partition_chains)
             stride = len(partition)
             for index in range(options.partitions):
                 for bit, (clock, length) in partition.items():
@@ -120,22 +153,13 @@ def main():
             expected[bit] = chain
         if sorted(expected) != list(range(len(expected))):
             raise CheckError(f"chains are not scan_in[0] to scan_in[{len(expected) - 1}]: {sorted(expected)}")
-
-        # Only the reset synchronizers may stay off the chains.
-        flops = 0
-        others = 0
-        for item in options.netlist:
-            path, _, copies = item.partition(":")
-            with open(path) as handle:
-                text = handle.read()
-            flops += len(re.findall(r"^\s*SDF\w+\s", text, re.M)) * int(copies or 1)
-            others += len(re.findall(r"^\s*(?:DFF(?!ASRHQN)|DHL|DLL)\w+\s", text, re.M)) * int(copies or 1)
         listed = sum(length for _, length in expected.values())
-        if options.netlist and flops != listed:
-            raise CheckError(f"the netlists hold {flops} scan flip-flops and the chains {listed}")
-        if others:
-            raise CheckError(f"the netlists hold {others} flip-flops or latches without scan")
 
+        # Only the reset synchronizers and the spare flip-flops may stay off the chains.
+        spares = {options.block: off_chain(options.block, options.netlist, own_names, options.spare_prefix)}
+        if options.partitions:
+            spares["each partition"] = off_chain("partition", options.partition_netlist, partition_names,
+                                                 options.spare_prefix)
         inputs, outputs = read_log(options.log, len(expected))
         longest = max(length for _, length in expected.values())
         if len(inputs[0]) < 2 * (longest + 64):
@@ -163,6 +187,11 @@ def main():
               f"{len(wrong)} wrong outputs from cycle {wrong[0]}, output {known}")
 
     total = len(expected)
+    spare_total = len(spares[options.block]) + options.partitions * len(spares.get("each partition", []))
+    print(f"scan shift {options.block}: {spare_total} spare flip-flops on no chain")
+    for level, names in spares.items():
+        print(f"scan shift {options.block}: {len(names)} spare flip-flops on no chain in {level}: "
+              f"{' '.join(names) if names else 'none'}")
     if failures:
         print(f"SCAN SHIFT FAIL {options.block}: {failures} of {total} chains")
         return 1

@@ -68,9 +68,13 @@ seconds=$(( $(date +%s) - start ))
 echo "scan shift $BLOCK: $((2 * pattern_cycles)) shift cycles simulated in $seconds s"
 
 # CHECK
-arguments=(--block "$BLOCK" --chains "$BUILD/$BLOCK/scan_chains.txt" --netlist "$OUT/$BLOCK.v" --log "$OUT/shift.log")
+# Spare flip-flops carry the spare prefix of the flow's settings and stay off the chains.
+spare_prefix=$(echo "source $PROJECT_DIR/flow/$BLOCK/settings.tcl
+  puts [expr {[info exists spare_prefix] ? \$spare_prefix : {spare_}}]" | tclsh) || fail "cannot read the settings of $BLOCK"
+arguments=(--block "$BLOCK" --chains "$BUILD/$BLOCK/scan_chains.txt" --netlist "$OUT/$BLOCK.v" --log "$OUT/shift.log"
+  --spare-prefix "$spare_prefix")
 if [[ -n $partition ]]; then
   arguments+=(--partition-chains "$BUILD/$partition/scan_chains.txt" --partitions $partitions \
-    --netlist "$OUT/$partition.v:$partitions")
+    --partition-netlist "$OUT/$partition.v")
 fi
 python3 "$here/check_shift.py" "${arguments[@]}" | tee "$OUT/result.txt"
