@@ -1,10 +1,12 @@
 # SIMULATION CHECKS
-# The scan shift runs on the netlists of SCAN_SHIFT_STAGE, and the reset check on the RTL and
-# the synthesized netlists. Each writes to build/simchecks/BLOCK. Neither builds what it
-# reads: a missing database or netlist fails the check.
+# The scan shift runs on the netlists of SCAN_SHIFT_STAGE, and the reset check on the RTL, the
+# synthesized netlists and those of RESET_X_STAGE, which hold the spare cells. Each writes to
+# build/simchecks/BLOCK. Neither builds what it reads: a missing database or netlist fails the
+# check.
 SIM_CHECKS := $(PROJECT_DIR)/build/simchecks
 SIM_CHECK_TIMEOUT ?= 1800
 SCAN_SHIFT_STAGE ?= final
+RESET_X_STAGE ?= final
 
 KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -28,7 +30,7 @@ fec_lane-scan-shift santiam_fec-scan-shift: %-scan-shift: scripts/scan_shift/run
 
 fec_lane-reset-x santiam_fec-reset-x: %-reset-x: scripts/reset_x/run.sh scripts/reset_x/%_reset_tb.sv
 	$(call sim_check_env,$*) OUT=$(SIM_CHECKS)/$*/reset_x RTL='$(addprefix $(PROJECT_DIR)/,$($*_RTL))' \
-	  SIMULATE='$(call simulate_with_cells,$*_reset_tb)' scripts/reset_x/run.sh
+	  STAGE=$(RESET_X_STAGE) ROUTE='$(route)' SIMULATE='$(call simulate_with_cells,$*_reset_tb)' scripts/reset_x/run.sh
 
 sim-checks: $(foreach block,$(BLOCKS),$(block)-scan-shift $(block)-reset-x)
 

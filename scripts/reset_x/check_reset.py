@@ -6,6 +6,8 @@ import sys
 HEADER = re.compile(r"outputs (\d+)$")
 OUTPUT = re.compile(r"output (\w+) samples (\d+) unknown (\d+) first (-?\d+) last (-?\d+) "
                     r"data_unknown (\d+) data_first (-?\d+)$")
+SCAN_INSTANCE = re.compile(r"^\s*SDF\w+\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+QN_NET = re.compile(r"\.QN\(\s*([^)\s][^)]*?)\s*\)")
 
 
 class CheckError(Exception):
@@ -36,20 +38,61 @@ def read_log(path):
     return outputs
 
 
+def spare_flops(item, prefix):
+    """Spare flip-flops of a netlist given as FILE or FILE:COPIES, and those that drive a net."""
+    path, _, copies = item.partition(":")
+    with open(path) as handle:
+        text = handle.read()
+    spares = []
+    driving = []
+    for name, pins in SCAN_INSTANCE.findall(text):
+        name = name.lstrip("\\")
+        if name.startswith(prefix):
+            spares.append(name)
+            net = QN_NET.search(pins)
+            if net:
+                driving.append(f"{name} drives {net.group(1)}")
+    return path, int(copies or 1), spares, driving
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", required=True)
     parser.add_argument("--level", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--from-cycle", type=int, default=0, help="first cycle after release that must be known")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="FILE or FILE:COPIES of the simulated netlists, whose spare flip-flops are counted apart")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of the spare cells")
     options = parser.parse_args()
     label = f"{options.block} {options.level}"
+    if options.netlist and not options.spare_prefix:
+        print(f"FAIL reset x {label}: netlists given without the spare prefix")
+        return 1
 
     try:
         outputs = read_log(options.log)
     except (CheckError, OSError) as error:
         print(f"FAIL reset x {label}: {error}")
         return 1
+
+    # SPARES
+    # Spare flip-flops have no reset and must drive nothing, so that no output depends on them.
+    try:
+        netlists = [spare_flops(item, options.spare_prefix) for item in options.netlist]
+    except OSError as error:
+        print(f"FAIL reset x {label}: {error}")
+        return 1
+    driving = [fault for _, _, _, faults in netlists for fault in faults]
+    if netlists:
+        total = sum(copies * len(spares) for _, copies, spares, _ in netlists)
+        parts = ", ".join(f"{len(spares)} in {path.rsplit('/', 1)[-1]}"
+                          + (f" in each of {copies} copies" if copies > 1 else "")
+                          for path, copies, spares, _ in netlists)
+        drive = f"{len(driving)} of them drive a net" if driving else "none of them drives a net"
+        print(f"reset x {label}: {total} spare flip-flops ({parts}), counted apart: they have no reset, and {drive}")
+    for fault in driving:
+        print(f"FAIL reset x {label}: spare flip-flop {fault}")
 
     failures = 0
     for name, samples, unknown, first, last, data_unknown, data_first in outputs:
@@ -69,8 +112,8 @@ def main():
             early = f", unknown before cycle {last + 1}" if unknown else ""
             print(f"PASS reset x {label} {name}: 0 or 1 in all {checked} cycles from cycle {options.from_cycle}{early}")
 
-    if failures:
-        print(f"RESET X FAIL {label}: {failures} of {len(outputs)} outputs")
+    if failures or driving:
+        print(f"RESET X FAIL {label}: {failures} of {len(outputs)} outputs, {len(driving)} spare flip-flops that drive a net")
         return 1
     print(f"RESET X PASS {label}: {len(outputs)} outputs known from cycle {options.from_cycle} after release")
     return 0

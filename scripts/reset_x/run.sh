@@ -11,11 +11,12 @@ fail() {
 
 # SETTINGS
 # The make fragment sets these. PARTITION names the partition placed in the block, if any.
-for name in BLOCK BUILD PROJECT_DIR OUT RTL LIBERTY KIT_MODELS MACRO_MODELS TIMEOUT; do
+for name in BLOCK BUILD PROJECT_DIR OUT RTL STAGE ROUTE LIBERTY KIT_MODELS MACRO_MODELS TIMEOUT; do
   [[ -n ${!name:-} ]] || fail "$name is not set"
 done
 [[ -n ${SIMULATE:-} ]] || fail "the tool settings give no simulator command (simulate_with_cells)"
 partition=${PARTITION:-}
+partitions=8
 cycles=400
 check_from=0
 
@@ -30,6 +31,24 @@ for name in "$BLOCK" $partition; do
   netlists+=("$BUILD/$name/synth.v")
 done
 
+# LAYOUT NETLISTS
+# Each level's netlist is written from its own stage database, with the spare cells that the
+# layout adds. The top takes the partition's for every u_laneN.
+layout_netlists=()
+for name in "$BLOCK" $partition; do
+  database=$BUILD/$name/$STAGE.odb
+  [[ -f $database ]] || fail "no database $database"
+  STAGE_DB=$database NETLIST_OUT=$OUT/$name.$STAGE.v $ROUTE "$PROJECT_DIR/scripts/scan_shift/write_netlist.tcl" \
+    > "$OUT/$name.$STAGE.netlist.log" 2>&1 \
+    || fail "the router did not write the netlist of $name (see $OUT/$name.$STAGE.netlist.log)"
+  [[ -s $OUT/$name.$STAGE.v ]] || fail "the netlist of $name is empty"
+  layout_netlists+=("$OUT/$name.$STAGE.v")
+done
+spare_prefix=$(echo "source $PROJECT_DIR/flow/$BLOCK/settings.tcl
+  puts [expr {[info exists spare_prefix] ? \$spare_prefix : {spare_}}]" | tclsh) || fail "cannot read the settings of $BLOCK"
+spare_netlists=(--netlist "$OUT/$BLOCK.$STAGE.v")
+[[ -z $partition ]] || spare_netlists+=(--netlist "$OUT/$partition.$STAGE.v:$partitions")
+
 sources=()
 for file in $KIT_MODELS $MACRO_MODELS; do
   sources+=(--source "$file")
@@ -38,7 +57,8 @@ libraries=()
 for file in $LIBERTY; do
   libraries+=(--liberty "$file")
 done
-python3 "$PROJECT_DIR/scripts/scan_shift/cell_models.py" "${netlists[@]/#/--netlist=}" "${sources[@]}" \
+python3 "$PROJECT_DIR/scripts/scan_shift/cell_models.py" "${netlists[@]/#/--netlist=}" \
+  "${layout_netlists[@]/#/--netlist=}" "${sources[@]}" \
   "${libraries[@]}" --output "$OUT/cell_models.v" || fail "no model for every cell"
 
 # RUNS
@@ -46,11 +66,15 @@ python3 "$PROJECT_DIR/scripts/scan_shift/cell_models.py" "${netlists[@]/#/--netl
 # the kit's models.
 run_levels() {
   local status=0
-  for level in rtl netlist; do
+  for level in rtl netlist $STAGE; do
+    spares=()
     if [[ $level == rtl ]]; then
       design=($RTL)
-    else
+    elif [[ $level == netlist ]]; then
       design=("${netlists[@]}" "$OUT/cell_models.v")
+    else
+      design=("${layout_netlists[@]}" "$OUT/cell_models.v")
+      spares=("${spare_netlists[@]}" --spare-prefix "$spare_prefix")
     fi
     start=$(date +%s)
     timeout "$TIMEOUT" $SIMULATE "$here/${BLOCK}_reset_tb.sv" "$here/reset_x_probe.sv" "${design[@]}" \
@@ -68,7 +92,7 @@ run_levels() {
     fi
     echo "reset x $BLOCK $level: $cycles core cycles after release simulated in $seconds s"
     python3 "$here/check_reset.py" --block "$BLOCK" --level "$level" --log "$OUT/$level.log" \
-      --from-cycle $check_from || status=1
+      --from-cycle $check_from "${spares[@]}" || status=1
   done
   return $status
 }
