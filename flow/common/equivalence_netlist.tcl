@@ -11,7 +11,9 @@ if {[info exists ::env(NETLIST_IN)]} {
 }
 
 # The scan outputs are added by the layout, so this copy of the netlist goes without them, as
-# does the reference. Taps, fillers and decaps have no logic.
+# does the reference. Taps, fillers and decaps have no logic. The spare cells stay in, since
+# the checker proves each level's netlist with them as they are, their flip-flops as registers
+# that no compared point reads.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
