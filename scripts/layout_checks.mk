@@ -42,8 +42,9 @@ define check_finish
 endef
 
 # UTILIZATION
-# A partition starts at the specification's 58%, and rounding to whole rows and sites may
-# move it by a few hundredths. Placed and final figures are reported.
+# A partition starts at the specification's 58% of the design's cells, and rounding to whole
+# rows and sites may move it by a few hundredths. Placed and final figures are reported for
+# the design's cells alone and with the spare cells and decaps.
 START_UTILIZATION := 58
 START_TOLERANCE := 0.5
 
@@ -81,12 +82,13 @@ fec_lane-check-clock-tree santiam_fec-check-clock-tree: %-check-clock-tree:
 
 # HOLD BUFFERS AND SLVT
 # Each level is counted alone, and the top also counts the whole block, for which it first
-# counts the partition into a file of its own.
+# counts the partition into a file of its own. Spare cells are counted apart, outside both
+# shares.
 HOLD_AREA_LIMIT := 10
 SLVT_LIMIT := 25
 
-count_run = $(call check_run,$(1),$(2),BLOCK=$(3) DATABASE=$(call final_db,$(3)) PARTITION=$(PARTITION) \
-  HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
+count_run = $(call check_run,$(1),$(2),BLOCK=$(3) PROJECT_DIR=$(PROJECT_DIR) DATABASE=$(call final_db,$(3)) \
+  PARTITION=$(PARTITION) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
   REPORT=$(call check_report,$(1),$(2)) $(route) $(LAYOUT_CHECKS)/$(2).tcl,$(3))
 partition_counts = $(BUILD)/santiam_fec/reports/check_$(1).$(PARTITION)
 
@@ -149,8 +151,8 @@ santiam_fec-check-channels:
 ESTIMATED_PARASITICS := 0
 flat_extra_sdc = $(wildcard $(PROJECT_DIR)/constraints/santiam_fec.flat.$(1).sdc)
 
-flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec THREADS=$(THREADS) MODE=$(1) CORNER=$(2) \
-  PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
+flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec PROJECT_DIR=$(PROJECT_DIR) THREADS=$(THREADS) \
+  MODE=$(1) CORNER=$(2) PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
   TOP_NETLIST=$(call final_netlist,santiam_fec) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
   TOP_SPEF=$(call final_spef,santiam_fec,$(2)) PARTITION_SPEF=$(call final_spef,$(PARTITION),$(2)) \
   SDC=$(PROJECT_DIR)/constraints/santiam_fec.$(1).sdc EXTRA_SDC='$(call flat_extra_sdc,$(1))' \
