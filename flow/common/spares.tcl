@@ -44,6 +44,24 @@ foreach inst [$block getInsts] {
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
   lappend blocked [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
+# The region of the bank array, with a margin that takes in its lane bus strip and the rows
+# just above it. The rotators' cells fill its channels, and global routing crowds it most.
+if {[info exists spare_clear_macros]} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $spare_clear_macros} {
+      lappend boxes [box_um [$inst getBBox]]
+    }
+  }
+  if {[llength $boxes]} {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend blocked [list [expr {$x0 - $spare_clear_margin}] [expr {$y0 - $spare_clear_margin}] \
+      [expr {$x1 + $spare_clear_margin}] [expr {$y1 + $spare_clear_margin}]]
+  }
+}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
   lappend blocked [box_um [$blockage getBBox]]

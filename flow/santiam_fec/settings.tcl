@@ -213,6 +213,11 @@ set spare_control_spacing 18.0          ;# um, to the nearest group
 set spare_row_length 6.0                ;# um
 set spare_macro_margin 3.0              ;# um, from banks and payload buffers
 set spare_partition_margin 7.0          ;# um, more than half a channel between partitions
+# On route-19 a third of the groups stood in the bank channels, where global routing's
+# overflow lay and the read and write stages lost 30 ps under the crosstalk forecast, so the
+# bank array's region is kept clear.
+set spare_clear_macros {fakeregfile_128x64}
+set spare_clear_margin 12.0             ;# um, past the lane bus strip under the banks
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
