@@ -416,6 +416,40 @@ proc size_drivers {margin} {
   puts "eco: $resized drivers sized for their load"
 }
 
+# HOLD CELLS AT PINS
+# Hold repair can leave an endpoint that it will not pay for: on route-20 a lane bus pin of
+# u_lane5 stayed 7 ps short at FF under the forecast in shift mode through every round.
+# Each endpoint still under the hold margin gets a delay cell in front of its pin, where the
+# setup slack there covers the cell's delay at SS with the setup margin to spare.
+set pin_hold_cell HB1xp67_ASAP7_75t_R
+set pin_hold_delay 80                   ;# ps at SS, above the cell's delay on a short wire
+proc hold_cells_at_pins {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set seen {}
+  foreach scene $::hold_scenes {
+    foreach path_end [find_timing_paths -path_delay min -corner $scene -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $::hold_margin] {
+      set pin [get_property $path_end endpoint]
+      set name [get_full_name $pin]
+      if {[dict exists $seen $name] || [get_ports -quiet $name] ne ""} continue
+      dict set seen $name 1
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $::pin_hold_delay + $::eco_setup_margin} continue
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      insert_buffer -buffer_cell $::pin_hold_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name hold_pin -net_name hold_pin
+      incr added
+    }
+  }
+  puts "eco: $added delay cells at hold endpoints"
+}
+
 # DELAY CELLS ON LONG WIRES
 # Earlier hold repair turned port buffers and repeaters of the lane buses into delay cells
 # that drive long wires, and crosstalk brings such a cell's slow edge forward by up to half
@@ -576,6 +610,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       confine $scope_nets [expr {$eco_hold_resize ? $scope_insts : {}}]
       repair_hold -hold_margin $hold_margin
       release
+      if {$hold_view eq [lindex $views end]} {
+        hold_cells_at_pins
+      }
       set congestion_kept 1
     } else {
       fence_congestion

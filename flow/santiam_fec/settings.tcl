@@ -277,8 +277,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 5                    ;# percent
 # Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
-# -7.7 ps where the flow read +2.0 ps.
-set eco_setup_margin 10                 ;# ps
+# -7.7 ps where the flow read +2.0 ps, and on route-19 and route-20 the crosstalk check read
+# the final layout 10 to 12 ps under the forecast where the ECO had left it.
+set eco_setup_margin 20                 ;# ps
 # Setup and hold are repaired on the coupled extraction, on the failing paths alone and
 # by sizing, since repairs everywhere outside the congestion with buffers left hundreds of
 # pins over the slew limit once routed. Hold repair only adds delay cells: allowed to
