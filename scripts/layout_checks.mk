@@ -42,8 +42,9 @@ define check_finish
 endef
 
 # UTILIZATION
-# A partition starts at the specification's 58%, and rounding to whole rows and sites may
-# move it by a few hundredths. Placed and final figures are reported.
+# A partition starts at the specification's 58% of the design's cells, and rounding to whole
+# rows and sites may move it by a few hundredths. Placed and final figures are reported for
+# the design's cells alone and with the spare cells and decaps.
 START_UTILIZATION := 58
 START_TOLERANCE := 0.5
 
@@ -81,12 +82,13 @@ fec_lane-check-clock-tree santiam_fec-check-clock-tree: %-check-clock-tree:
 
 # HOLD BUFFERS AND SLVT
 # Each level is counted alone, and the top also counts the whole block, for which it first
-# counts the partition into a file of its own.
+# counts the partition into a file of its own. Spare cells are counted apart, outside both
+# shares.
 HOLD_AREA_LIMIT := 10
 SLVT_LIMIT := 25
 
-count_run = $(call check_run,$(1),$(2),BLOCK=$(3) DATABASE=$(call final_db,$(3)) PARTITION=$(PARTITION) \
-  HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
+count_run = $(call check_run,$(1),$(2),BLOCK=$(3) PROJECT_DIR=$(PROJECT_DIR) DATABASE=$(call final_db,$(3)) \
+  PARTITION=$(PARTITION) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SLVT_LIMIT=$(SLVT_LIMIT) THREADS=$(THREADS) $(4) \
   REPORT=$(call check_report,$(1),$(2)) $(route) $(LAYOUT_CHECKS)/$(2).tcl,$(3))
 partition_counts = $(BUILD)/santiam_fec/reports/check_$(1).$(PARTITION)
 
@@ -114,7 +116,9 @@ santiam_fec-check-slvt:
 
 # IR DROP
 # The sign-off command judges each level against its own share. Their drops add, since the
-# partition's supply pins sit on the top's grid.
+# partition's supply pins sit on the top's grid. Each report is tied to the final layout
+# files of both levels by the checksums that it records, so a report of an earlier layout
+# fails the check.
 SIGNOFF_REPORTS := $(PROJECT_DIR)/build/signoff
 IR_TOP_REPORT := $(SIGNOFF_REPORTS)/santiam_fec/report.json
 IR_PARTITION_REPORT := $(SIGNOFF_REPORTS)/fec_lane/report.json
@@ -122,8 +126,10 @@ IR_DROP_LIMIT := 3
 
 santiam_fec-check-ir-drop:
 	$(call check_start,santiam_fec,ir_drop)
-	$(call check_run,santiam_fec,ir_drop,python3 $(LAYOUT_CHECKS)/ir_drop.py --top $(IR_TOP_REPORT) \
-	  --partition $(IR_PARTITION_REPORT) --limit $(IR_DROP_LIMIT) | tee -a $(call check_report,santiam_fec,ir_drop),reports)
+	$(call check_run,santiam_fec,ir_drop,python3 $(LAYOUT_CHECKS)/ir_drop.py --root $(PROJECT_DIR) \
+	  --top $(IR_TOP_REPORT) --top-layout $(BUILD)/santiam_fec \
+	  --partition $(IR_PARTITION_REPORT) --partition-layout $(BUILD)/$(PARTITION) \
+	  --limit $(IR_DROP_LIMIT) | tee -a $(call check_report,santiam_fec,ir_drop),reports)
 	$(call check_finish,santiam_fec,ir_drop)
 
 # CHANNELS
@@ -145,8 +151,8 @@ santiam_fec-check-channels:
 ESTIMATED_PARASITICS := 0
 flat_extra_sdc = $(wildcard $(PROJECT_DIR)/constraints/santiam_fec.flat.$(1).sdc)
 
-flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec THREADS=$(THREADS) MODE=$(1) CORNER=$(2) \
-  PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
+flat_timing_run = $(call check_run,santiam_fec,flat_timing,BLOCK=santiam_fec PROJECT_DIR=$(PROJECT_DIR) THREADS=$(THREADS) \
+  MODE=$(1) CORNER=$(2) PARTITION=$(PARTITION) LIBERTY='$(filter-out $(ABSTRACT_DIR)/%,$(call corner_libs,santiam_fec,$(2)))' \
   TOP_NETLIST=$(call final_netlist,santiam_fec) PARTITION_NETLIST=$(call final_netlist,$(PARTITION)) \
   TOP_SPEF=$(call final_spef,santiam_fec,$(2)) PARTITION_SPEF=$(call final_spef,$(PARTITION),$(2)) \
   SDC=$(PROJECT_DIR)/constraints/santiam_fec.$(1).sdc EXTRA_SDC='$(call flat_extra_sdc,$(1))' \
@@ -193,8 +199,9 @@ own-layout-checks:
 # TRANSPORT
 # The top's routes to and from the partitions' core ports at SS on the extracted final
 # layout, against the port budgets of the partition's functional constraints, counted from
-# the partition's mean clock as its timing view gives it. TRANSPORT_BUDGETS names the
-# constraints that hold the budgets.
+# the partition's mean clock as its timing view gives it, and its lane bus routes against
+# the lane budget of the same constraints. TRANSPORT_BUDGETS names the constraints that hold
+# the budgets.
 TRANSPORT_BUDGETS := constraints/$(PARTITION).func.sdc
 
 santiam_fec-check-transport:
@@ -228,6 +235,18 @@ santiam_fec-skew-offsets: $(call final_db,santiam_fec)
 	cat $(BUILD)/santiam_fec/reports/skew_offsets_SS.rpt $(BUILD)/santiam_fec/reports/skew_offsets_FF.rpt
 
 .PHONY: santiam_fec-skew-offsets
+
+# DECOUPLING CELLS
+# A measurement, not a check: the capacitance between the rails and the leakage of the kit's
+# decoupling cells at TT and SS, from their extracted netlists, with an inverter's input pin
+# against its Liberty view for reference.
+ASAP7_KIT ?= /opt/pdk/asap7
+
+decap-capacitance:
+	OUT=$(BUILD)/measure/decap ASAP7_KIT=$(ASAP7_KIT) LEF_DIR=$(LEF_DIR) LIB_DIR=$(LIB_DIR) \
+	  nice scripts/measure/decap/run.sh
+
+.PHONY: decap-capacitance
 
 # SPARE CELLS
 # A measurement, not a check: the spare groups of a level on its final layout, the largest

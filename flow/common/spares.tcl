@@ -31,13 +31,36 @@ proc inside {x y boxes} {
 }
 
 # BLOCKED AREA
-# Macros and partitions with a margin, and the hard placement blockages of the floorplan.
+# Macros with a margin, the channels between partitions, which carry the top's routes to
+# the upper row and the south arm, and the hard placement blockages of the floorplan.
 set blocked {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set margin $spare_macro_margin
+  if {[info exists partition_master] && [$master getName] eq $partition_master} {
+    set margin $spare_partition_margin
+  }
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  lappend blocked [list [expr {$x0 - $spare_macro_margin}] [expr {$y0 - $spare_macro_margin}] \
-    [expr {$x1 + $spare_macro_margin}] [expr {$y1 + $spare_macro_margin}]]
+  lappend blocked [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+# The region of the bank array, with a margin that takes in its lane bus strip and the rows
+# just above it. The rotators' cells fill its channels, and global routing crowds it most.
+if {[info exists spare_clear_macros]} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $spare_clear_macros} {
+      lappend boxes [box_um [$inst getBBox]]
+    }
+  }
+  if {[llength $boxes]} {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend blocked [list [expr {$x0 - $spare_clear_margin}] [expr {$y0 - $spare_clear_margin}] \
+      [expr {$x1 + $spare_clear_margin}] [expr {$y1 + $spare_clear_margin}]]
+  }
 }
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
@@ -314,8 +337,8 @@ foreach anchor $anchors {
   set index 0
   foreach master_name $cells {
     set master [$db findMaster $master_name]
-    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} function
-    set name [format "%s_%s%d" $prefix [string tolower $function] $index]
+    regsub {(x\d+(p\d+)?f?)?_ASAP7_75t_[A-Z]+$} $master_name {} function
+    set name [format "%s_%s_%d" $prefix [string tolower $function] $index]
     set inst [odb::dbInst_create $block $master $name]
     set cell_width [expr {[$master getWidth] / double($dbu)}]
     if {$cursor_x + $cell_width > $x + $spare_row_length / 2.0 && $cursor_x > $x - $spare_row_length / 2.0} {
@@ -327,7 +350,7 @@ foreach anchor $anchors {
     set cursor_x [expr {$cursor_x + $cell_width}]
 
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
       set iterm [$inst findITerm [$mterm getName]]
       if {[$master isSequential] && [$mterm getName] eq "CLK"} {
         set clock [nearest_clock $x $y]

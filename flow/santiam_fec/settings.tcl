@@ -211,7 +211,13 @@ set spare_control_tile 20.0             ;# um
 set spare_control_registers 16          ;# control registers that call for one more group
 set spare_control_spacing 18.0          ;# um, to the nearest group
 set spare_row_length 6.0                ;# um
-set spare_macro_margin 3.0              ;# um, from banks, payload buffers and partitions
+set spare_macro_margin 3.0              ;# um, from banks and payload buffers
+set spare_partition_margin 7.0          ;# um, more than half a channel between partitions
+# On route-19 a third of the groups stood in the bank channels, where global routing's
+# overflow lay and the read and write stages lost 30 ps under the crosstalk forecast, so the
+# bank array's region is kept clear.
+set spare_clear_macros {fakeregfile_128x64}
+set spare_clear_margin 12.0             ;# um, past the lane bus strip under the banks
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where most of their wire lies. The platform's average
@@ -250,12 +256,10 @@ set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pi
 # partition's port budgets less this margin, which the specification derives in its section
 # on the iteration loop.
 set transport_margin 60                 ;# ps
-# A lane bus route from its port to a partition pin at SS, after the 900 ps outside. Timing
-# across the hierarchy allows about 890 ps, and hold at FF under the crosstalk forecast in
-# shift mode needs about 190 ps there, some 420 ps at SS. At 600 ps hold repair could not
-# meet both.
+# The lane bus routes are held to the partition's lane budget less the same margin. The
+# budget is the partition's -max lane input delay less the 900 ps outside, so that one figure
+# in its constraints moves both levels.
 set lane_input_delay 900                ;# ps
-set lane_route_budget 850               ;# ps
 set partition_master fec_lane
 set partition_constraints constraints/fec_lane.func.sdc
 
@@ -273,8 +277,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 5                    ;# percent
 # Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
-# -7.7 ps where the flow read +2.0 ps.
-set eco_setup_margin 10                 ;# ps
+# -7.7 ps where the flow read +2.0 ps, and on route-19 and route-20 the crosstalk check read
+# the final layout 10 to 12 ps under the forecast where the ECO had left it.
+set eco_setup_margin 20                 ;# ps
 # Setup and hold are repaired on the coupled extraction, on the failing paths alone and
 # by sizing, since repairs everywhere outside the congestion with buffers left hundreds of
 # pins over the slew limit once routed. Hold repair only adds delay cells: allowed to
