@@ -216,10 +216,12 @@ foreach function $functions {
 }
 
 # WIRE COST
-# The extracted delay of design nets near the reach, each driven by an x1 or x2 cell and
-# loaded by one input pin of another, as a spare and the small gates of the control units
-# would be: the wire from driver output to load pin, plus what the long wire adds to the
-# driver's own delay over the median of the same cell on nets of at most short_net um.
+# The extracted delay of design nets, each driven by an x1 or x2 cell and loaded by one input
+# pin of another, as a spare and the small gates of the control units would be: the wire from
+# driver output to load pin, plus what the long wire adds to the driver's own delay over the
+# median of the same cell on nets of at most short_net um. Nets within a window around the
+# reach give its cost directly. Where the reach is longer than such nets run, the cost comes
+# from a fit over all of them, the driver's part linear in length and the wire's quadratic.
 set short_net 2.0                       ;# um
 set windows {0.1 0.2 0.3}               ;# share of the length, widened until enough nets fall inside
 set enough_nets 5
@@ -290,39 +292,68 @@ proc median {values} {
   expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}
 }
 
+set timed {}
 set short_delays [dict create]
 foreach entry $nets {
-  lassign $entry length master driver_name
-  if {$length > $short_net} continue
-  set delay [driver_delay [timing_pin $driver_name]]
-  if {$delay > -1e8} {
+  lassign $entry length master driver_name load_name
+  set driver [timing_pin $driver_name]
+  set delay [driver_delay $driver]
+  if {$delay < -1e8} continue
+  if {$length <= $short_net} {
     dict lappend short_delays $master $delay
+    continue
+  }
+  set wire [wire_delay $driver [timing_pin $load_name]]
+  if {$wire > -1e8} {
+    lappend timed [list $length $master $wire $delay $driver_name $load_name]
   }
 }
 set short_medians [dict map {master delays} $short_delays {median $delays}]
 
+set samples {}
+foreach entry $timed {
+  lassign $entry length master wire delay driver_name load_name
+  if {[dict exists $short_medians $master]} {
+    set extra [expr {$delay - [dict get $short_medians $master]}]
+    lappend samples [list [expr {$wire + $extra}] $wire $extra $length $driver_name $load_name]
+  }
+}
+if {[llength $samples] < $enough_nets} {
+  error "spare reach: [llength $samples] timed nets whose driver cell also drives a short net, $enough_nets needed"
+}
+
+# Least squares through the origin
+set square_sum 0.0
+set fourth_sum 0.0
+set driver_sum 0.0
+set wire_sum 0.0
+set longest 0.0
+foreach sample $samples {
+  lassign $sample cost wire extra length
+  set square_sum [expr {$square_sum + $length ** 2}]
+  set fourth_sum [expr {$fourth_sum + $length ** 4}]
+  set driver_sum [expr {$driver_sum + $extra * $length}]
+  set wire_sum [expr {$wire_sum + $wire * $length ** 2}]
+  set longest [expr {max($longest, $length)}]
+}
+set driver_slope [expr {$driver_sum / $square_sum}]
+set wire_slope [expr {$wire_sum / $fourth_sum}]
+
 # The cost of one length: window, nets, median and largest cost, and the net of the largest.
 proc wire_cost {length} {
   foreach window $::windows {
-    set samples {}
-    foreach entry $::nets {
-      lassign $entry net_length master driver_name load_name
-      if {abs($net_length - $length) > $window * $length || ![dict exists $::short_medians $master]} continue
-      set driver [timing_pin $driver_name]
-      set load [timing_pin $load_name]
-      set wire [wire_delay $driver $load]
-      set delay [driver_delay $driver]
-      if {$wire < -1e8 || $delay < -1e8} continue
-      set extra [expr {$delay - [dict get $::short_medians $master]}]
-      lappend samples [list [expr {$wire + $extra}] $wire $extra $net_length $driver_name $load_name]
+    set inside {}
+    foreach sample $::samples {
+      if {abs([lindex $sample 3] - $length) <= $window * $length} {
+        lappend inside $sample
+      }
     }
-    if {[llength $samples] >= $::enough_nets} break
+    if {[llength $inside] >= $::enough_nets} {
+      set inside [lsort -real -index 0 $inside]
+      return [list $window [llength $inside] [median [lmap sample $inside {lindex $sample 0}]] [lindex $inside end]]
+    }
   }
-  if {[llength $samples] < $::enough_nets} {
-    error "spare reach: [llength $samples] timed nets within [expr {100 * $window}]% of $length um, $::enough_nets needed"
-  }
-  set samples [lsort -real -index 0 $samples]
-  list $window [llength $samples] [median [lmap sample $samples {lindex $sample 0}]] [lindex $samples end]
+  return {}
 }
 
 set lengths {}
@@ -332,18 +363,29 @@ foreach function $functions {
     lappend lengths $length
   }
 }
-puts $report "\ncost at SS of a new wire of the reach, from design nets of that length"
-puts $report [format "%8s %7s %5s %9s %9s  %s" "length" window nets "median ps" "worst ps" "worst net: wire + driver, length, driver -> load"]
-set largest_cost 0.0
-set median_cost 0.0
+puts $report "\ncost at SS of a new wire of the reach, from design nets driven and loaded by x1 or x2 cells"
+puts $report [format "fit over %d nets of %.0f to %.1f um: driver %.3f ps/um, wire %.5f ps/um2" \
+  [llength $samples] $short_net $longest $driver_slope $wire_slope]
+puts $report [format "%8s %7s %5s %9s %9s %8s  %s" length window nets "median ps" "worst ps" "fit ps" \
+  "worst net: wire + driver, length, driver -> load"]
+set compared_cost 0.0
 foreach length $lengths {
-  lassign [wire_cost $length] window count typical worst
-  lassign $worst cost wire extra net_length driver_name load_name
-  puts $report [format "%8.1f %6.0f%% %5d %9.1f %9.1f  %.1f + %.1f ps, %.1f um, %s -> %s" $length [expr {100 * $window}] $count \
-    $typical $cost $wire $extra $net_length $driver_name $load_name]
-  set largest_cost [expr {max($largest_cost, $cost)}]
-  set median_cost [expr {max($median_cost, $typical)}]
+  set fit [expr {$driver_slope * $length + $wire_slope * $length * $length}]
+  set found [wire_cost $length]
+  if {[llength $found]} {
+    lassign $found window count typical worst
+    lassign $worst cost wire extra net_length driver_name load_name
+    puts $report [format "%8.1f %6.0f%% %5d %9.1f %9.1f %8.1f  %.1f + %.1f ps, %.1f um, %s -> %s" $length [expr {100 * $window}] \
+      $count $typical $cost $fit $wire $extra $net_length $driver_name $load_name]
+    set compared_cost [expr {max($compared_cost, $cost)}]
+  } else {
+    puts $report [format "%8.1f %7s %5d %9s %9s %8.1f  fewer than %d nets within %.0f%%%s" $length - 0 - - $fit $enough_nets \
+      [expr {100 * [lindex $windows end]}] [expr {$length > $longest ? ", the fit carried past its longest net" : ""}]]
+    set compared_cost [expr {max($compared_cost, $fit)}]
+  }
 }
+puts $report [format "compared below: %.1f ps, the worst net of the window, or the fit where no window holds enough nets" \
+  $compared_cost]
 
 # CONTROL PATHS
 # Control registers as the spare placement defines them: in the units of spare_control_units,
@@ -395,22 +437,17 @@ foreach entry $registers {
 if {[llength $slacks] == 0} {
   error "spare reach: no timed control register in $spare_control_units"
 }
-set below_largest 0
-set below_median 0
+set below 0
 foreach slack $slacks {
-  if {$slack < $largest_cost} {
-    incr below_largest
-  }
-  if {$slack < $median_cost} {
-    incr below_median
+  if {$slack < $compared_cost} {
+    incr below
   }
 }
 puts $report "\nsetup at SS of the control registers (data pins, scan pins left out)"
 puts $report [format "control registers: %d of the %d registers in %s, %d with no timed data pin" \
   [expr {[llength $slacks] + $unconstrained}] [llength $registers] $spare_control_units $unconstrained]
 puts $report [format "worst slack: %.1f ps at %s" {*}$worst_register]
-puts $report [format "below the worst wire cost of %.1f ps: %d; below the median cost of %.1f ps: %d" \
-  $largest_cost $below_largest $median_cost $below_median]
+puts $report [format "below the wire cost of %.1f ps: %d" $compared_cost $below]
 
 # CONGESTION
 # A group counts where any of its cells overlaps a gcell that global routing reported. Global
