@@ -521,7 +521,7 @@ foreach file $congestion_reports {
       incr touched_cells $inside
     }
   }
-  puts $report [format "%s: %d gcells, %d groups of %d with %d cells in them" \
+  puts $report [format "%s: %d gcells, groups in them %d of %d (%d cells)" \
     [file tail $file] [llength $gcells] $touched [dict size $groups] $touched_cells]
 }
 close $report
