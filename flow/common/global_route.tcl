@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment M3 $route_adjustment_m3
 set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 file mkdir $flow_dir/reports
+file delete $flow_dir/reports/8_congestion.rpt $flow_dir/reports/8_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/reports/8_congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES
@@ -25,6 +26,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/8_congestion_final.rpt
 check_placement -verbose
+
+# The router writes a congestion report only where gcells overflow, so a clean route gets
+# one that says so, for the measurements that read it.
+foreach name {8_congestion 8_congestion_final} {
+  if {![file exists $flow_dir/reports/$name.rpt]} {
+    set channel [open $flow_dir/reports/$name.rpt w]
+    puts $channel "no congestion"
+    close $channel
+  }
+}
 
 save_stage 8_global_route
 

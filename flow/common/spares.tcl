@@ -197,8 +197,9 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$unit_match} continue
-  regsub {(\[\d+\])?\$.*$} $name {} bus
-  regsub {\[\d+\]$} $bus {} bus
+  # The database keeps the netlist's escapes, so a bit index reads as \[3\] or [3].
+  regsub {(\\?\[\d+\\?\])?\$.*$} $name {} bus
+  regsub {\\?\[\d+\\?\]$} $bus {} bus
   if {[info exists width($bus)]} {incr width($bus)} else {set width($bus) 1}
   lappend registers [list $bus $inst]
 }

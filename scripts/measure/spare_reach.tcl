@@ -473,6 +473,10 @@ foreach file $congestion_reports {
   set gcells {}
   set violations 0
   set number 0
+  set clean [expr {[lsearch -all -inline -not [lmap line $lines {string trim $line}] {}] eq {{no congestion}}}]
+  if {$clean} {
+    set lines {}
+  }
   foreach line $lines {
     incr number
     set line [string trim $line]
@@ -486,7 +490,7 @@ foreach file $congestion_reports {
     }
     lappend gcells [list $x0 $y0 $x1 $y1]
   }
-  if {[llength $gcells] == 0 || [llength $gcells] != $violations} {
+  if {(!$clean && [llength $gcells] == 0) || [llength $gcells] != $violations} {
     error "spare reach: $file lists $violations violations and [llength $gcells] gcells"
   }
   set touched 0
