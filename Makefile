@@ -359,14 +359,19 @@ readme_image = QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/santiam_fec/final.def TECH
   CELL_LEFS='$(santiam_fec_CELL_LEFS)' MACRO_LEFS='$(santiam_fec_MACRO_LEFS)' $(1) \
   openroad -no_init -no_splash -exit flow/common/image.tcl
 
-doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl
+# Each group of spare cells is outlined in yellow.
+doc/images/santiam_fec.png: $(BUILD)/santiam_fec/final.odb flow/common/image.tcl flow/common/image_marks.py
 	mkdir -p doc/images $(README_IMAGE) $(BUILD)/santiam_fec/logs
 	$(call readme_image,IMAGE_RESOLUTION=0.25 IMAGE=$(README_IMAGE)/cells.png) > $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
 	$(call readme_image,IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE=$(README_IMAGE)/wires.png) >> $(BUILD)/santiam_fec/logs/readme_image.log 2>&1
+	python3 flow/common/image_marks.py --def $(BUILD)/santiam_fec/final.def \
+	  $$(magick identify -format '--width %w --height %h' $(README_IMAGE)/wires.png) --resolution 0.5 \
+	  --group 'spare_(g\d+)_.*' --pad 2 > $(README_IMAGE)/marks.txt
 	size=$$(magick identify -format %wx%h $(README_IMAGE)/wires.png); \
 	magick $(README_IMAGE)/cells.png -filter Box -resize "$$size!" \
 	  \( $(README_IMAGE)/wires.png -transparent black -channel A -evaluate multiply 0.5 +channel \) \
-	  -compose over -composite -colors 256 $@
+	  -compose over -composite -fill none -stroke '#ffd400' -strokewidth 2 -draw "$$(cat $(README_IMAGE)/marks.txt)" \
+	  -colors 256 $@
 
 # LEVELS
 # Both levels to GDS, the partition first, since the top places it from its views.
