@@ -109,7 +109,7 @@ set spare_pitch 18.0                    ;# um, base grid
 set spare_tile 5.0                      ;# um, wire demand and group places
 set spare_control_units {u_framer u_elastic_buffer u_decoder u_decision_buffer u_clamp}
 set spare_control_tile 10.0             ;# um
-set spare_control_registers 24          ;# control registers that call for one more group
+set spare_control_registers 8           ;# control registers that call for one more group
 set spare_control_spacing 12.0          ;# um, to the nearest group
 set spare_row_length 4.5                ;# um
 set spare_macro_margin 2.0              ;# um

@@ -208,7 +208,7 @@ set spare_pitch 36.0                     ;# um, base grid
 set spare_tile 10.0                     ;# um, wire demand and group places
 set spare_control_units {u_sequencer u_fill u_payload_writer u_payload_output u_ahb_regs u_read_rotator u_write_rotator}
 set spare_control_tile 20.0             ;# um
-set spare_control_registers 16          ;# control registers that call for one more group
+set spare_control_registers 10          ;# control registers that call for one more group
 set spare_control_spacing 18.0          ;# um, to the nearest group
 set spare_row_length 6.0                ;# um
 set spare_macro_margin 3.0              ;# um, from banks and payload buffers
