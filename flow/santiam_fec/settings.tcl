@@ -202,7 +202,9 @@ set spare_group {
 set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_tie_fanout 12                 ;# spare inputs on one tie cell
 set spare_control_width 16              ;# bits, widest register counted as control
-set spare_keep_clear 0.15               ;# share of tiles, by wire demand
+# The rows above the banks carry the rotators' 2,048-bit buses. With 15% of the tiles kept
+# clear, route-22's read stage, which ends there, missed both crosstalk targets.
+set spare_keep_clear 0.35               ;# share of tiles, by wire demand
 set spare_demand_fanout 64              ;# pins, widest net in the wire demand
 set spare_pitch 36.0                     ;# um, base grid
 set spare_tile 10.0                     ;# um, wire demand and group places
@@ -277,9 +279,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set eco_slew_margin 10                  ;# percent
 set eco_cap_margin 5                    ;# percent
 # Setup is repaired to a margin too. On the routed top, sign-off read u_lane5/fill_pop at
-# -7.7 ps where the flow read +2.0 ps, and on route-19 and route-20 the crosstalk check read
-# the final layout 10 to 12 ps under the forecast where the ECO had left it.
-set eco_setup_margin 20                 ;# ps
+# -7.7 ps where the flow read +2.0 ps. A margin of 20 ps (route-22) left the read stage
+# worse than 10 ps did.
+set eco_setup_margin 10                 ;# ps
 # Setup and hold are repaired on the coupled extraction, on the failing paths alone and
 # by sizing, since repairs everywhere outside the congestion with buffers left hundreds of
 # pins over the slew limit once routed. Hold repair only adds delay cells: allowed to
