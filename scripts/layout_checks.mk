@@ -263,3 +263,11 @@ fec_lane-spare-reach santiam_fec-spare-reach: %-spare-reach:
 	cat $(BUILD)/$*/reports/spare_reach.rpt
 
 .PHONY: fec_lane-spare-reach santiam_fec-spare-reach
+
+# A measurement, not a check: the capacitance and leakage that a level's decoupling cells
+# add, from their count on the final layout (the spare reach report) and the table above.
+fec_lane-decap-total santiam_fec-decap-total: %-decap-total:
+	python3 scripts/measure/decap_total.py --table $(BUILD)/measure/decap/table.txt \
+	  --counts $(BUILD)/$*/reports/spare_reach.rpt | tee $(BUILD)/$*/reports/decap_total.rpt
+
+.PHONY: fec_lane-decap-total santiam_fec-decap-total
