@@ -3,6 +3,9 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 source $::env(CROSSTALK_AIM)
 set hold_at_loads $eco_hold_at_loads
+if {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+}
 set hold_scenes {FF SS}
 if {$eco_forecast} {
   read_db $flow_dir/9_detail_route.odb

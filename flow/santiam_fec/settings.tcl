@@ -301,6 +301,10 @@ set eco_round_limit 12
 # paths are sized for their load, and new delay cells stand next to the pins that they
 # delay (the ECO's own notes give the reasons).
 set eco_forecast 1
+# The ECO repairs hold under the crosstalk estimates alone, which read hold below sign-off
+# (by 1.7 ps on route-16), so it aims 5 ps past the limit. At 10 ps it took the top's hold
+# cells from 8.8% to 11.8% of the design's cell area on route-23.
+set eco_hold_margin 5                   ;# ps
 set eco_size_drivers 1
 set eco_hold_at_loads 1
 # The flavor swaps on failing paths may go to SLVT. Their paths' last misses were chains of

@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
-# Hold repair names its buffers hold1, hold2 and so on. The delay cells of the skew schedule
+# Hold repair names its buffers hold1, hold2 and so on, and the ECO's delay cells at pins are
+# hold_pin1 and so on. The delay cells of the skew schedule
 # are named offset_* where they are placed. Taps, fill and decaps are not counted, and spare
 # cells (the settings' spare prefix) are counted apart, outside the share.
 if {![info exists spare_prefix]} {
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
   }
   dict incr count cells
   dict set count cell_area [expr {[dict get $count cell_area] + $area}]
-  if {[regexp {^hold[0-9]+$} $name]} {
+  if {[regexp {^hold(_pin)?[0-9]+$} $name]} {
     dict incr count hold_cells
     dict set count hold_area [expr {[dict get $count hold_area] + $area}]
   } elseif {[string match offset_* $name]} {
