@@ -20,10 +20,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CELLS
-# Hold repair names its buffers hold1, hold2 and so on, and the ECO's delay cells at pins are
-# hold_pin1 and so on. The delay cells of the skew schedule
-# are named offset_* where they are placed. Taps, fill and decaps are not counted, and spare
-# cells (the settings' spare prefix) are counted apart, outside the share.
+# Hold repair names its buffers hold1, hold2 and so on, and the ECO's delay cells at pins
+# hold_pin1 and so on. The delay cells of the skew schedule are named offset_* where they
+# are placed. Taps, fill and decaps are not counted, and spare cells (the settings' spare
+# prefix) are counted apart, outside the share.
 if {![info exists spare_prefix]} {
   set spare_prefix spare_
 }
