@@ -266,9 +266,10 @@ set partition_master fec_lane
 set partition_constraints constraints/fec_lane.func.sdc
 
 # HOLD
-# Repair aims 10 ps past the hold limit, because timing across the hierarchy reads hold
-# inside a partition a few ps worse than the partition alone.
-set hold_margin 10                      ;# ps
+# Repair aims 6 ps past the hold limit. Timing across the hierarchy reads hold inside a
+# partition a few ps worse than the partition alone, which the partition's own margin
+# covers, and at 10 ps the top's hold cells came to 10.6% of its cell area on route-24.
+set hold_margin 6                       ;# ps
 # The delay cells of 20 to 60 ps, which the fractional-drive pattern above bars, pay hold
 # with a quarter of the cells that plain buffers take.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -302,9 +303,10 @@ set eco_round_limit 12
 # delay (the ECO's own notes give the reasons).
 set eco_forecast 1
 # The ECO repairs hold under the crosstalk estimates alone, which read hold below sign-off
-# (by 1.7 ps on route-16), so it aims 5 ps past the limit. At 10 ps it took the top's hold
-# cells from 8.8% to 11.8% of the design's cell area on route-23.
-set eco_hold_margin 5                   ;# ps
+# (by 1.7 ps on route-16), so it aims 3 ps past the limit. At 10 ps it took the top's hold
+# cells from 8.8% to 11.8% of the design's cell area on route-23, and at 5 ps to 10.6% on
+# route-24.
+set eco_hold_margin 3                   ;# ps
 set eco_size_drivers 1
 set eco_hold_at_loads 1
 # The flavor swaps on failing paths may go to SLVT. Their paths' last misses were chains of
