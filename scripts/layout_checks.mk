@@ -243,7 +243,7 @@ santiam_fec-skew-offsets: $(call final_db,santiam_fec)
 ASAP7_KIT ?= /opt/pdk/asap7
 
 decap-capacitance:
-	OUT=$(BUILD)/measure/decap ASAP7_KIT=$(ASAP7_KIT) LEF_DIR=$(LEF_DIR) LIB_DIR=$(LIB_DIR) \
+	OUT=$(BUILD)/measure/decap ASAP7_KIT=$(ASAP7_KIT) LEF_DIR=$(LEF_DIR) LIB_DIR=$(LIB_DIR) FLAVORS="R L SL" \
 	  nice scripts/measure/decap/run.sh
 
 .PHONY: decap-capacitance
