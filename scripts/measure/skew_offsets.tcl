@@ -3,9 +3,9 @@
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
 set ::clock_tree_built 1
 
-# The flow's path delays on the transport routes stand in for the partition's budgets in
-# the repairs only, and are left out here.
-unset -nocomplain ::transport_margin
+# The flow's path delays on the transport and lane routes stand in for the partition's
+# budgets in the repairs only, and are left out here.
+unset -nocomplain ::transport_margin ::lane_input_delay
 load_stage final
 read_spef $flow_dir/final.spef
 
