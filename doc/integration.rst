@@ -120,18 +120,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 422.2 / 264.3 ps
-     - 366.6 / 228.6 ps
+     - 444.0 / 271.9 ps
+     - 394.2 / 241.7 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz
-     - 233.9 to 299.3 / 137.8 to 190.8 ps (table below)
+     - 228.7 to 298.5 / 134.4 to 190.1 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 105.3 / 67.2 ps
-     - 100.4 / 63.9 ps
+     - 108.4 / 68.4 ps
+     - 102.9 / 65.2 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -141,11 +141,12 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink at both corners is a write register (``u_write_rotator.bank_data[984]``), which
-is scheduled 30 ps late. As built, against the mean arrival of the top's other registers
-(388.6 ps at SS), the bank clocks are 46.4 ps (``rclk``) and 47.1 ps (``wclk``) early, the
-payload buffers 46.3 ps early and the 1,024 write registers 46.4 ps late. At FF these
-offsets are between 24.6 and 36.3 ps, as the skew schedule's section "Measured" gives.
+latest sink at both corners is a write register (``u_write_rotator.bank_data[715]`` at SS),
+which is scheduled 30 ps late. As built, against the mean arrival of the top's other
+registers (417.2 ps at SS), the bank clocks are 37.0 ps (``rclk``) and 37.6 ps (``wclk``)
+early, the payload buffers 41.4 ps early and the 1,024 write registers 42.3 ps late. At FF
+these offsets are between 18.1 and 27.6 ps, as the skew schedule's section "Measured"
+gives. The 84 spare flip-flops of the top are sinks of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -160,29 +161,29 @@ offsets are between 24.6 and 36.3 ps, as the skew schedule's section "Measured" 
      - 6
      - 7
    * - insertion at SS (ps)
-     - 246.1
-     - 292.9
-     - 250.0
-     - 299.3
-     - 251.7
-     - 297.5
-     - 233.9
-     - 234.5
+     - 243.6
+     - 291.7
+     - 247.9
+     - 298.5
+     - 248.8
+     - 295.9
+     - 230.5
+     - 228.7
    * - insertion at FF (ps)
-     - 153.0
-     - 184.1
-     - 154.9
-     - 190.8
-     - 156.0
-     - 187.6
-     - 137.8
-     - 138.2
+     - 150.7
+     - 182.9
+     - 153.1
+     - 190.1
+     - 154.0
+     - 186.1
+     - 135.2
+     - 134.4
 
-These figures were measured on the final layout of route-16 by the project's clock tree
+These figures were measured on the final layout of route-25 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
 reports the mean arrivals as the functional constraints measure them at each corner. With
-the scheduled offsets taken out, the core clock's skew is 59.9 ps at SS and 55.7 ps at FF,
-and that of ``hclk`` is 2.5 ps at SS and 2.9 ps at FF, against the limit of 100 ps.
+the scheduled offsets taken out, the core clock's skew is 35.5 ps at SS and 44.5 ps at FF,
+and that of ``hclk`` is 2.9 ps at SS and 3.0 ps at FF, against the limit of 100 ps.
 
 Resets
 ------
@@ -301,8 +302,8 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-16 the top keeps at least 194.7 ps of each budget and the partition at least
-92.2 ps of its share, at SS (the specification's section "Transport budgets" gives each
+On route-25 the top keeps at least 165.1 ps of each budget and the partition at least
+71.5 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
 layouts at once, passes on route-16 with 65.9 ps of setup at SS and 11.9 ps of hold at FF.
@@ -310,15 +311,17 @@ The lane buses have one budget of 710 ps at SS for the top's route from each por
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
 900 ps outside and that budget, and the top's transport check holds every lane route to it.
-On route-16 the longest route, on ``u_lane3``, is 700.2 ps.
+On route-25 the longest route, on ``u_lane3``, is 541.3 ps, and with its clock route's
+spread of 18.0 ps it keeps 168.7 ps of the budget.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS pin shapes on route-15). The chip's grid must land on every one
-of them from M8. The block draws its current through no other layer.
+bank (98 VDD and 103 VSS pin shapes on route-25, counted in the top's LEF abstract). The
+chip's grid must land on every one of them from M8. The block draws its current through no
+other layer.
 
 The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
 to the partition, since the partitions' pins sit on the top's grid and the drops add. The

@@ -165,7 +165,9 @@ route-7 is the layout of commit 54cee41, with one branch buffer for each SRAM hu
 the register tree. Run route-12 is the layout of release 1.0, with the SRAM tree above,
 run route-14 the layout of release 1.1, whose routes to the partitions are held to their
 port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
-bound, and run route-16 the final layout, repaired for the router's crosstalk forecast too.
+bound, run route-16 the layout of release 1.3, repaired for the router's crosstalk forecast
+too, and run route-25 the final layout, with spare cells (whose 84 flip-flops are sinks of
+the register tree) and the lane bus budget.
 
 .. list-table::
    :header-rows: 1
@@ -176,40 +178,46 @@ bound, and run route-16 the final layout, repaired for the router's crosstalk fo
      - route-14
      - route-15
      - route-16
+     - route-25
    * - insertion at SS (ps)
      - 438.3
      - 436.0
      - 409.0
      - 428.5
      - 422.2
+     - 444.0
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
      - 44.3
      - 41.9
      - 59.9
+     - 35.5
    * - insertion at FF (ps)
      - 277.7
      - 268.6
      - 258.6
      - 271.5
      - 264.3
+     - 271.9
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
      - 54.8
      - 55.4
      - 55.7
+     - 44.5
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
      - 6.08%
      - 6.41%
      - 8.29%
+     - 11.00%
 
-The offsets as built, against the mean arrival of the top's 6,755 other core clock
-registers (388.6 ps at SS, 241.7 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-16 by ``make santiam_fec-skew-offsets``:
+The offsets as built, against the mean arrival of the top's 6,839 other core clock
+registers (417.2 ps at SS, 255.0 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-25 by ``make santiam_fec-skew-offsets``:
 
 .. list-table::
    :header-rows: 1
@@ -221,31 +229,32 @@ each corner, were read from route-16 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -46.4 (335.9 to 350.1)
-     - -24.6 (212.5 to 222.9)
-     - bank read to read register: +220.5 / +201.9
+     - -37.0 (372.6 to 388.4)
+     - -18.1 (231.9 to 242.3)
+     - bank read to read register: +219.5 / +200.5
    * - ``wclk`` of the 32 banks
      - -40
-     - -47.1
-     - -25.2
-     - write register to bank write pins: +45.2 / +12.4
+     - -37.6
+     - -18.6
+     - write register to bank write pins: +45.3 / +13.7
    * - ``clk`` of the payload buffers
      - -40
-     - -46.3
-     - -36.3
+     - -41.4
+     - -27.6
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +46.4 (427.7 to 443.3)
+     - +42.3 (452.6 to 466.2)
      - +26.5
-     - into the write registers: +45.2 / +12.4
+     - into the write registers: +45.3 / +13.7
 
 At FF the banks lie about half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
-that the offsets cost is paid by the hold repair at FF with its 10 ps margin: the paths
-into the late write registers and from them to the bank pins keep 12.4 ps each at FF,
-and the top's hold buffers take 8.29% of its cell area (5.43% of the whole block) against
-the 10% limit. Route-16's tree is further from its register mean at SS than route-15's
-(-34.2, -34.8, -44.1 and +27.7 ps), and every offset stays within the 60 ps allowed. On
-route-14 the same paths kept 11.3 ps, and the offsets read -35.3, -36.0, -44.0 and
-+32.7 ps at SS.
+that the offsets cost is paid by the hold repair at FF: the paths into the late write
+registers and from them to the bank pins keep 13.7 ps each at FF. On route-25 the top's
+hold buffers take 11.00% of its cell area, over the 10% limit (the specification's
+section on spare cells and the run record of release 1.4 give the runs), and 7.14% of the
+whole block's. Every offset stays within the 60 ps allowed. Route-25's banks stand 9 to
+10 ps closer to the register mean at SS than route-16's (-46.4, -47.1, -46.3 and +46.4 ps),
+which takes that much from the read and write stages. On route-15 the offsets read -34.2,
+-34.8, -44.1 and +27.7 ps, and on route-14 -35.3, -36.0, -44.0 and +32.7 ps at SS.

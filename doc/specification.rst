@@ -1111,8 +1111,8 @@ buffer, inverter and scan flip-flop on a failing path at least the size that its
 calls for, swap threshold flavors (to SLVT only there), and add delay cells next to the
 pins that they delay. Delay cells that drove long wires become buffers again before the
 first round. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk``
-hold every endpoint to both targets, and ``make signoff`` runs them. On the final layouts
-(route-16):
+hold every endpoint to both targets, and ``make signoff`` runs them. The partition's ECO
+repairs under both estimates too, in both modes. On the final layouts (route-25):
 
 .. list-table::
    :header-rows: 1
@@ -1125,41 +1125,341 @@ hold every endpoint to both targets, and ``make signoff`` runs them. On the fina
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``, functional
-     - +9.4 ps
-     - +36.8 ps
-     - +11.6 ps
-     - +0.5 ps
-     - +35.2 ps
-     - +7.8 ps
+     - +9.8 ps
+     - +34.6 ps
+     - +12.3 ps
+     - +13.8 ps
+     - +34.7 ps
+     - +11.9 ps
    * - ``fec_lane``, scan shift
-     - +4041.5 ps
-     - +36.8 ps
-     - +11.6 ps
-     - +4050.7 ps
-     - +34.4 ps
-     - +7.3 ps
+     - +4107.5 ps
+     - +34.6 ps
+     - +12.3 ps
+     - +4128.6 ps
+     - +34.6 ps
+     - +11.3 ps
    * - ``santiam_fec``, functional
-     - +10.1 ps
-     - +30.9 ps
-     - +10.1 ps
-     - +12.1 ps
-     - +22.0 ps
-     - +10.5 ps
+     - +3.2 ps
+     - +20.5 ps
+     - +3.3 ps
+     - -58.2 ps (80 endpoints)
+     - +19.3 ps
+     - +3.4 ps
    * - ``santiam_fec``, scan shift
-     - +1904.1 ps
-     - +30.9 ps
-     - +10.1 ps
-     - +1560.4 ps
-     - +13.4 ps
-     - +8.4 ps
+     - +2231.0 ps
+     - +20.5 ps
+     - +3.3 ps
+     - +1913.3 ps
+     - +5.6 ps
+     - +3.2 ps
 
-The partition meets the forecast as routed and its ECO repairs on the static bound alone.
-Its thinnest figure, +0.5 ps of setup under the forecast, is a decoder path into the
-clamp's head register.
+The top misses the forecast's setup in the read and write stages, which end beside the
+banks. Release 1.3's layout without spares met it by 12.1 ps, and the runs of release 1.4
+with spares missed it by 10 to 58 ps, as the run record of release 1.4 gives. It stays
+open.
+
+The forecast's fitted terms are left out of the target. With them in, as a control run on
+the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
+the row "fitted terms"), the partition reads -14.2 ps of setup at 6 endpoints and +5.0 ps
+(functional) and +3.9 ps (shift) of hold at FF, and the top -97.5 ps of setup at 437
+endpoints and -25.2 ps (functional) and -51.2 ps (shift) of hold at FF.
 
 Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
 noise limit can be applied. Coupling to metal without a net, such as the supply grid and
 the covers of the partitions and banks, stays grounded.
+
+Spare cells and decoupling
+--------------------------
+
+Both levels carry groups of spare gates and scan flip-flops in their base layers, so that
+a fault found after the base layers are made can be fixed by a change of the metal and
+via layers alone. The fill carries the kit's decoupling cells.
+
+Mix
+~~~
+
+A group holds the functions that the control units are made of. We counted the cells of
+each function in the synthesis by unit (``make santiam_fec-units`` and ``make
+fec_lane-units``, then ``scripts/measure/control_cells.py``): at the top the sequencer,
+fill, payload writer, payload output and register block, and in the partition the framer,
+elastic buffer and Chase decoder. The counts include the units' data paths, since the
+netlists do not separate them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per group
+     - share at the top
+     - share in the partition
+     - use in a fix
+   * - inverter
+     - ``INVx2``
+     - 3
+     - 29.3%
+     - 16.3%
+     - an inverted condition, the true output of a flip-flop (they have only QN), a select's
+       complement
+   * - scan flip-flop
+     - ``SDFHx1``
+     - 3
+     - 27.8%
+     - 18.7%
+     - a state bit or a pipeline register
+   * - select of two terms
+     - ``AO22x1``
+     - 2
+     - (AO32 22.0%)
+     - (AO32 17.4%)
+     - a 2:1 select, or an enable kept in a register (with an inverter)
+   * - three-input select
+     - ``AO32x1``
+     - 1
+     - 22.0%
+     - 17.4%
+     - a select term with an enable, as the units' own selects
+   * - and-or
+     - ``AO21x1``
+     - 1
+     - 1.7%
+     - 3.4%
+     - a term added to a select or an enable
+   * - two-input AND, OR
+     - ``AND2x2``, ``OR2x2``
+     - 2, 1
+     - 1.6%, 1.0%
+     - 3.8%, 1.9%
+     - a reset or an enable added to a register, a term added to a condition
+   * - two-input NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - 0.6%, 0.7%
+     - 0.6%, 1.5%
+     - the same with the opposite sense
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - 0.1%, 0.1%
+     - 1.1%, 1.1%
+     - a parity or a comparison bit, a conditional inversion
+   * - AOI and OAI of two pairs
+     - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - 0.0%, 0.3%
+     - 0.0%, 0.2%
+     - a select or a two-term condition with the output inverted
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 0.1%
+     - (none)
+     - a new wire longer than a group's reach
+   * - tie cell
+     - ``TIELOx1``
+     - 5
+     -
+     -
+     - holds the spare inputs, at most 12 each
+
+A group is 22 spares and 5 tie cells, 3.28 um2 of cell area. The gates are RVT, as most of
+the control logic is. The flip-flop is the design's own scan flip-flop, so a spare that is
+taken into use is like every other register of the design.
+
+Placement
+~~~~~~~~~
+
+``flow/common/spares.tcl`` places the groups at the start of detailed placement, after
+global placement and its repairs and before the clock tree, so that legalization, the
+trees, the routes and every repair see them. It finds its places by query:
+
+* The standard-cell area is the rows, less the macros with a margin (3 um at the top, 2 um
+  in the partition), the channels between partitions (7 um from each partition, more than
+  half of a 12 um channel), the bank array's region with 12 um around it, which takes in
+  the lane bus strip under the banks and the rows just above them, and the floorplan's hard
+  blockages.
+* The wire demand of every signal net is spread over its bounding box in tiles of 10 um
+  (5 um in the partition), and the tiles with the highest demand take no group: 35% of
+  them at the top, where the rotators' 2,048-bit buses cross the rows above the banks, and
+  15% in the partition.
+* A base grid (36 um at the top, 18 um in the partition) gets one group at the open tile
+  nearest each grid point.
+* A tile of 20 um at the top (10 um in the partition) that holds at least 10 (8) control
+  registers gets one more group at their centroid, unless a group stands within 18 um
+  (12 um). A control register is a register of a control unit whose bus is at most 16 bits
+  wide: states, counters, pointers and flags, not the data words.
+
+Legalization puts a group's cells on free sites next to one another, about 6 um of row
+in three rows. The spares are then fixed (``FIRM``) and ``dont_touch``, the flip-flops
+after the tree builder has joined their clock pins, and the final stage fails if any spare
+is missing, moved or changed. They reach the grid and the taps like every other cell.
+
+We judged the placement on the congestion map of global routing. The bank array's region
+holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
+the lane bus strip under the banks), and on route-19 a third of the top's groups stood in
+its channels, where the read stage then missed the forecast. With that region kept clear,
+no group of either level touches an overflowed gcell of the final global route (route-25).
+
+Size and reach
+~~~~~~~~~~~~~~
+
+``make fec_lane-spare-reach`` and ``make santiam_fec-spare-reach`` measure the groups on
+the final layout. The reach is the largest distance from a design cell to the nearest
+group, the same for every kind since every group holds every kind. Its cost is the delay
+at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
+extracted nets of about that length, and the control registers' slack is their worst
+setup slack at SS (route-25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fec_lane``
+     - ``santiam_fec``
+   * - groups (base grid, by control registers)
+     - 27 (25, 2)
+     - 28 (27, 1)
+   * - spare cells with their ties
+     - 729, 88.6 um2
+     - 756, 91.9 um2
+   * - share of the design's cell area
+     - 1.77%
+     - 1.16%
+   * - reach, Manhattan
+     - 20.0 um
+     - 194.0 um
+   * - cost of a new wire of the reach at SS
+     - 44.1 ps
+     - 267 ps (fit, carried past its longest net of 99 um)
+   * - control registers, worst setup slack at SS
+     - 74.7 ps, none below the wire's cost
+     - 126.0 ps, 64 of 539 below the wire's cost
+
+The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
+within 20 um at a cost below every control register's slack. The top's groups keep out of
+the bank array's region, the channels between partitions and the rows of highest wire
+demand, and its farthest design cell, a repeater in a channel of the west arm at (175,
+251) um, is 194 um from a group. A new wire of that length costs more than 64 of the 539
+control registers have to spare, so a fix there takes a spare ``BUFx2`` or a design
+repeater's place along the way, or is limited to registers with that slack. The groups
+cover 1.2% and 1.8% of the design's cell area, below the few per cent that the plan set
+out with: at the top, more groups in the rows near the banks cost the read and write
+stages their crosstalk margin (the run record of release 1.4).
+
+Ties, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input sits on a ``TIELOx1`` of its own group, which drives at most 12 inputs,
+and every spare output is open. A metal change that takes a spare into use cuts the input
+from its tie net and joins it to the new driver, and the tie cell stays with its other
+loads.
+
+A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
+it, joined before the tree is built: all 84 at the top are on ``core_clk``, and in the
+partition 63 are on ``core_clk`` and 18, beside the framer and the elastic buffer's write
+side, on ``lane_clk``. The tree builder therefore treats it as
+a sink like any other: it stands within the tree's skew at its leaf, it is inside the
+insertion figures of the sign-off runs, and no scheduled offset reaches it. A metal change
+that takes it into use rewires D and QN only, so the tree, the skew, the scheduled offsets
+and the insertion stay as signed off. A register that needs a scheduled offset (the write
+registers and the bank clocks) or a gated clock cannot be made from a spare: a gated
+register takes its enable as a select in front of D instead (an ``AO22`` and an
+inverter).
+
+The spare flip-flops are on no scan chain. Their D, SI and SE inputs are tied low, so on a
+chain they would shift only their own bit and test nothing of the design. A change that
+takes one into use joins it to the nearest chain of its clock in metal: its SI from the
+chain's flip-flop before it and SE from the scan enable, and the next flip-flop's SI from
+its QN. Each chain's length and its inversions change, and the test patterns with them.
+The scan shift check names the spare flip-flops that are on no chain.
+
+Names
+~~~~~
+
+Every spare cell is named ``spare_gNNN_FUNCTION_K`` (for example ``spare_g012_nand2_5``),
+its tie cells ``spare_gNNN_tieK`` and their nets ``spare_gNNN_tieK_out``, so that the checks,
+the frozen comparison and a later change's scripts find them by the prefix ``spare_``. The
+decoupling cells are found by their cells (``DECAP*``).
+
+Decoupling
+~~~~~~~~~~
+
+The final stage fills every gap in the rows with the widest decoupling cell that fits, of
+the flavor of the row, and fills the rest with fillers. The kit's decoupling cells
+connect VDD to VSS through transistor gates. We measured them in the circuit simulator
+with the kit's transistor netlists and models (``make decap-capacitance``), at 2.6 to 4.5
+fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - decoupling cells
+     - area
+     - capacitance, TT
+     - capacitance, SS
+     - leakage, TT
+   * - ``fec_lane``
+     - 13,017
+     - 2,221 um2
+     - 34.3 pF
+     - 29.8 pF
+     - 0.11 uW
+   * - ``santiam_fec``, without the partitions
+     - 131,410
+     - 35,579 um2
+     - 585.7 pF
+     - 508.2 pF
+     - 1.86 uW
+
+``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
+from the count on the final layout (route-25). The capacitance is between the rails, the
+same for VDD and VSS, and the whole block holds eight partitions' worth besides the
+top's own.
+
+Their leakage is a few thousandths of a nW each, read from the transistors' gate currents.
+The kit's Liberty files hold no decoupling cell, so the power figure of the sign-off run
+leaves them out.
+
+Use
+~~~
+
+A later fix that takes spares is made as a metal-only change on the databases and GDS of
+this release, and is compared with them by the sign-off command's frozen check with
+``keep = ["base_layers", ...]``. Typical changes of control logic take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - spares
+     - per group
+   * - a synchronous reset added to a register
+     - an ``AND2x2`` from the domain's synchronized reset, or a ``NOR2x1`` with an inverter
+     - 4 bits
+   * - an enable added to a register
+     - an ``AO22x1`` selecting D or the register's own output, an ``INVx2`` for that output
+       (the flip-flops have only QN) and one for the enable
+     - 2 bits, 3 with the ``AOI22x1`` and ``OAI22x1``
+   * - a condition inverted
+     - an ``INVx2``, or an ``XOR2x1`` or ``XNOR2x1`` where the sense depends on a bit
+     - 3
+   * - a term added to a select or an enable
+     - an ``AO21x1``, ``AND2x2`` or ``OR2x2``, or the ``AO32x1`` for an enabled term
+     - 4 or more
+   * - one state bit added
+     - an ``SDFHx1``, its next state from an ``AO21x1`` and an ``AND2x2`` with the reset,
+       and an ``INVx2`` for its output
+     - 1 to 3 bits, as the next state's terms allow
+
+At the worst place of the partition a new wire costs 44 ps at SS, within the control
+registers' 74.7 ps. At the top's worst place a new wire costs about 267 ps, so a
+change there uses registers with that much slack, or a spare buffer on the way.
+
+A change wider than a few groups (a new counter, a new state machine of more than three
+bits, any change of the rotators' data paths or of a bank) needs more than the spares
+near it, and a fix inside the bank array's region reaches its groups over a long wire
+that the read, write and transport stages have no slack for.
 
 Test
 ----
