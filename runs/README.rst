@@ -434,6 +434,39 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,870
      - `Release 1.3`_
+   * - route-17 to route-24
+     - 0727426 to d108aa0, trials
+     - santiam_fec
+     - GDS, crosstalk check; spare groups placed in four ways, ECO margins
+     - -58.2 to -10.3 (forecast), -26.8 to +8.0 (couplings doubled)
+     - 
+     - -7.0 to +10.3 (forecast); hold cells 10.58% to 11.81%
+     - 869 to 1,627 gcells
+     - 0
+     - 
+     - `Spare cells`_
+   * - route-25
+     - 1f1f063
+     - fec_lane
+     - GDS, crosstalk check
+     - +65.8 (flow)
+     - 0
+     - +13.6 (flow)
+     - 1 track
+     - 0
+     - 5,118
+     - `Spare cells`_
+   * - route-25
+     - 1f1f063
+     - santiam_fec
+     - GDS, crosstalk check
+     - +66.2 (flow), -58.2 (forecast)
+     - 0
+     - +10.3 (flow)
+     - 1,608 tracks on 1,594 edges
+     - 0
+     - 82,313
+     - `Spare cells`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -447,6 +480,9 @@ for the sign-off row of the partition, which gives cell area.
 .. _Release 1.2: release_1_2.rst
 .. _Crosstalk forecast: forecast.rst
 .. _Release 1.3: release_1_3.rst
+.. _Spare cells: spares.rst
+.. _Decoupling cell measurement: decap_capacitance.rst
+.. _IR drop reports tied to the layout: ir_drop_layout.rst
 
 Testbench records
 -----------------
@@ -456,9 +492,18 @@ testbench's missed-marker and relock checks.
 
 .. _Partition mutant survivors: lane_mutants.rst
 
+Measurement and check records
+-----------------------------
+
+`Decoupling cell measurement`_ gives the capacitance and leakage of the kit's decoupling
+cells from the circuit simulator, and `IR drop reports tied to the layout`_ the summed IR
+drop check's tie to the final layout, seen failing on a report of route-15 and on a GDS
+written again with new dates.
+
 Open items
 ----------
 
-Route-16 is the final layout of both levels, route-15 that of release 1.2, route-14 that of
-release 1.1 and route-12 that of release 1.0. The README gives its sign-off runs and what
-stays open; ``signoff/pending`` lists any miss of those runs with its figure.
+Route-25 is the final layout of both levels (release 1.4), route-16 that of release 1.3,
+route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that of release
+1.0. The README gives its sign-off runs and what stays open; ``signoff/pending`` lists any
+miss of those runs with its figure.
