@@ -107,10 +107,10 @@ both sums with exit 1.
 Open items
 ----------
 
-* The check fails on the build folder of release 1.3 as it stands, because its GDS was
-  merged again. A GDS written without dates (KLayout's ``gds2_write_timestamps``) would keep
-  its checksum when merged again, but route-16's reports record the dated files, so that
-  change needs new sign-off runs of both levels, which were not made.
+* The check failed on the build folder of release 1.3 as it stood, because its GDS had
+  been merged again. The GDS is now written without dates (KLayout's
+  ``gds2_write_timestamps``) and merged again only when the content of its inputs changes
+  (commit 50929b1), and release 1.4's sign-off runs were made on such files.
 * Only the final layout files are compared. The top's report also records the partition's
   LEF and timing views and both synthesized netlists, which the check does not compare.
   Neither report records the database, SPEF or final netlist.
