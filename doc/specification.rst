@@ -547,7 +547,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-16):
+at least 80 ps of margin on each side. On the final layouts (route-25):
 
 .. list-table::
    :header-rows: 1
@@ -560,58 +560,58 @@ at least 80 ps of margin on each side. On the final layouts (route-16):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 284.1
-     - 235.9
-     - 357.8
-     - 92.2
+     - 287.4
+     - 232.6
+     - 360.2
+     - 89.8
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 338.2
-     - 301.8
-     - 199.1
-     - 130.9
+     - 350.1
+     - 289.9
+     - 258.5
+     - 71.5
    * - ``dec_in_*``
      - 640
-     - 351.0
-     - 289.0
-     - 220.1
-     - 109.9
-   * - ``dec_read_buffer``, ``dec_read_row``
+     - 371.5
+     - 268.5
+     - 247.6
+     - 82.4
+   * - ``dec_read_buffer``, ``dec_read_row*``
      - 640
-     - 303.7
-     - 336.3
-     - 211.4
-     - 118.6
+     - 356.3
+     - 283.7
+     - 223.0
+     - 107.0
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 445.3
-     - 194.7
-     - 223.7
-     - 106.3
-   * - ``fill_data``
+     - 429.6
+     - 210.4
+     - 225.2
+     - 104.8
+   * - ``fill_data*``
      - 450
-     - 211.9
-     - 238.1
-     - 392.9
-     - 127.1
+     - 284.9
+     - 165.1
+     - 333.9
+     - 186.1
    * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
      - 560
-     - 316.9
-     - 243.1
-     - 260.7
-     - 149.3
+     - 308.6
+     - 251.4
+     - 265.4
+     - 144.6
    * - ``dec_out_*``
      - 510
-     - 281.2
-     - 228.8
-     - 362.8
-     - 97.2
-   * - ``dec_read_data``
+     - 264.4
+     - 245.6
+     - 353.0
+     - 107.0
+   * - ``dec_read_data*``
      - 640
-     - 354.3
-     - 285.7
-     - 187.2
-     - 142.8
+     - 339.9
+     - 300.1
+     - 171.1
+     - 158.9
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -623,6 +623,12 @@ about 15 ps, which clocks the partition's registers about 4 ps later, and
 the margins cover that. The top's flow holds the routes only as a target.
 The transport check, the partition's sign-off at its budgets and timing
 across the hierarchy are what judge them.
+
+On route-25 the partition keeps 71.5 ps of its share on ``degrade`` and
+``realign_toggle``, less than the 80 ps we aim at (130.9 ps on route-16): its
+ECO now repairs under the crosstalk forecast too, and the path to the realign
+register took the difference. Its sign-off at the budget passes, and the
+margin stays open.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -707,11 +713,14 @@ every coupling doubled and 718 ps under the router's crosstalk forecast, the
 partition's crosstalk targets. The two levels share between 18 and 91 ps on
 these layouts, far less than the 80 ps a side of the core ports. We set
 ``B`` to 710 ps, so the partition's ``lane_data`` inputs have a maximum input
-delay of 1,610 ps. On route-16 the top keeps 9.8 ps (``u_lane3``), and the
-partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps under
-the forecast. Timing across the hierarchy reads 173.2 ps at the lane buses
+delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
+and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
+under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ.
+bits differ. On the final layouts (route-25), built to this budget, the top
+keeps at least 168.7 ps (``u_lane3``, a route of 541.3 ps and a spread of
+18.0 ps), and the partition's lane inputs 88.9 ps at SS, 70.0 ps with the
+couplings doubled and 49.1 ps under the forecast.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every
