@@ -625,10 +625,10 @@ The transport check, the partition's sign-off at its budgets and timing
 across the hierarchy are what judge them.
 
 On route-25 the partition keeps 71.5 ps of its share on ``degrade`` and
-``realign_toggle``, less than the 80 ps we aim at (130.9 ps on route-16): its
-ECO now repairs under the crosstalk forecast too, and the path to the realign
-register took the difference. Its sign-off at the budget passes, and the
-margin stays open.
+``realign_toggle``, less than the 80 ps we aim at. It kept 130.9 ps on route-16,
+and the partition has since changed with its spare cells, its lane budget and
+its ECO under the forecast. The path was not traced. Its sign-off at the budget
+passes, and the margin stays open.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
