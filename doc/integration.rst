@@ -7,9 +7,10 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-16 at commit 621e69c, the final layout of
-both levels in the table of runs. Release 1.2 was signed off on route-15, release 1.1 on
-route-14 and release 1.0 on route-12.
+The layout figures below come from run route-25 at commit 1f1f063, the final layout of
+both levels in the table of runs, which carries spare cells and decoupling cells. Release
+1.3 was signed off on route-16, release 1.2 on route-15, release 1.1 on route-14 and
+release 1.0 on route-12.
 
 Outline and placement
 ---------------------
@@ -351,6 +352,59 @@ IR drop check (``make santiam_fec-check-ir-drop``) on the same runs. The check t
 report to the final layout of both levels by the checksums of the DEF and GDS that the
 report records, and fails on a report of any other layout.
 
+Spare cells and decoupling
+--------------------------
+
+Both levels carry groups of spare cells in their base layers, for a fix of the metal and
+via layers alone. A group holds 22 spares (three ``INVx2``, a ``BUFx2``, two each of
+``NAND2x1``, ``NOR2x1``, ``AND2x2`` and ``AO22x1``, one each of ``OR2x2``, ``XOR2x1``,
+``XNOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO21x1`` and ``AO32x1``, and three
+``SDFHx1``) and five ``TIELOx1`` that hold their inputs. Every spare is named
+``spare_gNNN_FUNCTION_K``, its tie cells ``spare_gNNN_tieK``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells with their ties
+     - share of the design's cell area
+     - decoupling cells
+     - capacitance between VDD and VSS, TT and SS
+   * - ``fec_lane``
+     - 27
+     - 729 (88.6 um2)
+     - 1.77%
+     - 13,017
+     - 34.3 pF, 29.8 pF
+   * - ``santiam_fec``
+     - 28
+     - 756 (91.9 um2)
+     - 1.16%
+     - 131,410
+     - 585.7 pF, 508.2 pF
+
+The groups stand on a grid of 18 um in the partition and 36 um at the top, with a few
+more where the control registers gather. At the top they keep out of the bank array's
+region, the channels between partitions and the rows of highest wire demand above the
+banks, so they stand in the rows above the rotators, along the west edge and in the south
+arm's corridor (the README's picture outlines them). The whole block holds eight
+partitions' groups and decoupling cells besides the top's own. ``make fec_lane-spare-reach`` and ``make
+santiam_fec-spare-reach`` list every group with the distance from the farthest design
+cell. The spare flip-flops are clocked by the tree of their domain and are on no scan
+chain.
+
+A metal-only change takes spares as follows: the change is made on the final databases of
+this release, a spare's input is cut from its tie net and joined to its new driver, its
+output is joined to its load, and only the changed nets are routed again. A spare
+flip-flop that joins a scan chain lengthens that chain by one and may change its
+inversion, so the test patterns are regenerated. The sign-off command's frozen check then
+compares the new layout with this release's base layers.
+
+Every gap in the rows holds a decoupling cell where one fits, and a filler elsewhere. The
+decoupling cells are not in the netlists' timing or power views, since the kit's Liberty
+has none.
+
 Scan
 ----
 
@@ -447,7 +501,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-16 the functional files give these worst slacks, equal for both
+register input. On route-25 the functional files give these worst slacks, equal for both
 sets:
 
 .. list-table::
@@ -457,11 +511,11 @@ sets:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +65.9 ps
-     - +12.3 ps
+     - +65.5 ps
+     - +13.6 ps
    * - ``santiam_fec``
-     - +81.1 ps
-     - +11.9 ps
+     - +74.0 ps
+     - +10.3 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
 the sign-off figures of route-16 (+78.6 and +11.8 ps for ``fec_lane``, +83.2 and +11.8 ps
@@ -486,7 +540,7 @@ The sign-off timing takes every coupling to ground. Both levels are also held to
 specification's two crosstalk targets on their final layouts, extracted with the coupling
 of every pair of nets: the static bound (setup at SS with every coupling doubled, hold at
 SS and FF with every coupling removed, clock nets included) and the router's crosstalk
-forecast (setup at SS and hold at SS and FF), in both modes. On route-16:
+forecast (setup at SS and hold at SS and FF), in both modes. On route-25:
 
 .. list-table::
    :header-rows: 1
@@ -498,20 +552,21 @@ forecast (setup at SS and hold at SS and FF), in both modes. On route-16:
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``
-     - +9.4 ps
-     - +11.6 ps
-     - +0.5 ps
-     - +34.4 ps
-     - +7.3 ps
+     - +9.8 ps
+     - +12.3 ps
+     - +13.8 ps
+     - +34.6 ps
+     - +11.3 ps
    * - ``santiam_fec``
-     - +10.1 ps
-     - +10.1 ps
-     - +12.1 ps
-     - +13.4 ps
-     - +8.4 ps
+     - +3.2 ps
+     - +3.3 ps
+     - -58.2 ps (80 endpoints)
+     - +5.6 ps
+     - +3.2 ps
 
 These are the worse of the functional and the shift mode. Hold with the couplings removed
-is at least 30.9 ps at SS on both levels. The top times each partition through its view,
+is at least 20.5 ps at SS on both levels. The top misses the forecast's setup in the read
+and write stages beside the banks, which stays open. The top times each partition through its view,
 whose arcs come from the partition's layout as extracted, so the partition's inside is
 covered by the partition's own figures. Wires that the chip routes over the block or beside
 its pins are not in either figure, and their coupling into the block's pins is the chip's
@@ -527,10 +582,12 @@ The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and tr
 Open items
 ----------
 
-Release 1.3 is signed off on route-16. ``make signoff SIGNOFF_ARGS=--release`` gave
-SIGNOFF PASS for both levels and passed every own check, the crosstalk checks with both
-targets among them (the README's release section and the run record "Release 1.3" give the
-runs). The pending list is empty. The crosstalk section above lists what the crosstalk
-targets leave out, and the partition meets the forecast's setup by 0.5 ps only.
+Release 1.4 is built on route-25. Both levels give SIGNOFF PASS against the release bars
+(the README's release section and the run record "Release 1.4" give the runs). Two of the
+top's own targets are not met and stand in the pending list: the router's crosstalk
+forecast (setup at SS, -58.2 ps at 80 endpoints of the read and write stages) and the hold
+buffer budget (11.00% of the top's cell area against under 10%; 7.14% of the whole
+block's). Release 1.3 on route-16 met both. The crosstalk section above lists what the
+crosstalk targets leave out.
 
-Integration should take the views of route-16 from ``build/handoff/``.
+Integration should take the views of route-25 from ``build/handoff/``.
