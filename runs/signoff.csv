@@ -3,33 +3,33 @@ fec_lane,bench_cycles_per_codeword,64
 fec_lane,bench_mean_cycles_per_codeword,64.4
 fec_lane,bench_workload_end_ns,4104
 fec_lane,bench_workload_start_ns,1528
-fec_lane,cell_area_um2,4929.16
+fec_lane,cell_area_um2,5084.31
 fec_lane,core_area_um2,7662.15
 fec_lane,die_area_um2,8044.97
 fec_lane,excepted_endpoints,12108
 fec_lane,exceptions,15
-fec_lane,hold_slack_ns,0.011794
+fec_lane,hold_slack_ns,0.013316
 fec_lane,max_delays_ns,13
 fec_lane,period_ns,1
-fec_lane,power_mw,10.2114
-fec_lane,setup_slack_ns,0.078595
-fec_lane,synth_cells,26808
+fec_lane,power_mw,10.3744
+fec_lane,setup_slack_ns,0.072906
+fec_lane,synth_cells,26744
 fec_lane,timed_endpoints,29728
-fec_lane,wire_length_um,175593
+fec_lane,wire_length_um,177742
 santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
 santiam_fec,bench_workload_start_ns,1528
-santiam_fec,cell_area_um2,7547.29
+santiam_fec,cell_area_um2,7990.23
 santiam_fec,core_area_um2,176982
 santiam_fec,die_area_um2,178841
 santiam_fec,excepted_endpoints,145334
 santiam_fec,exceptions,20
-santiam_fec,hold_slack_ns,0.011826
+santiam_fec,hold_slack_ns,0.010259
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,404.911
-santiam_fec,setup_slack_ns,0.083232
+santiam_fec,power_mw,407.091
+santiam_fec,setup_slack_ns,0.061605
 santiam_fec,synth_cells,32421
 santiam_fec,timed_endpoints,55225
-santiam_fec,wire_length_um,1.71662e+06
+santiam_fec,wire_length_um,1.71031e+06
