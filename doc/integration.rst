@@ -307,7 +307,7 @@ On route-25 the top keeps at least 165.1 ps of each budget and the partition at 
 71.5 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
-layouts at once, passes on route-16 with 65.9 ps of setup at SS and 11.9 ps of hold at FF.
+layouts at once, passes on route-25 with 61.5 ps of setup at SS and 10.3 ps of hold at FF.
 The lane buses have one budget of 710 ps at SS for the top's route from each port to the
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
@@ -338,15 +338,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.110%
-     - 0.536%
-     - 1.646%
+     - 1.141%
+     - 0.579%
+     - 1.720%
    * - VSS
-     - 1.351%
-     - 0.431%
-     - 1.782%
+     - 1.259%
+     - 0.618%
+     - 1.877%
 
-The drops of each level are from the sign-off runs of route-16, which feed each net over
+The drops of each level are from the sign-off runs of route-25, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
 IR drop check (``make santiam_fec-check-ir-drop``) on the same runs. The check ties each
 report to the final layout of both levels by the checksums of the DEF and GDS that the
@@ -443,9 +443,11 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 248
      - top
 
-The chain lengths are those of route-16 at both levels. On its netlists a shift through
+The chain lengths are those of route-25 at both levels. On its netlists a shift through
 all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
-the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``).
+the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``). The spare
+flip-flops are on no chain: 81 in each partition and 84 at the top, which the scan shift
+check names.
 
 Views
 -----
@@ -518,7 +520,7 @@ sets:
      - +10.3 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
-the sign-off figures of route-16 (+78.6 and +11.8 ps for ``fec_lane``, +83.2 and +11.8 ps
+the sign-off figures of route-25 (+72.9 and +13.3 ps for ``fec_lane``, +61.6 and +10.3 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
