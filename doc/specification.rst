@@ -348,9 +348,9 @@ over our own. Two units make the difference:
 The other units have 6,495 cells together, about what the estimate left for
 them.
 
-Layout adds buffers and the clock tree to both levels. The sign-off runs
-count the standard cells of the final layouts, taps and fill aside, as
-follows.
+Layout adds buffers and the clock tree to both levels. The own checks count
+the design's standard cells of the final layouts, taps, fill, decoupling
+cells and spare cells aside, as follows.
 
 .. list-table::
    :header-rows: 1
@@ -361,31 +361,32 @@ follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,808
-     - 33,093
-     - 4,929.2
-     - own checks at 621e69c, route-16
+     - 26,744
+     - 34,191
+     - 4,995.7
+     - own checks at 7deac64, route-25
    * - santiam_fec
      - 32,421
-     - 52,754
-     - 7,547.3
-     - own checks at 621e69c, route-16
+     - 54,594
+     - 7,898.4
+     - own checks at 7deac64, route-25
    * - whole block (top and eight partitions)
-     - 246,885
-     - 317,498
-     - 46,980.6
+     - 246,373
+     - 328,122
+     - 47,864.3
      - both runs
 
-The whole block thus has about 317,000 cells as placed, against the
-requirements' 220,000. The top grows from 32,421 to 52,754 cells by the
-repair buffers on the long wires of the L, its hold buffers (8.29% of its
-cell area) and its clock trees, and the partition from 26,808 to 33,093 by
-its hold, repair, port and clock buffers. The crosstalk repairs of route-15
-added about 1,700 cells to the partition (hold buffers went from 2.94% to
-4.89% of its cell area) and about 760 to the top, against route-14, and the
-repairs for the crosstalk forecast of route-16 about 2,600 more to the top.
-The partition's netlist changed from 26,932 to 26,808 cells with its budgets
-by port group.
+The whole block thus has about 328,000 cells as placed, against the
+requirements' 220,000. The final figures count the design's cells alone.
+The spare cells (729 in each partition and 756 at the top, 6,588 in all)
+and the decoupling cells come on top of them. The top grows from 32,421 to
+54,594 cells by the repair buffers on the long wires of the L, its hold
+buffers (11.00% of its cell area) and its clock trees, and the partition
+from 26,744 to 34,191 by its hold, repair, port and clock buffers. On
+route-16, without spares and the lane bus budget, the top had 52,754 cells
+and the partition 33,093. The partition's netlist changed from 26,932 to
+26,808 cells with its budgets by port group, and to 26,744 with its lane bus
+budget.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -1503,23 +1504,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at f321a76
+     - sign-off of both levels at 7deac64
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at f321a76
-   * - ``fec_lane`` final netlist of route-16
+     - sign-off at 7deac64
+   * - ``fec_lane`` final netlist of route-25
      - 64
      - 64.40
-     - sign-off at f321a76
+     - sign-off at 7deac64
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at f321a76
-   * - ``santiam_fec`` final netlist of route-16
+     - sign-off at 7deac64
+   * - ``santiam_fec`` final netlist of route-25
      - 64
      - 64.40
-     - sign-off at f321a76
+     - sign-off at 7deac64
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1543,16 +1544,18 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.21 mW
-     - sign-off at f321a76, route-16
+     - 10.37 mW
+     - sign-off at 7deac64, route-25
    * - ``santiam_fec``, whole block
-     - 404.9 mW
-     - sign-off at f321a76, route-16
+     - 407.1 mW
+     - sign-off at 7deac64, route-25
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. Of it, the clock tree
-draws 1.48 mW, the flip-flops 4.58 mW and the logic 4.15 mW. Leakage
-accounts for 11 uW of the total.
+draws 1.60 mW, the flip-flops 4.65 mW and the logic 4.12 mW. Leakage
+accounts for 10 uW of the total. The decoupling cells are not in it, since
+the kit's Liberty has none (their leakage is in the section on spare cells
+and decoupling), and the spare cells are, with their clock pins.
 
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power:
@@ -1562,13 +1565,13 @@ The top counts each partition at that figure and adds the requirements'
 
    * - part of the top's figure
      - power (mW)
-   * - the top's own cells (clock 6.2, flip-flops 10.7, logic 21.4)
-     - 38.4
+   * - the top's own cells (clock 6.2, flip-flops 10.8, logic 22.2)
+     - 39.2
    * - 32 banks and 2 payload buffers, Liberty power at the workload
      - 184.9
    * - the requirements' power per bank and payload buffer
      - 100.0
-   * - 8 partitions at 10.21 mW
-     - 81.7
+   * - 8 partitions at 10.37 mW
+     - 83.0
    * - total
-     - 404.9
+     - 407.1
