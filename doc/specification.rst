@@ -1299,10 +1299,11 @@ trees, the routes and every repair see them. It finds its places by query:
   (12 um). A control register is a register of a control unit whose bus is at most 16 bits
   wide: states, counters, pointers and flags, not the data words.
 
-Legalization puts a group's cells on free sites next to one another, about 6 um of row
-in three rows. The spares are then fixed (``FIRM``) and ``dont_touch``, the flip-flops
-after the tree builder has joined their clock pins, and the final stage fails if any spare
-is missing, moved or changed. They reach the grid and the taps like every other cell.
+Legalization puts a group's cells on free sites next to one another, within about 6 um
+by 1.4 um at the top and 5.7 um by 2.2 um in the partition (route-25). The spares are then
+fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
+stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
+the taps like every other cell.
 
 We judged the placement on the congestion map of global routing. The bank array's region
 holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
