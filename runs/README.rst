@@ -467,6 +467,28 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 82,313
      - `Spare cells`_
+   * - route-25
+     - 7deac64
+     - fec_lane
+     - GDS, whole sign-off run
+     - +72.9
+     - 0
+     - +13.3
+     - 1 track
+     - 0
+     - 5,084 (cells)
+     - `Release 1.4`_
+   * - route-25
+     - 7deac64
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +61.6
+     - 0
+     - +10.3
+     - 1,608 tracks on 1,594 edges
+     - 0
+     - 82,313
+     - `Release 1.4`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -481,6 +503,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Crosstalk forecast: forecast.rst
 .. _Release 1.3: release_1_3.rst
 .. _Spare cells: spares.rst
+.. _Release 1.4: release_1_4.rst
 .. _Decoupling cell measurement: decap_capacitance.rst
 .. _IR drop reports tied to the layout: ir_drop_layout.rst
 
