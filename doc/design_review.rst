@@ -93,8 +93,10 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - serious
      - Starts outside a 32-cycle window send every lane back to hunting one
        value past its rejected marker position, and so do 8 consecutive
-       codewords delivered in error.
-     - run ``false_marker``
+       codewords delivered in error. A window that fails again sends only
+       the smaller side back, so lanes on the true marker stay and lanes on
+       patterns of up to three lanes' payload step on to it.
+     - runs ``false_marker`` and ``marker_escape``
    * - S2
      - The adapter holds ``pay_ready`` low for 300 cycles. Both payload
        buffers and both decision halves fill, and the next last
@@ -140,5 +142,8 @@ finding. Testbench runs are listed in the test plan of the testbench.
        writes 8 more words, 17 in a 16-word buffer, and raises overflow on
        a healthy lane.
      - serious
-     - The elastic buffer is 32 words deep.
-     - run ``lane_loss`` (latest lane's clock stopped at the full skew)
+     - The elastic buffer is 32 words deep, and discarding pops every lane
+       at every cycle, so the words gathered while a lane is lost are
+       drained before the next alignment window.
+     - runs ``lane_loss`` (latest lane's clock stopped at the full skew)
+       and ``lost_clock_overflow``

@@ -412,9 +412,11 @@ Resets
        the payload path, the counters, and the core side of every
        crossing. ``pay_valid`` falls at the first ``core_clk`` edge
        after the reset asserts. A codeword that was leaving ends without
-       ``pay_last``. After the release the lanes, still locked, are aligned
-       at the next common superframe start and the first codeword filled
-       then is the first delivered. The AHB registers keep their values and
+       ``pay_last``. After the release the lanes, still locked and sent no
+       realign request, are aligned at the first superframe whose first
+       lane start comes 45 ns or more after the release (one that starts
+       30 ns or less after it is never delivered first, one between may
+       be), and its codeword 0 is the first delivered. The AHB registers keep their values and
        the core takes them again.
    * - laneN_rst_n
      - Lane N's framer returns to hunting and the write side of its elastic

@@ -831,10 +831,11 @@ reset for two edges after release, but it is not specified.
        ``pay_valid`` falls at the first core clock edge after the reset
        asserts and stays low until a new codeword is complete. A codeword
        that was leaving ends without ``pay_last``. After the release the
-       fill realigns all lanes at the next common superframe start, and the
+       fill aligns all lanes at the first common superframe start that it
+       sees whole (see Fill and alignment), and the
        first codeword after that is the first delivered. The lanes stay
-       locked. The AHB registers keep their values and the core takes them
-       again after the release.
+       locked and get no realign request. The AHB registers keep their
+       values and the core takes them again after the release.
    * - laneN_rst_n
      - Clears lane N's framer (back to hunting) and the write side of its
        elastic buffer. The core sees the lane unlocked, discards what the
@@ -896,16 +897,22 @@ Elastic buffer
 ~~~~~~~~~~~~~~
 
 The elastic buffer holds 32 words of 66 bits (64 data bits and the two
-tags). Its depth covers the port skew of 8 words, the crossing latency, the
-16 core cycles in which a stopped lane clock is detected and the other
-lanes keep writing, and the realignment window (below), so a healthy lane
-never overflows. A write to a full buffer is dropped and raises an overflow
-event; a pop from an empty buffer is ignored and raises an underflow event.
+tags). A write to a full buffer is dropped and raises an overflow event. A
+pop from an empty buffer is ignored and raises an underflow event.
 
 The core side shows the head word in an output register (``fill_valid``,
 ``fill_data``, ``fill_cw_start``, ``fill_sf_start``). A pop consumes it,
 and the next word is shown one cycle later, so the fill pops a lane at most
-every other cycle.
+every other cycle while it aligns and fills. While it discards, it pops
+every lane at every cycle, which drains the buffer to the crossing latency.
+
+The depth covers the worst case of a healthy lane, which is the earliest
+lane held at its superframe start through a failed alignment window: at
+most 16 words written in the 32-cycle window and about 3 words of crossing
+latency. In lockstep filling the earliest lane holds its 8 words of skew
+and the crossing latency, and the 16 core cycles in which a stopped lane
+clock is detected add 8 words, which the discard then drains. A healthy
+lane therefore holds at most about 20 of its 32 words and never overflows.
 
 The core side watches the synchronized write pointer. A locked lane whose
 pointer has not moved for 16 core cycles is marked as having lost its clock,
@@ -925,13 +932,21 @@ Fill and alignment
 ~~~~~~~~~~~~~~~~~~
 
 The fill runs only while all 8 lanes are locked in the core's view. Once
-the last lane is back, it keeps discarding for 32 cycles, so that every
-lane has passed the superframe start at which it locked, and then pops each
-lane until a superframe start is at its head and holds it there. The lanes
-therefore align at the second superframe start after the last one locks,
-about 0.5 us later. From the first lane to show a superframe start at its
+the last lane is back, it keeps discarding until no lane has shown a
+superframe start at its head for 32 cycles, so that it never begins inside
+the spread of the lanes' starts, and then pops each lane until a superframe
+start is at its head and holds it there. After a relock the lanes therefore
+align at the second superframe start after the last one locks, about
+0.5 us later. After ``core_rst_n`` alone they align at the first
+superframe whose starts all reach the fill at least 32 cycles after the
+lanes show locked again. At the ports, a superframe whose first lane start
+comes 45 ns or more after the release is delivered first, one that starts
+30 ns or less after it never is, and between the two either can be. From the first lane to show a superframe start at its
 head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
-most, and writes 32 words per codeword into the next channel slot. At every
+most, and writes 32 words per codeword into the next channel slot. A pop
+is decided only for a lane that shows locked in the same cycle, because its
+``fill_valid`` falls an edge after its lock, and a pop that reached it then
+would raise an underflow event. At every
 32nd word all eight heads must carry the codeword start tag, and at every
 256th the superframe start tag, or the partial codeword is dropped and the
 lanes are aligned again. The popped heads are registered before their tags
@@ -942,16 +957,28 @@ written to its banks at the third edge after its pop.
 When the eight starts do not fall within the 32-cycle window, the fill
 sends every lane a realign request, so each lane resumes its hunt one value
 past its rejected marker position, and counts a realignment. The same
-happens after 8 consecutive codewords delivered in error, which is how a
-marker pattern inside the payload is escaped when it locks a lane one word
-off. After a realign request the fill ignores the lanes for 16 cycles,
-until their lock has cleared in the core's view.
+happens after 8 consecutive codewords delivered in error, counted from zero
+again after each such request, which is how a marker pattern inside the
+payload is escaped when it locks every lane one word off.
 
-While any lane is out, the fill pops and discards what the other lanes
-deliver, so their buffers do not overflow, drops the partial codeword, and
-realigns at the next common superframe start once all lanes are back. A
-codeword is handed to the sequencer only if all lanes stayed locked until 4
-cycles after its last word was popped.
+A window that fails again, with no alignment since the last one failed,
+sends its request to the smaller side only: to the lanes whose start did
+not show within the window if at least four showed theirs, else to the
+lanes whose start did show. A lane without a request stays locked. With the
+marker pattern in the payload of at most three lanes, the lanes on the true
+marker are at least five, so they are never sent one, and each lane that
+locked on a pattern moves on one candidate per request until it reaches the
+true marker. The first failure still goes to every lane, because a window
+also fails when buffers have lost words, and a realignment empties them.
+REALIGNS counts each request once. After a request the fill waits until
+every lane that got it has been seen out and back.
+
+While any lane is out, the fill pops every lane at every cycle and discards
+what they deliver, so the buffers of the others drain, drops the partial
+codeword, and realigns at the next common superframe start once all lanes
+are back. These pops raise no underflow event. A codeword is handed to the
+sequencer only if all lanes stayed locked until 4 cycles after its last
+word was popped.
 
 Ports and registers
 -------------------

@@ -22,6 +22,7 @@ module fill_control (
   input  [1:0]    release_slot,
   input           delivered,
   input           delivered_error,
+  output [7:0]    lane_discarded,
   output          aligned,
   output          realign_event
 );
@@ -47,26 +48,33 @@ module fill_control (
   end
 
   // HEADS
+  // A lane's valid flag falls an edge after its lock, so a pop is decided only for a lane
+  // that still shows locked. A pop that reached a lane out of lock would count as an underflow.
   reg  [7:0] pop;
   reg        fill_pop;                 // lockstep pop of a codeword word
-  wire [7:0] pop_ready = lane_valid & ~pop;
+  wire [7:0] lane_ready = lane_valid & lane_locked;
+  wire [7:0] pop_ready = lane_ready & ~pop;
   wire [7:0] at_start = pop_ready & lane_sf_start;
   wire       all_start = &at_start;
   wire       any_start = |at_start;
-  wire       all_valid = &lane_valid;
+  wire       all_valid = &lane_ready;
+  wire       start_seen = |(lane_ready & lane_sf_start);
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
   reg        window_open;
   reg  [4:0] timer;                    // settling time, then alignment window
-  reg        realign_toggle;
+  reg  [7:0] realign_toggle;
   reg        realign_pulse;
   wire       timer_end = timer == 5'd31;
-  wire       settled = discarding & lanes_back & timer_end;
+  wire       settled = discarding & lanes_back & timer_end & ~start_seen;
   wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
+  reg  [7:0] expired_lanes;            // lanes that the expired window sends a request
+  reg        retry;                    // the last window expired and none has aligned since
   wire       realign = error_realign | window_expired;
+  wire [7:0] request_lanes = error_realign ? 8'hff : expired_lanes;
   wire       leave = any_out | realign;
 
   // CHECK STAGE
@@ -117,8 +125,8 @@ module fill_control (
 
   // POP DECISION
   wire       fill_next = ~leave & ~check_drop & ((filling & ~fill_pop & all_valid) | (aligning & all_start));
-  wire [7:0] skip_next = pop_ready & ({8{discarding}} | ({8{aligning}} & ~lane_sf_start));
-  wire [7:0] pop_next = {8{fill_next}} | skip_next;
+  wire [7:0] skip_next = pop_ready & {8{aligning}} & ~lane_sf_start;
+  wire [7:0] pop_next = {8{fill_next | discarding}} | skip_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -127,6 +135,23 @@ module fill_control (
     end else begin
       pop <= pop_next;
       fill_pop <= fill_next;
+    end
+  end
+
+  // DISCARD POPS
+  // Discarding pops every lane at every edge, whatever its head shows, so the buffers drain
+  // to the crossing latency. The underflow events of these pops come back an edge later and
+  // are masked with this flag.
+  reg  [7:0] discard_pop;
+  reg  [7:0] discard_pop_last;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      discard_pop <= 8'd0;
+      discard_pop_last <= 8'd0;
+    end else begin
+      discard_pop <= {8{discarding}};
+      discard_pop_last <= discard_pop;
     end
   end
 
@@ -168,13 +193,13 @@ module fill_control (
       state <= ALIGN;
   end
 
-  // A realign request restarts the collection, because the lanes drop their lock only at
-  // their next marker.
+  // A realign request restarts the collection for the lanes that it goes to, because their
+  // lock falls only after the request has crossed.
   always @(posedge clk) begin
     if (!rst_n)
       seen_out <= 8'hff;
     else if (realign)
-      seen_out <= lane_out;
+      seen_out <= lane_out | ~request_lanes;
     else if (!discarding)
       seen_out <= 8'hff;
     else
@@ -191,9 +216,38 @@ module fill_control (
       window_expired <= window_expire & ~leave;
   end
 
-  // Lanes relock at their own markers up to the skew apart, and the starts of that superframe can
-  // be discarded before the last lane is back. The fill therefore discards for 32 cycles after every
-  // lane is back and aligns at the superframe after.
+  // REQUEST LANES
+  // A window that expires again before any alignment sends its request to the smaller side
+  // only, so lanes locked on the true marker stay while lanes locked on a marker pattern move on.
+  reg  [3:0] inside_count;
+  integer    lane;
+
+  always @(*) begin
+    inside_count = 4'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      inside_count = inside_count + {3'd0, at_start[lane]};
+    end
+  end
+
+  wire [7:0] smaller_side = (inside_count >= 4'd4) ? ~at_start : at_start;
+
+  always @(posedge clk) begin
+    if (window_expire)
+      expired_lanes <= retry ? smaller_side : 8'hff;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      retry <= 1'b0;
+    else if (window_expired)
+      retry <= 1'b1;
+    else if (aligning & all_start)
+      retry <= 1'b0;
+  end
+
+  // Lanes relock at their own markers up to the skew apart, and a core reset can end inside
+  // the spread of their superframe starts. The fill therefore discards until every lane is back
+  // and no lane has shown a superframe start for 32 cycles, and aligns at the superframe after.
   always @(posedge clk) begin
     if (!rst_n)
       window_open <= 1'b0;
@@ -202,7 +256,7 @@ module fill_control (
   end
 
   always @(posedge clk) begin
-    if (!rst_n | (discarding & ~lanes_back))
+    if (!rst_n | (discarding & (~lanes_back | start_seen)))
       timer <= 5'd0;
     else if (~discarding & ~window_open)
       timer <= 5'd1;
@@ -224,10 +278,10 @@ module fill_control (
   // reaches the lanes as one more request.
   always @(posedge clk) begin
     if (!rst_n) begin
-      realign_toggle <= 1'b0;
+      realign_toggle <= 8'd0;
       realign_pulse <= 1'b0;
     end else begin
-      realign_toggle <= realign_toggle ^ realign;
+      realign_toggle <= realign_toggle ^ ({8{realign}} & request_lanes);
       realign_pulse <= realign;
     end
   end
@@ -307,7 +361,8 @@ module fill_control (
   // OUTPUTS
   assign lane_pop = pop;
   assign lane_degrade = degrade;
-  assign lane_realign_toggle = {8{realign_toggle}};
+  assign lane_realign_toggle = realign_toggle;
+  assign lane_discarded = discard_pop_last;
   assign filled_valid = filled;
   assign filled_slot = commit_slot;
   assign aligned = filling;

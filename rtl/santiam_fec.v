@@ -59,6 +59,7 @@ module santiam_fec (
   wire [7:0]    lane_clock_lost;
   wire [7:0]    lane_overflow;
   wire [7:0]    lane_underflow;
+  wire [7:0]    lane_discarded;
   wire [7:0]    lane_pop;
   wire [7:0]    lane_degrade;
   wire [7:0]    lane_realign_toggle;
@@ -457,6 +458,7 @@ module santiam_fec (
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .lane_discarded      (lane_discarded),
     .aligned             (fill_aligned),
     .realign_event       (realign_event)
   );
@@ -605,7 +607,7 @@ module santiam_fec (
     .st_clock_lost (lane_clock_lost),
     .st_aligned    (fill_aligned),
     .ev_overflow   (lane_overflow),
-    .ev_underflow  (lane_underflow),
+    .ev_underflow  (lane_underflow & ~lane_discarded),
     .ev_delivered  (delivered),
     .ev_errored    (delivered_error),
     .ev_dropped    (dropped),
