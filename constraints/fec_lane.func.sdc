@@ -1,6 +1,7 @@
 # CLOCKS
 create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name lane_clk -period 2000 [get_ports lane_clk]
+# The lane clock is timed at its fastest, 3,800 ppm above 500 MHz.
+create_clock -name lane_clk -period 1992.4 [get_ports lane_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

@@ -1,8 +1,9 @@
 # CLOCKS
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
+# Lane clocks are timed at their fastest, 3,800 ppm above 500 MHz.
 foreach lane {0 1 2 3 4 5 6 7} {
-  create_clock -name lane${lane}_clk -period 2000 [get_ports lane${lane}_clk]
+  create_clock -name lane${lane}_clk -period 1992.4 [get_ports lane${lane}_clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
