@@ -23,12 +23,13 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
 # PORT BUDGETS
-# The partition's own budgets for the top's transport stages, set per group in its
-# functional constraints.
+# The partition's own budgets, as its functional constraints set them per group. The lane
+# bus has the 900 ps outside the block and the top's 710 ps, the other groups the top's
+# transport stages.
 [[timing.port]]
 name = ["lane_data*"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
+input_ns = [0.0, 1.61]
 
 [[timing.port]]
 name = ["fill_pop"]
@@ -111,4 +112,5 @@ reason = "raw lane reset, asserted at once and released through its synchronizer
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.u_second"]
-reason = "the core reset also clears the lane side of the elastic buffer, through a synchronizer of the lane clock"
+to = ["u_framer.u_core_reset_sync.first"]
+reason = "the synchronized core reset enters the lane clock only through the framer's two-flop synchronizer, whose output holds realign requests off while the core reset clears the request toggle"
