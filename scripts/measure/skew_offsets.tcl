@@ -46,15 +46,24 @@ foreach {label pins} [list \
 }
 
 # Hold at the paths that the offsets move
+set write_pins [get_pins -quiet [lmap pin {wen_in waddr_in* wdata_in* wmask_in*} {string cat u_bank_array.*.u_memory/ $pin}]]
+if {[llength $write_pins] == 0} {
+  error "no bank write pins found"
+}
 foreach {label from to} [list \
     "bank read to read registers" [get_pins u_bank_array.*.u_memory/rclk] {} \
     "into the write registers" {} [get_cells -of_objects $late] \
-    "write registers to bank write pins" $late {}] {
-  if {$from ne ""} {
+    "write registers to bank write pins" $late $write_pins] {
+  if {$from ne "" && $to ne ""} {
+    set path [find_timing_paths -from $from -to $to -path_delay min]
+  } elseif {$from ne ""} {
     set path [find_timing_paths -from $from -path_delay min]
   } else {
     set path [find_timing_paths -to $to -path_delay min]
   }
-  puts $report [format "hold, %s: worst slack %.1f ps" $label [get_property $path slack]]
+  if {[llength $path] == 0} {
+    error "no hold path for $label"
+  }
+  puts $report [format "hold, %s: worst slack %.1f ps, %d endpoints" $label [get_property $path slack] [llength $to]]
 }
 close $report
