@@ -17,13 +17,18 @@ Clocks and resets
      - function
    * - core_clk
      - 1.0 ns
-     - core clock from the chiplet PLL
+     - core clock from the chiplet PLL. While ``core_clk`` is stopped, the
+       elastic buffers of locked lanes may overflow and set their overflow
+       bits.
    * - lane0_clk .. lane7_clk
      - 2.0 ns
      - recovered clock of each lane's CDR, at most 3,800 ppm from 500 MHz
    * - hclk
      - 2.5 ns
-     - AHB fabric clock
+     - AHB fabric clock, which may stop. The core then keeps the
+       configuration it has, but after ``core_rst_n`` it starts no codeword
+       until ``hclk`` has delivered the configuration. Other periods are not
+       supported.
    * - core_rst_n, lane0_rst_n .. lane7_rst_n, hresetn
      - 
      - active-low resets, asynchronous assertion, at least 4 cycles of
@@ -51,7 +56,8 @@ Lane ports
 Every word is data: there is no valid signal. The lane carries superframes
 of a marker word and eight codewords, as the specification's Code and line
 format section describes. Each bus input has 900 ps of the 2.0 ns period
-outside the block. Lane-to-lane skew at the ports may be up to 8 words.
+outside the block. The lane clocks share one average frequency, and
+lane-to-lane skew at the ports is at most 8 words.
 
 Payload port
 ------------
@@ -227,13 +233,15 @@ Registers
      - RO
      - 0x00000000
      - bits 7:0 lane locked in the core's view, bits 15:8 lane clock lost,
-       bit 16 lanes aligned and filling
+       bit 16 lanes aligned and filling, also while ENABLE is clear
    * - 0x014
      - LANE_FAULT
      - W1C
      - 0x00000000
      - bits 7:0 overflow, 15:8 underflow, 23:16 clock lost, 31:24 lock
-       lost, one bit per lane
+       lost, one bit per lane. A lock-lost bit is set whenever the lane's
+       lock in the core's view falls (lane reset, four missed markers, lost
+       clock, realign request), and not by ``core_rst_n``.
    * - 0x018
      - CODEWORDS
      - RO
@@ -256,13 +264,20 @@ Registers
      - realign requests sent to the lanes
 
 Counters are 32 bits and wrap. Unlisted addresses read as 0 and ignore
-writes; writes to RO registers are ignored. The reset column gives the
-value after ``hresetn``. The counters are kept in the core clock domain, so
-they are cleared by ``core_rst_n`` and not by ``hresetn``. LANE_FAULT is
-cleared by ``hresetn``, and fault events that had not yet crossed appear
-after the release. Status registers show a snapshot at most 40 ``hclk``
-cycles old. Lane status, lane fault events and the alignment flag enter
-the snapshot two core cycles after the partitions and the fill show them.
+writes. Bits not listed read as 0 and ignore writes. Writes to RO registers
+are ignored. The reset column gives the value after ``hresetn``. The
+counters are kept in the core clock domain, so they are cleared by
+``core_rst_n`` and not by ``hresetn``. LANE_FAULT is cleared by
+``hresetn``, and fault events that had not yet crossed appear after the
+release.
+
+From 40 ``hclk`` cycles after the release of ``hresetn`` or ``core_rst_n``,
+the status registers show a snapshot at most 40 ``hclk`` cycles old. During
+either reset and until then, they may show their reset values or the last
+snapshot taken before the reset. After ``hresetn`` that snapshot can also be
+one taken in the first 3 ``hclk`` cycles of the reset. Lane status, lane
+fault events and the alignment flag enter the snapshot two core cycles
+after the partitions and the fill show them.
 
 Lane partition ports
 --------------------
@@ -309,7 +324,8 @@ edge after they are driven. ``fill_pop`` is not registered.
    * - degrade
      - in
      - 1
-     - clamp the lane
+     - clamp the lane from the ``core_clk`` edge after it changes, whatever
+       head word is shown
    * - realign_toggle
      - in
      - 1
@@ -342,7 +358,9 @@ edge after they are driven. ``fill_pop`` is not registered.
    * - dec_out_valid, dec_out_extrinsic
      - out
      - 1, 128
-     - extrinsic half-row, 10 cycles after its input half
+     - extrinsic half-row, 10 cycles after its input half. It follows every
+       input half, including those of the last half-iteration, whose
+       extrinsic values are not used.
    * - dec_read_buffer, dec_read_row
      - in
      - 1, 6

@@ -861,7 +861,11 @@ Crossings
 * Configuration (hclk to core) and status (core to hclk): a four-phase
   request and acknowledge handshake that copies a register snapshot across.
   The configuration is quasi-static: the core applies it only at codeword
-  boundaries.
+  boundaries. A register write reaches the core within 40 ``hclk`` cycles
+  and applies to every codeword whose first word enters the lane ports after
+  that. An earlier codeword may take either value. Once a clear ENABLE has
+  held a codeword back, setting it again applies from the next common
+  superframe start.
 
 Lane operation
 --------------
@@ -881,11 +885,18 @@ all 16 exactly.
 * LOCKED: the marker is checked every 257 words at the locked offset. Four
   misses in a row return the lane to HUNT. A missed marker is still taken
   as the marker.
-* A realign request from the core clears the lane's lock at once and stops
-  its writes. The framer waits for its next expected marker word and
-  returns to HUNT there, ignoring in that word the matches at offsets up to
-  and including the rejected one. The hunt thus resumes one value past the
+* A realign request from the core clears the lane's lock and stops its
+  writes within five ``lane_clk`` edges of the change of ``realign_toggle``.
+  The framer waits for its next expected marker word and returns to HUNT
+  there, ignoring in that word the matches at offsets up to and including
+  the rejected one. The hunt thus resumes one value past the
   rejected marker position.
+
+After ``lane_rst_n`` rises, the first pair examined is the words sampled at
+the first and second ``lane_clk`` edges. When VERIFY fails or the fourth
+marker is missed, the framer hunts in that same pair from offset 0. A
+realign request while hunting is ignored, and one while verifying is taken
+as when locked.
 
 While locked, the framer writes the 256 realigned data words of every
 superframe into the elastic buffer, each with two tags: codeword start
