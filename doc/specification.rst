@@ -856,7 +856,7 @@ Crossings
   by two-flop synchronizers, and the word storage read only at entries that
   the synchronized write pointer shows as written.
 * Lock (lane to core) and realign (core to lane): two-flop synchronizers.
-  The realign request is a toggle.
+  The realign request is a toggle, one per lane.
 * Overflow events (lane to core): a toggle per event, synchronized and
   turned back into a pulse.
 * Configuration (hclk to core) and status (core to hclk): a four-phase

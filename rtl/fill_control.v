@@ -274,8 +274,8 @@ module fill_control (
       error_count <= 4'd0;
   end
 
-  // The toggle is cleared by the core reset, so a reset after an odd number of requests
-  // reaches the lanes as one more request.
+  // The core reset clears the toggles. The framers hold requests off while the core is in
+  // reset, so that change is never taken as a request.
   always @(posedge clk) begin
     if (!rst_n) begin
       realign_toggle <= 8'd0;
