@@ -254,7 +254,7 @@ unit-payload:
 	$(MAKE) -C tests/unit/payload test
 
 unit-ahb:
-	$(MAKE) -C tests/unit/ahb test
+	$(MAKE) -C tests/unit/ahb test four-state
 
 unit-top:
 	JOBS=6 tests/unit/top/run.sh

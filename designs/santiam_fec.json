@@ -23,6 +23,7 @@
     "rtl/fec_clock_gate.v",
     "rtl/fec_lane.v",
     "rtl/fec_payload_ram.v",
+    "rtl/fec_release_flag.v",
     "rtl/fec_reset_sync.v",
     "rtl/fec_sync.v",
     "rtl/fill_bank_writer.v",

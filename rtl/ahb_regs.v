@@ -2,6 +2,7 @@
 module ahb_regs (
   input             hclk,
   input             hreset_n,
+  input             hreset_released,   // high from the first hclk edge after hresetn rises
   input             core_clk,
   input             core_reset_n,
 
@@ -64,16 +65,11 @@ module ahb_regs (
   end
 
   // RESET RELEASE
-  // An access captured while hreset_n is still low, in the first cycles after
-  // hresetn rises, waits with ahb_hreadyout low until the logic is out of
-  // reset. The flag ages out after three cycles, longer than the release
-  // takes, so that the address-phase flip-flops can never hold the bus low
-  // deeper in reset. An access that ages out completes and does nothing.
-  reg [2:0] reset_capture;
-
-  always @(posedge hclk) begin
-    reset_capture <= {reset_capture[1:0], ~hreset_n & ahb_hready & ahb_hsel & ahb_htrans[1]};
-  end
+  // An access captured after hresetn rises, while hreset_n is still low, waits
+  // until the logic is out of reset. hreset_released falls at once with
+  // hresetn, so an access made in reset completes at once and does nothing.
+  // An access that meets the rising edge of hresetn may do either.
+  wire release_wait = hreset_released & phase_valid;
 
   // DATA PHASE
   // An access captured before a reset completes in reset and does nothing.
@@ -84,7 +80,7 @@ module ahb_regs (
   wire write_enable = access & phase_write;
   wire read_enable = access & ~phase_write;
 
-  assign ahb_hreadyout = hreset_n ? ~error_first : ~(|reset_capture);
+  assign ahb_hreadyout = hreset_n ? ~error_first : ~release_wait;
   assign ahb_hresp = hreset_n & phase_valid & phase_bad;
 
   always @(posedge hclk) begin

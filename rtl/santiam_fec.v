@@ -50,6 +50,7 @@ module santiam_fec (
 
   wire          core_reset_n;
   wire          hclk_reset_n;
+  wire          hclk_released;
 
   wire [7:0]    lane_valid;
   wire [7:0]    lane_cw_start;
@@ -139,6 +140,12 @@ module santiam_fec (
     .clk          (hclk),
     .reset_n      (hresetn),
     .reset_n_sync (hclk_reset_n)
+  );
+
+  fec_release_flag u_hclk_release_flag (
+    .clk      (hclk),
+    .reset_n  (hresetn),
+    .released (hclk_released)
   );
 
   // LANE PARTITIONS
@@ -581,35 +588,36 @@ module santiam_fec (
 
   // REGISTERS
   ahb_regs u_ahb_regs (
-    .hclk          (hclk),
-    .hreset_n      (hclk_reset_n),
-    .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .cfg_enable    (cfg_enable),
-    .cfg_degrade   (cfg_degrade),
-    .cfg_alpha1    (cfg_alpha1),
-    .cfg_alpha2    (cfg_alpha2),
-    .cfg_alpha3    (cfg_alpha3),
-    .cfg_beta      (cfg_beta),
-    .st_locked     (lane_locked),
-    .st_clock_lost (lane_clock_lost),
-    .st_aligned    (fill_aligned),
-    .ev_overflow   (lane_overflow),
-    .ev_underflow  (lane_underflow),
-    .ev_delivered  (delivered),
-    .ev_errored    (delivered_error),
-    .ev_dropped    (dropped),
-    .ev_realign    (realign_event)
+    .hclk            (hclk),
+    .hreset_n        (hclk_reset_n),
+    .hreset_released (hclk_released),
+    .core_clk        (core_clk),
+    .core_reset_n    (core_reset_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .cfg_enable      (cfg_enable),
+    .cfg_degrade     (cfg_degrade),
+    .cfg_alpha1      (cfg_alpha1),
+    .cfg_alpha2      (cfg_alpha2),
+    .cfg_alpha3      (cfg_alpha3),
+    .cfg_beta        (cfg_beta),
+    .st_locked       (lane_locked),
+    .st_clock_lost   (lane_clock_lost),
+    .st_aligned      (fill_aligned),
+    .ev_overflow     (lane_overflow),
+    .ev_underflow    (lane_underflow),
+    .ev_delivered    (delivered),
+    .ev_errored      (delivered_error),
+    .ev_dropped      (dropped),
+    .ev_realign      (realign_event)
   );
 
 endmodule

@@ -86,6 +86,12 @@ reason = "raw AHB reset, asserted at once and released through its synchronizer"
 
 [[crossing]]
 scheme = "other"
+from = ["hresetn"]
+to = ["u_hclk_release_flag.u_flag"]
+reason = "raw AHB reset into the one-stage release flag, cleared at once and set at the first hclk edge after the release; ahb_regs reads it only while the synchronized reset is low, to hold an access captured after hresetn rose, and an access that meets the release edge may be held or completed as in reset"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n", "lane*_rst_n"]
 to = ["u_lane*.core_rst_n", "u_lane*.lane_rst_n"]
 reason = "raw resets into the partitions, each of which releases them through synchronizers of its own, judged by the partition's crossings check"

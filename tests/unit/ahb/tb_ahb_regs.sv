@@ -24,6 +24,7 @@ module tb_ahb_regs;
   logic    hresetn = 1'b0;
   wire     core_reset_n;
   wire     hreset_n;
+  wire     hreset_released;
 
   always #0.5 core_clk = ~core_clk;
   always #(hclk_half) hclk = ~hclk;
@@ -40,6 +41,12 @@ module tb_ahb_regs;
     .clk          (hclk),
     .reset_n      (hresetn),
     .reset_n_sync (hreset_n)
+  );
+
+  tb_release_flag u_hclk_release_flag (
+    .clk      (hclk),
+    .reset_n  (hresetn),
+    .released (hreset_released)
   );
 
   // DEVICE
@@ -69,35 +76,36 @@ module tb_ahb_regs;
   logic        ev_realign = 1'b0;
 
   ahb_regs dut (
-    .hclk          (hclk),
-    .hreset_n      (hreset_n),
-    .core_clk      (core_clk),
-    .core_reset_n  (core_reset_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hreadyout),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .cfg_enable    (cfg_enable),
-    .cfg_degrade   (cfg_degrade),
-    .cfg_alpha1    (cfg_alpha1),
-    .cfg_alpha2    (cfg_alpha2),
-    .cfg_alpha3    (cfg_alpha3),
-    .cfg_beta      (cfg_beta),
-    .st_locked     (st_locked),
-    .st_clock_lost (st_clock_lost),
-    .st_aligned    (st_aligned),
-    .ev_overflow   (ev_overflow),
-    .ev_underflow  (ev_underflow),
-    .ev_delivered  (ev_delivered),
-    .ev_errored    (ev_errored),
-    .ev_dropped    (ev_dropped),
-    .ev_realign    (ev_realign)
+    .hclk            (hclk),
+    .hreset_n        (hreset_n),
+    .hreset_released (hreset_released),
+    .core_clk        (core_clk),
+    .core_reset_n    (core_reset_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .cfg_enable      (cfg_enable),
+    .cfg_degrade     (cfg_degrade),
+    .cfg_alpha1      (cfg_alpha1),
+    .cfg_alpha2      (cfg_alpha2),
+    .cfg_alpha3      (cfg_alpha3),
+    .cfg_beta        (cfg_beta),
+    .st_locked       (st_locked),
+    .st_clock_lost   (st_clock_lost),
+    .st_aligned      (st_aligned),
+    .ev_overflow     (ev_overflow),
+    .ev_underflow    (ev_underflow),
+    .ev_delivered    (ev_delivered),
+    .ev_errored      (ev_errored),
+    .ev_dropped      (ev_dropped),
+    .ev_realign      (ev_realign)
   );
 
   // AHB MASTER
@@ -288,6 +296,23 @@ module tb_ahb_regs;
     end
   end
 
+  // READY IN RESET
+  // Sampled at every hclk edge while hresetn is low, power-up included.
+  int reset_edges = 0;
+  int reset_low_edges = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      reset_edges++;
+      if (ahb_hreadyout !== 1'b1) begin
+        reset_low_edges++;
+        if (reset_low_edges <= 5) begin
+          $display("ahb_hreadyout is %b at an hclk edge in reset, at %0t", ahb_hreadyout, $time);
+        end
+      end
+    end
+  end
+
   // SNAPSHOT STABILITY
   // A destination may take a snapshot only after it has held still for at
   // least one and a half of its own clock periods, or the capture is exposed
@@ -374,6 +399,16 @@ module tb_ahb_regs;
           $sformatf("%s: CODEWORDS follows the core count", name));
   endtask
 
+  task automatic finish_bench();
+    check(reset_low_edges == 0, $sformatf("reset: ahb_hreadyout high at every hclk edge in reset (%0d of %0d edges not high)",
+                                          reset_low_edges, reset_edges));
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "AHB register testbench failed");
+    end
+    $finish;
+  endtask
+
   // SCENARIOS
   logic [11:0] unmapped [5] = '{12'h028, 12'h02C, 12'h100, 12'h800, 12'hFFC};
   logic [2:0]  bad_sizes [4] = '{3'b000, 3'b001, 3'b011, 3'b100};
@@ -405,7 +440,53 @@ module tb_ahb_regs;
     repeat (3) @(posedge core_clk);
     #0.3;
     core_rst_n = 1'b1;
+    check(reset_edges == 8 && reset_low_edges == 0,
+          $sformatf("power-up: ahb_hreadyout high from the first hclk edge (%0d of %0d edges not high)", reset_low_edges, reset_edges));
     repeat (60) @(posedge hclk);
+
+    // Accesses in reset
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #20;
+    ahb_read(12'h000);
+    check(low_cycles == 0 && !final_response && read_data == 32'd0,
+          $sformatf("in reset: a read of ID completes at once with OKAY and reads %08h", read_data));
+    ahb_write(12'h008, 32'h0000_00A5);
+    check(low_cycles == 0 && !final_response, "in reset: a write completes at once with OKAY");
+
+    // Write captured in reset with the release in its data phase, and a read
+    // of ID in the first cycle after the release behind it
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h00C;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'b010;
+    @(posedge hclk);
+    #0.3;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    ahb_haddr = 12'h000;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_7777;
+    check(ahb_hreadyout && !ahb_hresp, "release in a data phase: the write from reset completes at once with OKAY");
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    low_cycles = 0;
+    while (!ahb_hreadyout) begin
+      low_cycles++;
+      @(negedge hclk);
+    end
+    check(low_cycles >= 1 && low_cycles <= 2 && !ahb_hresp && ahb_hrdata == 32'h5346_4543,
+          $sformatf("first cycle: a read of ID waits %0d cycles and reads %08h", low_cycles, ahb_hrdata));
+    repeat (60) @(posedge hclk);
+    expect_read(12'h008, 32'h0000_0000, "in reset: the write changes nothing");
+    expect_read(12'h00C, 32'h0000_5432, "release in a data phase: the write from reset changes nothing");
+    check(core_config == RESET_CONFIG, "in reset: the core keeps the reset configuration");
+    if ($test$plusargs("reset_only")) begin
+      finish_bench();
+    end
 
     // Reset values
     expect_read(12'h000, 32'h5346_4543, "reset");
@@ -733,12 +814,7 @@ module tb_ahb_regs;
     check(backward_counts == 0, "sweeps: counters never step back outside a reset");
     check(unstable_takes == 0, "snapshots are taken only after they have held still");
     flood = 1'b0;
-
-    $display("%0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "AHB register testbench failed");
-    end
-    $finish;
+    finish_bench();
   end
 
   initial begin

@@ -18,6 +18,8 @@ module tb_reset_sync (
     end
   end
 
-  assign reset_n_sync = second;
+  // The reset also gates the output, so it is low from time zero even
+  // when no edge of the reset is seen.
+  assign reset_n_sync = reset_n & second;
 
 endmodule

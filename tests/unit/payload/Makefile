@@ -10,6 +10,7 @@ RTL = $(ROOT)/rtl/payload_writer.v \
       $(ROOT)/rtl/fec_payload_ram.v \
       $(ROOT)/rtl/fec_sync.v \
       $(ROOT)/rtl/fec_reset_sync.v \
+      $(ROOT)/rtl/fec_release_flag.v \
       $(ROOT)/rtl/macros/fakeram7_128x64.v
 
 .PHONY: test lint

@@ -22,6 +22,7 @@ module tb_payload;
   logic hresetn = 1'b0;
   wire  rst_n;
   wire  hreset_n;
+  wire  hreset_released;
 
   always #0.5 core_clk = ~core_clk;
   always #1.25 hclk = ~hclk;
@@ -36,6 +37,12 @@ module tb_payload;
     .clk          (hclk),
     .reset_n      (hresetn),
     .reset_n_sync (hreset_n)
+  );
+
+  fec_release_flag u_hclk_release_flag (
+    .clk      (hclk),
+    .reset_n  (hresetn),
+    .released (hreset_released)
   );
 
   // DEVICES
@@ -108,35 +115,36 @@ module tb_payload;
   wire         ahb_hresp;
 
   ahb_regs u_ahb_regs (
-    .hclk          (hclk),
-    .hreset_n      (hreset_n),
-    .core_clk      (core_clk),
-    .core_reset_n  (rst_n),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'b010),
-    .ahb_hwdata    (32'd0),
-    .ahb_hready    (ahb_hreadyout),
-    .ahb_hrdata    (ahb_hrdata),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .cfg_enable    (),
-    .cfg_degrade   (),
-    .cfg_alpha1    (),
-    .cfg_alpha2    (),
-    .cfg_alpha3    (),
-    .cfg_beta      (),
-    .st_locked     (8'hFF),
-    .st_clock_lost (8'h00),
-    .st_aligned    (1'b1),
-    .ev_overflow   (8'h00),
-    .ev_underflow  (8'h00),
-    .ev_delivered  (delivered),
-    .ev_errored    (delivered_error),
-    .ev_dropped    (dropped),
-    .ev_realign    (1'b0)
+    .hclk            (hclk),
+    .hreset_n        (hreset_n),
+    .hreset_released (hreset_released),
+    .core_clk        (core_clk),
+    .core_reset_n    (rst_n),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (1'b0),
+    .ahb_hsize       (3'b010),
+    .ahb_hwdata      (32'd0),
+    .ahb_hready      (ahb_hreadyout),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .cfg_enable      (),
+    .cfg_degrade     (),
+    .cfg_alpha1      (),
+    .cfg_alpha2      (),
+    .cfg_alpha3      (),
+    .cfg_beta        (),
+    .st_locked       (8'hFF),
+    .st_clock_lost   (8'h00),
+    .st_aligned      (1'b1),
+    .ev_overflow     (8'h00),
+    .ev_underflow    (8'h00),
+    .ev_delivered    (delivered),
+    .ev_errored      (delivered_error),
+    .ev_dropped      (dropped),
+    .ev_realign      (1'b0)
   );
 
   // CODEWORD CONTENT
