@@ -121,10 +121,13 @@ finding. Testbench runs are listed in the test plan of the testbench.
        reset, the IDLE of the reset is never captured, and the old write
        completes after the reset with whatever is on ``ahb_hwdata``.
      - serious
-     - ``ahb_hreadyout`` is high while in reset; each capture records
-       whether the logic was out of reset, and an access captured before
-       the reset is discarded while one captured during the release waits.
-     - run ``registers``
+     - ``ahb_hreadyout`` is high while in reset, and an access made in
+       reset or captured before it completes at once and does nothing. A
+       flag cleared at once by ``hresetn`` and set at the first ``hclk``
+       edge after it marks the release, and an access captured from that
+       edge waits until the logic is out of reset.
+     - run ``registers``; the AHB register unit testbench (power-up,
+       accesses in reset, also four-state)
    * - S5
      - ``core_rst_n`` asserted alone in mid-traffic drops ``pay_valid``
        through a gate at an arbitrary time, for example 20 ps before the

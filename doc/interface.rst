@@ -160,12 +160,15 @@ the two-cycle ERROR response and changes nothing. Every other access
 completes with zero wait states. A write followed at once by a read of the
 same register returns the written value.
 
-While ``hresetn`` is low ``ahb_hreadyout`` is high. An access whose address
-phase was captured before the reset asserted is discarded. An access whose
-address phase falls in the first cycles after ``hresetn`` rises is held
-with ``ahb_hreadyout`` low until the register logic is out of reset, then
-completes normally, so an access in the first cycle after the reset ends
-succeeds.
+While ``hresetn`` is low ``ahb_hreadyout`` is high. An access made while
+``hresetn`` is low completes at once with OKAY, reads 0 and changes nothing. So
+does an access whose address phase was captured before the reset asserted.
+An access whose address phase is taken at the first ``hclk`` edge after
+``hresetn`` rises is held with ``ahb_hreadyout`` low for one or two cycles,
+until the register logic is out of reset, then completes normally, so an
+access in the first cycle after the reset ends succeeds. An access taken at
+an edge that meets the rise of ``hresetn`` is either held or completed as in
+reset.
 
 Test ports
 ----------

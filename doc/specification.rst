@@ -207,9 +207,10 @@ Units
 
 SRAMs, clock gates (``ICGx1_ASAP7_75t_R``) and synchronizers sit behind the
 wrapper modules ``fec_bank``, ``fec_payload_ram``, ``fec_clock_gate``,
-``fec_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``) and ``fec_sync``
-(two-flop synchronizer). The kit has no usable model of either SRAM, so the
-project has its own behavioral models, written from the LEF and Liberty pins.
+``fec_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``), ``fec_release_flag``
+(one ``DFFASRHQNx1_ASAP7_75t_R``) and ``fec_sync`` (two-flop synchronizer).
+The kit has no usable model of either SRAM, so the project has its own
+behavioral models, written from the LEF and Liberty pins.
 
 Size
 ~~~~
@@ -810,10 +811,14 @@ Each domain has its own active-low reset: ``core_rst_n``, ``laneN_rst_n``
 and ``hresetn``. A reset enters each domain that it clears through
 ``fec_reset_sync``, two ``DFFASRHQNx1`` flip-flops, so it asserts at once,
 even with that domain's clock stopped, and releases on the second rising
-edge of the clock after the reset port rises. These synchronizers are the
-only flip-flops outside the scan chains. Every other flip-flop has no reset
-pin and takes a synchronous reset from its domain's synchronizer, or no
-reset at all where it only holds data that a reset flag qualifies.
+edge of the clock after the reset port rises. ``hresetn`` also enters
+``fec_release_flag``, which falls with it at once and rises at the first
+``hclk`` edge after it, so that the AHB-Lite port can hold an access taken
+at that edge until the registers are out of reset. These synchronizers and
+the flag are the only flip-flops outside the scan chains. Every other
+flip-flop has no reset pin and takes a synchronous reset from its domain's
+synchronizer, or no reset at all where it only holds data that a reset flag
+qualifies.
 
 Each reset must be held low for at least 4 cycles of its own domain's clock
 while that clock runs (core_rst_n 4 ns, laneN_rst_n 8 ns, hresetn 10 ns).
