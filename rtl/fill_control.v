@@ -71,10 +71,10 @@ module fill_control (
   wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
-  reg  [7:0] expired_lanes;            // lanes that the expired window sends a request
   reg        retry;                    // the last window expired and none has aligned since
+  wire [7:0] smaller_side;
   wire       realign = error_realign | window_expired;
-  wire [7:0] request_lanes = error_realign ? 8'hff : expired_lanes;
+  wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : smaller_side;
   wire       leave = any_out | realign;
 
   // CHECK STAGE
@@ -219,22 +219,24 @@ module fill_control (
   // REQUEST LANES
   // A window that expires again before any alignment sends its request to the smaller side
   // only, so lanes locked on the true marker stay while lanes locked on a marker pattern move on.
+  // The lanes held at their start are registered first, because the heads arrive late from the
+  // partitions. The request goes out a cycle after the expiry, from that register.
+  reg  [7:0] start_held;
   reg  [3:0] inside_count;
   integer    lane;
+
+  always @(posedge clk) begin
+    start_held <= at_start;
+  end
 
   always @(*) begin
     inside_count = 4'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      inside_count = inside_count + {3'd0, at_start[lane]};
+      inside_count = inside_count + {3'd0, start_held[lane]};
     end
   end
 
-  wire [7:0] smaller_side = (inside_count >= 4'd4) ? ~at_start : at_start;
-
-  always @(posedge clk) begin
-    if (window_expire)
-      expired_lanes <= retry ? smaller_side : 8'hff;
-  end
+  assign smaller_side = (inside_count >= 4'd4) ? ~start_held : start_held;
 
   always @(posedge clk) begin
     if (!rst_n)
