@@ -914,7 +914,10 @@ Elastic buffer
 
 The elastic buffer holds 32 words of 66 bits (64 data bits and the two
 tags). A write to a full buffer is dropped and raises an overflow event. A
-pop from an empty buffer is ignored and raises an underflow event.
+pop from an empty buffer is ignored, and raises an underflow event if the
+lane is locked in the core's view. The head's ``fill_valid`` falls an edge
+after the lock, so a pop that the fill decided in the cycle in which the
+lock fell meets an empty head and raises nothing.
 
 The core side shows the head word in an output register (``fill_valid``,
 ``fill_data``, ``fill_cw_start``, ``fill_sf_start``). A pop consumes it,
@@ -959,10 +962,7 @@ lanes show locked again. At the ports, a superframe whose first lane start
 comes 45 ns or more after the release is delivered first, one that starts
 30 ns or less after it never is, and between the two either can be. From the first lane to show a superframe start at its
 head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
-most, and writes 32 words per codeword into the next channel slot. A pop
-is decided only for a lane that shows locked in the same cycle, because its
-``fill_valid`` falls an edge after its lock, and a pop that reached it then
-would raise an underflow event. At every
+most, and writes 32 words per codeword into the next channel slot. At every
 32nd word all eight heads must carry the codeword start tag, and at every
 256th the superframe start tag, or the partial codeword is dropped and the
 lanes are aligned again. The popped heads are registered before their tags

@@ -48,17 +48,14 @@ module fill_control (
   end
 
   // HEADS
-  // A lane's valid flag falls an edge after its lock, so a pop is decided only for a lane
-  // that still shows locked. A pop that reached a lane out of lock would count as an underflow.
   reg  [7:0] pop;
   reg        fill_pop;                 // lockstep pop of a codeword word
-  wire [7:0] lane_ready = lane_valid & lane_locked;
-  wire [7:0] pop_ready = lane_ready & ~pop;
+  wire [7:0] pop_ready = lane_valid & ~pop;
   wire [7:0] at_start = pop_ready & lane_sf_start;
   wire       all_start = &at_start;
   wire       any_start = |at_start;
-  wire       all_valid = &lane_ready;
-  wire       start_seen = |(lane_ready & lane_sf_start);
+  wire       all_valid = &lane_valid;
+  wire       start_seen = |(lane_valid & lane_sf_start);
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;

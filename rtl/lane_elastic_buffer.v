@@ -193,13 +193,15 @@ module lane_elastic_buffer (
   end
 
   // EVENTS
+  // The head's valid flag falls an edge after the lock, so a pop that the fill decided in the
+  // cycle in which the lock fell arrives at an empty head. Only a pop of a locked lane counts.
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       overflow_event <= 1'b0;
       underflow_event <= 1'b0;
     end else begin
       overflow_event <= overflow_changed && lock_seen && lock_last;
-      underflow_event <= fill_pop && !head_valid;
+      underflow_event <= fill_pop && !head_valid && locked;
     end
   end
 
