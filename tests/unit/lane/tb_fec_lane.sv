@@ -347,7 +347,8 @@ module tb_fec_lane;
           check(popped > popped_before + 1000, $sformatf("core_reset %0d ns: traffic resumes", length));
         end
         check(overflow_count == 0, "core_reset: no overflow");
-        check(empty_pops == 2 && underflow_count == 2, $sformatf("core_reset: the first-cycle pops found the head empty (%0d)", underflow_count));
+        // The lane is not yet locked in the core's view then, so the empty pops raise no underflow event.
+        check(empty_pops == 2 && underflow_count == 0, $sformatf("core_reset: the first-cycle pops found the head empty (%0d) and raised no underflow (%0d)", empty_pops, underflow_count));
         check(clock_lost_count == 0, "core_reset: no clock loss");
         check(lock_drops == 0, "core_reset: the framer never left lock");
         finish_checks("core_reset");
