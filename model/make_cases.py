@@ -57,6 +57,8 @@ CASES = [
          offsets=(5,) * LANES, repeated=True),
     Case("weights", 5, -60, 2.0, 107, weights=Weights(4, 6, 7, 3), corrected=False,
          offsets=(1, 4, 1, 4, 1, 4, 1, 4), skews=(0, 1, 0, 1, 0, 1, 0, 1)),
+    Case("lane_faults", 50, -60, 1.6, 108,
+         offsets=(3, 11, 6, 14, 1, 9, 12, 7), skews=(8, 8, 8, 8, 8, 0, 8, 8)),
 ]
 
 
