@@ -118,7 +118,8 @@ module santiam_fec_tb;
   string run_case;
   typedef enum int {
     RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
-    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS
+    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
+    RUN_LOCK_LOSS_FAULTS, RUN_LOST_CLOCK_OVERFLOW
   } run_type;
   run_type selected_run = RUN_NONE;
   run_type active_run = RUN_NONE;           // the run's own process starts when this is set
@@ -275,6 +276,7 @@ module santiam_fec_tb;
   `include "tb/santiam_fec_tb_case.svh"
   `include "tb/santiam_fec_tb_payload.svh"
   `include "tb/santiam_fec_tb_runs.svh"
+  `include "tb/santiam_fec_tb_faults.svh"
 
   // SETUP
   initial begin
@@ -382,6 +384,14 @@ module santiam_fec_tb;
       "weights": begin
         selected_run = RUN_WEIGHTS;
         run_case = "weights";
+      end
+      "lock_loss_faults": begin
+        selected_run = RUN_LOCK_LOSS_FAULTS;
+        run_case = "lane_faults";
+      end
+      "lost_clock_overflow": begin
+        selected_run = RUN_LOST_CLOCK_OVERFLOW;
+        run_case = "lane_faults";
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

@@ -16,6 +16,8 @@
       "reset_min",
       "skew",
       "lane_loss":    return 12000.0;
+      "lock_loss_faults",
+      "lost_clock_overflow": return 30000.0;
       default:        return 8000.0;
     endcase
   endfunction
