@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from santiam_model import alignment, lane
 from santiam_model.channel import transmit
 from santiam_model.decoder import Weights, clamp_lanes, decode_codeword
+from santiam_model.hamming import DATA_BITS
 from santiam_model.product import PAYLOAD_BITS, encode_codeword, pack, payload_of
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -39,6 +40,9 @@ class Case:
     repeated: bool = False
     undegraded: bool = False
     corrected: bool = True
+    pattern_rows: tuple = ()              # rows whose columns 0 to 15 carry the marker signs
+    pattern_codewords: tuple = tuple(range(8))
+    stray_free: bool = False              # redraw codewords that show the marker signs anywhere else
 
 
 # start is the transmit word in bus word 0 of a lane with no skew, counted
@@ -54,9 +58,15 @@ CASES = [
     Case("skew", 14, -60, 1.6, 105,
          offsets=(0, 5, 10, 15, 4, 9, 14, 3), skews=(0, 8, 3, 6, 1, 4, 7, 2)),
     Case("false_marker", 20, lane.codeword_first_word(0, 3) - 24, 0.0, 106,
-         offsets=(5,) * LANES, repeated=True),
+         offsets=(5,) * LANES, repeated=True, pattern_rows=(0,)),
     Case("weights", 5, -60, 2.0, 107, weights=Weights(4, 6, 7, 3), corrected=False,
          offsets=(1, 4, 1, 4, 1, 4, 1, 4), skews=(0, 1, 0, 1, 0, 1, 0, 1)),
+    Case("marker_escape", 24, -2, 0.0, 108, stray_free=True, pattern_rows=(2, 5), pattern_codewords=(3,),
+         offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
+    Case("marker_escape_idle", 52, -2, 0.0, 109, repeated=True, pattern_rows=(2, 5),
+         offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
+    Case("core_reset_phase", 20, -60, 0.0, 110, stray_free=True,
+         offsets=(4, 11, 0, 9, 14, 5, 2, 7), skews=(0, 7, 3, 6, 1, 4, 7, 2)),
 ]
 
 
@@ -70,7 +80,12 @@ def random_payload(random_state):
     return [int(bit) for bit in random_state.randint(0, 2, PAYLOAD_BITS)]
 
 
-def marker_free(word, offset):
+def planted(rows, lane_number, position):
+    """True where word position of a codeword on this lane starts a planted pattern."""
+    return any(lane_number == row % LANES and position == 4 * (row // LANES) for row in rows)
+
+
+def marker_free(word, offset, rows):
     """True when a repeated codeword shows the marker only where intended."""
     channel = [[bit << 3 | AMPLITUDE for bit in row] for row in word]
     for lane_number in range(LANES):
@@ -84,22 +99,55 @@ def marker_free(word, offset):
         for w in range(1, len(bus)):
             _, codeword, position = lane.transmit_word_place(w - 1)
             true_marker = codeword is None
-            planted = lane_number == 0 and position == 0
+            intended = codeword is not None and planted(rows, lane_number, position)
             for found in lane.marker_offsets(bus[w - 1], bus[w]):
-                if found != offset or not (true_marker or planted):
+                if found != offset or not (true_marker or intended):
                     return False
     return True
 
 
-def repeated_codeword(random_state, offset):
-    """Draw payloads until row 0 carries the marker and nothing else matches."""
+def plant_patterns(payload, rows):
+    for row in rows:
+        for i in range(16):
+            payload[row * DATA_BITS + i] = (lane.MARKER >> i) & 1
+
+
+def repeated_codeword(random_state, offset, rows):
+    """Draw payloads until the pattern rows carry the marker and nothing else matches."""
     while True:
         payload = random_payload(random_state)
-        for i in range(16):
-            payload[i] = (lane.MARKER >> i) & 1
+        plant_patterns(payload, rows)
         word = encode_codeword(payload)
-        if marker_free(word, offset):
+        if marker_free(word, offset, rows):
             return payload, word
+
+
+MARKER_SIGNS = "".join(str((lane.MARKER >> i) & 1) for i in range(lane.VALUES_PER_WORD))
+
+
+def stray_marker(channel, previous_tail, next_marker, rows):
+    """True when a codeword's lane words show the marker signs where no marker or pattern starts.
+
+    previous_tail holds the 15 values sent before the codeword on each lane, and
+    next_marker is set for codeword 7, whose last words run into the next marker.
+    """
+    for lane_number in range(LANES):
+        words = lane.codeword_words(channel, lane_number)
+        values = list(previous_tail[lane_number]) + [value for word in words for value in word]
+        if next_marker:
+            values += lane.MARKER_WORD
+        signs = "".join(str((value >> 3) & 1) for value in values)
+        tail = len(previous_tail[lane_number])
+        found = signs.find(MARKER_SIGNS)
+        while found >= 0:
+            start = found - tail
+            marker = next_marker and start == lane.VALUES_PER_WORD * lane.WORDS_PER_CODEWORD
+            pattern = start >= 0 and start % lane.VALUES_PER_WORD == 0 and \
+                planted(rows, lane_number, start // lane.VALUES_PER_WORD)
+            if not (marker or pattern):
+                return True
+            found = signs.find(MARKER_SIGNS, found + 1)
+    return False
 
 
 # STREAM
@@ -125,19 +173,30 @@ def build(case):
     codewords = {}
     sigmas = noise_sigmas(case)
     if case.repeated:
-        repeated = repeated_codeword(random_state, case.offsets[0])
+        repeated = repeated_codeword(random_state, case.offsets[0], case.pattern_rows)
+    tail = [lane.MARKER_WORD[1:]] * LANES
     for superframe in range(first_superframe, last_superframe + 1):
         for index in range(lane.CODEWORDS_PER_SUPERFRAME):
-            if case.repeated:
-                payload, word = repeated
-            else:
-                payload = random_payload(random_state)
-                word = encode_codeword(payload)
-            bits = [bit for row in word for bit in row]
+            rows = case.pattern_rows if index in case.pattern_codewords else ()
             sigma = sigmas[len(codewords) % len(sigmas)]
-            values = transmit(bits, AMPLITUDE, sigma, random_state)
-            channel = [values[64 * r:64 * r + 64] for r in range(64)]
+            while True:
+                if case.repeated:
+                    payload, word = repeated
+                else:
+                    payload = random_payload(random_state)
+                    plant_patterns(payload, rows)
+                    word = encode_codeword(payload)
+                bits = [bit for row in word for bit in row]
+                values = transmit(bits, AMPLITUDE, sigma, random_state)
+                channel = [values[64 * r:64 * r + 64] for r in range(64)]
+                last = index == lane.CODEWORDS_PER_SUPERFRAME - 1
+                if not case.stray_free or not stray_marker(channel, tail, last, rows):
+                    break
             codewords[superframe, index] = (payload, channel)
+            if last:
+                tail = [lane.MARKER_WORD[1:]] * LANES
+            else:
+                tail = [lane.codeword_words(channel, n)[-1][1:] for n in range(LANES)]
 
     # lane bus words
     lanes = []
