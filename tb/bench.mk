@@ -10,6 +10,7 @@ BENCH_SEED ?= 1
 
 BENCH_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
               backpressure registers false_marker weights
+BENCH_RUNS += marker_escape marker_escape_idle core_reset_phase
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
 

@@ -118,7 +118,8 @@ module santiam_fec_tb;
   string run_case;
   typedef enum int {
     RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
-    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS
+    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
+    RUN_MARKER_ESCAPE, RUN_CORE_RESET_PHASE
   } run_type;
   run_type selected_run = RUN_NONE;
   run_type active_run = RUN_NONE;           // the run's own process starts when this is set
@@ -275,6 +276,7 @@ module santiam_fec_tb;
   `include "tb/santiam_fec_tb_case.svh"
   `include "tb/santiam_fec_tb_payload.svh"
   `include "tb/santiam_fec_tb_runs.svh"
+  `include "tb/santiam_fec_tb_alignment.svh"
 
   // SETUP
   initial begin
@@ -320,6 +322,8 @@ module santiam_fec_tb;
     end
 
     watchdog_ns = run_watchdog_ns(test_name);
+    if (alignment_watchdog_ns(test_name) > 0.0)
+      watchdog_ns = alignment_watchdog_ns(test_name);
     begin
       int watchdog_us;
       if ($value$plusargs("watchdog_us=%d", watchdog_us))
@@ -383,6 +387,8 @@ module santiam_fec_tb;
         selected_run = RUN_WEIGHTS;
         run_case = "weights";
       end
+      "marker_escape", "marker_escape_idle", "core_reset_phase":
+        setup_alignment_run(test_name);
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();

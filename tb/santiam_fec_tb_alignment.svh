@@ -1,0 +1,268 @@
+  // ALIGNMENT RUN SETTINGS
+  localparam real SUPERFRAME_NS = 514.0;
+
+  function automatic void setup_alignment_run(string name);
+    case (name)
+      "marker_escape": begin
+        selected_run = RUN_MARKER_ESCAPE;
+        run_case = "marker_escape";
+      end
+      "marker_escape_idle": begin
+        selected_run = RUN_MARKER_ESCAPE;
+        run_case = "marker_escape_idle";
+      end
+      "core_reset_phase": begin
+        selected_run = RUN_CORE_RESET_PHASE;
+        run_case = "core_reset_phase";
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic real alignment_watchdog_ns(string name);
+    case (name)
+      "marker_escape":      return 14000.0;
+      "marker_escape_idle": return 30000.0;
+      "core_reset_phase":   return 14000.0;
+      default:              return 0.0;
+    endcase
+  endfunction
+
+  // The cases start in the superframe before superframe 0, so the k-th listed superframe start is
+  // superframe k counted from each lane's first marker
+  function automatic int listed_superframe(int k);
+    int seen = 0;
+    for (int c = 0; c < codeword_total; c++)
+      if (superframe_start[c]) begin
+        if (seen == k)
+          return c;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // MARKER PATTERN ESCAPE
+  localparam int ESCAPE_RUN = 8;            // codewords in sequence that show the escape
+  localparam int RESET_BEFORE_MARKER = 20;  // lane words
+  localparam int RESET_AFTER_MARKER = 27;
+  localparam int ESCAPE_REQUESTS_SPARSE = 3;
+  localparam int ESCAPE_REQUESTS_IDLE = 10;
+
+  // A request costs at most four superframes: the wait for the next expected marker, the hunt to the
+  // next candidate, its verification and a failed window. Two more go to lane B's first lock and two to
+  // the final alignment and the first codeword.
+  function automatic real escape_bound_ns(int requests);
+    return (4.0 + 4.0 * requests) * SUPERFRAME_NS;
+  endfunction
+
+  initial begin
+    bit idle;
+    int pattern_lanes [$];
+    int lane_a;
+    int lane_b;
+    int marker_word;
+    int request_limit;
+    int run;
+    int last_matched;
+    int last_garbled;
+    int first_of_run;
+    real bound_ns;
+    real reset_ns;
+    real escape_ns;
+    logic [31:0] value;
+    wait (active_run == RUN_MARKER_ESCAPE);
+    idle = case_name == "marker_escape_idle";
+    request_limit = idle ? ESCAPE_REQUESTS_IDLE : ESCAPE_REQUESTS_SPARSE;
+    bound_ns = escape_bound_ns(request_limit);
+    wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
+    check_first_delivered();
+    wait_codewords(3, 3 * CODEWORD_NS, "traffic before the lane reset");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "before the lane reset");
+    ahb_expect(REG_REALIGNS, 32'h0, "before the lane reset");
+
+    // the two lanes whose payload holds the marker signs
+    locate_markers();
+    for (int n = 0; n < LANES; n++)
+      if (foreign_marker(n, 0, marker_first[n] + 2 * SUPERFRAME_WORDS))
+        pattern_lanes.push_back(n);
+    if (pattern_lanes.size() != 2) begin
+      fail($sformatf("case %s: %0d lanes carry the marker pattern, the run needs 2", case_name,
+                     pattern_lanes.size()));
+      finish_run();
+    end
+    lane_a = pattern_lanes[0];
+    lane_b = pattern_lanes[1];
+
+    // Lane B's reset spans its next marker, so its hunt starts after the marker and locks on the pattern
+    marker_word = marker_first[lane_b];
+    while (marker_word < current_word(lane_b) + RESET_BEFORE_MARKER + 2)
+      marker_word += SUPERFRAME_WORDS;
+    do begin
+      @(posedge lane_line_clk[lane_b]);
+      #(0.3 * lane_period[lane_b]);
+    end while (current_word(lane_b) < marker_word - RESET_BEFORE_MARKER);
+    lane_rst_n[lane_b] = 1'b0;
+    reset_ns = $realtime;
+    resync_allowed = 1'b1;
+    tolerate_garbled = idle;
+    do begin
+      @(posedge lane_line_clk[lane_b]);
+      #(0.3 * lane_period[lane_b]);
+    end while (current_word(lane_b) < marker_word + RESET_AFTER_MARKER);
+    lane_rst_n[lane_b] = 1'b1;
+    note($sformatf("lane %0d reset around its marker at word %0d, lane %0d also carries the pattern",
+                   lane_b, marker_word, lane_a));
+
+    // codewords already filled leave, then nothing until the lanes align again
+    wait_quiet(300.0, 1500.0, "lane reset");
+
+    // The escape is the first of ESCAPE_RUN correct codewords in sequence. An idle stream repeats one
+    // codeword, so its superframe starts cannot be told apart and misaligned codewords are allowed.
+    run = 0;
+    last_matched = matched;
+    last_garbled = garbled;
+    escape_ns = -1.0;
+    first_of_run = -1;
+    while (run < ESCAPE_RUN) begin
+      @(posedge core_clk);
+      check_data_left("the escape from the marker pattern");
+      if (garbled != last_garbled) begin
+        run = 0;
+        last_garbled = garbled;
+      end
+      if (matched != last_matched) begin
+        if (run == 0) begin
+          escape_ns = $realtime;
+          first_of_run = last_index - (matched - last_matched - 1);
+        end
+        run += matched - last_matched;
+        last_matched = matched;
+      end
+      if ($realtime - reset_ns > bound_ns + ESCAPE_RUN * CODEWORD_NS) begin
+        ahb_read(REG_REALIGNS, value);
+        fail($sformatf("no escape from the marker pattern %0.0f ns after lane %0d's reset: REALIGNS reads %0d, %0d codewords garbled",
+                       $realtime - reset_ns, lane_b, value, garbled));
+        finish_run();
+      end
+    end
+    resync_allowed = 1'b0;
+    tolerate_garbled = 1'b0;
+    if (!idle && !superframe_start[first_of_run])
+      fail($sformatf("codeword %0d is the first after the escape and does not start a superframe", first_of_run));
+    note($sformatf("escaped %0.0f ns after lane %0d's reset, at codeword %0d, %0d codewords garbled",
+                   escape_ns - reset_ns, lane_b, first_of_run, garbled));
+    if (escape_ns - reset_ns > bound_ns)
+      fail($sformatf("escape %0.0f ns after lane %0d's reset, more than %0.0f ns", escape_ns - reset_ns,
+                     lane_b, bound_ns));
+
+    // every request is counted once, whatever lanes it goes to
+    ahb_read(REG_REALIGNS, value);
+    note($sformatf("REALIGNS reads %0d", value));
+    if (value == 0)
+      fail("REALIGNS reads 0, so lane B never locked on the pattern");
+    else if (int'(value) > request_limit)
+      fail($sformatf("REALIGNS reads %0d, at most %0d", value, request_limit));
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after the escape");
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the escape");
+    check_counters("marker pattern escape");
+    finish_run();
+  end
+
+  // CORE RESET NEAR A SUPERFRAME START
+  localparam int  PHASE_STEPS = 4;          // releases 18 to 28 ns before the first lane's start
+  localparam real PHASE_NEAR_NS = 18.0;
+  localparam real PHASE_STEP_NS = 3.2;
+  localparam real PHASE_FAR_NS = 60.0;
+  localparam real PHASE_RESET_NS = 6.0;
+  localparam real PHASE_DELIVERED_NS = 45.0;  // a start this long after the release is delivered first
+  localparam real PHASE_SKIPPED_NS = 30.0;    // a start no later than this after the release is not
+
+  // Time at which the lane drives the given bus word, from its last rising edge at the nominal period
+  function automatic real word_time(int lane_number, int word);
+    return lane_last_rise[lane_number] + (word - current_word(lane_number) + 0.25) * lane_period[lane_number];
+  endfunction
+
+  // The earliest lane's start is taken at the word after its marker, where codeword 0 begins
+  task automatic core_reset_before_start(real lead_ns, string what);
+    int earliest = earliest_lane();
+    int superframe;
+    int expected;
+    int matched_before;
+    int first;
+    int unlocked;
+    real start_ns;
+    real release_ns;
+    real limit;
+    logic [31:0] value;
+    ahb_write(REG_LANE_FAULT, 32'hFFFF_FFFF);
+
+    superframe = 0;
+    while (word_time(earliest, marker_first[earliest] + 1 + superframe * SUPERFRAME_WORDS)
+           < $realtime + lead_ns + PHASE_RESET_NS + 2.0)
+      superframe++;
+    start_ns = word_time(earliest, marker_first[earliest] + 1 + superframe * SUPERFRAME_WORDS);
+    #(start_ns - lead_ns - PHASE_RESET_NS - $realtime);
+    matched_before = matched;
+    pulse_core_reset(PHASE_RESET_NS);
+    release_ns = $realtime;
+
+    if (lead_ns > PHASE_SKIPPED_NS && lead_ns < PHASE_DELIVERED_NS)
+      fail($sformatf("%s: a release %0.1f ns before a start may deliver either superframe", what, lead_ns));
+    if (lead_ns < PHASE_DELIVERED_NS)
+      superframe++;
+    expected = listed_superframe(superframe);
+    if (expected < 0) begin
+      fail($sformatf("case %s too short: superframe %0d is not listed", case_name, superframe));
+      finish_run();
+    end
+
+    // every lane stays locked until the first codeword has left
+    #(150.0);
+    limit = start_ns + 3.0 * SUPERFRAME_NS + 1000.0;
+    unlocked = 0;
+    while (matched == matched_before) begin
+      ahb_read(REG_LANE_STATUS, value);
+      if (value[7:0] != 8'hFF) begin
+        if (unlocked == 0)
+          fail($sformatf("%s: LANE_STATUS reads 0x%08h %0.0f ns after the release", what, value,
+                         $realtime - release_ns));
+        unlocked++;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("%s: no codeword %0.0f ns after the release", what, $realtime - release_ns));
+        finish_run();
+      end
+    end
+    first = next_index - (matched - matched_before);
+    note($sformatf("%s: released %0.1f ns before superframe %0d's first lane start, first codeword %0d (expected %0d) ends %0.0f ns after the release",
+                   what, lead_ns, superframe - (lead_ns < PHASE_DELIVERED_NS ? 1 : 0), first, expected,
+                   $realtime - release_ns));
+    if (first != expected)
+      fail($sformatf("%s: first codeword after the release is %0d, codeword 0 of superframe %0d is %0d",
+                     what, first, superframe, expected));
+
+    // no realign request and no lock lost, so REALIGNS stays 0
+    #(200.0);
+    ahb_expect(REG_REALIGNS, 32'h0, what);
+    check_lane_fault(32'h0, 32'hFF00_FF00, what);
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, what);
+  endtask
+
+  initial begin
+    real lead_ns;
+    wait (active_run == RUN_CORE_RESET_PHASE);
+    wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
+    check_first_delivered();
+    wait_codewords(2, 2 * CODEWORD_NS, "traffic before the core resets");
+    locate_markers();
+    for (int step = 0; step <= PHASE_STEPS; step++) begin
+      if (step < PHASE_STEPS)
+        lead_ns = PHASE_NEAR_NS + step * PHASE_STEP_NS + 0.4 * random_fraction();
+      else
+        lead_ns = PHASE_FAR_NS + 10.0 * random_fraction();
+      core_reset_before_start(lead_ns, $sformatf("core reset %0d", step));
+    end
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the core resets");
+    check_counters("core reset near a superframe start");
+    finish_run();
+  end
