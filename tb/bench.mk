@@ -11,6 +11,7 @@ BENCH_SEED ?= 1
 BENCH_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
               backpressure registers false_marker weights \
               lock_loss_faults lost_clock_overflow
+BENCH_RUNS += marker_escape marker_escape_idle core_reset_phase
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
 
