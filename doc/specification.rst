@@ -986,6 +986,15 @@ marker are at least five, so they are never sent one, and each lane that
 locked on a pattern moves on one candidate per request until it reaches the
 true marker. The first failure still goes to every lane, because a window
 also fails when buffers have lost words, and a realignment empties them.
+
+A pattern that lies within the port skew after a lane's true marker (in the
+first words of codeword 0) is inside the window with the true lanes, so the
+fill aligns and the codewords fail. The run of errored codewords then moves
+every lane, and the failed window after it moves every lane again, which
+takes such a lane out of the window, and it steps on from there. With the
+pattern in every codeword of idle traffic on two lanes, that takes at most
+18 requests (one for the first lock on a pattern, eight steps of one lane,
+the error run, the first failure after it and seven steps of both).
 REALIGNS counts each request once. After a request the fill waits until
 every lane that got it has been seen out and back.
 
