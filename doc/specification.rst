@@ -787,7 +787,7 @@ Clocks
      - top, partition core side, banks, payload buffers
    * - lane0_clk .. lane7_clk
      - laneN_clk
-     - 2.0 ns
+     - 2.0 ns, timed at 1,992.4 ps
      - func
      - lane_framer and the write side of lane N's elastic buffer
    * - hclk
@@ -802,7 +802,8 @@ Clocks
      - scan shift
 
 All clocks are asynchronous to each other. In the partition the clocks are
-``core_clk`` and ``lane_clk``.
+``core_clk`` and ``lane_clk``. The constraints of both levels time the lane
+clocks at their fastest period, 3,800 ppm above 500 MHz.
 
 Resets
 ~~~~~~
