@@ -232,7 +232,7 @@ fec_lane-abstract: $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_DIR)/fec_lane
 # TESTS
 # The model's self-test and case check, then every unit testbench. The suites are
 # independent, so make runs them side by side.
-UNIT_SUITES := unit-model unit-chase unit-lane unit-fill unit-payload unit-ahb unit-top
+UNIT_SUITES := unit-model unit-chase unit-lane unit-fill unit-payload unit-ahb unit-top unit-bench
 
 test: tools-check
 	$(MAKE) -j $(words $(UNIT_SUITES)) $(UNIT_SUITES)
@@ -258,6 +258,9 @@ unit-ahb:
 
 unit-top:
 	JOBS=6 tests/unit/top/run.sh
+
+unit-bench:
+	$(MAKE) -f tb/bench.mk bench-more BENCH_DIR=build/bench-more BENCH_JOBS=4
 
 # CI
 # Five independent lines run side by side: the unit tests, the sign-off command's function

@@ -57,6 +57,7 @@
       "rtl/bank_array.v",
       "rtl/fec_bank.v",
       "rtl/fec_payload_ram.v",
+      "rtl/fec_release_flag.v",
       "rtl/fill_bank_writer.v",
       "rtl/fill_control.v",
       "rtl/iteration_sequencer.v",

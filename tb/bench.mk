@@ -8,10 +8,11 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 4
 BENCH_SEED ?= 1
 
-BENCH_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
-              backpressure registers false_marker weights \
-              lock_loss_faults lost_clock_overflow
-BENCH_RUNS += marker_escape marker_escape_idle core_reset_phase
+# The sign-off bench takes twelve runs at most, so the later runs are run with the unit tests.
+SIGNOFF_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
+                backpressure registers false_marker weights
+MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_idle core_reset_phase
+BENCH_RUNS ?= $(SIGNOFF_RUNS) $(MORE_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
 
@@ -20,7 +21,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                    --x-assign unique --x-initial unique \
                    --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj_dir
 
-.PHONY: bench-build bench-runs
+.PHONY: bench-build bench-runs bench-more
 
 bench-build: $(BENCH_BINARY)
 
@@ -41,3 +42,6 @@ bench-runs: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then \
 	    echo "PASS $$run"; else echo "FAIL $$run: $$last"; status=1; fi; \
 	done; exit $$status
+
+bench-more:
+	$(MAKE) -f tb/bench.mk bench-runs BENCH_RUNS='$(MORE_RUNS)'
