@@ -123,7 +123,8 @@ module fill_control (
   // POP DECISION
   wire       fill_next = ~leave & ~check_drop & ((filling & ~fill_pop & all_valid) | (aligning & all_start));
   wire [7:0] skip_next = pop_ready & {8{aligning}} & ~lane_sf_start;
-  wire [7:0] pop_next = {8{fill_next | discarding}} | skip_next;
+  wire       discard_next = discarding & ~settled;
+  wire [7:0] pop_next = {8{fill_next | discard_next}} | skip_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -138,7 +139,8 @@ module fill_control (
   // DISCARD POPS
   // Discarding pops every lane at every edge, whatever its head shows, so the buffers drain
   // to the crossing latency. The underflow events of these pops come back an edge later and
-  // are masked with this flag.
+  // are masked with this flag. The settling edge pops nothing, so a start that reaches a head
+  // just then is still there when the alignment begins.
   reg  [7:0] discard_pop;
   reg  [7:0] discard_pop_last;
 
@@ -147,7 +149,7 @@ module fill_control (
       discard_pop <= 8'd0;
       discard_pop_last <= 8'd0;
     end else begin
-      discard_pop <= {8{discarding}};
+      discard_pop <= {8{discard_next}};
       discard_pop_last <= discard_pop;
     end
   end
