@@ -57,6 +57,8 @@ CASES = [
          offsets=(5,) * LANES, repeated=True),
     Case("weights", 5, -60, 2.0, 107, weights=Weights(4, 6, 7, 3), corrected=False,
          offsets=(1, 4, 1, 4, 1, 4, 1, 4), skews=(0, 1, 0, 1, 0, 1, 0, 1)),
+    Case("stalls", 26, -60, 0.0, 108,
+         offsets=(3, 11, 6, 0, 14, 8, 2, 13), skews=(2, 0, 1, 3, 0, 2, 1, 0)),
 ]
 
 

@@ -9,7 +9,7 @@ BENCH_JOBS ?= 4
 BENCH_SEED ?= 1
 
 BENCH_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
-              backpressure registers false_marker weights
+              backpressure registers false_marker weights stalls
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
 

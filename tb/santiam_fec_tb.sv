@@ -12,6 +12,7 @@ module santiam_fec_tb;
   localparam int LANE_DEPTH = 16384;
   localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
   localparam int MIN_INTERVAL = 64;
+  localparam int SETTLE_CODEWORDS = 8;      // codewords after a refused beat whose due time is only bounded
   localparam int QUIET_CYCLES = 100;        // no codeword can be complete this soon after a core reset
 
   localparam logic [11:0] REG_ID          = 12'h000;
@@ -118,7 +119,8 @@ module santiam_fec_tb;
   string run_case;
   typedef enum int {
     RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
-    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS
+    RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
+    RUN_STALLS
   } run_type;
   run_type selected_run = RUN_NONE;
   run_type active_run = RUN_NONE;           // the run's own process starts when this is set
@@ -275,6 +277,7 @@ module santiam_fec_tb;
   `include "tb/santiam_fec_tb_case.svh"
   `include "tb/santiam_fec_tb_payload.svh"
   `include "tb/santiam_fec_tb_runs.svh"
+  `include "tb/santiam_fec_tb_stalls.svh"
 
   // SETUP
   initial begin
@@ -382,6 +385,11 @@ module santiam_fec_tb;
       "weights": begin
         selected_run = RUN_WEIGHTS;
         run_case = "weights";
+      end
+      "stalls": begin
+        selected_run = RUN_STALLS;
+        run_case = "stalls";
+        gap_allowance = 8;
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

@@ -61,6 +61,7 @@
   longint      previous_first_cycle;
   longint      previous_last_cycle;         // the cycle that took the previous codeword's last beat
   longint      due_floor;                   // earliest possible due time of the previous codeword
+  int          unsettled = 0;               // codewords that a refused beat may still have delayed
   bit          have_previous = 1'b0;
   bit          reset_cut = 1'b0;
   int          reset_edges = 0;
@@ -211,8 +212,9 @@
     codeword_times.push_back($realtime);
     if (beat_error)
       errored_times.push_back($realtime);
-    // A codeword offered in the cycle after the previous one's last beat may be late, and then only a
-    // bound on its due time is known. Any other first beat is offered exactly at its due time.
+    // A codeword offered in the cycle after the previous one's last beat may be late, and so may one whose
+    // payload writer a stall held up, and then only a bound on its due time is known. Any other first beat
+    // is offered exactly at its due time.
     if (have_previous && !reset_cut) begin
       longint interval = first_beat_cycle - previous_first_cycle;
       if (first_beat_cycle < due_floor + MIN_INTERVAL)
@@ -220,13 +222,15 @@
                        interval, due_floor + MIN_INTERVAL - first_beat_cycle));
       if (measuring)
         intervals.push_back(interval);
-      if (first_beat_cycle <= previous_last_cycle + 1)
+      if (first_beat_cycle <= previous_last_cycle + 1 || unsettled > 0)
         due_floor += MIN_INTERVAL;
       else
         due_floor = first_beat_cycle;
     end else begin
       due_floor = first_beat_cycle;
     end
+    if (unsettled > 0)
+      unsettled--;
     previous_first_cycle = first_beat_cycle;
     previous_last_cycle = core_cycle;
     have_previous = 1'b1;
@@ -301,6 +305,8 @@
     end
     if (pay_valid && beat_count == 0 && !held_valid)
       offer_cycle = core_cycle;
+    if (pay_valid && !pay_ready)
+      unsettled = SETTLE_CODEWORDS;
     held_valid = pay_valid && !pay_ready;
     held_data = pay_data;
     held_last = pay_last;

@@ -12,6 +12,7 @@
       "registers":    return 3000.0;
       "smoke":        return 5000.0;
       "false_marker": return 14000.0;
+      "stalls":       return 18000.0;
       "reset_alone",
       "reset_min",
       "skew",
