@@ -10,6 +10,7 @@ module payload_output (
   input             written_valid,
   input             written_buffer,
   input             written_error,
+  input      [5:0]  written_wait,
   output     [1:0]  buffer_free,
 
   output reg [63:0] pay_data,
@@ -31,8 +32,9 @@ module payload_output (
   reg  [1:0] full;
   reg  [1:0] due;
   reg  [1:0] codeword_error;
+  reg  [5:0] codeword_wait [0:1];
   reg        due_pointer;
-  reg  [6:0] since_due;           // cycles since the last due time, held at 64
+  reg  [6:0] since_due;           // cycles since the last due time, held at 127
   reg        read_pointer;
   reg  [5:0] read_address;
 
@@ -46,6 +48,13 @@ module payload_output (
   wire       issue_last = read_address == LAST_WORD;
   wire       release_now = issue_now & issue_last;
 
+  // A due time is set back by the cycles that the writer waited, at most to
+  // the cycle in which the pace allowed it. A writer held up by a stall then
+  // delays its own codeword but no later due time.
+  wire [5:0] due_wait = codeword_wait[due_pointer];
+  wire [5:0] past_pace = since_due[5:0];
+  wire [5:0] due_back = (due_wait < past_pace) ? due_wait : past_pace;
+
   wire [1:0] written_one = written_valid ? (written_buffer ? 2'b10 : 2'b01) : 2'b00;
   wire [1:0] due_one = due_now ? (due_pointer ? 2'b10 : 2'b01) : 2'b00;
   wire [1:0] released_one = release_now ? (read_pointer ? 2'b10 : 2'b01) : 2'b00;
@@ -57,7 +66,7 @@ module payload_output (
       full <= 2'b00;
       due <= 2'b00;
       due_pointer <= 1'b0;
-      since_due <= 7'd64;
+      since_due <= 7'd127;
       read_pointer <= 1'b0;
       read_address <= 6'd0;
     end else begin
@@ -65,8 +74,8 @@ module payload_output (
       due <= (due & ~released_one) | due_one;
       if (due_now) begin
         due_pointer <= ~due_pointer;
-        since_due <= 7'd1;
-      end else if (!since_due[6]) begin
+        since_due <= {1'b0, due_back} + 7'd1;
+      end else if (since_due != 7'd127) begin
         since_due <= since_due + 7'd1;
       end
       if (issue_now) begin
@@ -81,6 +90,7 @@ module payload_output (
   always @(posedge clk) begin
     if (written_valid) begin
       codeword_error[written_buffer] <= written_error;
+      codeword_wait[written_buffer] <= written_wait;
     end
   end
 

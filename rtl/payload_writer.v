@@ -19,6 +19,7 @@ module payload_writer (
   output reg        written_valid,
   output reg        written_buffer,
   output reg        written_error,
+  output reg [5:0]  written_wait,      // cycles the codeword waited to be read
   output reg        dropped
 );
 
@@ -78,7 +79,8 @@ module payload_writer (
   end
 
   // ROW READS
-  reg read_target;
+  reg       read_target;
+  reg [5:0] read_wait;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -101,6 +103,7 @@ module payload_writer (
       read_row <= 6'd0;
       read_buffer <= head;
       read_target <= target;
+      read_wait <= head ? wait_cycles1 : wait_cycles0;
     end else if (reading) begin
       read_row <= read_row + 6'd1;
     end
@@ -230,6 +233,7 @@ module payload_writer (
   reg  [63:0] held;
   reg  [5:0]  word_index;
   reg         pack_target;
+  reg  [5:0]  pack_wait;
   reg         flush;
 
   wire [63:0]  rotate_stage [0:6];
@@ -268,6 +272,7 @@ module payload_writer (
     if (row_valid & row_first) begin
       word_index <= 6'd0;
       pack_target <= row_target;
+      pack_wait <= read_wait;
     end else if (word_full) begin
       word_index <= word_index + 6'd1;
     end
@@ -276,8 +281,9 @@ module payload_writer (
   // BUFFER WRITES
   // Word 50 is written from the held bits in the cycle after row 56, which
   // may also take row 0 of the next codeword. Row 0 never completes a word.
-  reg final_word;
-  reg final_buffer;
+  reg       final_word;
+  reg       final_buffer;
+  reg [5:0] final_wait;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -298,7 +304,9 @@ module payload_writer (
       ram_write_data <= flush ? held : merged;
     end
     final_buffer <= pack_target;
+    final_wait <= pack_wait;
     written_buffer <= final_buffer;
+    written_wait <= final_wait;
     written_error <= codeword_error;
   end
 

@@ -124,6 +124,7 @@ module santiam_fec (
   wire          written_valid;
   wire          written_buffer;
   wire          written_error;
+  wire [5:0]    written_wait;
   wire          dropped;
   wire          delivered;
   wire          delivered_error;
@@ -556,6 +557,7 @@ module santiam_fec (
     .written_valid     (written_valid),
     .written_buffer    (written_buffer),
     .written_error     (written_error),
+    .written_wait      (written_wait),
     .dropped           (dropped)
   );
 
@@ -569,6 +571,7 @@ module santiam_fec (
     .written_valid     (written_valid),
     .written_buffer    (written_buffer),
     .written_error     (written_error),
+    .written_wait      (written_wait),
     .buffer_free       (buffer_free),
     .pay_data          (pay_data),
     .pay_valid         (pay_valid),

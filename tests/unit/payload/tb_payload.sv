@@ -52,6 +52,7 @@ module tb_payload;
   wire         written_valid;
   wire         written_buffer;
   wire         written_error;
+  wire  [5:0]  written_wait;
   wire         dropped;
   wire  [63:0] pay_data;
   wire         pay_valid;
@@ -77,6 +78,7 @@ module tb_payload;
     .written_valid     (written_valid),
     .written_buffer    (written_buffer),
     .written_error     (written_error),
+    .written_wait      (written_wait),
     .dropped           (dropped)
   );
 
@@ -90,6 +92,7 @@ module tb_payload;
     .written_valid     (written_valid),
     .written_buffer    (written_buffer),
     .written_error     (written_error),
+    .written_wait      (written_wait),
     .buffer_free       (buffer_free),
     .pay_data          (pay_data),
     .pay_valid         (pay_valid),
@@ -473,18 +476,27 @@ module tb_payload;
     wait (cycle > done_cycle[done_cycle.size() - 1] + 250);
   endtask
 
-  // First beats follow the due-time rule, taking ready from written_valid.
+  // First beats follow the due-time rule. A codeword is due 64 samples after its done pulse, the
+  // writer's latency without a wait, and 64 after the previous due time, whichever is later, and it is
+  // offered once it is also written and the previous codeword has left.
   task automatic check_pacing(input string name, output int shift);
     int due;
+    int done_at;
     int expected;
     int rule_errors;
     rule_errors = 0;
     due = 0;
     shift = 0;
     check(offer_sample.size() == ready_sample.size(), {name, ": every written codeword is offered"});
-    for (int i = 0; i < offer_sample.size() && i < ready_sample.size(); i++) begin
-      due = (i == 0) ? ready_sample[0] : ((ready_sample[i] > due + 64) ? ready_sample[i] : due + 64);
-      expected = due + 6;
+    for (int i = 0; i < offer_sample.size() && i < ready_sample.size() && i < read_start_sample.size(); i++) begin
+      done_at = 0;
+      for (int k = 0; k < done_sample.size(); k++) begin
+        if (done_sample[k] <= read_start_sample[i] && done_half[k] == read_start_half[i]) begin
+          done_at = done_sample[k];
+        end
+      end
+      due = (i == 0 || done_at > due) ? done_at + 64 : due + 64;
+      expected = ((ready_sample[i] > due) ? ready_sample[i] : due) + 6;
       if (i > 0 && last_sample[i - 1] + 1 > expected) begin
         expected = last_sample[i - 1] + 1;
       end
@@ -494,7 +506,7 @@ module tb_payload;
       end
       shift = due - ready_sample[0] - 64 * i;
     end
-    check(rule_errors == 0, {name, ": first beats at max(due + 6, previous last beat + 1)"});
+    check(rule_errors == 0, {name, ": first beats at max(due + 6, written + 6, previous last beat + 1)"});
   endtask
 
   task automatic check_reads(input string name);
