@@ -112,9 +112,11 @@ finding. Testbench runs are listed in the test plan of the testbench.
        are lost by the fifth stall although the adapter was ready 95% of
        the time.
      - serious
-     - Pacing from a due time, ``due(n) = max(ready(n), due(n-1) + 64)``,
-       so a late codeword follows the previous one at once.
-     - run ``backpressure`` (repeated 33-cycle stall)
+     - Pacing from a due time, ``due(n) = max(complete(n) + 65, due(n-1) +
+       64)`` with ``complete(n)`` the sequencer's completion pulse, so a late
+       codeword follows the previous one at once, and the payload writer's
+       wait for a free buffer never moves a later due time.
+     - runs ``backpressure`` (repeated 33-cycle stall) and ``stalls``
    * - S4
      - A write's address phase is captured, then ``hresetn`` asserts. The
        capture flip-flops have no reset, ``ahb_hreadyout`` is held low in

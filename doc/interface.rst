@@ -94,11 +94,13 @@ Outputs have 350 ps of the period outside the block, and ``pay_ready``
 arrives 350 ps after the edge.
 
 Successive codewords leave in the order in which they were filled. The
-first beat of a codeword is offered no earlier than its due time (64 cycles
-after the previous due time, or when the codeword is complete, whichever is
-later), so a sustained run gives one codeword per 64 cycles at an even
-pace. A codeword that is late because the adapter stalled follows the
-previous one at once. If the adapter stalls for so long that both payload
+first beat of a codeword is offered no earlier than its due time and no
+earlier than the codeword is complete in its payload buffer. The due time
+is 64 cycles after the previous due time, or 65 cycles after the codeword's
+decoding is complete, whichever is later, so a sustained run gives one
+codeword per 64 cycles at an even pace. A stall of the adapter never moves
+a due time, and a codeword that is late because of it follows the previous
+one at once. If the adapter stalls for so long that both payload
 buffers are full and a codeword's decisions are about to be overwritten,
 that codeword is dropped whole and counted in DROPPED. A delivered codeword
 is never a mixture of two.

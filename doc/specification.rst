@@ -751,19 +751,28 @@ before then. If neither
 payload buffer is free by then, the codeword is dropped whole and counted
 in the DROPPED register. The sequencer never stalls.
 
-The payload output paces first beats from a due time. With ``ready(n)`` the
-cycle in which codeword ``n`` is complete in its buffer,
+The payload output paces first beats from a due time. With ``complete(n)``
+the cycle of the sequencer's completion pulse for codeword ``n``,
 
-    due(n) = max(ready(n), due(n - 1) + 64)
+    due(n) = max(complete(n) + 65, due(n - 1) + 64)
 
-and the first beat of codeword ``n`` is offered from ``due(n)`` or from the
-cycle after the last beat of codeword ``n - 1``, whichever is later. A
-codeword that is late after a stall therefore follows the previous one
-straight away. A stall longer than the spare time of the payload buffers
-(about 14 cycles) also delays the payload writer, which moves the later due
-times once by the excess. Delays do not add up from stall to stall, so
-codewords are lost only when a stall outlasts both buffers. Dropped
-codewords do not count in this sequence.
+where 65 cycles is the time in which the payload writer brings a codeword
+into its buffer when it starts reading at once. The first beat of codeword
+``n`` is offered from ``due(n)``, from the cycle in which the codeword is
+complete in its buffer, or from the cycle after the last beat of codeword
+``n - 1``, whichever is latest. Without stalls every codeword is complete by
+its due time, and first beats are at least 64 cycles apart. A codeword that
+is late after a stall follows the previous one straight away.
+
+A stall also delays the payload writer once it outlasts the spare time of
+the payload buffers. The spare time depends on the phase. It is 12 cycles
+for a stall in a codeword that completed 80 cycles after its predecessor,
+and 5 cycles for one that completed 48 cycles after it. The writer's wait then
+delays its own codeword, which is offered once it is in its buffer, but it
+never moves a due time. Delays therefore do not add up from stall to stall.
+A single stall of up to 41 cycles never loses a codeword, and in a codeword
+of the 80-cycle phase one of up to 48 cycles. Dropped codewords do not count
+in this sequence.
 
 Clocks, resets and crossings
 ----------------------------
