@@ -11,7 +11,8 @@ BENCH_SEED ?= 1
 # The sign-off bench takes twelve runs at most, so the later runs are run with the unit tests.
 SIGNOFF_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
                 backpressure registers false_marker weights
-MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_idle core_reset_phase
+MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_idle core_reset_phase \
+             stalls
 BENCH_RUNS ?= $(SIGNOFF_RUNS) $(MORE_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
