@@ -65,7 +65,7 @@ CASES = [
          offsets=(3, 11, 6, 14, 1, 9, 12, 7), skews=(8, 8, 8, 8, 8, 0, 8, 8)),
     Case("marker_escape", 24, -2, 0.0, 108, stray_free=True, pattern_rows=(2, 5), pattern_codewords=(3,),
          offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
-    Case("marker_escape_idle", 52, -2, 0.0, 109, repeated=True, pattern_rows=(2, 5),
+    Case("marker_escape_idle", 86, -2, 0.0, 109, repeated=True, pattern_rows=(2, 5),
          offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
     Case("core_reset_phase", 20, -60, 0.0, 110, stray_free=True,
          offsets=(4, 11, 0, 9, 14, 5, 2, 7), skews=(0, 7, 3, 6, 1, 4, 7, 2)),

@@ -9,7 +9,7 @@ module santiam_fec_tb;
   localparam int CODEWORDS_PER_SUPERFRAME = 8;
   localparam int SUPERFRAME_WORDS = 257;
   localparam int MAX_CODEWORDS = 1024;
-  localparam int LANE_DEPTH = 16384;
+  localparam int LANE_DEPTH = 32768;
   localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
   localparam int MIN_INTERVAL = 64;
   localparam int QUIET_CYCLES = 100;        // no codeword can be complete this soon after a core reset

@@ -22,7 +22,7 @@
   function automatic real alignment_watchdog_ns(string name);
     case (name)
       "marker_escape":      return 14000.0;
-      "marker_escape_idle": return 30000.0;
+      "marker_escape_idle": return 48000.0;
       "core_reset_phase":   return 14000.0;
       default:              return 0.0;
     endcase
@@ -46,13 +46,15 @@
   localparam int RESET_BEFORE_MARKER = 20;  // lane words
   localparam int RESET_AFTER_MARKER = 27;
   localparam int ESCAPE_REQUESTS_SPARSE = 3;
-  localparam int ESCAPE_REQUESTS_IDLE = 10;
+  localparam int ESCAPE_REQUESTS_IDLE = 18;
 
   // A request costs at most four superframes: the wait for the next expected marker, the hunt to the
-  // next candidate, its verification and a failed window. Two more go to lane B's first lock and two to
-  // the final alignment and the first codeword.
-  function automatic real escape_bound_ns(int requests);
-    return (4.0 + 4.0 * requests) * SUPERFRAME_NS;
+  // next candidate, its verification and a failed window. The request of an error run costs two more,
+  // because that window aligns and its 8 errored codewords take a superframe to fill and less than
+  // another to decode and leave. Two more go to lane B's first lock and two to the final alignment and
+  // the first codeword.
+  function automatic real escape_bound_ns(int requests, int error_runs);
+    return (4.0 + 4.0 * requests + 2.0 * error_runs) * SUPERFRAME_NS;
   endfunction
 
   initial begin
@@ -73,7 +75,7 @@
     wait (active_run == RUN_MARKER_ESCAPE);
     idle = case_name == "marker_escape_idle";
     request_limit = idle ? ESCAPE_REQUESTS_IDLE : ESCAPE_REQUESTS_SPARSE;
-    bound_ns = escape_bound_ns(request_limit);
+    bound_ns = escape_bound_ns(request_limit, idle ? 1 : 0);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(3, 3 * CODEWORD_NS, "traffic before the lane reset");
