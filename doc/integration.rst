@@ -408,7 +408,8 @@ has none.
 Scan
 ----
 
-Scan is mux-D on every flip-flop but the reset synchronizers. There are 20 chains, each in
+Scan is mux-D on every flip-flop but the reset synchronizers and the flag that marks the
+release of ``hresetn`` (``u_hclk_release_flag``). There are 20 chains, each in
 one clock domain, and ``scan_en`` high selects shift and also enables every clock gate.
 Chains shift on the rising edge of their own clock at 100 MHz, with every reset port held
 high. The scan flip-flops have an inverting output, so a chain returns its input after as
