@@ -54,7 +54,7 @@ def read_chains(path):
 
 def read_flops(path):
     """Names of the scan flip-flops of a netlist, and its count of other flip-flops and latches
-    but the reset synchronizers."""
+    but the asynchronous ones (the reset synchronizers and the hresetn release flag)."""
     with open(path) as handle:
         text = handle.read()
     scan = {name.lstrip("\\") for name in SCAN_INSTANCE.findall(text)}
@@ -155,7 +155,7 @@ def main():
             raise CheckError(f"chains are not scan_in[0] to scan_in[{len(expected) - 1}]: {sorted(expected)}")
         listed = sum(length for _, length in expected.values())
 
-        # Only the reset synchronizers and the spare flip-flops may stay off the chains.
+        # Only the asynchronous flip-flops and the spare flip-flops may stay off the chains.
         spares = {options.block: off_chain(options.block, options.netlist, own_names, options.spare_prefix)}
         if options.partitions:
             spares["each partition"] = off_chain("partition", options.partition_netlist, partition_names,
