@@ -55,7 +55,7 @@ module fill_control (
   wire       all_start = &at_start;
   wire       any_start = |at_start;
   wire       all_valid = &lane_valid;
-  wire       start_seen = |(lane_valid & lane_sf_start);
+  wire       start_shown = |(lane_valid & lane_sf_start);
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
@@ -64,6 +64,7 @@ module fill_control (
   reg  [7:0] realign_toggle;
   reg        realign_pulse;
   wire       timer_end = timer == 5'd31;
+  reg        start_seen;               // a superframe start was at a head in the previous cycle
   wire       settled = discarding & lanes_back & timer_end & ~start_seen;
   wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
@@ -123,7 +124,7 @@ module fill_control (
   // POP DECISION
   wire       fill_next = ~leave & ~check_drop & ((filling & ~fill_pop & all_valid) | (aligning & all_start));
   wire [7:0] skip_next = pop_ready & {8{aligning}} & ~lane_sf_start;
-  wire       discard_next = discarding & ~settled;
+  wire       discard_next = discarding & (timer < 5'd30);
   wire [7:0] pop_next = {8{fill_next | discard_next}} | skip_next;
 
   always @(posedge clk) begin
@@ -139,8 +140,9 @@ module fill_control (
   // DISCARD POPS
   // Discarding pops every lane at every edge, whatever its head shows, so the buffers drain
   // to the crossing latency. The underflow events of these pops come back an edge later and
-  // are masked with this flag. The settling edge pops nothing, so a start that reaches a head
-  // just then is still there when the alignment begins.
+  // are masked with this flag. The last two edges before settling pop nothing, so a start that
+  // reaches a head then is still there when the alignment begins, and the start flag, which is
+  // registered because the heads arrive late, has seen every start that was popped.
   reg  [7:0] discard_pop;
   reg  [7:0] discard_pop_last;
 
@@ -244,6 +246,10 @@ module fill_control (
       retry <= 1'b1;
     else if (aligning & all_start)
       retry <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    start_seen <= start_shown;
   end
 
   // Lanes relock at their own markers up to the skew apart, and a core reset can end inside
