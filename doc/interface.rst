@@ -438,7 +438,7 @@ Resets
        ``pay_last``. After the release the lanes, still locked and sent no
        realign request, are aligned at the first superframe whose first
        lane start comes 45 ns or more after the release (one that starts
-       30 ns or less after it is never delivered first, one between may
+       24 ns or less after it is never delivered first, one between may
        be), and its codeword 0 is the first delivered. The AHB registers keep their values and
        the core takes them again.
    * - laneN_rst_n
