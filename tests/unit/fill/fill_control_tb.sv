@@ -26,6 +26,7 @@ module fill_control_tb;
   wire  [1023:0] bank_write_data;
   wire           filled_valid;
   wire  [1:0]    filled_slot;
+  wire  [7:0]    lane_discarded;
   wire           aligned;
   wire           realign_event;
 
@@ -52,6 +53,7 @@ module fill_control_tb;
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .lane_discarded      (lane_discarded),
     .aligned             (aligned),
     .realign_event       (realign_event)
   );
@@ -140,6 +142,7 @@ module fill_control_tb;
   int    stopped_cycles [8];
   bit    clock_lost [8];
   bit    view_locked [8];
+  bit    view_locked_before [8];
   int    lane_realigns [8];
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
@@ -162,7 +165,14 @@ module fill_control_tb;
   int          now = 0;
   int          monitor_errors;
   bit          popped_before [8];
-  bit          flushed_before [8];
+  bit          locked_before [8];    // lane_locked in the cycle that decided the pops seen now
+  string       pop_fault [8];        // pop that only a discard may make, until its flag is seen
+  int          unlocked_pops;
+  logic [7:0]  pop_before;
+  bit          aligned_before;
+  bit          reset_before;
+  int          first_discard_edge;
+  bit          discard_seen;
   bit          log_lockstep [8];
   int          log_k [8];
   int          log_t [8];
@@ -179,7 +189,16 @@ module fill_control_tb;
   int          release_at [4];
   int          toggle_changes;
   int          realign_events;
-  logic        previous_toggle;
+  logic [7:0]  toggle_before;
+  logic [7:0]  last_request;
+  int          window_from;
+  logic [7:0]  window_lanes;
+  bit          window_retry;
+  bit          request_pending;
+  logic [7:0]  request_expected;
+  int          request_due;
+  int          last_start_shown;
+  int          last_lane_out;
   logic [7:0]  previous_degrade;
   bit          previous_aligned;
   int          last_word_edge;
@@ -207,6 +226,35 @@ module fill_control_tb;
     return origin + 2 * (g + skew[lane]) + (jitter ? int'(h[13]) : 0);
   endfunction
 
+  // Fill-side state that a core reset clears, in the fill and in its monitor.
+  function automatic void clear_fill_monitor();
+    for (int lane = 0; lane < 8; lane++) begin
+      popped_before[lane] = 1'b0;
+      locked_before[lane] = 1'b0;
+      pop_fault[lane] = "";
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s] = 1'b0;
+      release_at[s] = -1;
+    end
+    expected_slot = 0;
+    pop_before = 8'h00;
+    aligned_before = 1'b0;
+    discard_seen = 1'b0;
+    toggle_before = lane_realign_toggle;
+    window_from = -1;
+    window_lanes = 8'h00;
+    window_retry = 1'b0;
+    request_pending = 1'b0;
+    last_start_shown = -1000;
+    last_lane_out = now;
+  endfunction
+
+  // Side of a failed window that a repeated failure sends its request to.
+  function automatic logic [7:0] smaller_side(logic [7:0] shown);
+    return $countones(shown) >= 4 ? ~shown : shown;
+  endfunction
+
   // MODEL RESTART
   task automatic restart_model();
     int first_slot;
@@ -228,15 +276,13 @@ module fill_control_tb;
       stopped_cycles[lane] = 0;
       clock_lost[lane] = 1'b0;
       view_locked[lane] = 1'b0;
+      view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
-      popped_before[lane] = 1'b0;
-      flushed_before[lane] = 1'b0;
     end
     for (int i = 0; i < 8; i++)
       log_lockstep[i] = 1'b0;
+    clear_fill_monitor();
     for (int s = 0; s < 4; s++) begin
-      slot_busy[s] = 1'b0;
-      release_at[s] = -1;
       for (int bi = 0; bi < 16; bi++)
         for (int bj = 0; bj < 16; bj++)
           written_k[s][bi][bj] = -1;
@@ -249,10 +295,11 @@ module fill_control_tb;
     committed.delete();
     commit_edge.delete();
     monitor_errors = 0;
-    expected_slot = 0;
     toggle_changes = 0;
     realign_events = 0;
-    previous_toggle = lane_realign_toggle[0];
+    last_request = 8'h00;
+    first_discard_edge = -1;
+    unlocked_pops = 0;
     previous_degrade = lane_degrade;
     previous_aligned = 1'b0;
     last_word_edge = -1;
@@ -412,11 +459,18 @@ module fill_control_tb;
     bit   forced;
     bit   stopped;
     int   due;
+    logic [7:0] at_start;
+    logic [7:0] shown;
+    logic [7:0] request;
+    logic [7:0] expected;
+    bit   all_in;
 
     if (restart_request) begin
       restart_model();
       restart_request = 1'b0;
     end
+    if (reset_before)
+      clear_fill_monitor();
 
     // Degrade flags load only at the edge that pops a codeword's last word, or while not aligned
     if (lane_degrade != previous_degrade && previous_aligned && last_word_edge != now - 1)
@@ -428,14 +482,34 @@ module fill_control_tb;
     else if (ever_aligned)
       aligned_low_cycles++;
 
+    // Discard flags of the pops seen at the previous edge
+    for (int lane = 0; lane < 8; lane++) begin
+      if (pop_fault[lane] != "" && !lane_discarded[lane]) begin
+        monitor_error($sformatf("%s on lane %0d outside the discard", pop_fault[lane], lane));
+        if (!locked_before[lane])
+          unlocked_pops++;
+      end
+      pop_fault[lane] = "";
+    end
+    if (lane_discarded != 8'h00) begin
+      if (lane_discarded != 8'hff || pop_before != 8'hff)
+        monitor_error($sformatf("discard flags %h after pops %h, expected every lane", lane_discarded, pop_before));
+      if (aligned || aligned_before)
+        monitor_error("discard flagged while aligned");
+      discard_seen = 1'b1;
+      if (first_discard_edge < 0)
+        first_discard_edge = now;
+    end
+
     // Pops of the cycle that ends here
     lockstep = lane_pop == 8'hff;
     for (int lane = 0; lane < 8; lane++) begin
-      // A pop decided before a lock loss may meet the flushed buffer.
-      if (lane_pop[lane] && !head_valid[lane] && !flushed_before[lane])
-        monitor_error($sformatf("pop of an empty head on lane %0d", lane));
-      if (lane_pop[lane] && popped_before[lane])
-        monitor_error($sformatf("pops in consecutive cycles on lane %0d", lane));
+      if (lane_pop[lane] && !locked_before[lane])
+        pop_fault[lane] = "pop decided while the lane showed unlocked";
+      else if (lane_pop[lane] && !head_valid[lane])
+        pop_fault[lane] = "pop of an empty head";
+      else if (lane_pop[lane] && popped_before[lane])
+        pop_fault[lane] = "pops in consecutive cycles";
       popped_before[lane] = lane_pop[lane];
       if (!head_valid[lane] || head[lane].k != head[0].k || head[lane].t != head[0].t)
         lockstep = 1'b0;
@@ -490,12 +564,61 @@ module fill_control_tb;
       release_at[due] = -1;
     end
 
-    // Realign requests and degrade flags
-    if (lane_realign_toggle != {8{lane_realign_toggle[0]}})
-      monitor_error("realign toggles differ between lanes");
-    if (lane_realign_toggle[0] != previous_toggle)
+    // Alignment window
+    // A window opens at the first superframe start held at a head outside the discard, and fails
+    // unless all eight are held within 32 cycles.
+    at_start = lane_valid & lane_locked & lane_sf_start & ~lane_pop;
+    shown = lane_valid & lane_locked & lane_sf_start;
+    all_in = (&lane_locked) && lane_clock_lost == 8'h00;
+    if (aligned) begin
+      window_from = -1;
+      window_retry = 1'b0;
+      discard_seen = 1'b0;
+    end else if (window_from < 0 && at_start != 8'h00) begin
+      window_from = now;
+      window_lanes = 8'h00;
+      if (discard_seen && now - last_start_shown <= 32)
+        monitor_error($sformatf("alignment window opened %0d cycles after a superframe start", now - last_start_shown));
+      if (discard_seen && now - last_lane_out <= 32)
+        monitor_error($sformatf("alignment window opened %0d cycles after a lane was out", now - last_lane_out));
+      discard_seen = 1'b0;
+    end
+    if (window_from >= 0) begin
+      window_lanes = window_lanes | at_start;
+      // Pops of every lane with a start held mean that the fill has gone back to discarding.
+      if ((!all_in && now - window_from < 31) || (lane_pop == 8'hff && window_lanes != 8'hff)) begin
+        window_from = -1;
+      end else if (window_lanes == 8'hff) begin
+        window_from = -1;
+        window_retry = 1'b0;
+      end else if (now - window_from == 31) begin
+        request_expected = window_retry ? smaller_side(window_lanes) : 8'hff;
+        request_pending = 1'b1;
+        request_due = now + 4;
+        window_retry = 1'b1;
+        window_from = -1;
+      end
+    end
+    if (shown != 8'h00)
+      last_start_shown = now;
+    if (!all_in)
+      last_lane_out = now;
+
+    // Realign requests
+    // A core reset clears the toggles, which is not a request of the fill.
+    request = reset_before ? 8'h00 : lane_realign_toggle ^ toggle_before;
+    if (request != 8'h00) begin
+      expected = request_pending ? request_expected : 8'hff;
+      if (request != expected)
+        monitor_error($sformatf("realign request to lanes %h, expected %h", request, expected));
       toggle_changes++;
-    previous_toggle = lane_realign_toggle[0];
+      last_request = request;
+      request_pending = 1'b0;
+    end else if (request_pending && now > request_due) begin
+      monitor_error("alignment window failed without a realign request");
+      request_pending = 1'b0;
+    end
+    toggle_before = lane_realign_toggle;
     if (realign_event)
       realign_events++;
 
@@ -537,12 +660,13 @@ module fill_control_tb;
         guard++;
       end
 
+      // The head register empties an edge after the lock falls, as the elastic buffer's does.
       view_locked[lane] = framer_locked[lane] && !clock_lost[lane];
-      flushed_before[lane] = !view_locked[lane];
-      if (!view_locked[lane]) begin
+      if (!view_locked_before[lane]) begin
         fifo_count[lane] = 0;
         head_valid[lane] = 1'b0;
       end
+      view_locked_before[lane] = view_locked[lane];
       garbage[lane] = {random_state, random_state ^ 32'h5A5A_A5A5};
       void'(random_below(2));
     end
@@ -553,7 +677,11 @@ module fill_control_tb;
       port_garbage[lane] <= garbage[lane];
       port_locked[lane] <= view_locked[lane];
       port_clock_lost[lane] <= clock_lost[lane];
+      locked_before[lane] = lane_locked[lane];
     end
+    pop_before = lane_pop;
+    aligned_before = aligned;
+    reset_before = !rst_n;
     now = now + 1;
   end
 
@@ -880,6 +1008,120 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  task automatic test_discard_drain();
+    bit reached;
+    int stop_edge;
+    int occupancy;
+    int backlog;
+    int held;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("discard drains the healthy lanes");
+    wait_commits(3, 4000, reached);
+    check(reached, "3 codewords committed before the fault");
+    wait_word(10);
+    stop_edge = now;
+    stop_from[5] = now;
+    stop_until[5] = now + 200;
+    first_discard_edge = -1;
+    backlog = 0;
+    held = 0;
+    while (now < stop_edge + 190) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 8; lane++) begin
+        occupancy = fifo_count[lane] + int'(head_valid[lane]);
+        if (lane == 5)
+          continue;
+        // A full buffer drains in 64 cycles, since words still arrive every other cycle.
+        if (first_discard_edge < 0 || now < first_discard_edge + 64)
+          backlog = occupancy > backlog ? occupancy : backlog;
+        else
+          held = occupancy > held ? occupancy : held;
+      end
+    end
+    check(first_discard_edge >= 0, "fill discards while lane 5 has lost its clock");
+    check(backlog >= 6, $sformatf("healthy lanes gathered a backlog (%0d words)", backlog));
+    check(held <= 2, $sformatf("healthy lanes drained while discarding (%0d words held)", held));
+    wait_commits(committed.size() + 4, 5000, reached);
+    check(reached, "fill resumes after the lane returns");
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  task automatic test_align_lock_loss(int delay);
+    bit reached;
+    int waited;
+    int late;
+    random_skews();
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test($sformatf("lane loses lock %0d cycles into the alignment window", delay));
+    waited = 0;
+    while (window_from < 0 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(window_from >= 0, "alignment window opened");
+    late = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (skew[lane] > skew[late])
+        late = lane;
+    out_from[late] = now + delay;
+    out_until[late] = now + delay + 40;
+    wait_commits(4, 4000, reached);
+    check(reached, "4 codewords committed after the lane returns");
+    check(unlocked_pops == 0, $sformatf("no pop decided for lane %0d while it showed unlocked", late));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  // Two lanes locked on a marker pattern, late or early against the true marker of the others.
+  task automatic test_repeated_window(bit early);
+    bit reached;
+    int waited;
+    int base;
+    base = early ? 24 : 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = base + random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    skew[2] = 24 - base;
+    skew[5] = 24 - base + 1;
+    skew_after_realign[2] = skew[2];
+    skew_after_realign[5] = skew[5];
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test(early ? "two lanes on an early marker pattern" : "two lanes on a late marker pattern");
+    waited = 0;
+    while (realign_events < 1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, $sformatf("first window failure: request to lanes %h, expected ff", last_request));
+    waited = 0;
+    while ((lane_realigns[2] == 0 || lane_realigns[5] == 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    skew_after_realign[2] = base + 1;
+    skew_after_realign[5] = base + 2;
+    waited = 0;
+    while (realign_events < 2 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    check(realign_events == 2 && last_request == 8'h24, $sformatf("repeated window failure: request to lanes %h, expected 24", last_request));
+    wait_commits(4, 5000, reached);
+    check(reached, "4 codewords committed once lanes 2 and 5 are on the true marker");
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == (lane == 2 || lane == 5 ? 2 : 1), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
+    check(realign_events == 2 && toggle_changes == 2, "no further realign");
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -897,6 +1139,11 @@ module fill_control_tb;
     test_degrade();
     test_errors();
     test_enable();
+    test_discard_drain();
+    test_align_lock_loss(0);
+    test_align_lock_loss(1);
+    test_repeated_window(1'b0);
+    test_repeated_window(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");
