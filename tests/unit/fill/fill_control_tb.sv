@@ -121,6 +121,7 @@ module fill_control_tb;
   bit    jitter = 1'b1;
   int    release_delay = 150;
   bit    restart_request = 1'b0;
+  bit    verbose = 1'b0;
 
   // LANE MODEL STATE
   word_t fifo [8][FIFO_DEPTH];
@@ -143,6 +144,7 @@ module fill_control_tb;
   bit    clock_lost [8];
   bit    view_locked [8];
   bit    view_locked_before [8];
+  int    core_hold_until;
   int    lane_realigns [8];
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
@@ -199,6 +201,8 @@ module fill_control_tb;
   int          request_due;
   int          last_start_shown;
   int          last_lane_out;
+  int          back_edge;
+  int          first_start_edge;
   logic [7:0]  previous_degrade;
   bit          previous_aligned;
   int          last_word_edge;
@@ -248,6 +252,8 @@ module fill_control_tb;
     request_pending = 1'b0;
     last_start_shown = -1000;
     last_lane_out = now;
+    back_edge = -1;
+    first_start_edge = -1;
   endfunction
 
   // Side of a failed window that a repeated failure sends its request to.
@@ -279,6 +285,7 @@ module fill_control_tb;
       view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
     end
+    core_hold_until = 0;
     for (int i = 0; i < 8; i++)
       log_lockstep[i] = 1'b0;
     clear_fill_monitor();
@@ -570,6 +577,10 @@ module fill_control_tb;
     at_start = lane_valid & lane_locked & lane_sf_start & ~lane_pop;
     shown = lane_valid & lane_locked & lane_sf_start;
     all_in = (&lane_locked) && lane_clock_lost == 8'h00;
+    if (all_in && back_edge < 0)
+      back_edge = now;
+    if (shown != 8'h00 && back_edge >= 0 && first_start_edge < 0)
+      first_start_edge = now;
     if (aligned) begin
       window_from = -1;
       window_retry = 1'b0;
@@ -661,7 +672,7 @@ module fill_control_tb;
       end
 
       // The head register empties an edge after the lock falls, as the elastic buffer's does.
-      view_locked[lane] = framer_locked[lane] && !clock_lost[lane];
+      view_locked[lane] = framer_locked[lane] && !clock_lost[lane] && now >= core_hold_until;
       if (!view_locked_before[lane]) begin
         fifo_count[lane] = 0;
         head_valid[lane] = 1'b0;
@@ -1049,6 +1060,71 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  task automatic core_reset(int release_edge);
+    while (now < release_edge - 5)
+      @(posedge clk);
+    core_hold_until = release_edge;
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  // Core resets released from 0 to 48 cycles ahead of a superframe start, so that the lanes come
+  // back inside the spread of the starts or the settling time ends inside it.
+  task automatic test_core_reset();
+    bit reached;
+    int superframe;
+    int first_arrival;
+    int count;
+    int requests;
+    int gap;
+    int first;
+    random_skews();
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test($sformatf("core reset across the superframe starts, skews %0d %0d %0d %0d %0d %0d %0d %0d",
+                         skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed before the resets");
+    for (int lead = 0; lead <= 48; lead++) begin
+      // A core reset after an odd number of requests reaches the lanes as one more request, so
+      // after a failed step the toggles are cleared by a reset of their own first.
+      if (lane_realign_toggle != 8'h00) begin
+        core_reset(now + 10);
+        wait_commits(committed.size() + 1, 4000, reached);
+      end
+      superframe = slot_index[0] / SUPERFRAME_SLOTS + 1;
+      first_arrival = 0;
+      while (first_arrival - lead < now + 20) begin
+        first_arrival = arrival(SUPERFRAME_SLOTS * superframe + 1, 0);
+        for (int lane = 1; lane < 8; lane++)
+          if (arrival(SUPERFRAME_SLOTS * superframe + 1, lane) < first_arrival)
+            first_arrival = arrival(SUPERFRAME_SLOTS * superframe + 1, lane);
+        superframe++;
+      end
+      superframe--;
+      requests = toggle_changes + realign_events;
+      core_reset(first_arrival - lead);
+      count = committed.size();
+      wait_commits(count + 1, 4000, reached);
+      check(reached, $sformatf("release %0d cycles ahead: a codeword committed", lead));
+      gap = first_start_edge - back_edge;
+      first = reached ? committed[count] : -1;
+      check(toggle_changes + realign_events == requests, $sformatf("release %0d cycles ahead: no realign request", lead));
+      check(first % 8 == 0, $sformatf("release %0d cycles ahead: first codeword %0d starts a superframe", lead, first));
+      // A first start 31 to 35 cycles after the lanes are back can either open the window or
+      // restart the settling, so both superframes are accepted there.
+      if (gap >= 36)
+        check(first == 8 * superframe, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe));
+      if (gap <= 30)
+        check(first == 8 * superframe + 8, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe + 8));
+      if (verbose)
+        $display("  release %0d cycles ahead, first start %0d cycles after the lanes are back, codeword %0d first, %0d expected at the earliest",
+                 lead, gap, first, 8 * superframe);
+    end
+    finish_test();
+  endtask
+
   task automatic test_align_lock_loss(int delay);
     bit reached;
     int waited;
@@ -1126,6 +1202,7 @@ module fill_control_tb;
     int seed;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) | 32'd1;
+    verbose = $test$plusargs("verbose");
     for (int run = 0; run < 4; run++)
       test_alignment(run);
     test_window();
@@ -1140,6 +1217,7 @@ module fill_control_tb;
     test_errors();
     test_enable();
     test_discard_drain();
+    test_core_reset();
     test_align_lock_loss(0);
     test_align_lock_loss(1);
     test_repeated_window(1'b0);
