@@ -207,9 +207,10 @@ Units
 
 SRAMs, clock gates (``ICGx1_ASAP7_75t_R``) and synchronizers sit behind the
 wrapper modules ``fec_bank``, ``fec_payload_ram``, ``fec_clock_gate``,
-``fec_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``) and ``fec_sync``
-(two-flop synchronizer). The kit has no usable model of either SRAM, so the
-project has its own behavioral models, written from the LEF and Liberty pins.
+``fec_reset_sync`` (two ``DFFASRHQNx1_ASAP7_75t_R``), ``fec_release_flag``
+(one ``DFFASRHQNx1_ASAP7_75t_R``) and ``fec_sync`` (two-flop synchronizer).
+The kit has no usable model of either SRAM, so the project has its own
+behavioral models, written from the LEF and Liberty pins.
 
 Size
 ~~~~
@@ -786,7 +787,7 @@ Clocks
      - top, partition core side, banks, payload buffers
    * - lane0_clk .. lane7_clk
      - laneN_clk
-     - 2.0 ns
+     - 2.0 ns, timed at 1,992.4 ps
      - func
      - lane_framer and the write side of lane N's elastic buffer
    * - hclk
@@ -801,7 +802,8 @@ Clocks
      - scan shift
 
 All clocks are asynchronous to each other. In the partition the clocks are
-``core_clk`` and ``lane_clk``.
+``core_clk`` and ``lane_clk``. The constraints of both levels time the lane
+clocks at their fastest period, 3,800 ppm above 500 MHz.
 
 Resets
 ~~~~~~
@@ -810,10 +812,14 @@ Each domain has its own active-low reset: ``core_rst_n``, ``laneN_rst_n``
 and ``hresetn``. A reset enters each domain that it clears through
 ``fec_reset_sync``, two ``DFFASRHQNx1`` flip-flops, so it asserts at once,
 even with that domain's clock stopped, and releases on the second rising
-edge of the clock after the reset port rises. These synchronizers are the
-only flip-flops outside the scan chains. Every other flip-flop has no reset
-pin and takes a synchronous reset from its domain's synchronizer, or no
-reset at all where it only holds data that a reset flag qualifies.
+edge of the clock after the reset port rises. ``hresetn`` also enters
+``fec_release_flag``, which falls with it at once and rises at the first
+``hclk`` edge after it, so that the AHB-Lite port can hold an access taken
+at that edge until the registers are out of reset. These synchronizers and
+the flag are the only flip-flops outside the scan chains. Every other
+flip-flop has no reset pin and takes a synchronous reset from its domain's
+synchronizer, or no reset at all where it only holds data that a reset flag
+qualifies.
 
 Each reset must be held low for at least 4 cycles of its own domain's clock
 while that clock runs (core_rst_n 4 ns, laneN_rst_n 8 ns, hresetn 10 ns).
@@ -856,13 +862,17 @@ Crossings
   by two-flop synchronizers, and the word storage read only at entries that
   the synchronized write pointer shows as written.
 * Lock (lane to core) and realign (core to lane): two-flop synchronizers.
-  The realign request is a toggle.
+  The realign request is a toggle, one per lane.
 * Overflow events (lane to core): a toggle per event, synchronized and
   turned back into a pulse.
 * Configuration (hclk to core) and status (core to hclk): a four-phase
   request and acknowledge handshake that copies a register snapshot across.
   The configuration is quasi-static: the core applies it only at codeword
-  boundaries.
+  boundaries. A register write reaches the core within 40 ``hclk`` cycles
+  and applies to every codeword whose first word enters the lane ports after
+  that. An earlier codeword may take either value. Once a clear ENABLE has
+  held a codeword back, setting it again applies from the next common
+  superframe start.
 
 Lane operation
 --------------
@@ -882,11 +892,18 @@ all 16 exactly.
 * LOCKED: the marker is checked every 257 words at the locked offset. Four
   misses in a row return the lane to HUNT. A missed marker is still taken
   as the marker.
-* A realign request from the core clears the lane's lock at once and stops
-  its writes. The framer waits for its next expected marker word and
-  returns to HUNT there, ignoring in that word the matches at offsets up to
-  and including the rejected one. The hunt thus resumes one value past the
+* A realign request from the core clears the lane's lock and stops its
+  writes within five ``lane_clk`` edges of the change of ``realign_toggle``.
+  The framer waits for its next expected marker word and returns to HUNT
+  there, ignoring in that word the matches at offsets up to and including
+  the rejected one. The hunt thus resumes one value past the
   rejected marker position.
+
+After ``lane_rst_n`` rises, the first pair examined is the words sampled at
+the first and second ``lane_clk`` edges. When VERIFY fails or the fourth
+marker is missed, the framer hunts in that same pair from offset 0. A
+realign request while hunting is ignored, and one while verifying is taken
+as when locked.
 
 While locked, the framer writes the 256 realigned data words of every
 superframe into the elastic buffer, each with two tags: codeword start
@@ -898,7 +915,10 @@ Elastic buffer
 
 The elastic buffer holds 32 words of 66 bits (64 data bits and the two
 tags). A write to a full buffer is dropped and raises an overflow event. A
-pop from an empty buffer is ignored and raises an underflow event.
+pop from an empty buffer is ignored, and raises an underflow event if the
+lane is locked in the core's view. The head's ``fill_valid`` falls an edge
+after the lock, so a pop that the fill decided in the cycle in which the
+lock fell meets an empty head and raises nothing.
 
 The core side shows the head word in an output register (``fill_valid``,
 ``fill_data``, ``fill_cw_start``, ``fill_sf_start``). A pop consumes it,
@@ -943,10 +963,7 @@ lanes show locked again. At the ports, a superframe whose first lane start
 comes 45 ns or more after the release is delivered first, one that starts
 30 ns or less after it never is, and between the two either can be. From the first lane to show a superframe start at its
 head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
-most, and writes 32 words per codeword into the next channel slot. A pop
-is decided only for a lane that shows locked in the same cycle, because its
-``fill_valid`` falls an edge after its lock, and a pop that reached it then
-would raise an underflow event. At every
+most, and writes 32 words per codeword into the next channel slot. At every
 32nd word all eight heads must carry the codeword start tag, and at every
 256th the superframe start tag, or the partial codeword is dropped and the
 lanes are aligned again. The popped heads are registered before their tags
@@ -970,6 +987,15 @@ marker are at least five, so they are never sent one, and each lane that
 locked on a pattern moves on one candidate per request until it reaches the
 true marker. The first failure still goes to every lane, because a window
 also fails when buffers have lost words, and a realignment empties them.
+
+A pattern that lies within the port skew after a lane's true marker (in the
+first words of codeword 0) is inside the window with the true lanes, so the
+fill aligns and the codewords fail. The run of errored codewords then moves
+every lane, and the failed window after it moves every lane again, which
+takes such a lane out of the window, and it steps on from there. With the
+pattern in every codeword of idle traffic on two lanes, that takes at most
+18 requests (one for the first lock on a pattern, eight steps of one lane,
+the error run, the first failure after it and seven steps of both).
 REALIGNS counts each request once. After a request the fill waits until
 every lane that got it has been seen out and back.
 

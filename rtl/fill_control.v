@@ -48,17 +48,14 @@ module fill_control (
   end
 
   // HEADS
-  // A lane's valid flag falls an edge after its lock, so a pop is decided only for a lane
-  // that still shows locked. A pop that reached a lane out of lock would count as an underflow.
   reg  [7:0] pop;
   reg        fill_pop;                 // lockstep pop of a codeword word
-  wire [7:0] lane_ready = lane_valid & lane_locked;
-  wire [7:0] pop_ready = lane_ready & ~pop;
+  wire [7:0] pop_ready = lane_valid & ~pop;
   wire [7:0] at_start = pop_ready & lane_sf_start;
   wire       all_start = &at_start;
   wire       any_start = |at_start;
-  wire       all_valid = &lane_ready;
-  wire       start_seen = |(lane_ready & lane_sf_start);
+  wire       all_valid = &lane_valid;
+  wire       start_seen = |(lane_valid & lane_sf_start);
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
@@ -71,10 +68,10 @@ module fill_control (
   wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
-  reg  [7:0] expired_lanes;            // lanes that the expired window sends a request
   reg        retry;                    // the last window expired and none has aligned since
+  wire [7:0] smaller_side;
   wire       realign = error_realign | window_expired;
-  wire [7:0] request_lanes = error_realign ? 8'hff : expired_lanes;
+  wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : smaller_side;
   wire       leave = any_out | realign;
 
   // CHECK STAGE
@@ -126,7 +123,8 @@ module fill_control (
   // POP DECISION
   wire       fill_next = ~leave & ~check_drop & ((filling & ~fill_pop & all_valid) | (aligning & all_start));
   wire [7:0] skip_next = pop_ready & {8{aligning}} & ~lane_sf_start;
-  wire [7:0] pop_next = {8{fill_next | discarding}} | skip_next;
+  wire       discard_next = discarding & ~settled;
+  wire [7:0] pop_next = {8{fill_next | discard_next}} | skip_next;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -141,7 +139,8 @@ module fill_control (
   // DISCARD POPS
   // Discarding pops every lane at every edge, whatever its head shows, so the buffers drain
   // to the crossing latency. The underflow events of these pops come back an edge later and
-  // are masked with this flag.
+  // are masked with this flag. The settling edge pops nothing, so a start that reaches a head
+  // just then is still there when the alignment begins.
   reg  [7:0] discard_pop;
   reg  [7:0] discard_pop_last;
 
@@ -150,7 +149,7 @@ module fill_control (
       discard_pop <= 8'd0;
       discard_pop_last <= 8'd0;
     end else begin
-      discard_pop <= {8{discarding}};
+      discard_pop <= {8{discard_next}};
       discard_pop_last <= discard_pop;
     end
   end
@@ -219,22 +218,24 @@ module fill_control (
   // REQUEST LANES
   // A window that expires again before any alignment sends its request to the smaller side
   // only, so lanes locked on the true marker stay while lanes locked on a marker pattern move on.
+  // The lanes held at their start are registered first, because the heads arrive late from the
+  // partitions. The request goes out a cycle after the expiry, from that register.
+  reg  [7:0] start_held;
   reg  [3:0] inside_count;
   integer    lane;
+
+  always @(posedge clk) begin
+    start_held <= at_start;
+  end
 
   always @(*) begin
     inside_count = 4'd0;
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      inside_count = inside_count + {3'd0, at_start[lane]};
+      inside_count = inside_count + {3'd0, start_held[lane]};
     end
   end
 
-  wire [7:0] smaller_side = (inside_count >= 4'd4) ? ~at_start : at_start;
-
-  always @(posedge clk) begin
-    if (window_expire)
-      expired_lanes <= retry ? smaller_side : 8'hff;
-  end
+  assign smaller_side = (inside_count >= 4'd4) ? ~start_held : start_held;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -274,8 +275,8 @@ module fill_control (
       error_count <= 4'd0;
   end
 
-  // The toggle is cleared by the core reset, so a reset after an odd number of requests
-  // reaches the lanes as one more request.
+  // The core reset clears the toggles. The framers hold requests off while the core is in
+  // reset, so that change is never taken as a request.
   always @(posedge clk) begin
     if (!rst_n) begin
       realign_toggle <= 8'd0;
