@@ -146,6 +146,7 @@ module fill_control_tb;
   bit    view_locked_before [8];
   int    core_hold_until;
   int    lane_realigns [8];
+  int    relocked_superframe [8];
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
   bit    port_valid [8];
@@ -167,14 +168,15 @@ module fill_control_tb;
   int          now = 0;
   int          monitor_errors;
   bit          popped_before [8];
-  bit          locked_before [8];    // lane_locked in the cycle that decided the pops seen now
   string       pop_fault [8];        // pop that only a discard may make, until its flag is seen
-  int          unlocked_pops;
+  bit          pop_ignored [8];      // pop that reached a lane unlocked in the core's view
+  int          ignored_pops;         // such pops outside the discard
   logic [7:0]  pop_before;
   bit          aligned_before;
   bit          reset_before;
   int          first_discard_edge;
   bit          discard_seen;
+  bit          discard_expected;     // discard pop of every lane, flag due at the next edge
   bit          log_lockstep [8];
   int          log_k [8];
   int          log_t [8];
@@ -200,12 +202,14 @@ module fill_control_tb;
   logic [7:0]  request_expected;
   int          request_due;
   int          last_start_shown;
+  int          last_head_start;
   int          last_lane_out;
   int          back_edge;
   int          first_start_edge;
   logic [7:0]  previous_degrade;
   bit          previous_aligned;
   int          last_word_edge;
+  int          last_write_edge;
   int          aligned_low_cycles;
   bit          ever_aligned;
   int          word_pops [32];
@@ -234,8 +238,8 @@ module fill_control_tb;
   function automatic void clear_fill_monitor();
     for (int lane = 0; lane < 8; lane++) begin
       popped_before[lane] = 1'b0;
-      locked_before[lane] = 1'b0;
       pop_fault[lane] = "";
+      pop_ignored[lane] = 1'b0;
     end
     for (int s = 0; s < 4; s++) begin
       slot_busy[s] = 1'b0;
@@ -245,12 +249,14 @@ module fill_control_tb;
     pop_before = 8'h00;
     aligned_before = 1'b0;
     discard_seen = 1'b0;
+    discard_expected = 1'b0;
     toggle_before = lane_realign_toggle;
     window_from = -1;
     window_lanes = 8'h00;
     window_retry = 1'b0;
     request_pending = 1'b0;
     last_start_shown = -1000;
+    last_head_start = now;
     last_lane_out = now;
     back_edge = -1;
     first_start_edge = -1;
@@ -284,6 +290,7 @@ module fill_control_tb;
       view_locked[lane] = 1'b0;
       view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
+      relocked_superframe[lane] = -1;
     end
     core_hold_until = 0;
     for (int i = 0; i < 8; i++)
@@ -306,10 +313,11 @@ module fill_control_tb;
     realign_events = 0;
     last_request = 8'h00;
     first_discard_edge = -1;
-    unlocked_pops = 0;
+    ignored_pops = 0;
     previous_degrade = lane_degrade;
     previous_aligned = 1'b0;
     last_word_edge = -1;
+    last_write_edge = -1;
     aligned_low_cycles = 0;
     ever_aligned = 1'b0;
     fill_k = -1;
@@ -439,6 +447,7 @@ module fill_control_tb;
         skew[lane] = skew_after_realign[lane];
       end else if (!framer_locked[lane] && g >= relock_slot[lane]) begin
         framer_locked[lane] = 1'b1;
+        relocked_superframe[lane] = g / SUPERFRAME_SLOTS;
       end
     end else if (framer_locked[lane] && view_locked[lane]) begin
       t = (j - 1) % 32;
@@ -491,13 +500,16 @@ module fill_control_tb;
 
     // Discard flags of the pops seen at the previous edge
     for (int lane = 0; lane < 8; lane++) begin
-      if (pop_fault[lane] != "" && !lane_discarded[lane]) begin
+      if (pop_fault[lane] != "" && !lane_discarded[lane])
         monitor_error($sformatf("%s on lane %0d outside the discard", pop_fault[lane], lane));
-        if (!locked_before[lane])
-          unlocked_pops++;
-      end
+      if (pop_ignored[lane] && !lane_discarded[lane])
+        ignored_pops++;
       pop_fault[lane] = "";
+      pop_ignored[lane] = 1'b0;
     end
+    if (discard_expected && lane_discarded != 8'hff)
+      monitor_error($sformatf("discard flags %h after a discard pop of every lane", lane_discarded));
+    discard_expected = 1'b0;
     if (lane_discarded != 8'h00) begin
       if (lane_discarded != 8'hff || pop_before != 8'hff)
         monitor_error($sformatf("discard flags %h after pops %h, expected every lane", lane_discarded, pop_before));
@@ -506,13 +518,29 @@ module fill_control_tb;
       discard_seen = 1'b1;
       if (first_discard_edge < 0)
         first_discard_edge = now;
+
+      // A discard pop of every lane is followed by another, or by none at the settling decision.
+      // Settling needs 32 cycles without a superframe start at any head, with every lane in
+      // through the cycle before each of them.
+      if (lane_pop == 8'hff) begin
+        discard_expected = 1'b1;
+      end else if (lane_pop != 8'h00) begin
+        monitor_error($sformatf("pops %h after a discard pop, expected every lane or none", lane_pop));
+      end else begin
+        if (now - last_head_start < 33)
+          monitor_error($sformatf("discard settled %0d cycles after a superframe start at a head", now - 1 - last_head_start));
+        if (now - last_lane_out < 34)
+          monitor_error($sformatf("discard settled %0d cycles after a lane was out", now - 1 - last_lane_out));
+      end
     end
 
     // Pops of the cycle that ends here
     lockstep = lane_pop == 8'hff;
+    // A pop that reaches a lane unlocked in the core's view is ignored by its buffer, which
+    // raises an underflow only for a locked lane.
     for (int lane = 0; lane < 8; lane++) begin
-      if (lane_pop[lane] && !locked_before[lane])
-        pop_fault[lane] = "pop decided while the lane showed unlocked";
+      if (lane_pop[lane] && !lane_locked[lane])
+        pop_ignored[lane] = 1'b1;
       else if (lane_pop[lane] && !head_valid[lane])
         pop_fault[lane] = "pop of an empty head";
       else if (lane_pop[lane] && popped_before[lane])
@@ -550,8 +578,10 @@ module fill_control_tb;
         head_valid[lane] = 1'b0;
 
     // Bank writes of the cycle that ends here, three edges after the pop
-    if (|bank_write_enable)
+    if (|bank_write_enable) begin
       check_write((now + 5) % 8);
+      last_write_edge = now;
+    end
     for (int bank = 0; bank < 16; bank++)
       if (bank_write_enable[bank])
         bank_memory[bank][bank_write_address[7 * bank +: 7]] = bank_write_data[64 * bank +: 64];
@@ -612,6 +642,8 @@ module fill_control_tb;
     end
     if (shown != 8'h00)
       last_start_shown = now;
+    if ((lane_valid & lane_sf_start) != 8'h00)
+      last_head_start = now;
     if (!all_in)
       last_lane_out = now;
 
@@ -688,7 +720,6 @@ module fill_control_tb;
       port_garbage[lane] <= garbage[lane];
       port_locked[lane] <= view_locked[lane];
       port_clock_lost[lane] <= clock_lost[lane];
-      locked_before[lane] = lane_locked[lane];
     end
     pop_before = lane_pop;
     aligned_before = aligned;
@@ -1125,30 +1156,83 @@ module fill_control_tb;
     finish_test();
   endtask
 
-  task automatic test_align_lock_loss(int delay);
+  // A lane loses its lock while the fill aligns or fills, at either phase of the pops, so that
+  // a pop decided in the cycle in which the lock fell reaches the lane with its head emptied.
+  // The latest lane is taken while aligning, because it is still popped there, and the earliest
+  // while filling, because its start after the relock comes first.
+  task automatic test_pop_lock_loss(bit filling, int delay);
     bit reached;
     int waited;
-    int late;
+    int lane_out;
+    int lost_edge;
+    int k_lost;
+    int resumed;
+    int count;
     random_skews();
     jitter = 1'b0;
     release_delay = 150;
-    start_test($sformatf("lane loses lock %0d cycles into the alignment window", delay));
-    waited = 0;
-    while (window_from < 0 && waited < 4000) begin
-      @(posedge clk);
-      waited++;
-    end
-    check(window_from >= 0, "alignment window opened");
-    late = 0;
+    if (filling)
+      start_test($sformatf("lane loses lock %0d cycles after a lockstep pop", delay));
+    else
+      start_test($sformatf("lane loses lock %0d cycles into the alignment window", delay));
+
+    // Lock loss
+    lane_out = 0;
     for (int lane = 0; lane < 8; lane++)
-      if (skew[lane] > skew[late])
-        late = lane;
-    out_from[late] = now + delay;
-    out_until[late] = now + delay + 40;
-    wait_commits(4, 4000, reached);
+      if (filling ? skew[lane] < skew[lane_out] : skew[lane] > skew[lane_out])
+        lane_out = lane;
+    k_lost = -1;
+    if (filling) begin
+      wait_commits(2, 4000, reached);
+      check(reached, "2 codewords committed before the fault");
+      arm_out_word = 10;
+      arm_out_delay = delay;
+      arm_out_length = 40;
+      arm_out_lane = lane_out;
+      wait_word(10);
+      k_lost = armed_k;
+      lost_edge = armed_edge + delay;
+    end else begin
+      waited = 0;
+      while (window_from < 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(window_from >= 0, "alignment window opened");
+      lost_edge = now + delay;
+      out_from[lane_out] = lost_edge;
+      out_until[lane_out] = lost_edge + 40;
+    end
+    first_discard_edge = -1;
+    ignored_pops = 0;
+    count = committed.size();
+    while (now < lost_edge + 20)
+      @(posedge clk);
+
+    // Discard and partial codeword
+    check(first_discard_edge > lost_edge && first_discard_edge <= lost_edge + 5,
+          $sformatf("fill discards by the 5th edge after the lock fell (first flag at edge %0d)", first_discard_edge - lost_edge));
+    check(ignored_pops > 0, $sformatf("a pop decided before the fill saw lane %0d out reached it unlocked", lane_out));
+    // The last word that may be written is the one popped in the cycle in which the lock fell.
+    if (filling)
+      check(last_write_edge <= lost_edge + 4, $sformatf("no bank write of a pop decided after the lock fell (write %0d edges after)",
+                                                      last_write_edge - lost_edge));
+
+    // Alignment after the relock
+    wait_commits(count + 4, 5000, reached);
     check(reached, "4 codewords committed after the lane returns");
-    check(unlocked_pops == 0, $sformatf("no pop decided for lane %0d while it showed unlocked", late));
+    if (filling)
+      check(!was_committed(k_lost), $sformatf("partial codeword %0d not committed", k_lost));
+    resumed = reached ? committed[count] : -1;
+    check(resumed == 8 * relocked_superframe[lane_out] + 8,
+          $sformatf("fill resumed at codeword %0d, the second superframe start after the relock is %0d",
+                    resumed, 8 * relocked_superframe[lane_out] + 8));
+    if (reached)
+      check(consecutive(count, count + 3), "codewords in order after the relock");
     check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    if (verbose)
+      $display("  lane %0d out at edge %0d, discard flagged %0d edges later, %0d pops ignored outside the discard",
+               lane_out, lost_edge, first_discard_edge - lost_edge, ignored_pops);
     finish_test();
   endtask
 
@@ -1218,8 +1302,10 @@ module fill_control_tb;
     test_enable();
     test_discard_drain();
     test_core_reset();
-    test_align_lock_loss(0);
-    test_align_lock_loss(1);
+    for (int delay = 0; delay < 2; delay++) begin
+      test_pop_lock_loss(1'b0, delay);
+      test_pop_lock_loss(1'b1, delay);
+    end
     test_repeated_window(1'b0);
     test_repeated_window(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
