@@ -26,6 +26,7 @@ module fill_control_tb;
   wire  [1023:0] bank_write_data;
   wire           filled_valid;
   wire  [1:0]    filled_slot;
+  wire  [7:0]    lane_discarded;
   wire           aligned;
   wire           realign_event;
 
@@ -52,6 +53,7 @@ module fill_control_tb;
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .lane_discarded      (lane_discarded),
     .aligned             (aligned),
     .realign_event       (realign_event)
   );
@@ -119,6 +121,7 @@ module fill_control_tb;
   bit    jitter = 1'b1;
   int    release_delay = 150;
   bit    restart_request = 1'b0;
+  bit    verbose = 1'b0;
 
   // LANE MODEL STATE
   word_t fifo [8][FIFO_DEPTH];
@@ -140,7 +143,10 @@ module fill_control_tb;
   int    stopped_cycles [8];
   bit    clock_lost [8];
   bit    view_locked [8];
+  bit    view_locked_before [8];
+  int    core_hold_until;
   int    lane_realigns [8];
+  int    relocked_superframe [8];
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
   bit    port_valid [8];
@@ -162,7 +168,15 @@ module fill_control_tb;
   int          now = 0;
   int          monitor_errors;
   bit          popped_before [8];
-  bit          flushed_before [8];
+  string       pop_fault [8];        // pop that only a discard may make, until its flag is seen
+  bit          pop_ignored [8];      // pop that reached a lane unlocked in the core's view
+  int          ignored_pops;         // such pops outside the discard
+  logic [7:0]  pop_before;
+  bit          aligned_before;
+  bit          reset_before;
+  int          first_discard_edge;
+  bit          discard_seen;
+  bit          discard_expected;     // discard pop of every lane, flag due at the next edge
   bit          log_lockstep [8];
   int          log_k [8];
   int          log_t [8];
@@ -179,10 +193,23 @@ module fill_control_tb;
   int          release_at [4];
   int          toggle_changes;
   int          realign_events;
-  logic        previous_toggle;
+  logic [7:0]  toggle_before;
+  logic [7:0]  last_request;
+  int          window_from;
+  logic [7:0]  window_lanes;
+  bit          window_retry;
+  bit          request_pending;
+  logic [7:0]  request_expected;
+  int          request_due;
+  int          last_start_shown;
+  int          last_head_start;
+  int          last_lane_out;
+  int          back_edge;
+  int          first_start_edge;
   logic [7:0]  previous_degrade;
   bit          previous_aligned;
   int          last_word_edge;
+  int          last_write_edge;
   int          aligned_low_cycles;
   bit          ever_aligned;
   int          word_pops [32];
@@ -207,6 +234,39 @@ module fill_control_tb;
     return origin + 2 * (g + skew[lane]) + (jitter ? int'(h[13]) : 0);
   endfunction
 
+  // Fill-side state that a core reset clears, in the fill and in its monitor.
+  function automatic void clear_fill_monitor();
+    for (int lane = 0; lane < 8; lane++) begin
+      popped_before[lane] = 1'b0;
+      pop_fault[lane] = "";
+      pop_ignored[lane] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      slot_busy[s] = 1'b0;
+      release_at[s] = -1;
+    end
+    expected_slot = 0;
+    pop_before = 8'h00;
+    aligned_before = 1'b0;
+    discard_seen = 1'b0;
+    discard_expected = 1'b0;
+    toggle_before = lane_realign_toggle;
+    window_from = -1;
+    window_lanes = 8'h00;
+    window_retry = 1'b0;
+    request_pending = 1'b0;
+    last_start_shown = -1000;
+    last_head_start = now;
+    last_lane_out = now;
+    back_edge = -1;
+    first_start_edge = -1;
+  endfunction
+
+  // Side of a failed window that a repeated failure sends its request to.
+  function automatic logic [7:0] smaller_side(logic [7:0] shown);
+    return $countones(shown) >= 4 ? ~shown : shown;
+  endfunction
+
   // MODEL RESTART
   task automatic restart_model();
     int first_slot;
@@ -228,15 +288,15 @@ module fill_control_tb;
       stopped_cycles[lane] = 0;
       clock_lost[lane] = 1'b0;
       view_locked[lane] = 1'b0;
+      view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
-      popped_before[lane] = 1'b0;
-      flushed_before[lane] = 1'b0;
+      relocked_superframe[lane] = -1;
     end
+    core_hold_until = 0;
     for (int i = 0; i < 8; i++)
       log_lockstep[i] = 1'b0;
+    clear_fill_monitor();
     for (int s = 0; s < 4; s++) begin
-      slot_busy[s] = 1'b0;
-      release_at[s] = -1;
       for (int bi = 0; bi < 16; bi++)
         for (int bj = 0; bj < 16; bj++)
           written_k[s][bi][bj] = -1;
@@ -249,13 +309,15 @@ module fill_control_tb;
     committed.delete();
     commit_edge.delete();
     monitor_errors = 0;
-    expected_slot = 0;
     toggle_changes = 0;
     realign_events = 0;
-    previous_toggle = lane_realign_toggle[0];
+    last_request = 8'h00;
+    first_discard_edge = -1;
+    ignored_pops = 0;
     previous_degrade = lane_degrade;
     previous_aligned = 1'b0;
     last_word_edge = -1;
+    last_write_edge = -1;
     aligned_low_cycles = 0;
     ever_aligned = 1'b0;
     fill_k = -1;
@@ -385,6 +447,7 @@ module fill_control_tb;
         skew[lane] = skew_after_realign[lane];
       end else if (!framer_locked[lane] && g >= relock_slot[lane]) begin
         framer_locked[lane] = 1'b1;
+        relocked_superframe[lane] = g / SUPERFRAME_SLOTS;
       end
     end else if (framer_locked[lane] && view_locked[lane]) begin
       t = (j - 1) % 32;
@@ -412,11 +475,18 @@ module fill_control_tb;
     bit   forced;
     bit   stopped;
     int   due;
+    logic [7:0] at_start;
+    logic [7:0] shown;
+    logic [7:0] request;
+    logic [7:0] expected;
+    bit   all_in;
 
     if (restart_request) begin
       restart_model();
       restart_request = 1'b0;
     end
+    if (reset_before)
+      clear_fill_monitor();
 
     // Degrade flags load only at the edge that pops a codeword's last word, or while not aligned
     if (lane_degrade != previous_degrade && previous_aligned && last_word_edge != now - 1)
@@ -428,14 +498,53 @@ module fill_control_tb;
     else if (ever_aligned)
       aligned_low_cycles++;
 
+    // Discard flags of the pops seen at the previous edge
+    for (int lane = 0; lane < 8; lane++) begin
+      if (pop_fault[lane] != "" && !lane_discarded[lane])
+        monitor_error($sformatf("%s on lane %0d outside the discard", pop_fault[lane], lane));
+      if (pop_ignored[lane] && !lane_discarded[lane])
+        ignored_pops++;
+      pop_fault[lane] = "";
+      pop_ignored[lane] = 1'b0;
+    end
+    if (discard_expected && lane_discarded != 8'hff)
+      monitor_error($sformatf("discard flags %h after a discard pop of every lane", lane_discarded));
+    discard_expected = 1'b0;
+    if (lane_discarded != 8'h00) begin
+      if (lane_discarded != 8'hff || pop_before != 8'hff)
+        monitor_error($sformatf("discard flags %h after pops %h, expected every lane", lane_discarded, pop_before));
+      if (aligned || aligned_before)
+        monitor_error("discard flagged while aligned");
+      discard_seen = 1'b1;
+      if (first_discard_edge < 0)
+        first_discard_edge = now;
+
+      // A discard pop of every lane is followed by another, or by none at the settling decision.
+      // Settling needs 32 cycles without a superframe start at any head, with every lane in
+      // through the cycle before each of them.
+      if (lane_pop == 8'hff) begin
+        discard_expected = 1'b1;
+      end else if (lane_pop != 8'h00) begin
+        monitor_error($sformatf("pops %h after a discard pop, expected every lane or none", lane_pop));
+      end else begin
+        if (now - last_head_start < 33)
+          monitor_error($sformatf("discard settled %0d cycles after a superframe start at a head", now - 1 - last_head_start));
+        if (now - last_lane_out < 34)
+          monitor_error($sformatf("discard settled %0d cycles after a lane was out", now - 1 - last_lane_out));
+      end
+    end
+
     // Pops of the cycle that ends here
     lockstep = lane_pop == 8'hff;
+    // A pop that reaches a lane unlocked in the core's view is ignored by its buffer, which
+    // raises an underflow only for a locked lane.
     for (int lane = 0; lane < 8; lane++) begin
-      // A pop decided before a lock loss may meet the flushed buffer.
-      if (lane_pop[lane] && !head_valid[lane] && !flushed_before[lane])
-        monitor_error($sformatf("pop of an empty head on lane %0d", lane));
-      if (lane_pop[lane] && popped_before[lane])
-        monitor_error($sformatf("pops in consecutive cycles on lane %0d", lane));
+      if (lane_pop[lane] && !lane_locked[lane])
+        pop_ignored[lane] = 1'b1;
+      else if (lane_pop[lane] && !head_valid[lane])
+        pop_fault[lane] = "pop of an empty head";
+      else if (lane_pop[lane] && popped_before[lane])
+        pop_fault[lane] = "pops in consecutive cycles";
       popped_before[lane] = lane_pop[lane];
       if (!head_valid[lane] || head[lane].k != head[0].k || head[lane].t != head[0].t)
         lockstep = 1'b0;
@@ -469,8 +578,10 @@ module fill_control_tb;
         head_valid[lane] = 1'b0;
 
     // Bank writes of the cycle that ends here, three edges after the pop
-    if (|bank_write_enable)
+    if (|bank_write_enable) begin
       check_write((now + 5) % 8);
+      last_write_edge = now;
+    end
     for (int bank = 0; bank < 16; bank++)
       if (bank_write_enable[bank])
         bank_memory[bank][bank_write_address[7 * bank +: 7]] = bank_write_data[64 * bank +: 64];
@@ -490,12 +601,67 @@ module fill_control_tb;
       release_at[due] = -1;
     end
 
-    // Realign requests and degrade flags
-    if (lane_realign_toggle != {8{lane_realign_toggle[0]}})
-      monitor_error("realign toggles differ between lanes");
-    if (lane_realign_toggle[0] != previous_toggle)
+    // Alignment window
+    // A window opens at the first superframe start held at a head outside the discard, and fails
+    // unless all eight are held within 32 cycles.
+    at_start = lane_valid & lane_locked & lane_sf_start & ~lane_pop;
+    shown = lane_valid & lane_locked & lane_sf_start;
+    all_in = (&lane_locked) && lane_clock_lost == 8'h00;
+    if (all_in && back_edge < 0)
+      back_edge = now;
+    if (shown != 8'h00 && back_edge >= 0 && first_start_edge < 0)
+      first_start_edge = now;
+    if (aligned) begin
+      window_from = -1;
+      window_retry = 1'b0;
+      discard_seen = 1'b0;
+    end else if (window_from < 0 && at_start != 8'h00) begin
+      window_from = now;
+      window_lanes = 8'h00;
+      if (discard_seen && now - last_start_shown <= 32)
+        monitor_error($sformatf("alignment window opened %0d cycles after a superframe start", now - last_start_shown));
+      if (discard_seen && now - last_lane_out <= 32)
+        monitor_error($sformatf("alignment window opened %0d cycles after a lane was out", now - last_lane_out));
+      discard_seen = 1'b0;
+    end
+    if (window_from >= 0) begin
+      window_lanes = window_lanes | at_start;
+      // Pops of every lane with a start held mean that the fill has gone back to discarding.
+      if ((!all_in && now - window_from < 31) || (lane_pop == 8'hff && window_lanes != 8'hff)) begin
+        window_from = -1;
+      end else if (window_lanes == 8'hff) begin
+        window_from = -1;
+        window_retry = 1'b0;
+      end else if (now - window_from == 31) begin
+        request_expected = window_retry ? smaller_side(window_lanes) : 8'hff;
+        request_pending = 1'b1;
+        request_due = now + 4;
+        window_retry = 1'b1;
+        window_from = -1;
+      end
+    end
+    if (shown != 8'h00)
+      last_start_shown = now;
+    if ((lane_valid & lane_sf_start) != 8'h00)
+      last_head_start = now;
+    if (!all_in)
+      last_lane_out = now;
+
+    // Realign requests
+    // A core reset clears the toggles, which is not a request of the fill.
+    request = reset_before ? 8'h00 : lane_realign_toggle ^ toggle_before;
+    if (request != 8'h00) begin
+      expected = request_pending ? request_expected : 8'hff;
+      if (request != expected)
+        monitor_error($sformatf("realign request to lanes %h, expected %h", request, expected));
       toggle_changes++;
-    previous_toggle = lane_realign_toggle[0];
+      last_request = request;
+      request_pending = 1'b0;
+    end else if (request_pending && now > request_due) begin
+      monitor_error("alignment window failed without a realign request");
+      request_pending = 1'b0;
+    end
+    toggle_before = lane_realign_toggle;
     if (realign_event)
       realign_events++;
 
@@ -537,12 +703,13 @@ module fill_control_tb;
         guard++;
       end
 
-      view_locked[lane] = framer_locked[lane] && !clock_lost[lane];
-      flushed_before[lane] = !view_locked[lane];
-      if (!view_locked[lane]) begin
+      // The head register empties an edge after the lock falls, as the elastic buffer's does.
+      view_locked[lane] = framer_locked[lane] && !clock_lost[lane] && now >= core_hold_until;
+      if (!view_locked_before[lane]) begin
         fifo_count[lane] = 0;
         head_valid[lane] = 1'b0;
       end
+      view_locked_before[lane] = view_locked[lane];
       garbage[lane] = {random_state, random_state ^ 32'h5A5A_A5A5};
       void'(random_below(2));
     end
@@ -554,6 +721,9 @@ module fill_control_tb;
       port_locked[lane] <= view_locked[lane];
       port_clock_lost[lane] <= clock_lost[lane];
     end
+    pop_before = lane_pop;
+    aligned_before = aligned;
+    reset_before = !rst_n;
     now = now + 1;
   end
 
@@ -880,10 +1050,243 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  task automatic test_discard_drain();
+    bit reached;
+    int stop_edge;
+    int occupancy;
+    int backlog;
+    int held;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("discard drains the healthy lanes");
+    wait_commits(3, 4000, reached);
+    check(reached, "3 codewords committed before the fault");
+    wait_word(10);
+    stop_edge = now;
+    stop_from[5] = now;
+    stop_until[5] = now + 200;
+    first_discard_edge = -1;
+    backlog = 0;
+    held = 0;
+    while (now < stop_edge + 190) begin
+      @(posedge clk);
+      for (int lane = 0; lane < 8; lane++) begin
+        occupancy = fifo_count[lane] + int'(head_valid[lane]);
+        if (lane == 5)
+          continue;
+        // A full buffer drains in 64 cycles, since words still arrive every other cycle.
+        if (first_discard_edge < 0 || now < first_discard_edge + 64)
+          backlog = occupancy > backlog ? occupancy : backlog;
+        else
+          held = occupancy > held ? occupancy : held;
+      end
+    end
+    check(first_discard_edge >= 0, "fill discards while lane 5 has lost its clock");
+    check(backlog >= 6, $sformatf("healthy lanes gathered a backlog (%0d words)", backlog));
+    check(held <= 2, $sformatf("healthy lanes drained while discarding (%0d words held)", held));
+    wait_commits(committed.size() + 4, 5000, reached);
+    check(reached, "fill resumes after the lane returns");
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  task automatic core_reset(int release_edge);
+    while (now < release_edge - 5)
+      @(posedge clk);
+    core_hold_until = release_edge;
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  // Core resets released from 0 to 48 cycles ahead of a superframe start, so that the lanes come
+  // back inside the spread of the starts or the settling time ends inside it.
+  task automatic test_core_reset();
+    bit reached;
+    int superframe;
+    int first_arrival;
+    int count;
+    int requests;
+    int gap;
+    int first;
+    random_skews();
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test($sformatf("core reset across the superframe starts, skews %0d %0d %0d %0d %0d %0d %0d %0d",
+                         skew[0], skew[1], skew[2], skew[3], skew[4], skew[5], skew[6], skew[7]));
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed before the resets");
+    for (int lead = 0; lead <= 48; lead++) begin
+      // A core reset after an odd number of requests reaches the lanes as one more request, so
+      // after a failed step the toggles are cleared by a reset of their own first.
+      if (lane_realign_toggle != 8'h00) begin
+        core_reset(now + 10);
+        wait_commits(committed.size() + 1, 4000, reached);
+      end
+      superframe = slot_index[0] / SUPERFRAME_SLOTS + 1;
+      first_arrival = 0;
+      while (first_arrival - lead < now + 20) begin
+        first_arrival = arrival(SUPERFRAME_SLOTS * superframe + 1, 0);
+        for (int lane = 1; lane < 8; lane++)
+          if (arrival(SUPERFRAME_SLOTS * superframe + 1, lane) < first_arrival)
+            first_arrival = arrival(SUPERFRAME_SLOTS * superframe + 1, lane);
+        superframe++;
+      end
+      superframe--;
+      requests = toggle_changes + realign_events;
+      core_reset(first_arrival - lead);
+      count = committed.size();
+      wait_commits(count + 1, 4000, reached);
+      check(reached, $sformatf("release %0d cycles ahead: a codeword committed", lead));
+      gap = first_start_edge - back_edge;
+      first = reached ? committed[count] : -1;
+      check(toggle_changes + realign_events == requests, $sformatf("release %0d cycles ahead: no realign request", lead));
+      check(first % 8 == 0, $sformatf("release %0d cycles ahead: first codeword %0d starts a superframe", lead, first));
+      // A first start 31 to 35 cycles after the lanes are back can either open the window or
+      // restart the settling, so both superframes are accepted there.
+      if (gap >= 36)
+        check(first == 8 * superframe, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe));
+      if (gap <= 30)
+        check(first == 8 * superframe + 8, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe + 8));
+      if (verbose)
+        $display("  release %0d cycles ahead, first start %0d cycles after the lanes are back, codeword %0d first, %0d expected at the earliest",
+                 lead, gap, first, 8 * superframe);
+    end
+    finish_test();
+  endtask
+
+  // A lane loses its lock while the fill aligns or fills, at either phase of the pops, so that
+  // a pop decided in the cycle in which the lock fell reaches the lane with its head emptied.
+  // The latest lane is taken while aligning, because it is still popped there, and the earliest
+  // while filling, because its start after the relock comes first.
+  task automatic test_pop_lock_loss(bit filling, int delay);
+    bit reached;
+    int waited;
+    int lane_out;
+    int lost_edge;
+    int k_lost;
+    int resumed;
+    int count;
+    random_skews();
+    jitter = 1'b0;
+    release_delay = 150;
+    if (filling)
+      start_test($sformatf("lane loses lock %0d cycles after a lockstep pop", delay));
+    else
+      start_test($sformatf("lane loses lock %0d cycles into the alignment window", delay));
+
+    // Lock loss
+    lane_out = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (filling ? skew[lane] < skew[lane_out] : skew[lane] > skew[lane_out])
+        lane_out = lane;
+    k_lost = -1;
+    if (filling) begin
+      wait_commits(2, 4000, reached);
+      check(reached, "2 codewords committed before the fault");
+      arm_out_word = 10;
+      arm_out_delay = delay;
+      arm_out_length = 40;
+      arm_out_lane = lane_out;
+      wait_word(10);
+      k_lost = armed_k;
+      lost_edge = armed_edge + delay;
+    end else begin
+      waited = 0;
+      while (window_from < 0 && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check(window_from >= 0, "alignment window opened");
+      lost_edge = now + delay;
+      out_from[lane_out] = lost_edge;
+      out_until[lane_out] = lost_edge + 40;
+    end
+    first_discard_edge = -1;
+    ignored_pops = 0;
+    count = committed.size();
+    while (now < lost_edge + 20)
+      @(posedge clk);
+
+    // Discard and partial codeword
+    check(first_discard_edge > lost_edge && first_discard_edge <= lost_edge + 5,
+          $sformatf("fill discards by the 5th edge after the lock fell (first flag at edge %0d)", first_discard_edge - lost_edge));
+    check(ignored_pops > 0, $sformatf("a pop decided before the fill saw lane %0d out reached it unlocked", lane_out));
+    // The last word that may be written is the one popped in the cycle in which the lock fell.
+    if (filling)
+      check(last_write_edge <= lost_edge + 4, $sformatf("no bank write of a pop decided after the lock fell (write %0d edges after)",
+                                                      last_write_edge - lost_edge));
+
+    // Alignment after the relock
+    wait_commits(count + 4, 5000, reached);
+    check(reached, "4 codewords committed after the lane returns");
+    if (filling)
+      check(!was_committed(k_lost), $sformatf("partial codeword %0d not committed", k_lost));
+    resumed = reached ? committed[count] : -1;
+    check(resumed == 8 * relocked_superframe[lane_out] + 8,
+          $sformatf("fill resumed at codeword %0d, the second superframe start after the relock is %0d",
+                    resumed, 8 * relocked_superframe[lane_out] + 8));
+    if (reached)
+      check(consecutive(count, count + 3), "codewords in order after the relock");
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    if (verbose)
+      $display("  lane %0d out at edge %0d, discard flagged %0d edges later, %0d pops ignored outside the discard",
+               lane_out, lost_edge, first_discard_edge - lost_edge, ignored_pops);
+    finish_test();
+  endtask
+
+  // Two lanes locked on a marker pattern, late or early against the true marker of the others.
+  task automatic test_repeated_window(bit early);
+    bit reached;
+    int waited;
+    int base;
+    base = early ? 24 : 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = base + random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    skew[2] = 24 - base;
+    skew[5] = 24 - base + 1;
+    skew_after_realign[2] = skew[2];
+    skew_after_realign[5] = skew[5];
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test(early ? "two lanes on an early marker pattern" : "two lanes on a late marker pattern");
+    waited = 0;
+    while (realign_events < 1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, $sformatf("first window failure: request to lanes %h, expected ff", last_request));
+    waited = 0;
+    while ((lane_realigns[2] == 0 || lane_realigns[5] == 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    skew_after_realign[2] = base + 1;
+    skew_after_realign[5] = base + 2;
+    waited = 0;
+    while (realign_events < 2 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    check(realign_events == 2 && last_request == 8'h24, $sformatf("repeated window failure: request to lanes %h, expected 24", last_request));
+    wait_commits(4, 5000, reached);
+    check(reached, "4 codewords committed once lanes 2 and 5 are on the true marker");
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == (lane == 2 || lane == 5 ? 2 : 1), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
+    check(realign_events == 2 && toggle_changes == 2, "no further realign");
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
       random_state = 32'(seed) | 32'd1;
+    verbose = $test$plusargs("verbose");
     for (int run = 0; run < 4; run++)
       test_alignment(run);
     test_window();
@@ -897,6 +1300,14 @@ module fill_control_tb;
     test_degrade();
     test_errors();
     test_enable();
+    test_discard_drain();
+    test_core_reset();
+    for (int delay = 0; delay < 2; delay++) begin
+      test_pop_lock_loss(1'b0, delay);
+      test_pop_lock_loss(1'b1, delay);
+    end
+    test_repeated_window(1'b0);
+    test_repeated_window(1'b1);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");
