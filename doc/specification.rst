@@ -964,13 +964,14 @@ The fill runs only while all 8 lanes are locked in the core's view. Once
 the last lane is back, it keeps discarding until no lane has shown a
 superframe start at its head for 32 cycles, so that it never begins inside
 the spread of the lanes' starts, and then pops each lane until a superframe
-start is at its head and holds it there. The discard pops nothing in the
-last two of those cycles, so a start that reaches a head then is kept for
-the alignment. After a relock the lanes therefore
+start is at its head and holds it there. The discard pops nothing while
+the count is in its last two cycles, so a start that reaches a head then is
+kept for the alignment. A start seen in those cycles restarts the count and
+the discard. After a relock the lanes therefore
 align at the second superframe start after the last one locks, about
 0.5 us later. After ``core_rst_n`` alone they align at the first
-superframe whose first start reaches the fill 31 cycles or more after the
-lanes show locked again. At the ports, a superframe whose first lane start
+superframe whose first start reaches the fill 32 cycles or more after the
+first cycle in which every ``lane_locked`` is high again. At the ports, a superframe whose first lane start
 comes 45 ns or more after the release is delivered first, one that starts
 24 ns or less after it never is, and between the two either can be. From the first lane to show a superframe start at its
 head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
