@@ -177,6 +177,7 @@ module fill_control_tb;
   int          first_discard_edge;
   bit          discard_seen;
   bit          discard_expected;     // discard pop of every lane, flag due at the next edge
+  int          pause_edge;           // first edge without pops after a discard pop
   bit          log_lockstep [8];
   int          log_k [8];
   int          log_t [8];
@@ -250,6 +251,7 @@ module fill_control_tb;
     aligned_before = 1'b0;
     discard_seen = 1'b0;
     discard_expected = 1'b0;
+    pause_edge = -1000;
     toggle_before = lane_realign_toggle;
     window_from = -1;
     window_lanes = 8'h00;
@@ -519,20 +521,28 @@ module fill_control_tb;
       if (first_discard_edge < 0)
         first_discard_edge = now;
 
-      // A discard pop of every lane is followed by another, or by none at the settling decision.
-      // Settling needs 32 cycles without a superframe start at any head, with every lane in
-      // through the cycle before each of them.
+      // A discard pop of every lane is followed by another, or by two edges without pops that
+      // end in the alignment. The first of them is the settling decision. It comes 33 cycles or
+      // more after the last superframe start at a head and the last cycle with a lane out,
+      // because the fill registers both before they restart its count.
       if (lane_pop == 8'hff) begin
         discard_expected = 1'b1;
       end else if (lane_pop != 8'h00) begin
         monitor_error($sformatf("pops %h after a discard pop, expected every lane or none", lane_pop));
       end else begin
+        pause_edge = now;
         if (now - last_head_start < 33)
-          monitor_error($sformatf("discard settled %0d cycles after a superframe start at a head", now - 1 - last_head_start));
-        if (now - last_lane_out < 34)
-          monitor_error($sformatf("discard settled %0d cycles after a lane was out", now - 1 - last_lane_out));
+          monitor_error($sformatf("discard stopped %0d cycles after a superframe start at a head", now - 1 - last_head_start));
+        if (now - last_lane_out < 33)
+          monitor_error($sformatf("discard stopped %0d cycles after a lane was out", now - 1 - last_lane_out));
       end
     end
+
+    // Settling pause
+    if (now == pause_edge + 1 && lane_pop != 8'h00)
+      monitor_error($sformatf("pops %h at the second edge after the discard stopped, expected none", lane_pop));
+    if (now == pause_edge + 3 && lane_discarded != 8'h00)
+      monitor_error("discard pops again after its two edges without pops");
 
     // Pops of the cycle that ends here
     lockstep = lane_pop == 8'hff;
@@ -1110,6 +1120,7 @@ module fill_control_tb;
     int requests;
     int gap;
     int first;
+    int expected;
     random_skews();
     jitter = 1'b0;
     release_delay = 150;
@@ -1143,15 +1154,13 @@ module fill_control_tb;
       first = reached ? committed[count] : -1;
       check(toggle_changes + realign_events == requests, $sformatf("release %0d cycles ahead: no realign request", lead));
       check(first % 8 == 0, $sformatf("release %0d cycles ahead: first codeword %0d starts a superframe", lead, first));
-      // A first start 31 to 35 cycles after the lanes are back can either open the window or
-      // restart the settling, so both superframes are accepted there.
-      if (gap >= 36)
-        check(first == 8 * superframe, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe));
-      if (gap <= 30)
-        check(first == 8 * superframe + 8, $sformatf("first start %0d cycles after the lanes are back: codeword %0d first, expected %0d", gap, first, 8 * superframe + 8));
+      // The lanes show locked again in the first cycle in which every lane_locked is high, and
+      // the gap runs from that cycle to the first one with a superframe start at a locked head.
+      expected = gap >= 31 ? 8 * superframe : 8 * superframe + 8;
+      check(first == expected, $sformatf("first start %0d cycles after the lanes show locked: codeword %0d first, expected %0d", gap, first, expected));
       if (verbose)
-        $display("  release %0d cycles ahead, first start %0d cycles after the lanes are back, codeword %0d first, %0d expected at the earliest",
-                 lead, gap, first, 8 * superframe);
+        $display("  release %0d cycles ahead, first start %0d cycles after the lanes show locked, codeword %0d first, %0d expected",
+                 lead, gap, first, expected);
     end
     finish_test();
   endtask
