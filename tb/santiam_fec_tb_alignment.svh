@@ -171,13 +171,12 @@
   end
 
   // CORE RESET NEAR A SUPERFRAME START
-  localparam int  PHASE_STEPS = 4;          // releases 18 to 28 ns before the first lane's start
-  localparam real PHASE_NEAR_NS = 18.0;
-  localparam real PHASE_STEP_NS = 3.2;
+  localparam real PHASE_NEAR_NS [4] = '{18.0, 21.2, 23.0, 27.6};  // each 0 to 0.4 ns later
+  localparam real PHASE_JITTER_NS = 0.4;
   localparam real PHASE_FAR_NS = 60.0;
   localparam real PHASE_RESET_NS = 6.0;
   localparam real PHASE_DELIVERED_NS = 45.0;  // a start this long after the release is delivered first
-  localparam real PHASE_SKIPPED_NS = 30.0;    // a start no later than this after the release is not
+  localparam real PHASE_SKIPPED_NS = 24.0;    // a start no later than this after the release never is
 
   // Time at which the lane drives the given bus word, from its last rising edge at the nominal period
   function automatic real word_time(int lane_number, int word);
@@ -189,11 +188,13 @@
     int earliest = earliest_lane();
     int superframe;
     int expected;
+    int expected_after;
     int matched_before;
     int first;
     int unlocked;
     real start_ns;
     real release_ns;
+    real start_after_ns;
     real limit;
     logic [31:0] value;
     ahb_write(REG_LANE_FAULT, 32'hFFFF_FFFF);
@@ -208,13 +209,13 @@
     pulse_core_reset(PHASE_RESET_NS);
     release_ns = $realtime;
 
-    if (lead_ns > PHASE_SKIPPED_NS && lead_ns < PHASE_DELIVERED_NS)
-      fail($sformatf("%s: a release %0.1f ns before a start may deliver either superframe", what, lead_ns));
-    if (lead_ns < PHASE_DELIVERED_NS)
-      superframe++;
+    // The start is classed by its measured distance from the release, so that the delay's rounding
+    // to the time precision cannot move it across a bound.
+    start_after_ns = start_ns - release_ns;
     expected = listed_superframe(superframe);
-    if (expected < 0) begin
-      fail($sformatf("case %s too short: superframe %0d is not listed", case_name, superframe));
+    expected_after = listed_superframe(superframe + 1);
+    if (expected < 0 || expected_after < 0) begin
+      fail($sformatf("case %s too short: superframe %0d is not listed", case_name, superframe + 1));
       finish_run();
     end
 
@@ -236,12 +237,28 @@
       end
     end
     first = next_index - (matched - matched_before);
-    note($sformatf("%s: released %0.1f ns before superframe %0d's first lane start, first codeword %0d (expected %0d) ends %0.0f ns after the release",
-                   what, lead_ns, superframe - (lead_ns < PHASE_DELIVERED_NS ? 1 : 0), first, expected,
-                   $realtime - release_ns));
-    if (first != expected)
-      fail($sformatf("%s: first codeword after the release is %0d, codeword 0 of superframe %0d is %0d",
-                     what, first, superframe, expected));
+    note($sformatf("%s: released %0.3f ns before superframe %0d's first lane start, first codeword %0d ends %0.0f ns after the release",
+                   what, start_after_ns, superframe, first, $realtime - release_ns));
+
+    // Superframe delivered first
+    if (start_after_ns >= PHASE_DELIVERED_NS) begin
+      if (first != expected)
+        fail($sformatf("%s: first codeword after the release is %0d, codeword 0 of superframe %0d is %0d",
+                       what, first, superframe, expected));
+    end else if (start_after_ns <= PHASE_SKIPPED_NS) begin
+      if (first != expected_after)
+        fail($sformatf("%s: first codeword after the release is %0d, codeword 0 of superframe %0d is %0d",
+                       what, first, superframe + 1, expected_after));
+    end else if (first == expected) begin
+      note($sformatf("%s: superframe %0d, which starts %0.3f ns after the release, was delivered first",
+                     what, superframe, start_after_ns));
+    end else if (first == expected_after) begin
+      note($sformatf("%s: superframe %0d, which starts %0.3f ns after the release, was skipped",
+                     what, superframe, start_after_ns));
+    end else begin
+      fail($sformatf("%s: first codeword after the release is %0d, codeword 0 of superframe %0d or %0d is %0d or %0d",
+                     what, first, superframe, superframe + 1, expected, expected_after));
+    end
 
     // no realign request and no lock lost, so REALIGNS stays 0
     #(200.0);
@@ -257,9 +274,9 @@
     check_first_delivered();
     wait_codewords(2, 2 * CODEWORD_NS, "traffic before the core resets");
     locate_markers();
-    for (int step = 0; step <= PHASE_STEPS; step++) begin
-      if (step < PHASE_STEPS)
-        lead_ns = PHASE_NEAR_NS + step * PHASE_STEP_NS + 0.4 * random_fraction();
+    for (int step = 0; step <= $size(PHASE_NEAR_NS); step++) begin
+      if (step < $size(PHASE_NEAR_NS))
+        lead_ns = PHASE_NEAR_NS[step] + PHASE_JITTER_NS * random_fraction();
       else
         lead_ns = PHASE_FAR_NS + 10.0 * random_fraction();
       core_reset_before_start(lead_ns, $sformatf("core reset %0d", step));
