@@ -64,6 +64,10 @@ foreach {label from to} [list \
   if {[llength $path] == 0} {
     error "no hold path for $label"
   }
-  puts $report [format "hold, %s: worst slack %.1f ps, %d endpoints" $label [get_property $path slack] [llength $to]]
+  set line [format "hold, %s: worst slack %.1f ps" $label [get_property $path slack]]
+  if {$to ne ""} {
+    append line [format ", %d endpoints" [llength $to]]
+  }
+  puts $report $line
 }
 close $report
