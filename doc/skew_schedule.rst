@@ -166,8 +166,9 @@ the register tree. Run route-12 is the layout of release 1.0, with the SRAM tree
 run route-14 the layout of release 1.1, whose routes to the partitions are held to their
 port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
 bound, run route-16 the layout of release 1.3, repaired for the router's crosstalk forecast
-too, and run route-25 the final layout, with spare cells (whose 84 flip-flops are sinks of
-the register tree) and the lane bus budget.
+too, run route-25 the layout of release 1.4, with spare cells (whose 84 flip-flops are
+sinks of the register tree) and the lane bus budget, and run route-27 the final layout, of
+release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,7 @@ the register tree) and the lane bus budget.
      - route-15
      - route-16
      - route-25
+     - route-27
    * - insertion at SS (ps)
      - 438.3
      - 436.0
@@ -186,6 +188,7 @@ the register tree) and the lane bus budget.
      - 428.5
      - 422.2
      - 444.0
+     - 411.1
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
@@ -193,6 +196,7 @@ the register tree) and the lane bus budget.
      - 41.9
      - 59.9
      - 35.5
+     - 36.6
    * - insertion at FF (ps)
      - 277.7
      - 268.6
@@ -200,6 +204,7 @@ the register tree) and the lane bus budget.
      - 271.5
      - 264.3
      - 271.9
+     - 265.9
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
@@ -207,6 +212,7 @@ the register tree) and the lane bus budget.
      - 55.4
      - 55.7
      - 44.5
+     - 47.6
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
@@ -214,10 +220,13 @@ the register tree) and the lane bus budget.
      - 6.41%
      - 8.29%
      - 11.00%
+     - 7.04%
 
-The offsets as built, against the mean arrival of the top's 6,839 other core clock
-registers (417.2 ps at SS, 255.0 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-25 by ``make santiam_fec-skew-offsets``:
+The offsets as built, against the mean arrival of the top's 6,911 other core clock
+registers (402.0 ps at SS, 251.5 ps at FF), and the hold that the paths they move keep at
+each corner, were read from route-27 by ``make santiam_fec-skew-offsets``. The hold of the
+write registers is taken to the banks' write data, mask, enable and address pins, 4,352 in
+all:
 
 .. list-table::
    :header-rows: 1
@@ -229,32 +238,32 @@ each corner, were read from route-25 by ``make santiam_fec-skew-offsets``:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -37.0 (372.6 to 388.4)
-     - -18.1 (231.9 to 242.3)
-     - bank read to read register: +219.5 / +200.5
+     - -35.9 (358.4 to 374.5)
+     - -20.0 (226.6 to 237.1)
+     - bank read to read register: +212.9 / +194.1
    * - ``wclk`` of the 32 banks
      - -40
-     - -37.6
-     - -18.6
-     - write register to bank write pins: +45.3 / +13.7
+     - -36.6
+     - -20.6
+     - write register to bank write pins: +129.7 / +26.6
    * - ``clk`` of the payload buffers
      - -40
-     - -41.4
-     - -27.6
+     - -46.2
+     - -34.4
      - 
    * - ``u_write_rotator.bank_data``
      - +30
-     - +42.3 (452.6 to 466.2)
-     - +26.5
-     - into the write registers: +45.3 / +13.7
+     - +25.6 (423.7 to 431.7)
+     - +12.9
+     - into the write registers: +43.7 / +11.4
 
 At FF the banks lie about half as far ahead of the register mean as at SS, since the
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF: the paths into the late write
-registers and from them to the bank pins keep 13.7 ps each at FF. On route-25 the top's
-hold buffers take 11.00% of its cell area, over the 10% limit (the specification's
-section on spare cells and the run record of release 1.4 give the runs), and 7.14% of the
-whole block's. Every offset stays within the 60 ps allowed. Route-25's banks stand 9 to
-10 ps closer to the register mean at SS than route-16's (-46.4, -47.1, -46.3 and +46.4 ps),
-which takes that much from the read and write stages. On route-15 the offsets read -34.2,
+registers keep 11.4 ps at FF, and those from them to the bank write pins 26.6 ps. On
+route-27 the top's hold buffers take 7.04% of its cell area and 6.19% of the whole block's.
+Every offset stays within the 60 ps allowed. Route-27's write registers stand 25.6 ps late
+at SS, against 42.3 ps on route-25, and its banks 36 ps early, against 37 ps.
+On route-25 the offsets read -37.0, -37.6, -41.4 and +42.3 ps at SS, and on route-16
+-46.4, -47.1, -46.3 and +46.4 ps. On route-15 the offsets read -34.2,
 -34.8, -44.1 and +27.7 ps, and on route-14 -35.3, -36.0, -44.0 and +32.7 ps at SS.
