@@ -178,6 +178,7 @@ module fill_control_tb;
   bit          discard_seen;
   bit          discard_expected;     // discard pop of every lane, flag due at the next edge
   int          pause_edge;           // first edge without pops after a discard pop
+  bit          restarted;            // a start at a head restarted the count before that pause
   bit          log_lockstep [8];
   int          log_k [8];
   int          log_t [8];
@@ -203,7 +204,7 @@ module fill_control_tb;
   logic [7:0]  request_expected;
   int          request_due;
   int          last_start_shown;
-  int          last_head_start;
+  int          head_start_edges [3]; // edges of the last three starts at a head, latest first
   int          last_lane_out;
   int          back_edge;
   int          first_start_edge;
@@ -252,13 +253,15 @@ module fill_control_tb;
     discard_seen = 1'b0;
     discard_expected = 1'b0;
     pause_edge = -1000;
+    restarted = 1'b0;
     toggle_before = lane_realign_toggle;
     window_from = -1;
     window_lanes = 8'h00;
     window_retry = 1'b0;
     request_pending = 1'b0;
     last_start_shown = -1000;
-    last_head_start = now;
+    for (int i = 0; i < 3; i++)
+      head_start_edges[i] = now;
     last_lane_out = now;
     back_edge = -1;
     first_start_edge = -1;
@@ -482,6 +485,7 @@ module fill_control_tb;
     logic [7:0] request;
     logic [7:0] expected;
     bit   all_in;
+    int   count_start;
 
     if (restart_request) begin
       restart_model();
@@ -521,28 +525,36 @@ module fill_control_tb;
       if (first_discard_edge < 0)
         first_discard_edge = now;
 
-      // A discard pop of every lane is followed by another, or by two edges without pops that
-      // end in the alignment. The first of them is the settling decision. It comes 33 cycles or
-      // more after the last superframe start at a head and the last cycle with a lane out,
-      // because the fill registers both before they restart its count.
+      // A discard pop of every lane is followed by another, or by two edges without pops while
+      // the settling count is in its last two cycles. The fill registers the starts and the lane
+      // status before they restart the count, so the last cycle with a lane out, and the last
+      // start at a head ahead of the two cycles before this edge, are 33 cycles or more back. A
+      // start at a head in those two cycles restarts the count, and the discard resumes.
       if (lane_pop == 8'hff) begin
         discard_expected = 1'b1;
       end else if (lane_pop != 8'h00) begin
         monitor_error($sformatf("pops %h after a discard pop, expected every lane or none", lane_pop));
       end else begin
         pause_edge = now;
-        if (now - last_head_start < 33)
-          monitor_error($sformatf("discard stopped %0d cycles after a superframe start at a head", now - 1 - last_head_start));
+        restarted = head_start_edges[0] >= now - 2;
+        count_start = head_start_edges[2];
+        for (int i = 1; i >= 0; i--)
+          if (head_start_edges[i] <= now - 3)
+            count_start = head_start_edges[i];
+        if (now - count_start < 33)
+          monitor_error($sformatf("discard stopped %0d cycles after a superframe start at a head", now - 1 - count_start));
         if (now - last_lane_out < 33)
           monitor_error($sformatf("discard stopped %0d cycles after a lane was out", now - 1 - last_lane_out));
       end
     end
 
     // Settling pause
-    if (now == pause_edge + 1 && lane_pop != 8'h00)
+    if (now == pause_edge + 1 && !restarted && lane_pop != 8'h00)
       monitor_error($sformatf("pops %h at the second edge after the discard stopped, expected none", lane_pop));
-    if (now == pause_edge + 3 && lane_discarded != 8'h00)
+    if (now == pause_edge + 3 && !restarted && lane_discarded != 8'h00)
       monitor_error("discard pops again after its two edges without pops");
+    if (now == pause_edge + 3 && restarted && lane_discarded != 8'hff)
+      monitor_error($sformatf("discard flags %h after a start restarted the count, expected every lane", lane_discarded));
 
     // Pops of the cycle that ends here
     lockstep = lane_pop == 8'hff;
@@ -613,7 +625,8 @@ module fill_control_tb;
 
     // Alignment window
     // A window opens at the first superframe start held at a head outside the discard, and fails
-    // unless all eight are held within 32 cycles.
+    // unless all eight are held within 32 cycles. A pause that a start restarted is still part of
+    // the discard.
     at_start = lane_valid & lane_locked & lane_sf_start & ~lane_pop;
     shown = lane_valid & lane_locked & lane_sf_start;
     all_in = (&lane_locked) && lane_clock_lost == 8'h00;
@@ -625,7 +638,7 @@ module fill_control_tb;
       window_from = -1;
       window_retry = 1'b0;
       discard_seen = 1'b0;
-    end else if (window_from < 0 && at_start != 8'h00) begin
+    end else if (window_from < 0 && at_start != 8'h00 && !(restarted && now <= pause_edge + 1)) begin
       window_from = now;
       window_lanes = 8'h00;
       if (discard_seen && now - last_start_shown <= 32)
@@ -652,8 +665,11 @@ module fill_control_tb;
     end
     if (shown != 8'h00)
       last_start_shown = now;
-    if ((lane_valid & lane_sf_start) != 8'h00)
-      last_head_start = now;
+    if ((lane_valid & lane_sf_start) != 8'h00) begin
+      head_start_edges[2] = head_start_edges[1];
+      head_start_edges[1] = head_start_edges[0];
+      head_start_edges[0] = now;
+    end
     if (!all_in)
       last_lane_out = now;
 
@@ -1156,7 +1172,7 @@ module fill_control_tb;
       check(first % 8 == 0, $sformatf("release %0d cycles ahead: first codeword %0d starts a superframe", lead, first));
       // The lanes show locked again in the first cycle in which every lane_locked is high, and
       // the gap runs from that cycle to the first one with a superframe start at a locked head.
-      expected = gap >= 31 ? 8 * superframe : 8 * superframe + 8;
+      expected = gap >= 32 ? 8 * superframe : 8 * superframe + 8;
       check(first == expected, $sformatf("first start %0d cycles after the lanes show locked: codeword %0d first, expected %0d", gap, first, expected));
       if (verbose)
         $display("  release %0d cycles ahead, first start %0d cycles after the lanes show locked, codeword %0d first, %0d expected",
