@@ -167,7 +167,7 @@ run route-14 the layout of release 1.1, whose routes to the partitions are held 
 port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
 bound, run route-16 the layout of release 1.3, repaired for the router's crosstalk forecast
 too, run route-25 the layout of release 1.4, with spare cells (whose 84 flip-flops are
-sinks of the register tree) and the lane bus budget, and run route-27 the final layout, of
+sinks of the register tree) and the lane bus budget, and run route-28 the final layout, of
 release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
 
 .. list-table::
@@ -180,7 +180,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - route-15
      - route-16
      - route-25
-     - route-27
+     - route-28
    * - insertion at SS (ps)
      - 438.3
      - 436.0
@@ -224,7 +224,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
 
 The offsets as built, against the mean arrival of the top's 6,911 other core clock
 registers (402.0 ps at SS, 251.5 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-27 by ``make santiam_fec-skew-offsets``. The hold of the
+each corner, were read from route-28 by ``make santiam_fec-skew-offsets``. The hold of the
 write registers is taken to the banks' write data, mask, enable and address pins, 4,352 in
 all:
 
@@ -261,7 +261,7 @@ At FF the banks lie about half as far ahead of the register mean as at SS, since
 offset comes from an earlier tap and not from a delay that holds across corners. The hold
 that the offsets cost is paid by the hold repair at FF: the paths into the late write
 registers keep 11.4 ps at FF, and those from them to the bank write pins 26.6 ps. On
-route-27 the top's hold buffers take 7.04% of its cell area and 6.19% of the whole block's.
+route-28 the top's hold buffers take 7.04% of its cell area and 6.19% of the whole block's.
 Every offset stays within the 60 ps allowed. Route-27's write registers stand 25.6 ps late
 at SS, against 42.3 ps on route-25, and its banks 36 ps early, against 37 ps.
 On route-25 the offsets read -37.0, -37.6, -41.4 and +42.3 ps at SS, and on route-16

@@ -86,14 +86,14 @@ Lane clocks and skew schedule
 
 Both levels' functional constraints, and so the hand-off constraints, create the lane
 clocks at 1,992.4 ps, 3,800 ppm above 500 MHz. The partition's lane clock group keeps
-+87.7 ps of setup at SS on route-27 (``u_framer.current[22]``, the lane bus input at its
++87.7 ps of setup at SS on route-28 (``u_framer.current[22]``, the lane bus input at its
 1,610 ps), and the top's lane routes keep at least 188.9 ps of their 710 ps budget.
 
 ``make santiam_fec-skew-offsets`` measured the row "write registers to bank write pins"
 from the write registers with no end point, so its worst path could end at another
 register's scan input, and it gave the same figure as the row "into the write registers"
 (+45.3 / +13.7 ps on route-25). It now ends at the banks' write data, mask, enable and
-address pins (4,352 pins) and fails where it finds none. On route-27 that row reads
+address pins (4,352 pins) and fails where it finds none. On route-28 that row reads
 +129.7 ps at SS and +26.6 ps at FF.
 
 Layouts
@@ -111,15 +111,18 @@ Layouts
        on the late heads), -3.4 ps and -83.4 ps with couplings doubled at
        ``u_fill.expired_lanes`` (a popcount of the late heads into a register)
    * - route-27
-     - final RTL: the lock-loss underflow rule in the partition, the request side from a
-       register of the held starts, the start flag registered before the settling count
-     - final layout of release 1.5
+     - the lock-loss underflow rule in the partition, the request side from a register of
+       the held starts, the payload and AHB repairs, the start flag not yet registered
+     - GDS. Setup at SS +31.1 ps, hold at FF +8.7 ps (flow). In the ECO, under the crosstalk
+       forecast, -97 ps at ``u_fill.timer`` and -76 ps at ``u_fill.pop``
+   * - route-28
+     - final RTL, the start flag registered before the settling count
+     - GDS, final layout of release 1.5
 
 Route-26 showed two paths that the repairs had put on the late heads from the partitions.
 The request side is now chosen a cycle after the expiry from a register of the lanes held
 at their start, and the fill no longer masks its pops with the lock flag: the partition
-ignores a pop of a lane out of lock instead. A first layout of that RTL also missed the
-crosstalk forecast by 97 ps at the settling count and 76 ps at the pop registers, where
-the start flag of the late heads restarted the count and stopped the pops in one cycle.
-The flag is registered now, and the discard stops two cycles before settling, so route-27
-builds from the final RTL.
+ignores a pop of a lane out of lock instead. Route-27 then missed the crosstalk forecast
+at the settling count and the pop registers, where the start flag of the late heads
+restarted the count and stopped the pops in one cycle. The flag is registered now, and the
+discard stops two cycles before settling.
