@@ -121,18 +121,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 444.0 / 271.9 ps
-     - 394.2 / 241.7 ps
+     - 411.1 / 265.9 ps
+     - 377.3 / 236.3 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
-     - 500 MHz
-     - 228.7 to 298.5 / 134.4 to 190.1 ps (table below)
+     - 500 MHz, timed at 1,992.4 ps
+     - 232.0 to 301.7 / 136.9 to 193.4 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 108.4 / 68.4 ps
-     - 102.9 / 65.2 ps
+     - 106.1 / 67.3 ps
+     - 101.1 / 64.2 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -142,12 +142,13 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink at both corners is a write register (``u_write_rotator.bank_data[715]`` at SS),
-which is scheduled 30 ps late. As built, against the mean arrival of the top's other
-registers (417.2 ps at SS), the bank clocks are 37.0 ps (``rclk``) and 37.6 ps (``wclk``)
-early, the payload buffers 41.4 ps early and the 1,024 write registers 42.3 ps late. At FF
-these offsets are between 18.1 and 27.6 ps, as the skew schedule's section "Measured"
-gives. The 84 spare flip-flops of the top are sinks of the core clock's tree.
+latest sink is a write register at SS (``u_write_rotator.bank_data[437]``), which is
+scheduled 30 ps late, and a write-align register at FF. As built, against the mean arrival
+of the top's other registers (402.0 ps at SS), the bank clocks are 35.9 ps (``rclk``) and
+36.6 ps (``wclk``) early, the payload buffers 46.2 ps early and the 1,024 write registers
+25.6 ps late. At FF these offsets are between 12.9 and 34.4 ps, as the skew schedule's
+section "Measured" gives. The 90 spare flip-flops of the top are sinks of the core clock's
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -162,29 +163,31 @@ gives. The 84 spare flip-flops of the top are sinks of the core clock's tree.
      - 6
      - 7
    * - insertion at SS (ps)
-     - 243.6
-     - 291.7
-     - 247.9
-     - 298.5
-     - 248.8
-     - 295.9
-     - 230.5
-     - 228.7
+     - 244.4
+     - 291.4
+     - 253.1
+     - 301.7
+     - 251.3
+     - 292.2
+     - 232.0
+     - 232.3
    * - insertion at FF (ps)
-     - 150.7
-     - 182.9
-     - 153.1
-     - 190.1
-     - 154.0
-     - 186.1
-     - 135.2
-     - 134.4
+     - 152.2
+     - 183.6
+     - 157.0
+     - 193.4
+     - 156.7
+     - 183.9
+     - 136.9
+     - 136.9
 
-These figures were measured on the final layout of route-25 by the project's clock tree
+These figures were measured on the final layout of route-28 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
 reports the mean arrivals as the functional constraints measure them at each corner. With
-the scheduled offsets taken out, the core clock's skew is 35.5 ps at SS and 44.5 ps at FF,
-and that of ``hclk`` is 2.9 ps at SS and 3.0 ps at FF, against the limit of 100 ps.
+the scheduled offsets taken out, the core clock's skew is 36.6 ps at SS and 47.6 ps at FF,
+and that of ``hclk`` is 2.3 ps at SS and 2.5 ps at FF, against the limit of 100 ps. The
+constraints of both levels time the lane clocks at their fastest period, 1,992.4 ps
+(3,800 ppm above 500 MHz).
 
 Resets
 ------

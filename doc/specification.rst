@@ -549,7 +549,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-25):
+at least 80 ps of margin on each side. On the final layouts (route-28):
 
 .. list-table::
    :header-rows: 1
@@ -626,11 +626,12 @@ the margins cover that. The top's flow holds the routes only as a target.
 The transport check, the partition's sign-off at its budgets and timing
 across the hierarchy are what judge them.
 
-On route-25 the partition keeps 71.5 ps of its share on ``degrade`` and
-``realign_toggle``, less than the 80 ps we aim at. It kept 130.9 ps on route-16,
-and the partition has since changed with its spare cells, its lane budget and
-its ECO under the forecast. The path was not traced. Its sign-off at the budget
-passes, and the margin stays open.
+On route-28 the partition keeps 69.1 ps of its share on ``degrade`` and
+``realign_toggle`` and 70.0 ps on ``fill_pop``, less than the 80 ps we aim at.
+It kept 130.9 ps and 89.8 ps on route-16 and route-25, and the partition has
+since changed with its spare cells, its lane budget, its ECO under the forecast
+and the lane clock timed at 1,992.4 ps. The paths were not traced. Its sign-off
+at the budgets passes, and the margins stay open.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
