@@ -306,8 +306,8 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-25 the top keeps at least 165.1 ps of each budget and the partition at least
-71.5 ps of its share, at SS (the specification's section "Transport budgets" gives each
+On route-28 the top keeps at least 154.0 ps of each budget and the partition at least
+69.1 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
 layouts at once, passes on route-25 with 61.5 ps of setup at SS and 10.3 ps of hold at FF.
@@ -315,8 +315,9 @@ The lane buses have one budget of 710 ps at SS for the top's route from each por
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
 900 ps outside and that budget, and the top's transport check holds every lane route to it.
-On route-25 the longest route, on ``u_lane3``, is 541.3 ps, and with its clock route's
-spread of 18.0 ps it keeps 168.7 ps of the budget.
+On route-28 the longest route, on ``u_lane3``, is 521.1 ps, and with its clock route's
+spread of 18.5 ps it keeps 188.9 ps of the budget. The partition's lane clock group, at the
+lane clock's fastest period of 1,992.4 ps, keeps 87.7 ps of setup at SS.
 
 Power
 -----
@@ -507,8 +508,8 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-25 the functional files give these worst slacks, equal for both
-sets:
+register input. On route-28 the functional files give these worst slacks, equal for both
+sets, with the lane clocks at 1,992.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -517,11 +518,11 @@ sets:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +65.5 ps
-     - +13.6 ps
+     - +69.4 ps
+     - +13.2 ps
    * - ``santiam_fec``
-     - +74.0 ps
-     - +10.3 ps
+     - +36.2 ps
+     - +9.6 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
 the sign-off figures of route-25 (+72.9 and +13.3 ps for ``fec_lane``, +61.6 and +10.3 ps
