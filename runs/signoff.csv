@@ -3,19 +3,19 @@ fec_lane,bench_cycles_per_codeword,64
 fec_lane,bench_mean_cycles_per_codeword,64.4
 fec_lane,bench_workload_end_ns,4104
 fec_lane,bench_workload_start_ns,1528
-fec_lane,cell_area_um2,5084.31
+fec_lane,cell_area_um2,5083.33
 fec_lane,core_area_um2,7662.15
 fec_lane,die_area_um2,8044.97
 fec_lane,excepted_endpoints,12108
 fec_lane,exceptions,15
-fec_lane,hold_slack_ns,0.013316
+fec_lane,hold_slack_ns,0.012864
 fec_lane,max_delays_ns,13
 fec_lane,period_ns,1
-fec_lane,power_mw,10.3744
-fec_lane,setup_slack_ns,0.072906
-fec_lane,synth_cells,26744
+fec_lane,power_mw,10.2982
+fec_lane,setup_slack_ns,0.073622
+fec_lane,synth_cells,26680
 fec_lane,timed_endpoints,29728
-fec_lane,wire_length_um,177742
+fec_lane,wire_length_um,172971
 santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
