@@ -326,6 +326,17 @@ proc layout_name {master_name} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}
 }
 
+proc unwired_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+
 proc destroy_wires {net_names} {
   foreach name $net_names {
     set net [$::block findNet $name]
@@ -720,6 +731,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
 
+  # A repair removes the detailed wires of each net that it changes, which the comparison
+  # above can miss, so every signal net left without wires is routed again too.
+  foreach name [unwired_nets] {
+    dict set touched_nets $name 1
+  }
+
   # ROUTING
   if {[dict size $touched_nets]} {
     destroy_wires [dict keys $touched_nets]
@@ -758,6 +775,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {![dict size $touched_nets]} break
 }
 
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+  error "[llength $unwired] signal nets have no wires after the ECO, the first [lindex $unwired 0]"
+}
 save_stage 10_eco
 
 # AFTER

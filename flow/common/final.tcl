@@ -26,6 +26,20 @@ while {[gets $spare_list line] >= 0} {
 close $spare_list
 puts "spare cells: $listed in place"
 
+# ROUTED NETS
+# Every signal net with two pins or more must have wires.
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unwired [$net getName]
+  }
+}
+if {[llength $unwired]} {
+  error "[llength $unwired] signal nets have no wires, the first [lindex $unwired 0]"
+}
+puts "signal nets without wires: 0"
+
 # FILL
 # Decoupling cells take every gap that one fits, and fillers the rest, in one pass, since a
 # gap must be filled whole. A row takes the
