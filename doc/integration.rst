@@ -147,8 +147,8 @@ scheduled 30 ps late, and a write-align register at FF. As built, against the me
 of the top's other registers (402.0 ps at SS), the bank clocks are 35.9 ps (``rclk``) and
 36.6 ps (``wclk``) early, the payload buffers 46.2 ps early and the 1,024 write registers
 25.6 ps late. At FF these offsets are between 12.9 and 34.4 ps, as the skew schedule's
-section "Measured" gives. The 90 spare flip-flops of the top are sinks of the core clock's
-tree.
+section "Measured" gives. Of the top's 90 spare flip-flops, 87 are sinks of the core
+clock's tree and 3 of ``hclk``'s.
 
 .. list-table::
    :header-rows: 1

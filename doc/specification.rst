@@ -1366,7 +1366,7 @@ trees, the routes and every repair see them. It finds its places by query:
   wide: states, counters, pointers and flags, not the data words.
 
 Legalization puts a group's cells on free sites next to one another, within about 6 um
-by 1.4 um at the top and 5.7 um by 2.2 um in the partition (route-25). The spares are then
+by 1.4 um at the top and 5.5 um by 1.9 um in the partition (route-28). The spares are then
 fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
 stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
 the taps like every other cell.
@@ -1375,7 +1375,7 @@ We judged the placement on the congestion map of global routing. The bank array'
 holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
 the lane bus strip under the banks), and on route-19 a third of the top's groups stood in
 its channels, where the read stage then missed the forecast. With that region kept clear,
-no group of either level touches an overflowed gcell of the final global route (route-25).
+no group of either level touches an overflowed gcell of the final global route (route-28).
 
 Size and reach
 ~~~~~~~~~~~~~~
@@ -1385,7 +1385,7 @@ the final layout. The reach is the largest distance from a design cell to the ne
 group, the same for every kind since every group holds every kind. Its cost is the delay
 at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
 extracted nets of about that length, and the control registers' slack is their worst
-setup slack at SS (route-25):
+setup slack at SS (route-28):
 
 .. list-table::
    :header-rows: 1
@@ -1395,31 +1395,31 @@ setup slack at SS (route-25):
      - ``santiam_fec``
    * - groups (base grid, by control registers)
      - 27 (25, 2)
-     - 28 (27, 1)
+     - 30 (27, 3)
    * - spare cells with their ties
      - 729, 88.6 um2
-     - 756, 91.9 um2
+     - 810, 98.4 um2
    * - share of the design's cell area
      - 1.77%
-     - 1.16%
+     - 1.32%
    * - reach, Manhattan
      - 20.0 um
-     - 194.0 um
+     - 183.2 um
    * - cost of a new wire of the reach at SS
-     - 44.1 ps
-     - 267 ps (fit, carried past its longest net of 99 um)
+     - 34.4 ps
+     - 237 ps (fit, carried past its longest net of 109 um)
    * - control registers, worst setup slack at SS
-     - 74.7 ps, none below the wire's cost
-     - 126.0 ps, 64 of 539 below the wire's cost
+     - 70.0 ps, none below the wire's cost
+     - 135.5 ps, 58 of 605 below the wire's cost
 
 The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
 within 20 um at a cost below every control register's slack. The top's groups keep out of
 the bank array's region, the channels between partitions and the rows of highest wire
-demand, and its farthest design cell, a repeater in a channel of the west arm at (175,
-251) um, is 194 um from a group. A new wire of that length costs more than 64 of the 539
-control registers have to spare, so a fix there takes a spare ``BUFx2`` or a design
-repeater's place along the way, or is limited to registers with that slack. The groups
-cover 1.2% and 1.8% of the design's cell area, below the few per cent that the plan set
+demand, and its farthest design cell, in a channel of the west arm at (167, 251) um, is
+183 um from a group. A new wire of that length costs more than 58 of the 605 control
+registers have to spare, so a fix there takes a spare ``BUFx2`` or a design repeater's
+place along the way, or is limited to registers with that slack. The groups cover 1.3% and
+1.8% of the design's cell area, below the few per cent that the plan set
 out with: at the top, more groups in the rows near the banks cost the read and write
 stages their crosstalk margin (the run record of release 1.4).
 
@@ -1432,8 +1432,8 @@ from its tie net and joins it to the new driver, and the tie cell stays with its
 loads.
 
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
-it, joined before the tree is built: all 84 at the top are on ``core_clk``, and in the
-partition 63 are on ``core_clk`` and 18, beside the framer and the elastic buffer's write
+it, joined before the tree is built: at the top 87 are on ``core_clk`` and 3, beside the
+AHB registers, on ``hclk``, and in the partition 63 are on ``core_clk`` and 18, beside the framer and the elastic buffer's write
 side, on ``lane_clk``. The tree builder therefore treats it as
 a sink like any other: it stands within the tree's skew at its leaf, it is inside the
 insertion figures of the sign-off runs, and no scheduled offset reaches it. A metal change

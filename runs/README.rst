@@ -489,6 +489,72 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 82,313
      - `Release 1.4`_
+   * - route-26
+     - 32d8f80
+     - santiam_fec
+     - ECO, stopped in its fifth round
+     - -23.0 (ECO, static), -83.4 (couplings doubled)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.5`_
+   * - route-27
+     - 87adb2c
+     - fec_lane
+     - GDS
+     - +70.8 (flow)
+     - 0
+     - +13.2 (flow)
+     - 1 track
+     - 0
+     - 5,117
+     - `Release 1.5`_
+   * - route-27
+     - 3540462
+     - santiam_fec
+     - GDS
+     - +31.1 (flow), -97 (forecast, in the ECO)
+     - 0
+     - +8.7 (flow)
+     - 
+     - 0
+     - 
+     - `Release 1.5`_
+   * - route-28
+     - 6292ae9
+     - santiam_fec
+     - GDS
+     - {{R28_SETUP}} (flow), -57.4 (forecast)
+     - 0
+     - {{R28_HOLD}} (flow)
+     - 6,062 tracks on 5,656 edges
+     - 0
+     - {{R28_AREA}}
+     - `Release 1.5`_
+   * - route-28
+     - {{S7}}
+     - fec_lane
+     - GDS, whole sign-off run
+     - +73.6
+     - 0
+     - +12.9
+     - 1 track
+     - 0
+     - 5,083 (cells)
+     - `Release 1.5`_
+   * - route-28
+     - {{S7}}
+     - santiam_fec
+     - GDS, whole sign-off run
+     - {{TOP_SETUP_NUM}}
+     - 0
+     - {{TOP_HOLD_NUM}}
+     - 6,062 tracks on 5,656 edges
+     - 0
+     - {{R28_AREA}}
+     - `Release 1.5`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -504,6 +570,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Release 1.3: release_1_3.rst
 .. _Spare cells: spares.rst
 .. _Release 1.4: release_1_4.rst
+.. _Release 1.5: release_1_5.rst
 .. _Decoupling cell measurement: decap_capacitance.rst
 .. _IR drop reports tied to the layout: ir_drop_layout.rst
 
@@ -526,7 +593,8 @@ written again with new dates.
 Open items
 ----------
 
-Route-25 is the final layout of both levels (release 1.4), route-16 that of release 1.3,
-route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that of release
-1.0. The README gives its sign-off runs and what stays open; ``signoff/pending`` lists any
+Route-28 is the final layout of both levels (release 1.5), and its partition is that of
+route-27, rebuilt byte for byte. Route-25 is the layout of release 1.4, route-16 that of
+release 1.3, route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that
+of release 1.0. The README gives its sign-off runs and what stays open; ``signoff/pending`` lists any
 miss of those runs with its figure.
