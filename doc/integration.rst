@@ -521,7 +521,7 @@ sets, with the lane clocks at 1,992.4 ps:
      - +69.4 ps
      - +13.2 ps
    * - ``santiam_fec``
-     - +36.2 ps
+     - +41.0 ps
      - +9.6 ps
 
 These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
