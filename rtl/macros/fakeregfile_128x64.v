@@ -37,21 +37,22 @@ module fakeregfile_128x64 (
   // The write pins are compared at the read edge, because both clocks are
   // one net wherever the macro is placed. Only a certain collision stops the
   // simulation, so unknown pins before reset give unknown data instead. The
-  // check starts after three edges in a row with both ports idle, which a
-  // reset of its minimum length of 4 cycles always gives. Power-up values
-  // of the controls, random in a gate-level run, can give one idle edge
-  // before reset, and a collision there only leaves the read data undefined.
-  reg [1:0] idle_edges;
+  // check starts after 32 edges in a row with both ports idle, which every
+  // core reset gives, since the banks stay idle from it until a codeword has
+  // filled. Power-up values of the controls, random in a gate-level run, can
+  // give a few idle edges in a row before the first reset, and a collision
+  // there only leaves the read data undefined.
+  reg [5:0] idle_edges;
 
-  initial idle_edges = 2'd0;
+  initial idle_edges = 6'd0;
 
-  wire armed = idle_edges == 2'd3;
+  wire armed = idle_edges == 6'd32;
 
   always @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0 && !armed) begin
-      idle_edges <= idle_edges + 2'd1;
+      idle_edges <= idle_edges + 6'd1;
     end else if (!armed) begin
-      idle_edges <= 2'd0;
+      idle_edges <= 6'd0;
     end
     assert (!(collision && armed)) else $error("fakeregfile_128x64 %m: read and write of address %0d at one edge", raddr_in);
     if (ren_in !== 1'b0) begin
