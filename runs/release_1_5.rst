@@ -126,3 +126,41 @@ ignores a pop of a lane out of lock instead. Route-27 then missed the crosstalk 
 at the settling count and the pop registers, where the start flag of the late heads
 restarted the count and stopped the pops in one cycle. The flag is registered now, and the
 discard stops two cycles before settling.
+
+Sign-off
+--------
+
+The first ``make signoff SIGNOFF_ARGS=--record`` on route-28, started at 5124a0a, gave
+SIGNOFF PASS for the partition, and the top's LVS check found 18 open nets:
+
+.. code-block:: none
+
+   FAIL  lvs          6 of 7 items passed, 879 s
+           fail opens: 18 of 54790 nets open: net62479 (rebuffer62892/Y on M1 at 125.183
+           66.186 um does not reach rebuffer62893/A), ...
+
+The ECO's last round had repaired timing with buffers and removed the detailed wires of the
+18 nets that it changed (the router's warning), found no cell moved or resized in its own
+comparison, and saved the database without routing them. The extraction warned of each
+open net, and no stage failed. The ECO now routes every signal net left without wires in
+each round and fails if one remains when it saves, and the final stage fails on any signal
+net without wires; run on the database of that first route-28, it stopped with "18 signal
+nets have no wires, the first net42835". ``make flow`` then ran the two stages again: the
+partition's final DEF and GDS came out byte for byte as before, and the top's ECO routed
+the 18 nets in its last round, with the same figures in every round.
+
+The second run, started at 623daac on the mended route-28, gave SIGNOFF PASS for the
+partition again, and the top's gate-level check failed one of its 24 runs:
+
+.. code-block:: none
+
+   FAIL  gatesim      23 of 24 items passed, 990 s
+           fail final/test=reset_min: fails from seed2: %Error: fakeregfile_128x64.v:56:
+           Assertion failed in ...u_extrinsic14.u_memory: read and write of address 1 at one edge
+
+The run reset_min starts the clocks 20 ns before the first reset, from a random state, and
+the bank model's collision check armed itself after three idle edges in a row. The random
+controls gave three, and then a collision at 15 ns, before any reset. The check now arms
+after 32 idle edges, which every core reset gives, since the banks stay idle until a
+codeword has filled. A scratch bench saw it stay quiet on a collision after 5 idle edges
+and report one after 40.
