@@ -720,10 +720,11 @@ delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
 and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
 under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ. On the final layouts (route-25), built to this budget, the top
-keeps at least 168.7 ps (``u_lane3``, a route of 541.3 ps and a spread of
-18.0 ps), and the partition's lane inputs 88.9 ps at SS, 70.0 ps with the
-couplings doubled and 49.1 ps under the forecast.
+bits differ. On the final layouts (route-28), built to this budget with the
+lane clocks at 1,992.4 ps, the top keeps at least 188.9 ps (``u_lane3``, a
+route of 521.1 ps and a spread of 18.5 ps), and the partition's lane inputs
+87.7 ps at SS and under the forecast, and 54.1 ps with the couplings
+doubled.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every

@@ -30,9 +30,8 @@ period, 1,992.4 ps. Both levels were laid out again from the new RTL (run
 route-28) and give **SIGNOFF PASS** in one `make signoff` run. Every own
 check passes but the top's crosstalk check, which stands in
 `signoff/pending`: the static bound's setup at SS (-29.5 ps at 68
-endpoints, met on route-25), the forecast's setup at SS (-57.4 ps at 110
-endpoints) and the forecast's hold at FF in shift mode (-7.5 ps at two lane
-bus pins). The top's hold buffers are back under the limit (7.04%).
+endpoints, met on route-25) and the forecast's setup at SS (-57.4 ps at 111
+endpoints). The top's hold buffers are back under the limit (7.04%).
 Release 1.4 (commit 7deac64, route-25) is kept in `runs/release_1_4.rst`,
 release 1.3 (commit f321a76, route-16) in `runs/release_1_3.rst`, release
 1.2 (commit 128f222, route-15) in `runs/release_1_2.rst`, release 1.1
@@ -45,23 +44,23 @@ the repairs of release 1.5. The release section below names the runs.
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns core, 1,992.4 ps lane | +73.6 ps | {{TOP_SETUP}} | S7 |
 | hold at FF | met | +12.9 ps | {{TOP_HOLD}} | S7 |
-| crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | {{LANE_XD}} | **-29.5 ps, 68 endpoints (open)** | O11 |
-| crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | {{LANE_XR}} | +22.2 ps, +3.3 ps | O11 |
-| crosstalk, forecast: setup at SS, both modes | met at every endpoint | {{LANE_XF}} | **-57.4 ps, 110 endpoints (open)** | O11 |
-| crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | {{LANE_XFH}} | +12.9 ps, **-7.5 ps at 2 endpoints in shift mode (open)** | O11 |
+| crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | +10.0 ps | **-29.5 ps, 68 endpoints (open)** | O11 |
+| crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.3 ps, +12.3 ps | +22.2 ps, +3.3 ps | O11 |
+| crosstalk, forecast: setup at SS, both modes | met at every endpoint | +14.3 ps | **-57.4 ps, 111 endpoints (open)** | O11 |
+| crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | +35.7 ps, +12.3 ps | +13.0 ps, +1.0 ps | O11 |
 | timing across the hierarchy, SS setup and FF hold | met | | {{FLAT}} | O11 |
 | core port budgets, margin left at SS | budgets of the specification's transport section | at least 69.1 ps | at least 154.0 ps | O11, O12 |
-| lane bus budget, 710 ps from port to partition pin at SS | the specification's transport section | {{LANE_BUS}} | at least 188.9 ps | O11, O12 |
+| lane bus budget, 710 ps from port to partition pin at SS | the specification's transport section | at least 54.1 ps with the couplings doubled, 87.7 ps static and under the forecast | at least 188.9 ps | O11, O12 |
 | clock insertion at SS | at most 595 ps | 161 ps (core), 184 ps (lane) | 411 ps | O11 |
 | clock skew, offsets taken out, SS and FF | at most 100 ps | 11.1 ps, 7.9 ps | 36.6 ps, 47.6 ps | O11 |
 | scheduled offsets, as built at SS | at most 60 ps each | none | banks -35.9 ps and -36.6 ps, payload buffers -46.2 ps, write registers +25.6 ps | O12 |
 | hold buffers | under 10% of the design's cell area | 6.03% | 7.04%; 6.19% for the whole block | O11 |
-| SLVT | at most 25% of the design's cells | {{LANE_SLVT}} | {{TOP_SLVT}} | O11 |
+| SLVT | at most 25% of the design's cells | 0% | 0.75%; 0.12% for the whole block | O11 |
 | static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.55%, 0.40% | {{TOP_IR}} | S7, O11 |
 | router markers, LVS, DRC | none | none | none | S7 |
 | slew, capacitance | 320 ps, Liberty | met | met | S7 |
-| channels between partitions | at most 12 um | | {{CHANNELS}} | O11 |
-| utilization at start, design cells | 58% | {{UTIL}} | | O11 |
+| channels between partitions | at most 12 um | | 11.88 to 11.99 um | O11 |
+| utilization at start, design cells | 58% | 57.71% (frozen core) | | O11 |
 | spare cells: groups, cells with ties, share of the design's cell area | a few per cent | 27 groups, 729 cells, 1.77% | 30 groups, 810 cells, 1.32% | O12 |
 | spare reach: farthest design cell, wire cost at SS | | 20.0 um, 34 ps | 183.2 um, about 237 ps | O12 |
 | decoupling cells: count, capacitance between the rails at TT | | 13,146, 34.3 pF | 132,738, 593.1 pF | O12 |
@@ -139,10 +138,9 @@ Open:
 
 * the top's crosstalk check: on route-28 the static bound's setup at SS
   misses by 29.5 ps at 68 endpoints and the forecast's setup at SS by 57.4
-  ps at 110 endpoints, most of them read registers beside the banks, where
+  ps at 111 endpoints, most of them read registers beside the banks, where
   a bank output drives 80 to 95 fF of mostly coupled wire to the first mux
-  level; the forecast's hold at FF in shift mode misses by 7.5 ps at two
-  lane bus pins. Route-25 met the static bound (+3.2 ps); the global route
+  level. Every hold target is met. Route-25 met the static bound (+3.2 ps); the global route
   of route-28 overflowed 6,062 tracks on 5,656 edges against 1,608 on
   route-25, and this was not traced further. Every layout since route-17
   has missed the forecast. Transition limits, non-default rules on the
