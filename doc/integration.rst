@@ -547,7 +547,7 @@ The sign-off timing takes every coupling to ground. Both levels are also held to
 specification's two crosstalk targets on their final layouts, extracted with the coupling
 of every pair of nets: the static bound (setup at SS with every coupling doubled, hold at
 SS and FF with every coupling removed, clock nets included) and the router's crosstalk
-forecast (setup at SS and hold at SS and FF), in both modes. On route-25:
+forecast (setup at SS and hold at SS and FF), in both modes. On route-28:
 
 .. list-table::
    :header-rows: 1
@@ -559,21 +559,21 @@ forecast (setup at SS and hold at SS and FF), in both modes. On route-25:
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``
-     - +9.8 ps
+     - +10.0 ps
      - +12.3 ps
-     - +13.8 ps
-     - +34.6 ps
-     - +11.3 ps
+     - +14.3 ps
+     - +35.7 ps
+     - +12.3 ps
    * - ``santiam_fec``
-     - +3.2 ps
+     - -29.5 ps (68 endpoints)
      - +3.3 ps
-     - -58.2 ps (80 endpoints)
-     - +5.6 ps
-     - +3.2 ps
+     - -57.4 ps (111 endpoints)
+     - +13.0 ps
+     - +1.0 ps
 
 These are the worse of the functional and the shift mode. Hold with the couplings removed
-is at least 20.5 ps at SS on both levels. The top misses the forecast's setup in the read
-and write stages beside the banks, which stays open. The top times each partition through its view,
+is at least 22.2 ps at SS on both levels. The top misses the static bound's and the
+forecast's setup at the read registers beside the banks, which stays open. The top times each partition through its view,
 whose arcs come from the partition's layout as extracted, so the partition's inside is
 covered by the partition's own figures. Wires that the chip routes over the block or beside
 its pins are not in either figure, and their coupling into the block's pins is the chip's
