@@ -19,12 +19,12 @@ module tb_bank_collision;
   initial clk = 1'b0;
   always #500 clk = ~clk;
 
-  // Both ports idle for three edges, as during a reset of minimum length, arms the model's
-  // check.
+  // Both ports idle for 32 edges, as after every core reset until a codeword has filled,
+  // arms the model's check.
   initial begin
     read_enable = 1'b0;
     write_enable = 1'b0;
-    repeat (3) @(negedge clk);
+    repeat (32) @(negedge clk);
     write_enable = 1'b1;
     @(negedge clk);
     read_enable = 1'b1;
