@@ -310,7 +310,7 @@ On route-28 the top keeps at least 154.0 ps of each budget and the partition at 
 69.1 ps of its share, at SS (the specification's section "Transport budgets" gives each
 group). The partition's views are built against these budgets, and the top's transport
 check holds its routes to them. Timing across the hierarchy, which reads both extracted
-layouts at once, passes on route-25 with 61.5 ps of setup at SS and 10.3 ps of hold at FF.
+layouts at once, passes on route-28 with 32.9 ps of setup at SS and 9.6 ps of hold at FF.
 The lane buses have one budget of 710 ps at SS for the top's route from each port to the
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the

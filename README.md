@@ -48,7 +48,7 @@ the repairs of release 1.5. The release section below names the runs.
 | crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.3 ps, +12.3 ps | +22.2 ps, +3.3 ps | O11 |
 | crosstalk, forecast: setup at SS, both modes | met at every endpoint | +14.3 ps | **-57.4 ps, 111 endpoints (open)** | O11 |
 | crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | +35.7 ps, +12.3 ps | +13.0 ps, +1.0 ps | O11 |
-| timing across the hierarchy, SS setup and FF hold | met | | {{FLAT}} | O11 |
+| timing across the hierarchy, SS setup and FF hold | met | | +32.9 ps, +9.6 ps | O11 |
 | core port budgets, margin left at SS | budgets of the specification's transport section | at least 69.1 ps | at least 154.0 ps | O11, O12 |
 | lane bus budget, 710 ps from port to partition pin at SS | the specification's transport section | at least 54.1 ps with the couplings doubled, 87.7 ps static and under the forecast | at least 188.9 ps | O11, O12 |
 | clock insertion at SS | at most 595 ps | 161 ps (core), 184 ps (lane) | 411 ps | O11 |
