@@ -324,7 +324,7 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (98 VDD and 103 VSS pin shapes on route-25, counted in the top's LEF abstract). The
+bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-28). The
 chip's grid must land on every one of them from M8. The block draws its current through no
 other layer.
 
