@@ -7,10 +7,10 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-25 at commit 1f1f063, the final layout of
-both levels in the table of runs, which carries spare cells and decoupling cells. Release
-1.3 was signed off on route-16, release 1.2 on route-15, release 1.1 on route-14 and
-release 1.0 on route-12.
+The layout figures below come from run route-28 at commit 6292ae9, the final layout of
+both levels in the table of runs, which carries spare cells and decoupling cells and the
+RTL of release 1.5. Release 1.4 was signed off on route-25, release 1.3 on route-16,
+release 1.2 on route-15, release 1.1 on route-14 and release 1.0 on route-12.
 
 Outline and placement
 ---------------------
@@ -379,14 +379,14 @@ via layers alone. A group holds 22 spares (three ``INVx2``, a ``BUFx2``, two eac
      - 27
      - 729 (88.6 um2)
      - 1.77%
-     - 13,017
+     - 13,146
      - 34.3 pF, 29.8 pF
    * - ``santiam_fec``
-     - 28
-     - 756 (91.9 um2)
-     - 1.16%
-     - 131,410
-     - 585.7 pF, 508.2 pF
+     - 30
+     - 810 (98.4 um2)
+     - 1.32%
+     - 132,738
+     - 593.1 pF, 514.7 pF
 
 The groups stand on a grid of 18 um in the partition and 36 um at the top, with a few
 more where the control registers gather. At the top they keep out of the bank array's
@@ -589,12 +589,12 @@ The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and tr
 Open items
 ----------
 
-Release 1.4 is built on route-25. Both levels give SIGNOFF PASS against the release bars
-(the README's release section and the run record "Release 1.4" give the runs). Two of the
-top's own targets are not met and stand in the pending list: the router's crosstalk
-forecast (setup at SS, -58.2 ps at 80 endpoints of the read and write stages) and the hold
-buffer budget (11.00% of the top's cell area against under 10%; 7.14% of the whole
-block's). Release 1.3 on route-16 met both. The crosstalk section above lists what the
+Release 1.5 is built on route-28. Both levels give SIGNOFF PASS (the README's release
+section and the run record "Release 1.5" give the runs). One of the top's own targets is
+not met and stands in the pending list: the crosstalk targets' setup at SS, by 29.5 ps at
+68 endpoints with every coupling doubled and by 57.4 ps at 111 endpoints under the router's
+forecast, at the read registers beside the banks. Every hold target is met, and the top's
+hold buffers take 7.04% of its cell area. The crosstalk section above lists what the
 crosstalk targets leave out.
 
-Integration should take the views of route-25 from ``build/handoff/``.
+Integration should take the views of route-28 from ``build/handoff/``.

@@ -1478,20 +1478,20 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - capacitance, SS
      - leakage, TT
    * - ``fec_lane``
-     - 13,017
-     - 2,221 um2
+     - 13,146
+     - 2,225 um2
      - 34.3 pF
      - 29.8 pF
      - 0.11 uW
    * - ``santiam_fec``, without the partitions
-     - 131,410
-     - 35,579 um2
-     - 585.7 pF
-     - 508.2 pF
-     - 1.86 uW
+     - 132,738
+     - 36,014 um2
+     - 593.1 pF
+     - 514.7 pF
+     - 1.90 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layout (route-25). The capacitance is between the rails, the
+from the count on the final layout (route-28). The capacitance is between the rails, the
 same for VDD and VSS, and the whole block holds eight partitions' worth besides the
 top's own.
 
