@@ -162,8 +162,12 @@ Open:
   and the kit's Liberty has no decoupling cell, so the power figure leaves
   them out. Glitches on quiet wires are not analysed, because the ASAP7
   libraries carry no noise data
-* survivors of the mutant draws, argued in the testbench's notes, and the
-  top's `chase_output.v:91`, still undecided ({{MUT_NOTE}})
+* survivors of the mutant draws: those argued in the testbench's notes, the
+  top's `chase_output.v:91`, still undecided, and two new ones of release
+  1.5's draw: `fill_control.v:244` (the reset of `retry`, which only a core
+  reset after a failed window with no alignment since shows, and which no
+  run of the sign-off bench does) and `ahb_regs.v:276` (bit 26 of
+  CODEWORDS, which needs 2^26 codewords)
 * the top-level testbench passes in the four-state simulator only from a
   random two-state start: from an unknown start, the sequencer's
   `release_slot`, which has no reset, leaves the fill's slot flags unknown
