@@ -342,15 +342,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.141%
-     - 0.579%
-     - 1.720%
+     - 1.235%
+     - 0.550%
+     - 1.785%
    * - VSS
-     - 1.259%
-     - 0.618%
-     - 1.877%
+     - 1.338%
+     - 0.404%
+     - 1.742%
 
-The drops of each level are from the sign-off runs of route-25, which feed each net over
+The drops of each level are from the sign-off runs of route-28, which feed each net over
 all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
 IR drop check (``make santiam_fec-check-ir-drop``) on the same runs. The check ties each
 report to the final layout of both levels by the checksums of the DEF and GDS that the
@@ -524,8 +524,8 @@ sets, with the lane clocks at 1,992.4 ps:
      - +41.0 ps
      - +9.6 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 13 ps from
-the sign-off figures of route-25 (+72.9 and +13.3 ps for ``fec_lane``, +61.6 and +10.3 ps
+These are the timer's figures on the flow's extraction, and differ by up to 16 ps from
+the sign-off figures of route-28 (+73.6 and +12.9 ps for ``fec_lane``, +57.2 and +9.5 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates

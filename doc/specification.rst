@@ -362,32 +362,34 @@ cells and spare cells aside, as follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,744
-     - 34,191
-     - 4,995.7
-     - own checks at 7deac64, route-25
+     - 26,680
+     - 34,031
+     - 4,994.8
+     - own checks at 26f5e73, route-28
    * - santiam_fec
-     - 32,421
-     - 54,594
-     - 7,898.4
-     - own checks at 7deac64, route-25
+     - 32,638
+     - 50,128
+     - 7,470.5
+     - own checks at 26f5e73, route-28
    * - whole block (top and eight partitions)
-     - 246,373
-     - 328,122
-     - 47,864.3
+     - 246,078
+     - 322,376
+     - 47,428.9
      - both runs
 
-The whole block thus has about 328,000 cells as placed, against the
+The whole block thus has about 322,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
-The spare cells (729 in each partition and 756 at the top, 6,588 in all)
-and the decoupling cells come on top of them. The top grows from 32,421 to
-54,594 cells by the repair buffers on the long wires of the L, its hold
-buffers (11.00% of its cell area) and its clock trees, and the partition
-from 26,744 to 34,191 by its hold, repair, port and clock buffers. On
-route-16, without spares and the lane bus budget, the top had 52,754 cells
-and the partition 33,093. The partition's netlist changed from 26,932 to
-26,808 cells with its budgets by port group, and to 26,744 with its lane bus
-budget.
+The spare cells (729 in each partition and 810 at the top, 6,642 in all)
+and the decoupling cells come on top of them. The top grows from 32,638 to
+50,128 cells by the repair buffers on the long wires of the L, its hold
+buffers (7.04% of its cell area) and its clock trees, and the partition
+from 26,680 to 34,031 by its hold, repair, port and clock buffers. On
+route-25, the layout of release 1.4, the top had 54,594 cells and the
+partition 34,191, and on route-16, without spares and the lane bus budget,
+52,754 and 33,093. The partition's netlist changed from 26,932 to 26,808
+cells with its budgets by port group, to 26,744 with its lane bus budget and
+to 26,680 with the lane clock timed at 1,992.4 ps and the underflow rule of
+release 1.5.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -1189,7 +1191,7 @@ calls for, swap threshold flavors (to SLVT only there), and add delay cells next
 pins that they delay. Delay cells that drove long wires become buffers again before the
 first round. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk``
 hold every endpoint to both targets, and ``make signoff`` runs them. The partition's ECO
-repairs under both estimates too, in both modes. On the final layouts (route-25):
+repairs under both estimates too, in both modes. On the final layouts (route-28):
 
 .. list-table::
    :header-rows: 1
@@ -1202,44 +1204,45 @@ repairs under both estimates too, in both modes. On the final layouts (route-25)
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``, functional
-     - +9.8 ps
-     - +34.6 ps
+     - +10.0 ps
+     - +36.3 ps
      - +12.3 ps
-     - +13.8 ps
-     - +34.7 ps
-     - +11.9 ps
+     - +14.3 ps
+     - +35.8 ps
+     - +12.4 ps
    * - ``fec_lane``, scan shift
-     - +4107.5 ps
-     - +34.6 ps
+     - +4180.4 ps
+     - +36.3 ps
      - +12.3 ps
-     - +4128.6 ps
-     - +34.6 ps
-     - +11.3 ps
+     - +4201.1 ps
+     - +35.7 ps
+     - +12.3 ps
    * - ``santiam_fec``, functional
-     - +3.2 ps
-     - +20.5 ps
+     - -29.5 ps (68 endpoints)
+     - +22.2 ps
      - +3.3 ps
-     - -58.2 ps (80 endpoints)
-     - +19.3 ps
-     - +3.4 ps
+     - -57.4 ps (111 endpoints)
+     - +18.9 ps
+     - +3.3 ps
    * - ``santiam_fec``, scan shift
-     - +2231.0 ps
-     - +20.5 ps
+     - +3114.3 ps
+     - +22.2 ps
      - +3.3 ps
-     - +1913.3 ps
-     - +5.6 ps
-     - +3.2 ps
+     - +2864.7 ps
+     - +13.0 ps
+     - +1.0 ps
 
-The top misses the forecast's setup in the read and write stages, which end beside the
-banks. Release 1.3's layout without spares met it by 12.1 ps, and the runs of release 1.4
-with spares missed it by 10 to 58 ps, as the run record of release 1.4 gives. It stays
-open.
+The top misses the setup of both targets at the read registers beside the banks, where a
+bank output drives 80 to 95 fF of mostly coupled wire to the first mux level. Release
+1.3's layout without spares met both, route-25 of release 1.4 met the static bound by
+3.2 ps and missed the forecast by 58.2 ps, and route-28 misses both. It stays open.
 
 The forecast's fitted terms are left out of the target. With them in, as a control run on
 the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
-the row "fitted terms"), the partition reads -14.2 ps of setup at 6 endpoints and +5.0 ps
-(functional) and +3.9 ps (shift) of hold at FF, and the top -97.5 ps of setup at 437
-endpoints and -25.2 ps (functional) and -51.2 ps (shift) of hold at FF.
+the row "fitted terms"), on route-25 the partition read -14.2 ps of setup at 6 endpoints
+and +5.0 ps (functional) and +3.9 ps (shift) of hold at FF, and the top -97.5 ps of setup at
+437 endpoints and -25.2 ps (functional) and -51.2 ps (shift) of hold at FF. The control run
+was not made again on route-28.
 
 Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
 noise limit can be applied. Coupling to metal without a net, such as the supply grid and
@@ -1572,23 +1575,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at 7deac64
+     - sign-off of both levels at 26f5e73
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 7deac64
-   * - ``fec_lane`` final netlist of route-25
+     - sign-off at 26f5e73
+   * - ``fec_lane`` final netlist of route-28
      - 64
      - 64.40
-     - sign-off at 7deac64
+     - sign-off at 26f5e73
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 7deac64
-   * - ``santiam_fec`` final netlist of route-25
+     - sign-off at 26f5e73
+   * - ``santiam_fec`` final netlist of route-28
      - 64
      - 64.40
-     - sign-off at 7deac64
+     - sign-off at 26f5e73
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1612,21 +1615,24 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.37 mW
-     - sign-off at 7deac64, route-25
+     - 10.30 mW
+     - sign-off at 26f5e73, route-28
    * - ``santiam_fec``, whole block
-     - 407.1 mW
-     - sign-off at 7deac64, route-25
+     - 406.1 mW
+     - sign-off at 26f5e73, route-28
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
-takes as the partition's instance in the testbench. Of it, the clock tree
-draws 1.60 mW, the flip-flops 4.65 mW and the logic 4.12 mW. Leakage
+takes as the partition's instance in the testbench. On route-25 (release
+1.4, 10.37 mW) the clock tree drew 1.60 mW of it, the flip-flops 4.65 mW and
+the logic 4.12 mW; the split was not derived again for route-28. Leakage
 accounts for 10 uW of the total. The decoupling cells are not in it, since
 the kit's Liberty has none (their leakage is in the section on spare cells
 and decoupling), and the spare cells are, with their clock pins.
 
 The top counts each partition at that figure and adds the requirements'
-3 mW per bank and 2 mW per payload buffer to their Liberty power:
+3 mW per bank and 2 mW per payload buffer to their Liberty power. The split
+below is that of route-25's run (release 1.4, 407.1 mW in all), and was not
+derived again for route-28's 406.1 mW:
 
 .. list-table::
    :header-rows: 1

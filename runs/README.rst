@@ -526,15 +526,15 @@ for the sign-off row of the partition, which gives cell area.
      - 6292ae9
      - santiam_fec
      - GDS
-     - {{R28_SETUP}} (flow), -57.4 (forecast)
+     - +33.5 (flow), -57.4 (forecast)
      - 0
-     - {{R28_HOLD}} (flow)
+     - +9.6 (flow)
      - 6,062 tracks on 5,656 edges
      - 0
-     - {{R28_AREA}}
+     - 81,891
      - `Release 1.5`_
    * - route-28
-     - {{S7}}
+     - 26f5e73
      - fec_lane
      - GDS, whole sign-off run
      - +73.6
@@ -545,15 +545,15 @@ for the sign-off row of the partition, which gives cell area.
      - 5,083 (cells)
      - `Release 1.5`_
    * - route-28
-     - {{S7}}
+     - 26f5e73
      - santiam_fec
      - GDS, whole sign-off run
-     - {{TOP_SETUP_NUM}}
+     - +57.2
      - 0
-     - {{TOP_HOLD_NUM}}
+     - +9.5
      - 6,062 tracks on 5,656 edges
      - 0
-     - {{R28_AREA}}
+     - 81,891
      - `Release 1.5`_
 
 .. _Trial netlist: trial_netlist.rst

@@ -42,8 +42,8 @@ the repairs of release 1.5. The release section below names the runs.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns core, 1,992.4 ps lane | +73.6 ps | {{TOP_SETUP}} | S7 |
-| hold at FF | met | +12.9 ps | {{TOP_HOLD}} | S7 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns core, 1,992.4 ps lane | +73.6 ps | +57.2 ps | S7 |
+| hold at FF | met | +12.9 ps | +9.5 ps | S7 |
 | crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | +10.0 ps | **-29.5 ps, 68 endpoints (open)** | O11 |
 | crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +36.3 ps, +12.3 ps | +22.2 ps, +3.3 ps | O11 |
 | crosstalk, forecast: setup at SS, both modes | met at every endpoint | +14.3 ps | **-57.4 ps, 111 endpoints (open)** | O11 |
@@ -56,7 +56,7 @@ the repairs of release 1.5. The release section below names the runs.
 | scheduled offsets, as built at SS | at most 60 ps each | none | banks -35.9 ps and -36.6 ps, payload buffers -46.2 ps, write registers +25.6 ps | O12 |
 | hold buffers | under 10% of the design's cell area | 6.03% | 7.04%; 6.19% for the whole block | O11 |
 | SLVT | at most 25% of the design's cells | 0% | 0.75%; 0.12% for the whole block | O11 |
-| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.55%, 0.40% | {{TOP_IR}} | S7, O11 |
+| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.55%, 0.40% | 1.24%, 1.34%; summed 1.79%, 1.74% | S7, O11 |
 | router markers, LVS, DRC | none | none | none | S7 |
 | slew, capacitance | 320 ps, Liberty | met | met | S7 |
 | channels between partitions | at most 12 um | | 11.88 to 11.99 um | O11 |
@@ -64,17 +64,17 @@ the repairs of release 1.5. The release section below names the runs.
 | spare cells: groups, cells with ties, share of the design's cell area | a few per cent | 27 groups, 729 cells, 1.77% | 30 groups, 810 cells, 1.32% | O12 |
 | spare reach: farthest design cell, wire cost at SS | | 20.0 um, 34 ps | 183.2 um, about 237 ps | O12 |
 | decoupling cells: count, capacitance between the rails at TT | | 13,146, 34.3 pF | 132,738, 593.1 pF | O12 |
-| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | {{TOP_TPUT}} | S7, on the RTL and both netlists |
-| coverage, lines and branches | 90% | 100%, 100% | {{TOP_COV}} | S7 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | {{TOP_MUT}} | S7 |
-| size, cells after synthesis | 25,000 and 20,000 | 26,680, `TEST_PATTERNS` = 32 | {{TOP_SYNTH}} | S7 |
+| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S7, on the RTL and both netlists |
+| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.8% | S7 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 27, 17 | S7 |
+| size, cells after synthesis | 25,000 and 20,000 | 26,680, `TEST_PATTERNS` = 32 | 32,638 | S7 |
 | final netlist equal to the RTL (equivalence step of `make flow`) | proof | proved, spares in | proved, spares in, partitions and SRAMs at their pins | F5 |
-| power at the workload, TT (estimate, SRAMs typical; decoupling cells not in Liberty) | | 10.3 mW | {{TOP_POWER}} | S7 |
+| power at the workload, TT (estimate, SRAMs typical; decoupling cells not in Liberty) | | 10.3 mW | 406.1 mW, partitions included | S7 |
 
 | run | commit | what ran |
 |---|---|---|
-| S7 | {{S7}} | `make signoff SIGNOFF_ARGS=--record`: the whole sign-off run of both levels, SIGNOFF PASS for each, which wrote the figures of `runs/signoff.csv` |
-| O11 | {{S7}} | the project's own checks in that run (`make own-layout-checks sim-checks`); all pass but the top's crosstalk check, which stands in `signoff/pending` |
+| S7 | 26f5e73 | `make signoff SIGNOFF_ARGS=--record`: the whole sign-off run of both levels, SIGNOFF PASS for each, which wrote the figures of `runs/signoff.csv` |
+| O11 | 26f5e73 | the project's own checks in that run (`make own-layout-checks sim-checks`); all pass but the top's crosstalk check, which stands in `signoff/pending` |
 | O12 | 6292ae9 and later measurement commits | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets`, `make BLOCK-spare-reach` and `make BLOCK-decap-total` on route-28 |
 | F5 | 6292ae9 | the equivalence step of `make flow` on route-28's final netlists, spares in |
 
