@@ -440,18 +440,18 @@ many cycles as it has flip-flops, inverted when that count is odd.
    * - 16, 17, 18
      - ``scan_in[16:18]``, ``scan_out[16:18]``
      - ``core_clk``
-     - 2,593, 2,591, 2,591
+     - 2,616, 2,614, 2,614
      - top
    * - 19
      - ``scan_in[19]``, ``scan_out[19]``
      - ``hclk``
-     - 248
+     - 245
      - top
 
-The chain lengths are those of route-25 at both levels. On its netlists a shift through
-all 20 chains (54,591 flip-flops) passed in the simulator, with every pattern back after
+The chain lengths are those of route-28 at both levels. On its netlists a shift through
+all 20 chains (54,657 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``). The spare
-flip-flops are on no chain: 81 in each partition and 84 at the top, which the scan shift
+flip-flops are on no chain: 81 in each partition and 90 at the top, which the scan shift
 check names.
 
 Views

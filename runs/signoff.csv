@@ -20,16 +20,16 @@ santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
 santiam_fec,bench_workload_start_ns,1528
-santiam_fec,cell_area_um2,7990.23
+santiam_fec,cell_area_um2,7568.92
 santiam_fec,core_area_um2,176982
 santiam_fec,die_area_um2,178841
-santiam_fec,excepted_endpoints,145334
+santiam_fec,excepted_endpoints,146524
 santiam_fec,exceptions,20
-santiam_fec,hold_slack_ns,0.010259
+santiam_fec,hold_slack_ns,0.009462
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,407.091
-santiam_fec,setup_slack_ns,0.061605
-santiam_fec,synth_cells,32421
-santiam_fec,timed_endpoints,55225
-santiam_fec,wire_length_um,1.71031e+06
+santiam_fec,power_mw,406.13
+santiam_fec,setup_slack_ns,0.057243
+santiam_fec,synth_cells,32638
+santiam_fec,timed_endpoints,55556
+santiam_fec,wire_length_um,1.72852e+06
