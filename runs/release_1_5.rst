@@ -164,3 +164,64 @@ controls gave three, and then a collision at 15 ns, before any reset. The check 
 after 32 idle edges, which every core reset gives, since the banks stay idle until a
 codeword has filled. A scratch bench saw it stay quiet on a collision after 5 idle edges
 and report one after 40.
+
+The third run, ``make signoff SIGNOFF_ARGS=--record`` started at 26f5e73 on the same
+layouts, gave SIGNOFF PASS for both levels and wrote ``runs/signoff.csv`` (commit
+fcef692):
+
+.. code-block:: none
+
+   figures: ... power_mw=10.298 period_ns=1 setup_slack_ns=0.073622 hold_slack_ns=0.012864 ...
+   SIGNOFF PASS fec_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  gatesim      24 of 24 items passed, 1241 s
+   PASS  mutants      4 of 4 items passed, 2897 s
+   PASS  drc          3 of 3 items passed, 3651 s
+   SIGNOFF PASS santiam_fec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's sign-off setup slack is +57.2 ps and its hold slack +9.5 ps (+61.6 and +10.3 ps
+on route-25), the partition's +73.6 and +12.9 ps. Every own check passed but the top's
+crosstalk check, which stands in ``signoff/pending``:
+
+.. code-block:: none
+
+   santiam_fec hold_buffers: PASS   (7.04% of the top's design cell area, 6.19% of the block)
+   santiam_fec flat_timing: PASS    (+32.9 ps setup at SS, +9.6 ps hold at FF)
+   santiam_fec transport: PASS      (at least 154.0 ps of each budget, 188.9 ps of the lane's)
+   santiam_fec ir_drop: PASS        (VDD 1.785%, VSS 1.742% summed)
+   fec_lane crosstalk: PASS
+   santiam_fec crosstalk: FAIL      (doubled -29.5 ps at 68 endpoints, forecast -57.4 ps at 111)
+   SCAN SHIFT PASS santiam_fec: 20 chains, 54657 flip-flops, 7188 shift cycles
+
+No run with the release bars (``SIGNOFF_ARGS=--release``) was made for release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-25 (release 1.4)
+     - route-28 (release 1.5)
+   * - sign-off setup / hold, top
+     - +61.6 / +10.3 ps
+     - +57.2 / +9.5 ps
+   * - sign-off setup / hold, partition
+     - +72.9 / +13.3 ps
+     - +73.6 / +12.9 ps
+   * - crosstalk, static bound setup, top
+     - +3.2 ps
+     - -29.5 ps (68 endpoints)
+   * - crosstalk, forecast setup, top
+     - -58.2 ps (80 endpoints)
+     - -57.4 ps (111 endpoints)
+   * - hold buffers, top
+     - 11.00%
+     - 7.04%
+   * - skew schedule, write registers to bank write pins, hold SS / FF
+     - +45.3 / +13.7 ps (to any end point)
+     - +129.7 / +26.6 ps (to the bank pins)
+   * - power at the workload, TT
+     - 407.1 mW
+     - 406.1 mW
+
+Not checked: the control run of the forecast's fitted terms and the split of the power
+figure were not made again on route-28, and the new mutant survivor ``fill_control.v:244``
+(the reset of ``retry``) has no test yet.

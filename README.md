@@ -21,7 +21,7 @@ in yellow. It is drawn by `make doc/images/santiam_fec.png`.
 
 ## Status
 
-**Release 1.5 is at commit {{RELEASE}}.** It repairs the payload pacing
+**Release 1.5 is at commit fcef692.** It repairs the payload pacing
 under repeated stalls, the escape from marker patterns on two lanes, the
 fill's settling after a core reset, the underflow bit at a lock loss, the
 overflow of a healthy lane after another lane's clock is lost and
@@ -84,7 +84,7 @@ route-28. Route-28 is a row of the run table in `runs/README.rst`.
 
 ## Release 1.5
 
-Release 1.5 is commit {{RELEASE}}. Its layouts are those of route-28, built
+Release 1.5 is commit fcef692. Its layouts are those of route-28, built
 by `make flow` from committed files at 6292ae9 and unchanged since; `make
 signoff SIGNOFF_ARGS=--record` (S7) and `make handoff` ran on them. No
 separate run with the release bars (`SIGNOFF_ARGS=--release`) was made for
