@@ -215,11 +215,11 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 12 min 46 s on a clean clone at commit 7283eb9, on a machine of
-15 cores and 47 GB, with nothing else running (17 min 30 s at a175e16 at
-low priority beside the record run of release 1.4); the one later commit
-changes this paragraph only. The top's mutant draw, at 10 jobs, is the
-longest line, and it leaves the five survivors that the open list names.
+CI took 15 min 30 s on a clean clone at commit fcef692, on a machine of
+15 cores and 47 GB, with nothing else running (25 min 42 s at 0b9e85c at
+low priority beside the sign-off run of release 1.5); the later commits
+change documents and run records only. The top's mutant draw, at 10 jobs,
+is the longest line, and it leaves the survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
 the sign-off command on both levels and the project's own checks
