@@ -59,6 +59,7 @@ module fill_control (
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
+  reg  [2:0] correct_count;            // correct codewords delivered in a row
   reg        window_open;
   reg  [4:0] timer;                    // settling time, then alignment window
   reg  [7:0] realign_toggle;
@@ -70,9 +71,10 @@ module fill_control (
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
   reg        retry;                    // the last window expired and none has aligned since
-  wire [7:0] smaller_side;
+  reg  [3:0] retry_count;              // expiries since the first of the retry, 1 to 9 in turn
+  wire [7:0] retry_lanes;
   wire       realign = error_realign | window_expired;
-  wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : smaller_side;
+  wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : retry_lanes;
   wire       leave = any_out | realign;
 
   // CHECK STAGE
@@ -181,6 +183,9 @@ module fill_control (
   end
 
   // STATE UPDATE
+  // A dropped codeword sends the fill back to discarding, not straight to alignment, because
+  // buffers that filled up while the core clock stopped drain only there. Aligning pops a lane
+  // at its own write rate, so full buffers would keep dropping words at every alignment.
   always @(posedge clk) begin
     if (!rst_n)
       state <= DISCARD;
@@ -191,7 +196,7 @@ module fill_control (
     else if (aligning & all_start)
       state <= FILL;
     else if (check_drop)
-      state <= ALIGN;
+      state <= DISCARD;
   end
 
   // A realign request restarts the collection for the lanes that it goes to, because their
@@ -218,10 +223,16 @@ module fill_control (
   end
 
   // REQUEST LANES
-  // A window that expires again before any alignment sends its request to the smaller side
-  // only, so lanes locked on the true marker stay while lanes locked on a marker pattern move on.
-  // The lanes held at their start are registered first, because the heads arrive late from the
-  // partitions. The request goes out a cycle after the expiry, from that register.
+  // A window that expires again before any alignment sends its request to one side only, so
+  // that one group of lanes moves on to its next marker candidate while the other stays. The
+  // first such request goes to the smaller side. The lanes that moved come back at their own
+  // start and are then outside the next window, so the later requests go outside and move the
+  // same lanes on, candidate after candidate, until they meet the others. Every ninth goes
+  // inside instead, because lanes without the pattern come back to the same marker, and a
+  // lane passes all nine candidates of a superframe (the marker and eight codeword starts) in
+  // eight moves. The lanes held at their start are registered first, because the heads arrive
+  // late from the partitions. The request goes out a cycle after the expiry, from that
+  // register.
   reg  [7:0] start_held;
   reg  [3:0] inside_count;
   integer    lane;
@@ -237,7 +248,11 @@ module fill_control (
     end
   end
 
-  assign smaller_side = (inside_count >= 4'd4) ? ~start_held : start_held;
+  wire [7:0] smaller_side = (inside_count >= 4'd4) ? ~start_held : start_held;
+  wire [7:0] outside_lanes = ~start_held;
+
+  assign retry_lanes = (retry_count == 4'd0) ? smaller_side :
+                       (retry_count == 4'd8) ? start_held : outside_lanes;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -246,6 +261,13 @@ module fill_control (
       retry <= 1'b1;
     else if (aligning & all_start)
       retry <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | ~retry)
+      retry_count <= 4'd0;
+    else if (window_expired)
+      retry_count <= (retry_count == 4'd9) ? 4'd1 : retry_count + 4'd1;
   end
 
   always @(posedge clk) begin
@@ -272,13 +294,21 @@ module fill_control (
   end
 
   // ERROR RUN
+  // Errored codewords count until eight correct ones come in a row. Lanes that lock together
+  // on a marker pattern deliver the codewords that follow the true marker correctly and the
+  // others in error, every superframe, so a single correct codeword must not end the count.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n | realign) begin
       error_count <= 4'd0;
-    else if (delivered & delivered_error & ~error_realign)
+      correct_count <= 3'd0;
+    end else if (delivered & delivered_error) begin
       error_count <= error_count + 4'd1;
-    else if (delivered)
-      error_count <= 4'd0;
+      correct_count <= 3'd0;
+    end else if (delivered) begin
+      correct_count <= correct_count + 3'd1;
+      if (correct_count == 3'd7)
+        error_count <= 4'd0;
+    end
   end
 
   // The core reset clears the toggles. The framers hold requests off while the core is in
