@@ -82,6 +82,19 @@ proc view_insertion {clock} {
   error "view_insertion: no timing view of $::partition_master at SS among the libraries"
 }
 
+# PORT MARGINS
+# The partition's flow times each core port group against its budget plus the margin that
+# the partition must keep of its share, so that its repairs make those paths that much faster
+# and its hold repair leaves them alone. Sign-off and the layout checks read the budgets as
+# they stand.
+proc hold_port_margins {} {
+  set reference [at_mean_arrival core_clk]
+  foreach entry [read_port_budgets $::env(SDC_FUNC)] {
+    lassign $entry direction budget patterns
+    set_${direction}_delay {*}$reference -max [expr {$budget + $::port_margin}] [get_ports $patterns]
+  }
+}
+
 # TRANSPORT BUDGETS
 # The partition's timing view gives its real pin-to-register and register-to-pin times,
 # which leave the top's routes to and from it more slack than its budgets do, so the repairs

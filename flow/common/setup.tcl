@@ -79,6 +79,11 @@ proc read_constraints {{sdc ""}} {
     hold_transport_budgets
   }
 
+  # A partition holds its own side of each core port budget to its margin.
+  if {$flow_constraints && [info exists ::port_margin]} {
+    hold_port_margins
+  }
+
   # The lane buses' routes are held to the partition's lane budget less the margin, since the
   # top alone reads them against the whole lane period, and hold repair once made them 1 ns
   # long. Across the hierarchy the 900 ps outside count from the lane clock at the partition's

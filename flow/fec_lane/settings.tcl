@@ -57,6 +57,12 @@ set pin_sides [dict create bottom [concat \
 set macro_orientations {}
 set macro_halo 0
 
+# PORT MARGIN
+# The partition keeps at least 80 ps of its share of each core port budget (the
+# specification's section on transport budgets). Its repairs aim at that margin, since on
+# route-28 hold cells and a weak port buffer left 69.1 ps on realign_toggle.
+set port_margin 80                      ;# ps
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
