@@ -101,25 +101,26 @@ proc register_mean {registers {property arrival_max_rise}} {
 }
 
 # LATE REGISTERS
-# The write registers of the inverse stage and the fill's lane lock view are clocked one
-# buffer stage late: every leaf net that reaches them gets a buffer in front of their clock
-# pins. Delay cells of the schedule are named offset_*, which the hold buffer count reports
-# apart.
+# The read registers of the read stage and the write registers of the inverse stage are
+# clocked one buffer stage late: every leaf net that reaches them gets a buffer in front of
+# their clock pins. Delay cells of the schedule are named offset_*, which the hold buffer
+# count reports apart.
 lassign [core_tree] registers taps
 set late_groups [dict create]
 foreach pin $registers {
   set name [get_full_name $pin]
-  foreach pattern $late_registers {
+  foreach {pattern label} $late_registers {
     if {[string match $pattern $name]} {
-      dict lappend late_groups [list [get_full_name [get_nets -of_objects $pin]] $pattern] $name
+      dict lappend late_groups [list [get_full_name [get_nets -of_objects $pin]] $label] $name
       break
     }
   }
 }
 set late_buffers {}
 dict for {group pins} $late_groups {
-  lappend late_buffers [insert_buffer -buffer_cell $write_offset_buffer -load_pins $pins \
-    -buffer_name offset_write_clock -net_name offset_write_clock]
+  set label [lindex $group 1]
+  lappend late_buffers [insert_buffer -buffer_cell $late_offset_buffer -load_pins $pins \
+    -buffer_name offset_${label}_clock -net_name offset_${label}_clock]
 }
 puts "[llength $late_buffers] late register clock buffers"
 

@@ -248,8 +248,11 @@ set tap_tolerance 3.0                   ;# ps
 
 # Late registers, one buffer stage behind their leaf, and delay in front of a partition that
 # the tree clocks early.
-set late_registers {u_write_rotator.bank_data*}
-set write_offset_buffer BUFx8_ASAP7_75t_L
+set late_registers {
+  u_read_rotator.partition_*  read
+  u_write_rotator.bank_data*  write
+}
+set late_offset_buffer BUFx8_ASAP7_75t_L
 set partition_delay_buffer BUFx8_ASAP7_75t_L
 set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pin
 

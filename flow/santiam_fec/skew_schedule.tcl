@@ -6,5 +6,6 @@ set skew_schedule {
   {u_bank_array.*.u_memory/rclk -40 "bank read clock early: the read stage holds the 218 ps access and four mux levels in one cycle"}
   {u_bank_array.*.u_memory/wclk -40 "bank write clock early: pays the SRAM's 50 ps hold at its write pins without hold buffers"}
   {u_payload_output.*.u_memory/clk -40 "payload buffer clock early: pays the SRAM's hold at its write pins like the banks"}
+  {u_read_rotator.partition_* 30 "read register late: the read stage holds the access and four mux levels on wires that couple to their neighbors, and the read register reaches the partitions with over 200 ps of their budgets to spare"}
   {u_write_rotator.bank_data* 30 "write register late: the inverse stage holds four mux levels from the write-align register, and the write register reaches the bank pins with slack to spare"}
 }

@@ -20,12 +20,15 @@ proc mean_arrival {pins} {
 # Registers of the top's core clock without an offset form the reference.
 set registers [get_pins -quiet -of_objects [get_cells -filter "is_sequential"] -filter "is_clock"]
 set late {}
+set read_late {}
 set reference {}
 foreach pin $registers {
   if {"core_clk" ni [get_full_name [get_property $pin clocks]]} continue
   set name [get_full_name $pin]
   if {[string match u_write_rotator.bank_data* $name]} {
     lappend late $pin
+  } elseif {[string match u_read_rotator.partition_* $name]} {
+    lappend read_late $pin
   } elseif {![string match *u_memory* $name] && ![string match *_reset_sync* $name]} {
     lappend reference $pin
   }
@@ -38,7 +41,11 @@ foreach {label pins} [list \
     "bank rclk" [get_pins u_bank_array.*.u_memory/rclk] \
     "bank wclk" [get_pins u_bank_array.*.u_memory/wclk] \
     "payload buffer clk" [get_pins u_payload_output.*.u_memory/clk] \
+    "read register CLK" $read_late \
     "write register CLK" $late] {
+  if {[llength $pins] == 0} {
+    error "no pins for $label"
+  }
   lassign [mean_arrival $pins] mean count
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   puts $report [format "%s: %d pins, mean %.1f ps, offset %+.1f ps, range %.1f to %.1f ps" $label $count $mean \
@@ -52,6 +59,7 @@ if {[llength $write_pins] == 0} {
 }
 foreach {label from to} [list \
     "bank read to read registers" [get_pins u_bank_array.*.u_memory/rclk] {} \
+    "into the read registers" {} [get_cells -of_objects $read_late] \
     "into the write registers" {} [get_cells -of_objects $late] \
     "write registers to bank write pins" $late $write_pins] {
   if {$from ne "" && $to ne ""} {
