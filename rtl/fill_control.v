@@ -59,7 +59,7 @@ module fill_control (
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
-  reg  [2:0] correct_count;            // correct codewords delivered in a row
+  reg  [3:0] first_error_count;        // superframes in a row whose codeword 0 left in error
   reg        window_open;
   reg  [4:0] timer;                    // settling time, then alignment window
   reg  [7:0] realign_toggle;
@@ -67,11 +67,13 @@ module fill_control (
   wire       timer_end = timer == 5'd31;
   reg        start_seen;               // a superframe start was at a head in the previous cycle
   wire       settled = discarding & lanes_back & timer_end & ~start_seen;
-  wire       error_realign = delivered & delivered_error & (error_count == 4'd7);
+  wire       delivered_first;
+  wire       error_realign = delivered & delivered_error &
+                             ((error_count == 4'd7) | (delivered_first & (first_error_count == 4'd7)));
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
   reg        retry;                    // the last window expired and none has aligned since
-  reg  [3:0] retry_count;              // expiries since the first of the retry, 1 to 9 in turn
+  reg  [4:0] retry_count;              // repeated expiries since the first, 0 to 17 in turn
   wire [7:0] retry_lanes;
   wire       realign = error_realign | window_expired;
   wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : retry_lanes;
@@ -224,15 +226,13 @@ module fill_control (
 
   // REQUEST LANES
   // A window that expires again before any alignment sends its request to one side only, so
-  // that one group of lanes moves on to its next marker candidate while the other stays. The
-  // first such request goes to the smaller side. The lanes that moved come back at their own
-  // start and are then outside the next window, so the later requests go outside and move the
-  // same lanes on, candidate after candidate, until they meet the others. Every ninth goes
-  // inside instead, because lanes without the pattern come back to the same marker, and a
-  // lane passes all nine candidates of a superframe (the marker and eight codeword starts) in
-  // eight moves. The lanes held at their start are registered first, because the heads arrive
-  // late from the partitions. The request goes out a cycle after the expiry, from that
-  // register.
+  // that one group of lanes moves on to its next marker candidate while the other stays. Nine
+  // such requests go to the smaller side, then nine to the larger side, and so on. A lane
+  // passes all nine candidates of a superframe (the marker and eight codeword starts) in nine
+  // moves, and the lanes on the true marker are the larger side when the pattern is on at most
+  // three lanes but can be the smaller one when it is on five or more. The lanes held at their
+  // start are registered first, because the heads arrive late from the partitions. The request
+  // goes out a cycle after the expiry, from that register.
   reg  [7:0] start_held;
   reg  [3:0] inside_count;
   integer    lane;
@@ -249,10 +249,8 @@ module fill_control (
   end
 
   wire [7:0] smaller_side = (inside_count >= 4'd4) ? ~start_held : start_held;
-  wire [7:0] outside_lanes = ~start_held;
 
-  assign retry_lanes = (retry_count == 4'd0) ? smaller_side :
-                       (retry_count == 4'd8) ? start_held : outside_lanes;
+  assign retry_lanes = (retry_count < 5'd9) ? smaller_side : ~smaller_side;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -265,9 +263,9 @@ module fill_control (
 
   always @(posedge clk) begin
     if (!rst_n | ~retry)
-      retry_count <= 4'd0;
+      retry_count <= 5'd0;
     else if (window_expired)
-      retry_count <= (retry_count == 4'd9) ? 4'd1 : retry_count + 4'd1;
+      retry_count <= (retry_count == 5'd17) ? 5'd0 : retry_count + 5'd1;
   end
 
   always @(posedge clk) begin
@@ -294,21 +292,24 @@ module fill_control (
   end
 
   // ERROR RUN
-  // Errored codewords count until eight correct ones come in a row. Lanes that lock together
-  // on a marker pattern deliver the codewords that follow the true marker correctly and the
-  // others in error, every superframe, so a single correct codeword must not end the count.
   always @(posedge clk) begin
-    if (!rst_n | realign) begin
+    if (!rst_n)
       error_count <= 4'd0;
-      correct_count <= 3'd0;
-    end else if (delivered & delivered_error) begin
+    else if (delivered & delivered_error & ~error_realign)
       error_count <= error_count + 4'd1;
-      correct_count <= 3'd0;
-    end else if (delivered) begin
-      correct_count <= correct_count + 3'd1;
-      if (correct_count == 3'd7)
-        error_count <= 4'd0;
-    end
+    else if (delivered)
+      error_count <= 4'd0;
+  end
+
+  // Lanes that lock together on a marker pattern at codeword k of 1 to 7 deliver the codewords
+  // after the true marker correctly and the others in error, so no run of errored codewords
+  // reaches 8, but codeword 0 fails in every superframe. Eight superframes in a row whose
+  // codeword 0 fails therefore realign every lane too.
+  always @(posedge clk) begin
+    if (!rst_n | realign)
+      first_error_count <= 4'd0;
+    else if (delivered & delivered_first)
+      first_error_count <= delivered_error ? first_error_count + 4'd1 : 4'd0;
   end
 
   // The core reset clears the toggles. The framers hold requests off while the core is in
@@ -372,6 +373,39 @@ module fill_control (
       slot_busy <= (slot_busy & ~release_mask) | commit_mask;
     end
   end
+
+  // SUPERFRAME FIRSTS
+  // Codewords leave in the order in which they were committed, so a queue of one flag per
+  // committed codeword marks codeword 0 at the output. It holds sixteen, more than the four
+  // channel slots, two decision buffer halves and two payload buffers can hold together.
+  reg  [15:0] first_flags;
+  reg  [3:0]  first_write;
+  reg  [3:0]  first_read;
+  reg         finished_first;          // the codeword waiting to commit is codeword 0
+
+  always @(posedge clk) begin
+    if (finish)
+      finished_first <= codeword == 3'd0;
+  end
+
+  always @(posedge clk) begin
+    if (commit)
+      first_flags[first_write] <= finished_first;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_write <= 4'd0;
+      first_read <= 4'd0;
+    end else begin
+      if (commit)
+        first_write <= first_write + 4'd1;
+      if (delivered)
+        first_read <= first_read + 4'd1;
+    end
+  end
+
+  assign delivered_first = first_flags[first_read];
 
   // DEGRADE FLAGS
   // The clamp acts on the head word, so the flags change only at the edge that pops a codeword's last word.
