@@ -380,8 +380,9 @@ edge after they are driven. ``fill_pop`` is not registered.
      - chain 0 on core_clk, chain 1 on lane_clk
 
 A head word shown with ``fill_valid`` is consumed by ``fill_pop`` at the
-next edge, and the following word appears one cycle after that, so a lane
-is popped at most every other cycle. The first half-row captured at edge
+next edge, and the next word, if one is stored, is shown from that edge. A
+pop while ``fill_valid`` is low is ignored and raises ``underflow_event`` if
+``lane_locked`` is high. The first half-row captured at edge
 ``E`` leaves its extrinsic values in the output register at edge ``E + 10``
 and the second half at ``E + 11``. A decision read captured at edge ``E``
 shows its row at edge ``E + 1``.
