@@ -22,6 +22,9 @@ module fill_control (
   input  [1:0]    release_slot,
   input           delivered,
   input           delivered_error,
+  input           written_valid,
+  input           written_error,
+  input           written_dropped,
   output [7:0]    lane_discarded,
   output          aligned,
   output          realign_event
@@ -59,7 +62,7 @@ module fill_control (
 
   // REALIGN REQUESTS
   reg  [3:0] error_count;
-  reg  [3:0] first_error_count;        // superframes in a row whose codeword 0 left in error
+  reg  [3:0] first_error_count;        // superframes in a row whose codeword 0 was written in error
   reg        window_open;
   reg  [4:0] timer;                    // settling time, then alignment window
   reg  [7:0] realign_toggle;
@@ -67,9 +70,9 @@ module fill_control (
   wire       timer_end = timer == 5'd31;
   reg        start_seen;               // a superframe start was at a head in the previous cycle
   wire       settled = discarding & lanes_back & timer_end & ~start_seen;
-  wire       delivered_first;
-  wire       error_realign = delivered & delivered_error &
-                             ((error_count == 4'd7) | (delivered_first & (first_error_count == 4'd7)));
+  wire       written_first;
+  wire       pattern_realign = written_valid & written_first & written_error & (first_error_count == 4'd7);
+  wire       error_realign = (delivered & delivered_error & (error_count == 4'd7)) | pattern_realign;
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
   reg        retry;                    // the last window expired and none has aligned since
@@ -293,9 +296,9 @@ module fill_control (
 
   // ERROR RUN
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n | error_realign)
       error_count <= 4'd0;
-    else if (delivered & delivered_error & ~error_realign)
+    else if (delivered & delivered_error)
       error_count <= error_count + 4'd1;
     else if (delivered)
       error_count <= 4'd0;
@@ -304,12 +307,14 @@ module fill_control (
   // Lanes that lock together on a marker pattern at codeword k of 1 to 7 deliver the codewords
   // after the true marker correctly and the others in error, so no run of errored codewords
   // reaches 8, but codeword 0 fails in every superframe. Eight superframes in a row whose
-  // codeword 0 fails therefore realign every lane too.
+  // codeword 0 fails therefore realign every lane too. The payload writer's check decides,
+  // since the writer takes codewords in the order of the fill and the output may hold them
+  // back.
   always @(posedge clk) begin
     if (!rst_n | realign)
       first_error_count <= 4'd0;
-    else if (delivered & delivered_first)
-      first_error_count <= delivered_error ? first_error_count + 4'd1 : 4'd0;
+    else if (written_valid & written_first)
+      first_error_count <= written_error ? first_error_count + 4'd1 : 4'd0;
   end
 
   // The core reset clears the toggles. The framers hold requests off while the core is in
@@ -375,9 +380,10 @@ module fill_control (
   end
 
   // SUPERFRAME FIRSTS
-  // Codewords leave in the order in which they were committed, so a queue of one flag per
-  // committed codeword marks codeword 0 at the output. It holds sixteen, more than the four
-  // channel slots, two decision buffer halves and two payload buffers can hold together.
+  // The payload writer writes or drops codewords in the order in which they were committed, so
+  // a queue of one flag per committed codeword marks codeword 0 there. A written and a dropped
+  // codeword can end in one cycle, and the written one is then the older. The queue holds
+  // sixteen, more than the four channel slots and two decision buffer halves hold together.
   reg  [15:0] first_flags;
   reg  [3:0]  first_write;
   reg  [3:0]  first_read;
@@ -400,12 +406,11 @@ module fill_control (
     end else begin
       if (commit)
         first_write <= first_write + 4'd1;
-      if (delivered)
-        first_read <= first_read + 4'd1;
+      first_read <= first_read + {3'd0, written_valid} + {3'd0, written_dropped};
     end
   end
 
-  assign delivered_first = first_flags[first_read];
+  assign written_first = first_flags[first_read];
 
   // DEGRADE FLAGS
   // The clamp acts on the head word, so the flags change only at the edge that pops a codeword's last word.

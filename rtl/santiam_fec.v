@@ -466,6 +466,9 @@ module santiam_fec (
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .written_valid       (written_valid),
+    .written_error       (written_error),
+    .written_dropped     (dropped),
     .lane_discarded      (lane_discarded),
     .aligned             (fill_aligned),
     .realign_event       (realign_event)
