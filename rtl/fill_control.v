@@ -60,6 +60,32 @@ module fill_control (
   wire       all_valid = &lane_valid;
   wire       start_shown = |(lane_valid & lane_sf_start);
 
+  // DELIVERY EVENTS
+  // The payload writer and output stand at the notch corner, about a cycle of wire away, so
+  // their events are registered here before they count.
+  reg        output_delivered;
+  reg        output_errored;
+  reg        writer_written;
+  reg        writer_errored;
+  reg        writer_dropped;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      output_delivered <= 1'b0;
+      writer_written <= 1'b0;
+      writer_dropped <= 1'b0;
+    end else begin
+      output_delivered <= delivered;
+      writer_written <= written_valid;
+      writer_dropped <= written_dropped;
+    end
+  end
+
+  always @(posedge clk) begin
+    output_errored <= delivered_error;
+    writer_errored <= written_error;
+  end
+
   // REALIGN REQUESTS
   reg  [3:0] error_count;
   reg  [3:0] first_error_count;        // superframes in a row whose codeword 0 was written in error
@@ -71,8 +97,8 @@ module fill_control (
   reg        start_seen;               // a superframe start was at a head in the previous cycle
   wire       settled = discarding & lanes_back & timer_end & ~start_seen;
   wire       written_first;
-  wire       pattern_realign = written_valid & written_first & written_error & (first_error_count == 4'd7);
-  wire       error_realign = (delivered & delivered_error & (error_count == 4'd7)) | pattern_realign;
+  wire       pattern_realign = writer_written & written_first & writer_errored & (first_error_count == 4'd7);
+  wire       error_realign = (output_delivered & output_errored & (error_count == 4'd7)) | pattern_realign;
   wire       window_expire = aligning & window_open & timer_end & ~all_start;
   reg        window_expired;
   reg        retry;                    // the last window expired and none has aligned since
@@ -298,9 +324,9 @@ module fill_control (
   always @(posedge clk) begin
     if (!rst_n | error_realign)
       error_count <= 4'd0;
-    else if (delivered & delivered_error)
+    else if (output_delivered & output_errored)
       error_count <= error_count + 4'd1;
-    else if (delivered)
+    else if (output_delivered)
       error_count <= 4'd0;
   end
 
@@ -313,8 +339,8 @@ module fill_control (
   always @(posedge clk) begin
     if (!rst_n | realign)
       first_error_count <= 4'd0;
-    else if (written_valid & written_first)
-      first_error_count <= written_error ? first_error_count + 4'd1 : 4'd0;
+    else if (writer_written & written_first)
+      first_error_count <= writer_errored ? first_error_count + 4'd1 : 4'd0;
   end
 
   // The core reset clears the toggles. The framers hold requests off while the core is in
@@ -406,7 +432,7 @@ module fill_control (
     end else begin
       if (commit)
         first_write <= first_write + 4'd1;
-      first_read <= first_read + {3'd0, written_valid} + {3'd0, written_dropped};
+      first_read <= first_read + {3'd0, writer_written} + {3'd0, writer_dropped};
     end
   end
 
