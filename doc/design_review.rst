@@ -5,6 +5,7 @@ The plan was reviewed twice by reviewers who had only the requirements and
 the plan. Each finding below was shown with a failing case. The first round
 (R1 to R8) was settled in the plan before this specification was written,
 and the second round (S1 to S6) in the specification itself, before any RTL.
+S7 to S9 were found later, with legal input on the RTL of release 1.5.
 The last column names the testbench run or the flow run that covers the
 finding. Testbench runs are listed in the test plan of the testbench.
 
@@ -94,9 +95,9 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - Starts outside a 32-cycle window send every lane back to hunting one
        value past its rejected marker position, and so do 8 consecutive
        codewords delivered in error. A window that fails again sends only
-       the smaller side back, so lanes on the true marker stay and lanes on
-       patterns of up to three lanes' payload step on to it.
-     - runs ``false_marker`` and ``marker_escape``
+       one side back, nine times the smaller side and then nine times the
+       larger side in turn (see S7 and S8).
+     - runs ``false_marker``, ``marker_escape`` and ``marker_escape_idle``
    * - S2
      - The adapter holds ``pay_ready`` low for 300 cycles. Both payload
        buffers and both decision halves fill, and the next last
@@ -152,3 +153,35 @@ finding. Testbench runs are listed in the test plan of the testbench.
        drained before the next alignment window.
      - runs ``lane_loss`` (latest lane's clock stopped at the full skew)
        and ``lost_clock_overflow``
+   * - S7
+     - Idle traffic carries the marker's signs in word 0 of every codeword
+       on five lanes. After a lane reset the five lanes lock together on a
+       pattern inside the window and the three lanes on the true marker
+       show their start outside it. Every repeated failure sends the
+       request to the smaller side, the three true lanes, which come back
+       to the same marker, and the fill realigns for ever.
+     - serious
+     - Repeated failures go nine times to the smaller side and then nine
+       times to the larger side in turn, so a group that cannot reach the
+       other within nine moves stays while the other moves.
+     - run ``marker_five_lanes``; the fill unit testbench
+   * - S8
+     - The same pattern on all eight lanes, which lock together on it at
+       codeword 3. The window passes, and the 3 codewords after the true
+       marker decode correctly in every superframe, so no run of 8 errored
+       codewords ever forms. Five of every eight codewords leave in error
+       for good.
+     - serious
+     - Eight superframes in a row whose codeword 0 fails the payload
+       writer's check also send every lane a request.
+     - run ``marker_lockstep``; the fill unit testbench
+   * - S9
+     - ``core_clk`` stops for 100 to 600 ns in traffic. Every buffer is full
+       when it runs again, the first tag check fails, and the fill aligns
+       straight away, popping each lane at its own rate. The full buffers
+       keep dropping words, and only codeword 0 of each superframe leaves,
+       for good with lane clocks 3,800 ppm fast.
+     - serious
+     - A dropped codeword sends the fill back to discarding, which drains
+       the buffers before the next alignment.
+     - run ``core_clock_stop``; the fill unit testbench

@@ -19,7 +19,9 @@ Clocks and resets
      - 1.0 ns
      - core clock from the chiplet PLL. While ``core_clk`` is stopped, the
        elastic buffers of locked lanes may overflow and set their overflow
-       bits.
+       bits. Once it runs again, the codeword in progress is dropped, the
+       buffers drain, and every codeword is delivered again from the next
+       or the following common superframe start, with no realign request.
    * - lane0_clk .. lane7_clk
      - 2.0 ns
      - recovered clock of each lane's CDR, at most 3,800 ppm from 500 MHz
@@ -398,7 +400,8 @@ Shared resources
    * - fill write and decoder read on a channel bank
      - Never the same slot. The fill takes the four slots in turn and a slot
        is free only after the last read of its codeword. If the next slot is
-       still busy the fill drops the codeword it is filling and realigns.
+       still busy the fill drops the codeword it is filling, drains the
+       buffers and aligns again at a later common superframe start.
    * - extrinsic write and read on one address
      - Never in one cycle. A half's last write lands 16 cycles after its
        last read and the same codeword's next half reads 16 cycles later.

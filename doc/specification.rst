@@ -935,9 +935,10 @@ lock fell meets an empty head and raises nothing.
 
 The core side shows the head word in an output register (``fill_valid``,
 ``fill_data``, ``fill_cw_start``, ``fill_sf_start``). A pop consumes it,
-and the next word is shown one cycle later, so the fill pops a lane at most
-every other cycle while it aligns and fills. While it discards, it pops
-every lane at every cycle, which drains the buffer to the crossing latency.
+and the next stored word is shown from the same edge. The fill pops a lane
+at most every other cycle while it aligns and fills. While it discards, it
+pops every lane at every cycle, which drains the buffer to the crossing
+latency.
 
 The depth covers the worst case of a healthy lane, which is the earliest
 lane held at its superframe start through a failed alignment window: at
@@ -946,6 +947,10 @@ latency. In lockstep filling the earliest lane holds its 8 words of skew
 and the crossing latency, and the 16 core cycles in which a stopped lane
 clock is detected add 8 words, which the discard then drains. A healthy
 lane therefore holds at most about 20 of its 32 words and never overflows.
+A stopped ``core_clk`` leaves every buffer full. The discard after the
+dropped codeword pops every lane for 29 cycles and leaves at most 20 words,
+and the alignment adds at most the 8 words of skew, so the buffers do not
+overflow again once the core clock runs.
 
 The core side watches the synchronized write pointer. A locked lane whose
 pointer has not moved for 16 core cycles is marked as having lost its clock,
@@ -981,39 +986,67 @@ comes 45 ns or more after the release is delivered first, one that starts
 head, all eight must show one within 32 core cycles; the fill then pops all eight together, every other cycle at
 most, and writes 32 words per codeword into the next channel slot. At every
 32nd word all eight heads must carry the codeword start tag, and at every
-256th the superframe start tag, or the partial codeword is dropped and the
-lanes are aligned again. The popped heads are registered before their tags
+256th the superframe start tag, or the partial codeword is dropped. A
+codeword whose next channel slot is still in use at its first word is
+dropped too. After a drop the fill discards as it does while a lane is
+out, and aligns again once no start has shown for 32 cycles, so buffers
+that filled up while ``core_clk`` was stopped drain first. The popped heads are registered before their tags
 are checked and before they are rotated, because the partitions of the
 south arm are about one cycle of wire away from the fill, so a word is
 written to its banks at the third edge after its pop.
 
 When the eight starts do not fall within the 32-cycle window, the fill
 sends every lane a realign request, so each lane resumes its hunt one value
-past its rejected marker position, and counts a realignment. The same
-happens after 8 consecutive codewords delivered in error, counted from zero
-again after each such request, which is how a marker pattern inside the
-payload is escaped when it locks every lane one word off.
+past its rejected marker position, and counts a realignment. A marker
+pattern inside the payload is escaped this way, because each request moves
+a lane on to its next marker candidate. A superframe has nine candidates at
+most for a lane whose payload carries the pattern in every codeword (the
+marker and word 0 of each codeword), and the true marker is a candidate of
+every lane.
+
+Every lane also gets a request when the codewords show that the lanes
+agree on a wrong marker:
+
+* after 8 consecutive codewords delivered in error, which is the case when
+  the lanes lock one word off, on a pattern at word 0 of codeword 0;
+* after eight superframes in a row whose codeword 0 fails the payload
+  writer's check. Lanes that lock together on a pattern at word 0 of
+  codeword k (1 to 7) deliver the k codewords that follow the true marker
+  correctly and the other 8 - k in error, codeword 0 among them, in every
+  superframe. The writer checks the codewords in the order of the fill, so
+  a dropped codeword does not shift the count.
+
+Both counts start from zero again after such a request, and the second
+also after a failed window. Random errors at a codeword error rate ``p``
+trigger either at a rate near ``p^8``.
 
 A window that fails again, with no alignment since the last one failed,
-sends its request to the smaller side only: to the lanes whose start did
-not show within the window if at least four showed theirs, else to the
-lanes whose start did show. A lane without a request stays locked. With the
-marker pattern in the payload of at most three lanes, the lanes on the true
-marker are at least five, so they are never sent one, and each lane that
-locked on a pattern moves on one candidate per request until it reaches the
-true marker. The first failure still goes to every lane, because a window
-also fails when buffers have lost words, and a realignment empties them.
+sends its request to one side only, so one group of lanes moves on while
+the other stays locked. The first nine such requests go to the smaller
+side: to the lanes whose start did not show within the window if at least
+four showed theirs, else to the lanes whose start did show. The next nine
+go to the larger side, and so on in turns of nine. With the pattern on at
+most three lanes, the lanes on the true marker are the larger side, so the
+lanes on patterns step on to the true marker within the first turn. With
+the pattern on five lanes or more, the lanes on the true marker can be the
+smaller side, and the second turn moves the others. Nine requests let a
+group pass every candidate once. The first failure still goes to every
+lane, because a window also fails when buffers have lost words, and a
+realignment empties them.
 
 A pattern that lies within the port skew after a lane's true marker (in the
 first words of codeword 0) is inside the window with the true lanes, so the
 fill aligns and the codewords fail. The run of errored codewords then moves
 every lane, and the failed window after it moves every lane again, which
-takes such a lane out of the window, and it steps on from there. With the
-pattern in every codeword of idle traffic on two lanes, that takes at most
-18 requests (one for the first lock on a pattern, eight steps of one lane,
-the error run, the first failure after it and seven steps of both).
-REALIGNS counts each request once. After a request the fill waits until
-every lane that got it has been seen out and back.
+takes such a lane out of the window, and it steps on from there. A lane
+whose payload carries the pattern only there has no other candidate, so it
+swaps between the true marker and the pattern with every lane that carries
+it, and such traffic is not escaped. With the pattern in every codeword of
+idle traffic on two lanes, the escape takes at most 18 requests (one for
+the first lock on a pattern, eight steps of one lane, the error run, the
+first failure after it and seven steps of both). REALIGNS counts each
+request once. After a request the fill waits until every lane that got it
+has been seen out and back.
 
 While any lane is out, the fill pops every lane at every cycle and discards
 what they deliver, so the buffers of the others drain, drops the partial
