@@ -71,6 +71,8 @@ CASES = [
          offsets=(4, 11, 0, 9, 14, 5, 2, 7), skews=(0, 7, 3, 6, 1, 4, 7, 2)),
     Case("stalls", 26, -60, 0.0, 108,
          offsets=(3, 11, 6, 0, 14, 8, 2, 13), skews=(2, 0, 1, 3, 0, 2, 1, 0)),
+    Case("marker_five_lanes", 94, -2, 0.0, 111, repeated=True, pattern_rows=(1, 2, 4, 5, 6),
+         offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
 ]
 
 

@@ -7,9 +7,9 @@
         selected_run = RUN_MARKER_ESCAPE;
         run_case = "marker_escape";
       end
-      "marker_escape_idle": begin
+      "marker_escape_idle", "marker_five_lanes": begin
         selected_run = RUN_MARKER_ESCAPE;
-        run_case = "marker_escape_idle";
+        run_case = name;
       end
       "core_reset_phase": begin
         selected_run = RUN_CORE_RESET_PHASE;
@@ -23,6 +23,7 @@
     case (name)
       "marker_escape":      return 14000.0;
       "marker_escape_idle": return 48000.0;
+      "marker_five_lanes":  return 52000.0;
       "core_reset_phase":   return 14000.0;
       default:              return 0.0;
     endcase
@@ -47,53 +48,80 @@
   localparam int RESET_AFTER_MARKER = 27;
   localparam int ESCAPE_REQUESTS_SPARSE = 3;
   localparam int ESCAPE_REQUESTS_IDLE = 18;
+  // first failure, smaller side, 7 steps of lane B, error run, first failure, smaller side, 8 steps of the five lanes
+  localparam int ESCAPE_REQUESTS_FIVE = 20;
+  localparam int ERROR_SUPERFRAMES = 2;     // one error run
 
   // A request costs at most four superframes: the wait for the next expected marker, the hunt to the
-  // next candidate, its verification and a failed window. The request of an error run costs two more,
+  // next candidate, its verification and a failed window. The request of an error run costs more,
   // because that window aligns and its 8 errored codewords take a superframe to fill and less than
   // another to decode and leave. Two more go to lane B's first lock and two to the final alignment and
   // the first codeword.
-  function automatic real escape_bound_ns(int requests, int error_runs);
-    return (4.0 + 4.0 * requests + 2.0 * error_runs) * SUPERFRAME_NS;
+  function automatic real escape_bound_ns(int requests, int error_superframes);
+    return (4.0 + 4.0 * requests + error_superframes) * SUPERFRAME_NS;
+  endfunction
+
+  // Lanes whose payload holds the marker signs, requests and superframes of error runs, by case
+  function automatic void escape_settings(string name, output int lanes, output int requests,
+                                          output int error_superframes);
+    case (name)
+      "marker_escape": begin
+        lanes = 2;
+        requests = ESCAPE_REQUESTS_SPARSE;
+        error_superframes = 0;
+      end
+      "marker_five_lanes": begin
+        lanes = 5;
+        requests = ESCAPE_REQUESTS_FIVE;
+        error_superframes = ERROR_SUPERFRAMES;
+      end
+      default: begin
+        lanes = 2;
+        requests = ESCAPE_REQUESTS_IDLE;
+        error_superframes = ERROR_SUPERFRAMES;
+      end
+    endcase
   endfunction
 
   initial begin
     bit idle;
+    int pattern_count;
+    int error_superframes;
     int pattern_lanes [$];
-    int lane_a;
+    string pattern_names;
     int lane_b;
     int marker_word;
     int request_limit;
     int run;
     int last_matched;
     int last_garbled;
+    int matched_before;
     int first_of_run;
     real bound_ns;
     real reset_ns;
     real escape_ns;
     logic [31:0] value;
     wait (active_run == RUN_MARKER_ESCAPE);
-    idle = case_name == "marker_escape_idle";
-    request_limit = idle ? ESCAPE_REQUESTS_IDLE : ESCAPE_REQUESTS_SPARSE;
-    bound_ns = escape_bound_ns(request_limit, idle ? 1 : 0);
+    idle = case_name != "marker_escape";
+    escape_settings(case_name, pattern_count, request_limit, error_superframes);
+    bound_ns = escape_bound_ns(request_limit, error_superframes);
     wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
     check_first_delivered();
     wait_codewords(3, 3 * CODEWORD_NS, "traffic before the lane reset");
     ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "before the lane reset");
     ahb_expect(REG_REALIGNS, 32'h0, "before the lane reset");
 
-    // the two lanes whose payload holds the marker signs
+    // lanes whose payload holds the marker signs, the last of them being lane B
     locate_markers();
     for (int n = 0; n < LANES; n++)
       if (foreign_marker(n, 0, marker_first[n] + 2 * SUPERFRAME_WORDS))
         pattern_lanes.push_back(n);
-    if (pattern_lanes.size() != 2) begin
-      fail($sformatf("case %s: %0d lanes carry the marker pattern, the run needs 2", case_name,
-                     pattern_lanes.size()));
+    if (pattern_lanes.size() != pattern_count) begin
+      fail($sformatf("case %s: %0d lanes carry the marker pattern, the run needs %0d", case_name,
+                     pattern_lanes.size(), pattern_count));
       finish_run();
     end
-    lane_a = pattern_lanes[0];
-    lane_b = pattern_lanes[1];
+    lane_b = pattern_lanes[pattern_count - 1];
 
     // Lane B's reset spans its next marker, so its hunt starts after the marker and locks on the pattern
     marker_word = marker_first[lane_b];
@@ -112,8 +140,11 @@
       #(0.3 * lane_period[lane_b]);
     end while (current_word(lane_b) < marker_word + RESET_AFTER_MARKER);
     lane_rst_n[lane_b] = 1'b1;
-    note($sformatf("lane %0d reset around its marker at word %0d, lane %0d also carries the pattern",
-                   lane_b, marker_word, lane_a));
+    pattern_names = "";
+    foreach (pattern_lanes[i])
+      pattern_names = {pattern_names, i == 0 ? "" : " ", $sformatf("%0d", pattern_lanes[i])};
+    note($sformatf("lane %0d reset around its marker at word %0d, lanes %s carry the pattern",
+                   lane_b, marker_word, pattern_names));
 
     // codewords already filled leave, then nothing until the lanes align again
     wait_quiet(300.0, 1500.0, "lane reset");
@@ -123,6 +154,7 @@
     run = 0;
     last_matched = matched;
     last_garbled = garbled;
+    matched_before = matched;
     escape_ns = -1.0;
     first_of_run = -1;
     while (run < ESCAPE_RUN) begin
@@ -142,8 +174,8 @@
       end
       if ($realtime - reset_ns > bound_ns + ESCAPE_RUN * CODEWORD_NS) begin
         ahb_read(REG_REALIGNS, value);
-        fail($sformatf("no escape from the marker pattern %0.0f ns after lane %0d's reset: REALIGNS reads %0d, %0d codewords garbled",
-                       $realtime - reset_ns, lane_b, value, garbled));
+        fail($sformatf("no escape from the marker pattern %0.0f ns after lane %0d's reset: REALIGNS reads %0d, %0d codewords garbled, %0d correct",
+                       $realtime - reset_ns, lane_b, value, garbled, matched - matched_before));
         finish_run();
       end
     end
