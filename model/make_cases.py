@@ -73,6 +73,8 @@ CASES = [
          offsets=(3, 11, 6, 0, 14, 8, 2, 13), skews=(2, 0, 1, 3, 0, 2, 1, 0)),
     Case("marker_five_lanes", 94, -2, 0.0, 111, repeated=True, pattern_rows=(1, 2, 4, 5, 6),
          offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
+    Case("marker_lockstep", 126, -2, 0.0, 112, repeated=True, pattern_rows=tuple(range(LANES)),
+         offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
 ]
 
 

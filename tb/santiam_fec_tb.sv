@@ -400,7 +400,7 @@ module santiam_fec_tb;
         selected_run = RUN_LOST_CLOCK_OVERFLOW;
         run_case = "lane_faults";
       end
-      "marker_escape", "marker_escape_idle", "marker_five_lanes", "core_reset_phase":
+      "marker_escape", "marker_escape_idle", "marker_five_lanes", "marker_lockstep", "core_reset_phase":
         setup_alignment_run(test_name);
       "stalls": begin
         selected_run = RUN_STALLS;

@@ -7,7 +7,7 @@
         selected_run = RUN_MARKER_ESCAPE;
         run_case = "marker_escape";
       end
-      "marker_escape_idle", "marker_five_lanes": begin
+      "marker_escape_idle", "marker_five_lanes", "marker_lockstep": begin
         selected_run = RUN_MARKER_ESCAPE;
         run_case = name;
       end
@@ -24,6 +24,7 @@
       "marker_escape":      return 14000.0;
       "marker_escape_idle": return 48000.0;
       "marker_five_lanes":  return 52000.0;
+      "marker_lockstep":    return 68000.0;
       "core_reset_phase":   return 14000.0;
       default:              return 0.0;
     endcase
@@ -50,13 +51,18 @@
   localparam int ESCAPE_REQUESTS_IDLE = 18;
   // first failure, smaller side, 7 steps of lane B, error run, first failure, smaller side, 8 steps of the five lanes
   localparam int ESCAPE_REQUESTS_FIVE = 20;
+  // as for five lanes, with the last 8 being error runs of all lanes locked together on the pattern
+  localparam int ESCAPE_REQUESTS_LOCKSTEP = 20;
   localparam int ERROR_SUPERFRAMES = 2;     // one error run
+  // one error run, then an error run at each codeword k from 0 to 7 (ceil(8 / (8 - k)) + 1, 32 in all)
+  localparam int ERROR_SUPERFRAMES_LOCKSTEP = 34;
 
   // A request costs at most four superframes: the wait for the next expected marker, the hunt to the
   // next candidate, its verification and a failed window. The request of an error run costs more,
   // because that window aligns and its 8 errored codewords take a superframe to fill and less than
-  // another to decode and leave. Two more go to lane B's first lock and two to the final alignment and
-  // the first codeword.
+  // another to decode and leave. Lanes locked together on the pattern at word 0 of codeword k deliver
+  // 8 - k errored codewords a superframe, so their 8 take up to 8 superframes. Two more go to lane B's
+  // first lock and two to the final alignment and the first codeword.
   function automatic real escape_bound_ns(int requests, int error_superframes);
     return (4.0 + 4.0 * requests + error_superframes) * SUPERFRAME_NS;
   endfunction
@@ -74,6 +80,11 @@
         lanes = 5;
         requests = ESCAPE_REQUESTS_FIVE;
         error_superframes = ERROR_SUPERFRAMES;
+      end
+      "marker_lockstep": begin
+        lanes = LANES;
+        requests = ESCAPE_REQUESTS_LOCKSTEP;
+        error_superframes = ERROR_SUPERFRAMES_LOCKSTEP;
       end
       default: begin
         lanes = 2;
