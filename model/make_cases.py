@@ -75,6 +75,8 @@ CASES = [
          offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
     Case("marker_lockstep", 126, -2, 0.0, 112, repeated=True, pattern_rows=tuple(range(LANES)),
          offsets=(3, 8, 13, 2, 7, 12, 1, 6), skews=(0, 2, 1, 3, 0, 2, 1, 3)),
+    Case("core_clock_stop", 46, -60, 0.0, 113,
+         offsets=(9, 2, 14, 5, 0, 11, 7, 4), skews=(1, 3, 0, 2, 3, 1, 0, 2)),
 ]
 
 

@@ -8,6 +8,7 @@ module santiam_fec_tb;
   localparam int BEATS = 51;
   localparam int CODEWORDS_PER_SUPERFRAME = 8;
   localparam int SUPERFRAME_WORDS = 257;
+  localparam real SUPERFRAME_NS = 514.0;
   localparam int MAX_CODEWORDS = 1024;
   localparam int LANE_DEPTH = 32768;
   localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
@@ -122,7 +123,7 @@ module santiam_fec_tb;
     RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
     RUN_LOCK_LOSS_FAULTS, RUN_LOST_CLOCK_OVERFLOW,
     RUN_MARKER_ESCAPE, RUN_CORE_RESET_PHASE,
-    RUN_STALLS
+    RUN_STALLS, RUN_CORE_CLOCK_STOP
   } run_type;
   run_type selected_run = RUN_NONE;
   run_type active_run = RUN_NONE;           // the run's own process starts when this is set
@@ -194,10 +195,19 @@ module santiam_fec_tb;
   endfunction
 
   // CLOCKS
+  bit core_clock_running = 1'b1;
+
+  // A stopped core clock is held low, and it starts again with a full high phase
   initial begin
     core_clk = 1'b0;
     wait (clocks_on);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clk)
+        core_clk = 1'b0;
+      else if (core_clock_running)
+        core_clk = 1'b1;
+    end
   end
 
   initial begin
@@ -406,6 +416,10 @@ module santiam_fec_tb;
         selected_run = RUN_STALLS;
         run_case = "stalls";
         gap_allowance = 8;
+      end
+      "core_clock_stop": begin
+        selected_run = RUN_CORE_CLOCK_STOP;
+        run_case = "core_clock_stop";
       end
       default: begin
         fail($sformatf("unknown run %s", test_name));

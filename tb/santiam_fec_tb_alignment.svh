@@ -1,6 +1,4 @@
   // ALIGNMENT RUN SETTINGS
-  localparam real SUPERFRAME_NS = 514.0;
-
   function automatic void setup_alignment_run(string name);
     case (name)
       "marker_escape": begin

@@ -192,3 +192,93 @@
     check_counters("lost clocks");
     finish_run();
   end
+
+  // CORE CLOCK STOP
+  localparam int  CORE_STOPS = 3;
+  localparam real CORE_STOP_NS [CORE_STOPS] = '{100.0, 350.0, 600.0};
+  localparam int  RESTART_RUN = 16;         // codewords in order that show the restart
+  localparam real CORE_STOP_PPM = 3800.0;
+
+  // The buffers overflow while the clock is stopped, so the fill meets a tag error within 64 pops of
+  // the restart (32 buffered words and one codeword, 128 ns). It then discards and aligns at the next
+  // common superframe start, or at the one after when a start comes while it settles (2 superframes).
+  // The first codeword takes 64 cycles to fill, 4 to commit, at most 31 to start, 116 to decode, 65 to
+  // its due time and 51 beats (331 ns), and the other 15 follow every 64.25 cycles (964 ns).
+  localparam real RESTART_BOUND_NS = 128.0 + 2.0 * SUPERFRAME_NS + 331.0 + 15.0 * 64.25;
+
+  // Returns once RESTART_RUN codewords have left in order since the last realignment
+  task automatic stop_core_clock(real length_ns, string what);
+    int run;
+    int last_matched;
+    int last_resyncs;
+    int last_gaps;
+    real restart_ns;
+    logic [31:0] value;
+    resync_allowed = 1'b1;
+    gap_allowance = CODEWORDS_PER_SUPERFRAME;
+    #(EVENT_SPREAD_NS * random_fraction());
+    @(negedge core_clk);
+    core_clock_running = 1'b0;
+    #(length_ns);
+    core_clock_running = 1'b1;
+    @(posedge core_clk);
+    restart_ns = $realtime;
+
+    // A codeword in order extends the run, and a realignment or a gap starts it again
+    run = 0;
+    last_matched = matched;
+    last_resyncs = resyncs;
+    last_gaps = gaps_total;
+    while (run < RESTART_RUN) begin
+      @(posedge core_clk);
+      check_data_left(what);
+      if (resyncs != last_resyncs || gaps_total != last_gaps) begin
+        run = 0;
+        last_resyncs = resyncs;
+        last_gaps = gaps_total;
+      end
+      run += matched - last_matched;
+      last_matched = matched;
+      if ($realtime - restart_ns > RESTART_BOUND_NS) begin
+        ahb_read(REG_LANE_FAULT, value);
+        fail($sformatf("%s: %0d codewords in order %0.0f ns after the restart, LANE_FAULT reads 0x%08h",
+                       what, run, $realtime - restart_ns, value));
+        finish_run();
+      end
+    end
+    resync_allowed = 1'b0;
+    gap_allowance = 0;
+    note($sformatf("%s: %0d codewords in order %0.0f ns after the restart", what, RESTART_RUN,
+                   $realtime - restart_ns));
+
+    // Overflow bits may be set. The lanes keep their clocks, so no clock-lost or underflow bit.
+    #(200.0);
+    ahb_read(REG_LANE_FAULT, value);
+    note($sformatf("%s: LANE_FAULT reads 0x%08h", what, value));
+    if (value[23:8] != 16'h0)
+      fail($sformatf("%s: LANE_FAULT reads 0x%08h, underflow or clock lost", what, value));
+    ahb_write(REG_LANE_FAULT, value);
+    ahb_read(REG_REALIGNS, value);
+    note($sformatf("%s: REALIGNS reads %0d", what, value));
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, what);
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    wait (active_run == RUN_CORE_CLOCK_STOP);
+    wait_codewords(2, FIRST_CODEWORD_NS, "traffic before the core clock stops");
+    check_first_delivered();
+    for (int i = 0; i < CORE_STOPS; i++)
+      stop_core_clock(CORE_STOP_NS[i], $sformatf("core clock stopped for %0.0f ns", CORE_STOP_NS[i]));
+
+    set_lane_ppm(CORE_STOP_PPM);
+    wait_codewords(8, 8 * CODEWORD_NS, "traffic at +3800 ppm");
+    for (int i = 0; i < CORE_STOPS; i++)
+      stop_core_clock(CORE_STOP_NS[i], $sformatf("core clock stopped for %0.0f ns at +3800 ppm", CORE_STOP_NS[i]));
+
+    ahb_read(REG_DROPPED, value);
+    note($sformatf("DROPPED reads %0d, %0d codewords skipped around the stops", value, gaps_total));
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the core clock stops");
+    check_counters("core clock stops");
+    finish_run();
+  end

@@ -13,6 +13,7 @@
       "smoke":        return 5000.0;
       "false_marker": return 14000.0;
       "stalls":       return 18000.0;
+      "core_clock_stop": return 26000.0;
       "reset_alone",
       "reset_min",
       "skew",
