@@ -1044,7 +1044,14 @@ swaps between the true marker and the pattern with every lane that carries
 it, and such traffic is not escaped. With the pattern in every codeword of
 idle traffic on two lanes, the escape takes at most 18 requests (one for
 the first lock on a pattern, eight steps of one lane, the error run, the
-first failure after it and seven steps of both). REALIGNS counts each
+first failure after it and seven steps of both). With the pattern in every
+codeword on five lanes, one of them locked alone on the pattern of codeword
+1, it takes at most 28 (the first failure, seven steps of that lane, the
+error run and the first failure after it, one more step of that lane, a
+turn of nine to the three lanes on the true marker and eight steps of the
+five lanes). With the pattern on all eight lanes and the same start it
+takes at most 18, of which seven are error runs of the lanes locked
+together, each after eight superframes. REALIGNS counts each
 request once. After a request the fill waits until every lane that got it
 has been seen out and back.
 

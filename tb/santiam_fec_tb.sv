@@ -9,8 +9,8 @@ module santiam_fec_tb;
   localparam int CODEWORDS_PER_SUPERFRAME = 8;
   localparam int SUPERFRAME_WORDS = 257;
   localparam real SUPERFRAME_NS = 514.0;
-  localparam int MAX_CODEWORDS = 1024;
-  localparam int LANE_DEPTH = 32768;
+  localparam int MAX_CODEWORDS = 1280;
+  localparam int LANE_DEPTH = 40960;
   localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
   localparam int MIN_INTERVAL = 64;
   localparam int SETTLE_CODEWORDS = 8;      // codewords after a refused beat whose due time is only bounded

@@ -21,8 +21,8 @@
     case (name)
       "marker_escape":      return 14000.0;
       "marker_escape_idle": return 48000.0;
-      "marker_five_lanes":  return 52000.0;
-      "marker_lockstep":    return 68000.0;
+      "marker_five_lanes":  return 66000.0;
+      "marker_lockstep":    return 76000.0;
       "core_reset_phase":   return 14000.0;
       default:              return 0.0;
     endcase
@@ -47,19 +47,21 @@
   localparam int RESET_AFTER_MARKER = 27;
   localparam int ESCAPE_REQUESTS_SPARSE = 3;
   localparam int ESCAPE_REQUESTS_IDLE = 18;
-  // first failure, smaller side, 7 steps of lane B, error run, first failure, smaller side, 8 steps of the five lanes
-  localparam int ESCAPE_REQUESTS_FIVE = 20;
-  // as for five lanes, with the last 8 being error runs of all lanes locked together on the pattern
-  localparam int ESCAPE_REQUESTS_LOCKSTEP = 20;
+  // first failure, 7 steps of lane B alone, error run and first failure after it, 1 step of lane B,
+  // a turn of nine to the three lanes on the marker, 8 steps of the five lanes
+  localparam int ESCAPE_REQUESTS_FIVE = 28;
+  // first failure, 7 steps of lane B alone, error run and first failure after it, 1 step of lane B,
+  // then an error run of the eight lanes locked together at each codeword from 1 to 7
+  localparam int ESCAPE_REQUESTS_LOCKSTEP = 18;
   localparam int ERROR_SUPERFRAMES = 2;     // one error run
-  // one error run, then an error run at each codeword k from 0 to 7 (ceil(8 / (8 - k)) + 1, 32 in all)
-  localparam int ERROR_SUPERFRAMES_LOCKSTEP = 34;
+  // one error run one word off, then 8 superframes with codeword 0 in error at each codeword 1 to 7
+  localparam int ERROR_SUPERFRAMES_LOCKSTEP = 58;
 
   // A request costs at most four superframes: the wait for the next expected marker, the hunt to the
   // next candidate, its verification and a failed window. The request of an error run costs more,
   // because that window aligns and its 8 errored codewords take a superframe to fill and less than
-  // another to decode and leave. Lanes locked together on the pattern at word 0 of codeword k deliver
-  // 8 - k errored codewords a superframe, so their 8 take up to 8 superframes. Two more go to lane B's
+  // another to decode and leave. Lanes locked together on the pattern at word 0 of codeword k (1 to 7)
+  // fail codeword 0 in every superframe, and their request waits for 8 such superframes. Two more go to lane B's
   // first lock and two to the final alignment and the first codeword.
   function automatic real escape_bound_ns(int requests, int error_superframes);
     return (4.0 + 4.0 * requests + error_superframes) * SUPERFRAME_NS;
