@@ -1025,28 +1025,120 @@ module fill_control_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  task automatic test_errors();
+  task automatic deliver_run(int errors, int correct);
+    repeat (errors) deliver(1'b1);
+    repeat (correct) deliver(1'b0);
+  endtask
+
+  task automatic wait_realigns(int count, int limit);
+    int waited;
+    waited = 0;
+    while (realign_events < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_resume();
     bit reached;
-    int count_before;
+    wait_commits(committed.size() + 2, 5000, reached);
+    check(reached, "fill resumes after the realign");
+  endtask
+
+  // Errored codewords count until 8 correct ones come in a row, and the 8th counted sends every
+  // lane a realign request.
+  task automatic test_error_run(int correct);
+    bit reached;
     random_skews();
     jitter = 1'b1;
     release_delay = 150;
-    start_test("8 consecutive codewords in error");
+    start_test($sformatf("7 errors, %0d correct, then errors", correct));
     wait_commits(2, 4000, reached);
-    repeat (7) deliver(1'b1);
-    deliver(1'b0);
-    repeat (7) deliver(1'b1);
-    repeat (5) @(posedge clk);
-    check(realign_events == 0 && toggle_changes == 0, "no realign after 7 errors in a row");
-    deliver(1'b1);
-    repeat (5) @(posedge clk);
-    check(realign_events == 1 && toggle_changes == 1, "realign after the 8th error in a row");
-    count_before = committed.size();
-    wait_commits(count_before + 4, 5000, reached);
-    check(reached, "fill resumes after the realign");
+    check(reached, "2 codewords committed");
+    deliver_run(7, correct);
+    check(realign_events == 0 && toggle_changes == 0, "no realign before the next error");
+    if (correct < 8) begin
+      deliver(1'b1);
+      repeat (2) @(posedge clk);
+      check(realign_events == 1 && last_request == 8'hff, "realign at the next error, the 8th counted");
+    end else begin
+      deliver_run(7, 0);
+      check(realign_events == 0, "no realign after 7 more errors");
+      deliver(1'b1);
+      repeat (2) @(posedge clk);
+      check(realign_events == 1 && last_request == 8'hff, "realign at the 8th error after the correct run");
+    end
+    wait_resume();
     for (int lane = 0; lane < 8; lane++)
       check(lane_realigns[lane] == 1, $sformatf("lane %0d went back to hunting", lane));
-    check(realign_events == 1, "a single realign");
+    check(realign_events == 1 && toggle_changes == 1, "a single realign");
+    finish_test();
+  endtask
+
+  // Lanes locked together on a marker pattern deliver the same run of errored and correct
+  // codewords in every superframe.
+  task automatic test_error_pattern();
+    bit reached;
+    int events;
+    int errors;
+    bit early;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("errored and correct codewords in a repeated pattern");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    for (int correct = 1; correct < 8; correct++) begin
+      events = realign_events;
+      errors = 0;
+      early = 1'b0;
+      while (errors < 8) begin
+        for (int i = 0; i < 8 - correct && errors < 8; i++) begin
+          early = early | (realign_events != events);
+          deliver(1'b1);
+          errors++;
+        end
+        if (errors < 8)
+          deliver_run(0, correct);
+      end
+      repeat (2) @(posedge clk);
+      check(!early, $sformatf("%0d errored and %0d correct repeated: no realign before the 8th error", 8 - correct, correct));
+      check(realign_events == events + 1 && last_request == 8'hff,
+            $sformatf("%0d errored and %0d correct repeated: realign at the 8th error", 8 - correct, correct));
+      wait_resume();
+    end
+    finish_test();
+  endtask
+
+  // The request of a failed window clears the error count.
+  task automatic test_error_window();
+    bit reached;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("failed window clears the error count");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    deliver_run(7, 0);
+    check(realign_events == 0, "no realign after 7 errors");
+
+    // Lane 6 relocks 24 words late
+    out_from[6] = now;
+    out_until[6] = now + 40;
+    skew[6] = 24;
+    wait_realigns(1, 4000);
+    repeat (2) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, "failed window sends every lane a request");
+    wait_resume();
+
+    deliver_run(7, 0);
+    check(realign_events == 1, "no realign after 7 errors following the failed window");
+    deliver(1'b1);
+    repeat (2) @(posedge clk);
+    check(realign_events == 2 && last_request == 8'hff, "realign at the 8th error following the failed window");
     finish_test();
   endtask
 
@@ -1323,7 +1415,11 @@ module fill_control_tb;
       test_commit_window(delay);
     test_slot_busy();
     test_degrade();
-    test_errors();
+    test_error_run(1);
+    test_error_run(7);
+    test_error_run(8);
+    test_error_pattern();
+    test_error_window();
     test_enable();
     test_discard_drain();
     test_core_reset();
