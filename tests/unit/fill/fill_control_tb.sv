@@ -199,7 +199,7 @@ module fill_control_tb;
   logic [7:0]  last_request;
   int          window_from;
   logic [7:0]  window_lanes;
-  bit          window_retry;
+  int          window_failures;      // failed windows since the last alignment
   bit          request_pending;
   logic [7:0]  request_expected;
   int          request_due;
@@ -257,7 +257,7 @@ module fill_control_tb;
     toggle_before = lane_realign_toggle;
     window_from = -1;
     window_lanes = 8'h00;
-    window_retry = 1'b0;
+    window_failures = 0;
     request_pending = 1'b0;
     last_start_shown = -1000;
     for (int i = 0; i < 3; i++)
@@ -267,9 +267,16 @@ module fill_control_tb;
     first_start_edge = -1;
   endfunction
 
-  // Side of a failed window that a repeated failure sends its request to.
-  function automatic logic [7:0] smaller_side(logic [7:0] shown);
-    return $countones(shown) >= 4 ? ~shown : shown;
+  // Lanes that a failed window sends its request to, after the given number of failed windows
+  // since the last alignment.
+  function automatic logic [7:0] window_request(int failures, logic [7:0] shown);
+    if (failures == 0)
+      return 8'hff;
+    if (failures == 1)
+      return $countones(shown) >= 4 ? ~shown : shown;
+    if (failures % 9 == 0)
+      return shown;
+    return ~shown;
   endfunction
 
   // MODEL RESTART
@@ -636,7 +643,7 @@ module fill_control_tb;
       first_start_edge = now;
     if (aligned) begin
       window_from = -1;
-      window_retry = 1'b0;
+      window_failures = 0;
       discard_seen = 1'b0;
     end else if (window_from < 0 && at_start != 8'h00 && !(restarted && now <= pause_edge + 1)) begin
       window_from = now;
@@ -654,12 +661,12 @@ module fill_control_tb;
         window_from = -1;
       end else if (window_lanes == 8'hff) begin
         window_from = -1;
-        window_retry = 1'b0;
+        window_failures = 0;
       end else if (now - window_from == 31) begin
-        request_expected = window_retry ? smaller_side(window_lanes) : 8'hff;
+        request_expected = window_request(window_failures, window_lanes);
         request_pending = 1'b1;
         request_due = now + 4;
-        window_retry = 1'b1;
+        window_failures++;
         window_from = -1;
       end
     end
@@ -1399,6 +1406,48 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // Three lanes locked on a marker pattern 18 words behind the true marker of the other five,
+  // so that every window fails with the same five lanes inside. The late starts reach the heads
+  // within 32 cycles of the last early one, so a discard never settles between the two groups
+  // and every window opens on the early lanes.
+  task automatic test_window_retries();
+    localparam logic [7:0] OUTSIDE = 8'h52;
+    int         early_skew;
+    logic [7:0] expected;
+    early_skew = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (OUTSIDE[lane]) begin
+        skew[lane] = 18;
+      end else begin
+        skew[lane] = early_skew;
+        early_skew++;
+      end
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test("repeated window failures with five lanes inside");
+    for (int failures = 0; failures <= 20; failures++) begin
+      wait_realigns(failures + 1, 5000);
+      repeat (2) @(posedge clk);
+      if (failures == 0)
+        expected = 8'hff;
+      else if (failures % 9 == 0)
+        expected = ~OUTSIDE;
+      else
+        expected = OUTSIDE;
+      check(realign_events == failures + 1 && last_request == expected,
+            $sformatf("window failure %0d: request to lanes %h, expected %h", failures + 1, last_request, expected));
+    end
+
+    // Lanes back to hunting by the next request
+    wait_realigns(22, 5000);
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == (OUTSIDE[lane] ? 19 : 3), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
+    check(committed.size() == 0, "nothing committed");
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1429,6 +1478,7 @@ module fill_control_tb;
     end
     test_repeated_window(1'b0);
     test_repeated_window(1'b1);
+    test_window_retries();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");
