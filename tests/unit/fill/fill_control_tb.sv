@@ -121,6 +121,7 @@ module fill_control_tb;
   bit    jitter = 1'b1;
   int    release_delay = 150;
   bit    restart_request = 1'b0;
+  int    core_stop_cycles = 0;
   bit    verbose = 1'b0;
 
   // LANE MODEL STATE
@@ -147,6 +148,9 @@ module fill_control_tb;
   int    core_hold_until;
   int    lane_realigns [8];
   int    relocked_superframe [8];
+  int    dropped [8];                    // words dropped on an expected overflow
+  int    overflows [8];                  // other overflows
+  int    overflow_until;                 // last edge at which an overflow is expected
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
   bit    port_valid [8];
@@ -303,8 +307,12 @@ module fill_control_tb;
       view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
       relocked_superframe[lane] = -1;
+      dropped[lane] = 0;
+      overflows[lane] = 0;
     end
     core_hold_until = 0;
+    core_stop_cycles = 0;
+    overflow_until = -1;
     for (int i = 0; i < 8; i++)
       log_lockstep[i] = 1'b0;
     clear_fill_monitor();
@@ -352,18 +360,26 @@ module fill_control_tb;
     logic [63:0] expected_block;
     k = log_k[entry];
     t = log_t[entry];
+    expected_enable = 16'd0;
+    for (int n = 0; n < 2; n++)
+      for (int v = 0; v < 4; v++)
+        expected_enable[block_bank(2 * (t / 4) + n, 4 * (t % 4) + v)] = 1'b1;
+
+    // Words dropped on an overflow put a lane out of step, or every lane out of place, and the
+    // fill writes such words until a tag check drops the codeword. The commit check still covers
+    // every slot handed on.
+    if (now <= overflow_until && (!log_lockstep[entry] || bank_write_enable != expected_enable))
+      return;
     if (!log_lockstep[entry]) begin
       monitor_error("bank write without a lockstep pop of one word on all lanes");
       return;
     end
-    expected_enable = 16'd0;
     slot = -1;
     for (int n = 0; n < 2; n++) begin
       for (int v = 0; v < 4; v++) begin
         bi = 2 * (t / 4) + n;
         bj = 4 * (t % 4) + v;
         bank = block_bank(bi, bj);
-        expected_enable[bank] = 1'b1;
         address = int'(bank_write_address[7 * bank +: 7]);
         if (slot < 0)
           slot = address / 16;
@@ -469,7 +485,10 @@ module fill_control_tb;
       word.sf = j == 1;
       word.k = k;
       word.t = 8'(t);
-      if (fifo_count[lane] == FIFO_DEPTH) begin
+      if (fifo_count[lane] == FIFO_DEPTH && now <= overflow_until) begin
+        dropped[lane]++;
+      end else if (fifo_count[lane] == FIFO_DEPTH) begin
+        overflows[lane]++;
         monitor_error($sformatf("lane %0d elastic buffer overflow", lane));
       end else begin
         fifo[lane][(fifo_read[lane] + fifo_count[lane]) % FIFO_DEPTH] = word;
@@ -697,6 +716,14 @@ module fill_control_tb;
     toggle_before = lane_realign_toggle;
     if (realign_event)
       realign_events++;
+
+    // Core clock stop
+    // The lanes write on while the core clock is stopped, so every word of the stop reaches its
+    // buffer at this edge, and the words that find it full are dropped.
+    if (core_stop_cycles > 0) begin
+      origin = origin - core_stop_cycles;
+      core_stop_cycles = 0;
+    end
 
     // Lanes
     for (int lane = 0; lane < 8; lane++) begin
@@ -1216,6 +1243,94 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // The core clock stops for 400 cycles in the middle of a codeword while the lanes write on,
+  // so every buffer fills and drops words. The fill finds the gap at a tag check and drops the
+  // codeword.
+  task automatic test_core_stop();
+    bit reached;
+    int count;
+    int waited;
+    int drop_edge;
+    int run;
+    int run_start;
+    int held;
+    int full;
+    int words;
+    int overflow_count;
+    int low_cycles;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("core clock stopped while filling");
+    wait_commits(3, 4000, reached);
+    check(reached, "3 codewords committed before the stop");
+    wait_word(10);
+
+    // Stop
+    overflow_until = 1 << 30;
+    core_stop_cycles = 400;
+    repeat (2) @(posedge clk);
+    full = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (dropped[lane] > 0)
+        full++;
+    check(full == 8, $sformatf("every buffer filled while the core clock stopped (%0d lanes)", full));
+
+    // Dropped codeword
+    // The words that were in the buffers at the stop are still in step, so the codeword in
+    // progress can be completed before the gap reaches the heads.
+    waited = 0;
+    while (aligned && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(!aligned, "codeword dropped after the stop");
+    drop_edge = now;
+    count = committed.size();
+    overflow_until = now + 4;                // until the first discard pops reach the buffers
+
+    // Discard pops
+    // The discard pops in every cycle of the settling count but its last two.
+    while (now < drop_edge + 4 && lane_pop != 8'hff)
+      @(posedge clk);
+    run_start = now - drop_edge;
+    run = 0;
+    while (lane_pop == 8'hff && run < 200) begin
+      run++;
+      @(posedge clk);
+    end
+    held = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (fifo_count[lane] + int'(head_valid[lane]) > held)
+        held = fifo_count[lane] + int'(head_valid[lane]);
+    check(run >= 29, $sformatf("every lane popped at every cycle from edge %0d after the drop until the discard settles (%0d cycles)",
+                               run_start, run));
+
+    // Realignment
+    wait_commits(count + 1, 4000, reached);
+    check(reached, "a codeword committed after the drop");
+    low_cycles = aligned_low_cycles;
+    wait_commits(count + 8, 4000, reached);
+    check(reached, "8 codewords committed after the drop");
+    if (reached) begin
+      check(committed[count] % 8 == 0, $sformatf("fill resumed at a superframe start (%0d)", committed[count]));
+      check(consecutive(count, count + 7), "codewords committed in order without gaps");
+    end
+    check(aligned_low_cycles == low_cycles, "fill stays aligned after the realignment");
+    words = 0;
+    overflow_count = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      words += dropped[lane];
+      overflow_count += overflows[lane];
+    end
+    check(overflow_count == 0, $sformatf("no word dropped after the codeword (%0d dropped)", overflow_count));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    if (verbose)
+      $display("  %0d words dropped while stopped, %0d cycles of discard pops, at most %0d words held at their end",
+               words, run, held);
+    finish_test();
+  endtask
+
   task automatic core_reset(int release_edge);
     while (now < release_edge - 5)
       @(posedge clk);
@@ -1471,6 +1586,7 @@ module fill_control_tb;
     test_error_window();
     test_enable();
     test_discard_drain();
+    test_core_stop();
     test_core_reset();
     for (int delay = 0; delay < 2; delay++) begin
       test_pop_lock_loss(1'b0, delay);
