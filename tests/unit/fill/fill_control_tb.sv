@@ -10,6 +10,9 @@ module fill_control_tb;
   logic [7:0]    cfg_degrade = 8'd0;
   logic          delivered = 1'b0;
   logic          delivered_error = 1'b0;
+  logic          written_valid = 1'b0;
+  logic          written_error = 1'b0;
+  logic          written_dropped = 1'b0;
   logic [7:0]    lane_valid;
   logic [7:0]    lane_cw_start;
   logic [7:0]    lane_sf_start;
@@ -53,6 +56,9 @@ module fill_control_tb;
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .written_valid       (written_valid),
+    .written_error       (written_error),
+    .written_dropped     (written_dropped),
     .lane_discarded      (lane_discarded),
     .aligned             (aligned),
     .realign_event       (realign_event)
@@ -201,6 +207,9 @@ module fill_control_tb;
   int          realign_events;
   logic [7:0]  toggle_before;
   logic [7:0]  last_request;
+  int          request_edge;         // edge at which the last realign request was seen
+  int          event_edge;           // edge that sampled the last output or payload writer event
+  int          writer_taken;         // committed codewords written or dropped by the payload writer
   int          window_from;
   logic [7:0]  window_lanes;
   int          window_failures;      // failed windows since the last alignment
@@ -272,15 +281,14 @@ module fill_control_tb;
   endfunction
 
   // Lanes that a failed window sends its request to, after the given number of failed windows
-  // since the last alignment.
+  // since the last alignment. Repeated failures go nine times to the smaller side, then nine
+  // times to the larger side, in turn.
   function automatic logic [7:0] window_request(int failures, logic [7:0] shown);
+    logic [7:0] smaller;
     if (failures == 0)
       return 8'hff;
-    if (failures == 1)
-      return $countones(shown) >= 4 ? ~shown : shown;
-    if (failures % 9 == 0)
-      return shown;
-    return ~shown;
+    smaller = $countones(shown) >= 4 ? ~shown : shown;
+    return ((failures - 1) / 9) % 2 == 0 ? smaller : ~smaller;
   endfunction
 
   // MODEL RESTART
@@ -332,6 +340,9 @@ module fill_control_tb;
     toggle_changes = 0;
     realign_events = 0;
     last_request = 8'h00;
+    request_edge = -1;
+    event_edge = -1;
+    writer_taken = 0;
     first_discard_edge = -1;
     ignored_pops = 0;
     previous_degrade = lane_degrade;
@@ -701,6 +712,8 @@ module fill_control_tb;
 
     // Realign requests
     // A core reset clears the toggles, which is not a request of the fill.
+    if (delivered || written_valid || written_dropped)
+      event_edge = now;
     request = reset_before ? 8'h00 : lane_realign_toggle ^ toggle_before;
     if (request != 8'h00) begin
       expected = request_pending ? request_expected : 8'hff;
@@ -708,6 +721,7 @@ module fill_control_tb;
         monitor_error($sformatf("realign request to lanes %h, expected %h", request, expected));
       toggle_changes++;
       last_request = request;
+      request_edge = now;
       request_pending = 1'b0;
     end else if (request_pending && now > request_due) begin
       monitor_error("alignment window failed without a realign request");
@@ -809,6 +823,9 @@ module fill_control_tb;
     cfg_degrade <= 8'd0;
     delivered <= 1'b0;
     delivered_error <= 1'b0;
+    written_valid <= 1'b0;
+    written_error <= 1'b0;
+    written_dropped <= 1'b0;
     repeat (4) @(posedge clk);
     restart_request = 1'b1;
     repeat (4) @(posedge clk);
@@ -1079,29 +1096,75 @@ module fill_control_tb;
     check(reached, "fill resumes after the realign");
   endtask
 
-  // Errored codewords count until 8 correct ones come in a row, and the 8th counted sends every
+  // The payload writer writes or drops the committed codewords in commit order. A written and a
+  // dropped codeword can end in one cycle, the written one being the older. A written codeword
+  // fails where the bit of errors for its place in the superframe is set, and the output can
+  // deliver it in the same cycle.
+  task automatic writer_event(bit write, bit drop, logic [7:0] errors, bit to_output, output int k);
+    int needed;
+    bit reached;
+    bit error;
+    needed = writer_taken + int'(write) + int'(drop);
+    wait_commits(needed, 5000, reached);
+    if (!reached) begin
+      check(1'b0, $sformatf("codeword %0d committed for the payload writer", needed - 1));
+      k = -1;
+      return;
+    end
+    k = committed[writer_taken];
+    error = errors[k % 8];
+    writer_taken = needed;
+    written_valid <= write;
+    written_error <= write & error;
+    written_dropped <= drop;
+    delivered <= write & to_output;
+    delivered_error <= write & to_output & error;
+    @(posedge clk);
+    written_valid <= 1'b0;
+    written_error <= 1'b0;
+    written_dropped <= 1'b0;
+    delivered <= 1'b0;
+    delivered_error <= 1'b0;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic write_codewords(int count, logic [7:0] errors, bit to_output);
+    int k;
+    repeat (count) writer_event(1'b1, 1'b0, errors, to_output, k);
+  endtask
+
+  // Correct codewords are written until codeword 0 of a superframe is the next committed.
+  task automatic write_to_superframe();
+    bit reached;
+    int k;
+    wait_commits(writer_taken + 1, 5000, reached);
+    while (reached && committed[writer_taken] % 8 != 0) begin
+      writer_event(1'b1, 1'b0, 8'h00, 1'b0, k);
+      wait_commits(writer_taken + 1, 5000, reached);
+    end
+    check(reached, "codeword 0 of a superframe committed");
+  endtask
+
+  // A correct codeword clears the error run, and the 8th errored codeword in a row sends every
   // lane a realign request.
   task automatic test_error_run(int correct);
     bit reached;
     random_skews();
     jitter = 1'b1;
     release_delay = 150;
-    start_test($sformatf("7 errors, %0d correct, then errors", correct));
+    start_test($sformatf("7 errors, %0d correct, 7 errors, then an error", correct));
     wait_commits(2, 4000, reached);
     check(reached, "2 codewords committed");
     deliver_run(7, correct);
-    check(realign_events == 0 && toggle_changes == 0, "no realign before the next error");
-    if (correct < 8) begin
-      deliver(1'b1);
-      repeat (2) @(posedge clk);
-      check(realign_events == 1 && last_request == 8'hff, "realign at the next error, the 8th counted");
-    end else begin
-      deliver_run(7, 0);
-      check(realign_events == 0, "no realign after 7 more errors");
-      deliver(1'b1);
-      repeat (2) @(posedge clk);
-      check(realign_events == 1 && last_request == 8'hff, "realign at the 8th error after the correct run");
-    end
+    deliver_run(7, 0);
+    check(realign_events == 0 && toggle_changes == 0, "no realign after 7 errors, a correct run and 7 errors");
+    deliver(1'b1);
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th error in a row");
+
+    // The output's events are registered before they count.
+    if (realign_events == 1)
+      check(request_edge - event_edge == 2,
+            $sformatf("realign request seen %0d edges after the 8th error was sampled, expected 2", request_edge - event_edge));
     wait_resume();
     for (int lane = 0; lane < 8; lane++)
       check(lane_realigns[lane] == 1, $sformatf("lane %0d went back to hunting", lane));
@@ -1109,13 +1172,15 @@ module fill_control_tb;
     finish_test();
   endtask
 
-  // Lanes locked together on a marker pattern deliver the same run of errored and correct
-  // codewords in every superframe.
+  // Lanes locked together on a marker pattern at codeword k of the true superframe write and
+  // deliver 8 - k errored codewords and then k correct ones in every superframe. No error run
+  // reaches 8, but codeword 0 fails in every superframe, and the 8th such superframe sends every
+  // lane a realign request.
   task automatic test_error_pattern();
     bit reached;
     int events;
-    int errors;
-    bit early;
+    int k;
+    logic [7:0] errors;
     random_skews();
     jitter = 1'b1;
     release_delay = 150;
@@ -1123,28 +1188,25 @@ module fill_control_tb;
     wait_commits(2, 4000, reached);
     check(reached, "2 codewords committed");
     for (int correct = 1; correct < 8; correct++) begin
+      errors = 8'hff >> correct;
+      write_to_superframe();
       events = realign_events;
-      errors = 0;
-      early = 1'b0;
-      while (errors < 8) begin
-        for (int i = 0; i < 8 - correct && errors < 8; i++) begin
-          early = early | (realign_events != events);
-          deliver(1'b1);
-          errors++;
-        end
-        if (errors < 8)
-          deliver_run(0, correct);
-      end
-      repeat (2) @(posedge clk);
-      check(!early, $sformatf("%0d errored and %0d correct repeated: no realign before the 8th error", 8 - correct, correct));
+      write_codewords(7 * 8, errors, 1'b1);
+      check(realign_events == events,
+            $sformatf("%0d errored and %0d correct repeated: no realign in 7 superframes", 8 - correct, correct));
+      writer_event(1'b1, 1'b0, errors, 1'b1, k);
       check(realign_events == events + 1 && last_request == 8'hff,
-            $sformatf("%0d errored and %0d correct repeated: realign at the 8th error", 8 - correct, correct));
+            $sformatf("%0d errored and %0d correct repeated: realign at codeword 0 of the 8th superframe", 8 - correct, correct));
+      if (realign_events == events + 1)
+        check(request_edge - event_edge == 2,
+              $sformatf("%0d errored and %0d correct repeated: realign request seen %0d edges after the write was sampled, expected 2",
+                        8 - correct, correct, request_edge - event_edge));
       wait_resume();
     end
     finish_test();
   endtask
 
-  // The request of a failed window clears the error count.
+  // The request of a failed window leaves the error run as it is.
   task automatic test_error_window();
     bit reached;
     for (int lane = 0; lane < 8; lane++) begin
@@ -1153,7 +1215,7 @@ module fill_control_tb;
     end
     jitter = 1'b1;
     release_delay = 150;
-    start_test("failed window clears the error count");
+    start_test("failed window keeps the error run");
     wait_commits(2, 4000, reached);
     check(reached, "2 codewords committed");
     deliver_run(7, 0);
@@ -1168,11 +1230,8 @@ module fill_control_tb;
     check(realign_events == 1 && last_request == 8'hff, "failed window sends every lane a request");
     wait_resume();
 
-    deliver_run(7, 0);
-    check(realign_events == 1, "no realign after 7 errors following the failed window");
     deliver(1'b1);
-    repeat (2) @(posedge clk);
-    check(realign_events == 2 && last_request == 8'hff, "realign at the 8th error following the failed window");
+    check(realign_events == 2 && last_request == 8'hff, "realign at the first error after the failed window, the 8th in a row");
     finish_test();
   endtask
 
@@ -1524,7 +1583,8 @@ module fill_control_tb;
   // Three lanes locked on a marker pattern 18 words behind the true marker of the other five,
   // so that every window fails with the same five lanes inside. The late starts reach the heads
   // within 32 cycles of the last early one, so a discard never settles between the two groups
-  // and every window opens on the early lanes.
+  // and every window opens on the early lanes. Repeated failures go nine times to the three
+  // lanes outside, nine times to the five inside, and so on.
   task automatic test_window_retries();
     localparam logic [7:0] OUTSIDE = 8'h52;
     int         early_skew;
@@ -1542,23 +1602,23 @@ module fill_control_tb;
     jitter = 1'b0;
     release_delay = 150;
     start_test("repeated window failures with five lanes inside");
-    for (int failures = 0; failures <= 20; failures++) begin
+    for (int failures = 0; failures <= 28; failures++) begin
       wait_realigns(failures + 1, 5000);
       repeat (2) @(posedge clk);
       if (failures == 0)
         expected = 8'hff;
-      else if (failures % 9 == 0)
-        expected = ~OUTSIDE;
-      else
+      else if ((failures - 1) / 9 % 2 == 0)
         expected = OUTSIDE;
+      else
+        expected = ~OUTSIDE;
       check(realign_events == failures + 1 && last_request == expected,
             $sformatf("window failure %0d: request to lanes %h, expected %h", failures + 1, last_request, expected));
     end
 
     // Lanes back to hunting by the next request
-    wait_realigns(22, 5000);
+    wait_realigns(30, 5000);
     for (int lane = 0; lane < 8; lane++)
-      check(lane_realigns[lane] == (OUTSIDE[lane] ? 19 : 3), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
+      check(lane_realigns[lane] == (OUTSIDE[lane] ? 19 : 11), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
     check(committed.size() == 0, "nothing committed");
     finish_test();
   endtask
