@@ -1235,6 +1235,61 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // A correct codeword 0 clears the count of superframes whose codeword 0 failed.
+  task automatic test_first_clear();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("correct codeword 0 clears the superframe count");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    write_codewords(8, 8'h00, 1'b0);
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed, 1 correct and 7 failed codewords 0");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 in a row");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
+  // The request of a failed window clears the count of superframes whose codeword 0 failed.
+  task automatic test_first_window();
+    bit reached;
+    int k;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("failed window clears the superframe count");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed codewords 0");
+
+    // Lane 6 relocks 24 words late
+    out_from[6] = now;
+    out_until[6] = now + 40;
+    skew[6] = 24;
+    wait_realigns(1, 4000);
+    repeat (2) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, "failed window sends every lane a request");
+    wait_resume();
+
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 1, "no realign after 7 failed codewords 0 following the failed window");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 2 && last_request == 8'hff, "realign at the 8th failed codeword 0 following the failed window");
+    finish_test();
+  endtask
+
   task automatic test_enable();
     bit reached;
     int k_last;
@@ -1644,6 +1699,8 @@ module fill_control_tb;
     test_error_run(8);
     test_error_pattern();
     test_error_window();
+    test_first_clear();
+    test_first_window();
     test_enable();
     test_discard_drain();
     test_core_stop();
