@@ -1290,6 +1290,64 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // Codeword 3 of the first superframe and codeword 0 of the second are dropped. Every later
+  // written codeword must still be judged by its own flag, and a dropped codeword 0 neither
+  // counts nor clears, so the request comes at codeword 0 of the 9th superframe.
+  task automatic test_first_drop();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("dropped codewords keep the superframe queue in order");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(3, 8'h01, 1'b0);
+    writer_event(1'b0, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 3, $sformatf("codeword %0d dropped, expected codeword 3 of a superframe", k));
+    write_codewords(4, 8'h01, 1'b0);
+    writer_event(1'b0, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 0, $sformatf("codeword %0d dropped, expected codeword 0 of a superframe", k));
+    write_codewords(7 + 6 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed codewords 0 written and one dropped");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 written");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
+  // A written and a dropped codeword end in one cycle, codeword 0 written with codeword 1
+  // dropped, and in the first superframe also codeword 7 written with the next codeword 0
+  // dropped. Only the written codeword 0 counts, so the request comes at codeword 0 of the 9th
+  // superframe.
+  task automatic test_first_both();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("written and dropped codewords in one cycle");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    write_codewords(5, 8'h01, 1'b0);
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 7, $sformatf("codeword %0d written with the next dropped, expected codeword 7 of a superframe", k));
+    write_codewords(7, 8'h01, 1'b0);
+    for (int superframe = 0; superframe < 6; superframe++) begin
+      writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+      write_codewords(6, 8'h01, 1'b0);
+    end
+    check(realign_events == 0, "no realign after 7 failed codewords 0 written");
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 0, $sformatf("codeword %0d written with the next dropped, expected codeword 0 of a superframe", k));
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 written");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
   task automatic test_enable();
     bit reached;
     int k_last;
@@ -1701,6 +1759,8 @@ module fill_control_tb;
     test_error_window();
     test_first_clear();
     test_first_window();
+    test_first_drop();
+    test_first_both();
     test_enable();
     test_discard_drain();
     test_core_stop();
