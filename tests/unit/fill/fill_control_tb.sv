@@ -1348,6 +1348,48 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // Random errors on written and delivered codewords, with at most 7 errored codewords in a row
+  // and codeword 0 failing in at most 7 superframes in a row. Runs of both reach 7.
+  task automatic test_noise();
+    bit reached;
+    bit error;
+    int run;
+    int first_run;
+    int longest_run;
+    int longest_first_run;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("noisy errors that never fail codeword 0 in 8 superframes in a row");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    run = 0;
+    first_run = 0;
+    longest_run = 0;
+    longest_first_run = 0;
+    for (int i = 0; i < 24 * 8; i++) begin
+      if (i % 8 == 0)
+        error = first_run < 7;
+      else
+        error = random_below(3) != 0;
+      if (run == 7 || (i % 8 == 7 && first_run < 7 && run == 6))
+        error = 1'b0;
+      if (i % 8 == 0)
+        first_run = error ? first_run + 1 : 0;
+      run = error ? run + 1 : 0;
+      longest_run = run > longest_run ? run : longest_run;
+      longest_first_run = first_run > longest_first_run ? first_run : longest_first_run;
+      writer_event(1'b1, 1'b0, {8{error}}, 1'b1, k);
+    end
+    check(longest_run == 7 && longest_first_run == 7,
+          $sformatf("error runs of %0d codewords and %0d superframes", longest_run, longest_first_run));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
   task automatic test_enable();
     bit reached;
     int k_last;
@@ -1761,6 +1803,7 @@ module fill_control_tb;
     test_first_window();
     test_first_drop();
     test_first_both();
+    test_noise();
     test_enable();
     test_discard_drain();
     test_core_stop();
