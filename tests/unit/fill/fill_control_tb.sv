@@ -10,6 +10,9 @@ module fill_control_tb;
   logic [7:0]    cfg_degrade = 8'd0;
   logic          delivered = 1'b0;
   logic          delivered_error = 1'b0;
+  logic          written_valid = 1'b0;
+  logic          written_error = 1'b0;
+  logic          written_dropped = 1'b0;
   logic [7:0]    lane_valid;
   logic [7:0]    lane_cw_start;
   logic [7:0]    lane_sf_start;
@@ -53,6 +56,9 @@ module fill_control_tb;
     .release_slot        (release_slot),
     .delivered           (delivered),
     .delivered_error     (delivered_error),
+    .written_valid       (written_valid),
+    .written_error       (written_error),
+    .written_dropped     (written_dropped),
     .lane_discarded      (lane_discarded),
     .aligned             (aligned),
     .realign_event       (realign_event)
@@ -121,6 +127,7 @@ module fill_control_tb;
   bit    jitter = 1'b1;
   int    release_delay = 150;
   bit    restart_request = 1'b0;
+  int    core_stop_cycles = 0;
   bit    verbose = 1'b0;
 
   // LANE MODEL STATE
@@ -147,6 +154,9 @@ module fill_control_tb;
   int    core_hold_until;
   int    lane_realigns [8];
   int    relocked_superframe [8];
+  int    dropped [8];                    // words dropped on an expected overflow
+  int    overflows [8];                  // other overflows
+  int    overflow_until;                 // last edge at which an overflow is expected
 
   // Port copies, updated with nonblocking assignments so that the DUT samples them race-free.
   bit    port_valid [8];
@@ -197,9 +207,12 @@ module fill_control_tb;
   int          realign_events;
   logic [7:0]  toggle_before;
   logic [7:0]  last_request;
+  int          request_edge;         // edge at which the last realign request was seen
+  int          event_edge;           // edge that sampled the last output or payload writer event
+  int          writer_taken;         // committed codewords written or dropped by the payload writer
   int          window_from;
   logic [7:0]  window_lanes;
-  bit          window_retry;
+  int          window_failures;      // failed windows since the last alignment
   bit          request_pending;
   logic [7:0]  request_expected;
   int          request_due;
@@ -257,7 +270,7 @@ module fill_control_tb;
     toggle_before = lane_realign_toggle;
     window_from = -1;
     window_lanes = 8'h00;
-    window_retry = 1'b0;
+    window_failures = 0;
     request_pending = 1'b0;
     last_start_shown = -1000;
     for (int i = 0; i < 3; i++)
@@ -267,9 +280,15 @@ module fill_control_tb;
     first_start_edge = -1;
   endfunction
 
-  // Side of a failed window that a repeated failure sends its request to.
-  function automatic logic [7:0] smaller_side(logic [7:0] shown);
-    return $countones(shown) >= 4 ? ~shown : shown;
+  // Lanes that a failed window sends its request to, after the given number of failed windows
+  // since the last alignment. Repeated failures go nine times to the smaller side, then nine
+  // times to the larger side, in turn.
+  function automatic logic [7:0] window_request(int failures, logic [7:0] shown);
+    logic [7:0] smaller;
+    if (failures == 0)
+      return 8'hff;
+    smaller = $countones(shown) >= 4 ? ~shown : shown;
+    return ((failures - 1) / 9) % 2 == 0 ? smaller : ~smaller;
   endfunction
 
   // MODEL RESTART
@@ -296,8 +315,12 @@ module fill_control_tb;
       view_locked_before[lane] = 1'b0;
       lane_realigns[lane] = 0;
       relocked_superframe[lane] = -1;
+      dropped[lane] = 0;
+      overflows[lane] = 0;
     end
     core_hold_until = 0;
+    core_stop_cycles = 0;
+    overflow_until = -1;
     for (int i = 0; i < 8; i++)
       log_lockstep[i] = 1'b0;
     clear_fill_monitor();
@@ -317,6 +340,9 @@ module fill_control_tb;
     toggle_changes = 0;
     realign_events = 0;
     last_request = 8'h00;
+    request_edge = -1;
+    event_edge = -1;
+    writer_taken = 0;
     first_discard_edge = -1;
     ignored_pops = 0;
     previous_degrade = lane_degrade;
@@ -345,18 +371,26 @@ module fill_control_tb;
     logic [63:0] expected_block;
     k = log_k[entry];
     t = log_t[entry];
+    expected_enable = 16'd0;
+    for (int n = 0; n < 2; n++)
+      for (int v = 0; v < 4; v++)
+        expected_enable[block_bank(2 * (t / 4) + n, 4 * (t % 4) + v)] = 1'b1;
+
+    // Words dropped on an overflow put a lane out of step, or every lane out of place, and the
+    // fill writes such words until a tag check drops the codeword. The commit check still covers
+    // every slot handed on.
+    if (now <= overflow_until && (!log_lockstep[entry] || bank_write_enable != expected_enable))
+      return;
     if (!log_lockstep[entry]) begin
       monitor_error("bank write without a lockstep pop of one word on all lanes");
       return;
     end
-    expected_enable = 16'd0;
     slot = -1;
     for (int n = 0; n < 2; n++) begin
       for (int v = 0; v < 4; v++) begin
         bi = 2 * (t / 4) + n;
         bj = 4 * (t % 4) + v;
         bank = block_bank(bi, bj);
-        expected_enable[bank] = 1'b1;
         address = int'(bank_write_address[7 * bank +: 7]);
         if (slot < 0)
           slot = address / 16;
@@ -462,7 +496,10 @@ module fill_control_tb;
       word.sf = j == 1;
       word.k = k;
       word.t = 8'(t);
-      if (fifo_count[lane] == FIFO_DEPTH) begin
+      if (fifo_count[lane] == FIFO_DEPTH && now <= overflow_until) begin
+        dropped[lane]++;
+      end else if (fifo_count[lane] == FIFO_DEPTH) begin
+        overflows[lane]++;
         monitor_error($sformatf("lane %0d elastic buffer overflow", lane));
       end else begin
         fifo[lane][(fifo_read[lane] + fifo_count[lane]) % FIFO_DEPTH] = word;
@@ -636,7 +673,7 @@ module fill_control_tb;
       first_start_edge = now;
     if (aligned) begin
       window_from = -1;
-      window_retry = 1'b0;
+      window_failures = 0;
       discard_seen = 1'b0;
     end else if (window_from < 0 && at_start != 8'h00 && !(restarted && now <= pause_edge + 1)) begin
       window_from = now;
@@ -654,12 +691,12 @@ module fill_control_tb;
         window_from = -1;
       end else if (window_lanes == 8'hff) begin
         window_from = -1;
-        window_retry = 1'b0;
+        window_failures = 0;
       end else if (now - window_from == 31) begin
-        request_expected = window_retry ? smaller_side(window_lanes) : 8'hff;
+        request_expected = window_request(window_failures, window_lanes);
         request_pending = 1'b1;
         request_due = now + 4;
-        window_retry = 1'b1;
+        window_failures++;
         window_from = -1;
       end
     end
@@ -675,6 +712,8 @@ module fill_control_tb;
 
     // Realign requests
     // A core reset clears the toggles, which is not a request of the fill.
+    if (delivered || written_valid || written_dropped)
+      event_edge = now;
     request = reset_before ? 8'h00 : lane_realign_toggle ^ toggle_before;
     if (request != 8'h00) begin
       expected = request_pending ? request_expected : 8'hff;
@@ -682,6 +721,7 @@ module fill_control_tb;
         monitor_error($sformatf("realign request to lanes %h, expected %h", request, expected));
       toggle_changes++;
       last_request = request;
+      request_edge = now;
       request_pending = 1'b0;
     end else if (request_pending && now > request_due) begin
       monitor_error("alignment window failed without a realign request");
@@ -690,6 +730,14 @@ module fill_control_tb;
     toggle_before = lane_realign_toggle;
     if (realign_event)
       realign_events++;
+
+    // Core clock stop
+    // The lanes write on while the core clock is stopped, so every word of the stop reaches its
+    // buffer at this edge, and the words that find it full are dropped.
+    if (core_stop_cycles > 0) begin
+      origin = origin - core_stop_cycles;
+      core_stop_cycles = 0;
+    end
 
     // Lanes
     for (int lane = 0; lane < 8; lane++) begin
@@ -775,6 +823,9 @@ module fill_control_tb;
     cfg_degrade <= 8'd0;
     delivered <= 1'b0;
     delivered_error <= 1'b0;
+    written_valid <= 1'b0;
+    written_error <= 1'b0;
+    written_dropped <= 1'b0;
     repeat (4) @(posedge clk);
     restart_request = 1'b1;
     repeat (4) @(posedge clk);
@@ -1025,28 +1076,317 @@ module fill_control_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  task automatic test_errors();
+  task automatic deliver_run(int errors, int correct);
+    repeat (errors) deliver(1'b1);
+    repeat (correct) deliver(1'b0);
+  endtask
+
+  task automatic wait_realigns(int count, int limit);
+    int waited;
+    waited = 0;
+    while (realign_events < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_resume();
     bit reached;
-    int count_before;
+    wait_commits(committed.size() + 2, 5000, reached);
+    check(reached, "fill resumes after the realign");
+  endtask
+
+  // The payload writer writes or drops the committed codewords in commit order. A written and a
+  // dropped codeword can end in one cycle, the written one being the older. A written codeword
+  // fails where the bit of errors for its place in the superframe is set, and the output can
+  // deliver it in the same cycle.
+  task automatic writer_event(bit write, bit drop, logic [7:0] errors, bit to_output, output int k);
+    int needed;
+    bit reached;
+    bit error;
+    needed = writer_taken + int'(write) + int'(drop);
+    wait_commits(needed, 5000, reached);
+    if (!reached) begin
+      check(1'b0, $sformatf("codeword %0d committed for the payload writer", needed - 1));
+      k = -1;
+      return;
+    end
+    k = committed[writer_taken];
+    error = errors[k % 8];
+    writer_taken = needed;
+    written_valid <= write;
+    written_error <= write & error;
+    written_dropped <= drop;
+    delivered <= write & to_output;
+    delivered_error <= write & to_output & error;
+    @(posedge clk);
+    written_valid <= 1'b0;
+    written_error <= 1'b0;
+    written_dropped <= 1'b0;
+    delivered <= 1'b0;
+    delivered_error <= 1'b0;
+    repeat (3) @(posedge clk);
+  endtask
+
+  task automatic write_codewords(int count, logic [7:0] errors, bit to_output);
+    int k;
+    repeat (count) writer_event(1'b1, 1'b0, errors, to_output, k);
+  endtask
+
+  // Correct codewords are written until codeword 0 of a superframe is the next committed.
+  task automatic write_to_superframe();
+    bit reached;
+    int k;
+    wait_commits(writer_taken + 1, 5000, reached);
+    while (reached && committed[writer_taken] % 8 != 0) begin
+      writer_event(1'b1, 1'b0, 8'h00, 1'b0, k);
+      wait_commits(writer_taken + 1, 5000, reached);
+    end
+    check(reached, "codeword 0 of a superframe committed");
+  endtask
+
+  // A correct codeword clears the error run, and the 8th errored codeword in a row sends every
+  // lane a realign request.
+  task automatic test_error_run(int correct);
+    bit reached;
     random_skews();
     jitter = 1'b1;
     release_delay = 150;
-    start_test("8 consecutive codewords in error");
+    start_test($sformatf("7 errors, %0d correct, 7 errors, then an error", correct));
     wait_commits(2, 4000, reached);
-    repeat (7) deliver(1'b1);
-    deliver(1'b0);
-    repeat (7) deliver(1'b1);
-    repeat (5) @(posedge clk);
-    check(realign_events == 0 && toggle_changes == 0, "no realign after 7 errors in a row");
+    check(reached, "2 codewords committed");
+    deliver_run(7, correct);
+    deliver_run(7, 0);
+    check(realign_events == 0 && toggle_changes == 0, "no realign after 7 errors, a correct run and 7 errors");
     deliver(1'b1);
-    repeat (5) @(posedge clk);
-    check(realign_events == 1 && toggle_changes == 1, "realign after the 8th error in a row");
-    count_before = committed.size();
-    wait_commits(count_before + 4, 5000, reached);
-    check(reached, "fill resumes after the realign");
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th error in a row");
+
+    // The output's events are registered before they count.
+    if (realign_events == 1)
+      check(request_edge - event_edge == 2,
+            $sformatf("realign request seen %0d edges after the 8th error was sampled, expected 2", request_edge - event_edge));
+    wait_resume();
     for (int lane = 0; lane < 8; lane++)
       check(lane_realigns[lane] == 1, $sformatf("lane %0d went back to hunting", lane));
-    check(realign_events == 1, "a single realign");
+    check(realign_events == 1 && toggle_changes == 1, "a single realign");
+    finish_test();
+  endtask
+
+  // Lanes locked together on a marker pattern at codeword k of the true superframe write and
+  // deliver 8 - k errored codewords and then k correct ones in every superframe. No error run
+  // reaches 8, but codeword 0 fails in every superframe, and the 8th such superframe sends every
+  // lane a realign request.
+  task automatic test_error_pattern();
+    bit reached;
+    int events;
+    int k;
+    logic [7:0] errors;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("errored and correct codewords in a repeated pattern");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    for (int correct = 1; correct < 8; correct++) begin
+      errors = 8'hff >> correct;
+      write_to_superframe();
+      events = realign_events;
+      write_codewords(7 * 8, errors, 1'b1);
+      check(realign_events == events,
+            $sformatf("%0d errored and %0d correct repeated: no realign in 7 superframes", 8 - correct, correct));
+      writer_event(1'b1, 1'b0, errors, 1'b1, k);
+      check(realign_events == events + 1 && last_request == 8'hff,
+            $sformatf("%0d errored and %0d correct repeated: realign at codeword 0 of the 8th superframe", 8 - correct, correct));
+      if (realign_events == events + 1)
+        check(request_edge - event_edge == 2,
+              $sformatf("%0d errored and %0d correct repeated: realign request seen %0d edges after the write was sampled, expected 2",
+                        8 - correct, correct, request_edge - event_edge));
+      wait_resume();
+    end
+    finish_test();
+  endtask
+
+  // The request of a failed window leaves the error run as it is.
+  task automatic test_error_window();
+    bit reached;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("failed window keeps the error run");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    deliver_run(7, 0);
+    check(realign_events == 0, "no realign after 7 errors");
+
+    // Lane 6 relocks 24 words late
+    out_from[6] = now;
+    out_until[6] = now + 40;
+    skew[6] = 24;
+    wait_realigns(1, 4000);
+    repeat (2) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, "failed window sends every lane a request");
+    wait_resume();
+
+    deliver(1'b1);
+    check(realign_events == 2 && last_request == 8'hff, "realign at the first error after the failed window, the 8th in a row");
+    finish_test();
+  endtask
+
+  // A correct codeword 0 clears the count of superframes whose codeword 0 failed.
+  task automatic test_first_clear();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("correct codeword 0 clears the superframe count");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    write_codewords(8, 8'h00, 1'b0);
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed, 1 correct and 7 failed codewords 0");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 in a row");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
+  // The request of a failed window clears the count of superframes whose codeword 0 failed.
+  task automatic test_first_window();
+    bit reached;
+    int k;
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("failed window clears the superframe count");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed codewords 0");
+
+    // Lane 6 relocks 24 words late
+    out_from[6] = now;
+    out_until[6] = now + 40;
+    skew[6] = 24;
+    wait_realigns(1, 4000);
+    repeat (2) @(posedge clk);
+    check(realign_events == 1 && last_request == 8'hff, "failed window sends every lane a request");
+    wait_resume();
+
+    write_to_superframe();
+    write_codewords(7 * 8, 8'h01, 1'b0);
+    check(realign_events == 1, "no realign after 7 failed codewords 0 following the failed window");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 2 && last_request == 8'hff, "realign at the 8th failed codeword 0 following the failed window");
+    finish_test();
+  endtask
+
+  // Codeword 3 of the first superframe and codeword 0 of the second are dropped. Every later
+  // written codeword must still be judged by its own flag, and a dropped codeword 0 neither
+  // counts nor clears, so the request comes at codeword 0 of the 9th superframe.
+  task automatic test_first_drop();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("dropped codewords keep the superframe queue in order");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    write_codewords(3, 8'h01, 1'b0);
+    writer_event(1'b0, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 3, $sformatf("codeword %0d dropped, expected codeword 3 of a superframe", k));
+    write_codewords(4, 8'h01, 1'b0);
+    writer_event(1'b0, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 0, $sformatf("codeword %0d dropped, expected codeword 0 of a superframe", k));
+    write_codewords(7 + 6 * 8, 8'h01, 1'b0);
+    check(realign_events == 0, "no realign after 7 failed codewords 0 written and one dropped");
+    writer_event(1'b1, 1'b0, 8'h01, 1'b0, k);
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 written");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
+  // A written and a dropped codeword end in one cycle, codeword 0 written with codeword 1
+  // dropped, and in the first superframe also codeword 7 written with the next codeword 0
+  // dropped. Only the written codeword 0 counts, so the request comes at codeword 0 of the 9th
+  // superframe.
+  task automatic test_first_both();
+    bit reached;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("written and dropped codewords in one cycle");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    write_codewords(5, 8'h01, 1'b0);
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 7, $sformatf("codeword %0d written with the next dropped, expected codeword 7 of a superframe", k));
+    write_codewords(7, 8'h01, 1'b0);
+    for (int superframe = 0; superframe < 6; superframe++) begin
+      writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+      write_codewords(6, 8'h01, 1'b0);
+    end
+    check(realign_events == 0, "no realign after 7 failed codewords 0 written");
+    writer_event(1'b1, 1'b1, 8'h01, 1'b0, k);
+    check(k % 8 == 0, $sformatf("codeword %0d written with the next dropped, expected codeword 0 of a superframe", k));
+    check(realign_events == 1 && last_request == 8'hff, "realign at the 8th failed codeword 0 written");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
+    finish_test();
+  endtask
+
+  // Random errors on written and delivered codewords, with at most 7 errored codewords in a row
+  // and codeword 0 failing in at most 7 superframes in a row. Runs of both reach 7.
+  task automatic test_noise();
+    bit reached;
+    bit error;
+    int run;
+    int first_run;
+    int longest_run;
+    int longest_first_run;
+    int k;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("noisy errors that never fail codeword 0 in 8 superframes in a row");
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    write_to_superframe();
+    run = 0;
+    first_run = 0;
+    longest_run = 0;
+    longest_first_run = 0;
+    for (int i = 0; i < 24 * 8; i++) begin
+      if (i % 8 == 0)
+        error = first_run < 7;
+      else
+        error = random_below(3) != 0;
+      if (run == 7 || (i % 8 == 7 && first_run < 7 && run == 6))
+        error = 1'b0;
+      if (i % 8 == 0)
+        first_run = error ? first_run + 1 : 0;
+      run = error ? run + 1 : 0;
+      longest_run = run > longest_run ? run : longest_run;
+      longest_first_run = first_run > longest_first_run ? first_run : longest_first_run;
+      writer_event(1'b1, 1'b0, {8{error}}, 1'b1, k);
+    end
+    check(longest_run == 7 && longest_first_run == 7,
+          $sformatf("error runs of %0d codewords and %0d superframes", longest_run, longest_first_run));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    check(consecutive(0, writer_taken - 1), "codewords committed in order without gaps");
     finish_test();
   endtask
 
@@ -1114,6 +1454,94 @@ module fill_control_tb;
     wait_commits(committed.size() + 4, 5000, reached);
     check(reached, "fill resumes after the lane returns");
     check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    finish_test();
+  endtask
+
+  // The core clock stops for 400 cycles in the middle of a codeword while the lanes write on,
+  // so every buffer fills and drops words. The fill finds the gap at a tag check and drops the
+  // codeword.
+  task automatic test_core_stop();
+    bit reached;
+    int count;
+    int waited;
+    int drop_edge;
+    int run;
+    int run_start;
+    int held;
+    int full;
+    int words;
+    int overflow_count;
+    int low_cycles;
+    random_skews();
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test("core clock stopped while filling");
+    wait_commits(3, 4000, reached);
+    check(reached, "3 codewords committed before the stop");
+    wait_word(10);
+
+    // Stop
+    overflow_until = 1 << 30;
+    core_stop_cycles = 400;
+    repeat (2) @(posedge clk);
+    full = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (dropped[lane] > 0)
+        full++;
+    check(full == 8, $sformatf("every buffer filled while the core clock stopped (%0d lanes)", full));
+
+    // Dropped codeword
+    // The words that were in the buffers at the stop are still in step, so the codeword in
+    // progress can be completed before the gap reaches the heads.
+    waited = 0;
+    while (aligned && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(!aligned, "codeword dropped after the stop");
+    drop_edge = now;
+    count = committed.size();
+    overflow_until = now + 4;                // until the first discard pops reach the buffers
+
+    // Discard pops
+    // The discard pops in every cycle of the settling count but its last two.
+    while (now < drop_edge + 4 && lane_pop != 8'hff)
+      @(posedge clk);
+    run_start = now - drop_edge;
+    run = 0;
+    while (lane_pop == 8'hff && run < 200) begin
+      run++;
+      @(posedge clk);
+    end
+    held = 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (fifo_count[lane] + int'(head_valid[lane]) > held)
+        held = fifo_count[lane] + int'(head_valid[lane]);
+    check(run >= 29, $sformatf("every lane popped at every cycle from edge %0d after the drop until the discard settles (%0d cycles)",
+                               run_start, run));
+
+    // Realignment
+    wait_commits(count + 1, 4000, reached);
+    check(reached, "a codeword committed after the drop");
+    low_cycles = aligned_low_cycles;
+    wait_commits(count + 8, 4000, reached);
+    check(reached, "8 codewords committed after the drop");
+    if (reached) begin
+      check(committed[count] % 8 == 0, $sformatf("fill resumed at a superframe start (%0d)", committed[count]));
+      check(consecutive(count, count + 7), "codewords committed in order without gaps");
+    end
+    check(aligned_low_cycles == low_cycles, "fill stays aligned after the realignment");
+    words = 0;
+    overflow_count = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      words += dropped[lane];
+      overflow_count += overflows[lane];
+    end
+    check(overflow_count == 0, $sformatf("no word dropped after the codeword (%0d dropped)", overflow_count));
+    check(realign_events == 0 && toggle_changes == 0, "no realign request");
+    if (verbose)
+      $display("  %0d words dropped while stopped, %0d cycles of discard pops, at most %0d words held at their end",
+               words, run, held);
     finish_test();
   endtask
 
@@ -1307,6 +1735,49 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // Three lanes locked on a marker pattern 18 words behind the true marker of the other five,
+  // so that every window fails with the same five lanes inside. The late starts reach the heads
+  // within 32 cycles of the last early one, so a discard never settles between the two groups
+  // and every window opens on the early lanes. Repeated failures go nine times to the three
+  // lanes outside, nine times to the five inside, and so on.
+  task automatic test_window_retries();
+    localparam logic [7:0] OUTSIDE = 8'h52;
+    int         early_skew;
+    logic [7:0] expected;
+    early_skew = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (OUTSIDE[lane]) begin
+        skew[lane] = 18;
+      end else begin
+        skew[lane] = early_skew;
+        early_skew++;
+      end
+      skew_after_realign[lane] = skew[lane];
+    end
+    jitter = 1'b0;
+    release_delay = 150;
+    start_test("repeated window failures with five lanes inside");
+    for (int failures = 0; failures <= 28; failures++) begin
+      wait_realigns(failures + 1, 5000);
+      repeat (2) @(posedge clk);
+      if (failures == 0)
+        expected = 8'hff;
+      else if ((failures - 1) / 9 % 2 == 0)
+        expected = OUTSIDE;
+      else
+        expected = ~OUTSIDE;
+      check(realign_events == failures + 1 && last_request == expected,
+            $sformatf("window failure %0d: request to lanes %h, expected %h", failures + 1, last_request, expected));
+    end
+
+    // Lanes back to hunting by the next request
+    wait_realigns(30, 5000);
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == (OUTSIDE[lane] ? 19 : 11), $sformatf("lane %0d went back to hunting %0d times", lane, lane_realigns[lane]));
+    check(committed.size() == 0, "nothing committed");
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1323,9 +1794,19 @@ module fill_control_tb;
       test_commit_window(delay);
     test_slot_busy();
     test_degrade();
-    test_errors();
+    test_error_run(1);
+    test_error_run(7);
+    test_error_run(8);
+    test_error_pattern();
+    test_error_window();
+    test_first_clear();
+    test_first_window();
+    test_first_drop();
+    test_first_both();
+    test_noise();
     test_enable();
     test_discard_drain();
+    test_core_stop();
     test_core_reset();
     for (int delay = 0; delay < 2; delay++) begin
       test_pop_lock_loss(1'b0, delay);
@@ -1333,6 +1814,7 @@ module fill_control_tb;
     end
     test_repeated_window(1'b0);
     test_repeated_window(1'b1);
+    test_window_retries();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");
