@@ -413,7 +413,9 @@ module fill_control (
   reg  [15:0] first_flags;
   reg  [3:0]  first_write;
   reg  [3:0]  first_read;
+  reg         head_first;              // flag at the head of the queue
   reg         finished_first;          // the codeword waiting to commit is codeword 0
+  wire [3:0]  first_read_next = first_read + {3'd0, writer_written} + {3'd0, writer_dropped};
 
   always @(posedge clk) begin
     if (finish)
@@ -432,11 +434,18 @@ module fill_control (
     end else begin
       if (commit)
         first_write <= first_write + 4'd1;
-      first_read <= first_read + {3'd0, writer_written} + {3'd0, writer_dropped};
+      first_read <= first_read_next;
     end
   end
 
-  assign written_first = first_flags[first_read];
+  // The head's flag is registered, because the realign request that it can raise reaches the
+  // pop and commit registers. A codeword is written long after its commit, so the flag that
+  // the head needs is never the one written in the same cycle.
+  always @(posedge clk) begin
+    head_first <= first_flags[first_read_next];
+  end
+
+  assign written_first = head_first;
 
   // DEGRADE FLAGS
   // The clamp acts on the head word, so the flags change only at the edge that pops a codeword's last word.
