@@ -10,6 +10,59 @@ set_global_routing_layer_adjustment M2 $route_adjustment_m2
 set_global_routing_layer_adjustment M3 $route_adjustment_m3
 set_global_routing_layer_adjustment M4-$max_routing_layer $route_adjustment_upper
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# SPACED NETS
+# The nets in the logic cones of the registers that the block lists are drawn at twice the
+# spacing, which halves their coupling. A cone ends at registers, clock gates and macros.
+proc cone_nets {iterms depth} {
+  set nets [dict create]
+  set frontier $iterms
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach iterm $frontier {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} continue
+      dict set nets [$net getName] $net
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set master [[$driver getInst] getMaster]
+        if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} continue
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict values $nets
+}
+
+if {[info exists spaced_registers]} {
+  set data_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $spaced_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set pin [$inst findITerm D]
+        if {$pin ne "NULL"} {
+          lappend data_pins $pin
+        }
+        break
+      }
+    }
+  }
+  if {![llength $data_pins]} {
+    error "no register matches spaced_registers"
+  }
+  create_ndr -name spaced -spacing [list M2:$max_routing_layer *2]
+  set spaced_nets [cone_nets $data_pins $spaced_depth]
+  foreach net $spaced_nets {
+    assign_ndr -ndr spaced -net [$net getName]
+  }
+  puts "[llength $spaced_nets] nets in the cones of [llength $data_pins] registers at twice the spacing"
+}
+
 file mkdir $flow_dir/reports
 file delete $flow_dir/reports/8_congestion.rpt $flow_dir/reports/8_congestion_final.rpt
 global_route -congestion_report_file $flow_dir/reports/8_congestion.rpt -verbose

@@ -256,6 +256,13 @@ set late_offset_buffer BUFx8_ASAP7_75t_L
 set partition_delay_buffer BUFx8_ASAP7_75t_L
 set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pin
 
+# SPACED NETS
+# The fill decides its pops and its state from the heads of all eight partitions, and those
+# wires cross the corner region. With every coupling doubled they cost the pop registers up
+# to 96 ps on a trial layout, so their cones are routed at twice the spacing.
+set spaced_registers {u_fill.pop* u_fill.fill_pop* u_fill.state*}
+set spaced_depth 12                     ;# gate levels back from each register
+
 # TRANSPORT
 # The routes between the top's registers and the partitions' core ports are held to the
 # partition's port budgets less this margin, which the specification derives in its section
