@@ -72,7 +72,7 @@ santiam_fec_UNITS := bank_array fill_control iteration_sequencer read_rotator wr
 
 BLOCKS := fec_lane santiam_fec
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_scan_stitch 5_global_place 6_detail_place 7_cts 8_global_route \
-  9_detail_route 10_eco final
+  9_detail_route 10_eco 11_trim final
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a step's inputs and its settings, and is rewritten only when
@@ -89,6 +89,7 @@ layout_env = BLOCK=$(1) FLOW_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) PROJ
   LIBERTY='$($(1)_LIBS_SS)' LIBERTY_FF='$($(1)_LIBS_FF)' NETLIST=$(BUILD)/$(1)/synth/$(1).v \
   SDC_FUNC=$(PROJECT_DIR)/constraints/$(1).func.sdc SDC_SHIFT=$(PROJECT_DIR)/constraints/$(1).shift.sdc \
   ROUTER_SETTINGS='$(addprefix $(PROJECT_DIR)/,$($(1)_ROUTER_SETTINGS))' COUPLING_EXTRACT=$(PROJECT_DIR)/$(CROSSTALK_EXTRACT) \
+  ECO_STAGE=$($(1)_ECO_STAGE) \
   CROSSTALK_AIM=$(PROJECT_DIR)/$(CROSSTALK_AIM)
 
 # Runs a step with its log and wall time.
@@ -156,7 +157,7 @@ $(call stage_rules,$(1),7_cts,flow/common/cts.tcl,$(BUILD)/$(1)/6_detail_place.o
 $(call stage_rules,$(1),8_global_route,flow/common/global_route.tcl,$(BUILD)/$(1)/7_cts.odb)
 $(call stage_rules,$(1),9_detail_route,flow/common/detail_route.tcl,$(BUILD)/$(1)/8_global_route.odb)
 $(call stage_rules,$(1),10_eco,flow/common/eco.tcl,$(BUILD)/$(1)/9_detail_route.odb,$(CROSSTALK_EXTRACT) $(CROSSTALK_AIM))
-$(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/10_eco.odb)
+$(call stage_rules,$(1),final,flow/common/final.tcl,$(BUILD)/$(1)/$($(1)_ECO_STAGE).odb)
 
 # A shell line with the environment of the layout steps, for running a script by hand.
 $(1)-env:
@@ -179,8 +180,14 @@ $(1)-check-%: $(BUILD)/$(1)/%.odb flow/common/checks.tcl
 	  $$(route) flow/common/checks.tcl)
 endef
 
+# The top's final stage starts from the trimmed ECO (the last misses under the static
+# crosstalk bound swapped to the fast flavor), the partition's from the ECO itself.
+fec_lane_ECO_STAGE := 10_eco
+santiam_fec_ECO_STAGE := 11_trim
+
 $(eval $(call block_rules,fec_lane))
 $(eval $(call block_rules,santiam_fec))
+$(eval $(call stage_rules,santiam_fec,11_trim,flow/common/trim.tcl,$(BUILD)/santiam_fec/10_eco.odb,$(CROSSTALK_EXTRACT)))
 
 # GDS
 # The routed DEF is streamed out by KLayout with the cells' own layouts merged in. The

@@ -1,7 +1,7 @@
 set fast_corner 1
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/common/setup.tcl
-load_stage 10_eco
+load_stage $::env(ECO_STAGE)
 
 # SPARE CELLS
 # Every spare that the detailed placement stage listed must still stand where it was fixed,
