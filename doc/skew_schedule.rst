@@ -38,6 +38,14 @@ Schedule
      - payload writer to the payload buffer, payload buffer to ``payload_output``
      - the write pins need hold like the banks' do, and the write path has over 400 ps of
        setup slack
+   * - ``u_read_rotator.partition_channel`` and ``partition_extrinsic``, the 2,048 read
+       registers
+     - +30
+     - bank read to the read register (loop edges 1 to 2, the read stage)
+     - the bank outputs drive 80 to 95 fF of mostly coupled wire to the first mux level,
+       and with every coupling doubled the read stage missed the cycle by 29.5 ps on run
+       route-28 with the early bank clock alone, while the read registers reach the
+       partitions' ``dec_in_*`` pins with over 200 ps of their budget to spare
    * - ``u_write_rotator.bank_data``, the 1,024 write registers
      - +30
      - write-align register to write register (loop edges 14 to 15, the inverse stage)
@@ -54,6 +62,10 @@ Cost
   bank pins, and the late write register another 30 ps. That path had 256 ps of slack.
 * The late write register takes 30 ps off the hold slack of the paths into it, mostly its
   own scan chain from the write-align registers, which the hold repair at FF pays.
+* The late read register takes 30 ps off the top's share of the transport to the
+  partitions' ``dec_in_*`` pins, which had over 260 ps of margin, and 30 ps off the hold
+  slack of the paths into it, its scan chain and the rotator's selects, which the hold
+  repair at FF pays. The bank read path into it keeps over 180 ps of hold.
 
 How the tree is built
 ---------------------
@@ -71,8 +83,8 @@ The clock script of the top builds the tree in these steps:
   route-2 this estimate foretold the extracted clock arrival at every sink to 2.3 ps
   (sigma), while placement estimates missed by 13 ps (sigma) and up to 50 ps. The router's
   tree repair then evens the tree out on these wires.
-* Every leaf net that reaches write registers gets one BUFx8 in front of their clock pins.
-  This adds 25 to 35 ps at SS.
+* Every leaf net that reaches read or write registers gets one BUFx8 in front of their
+  clock pins. This adds 25 to 35 ps at SS.
 * The SRAMs get a clock tree of their own, described below, whose root hangs from one pin
   of the register tree.
 * A partition whose flip-flops are early by more than half a buffer stage gets that many

@@ -1231,7 +1231,14 @@ calls for, swap threshold flavors (to SLVT only there), and add delay cells next
 pins that they delay. Delay cells that drove long wires become buffers again before the
 first round. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk``
 hold every endpoint to both targets, and ``make signoff`` runs them. The partition's ECO
-repairs under both estimates too, in both modes. On the final layouts (route-28):
+repairs under both estimates too, in both modes.
+
+Two steps of the top's flow act before and after the ECO. Global routing draws the nets in
+the logic cones of the fill's pop and state registers at twice the spacing, because these
+nets carry the heads of all eight partitions across the corner region, and the ECO, which
+adds no buffers at the top, cannot shorten them. A trim stage after the ECO gives the cells
+of any path still under the static bound the fast flavor of the same cell, which changes
+no wire. On the final layouts (route-28):
 
 .. list-table::
    :header-rows: 1
