@@ -3,33 +3,33 @@ fec_lane,bench_cycles_per_codeword,64
 fec_lane,bench_mean_cycles_per_codeword,64.4
 fec_lane,bench_workload_end_ns,4104
 fec_lane,bench_workload_start_ns,1528
-fec_lane,cell_area_um2,5083.33
+fec_lane,cell_area_um2,5093.64
 fec_lane,core_area_um2,7662.15
 fec_lane,die_area_um2,8044.97
 fec_lane,excepted_endpoints,12108
 fec_lane,exceptions,15
-fec_lane,hold_slack_ns,0.012864
+fec_lane,hold_slack_ns,0.013857
 fec_lane,max_delays_ns,13
 fec_lane,period_ns,1
-fec_lane,power_mw,10.2982
-fec_lane,setup_slack_ns,0.073622
+fec_lane,power_mw,10.3463
+fec_lane,setup_slack_ns,0.067603
 fec_lane,synth_cells,26680
 fec_lane,timed_endpoints,29728
-fec_lane,wire_length_um,172971
+fec_lane,wire_length_um,171941
 santiam_fec,bench_cycles_per_codeword,64
 santiam_fec,bench_mean_cycles_per_codeword,64.4
 santiam_fec,bench_workload_end_ns,4104
 santiam_fec,bench_workload_start_ns,1528
-santiam_fec,cell_area_um2,7568.92
+santiam_fec,cell_area_um2,7784.39
 santiam_fec,core_area_um2,176982
 santiam_fec,die_area_um2,178841
-santiam_fec,excepted_endpoints,146524
+santiam_fec,excepted_endpoints,147244
 santiam_fec,exceptions,20
-santiam_fec,hold_slack_ns,0.009462
+santiam_fec,hold_slack_ns,0.007734
 santiam_fec,max_delays_ns,15.5
 santiam_fec,period_ns,1
-santiam_fec,power_mw,406.13
-santiam_fec,setup_slack_ns,0.057243
-santiam_fec,synth_cells,32638
-santiam_fec,timed_endpoints,55556
-santiam_fec,wire_length_um,1.72852e+06
+santiam_fec,power_mw,406.694
+santiam_fec,setup_slack_ns,0.084388
+santiam_fec,synth_cells,33164
+santiam_fec,timed_endpoints,55756
+santiam_fec,wire_length_um,1.71229e+06
