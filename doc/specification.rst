@@ -363,33 +363,35 @@ cells and spare cells aside, as follows.
      - run
    * - fec_lane
      - 26,680
-     - 34,031
-     - 4,994.8
-     - own checks at 26f5e73, route-28
+     - 34,175
+     - 5,001.8
+     - own checks at d66d36a, route-29
    * - santiam_fec
-     - 32,638
-     - 50,128
-     - 7,470.5
-     - own checks at 26f5e73, route-28
+     - 33,164
+     - 53,518
+     - 7,686.0
+     - own checks at d66d36a, route-31
    * - whole block (top and eight partitions)
-     - 246,078
-     - 322,376
-     - 47,428.9
+     - 246,604
+     - 326,918
+     - 47,700.3
      - both runs
 
-The whole block thus has about 322,000 cells as placed, against the
+The whole block thus has about 327,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
-The spare cells (729 in each partition and 810 at the top, 6,642 in all)
-and the decoupling cells come on top of them. The top grows from 32,638 to
-50,128 cells by the repair buffers on the long wires of the L, its hold
-buffers (7.04% of its cell area) and its clock trees, and the partition
-from 26,680 to 34,031 by its hold, repair, port and clock buffers. On
-route-25, the layout of release 1.4, the top had 54,594 cells and the
-partition 34,191, and on route-16, without spares and the lane bus budget,
-52,754 and 33,093. The partition's netlist changed from 26,932 to 26,808
-cells with its budgets by port group, to 26,744 with its lane bus budget and
-to 26,680 with the lane clock timed at 1,992.4 ps and the underflow rule of
-release 1.5.
+The spare cells (756 in each partition and 810 at the top, 6,858 in all)
+and the decoupling cells come on top of them. The top grows from 33,164 to
+53,518 cells by the repair buffers on the long wires of the L, its hold
+buffers (9.42% of its cell area) and its clock trees, and the partition
+from 26,680 to 34,175 by its hold, repair, port and clock buffers. On
+route-28, the layout of release 1.5, the top had 50,128 cells and the
+partition 34,031, on route-25, the layout of release 1.4, 54,594 and
+34,191, and on route-16, without spares and the lane bus budget, 52,754 and
+33,093. The partition's netlist changed from 26,932 to 26,808 cells with its
+budgets by port group, to 26,744 with its lane bus budget and to 26,680 with
+the lane clock timed at 1,992.4 ps and the underflow rule of release 1.5.
+The top's netlist grew from 32,638 to 33,164 cells with the fill rules of
+release 1.6.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -551,7 +553,8 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-28):
+at least 80 ps of margin on each side. On the final layouts (route-29 in the
+partition, route-31 at the top):
 
 .. list-table::
    :header-rows: 1
@@ -564,58 +567,58 @@ at least 80 ps of margin on each side. On the final layouts (route-28):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 287.4
-     - 232.6
-     - 360.2
-     - 89.8
+     - 285.6
+     - 234.4
+     - 299.8
+     - 150.2
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 350.1
-     - 289.9
-     - 258.5
-     - 71.5
+     - 341.8
+     - 298.2
+     - 210.7
+     - 119.3
    * - ``dec_in_*``
      - 640
-     - 371.5
-     - 268.5
-     - 247.6
-     - 82.4
+     - 421.8
+     - 218.2
+     - 223.7
+     - 106.3
    * - ``dec_read_buffer``, ``dec_read_row*``
      - 640
-     - 356.3
-     - 283.7
-     - 223.0
-     - 107.0
+     - 352.9
+     - 287.1
+     - 197.3
+     - 132.7
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 429.6
-     - 210.4
-     - 225.2
-     - 104.8
+     - 479.3
+     - 160.7
+     - 184.4
+     - 145.6
    * - ``fill_data*``
      - 450
-     - 284.9
-     - 165.1
-     - 333.9
-     - 186.1
+     - 231.3
+     - 218.7
+     - 310.7
+     - 209.3
    * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
      - 560
-     - 308.6
-     - 251.4
-     - 265.4
-     - 144.6
+     - 328.7
+     - 231.3
+     - 226.5
+     - 183.5
    * - ``dec_out_*``
      - 510
-     - 264.4
-     - 245.6
-     - 353.0
-     - 107.0
+     - 279.4
+     - 230.6
+     - 263.8
+     - 196.2
    * - ``dec_read_data*``
      - 640
-     - 339.9
-     - 300.1
-     - 171.1
-     - 158.9
+     - 350.3
+     - 289.7
+     - 182.3
+     - 147.7
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -628,12 +631,13 @@ the margins cover that. The top's flow holds the routes only as a target.
 The transport check, the partition's sign-off at its budgets and timing
 across the hierarchy are what judge them.
 
-On route-28 the partition keeps 69.1 ps of its share on ``degrade`` and
-``realign_toggle`` and 70.0 ps on ``fill_pop``, less than the 80 ps we aim at.
-It kept 130.9 ps and 89.8 ps on route-16 and route-25, and the partition has
-since changed with its spare cells, its lane budget, its ECO under the forecast
-and the lane clock timed at 1,992.4 ps. The paths were not traced. Its sign-off
-at the budgets passes, and the margins stay open.
+The partition's flow times each group of core ports against its budget plus
+the 80 ps that the partition keeps, so its repairs leave that margin. Sign-off
+and the layout checks still read the budgets as they stand. On route-28 the
+partition kept only 69.1 ps on ``degrade`` and ``realign_toggle`` and 70.0 ps
+on ``fill_pop``. The port buffer of ``realign_toggle`` was a delay cell, and
+hold cells stood on its path and on that of ``fill_pop``. On route-29 every group keeps at least 106.3 ps (``dec_in_*``), with
+119.3 ps on ``degrade`` and ``realign_toggle`` and 150.2 ps on ``fill_pop``.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -722,11 +726,11 @@ delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
 and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
 under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ. On the final layouts (route-28), built to this budget with the
-lane clocks at 1,992.4 ps, the top keeps at least 188.9 ps (``u_lane3``, a
-route of 521.1 ps and a spread of 18.5 ps), and the partition's lane inputs
-87.7 ps at SS and under the forecast, and 54.1 ps with the couplings
-doubled.
+bits differ. On the final layouts (route-31 at the top, route-29 in the
+partition), built to this budget with the lane clocks at 1,992.4 ps, the top
+keeps at least 186.9 ps (``u_lane4``, a route of 523.1 ps and a spread of
+11.5 ps), and the partition's lane inputs 98.3 ps at SS and under the
+forecast, and 70.7 ps with the couplings doubled.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every
@@ -1238,7 +1242,7 @@ the logic cones of the fill's pop and state registers at twice the spacing, beca
 nets carry the heads of all eight partitions across the corner region, and the ECO, which
 adds no buffers at the top, cannot shorten them. A trim stage after the ECO gives the cells
 of any path still under the static bound the fast flavor of the same cell, which changes
-no wire. On the final layouts (route-28):
+no wire. On the final layouts (route-29 in the partition, route-31 at the top):
 
 .. list-table::
    :header-rows: 1
@@ -1251,45 +1255,60 @@ no wire. On the final layouts (route-28):
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``, functional
-     - +10.0 ps
-     - +36.3 ps
-     - +12.3 ps
-     - +14.3 ps
-     - +35.8 ps
+     - +6.1 ps
+     - +37.5 ps
+     - +12.4 ps
+     - +14.6 ps
+     - +36.6 ps
      - +12.4 ps
    * - ``fec_lane``, scan shift
-     - +4180.4 ps
-     - +36.3 ps
-     - +12.3 ps
-     - +4201.1 ps
-     - +35.7 ps
-     - +12.3 ps
+     - +4210.4 ps
+     - +37.5 ps
+     - +12.4 ps
+     - +4223.5 ps
+     - +36.5 ps
+     - +11.4 ps
    * - ``santiam_fec``, functional
-     - -29.5 ps (68 endpoints)
-     - +22.2 ps
-     - +3.3 ps
-     - -57.4 ps (111 endpoints)
-     - +18.9 ps
-     - +3.3 ps
+     - -0.1 ps (1 endpoint)
+     - +10.4 ps
+     - +4.0 ps
+     - -21.9 ps (10 endpoints)
+     - +14.6 ps
+     - +3.5 ps
    * - ``santiam_fec``, scan shift
-     - +3114.3 ps
-     - +22.2 ps
-     - +3.3 ps
-     - +2864.7 ps
-     - +13.0 ps
-     - +1.0 ps
+     - +2680.6 ps
+     - +10.4 ps
+     - +4.0 ps
+     - +2375.0 ps
+     - +4.2 ps
+     - -10.0 ps (3 endpoints)
 
-The top misses the setup of both targets at the read registers beside the banks, where a
-bank output drives 80 to 95 fF of mostly coupled wire to the first mux level. Release
-1.3's layout without spares met both, route-25 of release 1.4 met the static bound by
-3.2 ps and missed the forecast by 58.2 ps, and route-28 misses both. It stays open.
+The partition meets both targets in both modes. The top misses three figures, which stay
+open:
+
+* The static bound's setup by 0.1 ps at ``u_lane3/scan_in[0]`` in functional mode. This
+  scan input is timed to 40% of the period from the top's ``scan_in[6]`` port, its path
+  passes four repeaters, and the partition's timing view asks 135.7 ps of setup at the
+  pin. The trim stage swapped the last repeater to SLVT, which did not change the slack.
+* The forecast's setup by 21.9 ps at 10 endpoints, nine read registers
+  (``u_read_rotator.partition_channel``) and the same scan input.
+* The forecast's hold at FF in shift mode by 10.0 ps at three ``lane_data`` pins of
+  ``u_lane3``, which route-28 met.
+
+The read registers beside the banks were the top's worst endpoints before, because a bank
+output drives 80 to 95 fF of mostly coupled wire to the first mux level. Release 1.3's
+layout without spares met both targets, route-25 of release 1.4 met the static bound by
+3.2 ps and missed the forecast by 58.2 ps, and route-28 of release 1.5 missed the static
+bound by 29.5 ps at 68 endpoints and the forecast by 57.4 ps at 111. Since then the read
+registers are clocked late by the skew schedule, and none of them misses the static bound
+on route-31.
 
 The forecast's fitted terms are left out of the target. With them in, as a control run on
 the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
 the row "fitted terms"), on route-25 the partition read -14.2 ps of setup at 6 endpoints
 and +5.0 ps (functional) and +3.9 ps (shift) of hold at FF, and the top -97.5 ps of setup at
 437 endpoints and -25.2 ps (functional) and -51.2 ps (shift) of hold at FF. The control run
-was not made again on route-28.
+was not made again on route-28 or on the layouts of release 1.6.
 
 Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
 noise limit can be applied. Coupling to metal without a net, such as the supply grid and
@@ -1417,7 +1436,8 @@ trees, the routes and every repair see them. It finds its places by query:
   wide: states, counters, pointers and flags, not the data words.
 
 Legalization puts a group's cells on free sites next to one another, within about 6 um
-by 1.4 um at the top and 5.5 um by 1.9 um in the partition (route-28). The spares are then
+by 1.6 um at the top and 5.5 um by 2.2 um in the partition (route-31 and route-29). The
+spares are then
 fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
 stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
 the taps like every other cell.
@@ -1426,7 +1446,8 @@ We judged the placement on the congestion map of global routing. The bank array'
 holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
 the lane bus strip under the banks), and on route-19 a third of the top's groups stood in
 its channels, where the read stage then missed the forecast. With that region kept clear,
-no group of either level touches an overflowed gcell of the final global route (route-28).
+no group of either level touches an overflowed gcell of the final global routes (route-29
+and route-31).
 
 Size and reach
 ~~~~~~~~~~~~~~
@@ -1436,7 +1457,7 @@ the final layout. The reach is the largest distance from a design cell to the ne
 group, the same for every kind since every group holds every kind. Its cost is the delay
 at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
 extracted nets of about that length, and the control registers' slack is their worst
-setup slack at SS (route-28):
+setup slack at SS (route-29 in the partition, route-31 at the top):
 
 .. list-table::
    :header-rows: 1
@@ -1445,29 +1466,29 @@ setup slack at SS (route-28):
      - ``fec_lane``
      - ``santiam_fec``
    * - groups (base grid, by control registers)
-     - 27 (25, 2)
-     - 30 (27, 3)
+     - 28 (25, 3)
+     - 30 (28, 2)
    * - spare cells with their ties
-     - 729, 88.6 um2
+     - 756, 91.9 um2
      - 810, 98.4 um2
    * - share of the design's cell area
-     - 1.77%
-     - 1.32%
+     - 1.84%
+     - 1.28%
    * - reach, Manhattan
-     - 20.0 um
-     - 183.2 um
+     - 20.1 um
+     - 182.0 um
    * - cost of a new wire of the reach at SS
-     - 34.4 ps
-     - 237 ps (fit, carried past its longest net of 109 um)
+     - 28.7 ps
+     - 225 ps (fit, carried past its longest net of 112.5 um)
    * - control registers, worst setup slack at SS
-     - 70.0 ps, none below the wire's cost
-     - 135.5 ps, 58 of 605 below the wire's cost
+     - 69.5 ps, none below the wire's cost
+     - 110.2 ps, 63 of 645 below the wire's cost
 
 The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
 within 20 um at a cost below every control register's slack. The top's groups keep out of
 the bank array's region, the channels between partitions and the rows of highest wire
-demand, and its farthest design cell, in a channel of the west arm at (167, 251) um, is
-183 um from a group. A new wire of that length costs more than 58 of the 605 control
+demand, and its farthest design cell, in a channel of the west arm at (163, 251) um, is
+182 um from a group. A new wire of that length costs more than 63 of the 645 control
 registers have to spare, so a fix there takes a spare ``BUFx2`` or a design repeater's
 place along the way, or is limited to registers with that slack. The groups cover 1.3% and
 1.8% of the design's cell area, below the few per cent that the plan set
@@ -1484,13 +1505,13 @@ loads.
 
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
 it, joined before the tree is built: at the top 87 are on ``core_clk`` and 3, beside the
-AHB registers, on ``hclk``, and in the partition 63 are on ``core_clk`` and 18, beside the framer and the elastic buffer's write
-side, on ``lane_clk``. The tree builder therefore treats it as
+AHB registers, on ``hclk``, and in the partition 63 are on ``core_clk`` and 21, beside the
+framer and the elastic buffer's write side, on ``lane_clk`` (route-31 and route-29). The tree builder therefore treats it as
 a sink like any other: it stands within the tree's skew at its leaf, it is inside the
 insertion figures of the sign-off runs, and no scheduled offset reaches it. A metal change
 that takes it into use rewires D and QN only, so the tree, the skew, the scheduled offsets
-and the insertion stay as signed off. A register that needs a scheduled offset (the write
-registers and the bank clocks) or a gated clock cannot be made from a spare: a gated
+and the insertion stay as signed off. A register that needs a scheduled offset (the read
+and write registers and the bank clocks) or a gated clock cannot be made from a spare: a gated
 register takes its enable as a select in front of D instead (an ``AO22`` and an
 inverter).
 
@@ -1528,20 +1549,20 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - capacitance, SS
      - leakage, TT
    * - ``fec_lane``
-     - 13,146
-     - 2,225 um2
-     - 34.3 pF
-     - 29.8 pF
+     - 13,064
+     - 2,209 um2
+     - 34.0 pF
+     - 29.6 pF
      - 0.11 uW
    * - ``santiam_fec``, without the partitions
-     - 132,738
-     - 36,014 um2
-     - 593.1 pF
-     - 514.7 pF
-     - 1.90 uW
+     - 132,499
+     - 35,784 um2
+     - 588.9 pF
+     - 511.0 pF
+     - 1.87 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layout (route-28). The capacitance is between the rails, the
+from the count on the final layouts (route-29 and route-31). The capacitance is between the rails, the
 same for VDD and VSS, and the whole block holds eight partitions' worth besides the
 top's own.
 
@@ -1580,9 +1601,10 @@ this release, and is compared with them by the sign-off command's frozen check w
        and an ``INVx2`` for its output
      - 1 to 3 bits, as the next state's terms allow
 
-At the worst place of the partition a new wire costs 44 ps at SS, within the control
-registers' 74.7 ps. At the top's worst place a new wire costs about 267 ps, so a
-change there uses registers with that much slack, or a spare buffer on the way.
+At the worst place of the partition a new wire costs 28.7 ps at SS, within the control
+registers' 69.5 ps (route-29). At the top's worst place a new wire costs about 225 ps
+(route-31), so a change there uses registers with that much slack, or a spare buffer on
+the way.
 
 A change wider than a few groups (a new counter, a new state machine of more than three
 bits, any change of the rotators' data paths or of a bank) needs more than the spares
@@ -1622,23 +1644,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at 26f5e73
+     - sign-off of both levels at d66d36a
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 26f5e73
-   * - ``fec_lane`` final netlist of route-28
+     - sign-off at d66d36a
+   * - ``fec_lane`` final netlist of route-29
      - 64
      - 64.40
-     - sign-off at 26f5e73
+     - sign-off at d66d36a
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at 26f5e73
-   * - ``santiam_fec`` final netlist of route-28
+     - sign-off at d66d36a
+   * - ``santiam_fec`` final netlist of route-31
      - 64
      - 64.40
-     - sign-off at 26f5e73
+     - sign-off at d66d36a
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1662,16 +1684,16 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.30 mW
-     - sign-off at 26f5e73, route-28
+     - 10.35 mW
+     - sign-off at d66d36a, route-29
    * - ``santiam_fec``, whole block
-     - 406.1 mW
-     - sign-off at 26f5e73, route-28
+     - 406.7 mW
+     - sign-off at d66d36a, route-31
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. On route-25 (release
 1.4, 10.37 mW) the clock tree drew 1.60 mW of it, the flip-flops 4.65 mW and
-the logic 4.12 mW; the split was not derived again for route-28. Leakage
+the logic 4.12 mW; the split was not derived again for route-28 or route-29. Leakage
 accounts for 10 uW of the total. The decoupling cells are not in it, since
 the kit's Liberty has none (their leakage is in the section on spare cells
 and decoupling), and the spare cells are, with their clock pins.
@@ -1679,7 +1701,7 @@ and decoupling), and the spare cells are, with their clock pins.
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power. The split
 below is that of route-25's run (release 1.4, 407.1 mW in all), and was not
-derived again for route-28's 406.1 mW:
+derived again for route-28's 406.1 mW or route-31's 406.7 mW:
 
 .. list-table::
    :header-rows: 1
