@@ -166,7 +166,7 @@ picked the same way.
 At the end of the tree stage the arrivals are measured once more, and the stage's log and
 its report ``7_cts_sram_clocks.rpt`` give every SRAM's target and arrival at SS and FF.
 The offset comes from an earlier tap, not from a delay that holds across corners, so at FF
-the banks lie a little under half as far ahead of the register mean as at SS.
+the banks lie less far ahead of the register mean than at SS.
 
 Measured
 --------
@@ -179,8 +179,9 @@ run route-14 the layout of release 1.1, whose routes to the partitions are held 
 port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
 bound, run route-16 the layout of release 1.3, repaired for the router's crosstalk forecast
 too, run route-25 the layout of release 1.4, with spare cells (whose 84 flip-flops are
-sinks of the register tree) and the lane bus budget, and run route-28 the final layout, of
-release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
+sinks of the register tree) and the lane bus budget, and run route-28 the layout of release
+1.5, with the lane clocks timed at 1,992.4 ps. Run route-31 is the final layout, of release
+1.6, with the 2,048 read registers clocked late.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +194,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - route-16
      - route-25
      - route-28
+     - route-31
    * - insertion at SS (ps)
      - 438.3
      - 436.0
@@ -201,6 +203,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - 422.2
      - 444.0
      - 411.1
+     - 403.6
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
@@ -209,6 +212,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - 59.9
      - 35.5
      - 36.6
+     - 44.2
    * - insertion at FF (ps)
      - 277.7
      - 268.6
@@ -217,6 +221,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - 264.3
      - 271.9
      - 265.9
+     - 262.6
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
@@ -225,6 +230,7 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - 55.7
      - 44.5
      - 47.6
+     - 61.2
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
@@ -233,12 +239,13 @@ release 1.5's RTL, with the lane clocks timed at 1,992.4 ps.
      - 8.29%
      - 11.00%
      - 7.04%
+     - 9.42%
 
-The offsets as built, against the mean arrival of the top's 6,911 other core clock
-registers (402.0 ps at SS, 251.5 ps at FF), and the hold that the paths they move keep at
-each corner, were read from route-28 by ``make santiam_fec-skew-offsets``. The hold of the
-write registers is taken to the banks' write data, mask, enable and address pins, 4,352 in
-all:
+The offsets as built, against the mean arrival of the top's 4,903 core clock registers
+without an offset (389.6 ps at SS, 247.3 ps at FF), and the hold that the paths they move
+keep at each corner, were read from route-31 by ``make santiam_fec-skew-offsets``. The
+reference mean leaves out the late read registers since route-31. The hold of the write
+registers is taken to the banks' write data, mask, enable and address pins, 4,352 in all:
 
 .. list-table::
    :header-rows: 1
@@ -250,32 +257,45 @@ all:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -35.9 (358.4 to 374.5)
-     - -20.0 (226.6 to 237.1)
-     - bank read to read register: +212.9 / +194.1
+     - -29.7 (353.7 to 371.1)
+     - -23.0 (220.1 to 232.7)
+     - bank read to read register: +198.7 / +195.7
    * - ``wclk`` of the 32 banks
      - -40
-     - -36.6
-     - -20.6
-     - write register to bank write pins: +129.7 / +26.6
+     - -30.3
+     - -23.5
+     - write register to bank write pins: +127.5 / +27.1
    * - ``clk`` of the payload buffers
      - -40
-     - -46.2
-     - -34.4
+     - -43.8
+     - -34.5
      - 
+   * - ``u_read_rotator.partition_*``
+     - +30
+     - +24.3 (407.1 to 423.5)
+     - +2.1
+     - into the read registers: +30.6 / +11.2
    * - ``u_write_rotator.bank_data``
      - +30
-     - +25.6 (423.7 to 431.7)
-     - +12.9
-     - into the write registers: +43.7 / +11.4
+     - +27.9 (412.7 to 423.8)
+     - +5.5
+     - into the write registers: +39.7 / +12.8
 
-At FF the banks lie about half as far ahead of the register mean as at SS, since the
-offset comes from an earlier tap and not from a delay that holds across corners. The hold
-that the offsets cost is paid by the hold repair at FF: the paths into the late write
-registers keep 11.4 ps at FF, and those from them to the bank write pins 26.6 ps. On
-route-28 the top's hold buffers take 7.04% of its cell area and 6.19% of the whole block's.
-Every offset stays within the 60 ps allowed. Route-27's write registers stand 25.6 ps late
-at SS, against 42.3 ps on route-25, and its banks 36 ps early, against 37 ps.
-On route-25 the offsets read -37.0, -37.6, -41.4 and +42.3 ps at SS, and on route-16
--46.4, -47.1, -46.3 and +46.4 ps. On route-15 the offsets read -34.2,
--34.8, -44.1 and +27.7 ps, and on route-14 -35.3, -36.0, -44.0 and +32.7 ps at SS.
+The hold that the offsets cost is paid by the hold repair at FF. The paths into the late
+read registers keep 11.2 ps at FF, those into the late write registers 12.8 ps, and those
+from the write registers to the bank write pins 27.1 ps. On route-31 the top's hold buffers
+take 9.42% of its cell area and 6.72% of the whole block's, against 7.04% and 6.19% on
+route-28. Every offset stays within the 60 ps allowed.
+
+The bank clocks land about 10 ps short of the 40 ps aimed at SS. On route-30 the run
+record "Release 1.6" traces the same shortfall to the register tree and the bank tree,
+which grew by 35 and 45 ps after the clock tree stage. At FF the late registers lie only
+2.1 and 5.5 ps behind the register mean, against 24.3 and 27.9 ps at SS, and the banks
+23.0 ps ahead, against 29.7 ps. These corner differences were not traced.
+
+On route-28 the offsets read -35.9, -36.6, -46.2 and +25.6 ps at SS and -20.0, -20.6,
+-34.4 and +12.9 ps at FF, against the mean of the top's 6,911 other registers (402.0 ps at
+SS), with the read registers not yet clocked late. On route-25 they read -37.0, -37.6,
+-41.4 and +42.3 ps at SS, and on route-16 -46.4, -47.1, -46.3 and +46.4 ps. On route-15
+the offsets read -34.2, -34.8, -44.1 and +27.7 ps, and on route-14 -35.3, -36.0, -44.0 and
++32.7 ps at SS.
