@@ -7,10 +7,11 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from run route-28 at commit 6292ae9, the final layout of
-both levels in the table of runs, which carries spare cells and decoupling cells and the
-RTL of release 1.5. Release 1.4 was signed off on route-25, release 1.3 on route-16,
-release 1.2 on route-15, release 1.1 on route-14 and release 1.0 on route-12.
+The layout figures below come from the final layouts in the table of runs, run route-29
+of the partition at commit 73a41fa and run route-31 of the top at commit 49ab850 with the
+trim stage of d66d36a. Both carry spare cells and decoupling cells and the RTL of release
+1.6. Release 1.5 was signed off on route-28, release 1.4 on route-25, release 1.3 on
+route-16, release 1.2 on route-15, release 1.1 on route-14 and release 1.0 on route-12.
 
 Outline and placement
 ---------------------
@@ -121,18 +122,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 411.1 / 265.9 ps
-     - 377.3 / 236.3 ps
+     - 403.6 / 262.6 ps
+     - 370.7 / 231.6 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz, timed at 1,992.4 ps
-     - 232.0 to 301.7 / 136.9 to 193.4 ps (table below)
+     - 230.6 to 302.2 / 135.5 to 192.5 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 106.1 / 67.3 ps
-     - 101.1 / 64.2 ps
+     - 103.5 / 65.4 ps
+     - 98.4 / 61.9 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -142,13 +143,13 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink is a write register at SS (``u_write_rotator.bank_data[437]``), which is
+latest sink is a write register at SS (``u_write_rotator.bank_data[903]``), which is
 scheduled 30 ps late, and a write-align register at FF. As built, against the mean arrival
-of the top's other registers (402.0 ps at SS), the bank clocks are 35.9 ps (``rclk``) and
-36.6 ps (``wclk``) early, the payload buffers 46.2 ps early and the 1,024 write registers
-25.6 ps late. At FF these offsets are between 12.9 and 34.4 ps, as the skew schedule's
-section "Measured" gives. Of the top's 90 spare flip-flops, 87 are sinks of the core
-clock's tree and 3 of ``hclk``'s.
+of the top's registers without an offset (389.6 ps at SS), the bank clocks are 29.7 ps
+(``rclk``) and 30.3 ps (``wclk``) early, the payload buffers 43.8 ps early, the 2,048 read
+registers 24.3 ps late and the 1,024 write registers 27.9 ps late. At FF these offsets are
+between 2.1 and 34.5 ps, as the skew schedule's section "Measured" gives. Of the top's 90
+spare flip-flops, 87 are sinks of the core clock's tree and 3 of ``hclk``'s.
 
 .. list-table::
    :header-rows: 1
@@ -163,29 +164,29 @@ clock's tree and 3 of ``hclk``'s.
      - 6
      - 7
    * - insertion at SS (ps)
-     - 244.4
-     - 291.4
-     - 253.1
-     - 301.7
-     - 251.3
-     - 292.2
-     - 232.0
-     - 232.3
+     - 247.1
+     - 294.1
+     - 253.3
+     - 302.2
+     - 249.9
+     - 295.2
+     - 232.7
+     - 230.6
    * - insertion at FF (ps)
-     - 152.2
-     - 183.6
-     - 157.0
-     - 193.4
-     - 156.7
-     - 183.9
+     - 152.9
+     - 184.2
+     - 156.9
+     - 192.5
+     - 154.4
+     - 185.3
      - 136.9
-     - 136.9
+     - 135.5
 
-These figures were measured on the final layout of route-28 by the project's clock tree
+These figures were measured on the final layout of route-31 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
 reports the mean arrivals as the functional constraints measure them at each corner. With
-the scheduled offsets taken out, the core clock's skew is 36.6 ps at SS and 47.6 ps at FF,
-and that of ``hclk`` is 2.3 ps at SS and 2.5 ps at FF, against the limit of 100 ps. The
+the scheduled offsets taken out, the core clock's skew is 44.2 ps at SS and 61.2 ps at FF,
+and that of ``hclk`` is 2.7 ps at SS and 3.4 ps at FF, against the limit of 100 ps. The
 constraints of both levels time the lane clocks at their fastest period, 1,992.4 ps
 (3,800 ppm above 500 MHz).
 
@@ -306,25 +307,26 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-28 the top keeps at least 154.0 ps of each budget and the partition at least
-69.1 ps of its share, at SS (the specification's section "Transport budgets" gives each
-group). The partition's views are built against these budgets, and the top's transport
-check holds its routes to them. Timing across the hierarchy, which reads both extracted
-layouts at once, passes on route-28 with 32.9 ps of setup at SS and 9.6 ps of hold at FF.
+On route-31 the top keeps at least 160.7 ps of each budget, and on route-29 the partition
+keeps at least 106.3 ps of its share, at SS (the specification's section "Transport
+budgets" gives each group). The partition's views are built against these budgets, and the
+top's transport check holds its routes to them. Timing across the hierarchy, which reads
+both extracted layouts at once, passes on route-29 and route-31 with 44.1 ps of setup at SS
+and 7.7 ps of hold at FF.
 The lane buses have one budget of 710 ps at SS for the top's route from each port to the
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
 900 ps outside and that budget, and the top's transport check holds every lane route to it.
-On route-28 the longest route, on ``u_lane3``, is 521.1 ps, and with its clock route's
-spread of 18.5 ps it keeps 188.9 ps of the budget. The partition's lane clock group, at the
-lane clock's fastest period of 1,992.4 ps, keeps 87.7 ps of setup at SS.
+On route-31 the longest route, on ``u_lane4``, is 523.1 ps, and with its clock route's
+spread of 11.5 ps it keeps 186.9 ps of the budget. On route-29 the partition's lane clock
+group, at the lane clock's fastest period of 1,992.4 ps, keeps 98.3 ps of setup at SS.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-28). The
+bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-31). The
 chip's grid must land on every one of them from M8. The block draws its current through no
 other layer.
 
@@ -342,19 +344,19 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.235%
-     - 0.550%
-     - 1.785%
+     - 1.080%
+     - 0.565%
+     - 1.644%
    * - VSS
-     - 1.338%
-     - 0.404%
-     - 1.742%
+     - 1.347%
+     - 0.598%
+     - 1.946%
 
-The drops of each level are from the sign-off runs of route-28, which feed each net over
-all its pin shapes (M7 at the top, M6 in the partition). The sums are from the project's
-IR drop check (``make santiam_fec-check-ir-drop``) on the same runs. The check ties each
-report to the final layout of both levels by the checksums of the DEF and GDS that the
-report records, and fails on a report of any other layout.
+The drops of each level are from the sign-off run at d66d36a on route-29 and route-31,
+which feeds each net over all its pin shapes (M7 at the top, M6 in the partition). The sums
+are from the project's IR drop check (``make santiam_fec-check-ir-drop``) on the same run.
+The check ties each report to the final layout of both levels by the checksums of the DEF
+and GDS that the report records, and fails on a report of any other layout.
 
 Spare cells and decoupling
 --------------------------
@@ -376,17 +378,17 @@ via layers alone. A group holds 22 spares (three ``INVx2``, a ``BUFx2``, two eac
      - decoupling cells
      - capacitance between VDD and VSS, TT and SS
    * - ``fec_lane``
-     - 27
-     - 729 (88.6 um2)
-     - 1.77%
-     - 13,146
-     - 34.3 pF, 29.8 pF
+     - 28
+     - 756 (91.9 um2)
+     - 1.84%
+     - 13,064
+     - 34.0 pF, 29.6 pF
    * - ``santiam_fec``
      - 30
      - 810 (98.4 um2)
-     - 1.32%
-     - 132,738
-     - 593.1 pF, 514.7 pF
+     - 1.28%
+     - 132,499
+     - 588.9 pF, 511.0 pF
 
 The groups stand on a grid of 18 um in the partition and 36 um at the top, with a few
 more where the control registers gather. At the top they keep out of the bank array's
@@ -440,7 +442,7 @@ many cycles as it has flip-flops, inverted when that count is odd.
    * - 16, 17, 18
      - ``scan_in[16:18]``, ``scan_out[16:18]``
      - ``core_clk``
-     - 2,616, 2,614, 2,614
+     - 2,629, 2,628, 2,627
      - top
    * - 19
      - ``scan_in[19]``, ``scan_out[19]``
@@ -448,11 +450,11 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 245
      - top
 
-The chain lengths are those of route-28 at both levels. On its netlists a shift through
-all 20 chains (54,657 flip-flops) passed in the simulator, with every pattern back after
-the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``). The spare
-flip-flops are on no chain: 81 in each partition and 90 at the top, which the scan shift
-check names.
+The chain lengths are those of route-29 in the partition and route-31 at the top. On their
+netlists a shift through all 20 chains (54,697 flip-flops) passed in the simulator, with
+every pattern back after the chain's length (``make santiam_fec-scan-shift``, run by
+``make signoff``). The spare flip-flops are on no chain: 84 in each partition and 90 at the
+top, which the scan shift check names.
 
 Views
 -----
@@ -508,8 +510,8 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-28 the functional files give these worst slacks, equal for both
-sets, with the lane clocks at 1,992.4 ps:
+register input. On route-29 and route-31 the functional files give these worst slacks,
+equal for both sets, with the lane clocks at 1,992.4 ps:
 
 .. list-table::
    :header-rows: 1
@@ -518,15 +520,15 @@ sets, with the lane clocks at 1,992.4 ps:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +69.4 ps
-     - +13.2 ps
+     - +61.9 ps
+     - +14.0 ps
    * - ``santiam_fec``
-     - +41.0 ps
-     - +9.6 ps
+     - +53.7 ps
+     - +7.7 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 16 ps from
-the sign-off figures of route-28 (+73.6 and +12.9 ps for ``fec_lane``, +57.2 and +9.5 ps
-for ``santiam_fec``), which come from a fresh extraction.
+These are the timer's figures on the flow's extraction, and differ by up to 31 ps from
+the sign-off figures of the same layouts (+67.6 and +13.9 ps for ``fec_lane``, +84.4 and
++7.7 ps for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
 ---------
@@ -547,7 +549,7 @@ The sign-off timing takes every coupling to ground. Both levels are also held to
 specification's two crosstalk targets on their final layouts, extracted with the coupling
 of every pair of nets: the static bound (setup at SS with every coupling doubled, hold at
 SS and FF with every coupling removed, clock nets included) and the router's crosstalk
-forecast (setup at SS and hold at SS and FF), in both modes. On route-28:
+forecast (setup at SS and hold at SS and FF), in both modes. On route-29 and route-31:
 
 .. list-table::
    :header-rows: 1
@@ -559,21 +561,25 @@ forecast (setup at SS and hold at SS and FF), in both modes. On route-28:
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``
-     - +10.0 ps
-     - +12.3 ps
-     - +14.3 ps
-     - +35.7 ps
-     - +12.3 ps
+     - +6.1 ps
+     - +12.4 ps
+     - +14.6 ps
+     - +36.5 ps
+     - +11.4 ps
    * - ``santiam_fec``
-     - -29.5 ps (68 endpoints)
-     - +3.3 ps
-     - -57.4 ps (111 endpoints)
-     - +13.0 ps
-     - +1.0 ps
+     - -0.1 ps (1 endpoint)
+     - +4.0 ps
+     - -21.9 ps (10 endpoints)
+     - +4.2 ps
+     - -10.0 ps (3 endpoints)
 
 These are the worse of the functional and the shift mode. Hold with the couplings removed
-is at least 22.2 ps at SS on both levels. The top misses the static bound's and the
-forecast's setup at the read registers beside the banks, which stays open. The top times each partition through its view,
+is at least 10.4 ps at SS on both levels. The partition meets both targets. The top misses
+the static bound's setup by 0.1 ps at one scan input pin of a partition
+(``u_lane3/scan_in[0]``, functional mode), the forecast's setup by 21.9 ps at nine read
+registers beside the banks and that pin, and the forecast's hold at FF in shift mode by
+10.0 ps at three ``lane_data`` pins of ``u_lane3``. These stay open. The top times each
+partition through its view,
 whose arcs come from the partition's layout as extracted, so the partition's inside is
 covered by the partition's own figures. Wires that the chip routes over the block or beside
 its pins are not in either figure, and their coupling into the block's pins is the chip's
@@ -589,12 +595,19 @@ The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and tr
 Open items
 ----------
 
-Release 1.5 is built on route-28. Both levels give SIGNOFF PASS (the README's release
-section and the run record "Release 1.5" give the runs). One of the top's own targets is
-not met and stands in the pending list: the crosstalk targets' setup at SS, by 29.5 ps at
-68 endpoints with every coupling doubled and by 57.4 ps at 111 endpoints under the router's
-forecast, at the read registers beside the banks. Every hold target is met, and the top's
-hold buffers take 7.04% of its cell area. The crosstalk section above lists what the
-crosstalk targets leave out.
+Release 1.6 is built on route-29 (partition) and route-31 (top). Both levels give SIGNOFF
+PASS in one sign-off run at d66d36a (the README's release section and the run record
+"Release 1.6" give the run). One of the top's own checks is not met and stands in the
+pending list. The crosstalk targets miss three figures:
 
-Integration should take the views of route-28 from ``build/handoff/``.
+* setup at SS with every coupling doubled, by 0.1 ps at one endpoint
+  (``u_lane3/scan_in[0]``)
+* setup at SS under the router's forecast, by 21.9 ps at 10 endpoints (nine read
+  registers and that pin)
+* hold at FF in shift mode under the forecast, by 10.0 ps at three ``lane_data`` pins of
+  ``u_lane3``
+
+Every hold target of the static bound is met, and the top's hold buffers take 9.42% of its
+cell area. The crosstalk section above lists what the crosstalk targets leave out.
+
+Integration should take the views of route-29 and route-31 from ``build/handoff/``.
