@@ -555,6 +555,72 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 81,891
      - `Release 1.5`_
+   * - route-29
+     - 73a41fa
+     - fec_lane
+     - GDS
+     - +27.2 (flow, with the 80 ps port margin)
+     - 0
+     - +14.0 (flow)
+     - 0
+     - 0
+     - 5,127
+     - `Release 1.6`_
+   * - route-29
+     - 84a459c
+     - santiam_fec
+     - ECO, stopped
+     - -95 (couplings doubled, in the ECO, at the fill's state register)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.6`_
+   * - route-30
+     - 2e551e0
+     - santiam_fec
+     - GDS
+     - -96.0 (couplings doubled, 22 endpoints), -94.2 (forecast, 61 endpoints)
+     - 
+     - 
+     - 2,904 tracks
+     - 
+     - 
+     - `Release 1.6`_
+   * - route-31
+     - 49ab850 with the trim stage at d66d36a
+     - santiam_fec
+     - GDS
+     - +47.4 (flow), -21.9 (forecast)
+     - 0
+     - +7.7 (flow)
+     - 4,310 tracks on 4,278 edges
+     - 0
+     - 82,107
+     - `Release 1.6`_
+   * - route-29
+     - d66d36a
+     - fec_lane
+     - GDS, whole sign-off run
+     - +67.6
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 5,094 (cells)
+     - `Release 1.6`_
+   * - route-31
+     - d66d36a
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +84.4
+     - 0
+     - +7.7
+     - 4,310 tracks on 4,278 edges
+     - 0
+     - 82,107
+     - `Release 1.6`_
 
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
@@ -571,6 +637,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Spare cells: spares.rst
 .. _Release 1.4: release_1_4.rst
 .. _Release 1.5: release_1_5.rst
+.. _Release 1.6: release_1_6.rst
 .. _Decoupling cell measurement: decap_capacitance.rst
 .. _IR drop reports tied to the layout: ir_drop_layout.rst
 
@@ -593,8 +660,9 @@ written again with new dates.
 Open items
 ----------
 
-Route-28 is the final layout of both levels (release 1.5), and its partition is that of
-route-27, rebuilt byte for byte. Route-25 is the layout of release 1.4, route-16 that of
-release 1.3, route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that
-of release 1.0. The README gives its sign-off runs and what stays open; ``signoff/pending`` lists any
-miss of those runs with its figure.
+Route-29 is the final layout of the partition and route-31 that of the top (release 1.6).
+Route-28 is the layout of release 1.5, whose partition is that of route-27, rebuilt byte for
+byte. Route-25 is the layout of release 1.4, route-16 that of release 1.3, route-15 that of
+release 1.2, route-14 that of release 1.1 and route-12 that of release 1.0. The README
+gives their sign-off runs and what stays open, and ``signoff/pending`` lists any miss of those
+runs with its figure.
