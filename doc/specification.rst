@@ -636,8 +636,9 @@ the 80 ps that the partition keeps, so its repairs leave that margin. Sign-off
 and the layout checks still read the budgets as they stand. On route-28 the
 partition kept only 69.1 ps on ``degrade`` and ``realign_toggle`` and 70.0 ps
 on ``fill_pop``. The port buffer of ``realign_toggle`` was a delay cell, and
-hold cells stood on its path and on that of ``fill_pop``. On route-29 every group keeps at least 106.3 ps (``dec_in_*``), with
-119.3 ps on ``degrade`` and ``realign_toggle`` and 150.2 ps on ``fill_pop``.
+hold cells stood on its path and on that of ``fill_pop``. On route-29 every
+group keeps at least 106.3 ps (``dec_in_*``), with 119.3 ps on ``degrade`` and
+``realign_toggle`` and 150.2 ps on ``fill_pop``.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -1506,13 +1507,14 @@ loads.
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
 it, joined before the tree is built: at the top 87 are on ``core_clk`` and 3, beside the
 AHB registers, on ``hclk``, and in the partition 63 are on ``core_clk`` and 21, beside the
-framer and the elastic buffer's write side, on ``lane_clk`` (route-31 and route-29). The tree builder therefore treats it as
-a sink like any other: it stands within the tree's skew at its leaf, it is inside the
-insertion figures of the sign-off runs, and no scheduled offset reaches it. A metal change
+framer and the elastic buffer's write side, on ``lane_clk`` (route-31 and route-29). The
+tree builder therefore treats it as a sink like any other: it stands within the tree's
+skew at its leaf, it is inside the insertion figures of the sign-off runs, and no
+scheduled offset reaches it. A metal change
 that takes it into use rewires D and QN only, so the tree, the skew, the scheduled offsets
 and the insertion stay as signed off. A register that needs a scheduled offset (the read
-and write registers and the bank clocks) or a gated clock cannot be made from a spare: a gated
-register takes its enable as a select in front of D instead (an ``AO22`` and an
+and write registers and the bank clocks) or a gated clock cannot be made from a spare: a
+gated register takes its enable as a select in front of D instead (an ``AO22`` and an
 inverter).
 
 The spare flip-flops are on no scan chain. Their D, SI and SE inputs are tied low, so on a
@@ -1562,9 +1564,9 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - 1.87 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layouts (route-29 and route-31). The capacitance is between the rails, the
-same for VDD and VSS, and the whole block holds eight partitions' worth besides the
-top's own.
+from the count on the final layouts (route-29 and route-31). The capacitance is
+between the rails, the same for VDD and VSS, and the whole block holds eight
+partitions' worth besides the top's own.
 
 Their leakage is a few thousandths of a nW each, read from the transistors' gate currents.
 The kit's Liberty files hold no decoupling cell, so the power figure of the sign-off run

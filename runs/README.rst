@@ -664,5 +664,5 @@ Route-29 is the final layout of the partition and route-31 that of the top (rele
 Route-28 is the layout of release 1.5, whose partition is that of route-27, rebuilt byte for
 byte. Route-25 is the layout of release 1.4, route-16 that of release 1.3, route-15 that of
 release 1.2, route-14 that of release 1.1 and route-12 that of release 1.0. The README
-gives their sign-off runs and what stays open, and ``signoff/pending`` lists any miss of those
-runs with its figure.
+gives their sign-off runs and what stays open, and ``signoff/pending`` lists any miss of
+those runs with its figure.
