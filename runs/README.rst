@@ -573,7 +573,7 @@ for the sign-off row of the partition, which gives cell area.
      - -95 (couplings doubled, in the ECO, at the fill's state register)
      - 
      - 
-     - 
+     - 7,100 tracks on 6,875 edges
      - 
      - 
      - `Release 1.6`_

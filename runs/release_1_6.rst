@@ -128,7 +128,7 @@ register, and the ECO's own estimate with every coupling doubled went from -140.
 
 Trim. The one endpoint left under the static bound on route-31 is ``u_lane3/scan_in[0]``,
 a scan input held in functional mode to 40% of the period from the top's ``scan_in[6]``
-port, behind four repeaters and the partition's 132 ps setup at that pin. The new trim
+port, behind four repeaters and the partition's 136 ps setup at that pin. The new trim
 stage swapped the last repeater to SLVT, which took the crosstalk check's reading from
 -0.2 ps to -0.1 ps.
 
