@@ -462,8 +462,9 @@ Because a filled codeword may wait up to 31 cycles for its stream, the fill
 runs into a fourth channel slot meanwhile. The fill takes the slots in
 turn, and a slot becomes free when the last half of its codeword has read
 it. The fill never waits for a slot at the line rate; if it ever finds the
-next slot still in use it drops the codeword that it is filling and
-realigns.
+next slot still in use it drops the codeword that it is filling, drains
+the buffers and aligns again at a later common superframe start, with no
+realign request.
 
 The iteration loop
 ~~~~~~~~~~~~~~~~~~
