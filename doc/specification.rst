@@ -924,6 +924,15 @@ marker is missed, the framer hunts in that same pair from offset 0. A
 realign request while hunting is ignored, and one while verifying is taken
 as when locked.
 
+While verifying or locked, the framer also looks for a second match near
+its marker: at another offset of the marker word, or at any offset in the
+8 words after it or in the 8 words before the next marker word. Such a
+match lies within the lane skew, so the fill cannot tell it from the marker
+by the lanes' starts. At word 128 of each superframe the framer shows on
+its alternate flag whether it saw one since word 128 of the previous
+superframe, or since the hunt ended. The flag is cleared while hunting and
+reaches the core as ``lane_alternate`` through a two-flop synchronizer.
+
 While locked, the framer writes the 256 realigned data words of every
 superframe into the elastic buffer, each with two tags: codeword start
 (word 0 of each codeword) and superframe start (word 0 of codeword 0). The
@@ -1040,14 +1049,36 @@ group pass every candidate once. The first failure still goes to every
 lane, because a window also fails when buffers have lost words, and a
 realignment empties them.
 
-A pattern that lies within the port skew after a lane's true marker (in the
-first words of codeword 0) is inside the window with the true lanes, so the
-fill aligns and the codewords fail. The run of errored codewords then moves
-every lane, and the failed window after it moves every lane again, which
-takes such a lane out of the window, and it steps on from there. A lane
-whose payload carries the pattern only there has no other candidate, so it
-swaps between the true marker and the pattern with every lane that carries
-it, and such traffic is not escaped. With the pattern in every codeword of
+A pattern that lies within the port skew of a lane's true marker, after it
+(in the first words of codeword 0) or before it (in the last words of
+codeword 7), is inside the window with the true lanes, so the fill aligns
+and the codewords fail. A request moves such a lane between the marker and
+the pattern, so requests to every lane would keep one of two such lanes on
+its pattern. Error runs that follow one another with no correct codeword
+delivered between them therefore form a search:
+
+* The first run of the search sends every lane a request, and the lanes
+  whose ``lane_alternate`` is high at that run become the search lanes,
+  ranked in lane order from 0 to ``k - 1``.
+* The ``m``-th run after it (``m`` = 1, 2, ...) sends its request to the
+  search lane of rank ``j``, where ``j`` is the number of trailing zeros of
+  ``m``. The search lanes thus pass through every combination of marker and
+  pattern in Gray code order.
+* At ``m = 2^k`` the run sends every lane a request again, the search lanes
+  are taken again, and ``m`` counts from 1.
+* A correct codeword ends the search, and the next error run starts a new
+  one. A failed window does not end it.
+
+With a single pattern within the skew on each of ``k`` lanes, and the
+lanes' starts within the window in every combination, the lanes are all on
+their markers after at most ``2^k`` error runs from the first alignment on
+a pattern, 4 for two lanes and 256 for eight. Each run takes at most six
+superframes (3.1 us): up to three for the moved lanes to relock, one to
+align, one to fill eight codewords, and the decoding latency. Two such
+lanes are therefore escaped within about 12 us. With no lane flagged, every
+error run sends every lane a request, as before. A lane with two or more
+patterns within the skew of its marker has three candidates there or more,
+and the search does not try every combination of those. With the pattern in every codeword of
 idle traffic on two lanes, the escape takes at most 18 requests (one for
 the first lock on a pattern, eight steps of one lane, the error run, the
 first failure after it and seven steps of both). With the pattern in every

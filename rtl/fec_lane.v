@@ -18,6 +18,7 @@ module fec_lane #(
   input          realign_toggle,
   output         lane_locked,
   output         lane_clock_lost,
+  output         lane_alternate,
   output         overflow_event,
   output         underflow_event,
 
@@ -61,6 +62,7 @@ module fec_lane #(
   // FRAMER
   reg         realign_port;
   wire        framer_locked;
+  wire        framer_alternate;
   wire        write_valid;
   wire [65:0] write_word;
 
@@ -79,8 +81,16 @@ module fec_lane #(
     .realign_toggle (realign_port),
     .core_reset_n   (core_reset_n),
     .locked         (framer_locked),
+    .alternate      (framer_alternate),
     .write_valid    (write_valid),
     .write_word     (write_word)
+  );
+
+  fec_sync u_alternate_sync (
+    .clk     (core_clk),
+    .reset_n (core_reset_n),
+    .d       (framer_alternate),
+    .q       (lane_alternate)
   );
 
   // ELASTIC BUFFER AND HEAD

@@ -10,6 +10,7 @@ module fill_control (
   input  [511:0]  lane_data,
   input  [7:0]    lane_locked,
   input  [7:0]    lane_clock_lost,
+  input  [7:0]    lane_alternate,
   output [7:0]    lane_pop,
   output [7:0]    lane_degrade,
   output [7:0]    lane_realign_toggle,
@@ -104,8 +105,9 @@ module fill_control (
   reg        retry;                    // the last window expired and none has aligned since
   reg  [4:0] retry_count;              // repeated expiries since the first, 0 to 17 in turn
   wire [7:0] retry_lanes;
+  reg  [7:0] search_request;           // lanes that the next error run moves
   wire       realign = error_realign | window_expired;
-  wire [7:0] request_lanes = (error_realign | ~retry) ? 8'hff : retry_lanes;
+  wire [7:0] request_lanes = error_realign ? search_request : ~retry ? 8'hff : retry_lanes;
   wire       leave = any_out | realign;
 
   // CHECK STAGE
@@ -328,6 +330,62 @@ module fill_control (
       error_count <= error_count + 4'd1;
     else if (output_delivered)
       error_count <= 4'd0;
+  end
+
+  // SEARCH OVER AMBIGUOUS LANES
+  // A lane with a second match near its marker swaps between the two with every request, so
+  // error runs that move every lane can keep one of two such lanes on its pattern forever. The
+  // error runs that follow the first one with no correct codeword in between therefore move
+  // one of the lanes that showed the flag at the first, the lane of rank j in lane order at the
+  // m-th run after it, j being the trailing zeros of m. The lanes thus pass through every
+  // combination of their two candidates in Gray code order. When m reaches 2 to the number of
+  // such lanes, the run moves every lane again and the search starts over.
+  reg  [7:0] alternate_seen;
+  reg  [7:0] search_lanes;
+  reg  [7:0] search_count;             // error runs since the last one that moved every lane
+  reg  [3:0] step_rank;
+  reg  [3:0] rank;
+  reg  [7:0] step_lanes;
+  reg        search_all;
+  integer    member;
+
+  always @(posedge clk) begin
+    alternate_seen <= lane_alternate;
+  end
+
+  always @(*) begin
+    step_rank = 4'd8;
+    for (member = 7; member >= 0; member = member - 1) begin
+      if (search_count[member])
+        step_rank = member[3:0];
+    end
+    rank = 4'd0;
+    step_lanes = 8'd0;
+    for (member = 0; member < 8; member = member + 1) begin
+      if (search_lanes[member]) begin
+        step_lanes[member] = rank == step_rank;
+        rank = rank + 4'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    search_all <= ~|step_lanes;
+    search_request <= (~|step_lanes) ? 8'hff : step_lanes;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n | (output_delivered & ~output_errored))
+      search_count <= 8'd0;
+    else if (error_realign)
+      search_count <= search_all ? 8'd1 : search_count + 8'd1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      search_lanes <= 8'd0;
+    else if (error_realign & search_all)
+      search_lanes <= alternate_seen;
   end
 
   // Lanes that lock together on a marker pattern at codeword k of 1 to 7 deliver the codewords

@@ -6,6 +6,7 @@ module lane_framer (
   input         realign_toggle,    // core domain register
   input         core_reset_n,      // core domain reset synchronizer output
   output reg    locked,
+  output reg    alternate,         // a second match lies near the marker
   output        write_valid,
   output [65:0] write_word         // {superframe start, codeword start, data}
 );
@@ -142,6 +143,27 @@ module lane_framer (
       if (marker_slot) begin
         misses <= aligned_match ? 2'd0 : misses + 2'd1;
       end
+    end
+  end
+
+  // NEIGHBOURING MATCHES
+  // A second match at another offset of the marker word, in the eight words after it or in the
+  // eight before the next marker lies within the lane skew, so the fill cannot tell it from the
+  // marker by the lanes' starts. The flag is taken at word 128, after both sides of a marker.
+  wire       near_marker = position <= 9'd8 || position >= 9'd249;
+  wire [15:0] other_match = marker_slot ? match & ~(16'd1 << offset) : match;
+  wire       neighbour = near_marker && |other_match;
+  reg        neighbour_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n || hunting || reject) begin
+      neighbour_seen <= 1'b0;
+      alternate <= 1'b0;
+    end else if (position == 9'd128) begin
+      neighbour_seen <= 1'b0;
+      alternate <= neighbour_seen;
+    end else if (neighbour) begin
+      neighbour_seen <= 1'b1;
     end
   end
 

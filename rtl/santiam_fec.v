@@ -58,6 +58,7 @@ module santiam_fec (
   wire [511:0]  lane_data;
   wire [7:0]    lane_locked;
   wire [7:0]    lane_clock_lost;
+  wire [7:0]    lane_alternate;
   wire [7:0]    lane_overflow;
   wire [7:0]    lane_underflow;
   wire [7:0]    lane_discarded;
@@ -166,6 +167,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[0]),
     .lane_locked       (lane_locked[0]),
     .lane_clock_lost   (lane_clock_lost[0]),
+    .lane_alternate    (lane_alternate[0]),
     .overflow_event    (lane_overflow[0]),
     .underflow_event   (lane_underflow[0]),
     .dec_in_valid      (decode_valid[0]),
@@ -202,6 +204,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[1]),
     .lane_locked       (lane_locked[1]),
     .lane_clock_lost   (lane_clock_lost[1]),
+    .lane_alternate    (lane_alternate[1]),
     .overflow_event    (lane_overflow[1]),
     .underflow_event   (lane_underflow[1]),
     .dec_in_valid      (decode_valid[1]),
@@ -238,6 +241,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[2]),
     .lane_locked       (lane_locked[2]),
     .lane_clock_lost   (lane_clock_lost[2]),
+    .lane_alternate    (lane_alternate[2]),
     .overflow_event    (lane_overflow[2]),
     .underflow_event   (lane_underflow[2]),
     .dec_in_valid      (decode_valid[2]),
@@ -274,6 +278,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[3]),
     .lane_locked       (lane_locked[3]),
     .lane_clock_lost   (lane_clock_lost[3]),
+    .lane_alternate    (lane_alternate[3]),
     .overflow_event    (lane_overflow[3]),
     .underflow_event   (lane_underflow[3]),
     .dec_in_valid      (decode_valid[3]),
@@ -310,6 +315,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[4]),
     .lane_locked       (lane_locked[4]),
     .lane_clock_lost   (lane_clock_lost[4]),
+    .lane_alternate    (lane_alternate[4]),
     .overflow_event    (lane_overflow[4]),
     .underflow_event   (lane_underflow[4]),
     .dec_in_valid      (decode_valid[4]),
@@ -346,6 +352,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[5]),
     .lane_locked       (lane_locked[5]),
     .lane_clock_lost   (lane_clock_lost[5]),
+    .lane_alternate    (lane_alternate[5]),
     .overflow_event    (lane_overflow[5]),
     .underflow_event   (lane_underflow[5]),
     .dec_in_valid      (decode_valid[5]),
@@ -382,6 +389,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[6]),
     .lane_locked       (lane_locked[6]),
     .lane_clock_lost   (lane_clock_lost[6]),
+    .lane_alternate    (lane_alternate[6]),
     .overflow_event    (lane_overflow[6]),
     .underflow_event   (lane_underflow[6]),
     .dec_in_valid      (decode_valid[6]),
@@ -418,6 +426,7 @@ module santiam_fec (
     .realign_toggle    (lane_realign_toggle[7]),
     .lane_locked       (lane_locked[7]),
     .lane_clock_lost   (lane_clock_lost[7]),
+    .lane_alternate    (lane_alternate[7]),
     .overflow_event    (lane_overflow[7]),
     .underflow_event   (lane_underflow[7]),
     .dec_in_valid      (decode_valid[7]),
@@ -454,6 +463,7 @@ module santiam_fec (
     .lane_data           (lane_data),
     .lane_locked         (lane_locked),
     .lane_clock_lost     (lane_clock_lost),
+    .lane_alternate      (lane_alternate),
     .lane_pop            (lane_pop),
     .lane_degrade        (lane_degrade),
     .lane_realign_toggle (lane_realign_toggle),
