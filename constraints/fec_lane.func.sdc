@@ -67,7 +67,7 @@ set fill_word [get_ports fill_data*]
 set_output_delay {*}$core_clock -max 450 $fill_word
 set_output_delay {*}$core_clock -min 0 $fill_word
 
-set lane_status [get_ports {lane_locked lane_clock_lost overflow_event underflow_event}]
+set lane_status [get_ports {lane_locked lane_clock_lost lane_alternate overflow_event underflow_event}]
 set_output_delay {*}$core_clock -max 560 $lane_status
 set_output_delay {*}$core_clock -min 0 $lane_status
 

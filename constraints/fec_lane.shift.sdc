@@ -38,7 +38,7 @@ set core_inputs [get_ports {core_rst_n fill_pop degrade realign_toggle dec_in_* 
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 
-set core_outputs [get_ports {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost overflow_event underflow_event dec_out_* dec_read_data*}]
+set core_outputs [get_ports {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost lane_alternate overflow_event underflow_event dec_out_* dec_read_data*}]
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

@@ -300,7 +300,8 @@ budget, counted from the mean arrival of the partition's core clock:
    * - ``fill_data``
      - output
      - 450 ps
-   * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
+   * - ``lane_locked``, ``lane_clock_lost``, ``lane_alternate``, ``overflow_event``,
+       ``underflow_event``
      - output
      - 560 ps
    * - ``dec_out_*``

@@ -341,6 +341,11 @@ edge after they are driven. ``fill_pop`` is not registered.
      - out
      - 1
      - lock in the core's view, lane clock lost
+   * - lane_alternate
+     - out
+     - 1
+     - the framer saw a second marker match within 8 words of its marker in
+       the last superframe (see the specification, Framer)
    * - overflow_event, underflow_event
      - out
      - 1

@@ -52,7 +52,7 @@ modes = ["func"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
-name = ["lane_locked", "lane_clock_lost", "overflow_event", "underflow_event"]
+name = ["lane_locked", "lane_clock_lost", "lane_alternate", "overflow_event", "underflow_event"]
 modes = ["func"]
 output_ns = [0.0, 0.56]
 
@@ -88,8 +88,8 @@ reason = "the scan flip-flops are swapped in and the chains stitched after the f
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["realign_port", "u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_elastic_buffer.overflow_toggle", "u_framer.locked"]
-reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle and the lock flag into the core clock, each through a two-flop synchronizer"
+from = ["realign_port", "u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_elastic_buffer.overflow_toggle", "u_framer.locked", "u_framer.alternate"]
+reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle, the lock flag and the alternate flag into the core clock, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

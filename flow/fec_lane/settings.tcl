@@ -45,7 +45,7 @@ set pin_sides [dict create bottom [concat \
   lane_clk lane_rst_n {scan_in[1]} {scan_out[1]} \
   [bus fill_data 0 63] \
   fill_valid fill_cw_start fill_sf_start fill_pop \
-  degrade realign_toggle lane_locked lane_clock_lost overflow_event underflow_event \
+  degrade realign_toggle lane_locked lane_clock_lost lane_alternate overflow_event underflow_event \
   [bus dec_read_row 0 5] dec_read_buffer [bus dec_read_data 0 7] \
   [decoder_positions 0 15] \
   dec_in_valid dec_in_second dec_in_last dec_in_buffer \
