@@ -20,7 +20,7 @@ read_spef -keep_capacitive_coupling $spef
 # TRANSPORT PINS
 # The partition's core ports, as its own constraints list them
 set inputs {fill_pop degrade realign_toggle dec_in_* dec_read_buffer dec_read_row*}
-set outputs {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost overflow_event
+set outputs {fill_valid fill_cw_start fill_sf_start fill_data* lane_locked lane_clock_lost lane_alternate overflow_event
   underflow_event dec_out_* dec_read_data*}
 
 set partitions [get_cells u_lane*]
