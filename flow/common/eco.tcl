@@ -431,36 +431,54 @@ proc size_drivers {margin} {
 }
 
 # HOLD CELLS AT PINS
-# Hold repair can leave an endpoint that it will not pay for: on route-20 a lane bus pin of
-# u_lane5 stayed 7 ps short at FF under the forecast in shift mode through every round.
-# Each endpoint still under the hold margin gets a delay cell in front of its pin, where the
-# setup slack there covers the cell's delay at SS with the setup margin to spare.
-set pin_hold_cell HB1xp67_ASAP7_75t_R
-set pin_hold_delay 80                   ;# ps at SS, above the cell's delay on a short wire
-proc hold_cells_at_pins {} {
+# Hold repair can leave an endpoint that it will not pay for, such as a partition's lane bus
+# pin at FF under the forecast in shift mode. Each endpoint still under the hold margin gets
+# a delay cell in front of its pin, where the setup slack there covers the cell's delay at SS
+# with the setup margin to spare. That slack is read with every coupling doubled, the
+# specification's setup bound, because under the forecast the flow's own limits on the lane
+# routes read below zero where the sign-off constraints leave hundreds of ps. A pin with too
+# little room for the delay cell gets a small buffer, and later rounds add more where the
+# miss remains.
+set pin_hold_cells {HB1xp67_ASAP7_75t_R 80 BUFx2_ASAP7_75t_R 25}   ;# cell, delay in ps at SS
+proc hold_cells_at_pins {hold_view} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set added 0
-  set seen {}
+  set pins {}
   foreach scene $::hold_scenes {
     foreach path_end [find_timing_paths -path_delay min -corner $scene -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max $::hold_margin] {
-      set pin [get_property $path_end endpoint]
-      set name [get_full_name $pin]
-      if {[dict exists $seen $name] || [get_ports -quiet $name] ne ""} continue
-      dict set seen $name 1
-      set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup < $::pin_hold_delay + $::eco_setup_margin} continue
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} continue
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} continue
-      insert_buffer -buffer_cell $::pin_hold_cell -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_pin -net_name hold_pin
-      incr added
+      set name [get_full_name [get_property $path_end endpoint]]
+      if {$name in $pins || [get_ports -quiet $name] ne ""} continue
+      lappend pins $name
     }
   }
+
+  if {$::eco_timing_view eq "coupled"} {
+    timing_view doubled
+  }
+  set added 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup]} continue
+    set cell ""
+    foreach {candidate delay} $::pin_hold_cells {
+      if {$setup >= $delay + $::eco_setup_margin} {
+        set cell $candidate
+        break
+      }
+    }
+    if {$cell eq ""} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_pin -net_name hold_pin
+    incr added
+  }
+  timing_view $hold_view
   puts "eco: $added delay cells at hold endpoints"
 }
 
@@ -625,7 +643,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       repair_hold -hold_margin $hold_margin
       release
       if {$hold_view eq [lindex $views end]} {
-        hold_cells_at_pins
+        hold_cells_at_pins $hold_view
       }
       set congestion_kept 1
     } else {

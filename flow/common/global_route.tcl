@@ -39,6 +39,10 @@ proc cone_nets {iterms depth} {
   dict values $nets
 }
 
+if {[info exists spaced_registers] || [info exists spaced_pins]} {
+  create_ndr -name spaced -spacing [list M2:$max_routing_layer *2]
+}
+
 if {[info exists spaced_registers]} {
   set data_pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,12 +59,37 @@ if {[info exists spaced_registers]} {
   if {![llength $data_pins]} {
     error "no register matches spaced_registers"
   }
-  create_ndr -name spaced -spacing [list M2:$max_routing_layer *2]
   set spaced_nets [cone_nets $data_pins $spaced_depth]
   foreach net $spaced_nets {
     assign_ndr -ndr spaced -net [$net getName]
   }
   puts "[llength $spaced_nets] nets in the cones of [llength $data_pins] registers at twice the spacing"
+}
+
+# The routes into the macro pins that the block lists go at twice the spacing too, from the
+# pin back through their repeaters to the port or register that drives them.
+if {[info exists spaced_pins]} {
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      foreach pattern $spaced_pins {
+        if {[string match $pattern $name]} {
+          lappend macro_pins $iterm
+          break
+        }
+      }
+    }
+  }
+  if {![llength $macro_pins]} {
+    error "no macro pin matches spaced_pins"
+  }
+  set pin_nets [cone_nets $macro_pins $spaced_depth]
+  foreach net $pin_nets {
+    assign_ndr -ndr spaced -net [$net getName]
+  }
+  puts "[llength $pin_nets] nets on the routes into [llength $macro_pins] macro pins at twice the spacing"
 }
 
 file mkdir $flow_dir/reports

@@ -262,6 +262,10 @@ set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pi
 # to 96 ps on a trial layout, so their cones are routed at twice the spacing.
 set spaced_registers {u_fill.pop* u_fill.fill_pop* u_fill.state*}
 set spaced_depth 12                     ;# gate levels back from each register
+# The scan inputs of the partitions are timed in functional mode at 40% of the core clock
+# outside, and the partition's own hold padding takes most of the rest, so the long routes
+# from the south edge to the upper row meet the doubled couplings with little to spare.
+set spaced_pins {u_lane*/scan_in*}
 
 # TRANSPORT
 # The routes between the top's registers and the partitions' core ports are held to the
