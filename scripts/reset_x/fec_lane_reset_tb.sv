@@ -44,6 +44,7 @@ module fec_lane_reset_tb;
   wire [63:0] fill_data;
   wire        lane_locked;
   wire        lane_clock_lost;
+  wire        lane_alternate;
   wire        overflow_event;
   wire        underflow_event;
   wire        dec_out_valid;
@@ -64,6 +65,7 @@ module fec_lane_reset_tb;
     .realign_toggle    (1'b0),
     .lane_locked       (lane_locked),
     .lane_clock_lost   (lane_clock_lost),
+    .lane_alternate    (lane_alternate),
     .overflow_event    (overflow_event),
     .underflow_event   (underflow_event),
     .dec_in_valid      (1'b0),
@@ -89,6 +91,7 @@ module fec_lane_reset_tb;
   reset_x_probe #(.NAME("fill_valid"), .DATA_WIDTH(66)) u_fill_valid (core_clk, armed, fill_valid, {fill_sf_start, fill_cw_start, fill_data});
   reset_x_probe #(.NAME("lane_locked")) u_lane_locked (core_clk, armed, lane_locked, 1'b0);
   reset_x_probe #(.NAME("lane_clock_lost")) u_lane_clock_lost (core_clk, armed, lane_clock_lost, 1'b0);
+  reset_x_probe #(.NAME("lane_alternate")) u_lane_alternate (core_clk, armed, lane_alternate, 1'b0);
   reset_x_probe #(.NAME("overflow_event")) u_overflow_event (core_clk, armed, overflow_event, 1'b0);
   reset_x_probe #(.NAME("underflow_event")) u_underflow_event (core_clk, armed, underflow_event, 1'b0);
   reset_x_probe #(.NAME("dec_out_valid"), .DATA_WIDTH(128)) u_dec_out_valid (core_clk, armed, dec_out_valid, dec_out_extrinsic);
@@ -110,10 +113,11 @@ module fec_lane_reset_tb;
     if (log_file == 0) begin
       $fatal(1, "cannot write %s", log_name);
     end
-    $fdisplay(log_file, "outputs 6");
+    $fdisplay(log_file, "outputs 7");
     u_fill_valid.report(log_file);
     u_lane_locked.report(log_file);
     u_lane_clock_lost.report(log_file);
+    u_lane_alternate.report(log_file);
     u_overflow_event.report(log_file);
     u_underflow_event.report(log_file);
     u_dec_out_valid.report(log_file);

@@ -27,6 +27,7 @@ module fec_lane_scan_tb;
     .realign_toggle    (1'b0),
     .lane_locked       (),
     .lane_clock_lost   (),
+    .lane_alternate    (),
     .overflow_event    (),
     .underflow_event   (),
     .dec_in_valid      (1'b0),

@@ -19,6 +19,7 @@ module fill_control_tb;
   logic [511:0]  lane_data;
   logic [7:0]    lane_locked;
   logic [7:0]    lane_clock_lost;
+  logic [7:0]    lane_alternate = 8'd0;
   logic          slot_release;
   logic [1:0]    release_slot;
   wire  [7:0]    lane_pop;
@@ -44,6 +45,7 @@ module fill_control_tb;
     .lane_data           (lane_data),
     .lane_locked         (lane_locked),
     .lane_clock_lost     (lane_clock_lost),
+    .lane_alternate      (lane_alternate),
     .lane_pop            (lane_pop),
     .lane_degrade        (lane_degrade),
     .lane_realign_toggle (lane_realign_toggle),
@@ -236,6 +238,9 @@ module fill_control_tb;
   int          arm_out_length;
   int          armed_k;
   int          armed_edge;
+  bit          search_on;            // an error run since the last correct codeword
+  logic [7:0]  search_lanes;         // lanes flagged at the last run to every lane
+  int          search_step;          // error runs since that one
 
   function automatic void monitor_error(string message);
     monitor_errors++;
@@ -278,6 +283,9 @@ module fill_control_tb;
     last_lane_out = now;
     back_edge = -1;
     first_start_edge = -1;
+    search_on = 1'b0;
+    search_lanes = 8'h00;
+    search_step = 0;
   endfunction
 
   // Lanes that a failed window sends its request to, after the given number of failed windows
@@ -289,6 +297,32 @@ module fill_control_tb;
       return 8'hff;
     smaller = $countones(shown) >= 4 ? ~shown : shown;
     return ((failures - 1) / 9) % 2 == 0 ? smaller : ~smaller;
+  endfunction
+
+  // Lanes that an error run sends its request to, given the flags at that run. The m-th run
+  // after a run to every lane goes to the search lane of rank j, j being the trailing zeros of
+  // m, and the run at m = 2^k goes to every lane and takes the flags again.
+  function automatic logic [7:0] search_expected(logic [7:0] flags);
+    int rank;
+    int zeros;
+    if (search_on && search_step + 1 < (1 << $countones(search_lanes))) begin
+      search_step++;
+      zeros = 0;
+      while (((search_step >> zeros) & 1) == 0)
+        zeros++;
+      rank = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (search_lanes[lane]) begin
+          if (rank == zeros)
+            return 8'(1 << lane);
+          rank++;
+        end
+      end
+    end
+    search_on = 1'b1;
+    search_lanes = flags;
+    search_step = 0;
+    return 8'hff;
   endfunction
 
   // MODEL RESTART
@@ -714,9 +748,11 @@ module fill_control_tb;
     // A core reset clears the toggles, which is not a request of the fill.
     if (delivered || written_valid || written_dropped)
       event_edge = now;
+    if (delivered && !delivered_error)
+      search_on = 1'b0;
     request = reset_before ? 8'h00 : lane_realign_toggle ^ toggle_before;
     if (request != 8'h00) begin
-      expected = request_pending ? request_expected : 8'hff;
+      expected = request_pending ? request_expected : search_expected(lane_alternate);
       if (request != expected)
         monitor_error($sformatf("realign request to lanes %h, expected %h", request, expected));
       toggle_changes++;
@@ -821,6 +857,7 @@ module fill_control_tb;
     rst_n <= 1'b0;
     cfg_enable <= 1'b1;
     cfg_degrade <= 8'd0;
+    lane_alternate <= 8'd0;
     delivered <= 1'b0;
     delivered_error <= 1'b0;
     written_valid <= 1'b0;
@@ -1778,6 +1815,59 @@ module fill_control_tb;
     finish_test();
   endtask
 
+  // Error runs in a row, each once the fill has resumed after the last, with the given flags
+  // at each run. A correct codeword or a failed window can come before a chosen run.
+  task automatic test_search(string name, logic [7:0] flags [$], logic [7:0] expected [$],
+                             int correct_before = -1, int window_before = -1);
+    bit reached;
+    int events;
+    int hunts [8];
+    for (int lane = 0; lane < 8; lane++) begin
+      skew[lane] = random_below(4);
+      skew_after_realign[lane] = skew[lane];
+      hunts[lane] = 0;
+    end
+    jitter = 1'b1;
+    release_delay = 150;
+    start_test(name);
+    wait_commits(2, 4000, reached);
+    check(reached, "2 codewords committed");
+    for (int run = 0; run < expected.size(); run++) begin
+      lane_alternate <= flags[run];
+      if (run == correct_before)
+        deliver(1'b0);
+
+      // Lane 6 relocks 24 words late
+      if (run == window_before) begin
+        events = realign_events;
+        out_from[6] = now;
+        out_until[6] = now + 40;
+        skew[6] = 24;
+        wait_realigns(events + 1, 4000);
+        repeat (2) @(posedge clk);
+        check(realign_events == events + 1 && last_request == 8'hff,
+              $sformatf("failed window before error run %0d: request to lanes %h, expected ff", run + 1, last_request));
+        for (int lane = 0; lane < 8; lane++)
+          hunts[lane]++;
+        wait_resume();
+      end
+
+      events = realign_events;
+      deliver_run(8, 0);
+      repeat (2) @(posedge clk);
+      check(realign_events == events + 1 && last_request == expected[run],
+            $sformatf("error run %0d with lanes %h flagged: request to lanes %h, expected %h",
+                      run + 1, flags[run], last_request, expected[run]));
+      for (int lane = 0; lane < 8; lane++)
+        hunts[lane] += int'(expected[run][lane]);
+      wait_resume();
+    end
+    for (int lane = 0; lane < 8; lane++)
+      check(lane_realigns[lane] == hunts[lane],
+            $sformatf("lane %0d went back to hunting %0d times, expected %0d", lane, lane_realigns[lane], hunts[lane]));
+    finish_test();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1815,6 +1905,18 @@ module fill_control_tb;
     test_repeated_window(1'b0);
     test_repeated_window(1'b1);
     test_window_retries();
+    test_search("search over lanes 2 and 5", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff, 8'h04, 8'h20, 8'h04, 8'hff});
+    test_search("search over lanes 1, 4 and 7", '{8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92},
+                '{8'hff, 8'h02, 8'h10, 8'h02, 8'h80, 8'h02, 8'h10, 8'h02, 8'hff, 8'h02});
+    test_search("flags changed inside a search", '{8'h24, 8'h81, 8'h81, 8'h81, 8'h0b, 8'h81, 8'h81, 8'h81, 8'h81},
+                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff, 8'h01, 8'h02, 8'h01, 8'h08});
+    test_search("correct codeword ends the search", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h04, 8'hff, 8'h04, 8'h20}, 2, -1);
+    test_search("failed window inside a search", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff}, -1, 2);
+    test_search("error runs with no lane flagged", '{8'h00, 8'h00, 8'h00, 8'h00},
+                '{8'hff, 8'hff, 8'hff, 8'hff});
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");

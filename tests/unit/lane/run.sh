@@ -80,7 +80,7 @@ for top in tb_fec_wrappers tb_lane_framer tb_lane_clamp tb_decision_buffer tb_fe
   fi
   if [[ $top == tb_fec_lane ]]; then
     for scenario in ppm_fast ppm_slow overflow underflow clock_stop core_reset lane_reset \
-                    lane_reset_stopped both_resets clamp realign; do
+                    lane_reset_stopped both_resets clamp realign alternate; do
       run_bench "$top.$scenario" "$build/$top/V$top" +scenario="$scenario"
     done
   else

@@ -48,6 +48,7 @@ module tb_fec_lane;
   wire  [63:0]   fill_data;
   wire           lane_locked;
   wire           lane_clock_lost;
+  wire           lane_alternate;
   wire           overflow_event;
   wire           underflow_event;
   wire           dec_out_valid;
@@ -70,6 +71,7 @@ module tb_fec_lane;
     .realign_toggle    (realign_toggle),
     .lane_locked       (lane_locked),
     .lane_clock_lost   (lane_clock_lost),
+    .lane_alternate    (lane_alternate),
     .overflow_event    (overflow_event),
     .underflow_event   (underflow_event),
     .dec_in_valid      (1'b0),
@@ -203,6 +205,40 @@ module tb_fec_lane;
 
   int lock_drops = 0;
   always @(negedge u_dut.u_framer.locked) lock_drops++;
+
+  // ALTERNATE FLAG MONITOR
+  // Every change of lane_alternate must carry the framer's flag and come more than one and at
+  // most two core cycles after it changed.
+  bit      alternate_watch = 1'b0;
+  realtime framer_alternate_change = 0;
+  realtime alternate_rise = 0;
+  realtime alternate_fall = 0;
+  int      alternate_changes = 0;
+  int      alternate_late = 0;
+  logic    framer_alternate = 1'b0;
+
+  // The framer's flag is polled just after each lane_clk edge, the only time it can move.
+  always @(posedge lane_clk) begin
+    #0.1;
+    if (u_dut.u_framer.alternate !== framer_alternate) begin
+      framer_alternate = u_dut.u_framer.alternate;
+      framer_alternate_change = $realtime - 0.1;
+    end
+  end
+
+  always @(lane_alternate) begin
+    if (alternate_watch) begin
+      alternate_changes++;
+      if (lane_alternate !== u_dut.u_framer.alternate || $realtime - framer_alternate_change <= 1.0 ||
+          $realtime - framer_alternate_change > 2.0) begin
+        alternate_late++;
+        $display("lane_alternate %b at %0t, %0.2f ns after the framer's flag changed", lane_alternate, $time,
+                 $realtime - framer_alternate_change);
+      end
+      if (lane_alternate === 1'b1) alternate_rise = $realtime;
+      if (lane_alternate === 1'b0) alternate_fall = $realtime;
+    end
+  end
 
   // SCENARIO HELPERS
   bit initial_toggle = 1'b0;
@@ -492,6 +528,33 @@ module tb_fec_lane;
         #2000;
         check(u_dut.u_framer.locked && popped > popped_before + 900, $sformatf("realign: relocked and resumed, %0d words", popped - popped_before));
         finish_checks("realign");
+      end
+
+      // A second match two words after three markers in a row, seen through the partition's
+      // synchronizer for exactly those three superframes
+      "alternate": begin
+        int first;
+        int last;
+        int marker;
+        start(14, 2.0);
+        lock_drops = 0;
+        first = bus_index / SUPERFRAME + 2;
+        for (int k = first; k < first + 3; k++) begin
+          marker = stream.phase + k * SUPERFRAME - 1;     // the skew of 14 starts it a word early
+          stream.place_fake(16 * (marker + 2) + stream.skew + 5);
+        end
+        alternate_watch = 1'b1;
+        check(!lane_alternate, "alternate: low with no second match");
+        last = stream.phase + (first + 4) * SUPERFRAME + 200;
+        while (bus_index <= last) @(posedge lane_clk);
+        #20;
+        check(alternate_changes == 2 && alternate_late == 0,
+              $sformatf("alternate: %0d changes of lane_alternate, %0d of them not two core cycles after the framer's flag",
+                        alternate_changes, alternate_late));
+        check(alternate_fall - alternate_rise > 3 * SUPERFRAME * 2.0 - 2.0 && alternate_fall - alternate_rise < 3 * SUPERFRAME * 2.0 + 2.0,
+              $sformatf("alternate: high for three superframes (%0.1f ns)", alternate_fall - alternate_rise));
+        check(lane_locked && lock_drops == 0 && skipped == 0, "alternate: lock and words kept");
+        finish_checks("alternate");
       end
 
       default: begin

@@ -24,6 +24,7 @@ module tb_lane_framer;
   logic        realign_toggle = 1'b0;
   logic        core_reset_n = 1'b1;
   wire         locked;
+  wire         alternate;
   wire         write_valid;
   wire  [65:0] write_word;
 
@@ -34,6 +35,7 @@ module tb_lane_framer;
     .realign_toggle (realign_toggle),
     .core_reset_n   (core_reset_n),
     .locked         (locked),
+    .alternate      (alternate),
     .write_valid    (write_valid),
     .write_word     (write_word)
   );
@@ -83,8 +85,33 @@ module tb_lane_framer;
     end
   end
 
+  // FLAG MONITOR
+  // The alternate flag at each bus index of the current stream.
+  bit flag_seen [int];
+
+  always @(negedge clk) begin
+    if (stream != null) flag_seen[bus_index] = alternate;
+  end
+
+  function automatic bit flag_steady(input int from, input int to, input bit value);
+    for (int index = from; index <= to; index++) begin
+      if (!flag_seen.exists(index) || flag_seen[index] != value) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Bus word that starts with the marker of superframe k, or holds its first values.
+  function automatic int marker_word(input lane_stream next, input int k);
+    return next.phase + k * SUPERFRAME - (next.skew != 0 ? 1 : 0);
+  endfunction
+
+  function automatic int value_in_word(input lane_stream next, input int word, input int offset);
+    return 16 * word + next.skew + offset;
+  endfunction
+
   task automatic start(input lane_stream next, input bit check_words);
     checking = 1'b0;
+    flag_seen.delete();
     rst_n = 1'b0;
     stream = next;
     bus_index = 0;
@@ -149,6 +176,7 @@ module tb_lane_framer;
 
   int marker_values[$];
   int skews[5] = '{0, 1, 5, 8, 15};
+  int near_skews[2] = '{0, 1};
   lane_stream next;
 
   initial begin
@@ -322,6 +350,99 @@ module tb_lane_framer;
     wait_word(60 + 6 * SUPERFRAME);
     check(locked && lock_drops == 0, "core reset does not realign");
     check(bad_words == 0 && written > 1000, "words through the core reset");
+
+    // SECOND MATCH NEAR THE MARKER
+    // Every even marker from 2 on has a second match near it or just outside the window, given
+    // as words from the marker word and offset in that word. The flag shown from word 128 of
+    // superframe k to the next word 128 tells whether marker k has one.
+    foreach (near_skews[n]) begin
+      int distance[$];
+      int near_offset[$];
+      bit flagged[$];
+      bit expected;
+      string label;
+      distance = '{1, 8, -1, -8, 0, 9, -9, 16, -16};
+      flagged = '{1, 1, 1, 1, 1, 0, 0, 0, 0};
+      // The match in the marker word overlaps the marker by two values, which its signs allow.
+      if (near_skews[n] == 0) near_offset = '{3, 15, 0, 9, 14, 0, 15, 7, 7};
+      else near_offset = '{15, 0, 6, 12, 1, 15, 0, 2, 11};
+      next = new(40 + 19 * SUPERFRAME, 40, near_skews[n], 61 + n);
+      marker_values = {};
+      for (int k = 0; k < 19; k++) marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      foreach (distance[i]) begin
+        int k;
+        k = i < 7 ? 2 * i + 2 : 16;
+        next.place_fake(value_in_word(next, marker_word(next, k) + distance[i], near_offset[i]));
+        marker_values.push_back(value_in_word(next, marker_word(next, k) + distance[i], near_offset[i]));
+      end
+      marker_values.sort();
+      expect_markers(next, marker_values, $sformatf("second match skew %0d", near_skews[n]));
+      start(next, 1'b1);
+      lock_drops = 0;
+      wait_word(marker_word(next, 18) + 130);
+      for (int k = 1; k < 18; k++) begin
+        expected = 1'b0;
+        label = "no second match";
+        foreach (distance[i]) begin
+          if ((i < 7 ? 2 * i + 2 : 16) == k) begin
+            expected |= flagged[i];
+            label = $sformatf("second match %0d words from the marker word at offset %0d", distance[i], near_offset[i]);
+          end
+        end
+        if (k == 16) label = "second matches 16 words after and before the marker word";
+        check(flag_steady(marker_word(next, k) + 136, marker_word(next, k + 1) + 120, expected),
+              $sformatf("skew %0d marker %0d: %s, flag %0d for the superframe", near_skews[n], k, label, expected));
+      end
+      check(locked && lock_drops == 0 && bad_words == 0, $sformatf("skew %0d: lock and words kept through the second matches", near_skews[n]));
+    end
+
+    // FLAG CLEARED WHILE HUNTING
+    // A second match three words after markers 1 to 6, and markers 4 to 8 missed, so the lock
+    // falls at marker 7 and the hunt ends at marker 9.
+    next = new(40 + 12 * SUPERFRAME, 40, 7, 67);
+    marker_values = {};
+    for (int k = 0; k < 12; k++) begin
+      if (k >= 4 && k <= 8) next.corrupt_marker(40 + k * SUPERFRAME);
+      else marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      if (k >= 1 && k <= 6) begin
+        next.place_fake(value_in_word(next, marker_word(next, k) + 3, 4));
+        marker_values.push_back(value_in_word(next, marker_word(next, k) + 3, 4));
+      end
+    end
+    marker_values.sort();
+    expect_markers(next, marker_values, "hunt");
+    start(next, 1'b0);
+    lock_drops = 0;
+    wait_word(marker_word(next, 11) + 10);
+    check(flag_steady(marker_word(next, 1) + 136, marker_word(next, 7) - 2, 1'b1),
+          "hunt: flag high for markers 1 to 6, three of them missed");
+    check(flag_steady(marker_word(next, 7) + 8, marker_word(next, 9), 1'b0), "hunt: flag low while hunting");
+    check(flag_steady(marker_word(next, 9), marker_word(next, 10) + 120, 1'b0),
+          "hunt: flag low after the hunt, with no second match since");
+    check(locked && lock_drops == 1 && u_dut.offset == 4'd9, "hunt: locked again at marker 10");
+
+    // REALIGN ONTO A SECOND MATCH
+    // A second match one word after every marker. The realign at marker 4 takes it, and from
+    // there the true marker is one word before the next marker word.
+    next = new(40 + 9 * SUPERFRAME, 40, 5, 71);
+    marker_values = {};
+    for (int k = 0; k < 9; k++) begin
+      next.place_fake(value_in_word(next, marker_word(next, k) + 1, 12));
+      marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      marker_values.push_back(value_in_word(next, marker_word(next, k) + 1, 12));
+    end
+    expect_markers(next, marker_values, "realign onto a second match");
+    start(next, 1'b0);
+    wait_word(marker_word(next, 3) + 192);
+    check(locked && u_dut.offset == 4'd11 && flag_steady(marker_word(next, 1) + 136, marker_word(next, 3) + 190, 1'b1),
+          "second match: locked at offset 11 with the flag high");
+    request_realign("second match");
+    wait_word(marker_word(next, 7) + 10);
+    check(locked && u_dut.offset == 4'd12, "second match: locked on it at offset 12");
+    check(flag_steady(marker_word(next, 4) + 8, marker_word(next, 5) + 1 + 120, 1'b0),
+          "second match: flag low from the realign through the first superframe after the hunt");
+    check(flag_steady(marker_word(next, 5) + 1 + 136, marker_word(next, 6) + 1 + 120, 1'b1),
+          "second match: flag high for the true marker one word before the next marker word");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
