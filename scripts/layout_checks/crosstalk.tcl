@@ -167,9 +167,12 @@ if {[catch {source $::env(FORECAST_HOOK)} message]} {
 if {![dict exists $results forecast]} {
   cannot_run "the forecast gave no timing"
 }
+# The hook leaves the forecast off, so it is turned on again for the paths of its section.
+forecast_on
 paths_report forecast setup_SS $paths
 paths_report forecast hold_SS $paths
 paths_report forecast hold_FF $paths
+forecast_off
 close $paths
 
 # REPORT
