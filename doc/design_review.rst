@@ -5,7 +5,8 @@ The plan was reviewed twice by reviewers who had only the requirements and
 the plan. Each finding below was shown with a failing case. The first round
 (R1 to R8) was settled in the plan before this specification was written,
 and the second round (S1 to S6) in the specification itself, before any RTL.
-S7 to S9 were found later, with legal input on the RTL of release 1.5.
+S7 to S9 were found later, with legal input on the RTL of release 1.5,
+and S10 on that of release 1.6.
 The last column names the testbench run or the flow run that covers the
 finding. Testbench runs are listed in the test plan of the testbench.
 
@@ -185,3 +186,17 @@ finding. Testbench runs are listed in the test plan of the testbench.
      - A dropped codeword sends the fill back to discarding, which drains
        the buffers before the next alignment.
      - run ``core_clock_stop``; the fill unit testbench
+   * - S10
+     - Two lanes carry the marker's signs in word 0 of codeword 0, one word
+       after the marker, and one of them is reset so that it locks on the
+       pattern. The window passes, every codeword fails, and the error run
+       sends every lane a request. Each lane moves to its next candidate,
+       so the lane on the pattern goes to the marker and the other to its
+       pattern, and the two swap for ever.
+     - serious
+     - The framer flags a second match within 8 words of its marker, and
+       error runs in a row without a correct codeword move the flagged
+       lanes one at a time in Gray code order, after a first run to every
+       lane, so every combination is tried within ``2^k`` runs.
+     - runs ``marker_skew_after`` and ``marker_skew_before``; the fill and
+       framer unit testbenches

@@ -1019,8 +1019,8 @@ most for a lane whose payload carries the pattern in every codeword (the
 marker and word 0 of each codeword), and the true marker is a candidate of
 every lane.
 
-Every lane also gets a request when the codewords show that the lanes
-agree on a wrong marker:
+A request also goes out when the codewords show that the lanes agree on a
+wrong marker:
 
 * after 8 consecutive codewords delivered in error, which is the case when
   the lanes lock one word off, on a pattern at word 0 of codeword 0;
@@ -1032,7 +1032,8 @@ agree on a wrong marker:
   a dropped codeword does not shift the count.
 
 Both counts start from zero again after such a request, and the second
-also after a failed window. Random errors at a codeword error rate ``p``
+also after a failed window. The first such request after a correct codeword
+goes to every lane, and the search described below decides the later ones. Random errors at a codeword error rate ``p``
 trigger either at a rate near ``p^8``.
 
 A window that fails again, with no alignment since the last one failed,
@@ -1076,10 +1077,11 @@ a pattern, 4 for two lanes and 256 for eight. Each run takes at most six
 superframes (3.1 us): up to three for the moved lanes to relock, one to
 align, one to fill eight codewords, and the decoding latency. Two such
 lanes are therefore escaped within about 12 us. With no lane flagged, every
-error run sends every lane a request, as before. A lane with two or more
-patterns within the skew of its marker has three candidates there or more,
-and the search does not try every combination of those. With the pattern in every codeword of
-idle traffic on two lanes, the escape takes at most 18 requests (one for
+error run sends every lane a request. A lane with two or more patterns
+within the skew of its marker has three candidates there or more, and the
+search does not try every combination of those.
+
+With the pattern in every codeword of idle traffic on two lanes, the escape takes at most 18 requests (one for
 the first lock on a pattern, eight steps of one lane, the error run, the
 first failure after it and seven steps of both). With the pattern in every
 codeword on five lanes, one of them locked alone on the pattern of codeword
