@@ -363,27 +363,27 @@ cells and spare cells aside, as follows.
      - run
    * - fec_lane
      - 26,680
-     - 34,175
-     - 5,001.8
-     - own checks at d66d36a, route-29
+     - 34,308
+     - 5,006.1
+     - own checks at @S9@, route-32
    * - santiam_fec
      - 33,164
-     - 53,518
-     - 7,686.0
-     - own checks at d66d36a, route-31
+     - 51,088
+     - 7,609.8
+     - own checks at @S9@, route-32
    * - whole block (top and eight partitions)
      - 246,604
-     - 326,918
-     - 47,700.3
+     - 325,552
+     - 47,658.4
      - both runs
 
-The whole block thus has about 327,000 cells as placed, against the
+The whole block thus has about 326,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
-The spare cells (756 in each partition and 810 at the top, 6,858 in all)
+The spare cells (810 in each partition and at the top, 7,290 in all)
 and the decoupling cells come on top of them. The top grows from 33,164 to
-53,518 cells by the repair buffers on the long wires of the L, its hold
-buffers (9.42% of its cell area) and its clock trees, and the partition
-from 26,680 to 34,175 by its hold, repair, port and clock buffers. On
+51,088 cells by the repair buffers on the long wires of the L, its hold
+buffers (7.15% of its cell area) and its clock trees, and the partition
+from 26,680 to 34,308 by its hold, repair, port and clock buffers. On
 route-28, the layout of release 1.5, the top had 50,128 cells and the
 partition 34,031, on route-25, the layout of release 1.4, 54,594 and
 34,191, and on route-16, without spares and the lane bus budget, 52,754 and
@@ -554,8 +554,8 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-29 in the
-partition, route-31 at the top):
+at least 80 ps of margin on each side. On the final layouts (route-32 of
+both levels):
 
 .. list-table::
    :header-rows: 1
@@ -568,58 +568,59 @@ partition, route-31 at the top):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 285.6
-     - 234.4
-     - 299.8
-     - 150.2
+     - 308.0
+     - 212.0
+     - 309.1
+     - 140.9
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 341.8
-     - 298.2
-     - 210.7
-     - 119.3
+     - 358.1
+     - 281.9
+     - 214.6
+     - 115.4
    * - ``dec_in_*``
      - 640
-     - 421.8
-     - 218.2
-     - 223.7
-     - 106.3
+     - 375.1
+     - 264.9
+     - 226.1
+     - 103.9
    * - ``dec_read_buffer``, ``dec_read_row*``
      - 640
-     - 352.9
-     - 287.1
-     - 197.3
-     - 132.7
+     - 367.1
+     - 272.9
+     - 223.7
+     - 106.3
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 479.3
-     - 160.7
-     - 184.4
-     - 145.6
+     - 430.3
+     - 209.7
+     - 183.1
+     - 146.9
    * - ``fill_data*``
      - 450
-     - 231.3
-     - 218.7
-     - 310.7
-     - 209.3
-   * - ``lane_locked``, ``lane_clock_lost``, ``overflow_event``, ``underflow_event``
+     - 274.0
+     - 176.0
+     - 288.5
+     - 231.5
+   * - ``lane_locked``, ``lane_clock_lost``, ``lane_alternate``, ``overflow_event``,
+       ``underflow_event``
      - 560
-     - 328.7
-     - 231.3
-     - 226.5
-     - 183.5
+     - 315.3
+     - 244.7
+     - 218.1
+     - 191.9
    * - ``dec_out_*``
      - 510
-     - 279.4
-     - 230.6
-     - 263.8
-     - 196.2
+     - 275.1
+     - 234.9
+     - 277.5
+     - 182.5
    * - ``dec_read_data*``
      - 640
-     - 350.3
-     - 289.7
-     - 182.3
-     - 147.7
+     - 335.7
+     - 304.3
+     - 173.4
+     - 156.6
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -634,12 +635,9 @@ across the hierarchy are what judge them.
 
 The partition's flow times each group of core ports against its budget plus
 the 80 ps that the partition keeps, so its repairs leave that margin. Sign-off
-and the layout checks still read the budgets as they stand. On route-28 the
-partition kept only 69.1 ps on ``degrade`` and ``realign_toggle`` and 70.0 ps
-on ``fill_pop``. The port buffer of ``realign_toggle`` was a delay cell, and
-hold cells stood on its path and on that of ``fill_pop``. On route-29 every
-group keeps at least 106.3 ps (``dec_in_*``), with 119.3 ps on ``degrade`` and
-``realign_toggle`` and 150.2 ps on ``fill_pop``.
+and the layout checks still read the budgets as they stand. On route-32 every
+group keeps at least 103.9 ps (``dec_in_*``), with 115.4 ps on ``degrade`` and
+``realign_toggle`` and 140.9 ps on ``fill_pop``.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -728,11 +726,11 @@ delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
 and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
 under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ. On the final layouts (route-31 at the top, route-29 in the
-partition), built to this budget with the lane clocks at 1,992.4 ps, the top
-keeps at least 186.9 ps (``u_lane4``, a route of 523.1 ps and a spread of
-11.5 ps), and the partition's lane inputs 98.3 ps at SS and under the
-forecast, and 70.7 ps with the couplings doubled.
+bits differ. On the final layouts (route-32 of both levels), built to this
+budget with the lane clocks at 1,992.4 ps, the top keeps at least 201.0 ps
+(``u_lane3``, a route of 509.0 ps and a spread of 18.4 ps), and the
+partition's lane inputs 73.9 ps at SS, 52.9 ps with the couplings doubled
+and 31.0 ps under the forecast.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every
@@ -924,14 +922,15 @@ marker is missed, the framer hunts in that same pair from offset 0. A
 realign request while hunting is ignored, and one while verifying is taken
 as when locked.
 
-While verifying or locked, the framer also looks for a second match near
-its marker: at another offset of the marker word, or at any offset in the
-8 words after it or in the 8 words before the next marker word. Such a
-match lies within the lane skew, so the fill cannot tell it from the marker
-by the lanes' starts. At word 128 of each superframe the framer shows on
-its alternate flag whether it saw one since word 128 of the previous
-superframe, or since the hunt ended. The flag is cleared while hunting and
-reaches the core as ``lane_alternate`` through a two-flop synchronizer.
+While verifying or locked, the framer also looks for a second match just
+before its marker: at a lower offset of the marker word, or at any offset
+in the 8 words before it. Such a match lies within the lane skew, so the
+fill cannot tell it from the marker by the lanes' starts, and the lane may
+be on the later of two candidates. At word 128 of each superframe the
+framer shows on its alternate flag whether it saw one since word 128 of
+the previous superframe, or since the hunt ended. The flag is cleared
+while hunting and reaches the core as ``lane_alternate`` through a
+two-flop synchronizer.
 
 While locked, the framer writes the 256 realigned data words of every
 superframe into the elastic buffer, each with two tags: codeword start
@@ -1058,26 +1057,34 @@ the pattern, so requests to every lane would keep one of two such lanes on
 its pattern. Error runs that follow one another with no correct codeword
 delivered between them therefore form a search:
 
-* The first run of the search sends every lane a request, and the lanes
-  whose ``lane_alternate`` is high at that run become the search lanes,
-  ranked in lane order from 0 to ``k - 1``.
-* The ``m``-th run after it (``m`` = 1, 2, ...) sends its request to the
-  search lane of rank ``j``, where ``j`` is the number of trailing zeros of
-  ``m``. The search lanes thus pass through every combination of marker and
-  pattern in Gray code order.
-* At ``m = 2^k`` the run sends every lane a request again, the search lanes
-  are taken again, and ``m`` counts from 1.
+* The first run of the search sends every lane a request.
+* The second sends its request to the lanes whose ``lane_alternate`` is
+  high, which may be on the later of two candidates. A request moves a
+  lane with one such pattern to the earlier candidate of the next
+  superframe.
+* The third sends its request to the lanes whose flag is low, which moves
+  the lanes on an earlier candidate to the later one.
+* From the fourth, the lanes whose flag is high at the fourth run become
+  the search lanes, ranked in lane order from 0 to ``k - 1``. The
+  ``m``-th run from the fourth (``m`` = 1, 2, ...) sends its request to
+  the search lane of rank ``j``, where ``j`` is the number of trailing
+  zeros of ``m``, so the search lanes pass through every combination of
+  their two candidates in Gray code order.
+* A run whose request would go to no lane sends it to every lane. At
+  ``m = 2^k`` this happens, and the next run is taken as the second.
 * A correct codeword ends the search, and the next error run starts a new
   one. A failed window does not end it.
 
-With a single pattern within the skew on each of ``k`` lanes, and the
-lanes' starts within the window in every combination, the lanes are all on
-their markers after at most ``2^k`` error runs from the first alignment on
-a pattern, 4 for two lanes and 256 for eight. Each run takes at most six
-superframes (3.1 us): up to three for the moved lanes to relock, one to
-align, one to fill eight codewords, and the decoding latency. Two such
-lanes are therefore escaped within about 12 us. With no lane flagged, every
-error run sends every lane a request. A lane with two or more patterns
+With a single pattern within the skew on each lane that carries one, and
+the lanes' starts within the window in every combination, every lane is on
+its marker after at most 2 error runs from the first alignment on a pattern
+when every pattern lies after its marker, 3 when every one lies before, and
+``2^k + 2`` when ``k`` lanes carry a pattern on either side, 258 for eight.
+Each run takes at most six superframes (3.1 us): up to three for the moved
+lanes to relock, one to align, one to fill eight codewords, and the
+decoding latency. Lanes with a pattern after the marker are therefore on
+their markers again within about 6 us. With no lane flagged, every error
+run sends every lane a request. A lane with two or more patterns
 within the skew of its marker has three candidates there or more, and the
 search does not try every combination of those.
 
@@ -1267,17 +1274,24 @@ with them removed, then both again under the forecast, with shift mode timed bes
 functional one. The top's repairs stay on the failing paths. They size cells, give every
 buffer, inverter and scan flip-flop on a failing path at least the size that its load
 calls for, swap threshold flavors (to SLVT only there), and add delay cells next to the
-pins that they delay. Delay cells that drove long wires become buffers again before the
-first round. ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk``
-hold every endpoint to both targets, and ``make signoff`` runs them. The partition's ECO
-repairs under both estimates too, in both modes.
+pins that they delay. A delay cell goes in front of a pin only where the setup slack
+there, with every coupling doubled, covers its delay and the setup margin, and a ``BUFx2``
+(about 25 ps at SS) goes there instead where the slack covers only that. Delay cells that
+drove long wires become buffers again before the first round.
+``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold every
+endpoint to both targets, and ``make signoff`` runs them. The partition's ECO repairs under
+both estimates too, in both modes.
 
 Two steps of the top's flow act before and after the ECO. Global routing draws the nets in
 the logic cones of the fill's pop and state registers at twice the spacing, because these
 nets carry the heads of all eight partitions across the corner region, and the ECO, which
-adds no buffers at the top, cannot shorten them. A trim stage after the ECO gives the cells
-of any path still under the static bound the fast flavor of the same cell, which changes
-no wire. On the final layouts (route-29 in the partition, route-31 at the top):
+adds no buffers at the top, cannot shorten them. The routes into the partitions'
+``scan_in`` pins, back through their repeaters, are drawn at twice the spacing too. These
+pins are timed in functional mode to 40% of the period outside, and the long routes from
+the south edge to the upper row of partitions have little room for doubled couplings. A
+trim stage after the ECO gives the cells of any path still under the static bound the fast
+flavor of the same cell, which changes no wire. On the final layouts (route-32 of both
+levels):
 
 .. list-table::
    :header-rows: 1
@@ -1290,60 +1304,53 @@ no wire. On the final layouts (route-29 in the partition, route-31 at the top):
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``, functional
-     - +6.1 ps
-     - +37.5 ps
-     - +12.4 ps
-     - +14.6 ps
-     - +36.6 ps
-     - +12.4 ps
+     - +10.1 ps
+     - +35.3 ps
+     - +12.9 ps
+     - +15.2 ps
+     - +34.0 ps
+     - +12.9 ps
    * - ``fec_lane``, scan shift
-     - +4210.4 ps
-     - +37.5 ps
-     - +12.4 ps
-     - +4223.5 ps
-     - +36.5 ps
-     - +11.4 ps
+     - +4166.4 ps
+     - +35.3 ps
+     - +12.9 ps
+     - +4194.4 ps
+     - +33.7 ps
+     - +12.7 ps
    * - ``santiam_fec``, functional
-     - -0.1 ps (1 endpoint)
-     - +10.4 ps
-     - +4.0 ps
-     - -21.9 ps (10 endpoints)
-     - +14.6 ps
-     - +3.5 ps
+     - +9.7 ps
+     - +16.4 ps
+     - +3.2 ps
+     - -18.2 ps (9 endpoints)
+     - +21.7 ps
+     - +3.3 ps
    * - ``santiam_fec``, scan shift
-     - +2680.6 ps
-     - +10.4 ps
-     - +4.0 ps
-     - +2375.0 ps
-     - +4.2 ps
-     - -10.0 ps (3 endpoints)
+     - +2986.7 ps
+     - +16.4 ps
+     - +3.2 ps
+     - +2715.1 ps
+     - +13.2 ps
+     - +3.1 ps
 
-The partition meets both targets in both modes. The top misses three figures, which stay
-open:
+The partition meets both targets in both modes. The top meets the static bound at every
+endpoint in both modes and the forecast's hold, and misses the forecast's setup by 18.2 ps
+at nine endpoints in functional mode, which stays open. Eight of them are read registers
+(``u_read_rotator.partition_channel``) and one is a write register
+(``u_write_rotator.bank_data``), all on the fan-out of the sequencer's rotation and mode
+selects. On route-32 the trim stage found no path under the static bound and swapped no
+cell.
 
-* The static bound's setup by 0.1 ps at ``u_lane3/scan_in[0]`` in functional mode. This
-  scan input is timed to 40% of the period from the top's ``scan_in[6]`` port, its path
-  passes four repeaters, and the partition's timing view asks 135.7 ps of setup at the
-  pin. The trim stage swapped the last repeater to SLVT, which did not change the slack.
-* The forecast's setup by 21.9 ps at 10 endpoints, nine read registers
-  (``u_read_rotator.partition_channel``) and the same scan input.
-* The forecast's hold at FF in shift mode by 10.0 ps at three ``lane_data`` pins of
-  ``u_lane3``, which route-28 met.
-
-The read registers beside the banks were the top's worst endpoints before, because a bank
-output drives 80 to 95 fF of mostly coupled wire to the first mux level. Release 1.3's
-layout without spares met both targets, route-25 of release 1.4 met the static bound by
-3.2 ps and missed the forecast by 58.2 ps, and route-28 of release 1.5 missed the static
-bound by 29.5 ps at 68 endpoints and the forecast by 57.4 ps at 111. Since then the read
-registers are clocked late by the skew schedule, and none of them misses the static bound
-on route-31.
+A bank output drives 80 to 95 fF of mostly coupled wire to the first mux level, which
+makes the read registers beside the banks the top's worst endpoints under the static
+bound. They are clocked late by the skew schedule, and on route-32 they meet the static
+bound with at least 9.7 ps.
 
 The forecast's fitted terms are left out of the target. With them in, as a control run on
 the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
 the row "fitted terms"), on route-25 the partition read -14.2 ps of setup at 6 endpoints
 and +5.0 ps (functional) and +3.9 ps (shift) of hold at FF, and the top -97.5 ps of setup at
 437 endpoints and -25.2 ps (functional) and -51.2 ps (shift) of hold at FF. The control run
-was not made again on route-28 or on the layouts of release 1.6.
+was not made again after route-25.
 
 Glitches on quiet wires are not analysed. The ASAP7 libraries carry no noise data, so no
 noise limit can be applied. Coupling to metal without a net, such as the supply grid and
@@ -1470,19 +1477,17 @@ trees, the routes and every repair see them. It finds its places by query:
   (12 um). A control register is a register of a control unit whose bus is at most 16 bits
   wide: states, counters, pointers and flags, not the data words.
 
-Legalization puts a group's cells on free sites next to one another, within about 6 um
-by 1.6 um at the top and 5.5 um by 2.2 um in the partition (route-31 and route-29). The
-spares are then
+Legalization puts a group's cells on free sites next to one another, within about 5.8 um
+by 1.6 um at the top and 5.5 um by 1.9 um in the partition (route-32). The spares are then
 fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
 stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
 the taps like every other cell.
 
 We judged the placement on the congestion map of global routing. The bank array's region
 holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
-the lane bus strip under the banks), and on route-19 a third of the top's groups stood in
-its channels, where the read stage then missed the forecast. With that region kept clear,
-no group of either level touches an overflowed gcell of the final global routes (route-29
-and route-31).
+the lane bus strip under the banks), and groups in its channels cost the read stage its
+margin under the forecast. With that region kept clear, no group of either level touches
+an overflowed gcell of the final global routes (route-32).
 
 Size and reach
 ~~~~~~~~~~~~~~
@@ -1492,7 +1497,7 @@ the final layout. The reach is the largest distance from a design cell to the ne
 group, the same for every kind since every group holds every kind. Its cost is the delay
 at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
 extracted nets of about that length, and the control registers' slack is their worst
-setup slack at SS (route-29 in the partition, route-31 at the top):
+setup slack at SS (route-32 of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -1501,32 +1506,32 @@ setup slack at SS (route-29 in the partition, route-31 at the top):
      - ``fec_lane``
      - ``santiam_fec``
    * - groups (base grid, by control registers)
-     - 28 (25, 3)
-     - 30 (28, 2)
+     - 30 (25, 5)
+     - 30 (27, 3)
    * - spare cells with their ties
-     - 756, 91.9 um2
+     - 810, 98.4 um2
      - 810, 98.4 um2
    * - share of the design's cell area
-     - 1.84%
-     - 1.28%
+     - 1.97%
+     - 1.29%
    * - reach, Manhattan
-     - 20.1 um
-     - 182.0 um
+     - 19.7 um
+     - 194.0 um
    * - cost of a new wire of the reach at SS
-     - 28.7 ps
-     - 225 ps (fit, carried past its longest net of 112.5 um)
+     - 66.6 ps
+     - 298.5 ps (fit, carried past its longest net of 102.4 um)
    * - control registers, worst setup slack at SS
-     - 69.5 ps, none below the wire's cost
-     - 110.2 ps, 63 of 645 below the wire's cost
+     - 68.8 ps, none below the wire's cost
+     - 104.1 ps, 150 of 678 below the wire's cost
 
 The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
 within 20 um at a cost below every control register's slack. The top's groups keep out of
 the bank array's region, the channels between partitions and the rows of highest wire
-demand, and its farthest design cell, in a channel of the west arm at (163, 251) um, is
-182 um from a group. A new wire of that length costs more than 63 of the 645 control
+demand, and its farthest design cell, in a channel of the west arm at (176, 250) um, is
+194 um from a group. A new wire of that length costs more than 150 of the 678 control
 registers have to spare, so a fix there takes a spare ``BUFx2`` or a design repeater's
 place along the way, or is limited to registers with that slack. The groups cover 1.3% and
-1.8% of the design's cell area, below the few per cent that the plan set
+2.0% of the design's cell area, below the few per cent that the plan set
 out with: at the top, more groups in the rows near the banks cost the read and write
 stages their crosstalk margin (the run record of release 1.4).
 
@@ -1539,9 +1544,9 @@ from its tie net and joins it to the new driver, and the tie cell stays with its
 loads.
 
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
-it, joined before the tree is built: at the top 87 are on ``core_clk`` and 3, beside the
-AHB registers, on ``hclk``, and in the partition 63 are on ``core_clk`` and 21, beside the
-framer and the elastic buffer's write side, on ``lane_clk`` (route-31 and route-29). The
+it, joined before the tree is built: at the top all 90 are on ``core_clk``, and in the
+partition 66 are on ``core_clk`` and 24, beside the framer and the elastic buffer's write
+side, on ``lane_clk`` (route-32). The
 tree builder therefore treats it as a sink like any other: it stands within the tree's
 skew at its leaf, it is inside the insertion figures of the sign-off runs, and no
 scheduled offset reaches it. A metal change
@@ -1585,20 +1590,20 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - capacitance, SS
      - leakage, TT
    * - ``fec_lane``
-     - 13,064
-     - 2,209 um2
-     - 34.0 pF
-     - 29.6 pF
+     - 12,913
+     - 2,195 um2
+     - 33.9 pF
+     - 29.4 pF
      - 0.11 uW
    * - ``santiam_fec``, without the partitions
-     - 132,499
-     - 35,784 um2
-     - 588.9 pF
-     - 511.0 pF
-     - 1.87 uW
+     - 132,653
+     - 35,867 um2
+     - 590.4 pF
+     - 512.3 pF
+     - 1.88 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layouts (route-29 and route-31). The capacitance is
+from the count on the final layouts (route-32). The capacitance is
 between the rails, the same for VDD and VSS, and the whole block holds eight
 partitions' worth besides the top's own.
 
@@ -1637,9 +1642,9 @@ this release, and is compared with them by the sign-off command's frozen check w
        and an ``INVx2`` for its output
      - 1 to 3 bits, as the next state's terms allow
 
-At the worst place of the partition a new wire costs 28.7 ps at SS, within the control
-registers' 69.5 ps (route-29). At the top's worst place a new wire costs about 225 ps
-(route-31), so a change there uses registers with that much slack, or a spare buffer on
+At the worst place of the partition a new wire costs 66.6 ps at SS, within the control
+registers' 68.8 ps (route-32). At the top's worst place a new wire costs 298.5 ps
+(route-32), so a change there uses registers with that much slack, or a spare buffer on
 the way.
 
 A change wider than a few groups (a new counter, a new state machine of more than three

@@ -333,19 +333,21 @@ module fill_control (
   end
 
   // SEARCH OVER AMBIGUOUS LANES
-  // A lane with a second match near its marker swaps between the two with every request, so
-  // error runs that move every lane can keep one of two such lanes on its pattern forever. The
-  // error runs that follow the first one with no correct codeword in between therefore move
-  // one of the lanes that showed the flag at the first, the lane of rank j in lane order at the
-  // m-th run after it, j being the trailing zeros of m. The lanes thus pass through every
-  // combination of their two candidates in Gray code order. When m reaches 2 to the number of
-  // such lanes, the run moves every lane again and the search starts over.
+  // A lane with a second match within the skew of its marker swaps between the two with every
+  // request, so error runs that move every lane can keep one of two such lanes on its pattern
+  // for ever. Error runs that follow the first one with no correct codeword in between move
+  // the lanes that show the flag, which may sit on the later of two candidates, then the
+  // lanes that do not, and then the lanes that showed it at that point one at a time in Gray
+  // code order: the m-th of these moves the lane of rank j in lane order, j being the trailing
+  // zeros of m. When no such lane is left, the run moves every lane and the search starts over.
   reg  [7:0] alternate_seen;
   reg  [7:0] search_lanes;
-  reg  [7:0] search_count;             // error runs since the last one that moved every lane
+  reg  [8:0] search_count;             // error runs since the last one that moved every lane
+  reg  [8:0] search_step;
   reg  [3:0] step_rank;
   reg  [3:0] rank;
   reg  [7:0] step_lanes;
+  reg  [7:0] search_next;
   reg        search_all;
   integer    member;
 
@@ -354,9 +356,10 @@ module fill_control (
   end
 
   always @(*) begin
-    step_rank = 4'd8;
-    for (member = 7; member >= 0; member = member - 1) begin
-      if (search_count[member])
+    search_step = search_count - 9'd2;
+    step_rank = 4'd9;
+    for (member = 8; member >= 0; member = member - 1) begin
+      if (search_step[member])
         step_rank = member[3:0];
     end
     rank = 4'd0;
@@ -367,24 +370,32 @@ module fill_control (
         rank = rank + 4'd1;
       end
     end
+    case (search_count)
+      9'd0:    search_next = 8'hff;
+      9'd1:    search_next = alternate_seen;
+      9'd2:    search_next = ~alternate_seen;
+      default: search_next = step_lanes;
+    endcase
   end
 
   always @(posedge clk) begin
-    search_all <= ~|step_lanes;
-    search_request <= (~|step_lanes) ? 8'hff : step_lanes;
+    search_all <= ~|search_next;
+    search_request <= (~|search_next) ? 8'hff : search_next;
   end
 
   always @(posedge clk) begin
     if (!rst_n | (output_delivered & ~output_errored))
-      search_count <= 8'd0;
+      search_count <= 9'd0;
     else if (error_realign)
-      search_count <= search_all ? 8'd1 : search_count + 8'd1;
+      search_count <= (search_all & (search_count > 9'd2)) ? 9'd1 : search_count + 9'd1;
   end
 
+  // The lanes that show the flag once the others have moved, at the third run after the
+  // first, are the ones that the Gray code steps through.
   always @(posedge clk) begin
     if (!rst_n)
       search_lanes <= 8'd0;
-    else if (error_realign & search_all)
+    else if (search_count < 9'd4)
       search_lanes <= alternate_seen;
   end
 

@@ -6,7 +6,7 @@ module lane_framer (
   input         realign_toggle,    // core domain register
   input         core_reset_n,      // core domain reset synchronizer output
   output reg    locked,
-  output reg    alternate,         // a second match lies near the marker
+  output reg    alternate,         // a second match lies just before the marker
   output        write_valid,
   output [65:0] write_word         // {superframe start, codeword start, data}
 );
@@ -146,13 +146,15 @@ module lane_framer (
     end
   end
 
-  // NEIGHBOURING MATCHES
-  // A second match at another offset of the marker word, in the eight words after it or in the
-  // eight before the next marker lies within the lane skew, so the fill cannot tell it from the
-  // marker by the lanes' starts. The flag is taken at word 128, after both sides of a marker.
-  wire       near_marker = position <= 9'd8 || position >= 9'd249;
-  wire [15:0] other_match = marker_slot ? match & ~(16'd1 << offset) : match;
-  wire       neighbour = near_marker && |other_match;
+  // EARLIER MATCHES
+  // A second match at a lower offset of the marker word or in the eight words before it lies
+  // within the lane skew, so the fill cannot tell it from the marker by the lanes' starts. The
+  // flag shows that the lane may sit on the later of two such candidates. It is taken at word
+  // 128, well after the marker.
+  wire       before_marker = position >= 9'd249;
+  wire [15:0] below_offset = ~(16'hFFFF << offset);
+  wire [15:0] other_match = marker_slot ? match & below_offset : match;
+  wire       neighbour = (before_marker || marker_slot) && |other_match;
   reg        neighbour_seen;
 
   always @(posedge clk) begin
