@@ -122,7 +122,7 @@ module santiam_fec_tb;
     RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
     RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
     RUN_LOCK_LOSS_FAULTS, RUN_LOST_CLOCK_OVERFLOW,
-    RUN_MARKER_ESCAPE, RUN_CORE_RESET_PHASE,
+    RUN_MARKER_ESCAPE, RUN_MARKER_SKEW, RUN_CORE_RESET_PHASE,
     RUN_STALLS, RUN_CORE_CLOCK_STOP
   } run_type;
   run_type selected_run = RUN_NONE;
@@ -287,6 +287,7 @@ module santiam_fec_tb;
 
   `include "tb/santiam_fec_tb_ahb.svh"
   `include "tb/santiam_fec_tb_case.svh"
+  `include "tb/santiam_fec_tb_stream.svh"
   `include "tb/santiam_fec_tb_payload.svh"
   `include "tb/santiam_fec_tb_runs.svh"
   `include "tb/santiam_fec_tb_faults.svh"
@@ -410,7 +411,8 @@ module santiam_fec_tb;
         selected_run = RUN_LOST_CLOCK_OVERFLOW;
         run_case = "lane_faults";
       end
-      "marker_escape", "marker_escape_idle", "marker_five_lanes", "marker_lockstep", "core_reset_phase":
+      "marker_escape", "marker_escape_idle", "marker_five_lanes", "marker_lockstep", "core_reset_phase",
+      "marker_skew_after", "marker_skew_before":
         setup_alignment_run(test_name);
       "stalls": begin
         selected_run = RUN_STALLS;
@@ -429,7 +431,9 @@ module santiam_fec_tb;
 
     // The run's own process takes over once the block is out of reset
     if (!finished) begin
-      if (run_case != "")
+      if (selected_run == RUN_MARKER_SKEW)
+        build_pattern_case(run_case, SKEW_SUPERFRAMES);
+      else if (run_case != "")
         load_case(run_case);
       bring_up(selected_run == RUN_RESET_MIN);
       active_run = selected_run;

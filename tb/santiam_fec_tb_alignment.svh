@@ -9,6 +9,11 @@
         selected_run = RUN_MARKER_ESCAPE;
         run_case = name;
       end
+      "marker_skew_after", "marker_skew_before": begin
+        selected_run = RUN_MARKER_SKEW;
+        run_case = name;
+        skew_pattern_settings(name);
+      end
       "core_reset_phase": begin
         selected_run = RUN_CORE_RESET_PHASE;
         run_case = "core_reset_phase";
@@ -23,6 +28,8 @@
       "marker_escape_idle": return 48000.0;
       "marker_five_lanes":  return 66000.0;
       "marker_lockstep":    return 76000.0;
+      "marker_skew_after",
+      "marker_skew_before": return 26000.0;
       "core_reset_phase":   return 14000.0;
       default:              return 0.0;
     endcase
@@ -210,6 +217,197 @@
     ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after the escape");
     wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the escape");
     check_counters("marker pattern escape");
+    finish_run();
+  end
+
+  // MARKER PATTERN WITHIN THE SKEW
+  localparam int SKEW_LANE_RESET = 2;       // lane B
+  localparam int SKEW_LANE_OTHER = 5;       // lane C
+  localparam int SKEW_SUPERFRAMES = 42;
+  localparam int SKEW_RESET_LEAD = 10;      // lane words of lane B's reset before its marker
+  localparam int SKEW_RESET_WORDS = 10;     // lane words of the reset in the middle of a superframe
+  localparam int SEARCH_RUNS_AFTER = 2;     // every lane, then the flagged lanes
+  localparam int SEARCH_RUNS_BEFORE = 3;    // every lane, the flagged lanes, then the others
+  localparam int SEARCH_RUN_SUPERFRAMES = 6;
+  localparam real ERROR_RUN_GAP_NS = 300.0; // codewords of one error run leave 64 cycles apart
+  localparam real PATTERN_LOCK_NS = 6.0 * SUPERFRAME_NS;
+
+  localparam int SKEW_OFFSETS [LANES] = '{3, 8, 13, 2, 7, 12, 1, 6};
+  localparam int SKEW_AFTER [LANES] = '{3, 6, 0, 8, 5, 0, 2, 7};
+  localparam int SKEW_BEFORE [LANES] = '{3, 6, 8, 0, 5, 8, 2, 7};
+
+  // A pattern after the marker puts lanes B and C first, one before it puts them last, so that the lanes'
+  // starts stay within 8 words in every combination of marker and pattern
+  function automatic void skew_pattern_settings(string name);
+    bit after = name == "marker_skew_after";
+    pattern_lane_mask = (8'h1 << SKEW_LANE_RESET) | (8'h1 << SKEW_LANE_OTHER);
+    pattern_codeword = after ? 0 : CODEWORDS_PER_SUPERFRAME - 1;
+    pattern_word = after ? 0 : WORDS_PER_CODEWORD - 8;
+    for (int n = 0; n < LANES; n++) begin
+      built_offset[n] = SKEW_OFFSETS[n];
+      built_skew[n] = after ? SKEW_AFTER[n] : SKEW_BEFORE[n];
+      lane_phase[n] = lane_phase[0];
+    end
+  endfunction
+
+  initial begin
+    bit after;
+    bit previous_garbled;
+    int lane_b;
+    int pattern_distance;
+    int marker_word;
+    int reset_word;
+    int release_word;
+    int error_runs;
+    int run;
+    int last_matched;
+    int last_garbled;
+    int last_delivered;
+    int first_of_run;
+    int search_runs;
+    real bound_ns;
+    real reset_ns;
+    real first_error_ns;
+    real last_delivery_ns;
+    real escape_ns;
+    logic [15:0] found;
+    logic [31:0] realigns;
+    wait (active_run == RUN_MARKER_SKEW);
+    after = case_name == "marker_skew_after";
+    lane_b = SKEW_LANE_RESET;
+    search_runs = after ? SEARCH_RUNS_AFTER : SEARCH_RUNS_BEFORE;
+    bound_ns = search_runs * SEARCH_RUN_SUPERFRAMES * SUPERFRAME_NS;
+    wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
+    wait_codewords(3, 3 * CODEWORD_NS, "traffic before the lane reset");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "before the lane reset");
+    ahb_expect(REG_REALIGNS, 32'h0, "before the lane reset");
+
+    // lanes B and C carry the pattern at their marker's offset, within 8 words of a marker
+    locate_markers();
+    pattern_distance = 1 + pattern_codeword * WORDS_PER_CODEWORD + pattern_word;
+    for (int n = 0; n < LANES; n++)
+      if (pattern_lane_mask[n]) begin
+        found = marker_matches(n, marker_first[n] + SUPERFRAME_WORDS + pattern_distance);
+        if (marker_lane_offset[n] < 0 || !found[marker_lane_offset[n]]) begin
+          fail($sformatf("case %s: lane %0d has no pattern %0d words after its marker", case_name, n,
+                         pattern_distance));
+          finish_run();
+        end
+      end
+
+    // After the marker, lane B's hunt starts at the word after its marker's first word. Before it, the
+    // reset falls in the middle of a superframe and the hunt meets the pattern before the next marker.
+    marker_word = marker_first[lane_b];
+    while (marker_word < current_word(lane_b) + SKEW_RESET_LEAD + 2)
+      marker_word += SUPERFRAME_WORDS;
+    reset_word = after ? marker_word - SKEW_RESET_LEAD : marker_word + SUPERFRAME_WORDS / 2;
+    release_word = after ? marker_word + 1 : reset_word + SKEW_RESET_WORDS;
+    do begin
+      @(posedge lane_line_clk[lane_b]);
+      #(0.3 * lane_period[lane_b]);
+    end while (current_word(lane_b) < reset_word);
+    lane_rst_n[lane_b] = 1'b0;
+    reset_ns = $realtime;
+    resync_allowed = 1'b1;
+    tolerate_garbled = 1'b1;
+    do begin
+      @(posedge lane_line_clk[lane_b]);
+      #(0.3 * lane_period[lane_b]);
+    end while (current_word(lane_b) < release_word);
+    lane_rst_n[lane_b] = 1'b1;
+    note($sformatf("lane %0d reset for %0.1f ns from its word %0d, the marker at %0d, lanes %0d and %0d carry the pattern %0d words after their markers",
+                   lane_b, $realtime - reset_ns, reset_word, marker_word, SKEW_LANE_RESET, SKEW_LANE_OTHER,
+                   pattern_distance));
+
+    // codewords already filled leave, then nothing until lane B is locked on the pattern
+    wait_quiet(300.0, 1500.0, "lane reset");
+
+    // An error run is a burst of codewords that match nothing. The escape is the first of ESCAPE_RUN
+    // correct codewords in sequence.
+    error_runs = 0;
+    run = 0;
+    previous_garbled = 1'b0;
+    last_matched = matched;
+    last_garbled = garbled;
+    last_delivered = delivered;
+    last_delivery_ns = $realtime;
+    first_error_ns = -1.0;
+    escape_ns = -1.0;
+    first_of_run = -1;
+    while (run < ESCAPE_RUN) begin
+      @(posedge core_clk);
+      check_data_left("the escape from the pattern within the skew");
+      if (garbled != last_garbled) begin
+        if (first_error_ns < 0.0)
+          first_error_ns = $realtime;
+        if (!previous_garbled || $realtime - last_delivery_ns > ERROR_RUN_GAP_NS) begin
+          error_runs++;
+          note($sformatf("error run %0d begins", error_runs));
+        end
+        previous_garbled = 1'b1;
+        run = 0;
+        last_garbled = garbled;
+      end
+      if (matched != last_matched) begin
+        if (first_error_ns < 0.0) begin
+          fail($sformatf("lane %0d's hunt did not take the pattern: codeword %0d is the first after its reset and is correct",
+                         lane_b, last_index));
+          finish_run();
+        end
+        if (run == 0) begin
+          escape_ns = $realtime;
+          first_of_run = last_index - (matched - last_matched - 1);
+        end
+        run += matched - last_matched;
+        last_matched = matched;
+        previous_garbled = 1'b0;
+      end
+      if (delivered != last_delivered) begin
+        last_delivered = delivered;
+        last_delivery_ns = $realtime;
+      end
+      if (first_error_ns < 0.0 && $realtime - reset_ns > PATTERN_LOCK_NS) begin
+        fail($sformatf("no codeword %0.0f ns after lane %0d's reset", $realtime - reset_ns, lane_b));
+        finish_run();
+      end
+      if (first_error_ns >= 0.0 && $realtime - first_error_ns > bound_ns + ESCAPE_RUN * CODEWORD_NS) begin
+        ahb_read(REG_REALIGNS, realigns);
+        $display("FIGURE realigns %0d", realigns);
+        $display("FIGURE error_runs %0d", error_runs);
+        fail($sformatf("no escape from the pattern within the skew %0.0f ns after the first errored codeword: REALIGNS reads %0d, %0d error runs, %0d codewords garbled",
+                       $realtime - first_error_ns, realigns, error_runs, garbled));
+        finish_run();
+      end
+    end
+    resync_allowed = 1'b0;
+    tolerate_garbled = 1'b0;
+
+    // The first errored and the first correct codeword each leave one codeword's fill and decoding
+    // after their alignment, so their distance is that of the two alignments
+    ahb_read(REG_REALIGNS, realigns);
+    $display("FIGURE realigns %0d", realigns);
+    $display("FIGURE error_runs %0d", error_runs);
+    $display("FIGURE escape_after_pattern_ns %0.0f", escape_ns - first_error_ns);
+    note($sformatf("escaped %0.0f ns after the first errored codeword and %0.0f ns after lane %0d's reset, at codeword %0d",
+                   escape_ns - first_error_ns, escape_ns - reset_ns, lane_b, first_of_run));
+    if (!superframe_start[first_of_run])
+      fail($sformatf("codeword %0d is the first after the escape and does not start a superframe", first_of_run));
+    if (escape_ns - first_error_ns > bound_ns)
+      fail($sformatf("escape %0.0f ns after the first errored codeword, more than %0.0f ns",
+                     escape_ns - first_error_ns, bound_ns));
+    if (error_runs > search_runs)
+      fail($sformatf("%0d error runs before the escape, at most %0d", error_runs, search_runs));
+    if (realigns == 0)
+      fail("REALIGNS reads 0 after the error runs");
+    else if (int'(realigns) > search_runs)
+      fail($sformatf("REALIGNS reads %0d, at most %0d", realigns, search_runs));
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after the escape");
+
+    // the search is over, so no request follows
+    wait_codewords(ESCAPE_RUN, ESCAPE_RUN * CODEWORD_NS + 200.0, "traffic after the escape");
+    ahb_expect(REG_REALIGNS, realigns, "traffic after the escape");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "traffic after the escape");
+    check_counters("marker pattern within the skew");
     finish_run();
   end
 
