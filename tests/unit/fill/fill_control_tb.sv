@@ -239,8 +239,8 @@ module fill_control_tb;
   int          armed_k;
   int          armed_edge;
   bit          search_on;            // an error run since the last correct codeword
-  logic [7:0]  search_lanes;         // lanes flagged at the last run to every lane
-  int          search_step;          // error runs since that one
+  int          search_run;           // place of the last error run in the search
+  logic [7:0]  search_lanes;         // lanes flagged at the fourth run
 
   function automatic void monitor_error(string message);
     monitor_errors++;
@@ -284,8 +284,8 @@ module fill_control_tb;
     back_edge = -1;
     first_start_edge = -1;
     search_on = 1'b0;
+    search_run = 0;
     search_lanes = 8'h00;
-    search_step = 0;
   endfunction
 
   // Lanes that a failed window sends its request to, after the given number of failed windows
@@ -299,30 +299,47 @@ module fill_control_tb;
     return ((failures - 1) / 9) % 2 == 0 ? smaller : ~smaller;
   endfunction
 
-  // Lanes that an error run sends its request to, given the flags at that run. The m-th run
-  // after a run to every lane goes to the search lane of rank j, j being the trailing zeros of
-  // m, and the run at m = 2^k goes to every lane and takes the flags again.
+  // Lanes that an error run sends its request to, given the flags at that run. The first run
+  // of a search goes to every lane, the second to the flagged lanes and the third to the
+  // others. The fourth takes the flagged lanes as the search lanes, and the m-th run from it
+  // goes to the search lane of rank j, j being the trailing zeros of m. A run that would go to
+  // no lane goes to every lane, and at m = 2^k the next run is taken as the second.
   function automatic logic [7:0] search_expected(logic [7:0] flags);
-    int rank;
-    int zeros;
-    if (search_on && search_step + 1 < (1 << $countones(search_lanes))) begin
-      search_step++;
+    logic [7:0] lanes;
+    int         step;
+    int         zeros;
+    int         rank;
+    search_run = search_on ? search_run + 1 : 1;
+    search_on = 1'b1;
+    lanes = 8'h00;
+    if (search_run == 1) begin
+      lanes = 8'hff;
+    end else if (search_run == 2) begin
+      lanes = flags;
+    end else if (search_run == 3) begin
+      lanes = ~flags;
+    end else begin
+      if (search_run == 4)
+        search_lanes = flags;
+      step = search_run - 3;
       zeros = 0;
-      while (((search_step >> zeros) & 1) == 0)
+      while (((step >> zeros) & 1) == 0)
         zeros++;
       rank = 0;
       for (int lane = 0; lane < 8; lane++) begin
         if (search_lanes[lane]) begin
           if (rank == zeros)
-            return 8'(1 << lane);
+            lanes = 8'(1 << lane);
           rank++;
         end
       end
     end
-    search_on = 1'b1;
-    search_lanes = flags;
-    search_step = 0;
-    return 8'hff;
+    if (lanes == 8'h00) begin
+      lanes = 8'hff;
+      if (search_run >= 4)
+        search_run = 1;
+    end
+    return lanes;
   endfunction
 
   // MODEL RESTART
@@ -1821,6 +1838,7 @@ module fill_control_tb;
                              int correct_before = -1, int window_before = -1);
     bit reached;
     int events;
+    int toggles;
     int hunts [8];
     for (int lane = 0; lane < 8; lane++) begin
       skew[lane] = random_below(4);
@@ -1853,11 +1871,12 @@ module fill_control_tb;
       end
 
       events = realign_events;
+      toggles = toggle_changes;
       deliver_run(8, 0);
       repeat (2) @(posedge clk);
-      check(realign_events == events + 1 && last_request == expected[run],
-            $sformatf("error run %0d with lanes %h flagged: request to lanes %h, expected %h",
-                      run + 1, flags[run], last_request, expected[run]));
+      check(realign_events == events + 1 && toggle_changes == toggles + 1 && last_request == expected[run],
+            $sformatf("error run %0d with lanes %h flagged: %0d requests, to lanes %h, expected one to %h",
+                      run + 1, flags[run], toggle_changes - toggles, last_request, expected[run]));
       for (int lane = 0; lane < 8; lane++)
         hunts[lane] += int'(expected[run][lane]);
       wait_resume();
@@ -1905,18 +1924,27 @@ module fill_control_tb;
     test_repeated_window(1'b0);
     test_repeated_window(1'b1);
     test_window_retries();
-    test_search("search over lanes 2 and 5", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
-                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff, 8'h04, 8'h20, 8'h04, 8'hff});
-    test_search("search over lanes 1, 4 and 7", '{8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92},
-                '{8'hff, 8'h02, 8'h10, 8'h02, 8'h80, 8'h02, 8'h10, 8'h02, 8'hff, 8'h02});
-    test_search("flags changed inside a search", '{8'h24, 8'h81, 8'h81, 8'h81, 8'h0b, 8'h81, 8'h81, 8'h81, 8'h81},
-                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff, 8'h01, 8'h02, 8'h01, 8'h08});
-    test_search("correct codeword ends the search", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
-                '{8'hff, 8'h04, 8'hff, 8'h04, 8'h20}, 2, -1);
-    test_search("failed window inside a search", '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
-                '{8'hff, 8'h04, 8'h20, 8'h04, 8'hff}, -1, 2);
-    test_search("error runs with no lane flagged", '{8'h00, 8'h00, 8'h00, 8'h00},
-                '{8'hff, 8'hff, 8'hff, 8'hff});
+    test_search("search over lanes 2 and 5",
+                '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h24, 8'hdb, 8'h04, 8'h20, 8'h04, 8'hff, 8'h24, 8'hdb, 8'h04});
+    test_search("search over lanes 1, 4 and 7",
+                '{8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92, 8'h92},
+                '{8'hff, 8'h92, 8'h6d, 8'h02, 8'h10, 8'h02, 8'h80, 8'h02, 8'h10, 8'h02, 8'hff, 8'h92, 8'h6d, 8'h02});
+    test_search("error runs with no lane flagged",
+                '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00},
+                '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff});
+    test_search("error runs with every lane flagged",
+                '{8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff},
+                '{8'hff, 8'hff, 8'hff, 8'h01, 8'h02, 8'h01, 8'h04, 8'h01});
+    test_search("flags changed inside a search",
+                '{8'h24, 8'h81, 8'h0f, 8'h0a, 8'h81, 8'hff, 8'h00, 8'h50, 8'h30, 8'h81, 8'h0f},
+                '{8'hff, 8'h81, 8'hf0, 8'h02, 8'h08, 8'h02, 8'hff, 8'h50, 8'hcf, 8'h01, 8'h80});
+    test_search("correct codeword ends the search",
+                '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h24, 8'hdb, 8'h04, 8'hff, 8'h24, 8'hdb}, 4, -1);
+    test_search("failed window inside a search",
+                '{8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24, 8'h24},
+                '{8'hff, 8'h24, 8'hdb, 8'h04, 8'h20, 8'h04, 8'hff, 8'h24}, -1, 4);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "fill_control unit tests failed");

@@ -530,22 +530,33 @@ module tb_fec_lane;
         finish_checks("realign");
       end
 
-      // A second match two words after three markers in a row, seen through the partition's
-      // synchronizer for exactly those three superframes
+      // A second match two words before three markers in a row, seen through the partition's
+      // synchronizer for exactly those three superframes, and two words after the three markers
+      // that follow, which leaves the flag low
       "alternate": begin
         int first;
         int last;
         int marker;
+        int rise_index;
         start(14, 2.0);
         lock_drops = 0;
         first = bus_index / SUPERFRAME + 2;
         for (int k = first; k < first + 3; k++) begin
           marker = stream.phase + k * SUPERFRAME - 1;     // the skew of 14 starts it a word early
+          stream.place_fake(16 * (marker - 2) + stream.skew + 5);
+        end
+        for (int k = first + 4; k < first + 7; k++) begin
+          marker = stream.phase + k * SUPERFRAME - 1;
           stream.place_fake(16 * (marker + 2) + stream.skew + 5);
         end
         alternate_watch = 1'b1;
         check(!lane_alternate, "alternate: low with no second match");
-        last = stream.phase + (first + 4) * SUPERFRAME + 200;
+        last = stream.phase + (first + 8) * SUPERFRAME + 200;
+        while (lane_alternate !== 1'b1 && bus_index <= last) @(posedge lane_clk);
+        rise_index = bus_index;
+        marker = stream.phase + first * SUPERFRAME - 1;
+        check(rise_index > marker + 128 && rise_index <= marker + 136,
+              $sformatf("alternate: raised at word %0d of the superframe after the first match", rise_index - marker));
         while (bus_index <= last) @(posedge lane_clk);
         #20;
         check(alternate_changes == 2 && alternate_late == 0,

@@ -352,44 +352,48 @@ module tb_lane_framer;
     check(bad_words == 0 && written > 1000, "words through the core reset");
 
     // SECOND MATCH NEAR THE MARKER
-    // Every even marker from 2 on has a second match near it or just outside the window, given
-    // as words from the marker word and offset in that word. The flag shown from word 128 of
-    // superframe k to the next word 128 tells whether marker k has one.
+    // Every even marker from 2 on has one second match, given as words from the marker word and
+    // offset in that word. The flag shown from word 128 of superframe k to the next word 128
+    // tells whether marker k has one just before it. The marker sits at offset 0 with skew 0
+    // and at offset 15 with skew 1, so the matches in the marker word lie above it with skew 0
+    // and below it with skew 1.
     foreach (near_skews[n]) begin
       int distance[$];
       int near_offset[$];
       bit flagged[$];
       bit expected;
       string label;
-      distance = '{1, 8, -1, -8, 0, 9, -9, 16, -16};
-      flagged = '{1, 1, 1, 1, 1, 0, 0, 0, 0};
-      // The match in the marker word overlaps the marker by two values, which its signs allow.
-      if (near_skews[n] == 0) near_offset = '{3, 15, 0, 9, 14, 0, 15, 7, 7};
-      else near_offset = '{15, 0, 6, 12, 1, 15, 0, 2, 11};
-      next = new(40 + 19 * SUPERFRAME, 40, near_skews[n], 61 + n);
+      // A match in the marker word overlaps the marker by one or two values, which its signs allow.
+      if (near_skews[n] == 0) begin
+        distance = '{-1, -8, 0, 0, 1, 8, -9, 9, -16};
+        near_offset = '{0, 9, 14, 15, 3, 15, 15, 0, 7};
+        flagged = '{1, 1, 0, 0, 0, 0, 0, 0, 0};
+      end else begin
+        distance = '{-1, -8, 0, 0, 1, 8, -9, 9, 16};
+        near_offset = '{6, 12, 1, 0, 15, 0, 0, 15, 2};
+        flagged = '{1, 1, 1, 1, 0, 0, 0, 0, 0};
+      end
+      next = new(40 + 21 * SUPERFRAME, 40, near_skews[n], 61 + n);
       marker_values = {};
-      for (int k = 0; k < 19; k++) marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      for (int k = 0; k < 21; k++) marker_values.push_back(16 * (40 + k * SUPERFRAME));
       foreach (distance[i]) begin
-        int k;
-        k = i < 7 ? 2 * i + 2 : 16;
-        next.place_fake(value_in_word(next, marker_word(next, k) + distance[i], near_offset[i]));
-        marker_values.push_back(value_in_word(next, marker_word(next, k) + distance[i], near_offset[i]));
+        next.place_fake(value_in_word(next, marker_word(next, 2 * i + 2) + distance[i], near_offset[i]));
+        marker_values.push_back(value_in_word(next, marker_word(next, 2 * i + 2) + distance[i], near_offset[i]));
       end
       marker_values.sort();
       expect_markers(next, marker_values, $sformatf("second match skew %0d", near_skews[n]));
       start(next, 1'b1);
       lock_drops = 0;
-      wait_word(marker_word(next, 18) + 130);
-      for (int k = 1; k < 18; k++) begin
+      wait_word(marker_word(next, 20) + 130);
+      for (int k = 1; k < 20; k++) begin
         expected = 1'b0;
         label = "no second match";
         foreach (distance[i]) begin
-          if ((i < 7 ? 2 * i + 2 : 16) == k) begin
-            expected |= flagged[i];
+          if (2 * i + 2 == k) begin
+            expected = flagged[i];
             label = $sformatf("second match %0d words from the marker word at offset %0d", distance[i], near_offset[i]);
           end
         end
-        if (k == 16) label = "second matches 16 words after and before the marker word";
         check(flag_steady(marker_word(next, k) + 136, marker_word(next, k + 1) + 120, expected),
               $sformatf("skew %0d marker %0d: %s, flag %0d for the superframe", near_skews[n], k, label, expected));
       end
@@ -397,7 +401,7 @@ module tb_lane_framer;
     end
 
     // FLAG CLEARED WHILE HUNTING
-    // A second match three words after markers 1 to 6, and markers 4 to 8 missed, so the lock
+    // A second match three words before markers 1 to 6, and markers 4 to 8 missed, so the lock
     // falls at marker 7 and the hunt ends at marker 9.
     next = new(40 + 12 * SUPERFRAME, 40, 7, 67);
     marker_values = {};
@@ -405,8 +409,8 @@ module tb_lane_framer;
       if (k >= 4 && k <= 8) next.corrupt_marker(40 + k * SUPERFRAME);
       else marker_values.push_back(16 * (40 + k * SUPERFRAME));
       if (k >= 1 && k <= 6) begin
-        next.place_fake(value_in_word(next, marker_word(next, k) + 3, 4));
-        marker_values.push_back(value_in_word(next, marker_word(next, k) + 3, 4));
+        next.place_fake(value_in_word(next, marker_word(next, k) - 3, 4));
+        marker_values.push_back(value_in_word(next, marker_word(next, k) - 3, 4));
       end
     end
     marker_values.sort();
@@ -422,20 +426,28 @@ module tb_lane_framer;
     check(locked && lock_drops == 1 && u_dut.offset == 4'd9, "hunt: locked again at marker 10");
 
     // REALIGN ONTO A SECOND MATCH
-    // A second match one word after every marker. The realign at marker 4 takes it, and from
-    // there the true marker is one word before the next marker word.
+    // A second match one word after every marker, and another three words before markers 1 to
+    // 3. The realign at marker 4 takes the match after it, and from there the true marker is
+    // one word before the next marker word.
     next = new(40 + 9 * SUPERFRAME, 40, 5, 71);
     marker_values = {};
     for (int k = 0; k < 9; k++) begin
       next.place_fake(value_in_word(next, marker_word(next, k) + 1, 12));
       marker_values.push_back(16 * (40 + k * SUPERFRAME));
       marker_values.push_back(value_in_word(next, marker_word(next, k) + 1, 12));
+      if (k >= 1 && k <= 3) begin
+        next.place_fake(value_in_word(next, marker_word(next, k) - 3, 7));
+        marker_values.push_back(value_in_word(next, marker_word(next, k) - 3, 7));
+      end
     end
+    marker_values.sort();
     expect_markers(next, marker_values, "realign onto a second match");
     start(next, 1'b0);
     wait_word(marker_word(next, 3) + 192);
+    check(flag_steady(marker_word(next, 0) + 136, marker_word(next, 1) + 120, 1'b0),
+          "second match: flag low for marker 0, whose second match lies after it");
     check(locked && u_dut.offset == 4'd11 && flag_steady(marker_word(next, 1) + 136, marker_word(next, 3) + 190, 1'b1),
-          "second match: locked at offset 11 with the flag high");
+          "second match: locked at offset 11 with the flag high for markers 1 to 3");
     request_realign("second match");
     wait_word(marker_word(next, 7) + 10);
     check(locked && u_dut.offset == 4'd12, "second match: locked on it at offset 12");
