@@ -439,7 +439,7 @@ proc size_drivers {margin} {
 # routes read below zero where the sign-off constraints leave hundreds of ps. A pin with too
 # little room for the delay cell gets a small buffer, and later rounds add more where the
 # miss remains.
-set pin_hold_cells {HB1xp67_ASAP7_75t_R 80 BUFx2_ASAP7_75t_R 25}   ;# cell, delay in ps at SS
+set pin_hold_cells {HB1xp67_ASAP7_75t_R 80 BUFx2_ASAP7_75t_L 20}   ;# cell, delay in ps at SS
 proc hold_cells_at_pins {hold_view} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
