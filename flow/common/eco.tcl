@@ -306,6 +306,23 @@ proc path_scope {delay corner slack} {
 }
 
 # The data paths from input ports and to output ports under the slack.
+proc macro_path_scope {slack} {
+  if {![info exists ::bank_macro]} return
+  set macros [get_cells -quiet -filter "ref_name == $::bank_macro" *]
+  if {![llength $macros]} {
+    error "no instance of $::bank_macro"
+  }
+  foreach path_end [find_timing_paths -from $macros -path_delay max -corner SS -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $slack] {
+    foreach pin [[$path_end path] pins] {
+      add_pin_net [get_full_name $pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne "" && [get_property $cell ref_name] ne $::bank_macro && ![in_congestion [get_full_name $cell]]} {
+        dict set ::scope_insts [get_full_name $cell] 1
+      }
+    }
+  }
+}
 proc port_path_scope {slack} {
   foreach ports [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
     foreach path_end [find_timing_paths {*}$ports -path_delay max -corner SS -group_path_count 1000 \
@@ -609,6 +626,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         if {[dict size $scope_nets]} {
           confine $scope_nets $scope_insts
           repair_timing -setup -setup_margin [expr {$eco_setup_margin + $port_margin}]
+          release
+        }
+
+        # Paths from the SRAMs' outputs are repaired with buffers as well, because a bank
+        # output drives its 80 to 95 fF of wire to the first mux level alone, and with every
+        # coupling doubled that wire and the first mux can take 460 ps.
+        set scope_nets {}
+        set scope_insts {}
+        macro_path_scope $eco_setup_margin
+        if {[dict size $scope_nets]} {
+          confine $scope_nets $scope_insts
+          repair_timing -setup -setup_margin $eco_setup_margin
           release
         }
       }

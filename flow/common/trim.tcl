@@ -54,6 +54,17 @@ if {$eco_slvt_swaps} {
   }
 }
 set setup_after [expr {[doubled_setup] * 1e12}]
+
+# Swaps that gain nothing are taken back, because a faster cell on a route that only the
+# flow's own limits hold also loses hold at FF under the forecast.
+if {[dict size $swapped] && $setup_after <= $setup_before} {
+  dict for {name master} $swapped {
+    replace_cell $name $master
+  }
+  puts "trim: setup with the couplings doubled went from [format %.1f $setup_before] to [format %.1f $setup_after] ps, swaps taken back"
+  set swapped {}
+  set setup_after [expr {[doubled_setup] * 1e12}]
+}
 set hold_after [expr {[removed_hold] * 1e12}]
 
 # A swap that takes hold below zero, or below where the ECO left it, stops the stage.
