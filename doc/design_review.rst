@@ -194,9 +194,10 @@ finding. Testbench runs are listed in the test plan of the testbench.
        so the lane on the pattern goes to the marker and the other to its
        pattern, and the two swap for ever.
      - serious
-     - The framer flags a second match within 8 words of its marker, and
-       error runs in a row without a correct codeword move the flagged
-       lanes one at a time in Gray code order, after a first run to every
-       lane, so every combination is tried within ``2^k`` runs.
+     - The framer flags a second match in the 8 words before its marker.
+       Error runs in a row without a correct codeword move every lane, then
+       the flagged lanes, then the others, and then the flagged lanes one
+       at a time in Gray code order, so every combination is tried within
+       ``2^k + 2`` runs.
      - runs ``marker_skew_after`` and ``marker_skew_before``; the fill and
        framer unit testbenches
