@@ -60,12 +60,14 @@ Cost
 * The early read clock takes 40 ps off the hold slack of the read path, which had 195 ps.
 * The early write clock takes 40 ps off the setup slack from the write register to the
   bank pins, and the late write register another 30 ps. That path had 256 ps of slack.
-* The late write register takes 30 ps off the hold slack of the paths into it, mostly its
-  own scan chain from the write-align registers, which the hold repair at FF pays.
+* The late write register takes 30 ps off the hold slack of the paths into it, which the
+  hold repair at FF pays.
 * The late read register takes 30 ps off the top's share of the transport to the
   partitions' ``dec_in_*`` pins, which had over 260 ps of margin, and 30 ps off the hold
-  slack of the paths into it, its scan chain and the rotator's selects, which the hold
-  repair at FF pays. The bank read path into it keeps over 180 ps of hold.
+  slack of the paths into it, the rotator's selects among them, which the hold repair at
+  FF pays. The bank read path into it keeps over 170 ps of hold.
+* The late read and write registers lead the top's core scan chains, so that on a chain
+  only the hop from the scan input pays their offset.
 
 How the tree is built
 ---------------------
@@ -179,9 +181,11 @@ run route-14 the layout of release 1.1, whose routes to the partitions are held 
 port budgets, run route-15 the layout of release 1.2, repaired for the static crosstalk
 bound, run route-16 the layout of release 1.3, repaired for the router's crosstalk forecast
 too, run route-25 the layout of release 1.4, with spare cells (whose 84 flip-flops are
-sinks of the register tree) and the lane bus budget, and run route-28 the layout of release
-1.5, with the lane clocks timed at 1,992.4 ps. Run route-31 is the final layout, of release
-1.6, with the 2,048 read registers clocked late.
+sinks of the register tree) and the lane bus budget, run route-28 the layout of release
+1.5, with the lane clocks timed at 1,992.4 ps, and run route-31 the layout of release 1.6,
+with the 2,048 read registers clocked late. Run route-35 is the final layout, of release
+1.7, with the partitions' scan input routes at twice the spacing, the late registers at the
+head of their scan chains and buffers on the paths from the banks' read data.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +199,7 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - route-25
      - route-28
      - route-31
+     - route-35
    * - insertion at SS (ps)
      - 438.3
      - 436.0
@@ -204,6 +209,7 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - 444.0
      - 411.1
      - 403.6
+     - 457.3
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
@@ -213,6 +219,7 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - 35.5
      - 36.6
      - 44.2
+     - 53.6
    * - insertion at FF (ps)
      - 277.7
      - 268.6
@@ -222,6 +229,7 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - 271.9
      - 265.9
      - 262.6
+     - 283.1
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
@@ -231,6 +239,7 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - 44.5
      - 47.6
      - 61.2
+     - 57.8
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
@@ -240,12 +249,13 @@ sinks of the register tree) and the lane bus budget, and run route-28 the layout
      - 11.00%
      - 7.04%
      - 9.42%
+     - 8.13%
 
-The offsets as built, against the mean arrival of the top's 4,903 core clock registers
-without an offset (389.6 ps at SS, 247.3 ps at FF), and the hold that the paths they move
-keep at each corner, were read from route-31 by ``make santiam_fec-skew-offsets``. The
-reference mean leaves out the late read registers since route-31. The hold of the write
-registers is taken to the banks' write data, mask, enable and address pins, 4,352 in all:
+The offsets as built, against the mean arrival of the top's 4,937 core clock registers
+without an offset (416.7 ps at SS, 257.9 ps at FF), and the hold that the paths they move
+keep at each corner, were read from route-35 by ``make santiam_fec-skew-offsets``. The
+reference mean leaves out the late read registers. The hold of the write registers is
+taken to the banks' write data, mask, enable and address pins, 4,352 in all:
 
 .. list-table::
    :header-rows: 1
@@ -257,41 +267,43 @@ registers is taken to the banks' write data, mask, enable and address pins, 4,35
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -29.7 (353.7 to 371.1)
-     - -23.0 (220.1 to 232.7)
-     - bank read to read register: +198.7 / +195.7
+     - -31.9 (379.0 to 391.7)
+     - -14.8 (239.5 to 248.0)
+     - bank read to read register: +177.9 / +176.3
    * - ``wclk`` of the 32 banks
      - -40
-     - -30.3
-     - -23.5
-     - write register to bank write pins: +127.5 / +27.1
+     - -32.5
+     - -15.4
+     - write register to bank write pins: +133.8 / +33.9
    * - ``clk`` of the payload buffers
      - -40
-     - -43.8
-     - -34.5
+     - -44.9
+     - -26.8
      - 
    * - ``u_read_rotator.partition_*``
      - +30
-     - +24.3 (407.1 to 423.5)
-     - +2.1
-     - into the read registers: +30.6 / +11.2
+     - +42.1 (438.8 to 477.7)
+     - +20.5
+     - into the read registers: +28.9 / +11.3
    * - ``u_write_rotator.bank_data``
      - +30
-     - +27.9 (412.7 to 423.8)
-     - +5.5
-     - into the write registers: +39.7 / +12.8
+     - +57.6 (470.9 to 480.1)
+     - +30.3
+     - into the write registers: +26.7 / +8.2
 
 The hold that the offsets cost is paid by the hold repair at FF. The paths into the late
-read registers keep 11.2 ps at FF, those into the late write registers 12.8 ps, and those
-from the write registers to the bank write pins 27.1 ps. On route-31 the top's hold buffers
-take 9.42% of its cell area and 6.72% of the whole block's, against 7.04% and 6.19% on
-route-28. Every offset stays within the 60 ps allowed.
+read registers keep 11.3 ps at FF, those into the late write registers 8.2 ps, and those
+from the write registers to the bank write pins 33.9 ps. On route-35 the top's hold
+buffers take 8.13% of its cell area and 6.71% of the whole block's. Every offset stays
+within the 60 ps allowed, and that of the write registers comes closest, at 57.6 ps at SS.
 
-The bank clocks land about 10 ps short of the 40 ps aimed at SS. On route-30 the run
-record "Release 1.6" traces the same shortfall to the register tree and the bank tree,
-which grew by 35 and 45 ps after the clock tree stage. At FF the late registers lie only
-2.1 and 5.5 ps behind the register mean, against 24.3 and 27.9 ps at SS, and the banks
-23.0 ps ahead, against 29.7 ps. These corner differences were not traced.
+The bank clocks land about 8 ps short of the 40 ps aimed at SS. The read registers land
+12 ps and the write registers 28 ps beyond the 30 ps aimed. The run record "Release 1.6"
+traces the banks' shortfall on route-30 to the register tree and the bank tree, which grew
+by 35 and 45 ps after the clock tree stage. The late registers' excess on route-35 was not
+traced. At FF the late registers lie only 20.5 and 30.3 ps behind the register mean,
+against 42.1 and 57.6 ps at SS, and the banks 14.8 ps ahead, against 31.9 ps. These corner
+differences were not traced.
 
 On route-28 the offsets read -35.9, -36.6, -46.2 and +25.6 ps at SS and -20.0, -20.6,
 -34.4 and +12.9 ps at FF, against the mean of the top's 6,911 other registers (402.0 ps at

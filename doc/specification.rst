@@ -363,27 +363,27 @@ cells and spare cells aside, as follows.
      - run
    * - fec_lane
      - 26,680
-     - 34,308
-     - 5,006.1
-     - own checks at @S9@, route-32
+     - 34,527
+     - 5,014.2
+     - own checks of S9 at d0ac4e3, route-35
    * - santiam_fec
      - 33,164
-     - 51,088
-     - 7,609.8
-     - own checks at @S9@, route-32
+     - 51,900
+     - 7,792.4
+     - own checks of S9 at d0ac4e3, route-35
    * - whole block (top and eight partitions)
      - 246,604
-     - 325,552
-     - 47,658.4
+     - 328,116
+     - 47,905.7
      - both runs
 
-The whole block thus has about 326,000 cells as placed, against the
+The whole block thus has about 328,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
-The spare cells (810 in each partition and at the top, 7,290 in all)
+The spare cells (783 in each partition and at the top, 7,047 in all)
 and the decoupling cells come on top of them. The top grows from 33,164 to
-51,088 cells by the repair buffers on the long wires of the L, its hold
-buffers (7.15% of its cell area) and its clock trees, and the partition
-from 26,680 to 34,308 by its hold, repair, port and clock buffers. On
+51,900 cells by the repair buffers on the long wires of the L, its hold
+buffers (8.13% of its cell area) and its clock trees, and the partition
+from 26,680 to 34,527 by its hold, repair, port and clock buffers. On
 route-28, the layout of release 1.5, the top had 50,128 cells and the
 partition 34,031, on route-25, the layout of release 1.4, 54,594 and
 34,191, and on route-16, without spares and the lane bus budget, 52,754 and
@@ -554,7 +554,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-32 of
+at least 80 ps of margin on each side. On the final layouts (route-35 of
 both levels):
 
 .. list-table::
@@ -568,59 +568,59 @@ both levels):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 308.0
-     - 212.0
-     - 309.1
-     - 140.9
+     - 269.5
+     - 250.5
+     - 310.9
+     - 139.1
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 358.1
-     - 281.9
-     - 214.6
-     - 115.4
+     - 333.6
+     - 306.4
+     - 204.3
+     - 125.7
    * - ``dec_in_*``
      - 640
-     - 375.1
-     - 264.9
-     - 226.1
-     - 103.9
+     - 379.3
+     - 260.7
+     - 224.0
+     - 106.0
    * - ``dec_read_buffer``, ``dec_read_row*``
      - 640
-     - 367.1
-     - 272.9
-     - 223.7
-     - 106.3
+     - 368.0
+     - 272.0
+     - 219.1
+     - 110.9
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 430.3
-     - 209.7
-     - 183.1
-     - 146.9
+     - 472.8
+     - 167.2
+     - 189.3
+     - 140.7
    * - ``fill_data*``
      - 450
-     - 274.0
-     - 176.0
-     - 288.5
-     - 231.5
+     - 270.8
+     - 179.2
+     - 299.0
+     - 221.0
    * - ``lane_locked``, ``lane_clock_lost``, ``lane_alternate``, ``overflow_event``,
        ``underflow_event``
      - 560
-     - 315.3
-     - 244.7
-     - 218.1
-     - 191.9
+     - 335.2
+     - 224.8
+     - 259.5
+     - 150.5
    * - ``dec_out_*``
      - 510
-     - 275.1
-     - 234.9
-     - 277.5
-     - 182.5
+     - 269.5
+     - 240.5
+     - 273.9
+     - 186.1
    * - ``dec_read_data*``
      - 640
-     - 335.7
-     - 304.3
-     - 173.4
-     - 156.6
+     - 355.7
+     - 284.3
+     - 149.8
+     - 180.2
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -635,9 +635,9 @@ across the hierarchy are what judge them.
 
 The partition's flow times each group of core ports against its budget plus
 the 80 ps that the partition keeps, so its repairs leave that margin. Sign-off
-and the layout checks still read the budgets as they stand. On route-32 every
-group keeps at least 103.9 ps (``dec_in_*``), with 115.4 ps on ``degrade`` and
-``realign_toggle`` and 140.9 ps on ``fill_pop``.
+and the layout checks still read the budgets as they stand. On route-35 every
+group keeps at least 106.0 ps (``dec_in_*``), with 125.7 ps on ``degrade`` and
+``realign_toggle`` and 139.1 ps on ``fill_pop``.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -726,11 +726,11 @@ delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
 and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
 under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ. On the final layouts (route-32 of both levels), built to this
-budget with the lane clocks at 1,992.4 ps, the top keeps at least 201.0 ps
-(``u_lane3``, a route of 509.0 ps and a spread of 18.4 ps), and the
-partition's lane inputs 73.9 ps at SS, 52.9 ps with the couplings doubled
-and 31.0 ps under the forecast.
+bits differ. On the final layouts (route-35 of both levels), built to this
+budget with the lane clocks at 1,992.4 ps, the top keeps at least 152.3 ps
+(``u_lane3``, 557.7 ps of route and spread, 19.9 ps of it spread), and the
+partition's lane inputs 77.1 ps at SS, 52.1 ps with the couplings doubled
+and 35.2 ps under the forecast.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every
@@ -1275,9 +1275,13 @@ functional one. The top's repairs stay on the failing paths. They size cells, gi
 buffer, inverter and scan flip-flop on a failing path at least the size that its load
 calls for, swap threshold flavors (to SLVT only there), and add delay cells next to the
 pins that they delay. A delay cell goes in front of a pin only where the setup slack
-there, with every coupling doubled, covers its delay and the setup margin, and a ``BUFx2``
-(about 25 ps at SS) goes there instead where the slack covers only that. Delay cells that
-drove long wires become buffers again before the first round.
+there, with every coupling doubled, covers its delay and the setup margin, and an L-flavor
+``BUFx2`` (about 20 ps at SS) goes there instead where the slack covers only that. Delay
+cells that drove long wires become buffers again before the first round. The top's ECO
+adds buffers only on the paths from and to its ports and on the paths from the banks' read
+data. The bank paths get them wherever they come within the setup margin with every
+coupling doubled, because a bank output alone drives 80 to 95 fF of wire to the first mux
+level.
 ``make fec_lane-check-crosstalk`` and ``make santiam_fec-check-crosstalk`` hold every
 endpoint to both targets, and ``make signoff`` runs them. The partition's ECO repairs under
 both estimates too, in both modes.
@@ -1285,13 +1289,15 @@ both estimates too, in both modes.
 Two steps of the top's flow act before and after the ECO. Global routing draws the nets in
 the logic cones of the fill's pop and state registers at twice the spacing, because these
 nets carry the heads of all eight partitions across the corner region, and the ECO, which
-adds no buffers at the top, cannot shorten them. The routes into the partitions'
-``scan_in`` pins, back through their repeaters, are drawn at twice the spacing too. These
-pins are timed in functional mode to 40% of the period outside, and the long routes from
-the south edge to the upper row of partitions have little room for doubled couplings. A
-trim stage after the ECO gives the cells of any path still under the static bound the fast
-flavor of the same cell, which changes no wire. On the final layouts (route-32 of both
-levels):
+adds buffers at the top only on the port and bank paths, cannot shorten them. The routes
+into the partitions' ``scan_in`` pins, back through their repeaters, are drawn at twice the
+spacing too. These pins are timed in functional mode to 40% of the period outside, and the
+long routes from the south edge to the upper row of partitions have little room for
+doubled couplings. A trim stage after the ECO gives the cells of any path still under the
+static bound the fast flavor of the same cell, which changes no wire. Where the swaps do
+not raise the worst setup with every coupling doubled, the stage takes them all back,
+because a faster cell on a route that only the flow's limits hold also loses hold at FF
+under the forecast. On the final layouts (route-35 of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -1305,45 +1311,45 @@ levels):
      - hold at FF, forecast
    * - ``fec_lane``, functional
      - +10.1 ps
-     - +35.3 ps
-     - +12.9 ps
-     - +15.2 ps
-     - +34.0 ps
-     - +12.9 ps
+     - +35.5 ps
+     - +12.5 ps
+     - +13.4 ps
+     - +34.7 ps
+     - +11.0 ps
    * - ``fec_lane``, scan shift
-     - +4166.4 ps
-     - +35.3 ps
-     - +12.9 ps
-     - +4194.4 ps
-     - +33.7 ps
-     - +12.7 ps
+     - +4069.0 ps
+     - +35.5 ps
+     - +12.5 ps
+     - +4106.2 ps
+     - +34.4 ps
+     - +10.3 ps
    * - ``santiam_fec``, functional
-     - +9.7 ps
-     - +16.4 ps
+     - +7.5 ps
+     - +17.2 ps
      - +3.2 ps
-     - -18.2 ps (9 endpoints)
-     - +21.7 ps
-     - +3.3 ps
+     - -72.5 ps (76 endpoints)
+     - +17.1 ps
+     - +3.8 ps
    * - ``santiam_fec``, scan shift
-     - +2986.7 ps
-     - +16.4 ps
+     - +1993.1 ps
+     - +17.2 ps
      - +3.2 ps
-     - +2715.1 ps
-     - +13.2 ps
-     - +3.1 ps
+     - +1653.1 ps
+     - +8.7 ps
+     - +3.0 ps
 
 The partition meets both targets in both modes. The top meets the static bound at every
-endpoint in both modes and the forecast's hold, and misses the forecast's setup by 18.2 ps
-at nine endpoints in functional mode, which stays open. Eight of them are read registers
-(``u_read_rotator.partition_channel``) and one is a write register
-(``u_write_rotator.bank_data``), all on the fan-out of the sequencer's rotation and mode
-selects. On route-32 the trim stage found no path under the static bound and swapped no
-cell.
+endpoint in both modes and the forecast's hold, and misses the forecast's setup by 72.5 ps
+at 76 endpoints in functional mode, which stays open. Of these, 69 are read registers
+(``u_read_rotator.partition_channel``), whose worst paths start at the sequencer's
+rotation registers and run through the read rotator's selects. The others are 5 counter
+bits of the AHB registers (``u_ahb_regs``), one data register of the fill's bank writer
+and one scan input pin of a partition. On route-35 the trim stage kept 20 swaps to SLVT.
 
 A bank output drives 80 to 95 fF of mostly coupled wire to the first mux level, which
 makes the read registers beside the banks the top's worst endpoints under the static
-bound. They are clocked late by the skew schedule, and on route-32 they meet the static
-bound with at least 9.7 ps.
+bound. They are clocked late by the skew schedule, and on route-35 they meet the static
+bound with at least 7.5 ps.
 
 The forecast's fitted terms are left out of the target. With them in, as a control run on
 the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
@@ -1477,17 +1483,18 @@ trees, the routes and every repair see them. It finds its places by query:
   (12 um). A control register is a register of a control unit whose bus is at most 16 bits
   wide: states, counters, pointers and flags, not the data words.
 
-Legalization puts a group's cells on free sites next to one another, within about 5.8 um
-by 1.6 um at the top and 5.5 um by 1.9 um in the partition (route-32). The spares are then
+Legalization puts a group's cells on free sites next to one another, within about 6.0 um
+by 1.6 um at the top and 5.2 um by 1.9 um in the partition (route-35). The spares are then
 fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
 stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
 the taps like every other cell.
 
 We judged the placement on the congestion map of global routing. The bank array's region
-holds almost all of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um, and
-the lane bus strip under the banks), and groups in its channels cost the read stage its
-margin under the forecast. With that region kept clear, no group of either level touches
-an overflowed gcell of the final global routes (route-32).
+holds three quarters of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um,
+and the lane bus strip under the banks), and groups in its channels cost the read stage
+its margin under the forecast. With that region kept clear, the final global routes
+(route-35) leave the partition's groups clear of overflowed gcells. At the top one group,
+in the south arm at about (317, 46) um, has three cells in one.
 
 Size and reach
 ~~~~~~~~~~~~~~
@@ -1497,7 +1504,7 @@ the final layout. The reach is the largest distance from a design cell to the ne
 group, the same for every kind since every group holds every kind. Its cost is the delay
 at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
 extracted nets of about that length, and the control registers' slack is their worst
-setup slack at SS (route-32 of both levels):
+setup slack at SS (route-35 of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -1506,32 +1513,32 @@ setup slack at SS (route-32 of both levels):
      - ``fec_lane``
      - ``santiam_fec``
    * - groups (base grid, by control registers)
-     - 30 (25, 5)
-     - 30 (27, 3)
+     - 29 (25, 4)
+     - 29 (28, 1)
    * - spare cells with their ties
-     - 810, 98.4 um2
-     - 810, 98.4 um2
+     - 783, 95.1 um2
+     - 783, 95.1 um2
    * - share of the design's cell area
-     - 1.97%
-     - 1.29%
+     - 1.90%
+     - 1.22%
    * - reach, Manhattan
-     - 19.7 um
-     - 194.0 um
+     - 20.1 um
+     - 186.7 um
    * - cost of a new wire of the reach at SS
-     - 66.6 ps
-     - 298.5 ps (fit, carried past its longest net of 102.4 um)
+     - 41.4 ps
+     - 295.4 ps (fit, carried past its longest net of 101.6 um)
    * - control registers, worst setup slack at SS
-     - 68.8 ps, none below the wire's cost
-     - 104.1 ps, 150 of 678 below the wire's cost
+     - 80.6 ps, none below the wire's cost
+     - 95.7 ps, 182 of 679 below the wire's cost
 
 The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
-within 20 um at a cost below every control register's slack. The top's groups keep out of
-the bank array's region, the channels between partitions and the rows of highest wire
-demand, and its farthest design cell, in a channel of the west arm at (176, 250) um, is
-194 um from a group. A new wire of that length costs more than 150 of the 678 control
+within about 20 um at a cost below every control register's slack. The top's groups keep
+out of the bank array's region, the channels between partitions and the rows of highest
+wire demand, and its farthest design cell, in a channel of the west arm at (168, 251) um,
+is 187 um from a group. A new wire of that length costs more than 182 of the 679 control
 registers have to spare, so a fix there takes a spare ``BUFx2`` or a design repeater's
-place along the way, or is limited to registers with that slack. The groups cover 1.3% and
-2.0% of the design's cell area, below the few per cent that the plan set
+place along the way, or is limited to registers with that slack. The groups cover 1.2% and
+1.9% of the design's cell area, below the few per cent that the plan set
 out with: at the top, more groups in the rows near the banks cost the read and write
 stages their crosstalk margin (the run record of release 1.4).
 
@@ -1544,9 +1551,9 @@ from its tie net and joins it to the new driver, and the tie cell stays with its
 loads.
 
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
-it, joined before the tree is built: at the top all 90 are on ``core_clk``, and in the
-partition 66 are on ``core_clk`` and 24, beside the framer and the elastic buffer's write
-side, on ``lane_clk`` (route-32). The
+it, joined before the tree is built: at the top all 87 are on ``core_clk``, and in the
+partition 66 are on ``core_clk`` and 21, beside the framer and the elastic buffer's write
+side, on ``lane_clk`` (route-35). The
 tree builder therefore treats it as a sink like any other: it stands within the tree's
 skew at its leaf, it is inside the insertion figures of the sign-off runs, and no
 scheduled offset reaches it. A metal change
@@ -1590,20 +1597,20 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - capacitance, SS
      - leakage, TT
    * - ``fec_lane``
-     - 12,913
-     - 2,195 um2
-     - 33.9 pF
-     - 29.4 pF
+     - 13,000
+     - 2,190 um2
+     - 33.7 pF
+     - 29.3 pF
      - 0.11 uW
    * - ``santiam_fec``, without the partitions
-     - 132,653
-     - 35,867 um2
-     - 590.4 pF
-     - 512.3 pF
-     - 1.88 uW
+     - 131,598
+     - 35,692 um2
+     - 587.9 pF
+     - 510.1 pF
+     - 1.89 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layouts (route-32). The capacitance is
+from the count on the final layouts (route-35). The capacitance is
 between the rails, the same for VDD and VSS, and the whole block holds eight
 partitions' worth besides the top's own.
 
@@ -1642,9 +1649,9 @@ this release, and is compared with them by the sign-off command's frozen check w
        and an ``INVx2`` for its output
      - 1 to 3 bits, as the next state's terms allow
 
-At the worst place of the partition a new wire costs 66.6 ps at SS, within the control
-registers' 68.8 ps (route-32). At the top's worst place a new wire costs 298.5 ps
-(route-32), so a change there uses registers with that much slack, or a spare buffer on
+At the worst place of the partition a new wire costs 41.4 ps at SS, within the control
+registers' 80.6 ps (route-35). At the top's worst place a new wire costs 295.4 ps
+(route-35), so a change there uses registers with that much slack, or a spare buffer on
 the way.
 
 A change wider than a few groups (a new counter, a new state machine of more than three
