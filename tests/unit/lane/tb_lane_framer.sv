@@ -177,6 +177,7 @@ module tb_lane_framer;
   int marker_values[$];
   int skews[5] = '{0, 1, 5, 8, 15};
   int near_skews[2] = '{0, 1};
+  int missed_skews[2] = '{0, 4};
   lane_stream next;
 
   initial begin
@@ -398,6 +399,43 @@ module tb_lane_framer;
               $sformatf("skew %0d marker %0d: %s, flag %0d for the superframe", near_skews[n], k, label, expected));
       end
       check(locked && lock_drops == 0 && bad_words == 0, $sformatf("skew %0d: lock and words kept through the second matches", near_skews[n]));
+    end
+
+    // MATCH IN A MISSED MARKER WORD
+    // Marker 3 is missed and its word pair carries a match instead, at offset 5 with the lane
+    // locked at offset 0 and at offset 3 with the lane locked at offset 12. The missed marker is
+    // still taken as the marker, so only the match below the locked offset raises the flag.
+    foreach (missed_skews[n]) begin
+      int near_offset;
+      int lock_offset;
+      bit expected;
+      near_offset = missed_skews[n] == 0 ? 5 : 3;
+      lock_offset = (16 - missed_skews[n]) % 16;
+      expected = near_offset < lock_offset;
+      next = new(40 + 6 * SUPERFRAME, 40, missed_skews[n], 73 + n);
+      next.corrupt_marker(40 + 3 * SUPERFRAME);
+      next.place_fake(value_in_word(next, marker_word(next, 3), near_offset));
+      marker_values = {};
+      for (int k = 0; k < 6; k++) begin
+        if (k != 3) marker_values.push_back(16 * (40 + k * SUPERFRAME));
+      end
+      marker_values.push_back(value_in_word(next, marker_word(next, 3), near_offset));
+      marker_values.sort();
+      expect_markers(next, marker_values, $sformatf("missed marker skew %0d", missed_skews[n]));
+      start(next, 1'b1);
+      lock_drops = 0;
+      wait_word(marker_word(next, 3) + 10);
+      check(locked && u_dut.offset == 4'(lock_offset) && u_dut.misses == 2'd1,
+            $sformatf("missed marker skew %0d: locked at offset %0d through the miss", missed_skews[n], lock_offset));
+      wait_word(marker_word(next, 5) + 130);
+      check(flag_steady(marker_word(next, 1) + 136, marker_word(next, 3) + 120, 1'b0),
+            $sformatf("missed marker skew %0d: flag low before the missed marker", missed_skews[n]));
+      check(flag_steady(marker_word(next, 3) + 136, marker_word(next, 4) + 120, expected),
+            $sformatf("missed marker skew %0d: match at offset %0d in the marker word, flag %0d", missed_skews[n], near_offset, expected));
+      check(flag_steady(marker_word(next, 4) + 136, marker_word(next, 5) + 120, 1'b0),
+            $sformatf("missed marker skew %0d: flag low after the next marker", missed_skews[n]));
+      check(locked && lock_drops == 0 && u_dut.misses == 2'd0 && bad_words == 0,
+            $sformatf("missed marker skew %0d: lock and words kept", missed_skews[n]));
     end
 
     // FLAG CLEARED WHILE HUNTING
