@@ -330,7 +330,7 @@ Power
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-32). The
+bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-35). The
 chip's grid must land on every one of them from M8. The block draws its current through no
 other layer.
 
@@ -348,15 +348,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.080%
-     - 0.565%
-     - 1.644%
+     - 1.094%
+     - 0.490%
+     - 1.584%
    * - VSS
-     - 1.347%
-     - 0.598%
-     - 1.946%
+     - 1.293%
+     - 0.429%
+     - 1.722%
 
-The drops of each level are from the sign-off run at d66d36a on route-29 and route-31,
+The drops of each level are from the sign-off run at d0ac4e3 on route-35,
 which feeds each net over all its pin shapes (M7 at the top, M6 in the partition). The sums
 are from the project's IR drop check (``make santiam_fec-check-ir-drop``) on the same run.
 The check ties each report to the final layout of both levels by the checksums of the DEF
@@ -455,7 +455,7 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - top
 
 The chain lengths are those of route-35 at both levels. On their netlists a shift through
-all 20 chains (54,697 flip-flops) passed in the simulator, with every pattern back after
+all 20 chains (54,763 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``). The spare
 flip-flops are on no chain: 87 in each partition and 87 at the top, which the scan shift
 check names.
@@ -514,7 +514,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-32 the functional files give these worst slacks, equal for both
+register input. On route-35 the functional files give these worst slacks, equal for both
 sets, with the lane clocks at 1,992.4 ps:
 
 .. list-table::
@@ -524,15 +524,15 @@ sets, with the lane clocks at 1,992.4 ps:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +59.7 ps
+     - +67.6 ps
      - +13.1 ps
    * - ``santiam_fec``
-     - +65.0 ps
-     - +9.1 ps
+     - +49.1 ps
+     - +7.5 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 31 ps from
-the sign-off figures of the same layouts (+67.6 and +13.9 ps for ``fec_lane``, +84.4 and
-+7.7 ps for ``santiam_fec``), which come from a fresh extraction.
+These are the timer's figures on the flow's extraction, and differ by up to 8 ps from the
+sign-off figures of the same layouts (+75.2 and +13.0 ps for ``fec_lane``, +56.2 and +7.1 ps
+for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
 ---------
@@ -604,8 +604,8 @@ Open items
 ----------
 
 Release 1.7 is built on route-35 of both levels. Both levels give SIGNOFF
-PASS in one sign-off run at d66d36a (the README's release section and the run record
-"Release 1.6" give the run). One of the top's own checks is not met and stands in the
+PASS in one sign-off run at d0ac4e3 (the README's release section and the run record
+"Release 1.7" give the run). One of the top's own checks is not met and stands in the
 pending list. The crosstalk targets miss one figure, setup at SS under the router's
 forecast, by 72.5 ps at 76 endpoints in functional mode, 69 of them read registers.
 
@@ -613,4 +613,4 @@ Every target of the static bound and every hold target of the forecast is met, a
 top's hold buffers take 8.13% of its cell area. The crosstalk section above lists what the
 crosstalk targets leave out.
 
-Integration should take the views of route-32 from ``build/handoff/``.
+Integration should take the views of route-35 from ``build/handoff/``.

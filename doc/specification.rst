@@ -362,17 +362,17 @@ cells and spare cells aside, as follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,680
+     - 26,862
      - 34,527
      - 5,014.2
      - own checks of S9 at d0ac4e3, route-35
    * - santiam_fec
-     - 33,164
+     - 32,933
      - 51,900
      - 7,792.4
      - own checks of S9 at d0ac4e3, route-35
    * - whole block (top and eight partitions)
-     - 246,604
+     - 247,829
      - 328,116
      - 47,905.7
      - both runs
@@ -380,18 +380,11 @@ cells and spare cells aside, as follows.
 The whole block thus has about 328,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
 The spare cells (783 in each partition and at the top, 7,047 in all)
-and the decoupling cells come on top of them. The top grows from 33,164 to
+and the decoupling cells come on top of them. The top grows from 32,933 to
 51,900 cells by the repair buffers on the long wires of the L, its hold
 buffers (8.13% of its cell area) and its clock trees, and the partition
-from 26,680 to 34,527 by its hold, repair, port and clock buffers. On
-route-28, the layout of release 1.5, the top had 50,128 cells and the
-partition 34,031, on route-25, the layout of release 1.4, 54,594 and
-34,191, and on route-16, without spares and the lane bus budget, 52,754 and
-33,093. The partition's netlist changed from 26,932 to 26,808 cells with its
-budgets by port group, to 26,744 with its lane bus budget and to 26,680 with
-the lane clock timed at 1,992.4 ps and the underflow rule of release 1.5.
-The top's netlist grew from 32,638 to 33,164 cells with the fill rules of
-release 1.6.
+from 26,862 to 34,527 by its hold, repair, port and clock buffers. The
+synthesis counts are those of sign-off run S9 at d0ac4e3.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -1692,23 +1685,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at d66d36a
+     - sign-off of both levels at d0ac4e3
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at d66d36a
-   * - ``fec_lane`` final netlist of route-29
+     - sign-off at d0ac4e3
+   * - ``fec_lane`` final netlist of route-35
      - 64
      - 64.40
-     - sign-off at d66d36a
+     - sign-off at d0ac4e3
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at d66d36a
-   * - ``santiam_fec`` final netlist of route-31
+     - sign-off at d0ac4e3
+   * - ``santiam_fec`` final netlist of route-35
      - 64
      - 64.40
-     - sign-off at d66d36a
+     - sign-off at d0ac4e3
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1732,16 +1725,16 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.35 mW
-     - sign-off at d66d36a, route-29
+     - 10.39 mW
+     - sign-off at d0ac4e3, route-35
    * - ``santiam_fec``, whole block
-     - 406.7 mW
-     - sign-off at d66d36a, route-31
+     - 408.4 mW
+     - sign-off at d0ac4e3, route-35
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. On route-25 (release
 1.4, 10.37 mW) the clock tree drew 1.60 mW of it, the flip-flops 4.65 mW and
-the logic 4.12 mW; the split was not derived again for route-28 or route-29. Leakage
+the logic 4.12 mW; the split was not derived again for later layouts. Leakage
 accounts for 10 uW of the total. The decoupling cells are not in it, since
 the kit's Liberty has none (their leakage is in the section on spare cells
 and decoupling), and the spare cells are, with their clock pins.
@@ -1749,7 +1742,7 @@ and decoupling), and the spare cells are, with their clock pins.
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power. The split
 below is that of route-25's run (release 1.4, 407.1 mW in all), and was not
-derived again for route-28's 406.1 mW or route-31's 406.7 mW:
+derived again for route-35's 408.4 mW:
 
 .. list-table::
    :header-rows: 1

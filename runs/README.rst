@@ -621,7 +621,94 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 82,107
      - `Release 1.6`_
-
+   * - route-32
+     - 38c047b
+     - fec_lane
+     - GDS
+     - +25.8 (flow, with the 80 ps port margin)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0
+     - 5,138
+     - `Release 1.7`_
+   * - route-32
+     - 38c047b
+     - santiam_fec
+     - GDS, not kept (first search rule)
+     - +65.1 (flow), +9.7 (couplings doubled), -18.2 (forecast, 9 endpoints)
+     - 0
+     - +8.0 (flow)
+     - 4,069 tracks on 3,967 edges
+     - 0
+     - 82,031
+     - `Release 1.7`_
+   * - route-33
+     - ef11e36
+     - fec_lane
+     - GDS
+     - +28.2 (flow, with the 80 ps port margin)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0
+     - 5,143
+     - `Release 1.7`_
+   * - route-33
+     - ef11e36
+     - santiam_fec
+     - GDS
+     - +39.0 (flow), -0.4 (couplings doubled), -47.4 (forecast, 25 endpoints)
+     - 0
+     - +9.0 (flow); hold buffers 10.27%
+     - 9,506 tracks on 8,891 edges
+     - 0
+     - 
+     - `Release 1.7`_
+   * - route-34
+     - 86090b2
+     - santiam_fec
+     - GDS
+     - -29.0 (couplings doubled, 3 endpoints), -53.1 (forecast, 41 endpoints)
+     - 
+     - -17.0 (forecast, FF, shift mode)
+     - 5,673 tracks on 5,497 edges
+     - 0
+     - 
+     - `Release 1.7`_
+   * - route-35
+     - d0ac4e3, from route-34's detailed route
+     - santiam_fec
+     - GDS
+     - +49.1 (flow), +7.5 (couplings doubled), -72.5 (forecast, 76 endpoints)
+     - 0
+     - +7.5 (flow)
+     - 5,673 tracks on 5,497 edges (route-34's)
+     - 0
+     - 82,210
+     - `Release 1.7`_
+   * - route-35
+     - d0ac4e3
+     - fec_lane
+     - GDS, whole sign-off run
+     - +75.2
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 5,109 (cells)
+     - `Release 1.7`_
+   * - route-35
+     - d0ac4e3
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +56.2
+     - 0
+     - +7.1
+     - 5,673 tracks on 5,497 edges (route-34's)
+     - 0
+     - 82,210
+     - `Release 1.7`_
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
 .. _RTL freeze: rtl_freeze.rst
@@ -638,6 +725,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Release 1.4: release_1_4.rst
 .. _Release 1.5: release_1_5.rst
 .. _Release 1.6: release_1_6.rst
+.. _Release 1.7: release_1_7.rst
 .. _Decoupling cell measurement: decap_capacitance.rst
 .. _IR drop reports tied to the layout: ir_drop_layout.rst
 
@@ -660,9 +748,9 @@ written again with new dates.
 Open items
 ----------
 
-Route-29 is the final layout of the partition and route-31 that of the top (release 1.6).
-Route-28 is the layout of release 1.5, whose partition is that of route-27, rebuilt byte for
-byte. Route-25 is the layout of release 1.4, route-16 that of release 1.3, route-15 that of
-release 1.2, route-14 that of release 1.1 and route-12 that of release 1.0. The README
-gives their sign-off runs and what stays open, and ``signoff/pending`` lists any miss of
-those runs with its figure.
+Route-35 is the final layout of both levels (release 1.7). Route-29 and route-31 are the
+layouts of release 1.6, and route-28 the layout of release 1.5, whose partition is that of
+route-27, rebuilt byte for byte. Route-25 is the layout of release 1.4, route-16 that of
+release 1.3, route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that
+of release 1.0. The README gives their sign-off runs and what stays open, and
+``signoff/pending`` lists any miss of those runs with its figure.
