@@ -13,121 +13,128 @@ and the lane partition `fec_lane`, which is placed eight times.
 
 <img src="doc/images/santiam_fec.png" alt="santiam_fec after routing" width="440">
 
-The picture shows the routed top of run route-31: six partitions in the west
+The picture shows the routed top of run route-35: six partitions in the west
 arm, whose upper row is reached on M7 straight over the lower row, two in
 the south arm over the corridor, the 32 banks in column pairs along the
-south edge of the corner region, and the 30 groups of spare cells outlined
+south edge of the corner region, and the 29 groups of spare cells outlined
 in yellow. It is drawn by `make doc/images/santiam_fec.png`.
 
 ## Status
 
-**Release 1.6 is at commit fca4223.** It repairs the escape from marker
-patterns on five lanes or more and on lanes locked together on a pattern,
-and the fill's recovery after `core_clk` stops in traffic. Both levels were
-laid out again (run route-29 for the partition, route-31 for the top) and
-give **SIGNOFF PASS** in one `make signoff` run. The partition now keeps at
-least 106.3 ps of each core port budget. Every own check passes but the
-top's crosstalk check, which stands in `signoff/pending`: the static
-bound's setup at SS misses by 0.1 ps at one endpoint (a scan input of
-`u_lane3` in functional mode, -29.5 ps at 68 endpoints on route-28), the
-forecast's setup at SS by 21.9 ps at 10 endpoints and the forecast's hold
-at FF in shift mode by 10.0 ps at 3 lane bus pins. The top's hold buffers
-take 9.42% of its cell area, under the 10% limit. Release 1.5 (commit
-fcef692, route-28) is kept in `runs/release_1_5.rst`, release 1.4 (commit
-7deac64, route-25) in `runs/release_1_4.rst`, release 1.3 (commit f321a76,
-route-16) in `runs/release_1_3.rst`, release 1.2 (commit 128f222, route-15)
-in `runs/release_1_2.rst`, release 1.1 (commit cb5e8b3, route-14) in
+**Release 1.7 is at commit 969ad9b.** It repairs the escape from a
+marker pattern that lies within the port skew of the true marker on two
+lanes or more, which release 1.6 never escaped. Both levels were laid out
+again (run route-35) and give **SIGNOFF PASS** in one `make signoff` run
+(S9). **The design is not signed off**, because one own check stands in
+`signoff/pending`: the top's crosstalk check, whose router forecast misses
+setup at SS by 72.5 ps at 76 endpoints (read registers beside the banks,
+on the sequencer's select fan-out). The static crosstalk bound and every
+hold target of both crosstalk estimates are met on both levels again,
+among them the two that release 1.6 had lost (a scan input of `u_lane3`
+with every coupling doubled, and three lane bus pins of `u_lane3` at FF in
+shift mode under the forecast). The top's hold buffers take 8.13% of its
+cell area. Release 1.6 (commit fca4223, route-29 and route-31) is kept in
+`runs/release_1_6.rst`, release 1.5 (commit fcef692, route-28) in
+`runs/release_1_5.rst`, release 1.4 (commit 7deac64, route-25) in
+`runs/release_1_4.rst`, release 1.3 (commit f321a76, route-16) in
+`runs/release_1_3.rst`, release 1.2 (commit 128f222, route-15) in
+`runs/release_1_2.rst`, release 1.1 (commit cb5e8b3, route-14) in
 `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
 `runs/release.rst`. RTL freeze is at commit d597797, and the outline is
 frozen with it. The RTL has changed since, by the repairs of releases 1.5
-and 1.6. The release section below names the runs.
+to 1.7. The release section below names the runs.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns core, 1,992.4 ps lane | +67.6 ps | +84.4 ps | S8 |
-| hold at FF | met | +13.9 ps | +7.7 ps | S8 |
-| crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | +6.1 ps | **-0.1 ps, 1 endpoint (open)** | O13 |
-| crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +37.5 ps, +12.4 ps | +10.4 ps, +4.0 ps | O13 |
-| crosstalk, forecast: setup at SS, both modes | met at every endpoint | +14.6 ps | **-21.9 ps, 10 endpoints (open)** | O13 |
-| crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | +36.5 ps, +11.4 ps | +4.2 ps, **-10.0 ps, 3 endpoints in shift mode (open)** | O13 |
-| timing across the hierarchy, SS setup and FF hold | met | | +44.1 ps, +7.7 ps | O13 |
-| core port budgets, margin left at SS | budgets of the specification's transport section, 80 ps aimed at | at least 106.3 ps | at least 160.7 ps | O13, O14 |
-| lane bus budget, 710 ps from port to partition pin at SS | the specification's transport section | at least 70.7 ps with the couplings doubled, 98.3 ps static and under the forecast | at least 186.9 ps | O13 |
-| clock insertion at SS | at most 595 ps | 166 ps (core), 185 ps (lane) | 404 ps | O13 |
-| clock skew, offsets taken out, SS and FF | at most 100 ps | 21.5 ps, 12.7 ps (lane clock; core 16.2 ps, 8.8 ps) | 44.2 ps, 61.2 ps | O13 |
-| scheduled offsets, as built at SS | at most 60 ps each | none | banks -29.7 ps and -30.3 ps, payload buffers -43.8 ps, read registers +24.3 ps, write registers +27.9 ps | O14 |
-| hold buffers | under 10% of the design's cell area | 6.20% | 9.42%; 6.72% for the whole block | O13 |
-| SLVT | at most 25% of the design's cells | 0% | 0.28%; 0.05% for the whole block | O13 |
-| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.57%, 0.60% | 1.08%, 1.35%; summed 1.64%, 1.95% | S8, O13 |
-| router markers, LVS, DRC | none | none | none | S8 |
-| slew, capacitance | 320 ps, Liberty | met | met | S8 |
-| channels between partitions | at most 12 um | | 11.88 to 11.99 um | O13 |
-| utilization at start, design cells | 58% | 57.71% (frozen core) | | O13 |
-| spare cells: groups, cells with ties, share of the design's cell area | a few per cent | 28 groups, 756 cells, 1.84% | 30 groups, 810 cells, 1.28% | O14 |
-| spare reach: farthest design cell, wire cost at SS | | 20.1 um | 182.0 um, about 225 ps | O14 |
-| decoupling cells: count, capacitance between the rails at TT | | 13,064, 34.0 pF | 132,499, 588.9 pF | O14 |
-| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S8, on the RTL and both netlists |
-| coverage, lines and branches | 90% | 100%, 100% | 99.8%, 99.4% | S8 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 18 | 27, 16 | S8 |
-| size, cells after synthesis | 25,000 and 20,000 | 26,680, `TEST_PATTERNS` = 32 | 33,164 | S8 |
-| final netlist equal to the RTL (equivalence step of `make flow`) | proof | proved, spares in | proved, spares in, partitions and SRAMs at their pins | F6 |
-| power at the workload, TT (estimate, SRAMs typical; decoupling cells not in Liberty) | | 10.3 mW | 406.7 mW, partitions included | S8 |
+| setup at SS, 5% OCV, 30 ps uncertainty | 1.0 ns core, 1,992.4 ps lane | +75.2 ps | +56.2 ps | S9 |
+| hold at FF | met | +13.0 ps | +7.1 ps | S9 |
+| crosstalk, static bound: setup at SS, every coupling doubled, both modes | met at every endpoint | +10.1 ps | +7.5 ps | O15 |
+| crosstalk, static bound: hold at SS and FF, every coupling removed, both modes | met at every endpoint | +35.5 ps, +12.5 ps | +17.2 ps, +3.2 ps | O15 |
+| crosstalk, forecast: setup at SS, both modes | met at every endpoint | +13.4 ps | **-72.5 ps, 76 endpoints (open)** | O15 |
+| crosstalk, forecast: hold at SS and FF, both modes | met at every endpoint | +34.4 ps, +10.3 ps | +8.7 ps, +3.0 ps | O15 |
+| timing across the hierarchy, SS setup and FF hold | met | | +49.1 ps, +7.5 ps | O15 |
+| core port budgets, margin left at SS | budgets of the specification's transport section, 80 ps aimed at | at least 106.0 ps | at least 167.2 ps | O15, O16 |
+| lane bus budget, 710 ps from port to partition pin at SS | the specification's transport section | at least 52.1 ps with the couplings doubled, 35.2 ps under the forecast | at least 152.3 ps | O15 |
+| clock insertion at SS | at most 595 ps | 161 ps (core), 191 ps (lane) | 457 ps | O15 |
+| clock skew, offsets taken out, SS and FF | at most 100 ps | 15.7 ps, 8.8 ps (lane clock; core 10.0 ps, 11.1 ps) | 53.6 ps, 57.8 ps | O15 |
+| scheduled offsets, as built at SS | at most 60 ps each | none | banks -31.9 ps and -32.5 ps, payload buffers -44.9 ps, read registers +42.1 ps, write registers +57.6 ps | O16 |
+| hold buffers | under 10% of the design's cell area | 6.44% | 8.13%; 6.71% for the whole block | O15 |
+| SLVT | at most 25% of the design's cells | 0% | 0.44% | O15 |
+| static IR drop, VDD and VSS | 1% partition, 2% top, 3% summed | 0.49%, 0.43% | 1.09%, 1.29%; summed 1.58%, 1.72% | S9, O15 |
+| router markers, LVS, DRC | none | none | none | S9 |
+| slew, capacitance | 320 ps, Liberty | met | met | S9 |
+| channels between partitions | at most 12 um | | 11.88 to 11.99 um | O15 |
+| utilization at start, design cells | 58% | 57.88% (frozen core) | | O15 |
+| spare cells: groups, cells with ties, share of the design's cell area | a few per cent | 29 groups, 783 cells, 1.90% | 29 groups, 783 cells, 1.22% | O16 |
+| spare reach: farthest design cell, wire cost at SS | | 20.1 um | 186.7 um, about 295 ps | O16 |
+| decoupling cells: count, capacitance between the rails at TT | | 13,000, 33.7 pF | 131,598, 587.9 pF | O16 |
+| throughput, median cycles per codeword | at most 64 | 64 (mean 64.4) | 64 (mean 64.4) | S9, on the RTL and both netlists |
+| coverage, lines and branches | 90% | 100%, 100% | 99.4%, 97.6% | S9 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 | 27, 15 | S9 |
+| size, cells after synthesis | 25,000 and 20,000 | 26,862, `TEST_PATTERNS` = 32 | 32,933 | S9 |
+| final netlist equal to the RTL (equivalence step of `make flow`) | proof | proved, spares in | proved, spares in, partitions and SRAMs at their pins | F7 |
+| power at the workload, TT (estimate, SRAMs typical; decoupling cells not in Liberty) | | 10.4 mW | 408.4 mW, partitions included | S9 |
 
 | run | commit | what ran |
 |---|---|---|
-| S8 | d66d36a | `make signoff SIGNOFF_ARGS=--record`: the whole sign-off run of both levels, SIGNOFF PASS for each, which wrote the figures of `runs/signoff.csv` |
-| O13 | d66d36a | the project's own checks in that run (`make own-layout-checks sim-checks`); all pass but the top's crosstalk check, which stands in `signoff/pending` |
-| O14 | d66d36a | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets`, `make BLOCK-spare-reach` and `make BLOCK-decap-total` on route-29 and route-31 |
-| F6 | d66d36a | the equivalence step of `make flow` on route-29's and route-31's final netlists, spares in |
+| S9 | d0ac4e3 | `make signoff SIGNOFF_ARGS=--record`: the whole sign-off run of both levels, SIGNOFF PASS for each, which wrote the figures of `runs/signoff.csv` |
+| O15 | d0ac4e3 | the project's own checks in that run (`make own-layout-checks sim-checks`); all pass but the top's crosstalk check, which stands in `signoff/pending` |
+| O16 | d0ac4e3 | `make fec_lane-port-slack`, `make santiam_fec-skew-offsets`, `make BLOCK-spare-reach` and `make BLOCK-decap-total` on route-35 |
+| F7 | d0ac4e3 | the equivalence step of `make flow` on route-35's final netlists, spares in |
 
-The run record "Release 1.6" (`runs/release_1_6.rst`) gives each repair,
-its run and its failure on release 1.5, and the layouts from route-29 to
-route-31. They are rows of the run table in `runs/README.rst`.
+The run record "Release 1.7" (`runs/release_1_7.rst`) gives the repair, its
+runs and their failure on release 1.6, and the layouts from route-32 to
+route-35. They are rows of the run table in `runs/README.rst`.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit fca4223. Its layouts are route-29 for the partition and route-31
-for the top, built by `make flow` from committed files (the partition at 73a41fa, the top at 49ab850 with its trim and final stages at d66d36a); `make signoff
-SIGNOFF_ARGS=--record` (S8) and `make handoff` ran on them. No separate run with the
-release bars (`SIGNOFF_ARGS=--release`) was made for this release. The RTL changes of the
-release are in the fill, and the partition's port margins needed a new layout of the
-partition too, so both levels were laid out again rather than changed by an ECO of
-route-28, and no ECO script or patch of route-28 exists to keep. The hand-off views are
-build results in `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-standalone constraints of both modes for each level, and the skew schedule. The
-integration notes list them.
+Release 1.7 is commit 969ad9b. Its layouts are route-35 of both levels, built by
+`make flow` from committed files at d0ac4e3 (the top's stages up to detailed routing at
+86090b2, which made route-34); `make signoff SIGNOFF_ARGS=--record` (S9) and `make
+handoff` ran on them. No separate run with the release bars (`SIGNOFF_ARGS=--release`)
+was made for this release. The RTL changes of the release are in the framer of the
+partition and in the fill at the top, with a new partition port, so both levels were laid
+out again rather than changed by an ECO of route-29 and route-31, and no ECO script or
+patch of those layouts exists to keep. The hand-off views are build results in
+`build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone
+constraints of both modes for each level, and the skew schedule. The integration notes
+list them.
 
 Closed:
 
 * the specification, interface note, design review, skew schedule and
   integration notes, and the bit-exact reference model with its cases
 * the RTL of both levels at full size and the outline, frozen at d597797,
-  with the repairs of releases 1.5 and 1.6. Release 1.6: a dropped codeword
-  sends the fill back to discarding, so buffers that filled while
-  `core_clk` was stopped drain before the next alignment; eight
-  superframes in a row whose codeword 0 fails the payload writer's check
-  realign every lane, as 8 consecutive errored codewords do; a window that
-  fails again goes nine times to the smaller side and then nine times to
-  the larger side, in turns
-* the testbench, whose 21 runs pass, also from a random two-state start in
+  with the repairs of releases 1.5 to 1.7. Release 1.7: the framer flags a
+  second marker match in the 8 words before its marker (partition port
+  `lane_alternate`), and error runs that follow one another with no correct
+  codeword form a search that moves every lane, then the flagged lanes,
+  then the others, and then the flagged lanes one at a time in Gray code
+  order; lanes with a pattern within the skew after their markers are on
+  them again after at most 2 error runs, before them after 3, and on
+  either side after at most `2^k + 2` for `k` such lanes
+* the testbench, whose 23 runs pass, also from a random two-state start in
   the four-state simulator. The sign-off command's bench takes twelve runs
-  at most, so the nine runs of releases 1.5 and 1.6 (stalls,
+  at most, so the eleven runs of releases 1.5 to 1.7 (stalls,
   marker_escape, marker_escape_idle, core_reset_phase, lock_loss_faults,
-  lost_clock_overflow, marker_five_lanes, marker_lockstep and
-  core_clock_stop) run with the unit tests (`make unit-bench`); each fails
-  on the RTL of the release before it. The fill's unit bench checks each
-  new fill rule
+  lost_clock_overflow, marker_five_lanes, marker_lockstep,
+  core_clock_stop, marker_skew_after and marker_skew_before) run with the
+  unit tests (`make unit-bench`); each fails on the RTL of the release
+  before it. The fill's and the framer's unit benches check each new rule
 * the flow of both levels from synthesis to GDS, with the ECO stage after
   detailed routing and, at the top, a trim stage after it, the proof of
   each level's final netlist against its RTL as the last step of `make
   flow`, and the hand-off views, whose constraints give every slack of the
   project's own in a fresh session. The partition's flow holds its side of
-  each core port budget to the 80 ps margin, and the top's flow routes the
-  logic cones of the fill's pop and state registers at twice the spacing
-* the skew schedule with the read registers clocked late (+30 ps aimed)
-* the partition's port margins: at least 106.3 ps of each core port
-  budget, 150.2 ps on `fill_pop` and 119.3 ps on `degrade` and
-  `realign_toggle`
+  each core port budget to the 80 ps margin; the top's flow routes the
+  logic cones of the fill's pop and state registers and the routes into
+  the partitions' scan inputs at twice the spacing, lets the late
+  registers lead their scan chains, buffers the paths from the banks' read
+  data in the ECO and places delay cells at partition pins judged with
+  every coupling doubled
+* the skew schedule with the read and write registers clocked late (+30 ps
+  aimed)
+* the partition's port margins: at least 106.0 ps of each core port budget
 * spare cells and decoupling cells in the base layers of both levels,
   placed by `flow/common/spares.tcl` before the clock tree, fixed and
   checked in place at the final stage; one lane bus budget of 710 ps shared
@@ -136,48 +143,46 @@ Closed:
 
 Open:
 
-* the top's crosstalk check, after three attempts on the static bound (the
-  read registers clocked late, the fill's pop and state cones at twice the
-  spacing with the queue's head registered, and the trim stage): on
-  route-31 the static bound's setup at SS misses by 0.1 ps at one endpoint,
-  the scan input `u_lane3/scan_in[0]`, which functional mode holds to 40%
-  of the period from the top's `scan_in[6]` port over four repeaters and
-  the partition's 136 ps setup at that pin; the forecast's setup at SS
-  misses by 21.9 ps at 10 endpoints (read registers beside the banks and
-  that scan input), and its hold at FF in shift mode by 10.0 ps at 3 lane
-  bus pins of `u_lane3`. Every hold target of the static bound is met.
-  Route-28 missed the static bound by 29.5 ps at 68 endpoints and the
-  forecast by 57.4 ps at 111. The global route of the top overflowed 4,310
-  tracks on route-31, and 2,904 to 7,100 on the other layouts of this
+* the top's crosstalk check: the router's forecast misses setup at SS in
+  functional mode by 72.5 ps at 76 endpoints of route-35 (69 read
+  registers, 5 bits of the AHB counters, one register of the fill's bank
+  writer, one partition scan input), mostly on the sequencer's rotation
+  selects fanning out to the read rotator. It was missed on every layout
+  since route-25, by 21.9 ps at 10 endpoints on route-31, and the ECO's
+  sizing and flavor swaps under the forecast have not closed it. The
+  global route of the top overflowed 5,673 tracks on route-34, whose
+  routing route-35 keeps, and 4,069 to 9,506 on the other layouts of this
   release, most of it in the middle of the bank array, without router
-  violations
-* the top's spares reach 1.28% of its design cell area, and its farthest
-  design cell is 182.0 um from a group, about 225 ps of new wire at SS,
-  more than 63 of its 645 control registers have to spare. The
+  violations. One spare group of the top stands in an overflowed gcell
+* the top's spares reach 1.22% of its design cell area, and its farthest
+  design cell is 186.7 um from a group, about 295 ps of new wire at SS,
+  more than 182 of its 679 control registers have to spare. The
   partition's are within 20.1 um of every cell
-* the marker-pattern rule: a lane whose payload carries the pattern only
-  within the port skew after the true marker is not escaped, and the
-  escape bounds are derived for the starts of the testbench's runs. A core
-  reset released 24 to 45 ns before a superframe start may deliver that
-  superframe or the next one first. After a stop of `core_clk`, a lane
-  later than the specified skew can overflow again at the next alignment
+* the write registers are clocked 57.6 ps late at SS on average, against
+  the +30 ps scheduled, and single pins of the read and write registers
+  lie up to 61.0 and 63.4 ps behind the reference mean; the excess was not
+  traced. The clock tree check passes, with 53.6 ps of skew once the
+  scheduled offsets are taken out
+* the marker-pattern rule: a lane with two or more patterns within the skew
+  of its marker has three candidates there, which the search does not
+  combine, and the escape bounds assume the lanes' starts within the window
+  in every combination. A core reset released 24 to 45 ns before a
+  superframe start may deliver that superframe or the next one first.
+  After a stop of `core_clk`, a lane later than the specified skew can
+  overflow again at the next alignment
 * the decoupling cells' leakage is an estimate from the circuit simulator,
   and the kit's Liberty has no decoupling cell, so the power figure leaves
   them out. Glitches on quiet wires are not analysed, because the ASAP7
   libraries carry no noise data
-* survivors of the mutant draws: those argued in the testbench's notes, the
-  top's `chase_output.v:91`, still undecided, `fill_control.v:286` (the
-  reset of `retry`, which only a core reset after a failed window with no
-  alignment since shows, and which no run of the sign-off bench does) and
-  `ahb_regs.v:276` (bit 26 of CODEWORDS, which needs 2^26 codewords). The
-  new survivor `fill_control.v:436` (bit 2 of the superframe queue's write
-  pointer) is caught by marker_lockstep and the fill's unit bench, which
-  the sign-off command's mutant check does not run
+* survivors of the mutant draws: those argued in the testbench's notes,
+  the top's `chase_output.v:91`, still undecided, `fill_control.v:288` (the reset of `retry`, which only a core reset after a failed window with no alignment since shows), `ahb_regs.v:276` (bit 26 of CODEWORDS, which needs 2^26 codewords), `fill_control.v:505` (bit 2 of the superframe queue's write pointer, caught by marker_lockstep and the fill's unit bench), `payload_writer.v:62` (the condition that coverage excludes, since both decision halves never wait at once), `iteration_sequencer.v:143` (the sequencer's slot write inverted, which differs only with two codewords waiting for a stream at once, which the fill's pace never gives; not simulated) and `lane_framer.v:164` (the flag's update at word 128, caught by the framer's unit benches); the partition's new `lane_framer.v:155`, `lane_framer.v:157` and `lane_framer.v:161`, which the framer's unit bench catches, and `fec_sync.v:15`, equal to the RTL. The sign-off command's mutant check runs only the twelve runs of its bench
 * the top-level testbench passes in the four-state simulator only from a
   random two-state start: from an unknown start, the sequencer's
   `release_slot`, which has no reset, leaves the fill's slot flags unknown
   and no codeword leaves (the testbench's notes). The sign-off bench runs
-  in Verilator, and the four-state reset check passes.
+  in Verilator, and the four-state reset check passes. The fill's unit
+  bench runs in Verilator only; in the four-state simulator it fails from
+  its first test, which was not traced
 * two reset-synchronizer unit tests, which fail in Verilator because it
   lets the second of two chained kit flip-flops take the first one's new
   value. They pass in the four-state simulator, which `make test` uses for
@@ -209,8 +214,9 @@ The test command is
 
 It runs five lines side by side:
 
-* the model's self-test, the case check, the unit testbenches and the nine
-  runs of the top-level testbench beyond the sign-off bench's twelve;
+* the model's self-test, the case check, the unit testbenches and the
+  eleven runs of the top-level testbench beyond the sign-off bench's
+  twelve;
 * the sign-off command's lock, design, bench, coverage and mutant checks on
   the partition;
 * the lock, design, bench and coverage checks on the top;
@@ -220,9 +226,9 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 12 min 20 s on a clean clone at commit 1b8ab15, on a machine of
-15 cores and 47 GB, with nothing else running; the later commits change
-documents and run records only. The top's mutant draw, at 10 jobs, is the
+CI passed in 19 min 28 s on a clean clone at commit d0ac4e3, on a machine of
+15 cores and 47 GB, beside a layout run of 8 threads; the later commits
+change documents, run records and the framer's unit bench. The top's mutant draw, at 10 jobs, is the
 longest line, and it leaves the survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
