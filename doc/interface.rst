@@ -344,8 +344,8 @@ edge after they are driven. ``fill_pop`` is not registered.
    * - lane_alternate
      - out
      - 1
-     - the framer saw a second marker match within 8 words of its marker in
-       the last superframe (see the specification, Framer)
+     - the framer saw a second marker match in the 8 words before its marker
+       in the last superframe (Santiam-FEC specification, Framer)
    * - overflow_event, underflow_event
      - out
      - 1
