@@ -226,9 +226,9 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI passed in 19 min 28 s on a clean clone at commit d0ac4e3, on a machine of
-15 cores and 47 GB, beside a layout run of 8 threads; the later commits
-change documents, run records and the framer's unit bench. The top's mutant draw, at 10 jobs, is the
+CI took 15 min 28 s on a clean clone at commit 45c8f61, on a machine of
+15 cores and 47 GB, with nothing else running; the later commits change
+documents only. The top's mutant draw, at 10 jobs, is the
 longest line, and it leaves the survivors that the open list names.
 
 `make flow` takes both levels to GDS. `make signoff` does that, then runs
