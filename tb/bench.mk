@@ -12,7 +12,8 @@ BENCH_SEED ?= 1
 SIGNOFF_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss skew \
                 backpressure registers false_marker weights
 MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_idle core_reset_phase \
-             stalls marker_five_lanes marker_lockstep core_clock_stop marker_skew_after marker_skew_before
+             stalls marker_five_lanes marker_lockstep core_clock_stop marker_skew_after marker_skew_before \
+             core_reset_sweep
 BENCH_RUNS ?= $(SIGNOFF_RUNS) $(MORE_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb

@@ -9,8 +9,8 @@ module santiam_fec_tb;
   localparam int CODEWORDS_PER_SUPERFRAME = 8;
   localparam int SUPERFRAME_WORDS = 257;
   localparam real SUPERFRAME_NS = 514.0;
-  localparam int MAX_CODEWORDS = 1280;
-  localparam int LANE_DEPTH = 40960;
+  localparam int MAX_CODEWORDS = 2304;
+  localparam int LANE_DEPTH = 73728;
   localparam int START_EDGES = 3;           // lane edges from reset release to the first stream word
   localparam int MIN_INTERVAL = 64;
   localparam int SETTLE_CODEWORDS = 8;      // codewords after a refused beat whose due time is only bounded
@@ -122,7 +122,7 @@ module santiam_fec_tb;
     RUN_NONE, RUN_SMOKE, RUN_WORKLOAD, RUN_NOISY, RUN_RESET_ALONE, RUN_RESET_MIN, RUN_DEGRADE,
     RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
     RUN_LOCK_LOSS_FAULTS, RUN_LOST_CLOCK_OVERFLOW,
-    RUN_MARKER_ESCAPE, RUN_MARKER_SKEW, RUN_CORE_RESET_PHASE,
+    RUN_MARKER_ESCAPE, RUN_MARKER_SKEW, RUN_CORE_RESET_PHASE, RUN_CORE_RESET_SWEEP,
     RUN_STALLS, RUN_CORE_CLOCK_STOP
   } run_type;
   run_type selected_run = RUN_NONE;
@@ -412,7 +412,7 @@ module santiam_fec_tb;
         run_case = "lane_faults";
       end
       "marker_escape", "marker_escape_idle", "marker_five_lanes", "marker_lockstep", "core_reset_phase",
-      "marker_skew_after", "marker_skew_before":
+      "marker_skew_after", "marker_skew_before", "core_reset_sweep":
         setup_alignment_run(test_name);
       "stalls": begin
         selected_run = RUN_STALLS;
@@ -433,6 +433,8 @@ module santiam_fec_tb;
     if (!finished) begin
       if (selected_run == RUN_MARKER_SKEW)
         build_pattern_case(run_case, SKEW_SUPERFRAMES);
+      else if (selected_run == RUN_CORE_RESET_SWEEP)
+        build_pattern_case(run_case, SWEEP_SUPERFRAMES);
       else if (run_case != "")
         load_case(run_case);
       bring_up(selected_run == RUN_RESET_MIN);

@@ -18,6 +18,11 @@
         selected_run = RUN_CORE_RESET_PHASE;
         run_case = "core_reset_phase";
       end
+      "core_reset_sweep": begin
+        selected_run = RUN_CORE_RESET_SWEEP;
+        run_case = name;
+        sweep_settings();
+      end
       default: ;
     endcase
   endfunction
@@ -31,6 +36,7 @@
       "marker_skew_after",
       "marker_skew_before": return 26000.0;
       "core_reset_phase":   return 14000.0;
+      "core_reset_sweep":   return 145000.0;
       default:              return 0.0;
     endcase
   endfunction
@@ -524,5 +530,122 @@
     end
     wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the core resets");
     check_counters("core reset near a superframe start");
+    finish_run();
+  end
+
+  // CORE RESET IN EVERY CYCLE OF TWO CODEWORD PERIODS
+  localparam int SWEEP_CYCLES = 128;
+  localparam int SWEEP_STEP_SUPERFRAMES = 2;
+  localparam int SWEEP_SUPERFRAMES = 270;
+  localparam real SWEEP_LEAD_NS = 60.0;     // release before the earliest lane's superframe start
+  localparam int SWEEP_SKEW [LANES] = '{4, 0, 7, 2, 8, 5, 1, 6};
+
+  // Clean random codewords, every lane at 500 MHz, so that the lane words repeat their timing every
+  // superframe of 514 core cycles
+  function automatic void sweep_settings();
+    pattern_lane_mask = '0;
+    pattern_codeword = 0;
+    pattern_word = 0;
+    for (int n = 0; n < LANES; n++) begin
+      built_offset[n] = SKEW_OFFSETS[n];
+      built_skew[n] = SWEEP_SKEW[n];
+    end
+  endfunction
+
+  // Every step releases the reset at the same core edge before a superframe start, two superframes
+  // after the step before, so the traffic in each step's window is the same. Step k asserts the reset
+  // in cycle k of its window, and the steps together cut that traffic in every cycle of the window.
+  initial begin
+    int earliest;
+    int superframe;
+    int expected;
+    int first;
+    int matched_before;
+    int cuts_before;
+    int cut;
+    int cut_steps;
+    longint window_cycle;
+    longint offset;
+    longint lead_in_offset;
+    real start_ns;
+    real limit;
+    wait (active_run == RUN_CORE_RESET_SWEEP);
+    wait_codewords(1, FIRST_CODEWORD_NS, "first codeword");
+    wait_codewords(2, 2 * CODEWORD_NS, "traffic before the core resets");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "before the core resets");
+    locate_markers();
+    earliest = earliest_lane();
+
+    superframe = 0;
+    while (word_time(earliest, marker_first[earliest] + 1 + superframe * SUPERFRAME_WORDS)
+           < $realtime + SWEEP_LEAD_NS + (SWEEP_CYCLES + 8) * core_period)
+      superframe++;
+    lead_in_offset = -1;
+    cut_steps = 0;
+
+    // Step -1 is a lead-in, so that step 0 follows a release like every later step
+    for (int step = -1; step < SWEEP_CYCLES; step++) begin
+      cut = step < 0 ? 0 : step;
+      start_ns = word_time(earliest, marker_first[earliest] + 1 + superframe * SUPERFRAME_WORDS);
+      if (start_ns - SWEEP_LEAD_NS - (SWEEP_CYCLES + 5) * core_period < $realtime) begin
+        fail($sformatf("step %0d: the window before superframe %0d has already begun", step, superframe));
+        finish_run();
+      end
+      #(start_ns - SWEEP_LEAD_NS - (SWEEP_CYCLES + 5) * core_period - $realtime);
+      @(posedge core_clk);
+      #(0.3 * core_period);
+      window_cycle = core_cycle;
+      matched_before = matched;
+      cuts_before = cut_codewords;
+      repeat (cut) @(posedge core_clk);
+      if (cut > 0)
+        #(0.3 * core_period);
+      core_rst_n = 1'b0;
+      repeat (SWEEP_CYCLES + 4 - cut) @(posedge core_clk);
+      #(0.3 * core_period);
+      core_rst_n = 1'b1;
+      if (step >= 0 && cut_codewords != cuts_before)
+        cut_steps++;
+
+      // the release comes 60 ns before the start, so codeword 0 of that superframe is delivered first
+      expected = listed_superframe(superframe);
+      if (expected < 0) begin
+        fail($sformatf("case %s too short: superframe %0d is not listed", case_name, superframe));
+        finish_run();
+      end
+      matched_before = matched;
+      limit = start_ns + 2.0 * SUPERFRAME_NS;
+      while (matched == matched_before) begin
+        @(posedge core_clk);
+        check_data_left("the first codeword after a core reset");
+        if ($realtime > limit) begin
+          fail($sformatf("step %0d: no codeword %0.0f ns after the release", step, $realtime - start_ns + SWEEP_LEAD_NS));
+          finish_run();
+        end
+      end
+      first = next_index - (matched - matched_before);
+      if (first != expected)
+        fail($sformatf("step %0d: first codeword after the release is %0d, codeword 0 of superframe %0d is %0d",
+                       step, first, superframe, expected));
+
+      // the same first beat in every step shows that the steps repeat one traffic pattern
+      offset = first_beat_cycle - window_cycle;
+      if (step < 0) begin
+        lead_in_offset = offset;
+        note($sformatf("lead-in: codeword %0d offered %0d cycles after the window opened", first, offset));
+      end else if (offset != lead_in_offset) begin
+        fail($sformatf("step %0d: codeword %0d offered %0d cycles after the window opened, the lead-in gave %0d",
+                       step, first, offset, lead_in_offset));
+      end
+      superframe += SWEEP_STEP_SUPERFRAMES;
+    end
+    note($sformatf("%0d core resets, one in each cycle of a %0d-cycle window, %0d of them cut a leaving codeword",
+                   SWEEP_CYCLES, SWEEP_CYCLES, cut_steps));
+
+    wait_codewords(2, 2 * CODEWORD_NS + 200.0, "traffic after the core resets");
+    ahb_expect(REG_LANE_STATUS, LANES_ALIGNED, "after the core resets");
+    ahb_expect(REG_REALIGNS, 32'h0, "after the core resets");
+    check_lane_fault(32'h0, 32'hFFFF_FFFF, "after the core resets");
+    check_counters("core resets in every cycle");
     finish_run();
   end

@@ -2,7 +2,7 @@
   localparam int DATA_BITS = 57;
   localparam int WORDS_PER_CODEWORD = 32;
   localparam int VALUES_PER_WORD = 16;
-  localparam int TRANSMIT_DEPTH = 16384;    // transmit words per lane, from the marker of superframe -1
+  localparam int TRANSMIT_DEPTH = 73728;    // transmit words per lane, from the marker of superframe -1
   localparam int BUILT_START = -2;          // transmit word in bus word 0 of a lane without skew
   localparam int STRAY_REDRAWS = 200;
   localparam logic [2:0] PAYLOAD_MAGNITUDE = 3'd4;
@@ -223,6 +223,10 @@
       case_lock_word[n] = built_skew[n] - BUILT_START + SUPERFRAME_WORDS + 1;
     end
     variant_loaded[0] = 1'b1;
-    note($sformatf("case %s built in the bench: %0d codewords, %0d lane words, pattern on lanes 0x%02h at word %0d of codeword %0d",
-                   name, codeword_total, words, pattern_lane_mask, pattern_word, pattern_codeword));
+    if (pattern_lane_mask == '0)
+      note($sformatf("case %s built in the bench: %0d codewords, %0d lane words, no pattern",
+                     name, codeword_total, words));
+    else
+      note($sformatf("case %s built in the bench: %0d codewords, %0d lane words, pattern on lanes 0x%02h at word %0d of codeword %0d",
+                     name, codeword_total, words, pattern_lane_mask, pattern_word, pattern_codeword));
   endfunction

@@ -584,6 +584,8 @@ module tb_payload;
   int shift;
   int stalled_index;
   int saw_valid;
+  int sweep_written;
+  int sweep_offered;
 
   initial begin
     repeat (6) @(posedge core_clk);
@@ -693,6 +695,32 @@ module tb_payload;
     check(mismatches == 0, "core reset: codewords after the reset are whole and correct");
     check(delivered_id.size() >= 9, $sformatf("core reset: %0d codewords delivered", delivered_id.size()));
     check(offer_sample.size() > 0 && ready_sample.size() > 0 && offer_sample[0] >= ready_sample[0] + 6, "core reset: pay_valid stays low until a new codeword is complete");
+
+    // Core reset in each cycle from the done pulse to the first beat
+    sweep_written = 0;
+    sweep_offered = 0;
+    for (int k = 0; k <= 80; k++) begin
+      core_reset();
+      plan(1);
+      wait (cycle == done_cycle[0] + k);
+      #0.3;
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      #0.3;
+      core_rst_n = 1'b1;
+      repeat (200) begin
+        @(posedge core_clk);
+        if (written_valid) begin
+          sweep_written++;
+          $display("reset sweep: written_valid after a reset %0d cycles after done_valid", k);
+        end
+        if (pay_valid) begin
+          sweep_offered++;
+        end
+      end
+    end
+    check(sweep_written == 0, $sformatf("reset sweep: no codeword written after a reset in any of 81 cycles (%0d)", sweep_written));
+    check(sweep_offered == 0, $sformatf("reset sweep: pay_valid low after a reset in any of 81 cycles (%0d)", sweep_offered));
 
     check(conflicts == 0, "a payload buffer never sees a read and a write in one cycle");
     check(stability_errors == 0, "beats held while pay_ready is low");
