@@ -42,7 +42,10 @@ cell area. Release 1.6 (commit fca4223, route-29 and route-31) is kept in
 `runs/release_1_1.rst` and release 1.0 (commit 5e7b729, route-12) in
 `runs/release.rst`. RTL freeze is at commit d597797, and the outline is
 frozen with it. The RTL has changed since, by the repairs of releases 1.5
-to 1.7. The release section below names the runs.
+to 1.7. The release section below names the runs. The commits after the
+release add testbench runs and checks only (core_reset_sweep and a sweep
+in the payload unit bench); the figures below come from the release's runs
+at d0ac4e3.
 
 | target | specification | fec_lane | santiam_fec | runs |
 |---|---|---|---|---|
@@ -113,14 +116,20 @@ Closed:
   order; lanes with a pattern within the skew after their markers are on
   them again after at most 2 error runs, before them after 3, and on
   either side after at most `2^k + 2` for `k` such lanes
-* the testbench, whose 23 runs pass, also from a random two-state start in
+* the testbench, whose 24 runs pass, also from a random two-state start in
   the four-state simulator. The sign-off command's bench takes twelve runs
   at most, so the eleven runs of releases 1.5 to 1.7 (stalls,
   marker_escape, marker_escape_idle, core_reset_phase, lock_loss_faults,
   lost_clock_overflow, marker_five_lanes, marker_lockstep,
   core_clock_stop, marker_skew_after and marker_skew_before) run with the
   unit tests (`make unit-bench`); each fails on the RTL of the release
-  before it. The fill's and the framer's unit benches check each new rule
+  before it. core_reset_sweep, added after release 1.7 with no change of
+  RTL, runs there too: 128 core resets, one in each cycle of two codeword periods
+  of the same traffic. It fails on a copy of the RTL without the reset of
+  the payload writer's last-word flag (`payload_writer.v:291`), which
+  announces a codeword after the reset, and so does the payload unit
+  bench's new sweep of a core reset over 81 cycles of a codeword's write.
+  The fill's and the framer's unit benches check each new rule
 * the flow of both levels from synthesis to GDS, with the ECO stage after
   detailed routing and, at the top, a trim stage after it, the proof of
   each level's final netlist against its RTL as the last step of `make
@@ -183,6 +192,11 @@ Open:
   in Verilator, and the four-state reset check passes. The fill's unit
   bench runs in Verilator only; in the four-state simulator it fails from
   its first test, which was not traced
+* the reset_min run places the first eight of its lane resets together
+  with its core resets, not at the chosen phases of the lane clocks that
+  its notes meant: the wait is a variable with an initial value inside a
+  loop, which Verilator gives that value only once, so it reads 0 in
+  every step (0.67 to 2.90 ns were meant). The run was not changed
 * two reset-synchronizer unit tests, which fail in Verilator because it
   lets the second of two chained kit flip-flops take the first one's new
   value. They pass in the four-state simulator, which `make test` uses for
@@ -215,7 +229,7 @@ The test command is
 It runs five lines side by side:
 
 * the model's self-test, the case check, the unit testbenches and the
-  eleven runs of the top-level testbench beyond the sign-off bench's
+  twelve runs of the top-level testbench beyond the sign-off bench's
   twelve;
 * the sign-off command's lock, design, bench, coverage and mutant checks on
   the partition;
