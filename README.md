@@ -240,7 +240,7 @@ It runs five lines side by side:
   floorplan checks, the equivalence proof of that netlist against the RTL,
   and the early sign-off of both levels.
 
-CI took 15 min 28 s on a clean clone at commit 45c8f61, on a machine of
+CI took 14 min 36 s on a clean clone at commit 7fe98b6, on a machine of
 15 cores and 47 GB, with nothing else running; the later commits change
 documents only. The top's mutant draw, at 10 jobs, is the
 longest line, and it leaves the survivors that the open list names.
