@@ -17,9 +17,10 @@ Clocks and resets
      - function
    * - core_clk
      - 1.0 ns
-     - core clock from the chiplet PLL. While ``core_clk`` is stopped, the
-       elastic buffers of locked lanes may overflow and set their overflow
-       bits. Once it runs again, the codeword in progress is dropped, the
+     - core clock from the chiplet PLL. While ``core_clk`` is stopped
+       outside a core reset, the elastic buffers of locked lanes may
+       overflow and set their overflow bits. During a core reset they never
+       overflow, also with ``core_clk`` stopped. Once it runs again, the codeword in progress is dropped, the
        buffers drain, and every codeword is delivered again from the next
        or the following common superframe start, with no realign request.
    * - lane0_clk .. lane7_clk
@@ -469,3 +470,11 @@ once on the synchronizer, and on the logic at the first two edges after
 the clock restarts, for which the synchronizer still holds the reset. Both
 edges are needed: in a lane partition the first clears the lock and the
 second the elastic buffer's write pointer.
+
+No domain takes a flag, pointer, request or acknowledge from a domain that
+is in reset, and the reset is seen at once, also while the sending
+domain's clock is stopped. A register that keeps its power-up value under
+a stopped clock is therefore never taken by another domain. A lane in
+reset is unlocked in the core's view, so a lane that has not locked since
+power-up sets no status or fault bit. The configuration crosses only once
+``hclk`` has run after ``hresetn``.

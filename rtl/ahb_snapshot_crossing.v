@@ -19,11 +19,17 @@ module ahb_snapshot_crossing #(
   // the reset cut short, so that a stale request or acknowledge is never
   // taken for a new one.
 
+  // Either clock may stand from power-up, and a register whose clock stands
+  // keeps its power-up value through its synchronous reset. The request and
+  // the acknowledge therefore leave their side only while its reset is off,
+  // as the reset synchronizer asserts at once without a clock.
+
   // SOURCE SIDE
   reg                           request;
   reg  [WIDTH-1:0]              snapshot;
   reg  [SOURCE_SETTLE_BITS-1:0] source_settle;
   reg                           acknowledge;
+  wire                          acknowledge_sent = acknowledge & destination_reset_n;
   wire                          acknowledge_seen;
 
   fec_sync #(
@@ -31,7 +37,7 @@ module ahb_snapshot_crossing #(
   ) u_acknowledge_sync (
     .clk     (source_clk),
     .reset_n (source_reset_n),
-    .d       (acknowledge),
+    .d       (acknowledge_sent),
     .q       (acknowledge_seen)
   );
 
@@ -63,6 +69,7 @@ module ahb_snapshot_crossing #(
 
   // DESTINATION SIDE
   reg  [DESTINATION_SETTLE_BITS-1:0] destination_settle;
+  wire                               request_sent = request & source_reset_n;
   wire                               request_seen;
 
   fec_sync #(
@@ -70,7 +77,7 @@ module ahb_snapshot_crossing #(
   ) u_request_sync (
     .clk     (destination_clk),
     .reset_n (destination_reset_n),
-    .d       (request),
+    .d       (request_sent),
     .q       (request_seen)
   );
 

@@ -63,6 +63,7 @@ module fec_lane #(
   reg         realign_port;
   wire        framer_locked;
   wire        framer_alternate;
+  wire        framer_core_ready;
   wire        write_valid;
   wire [65:0] write_word;
 
@@ -82,14 +83,19 @@ module fec_lane #(
     .core_reset_n   (core_reset_n),
     .locked         (framer_locked),
     .alternate      (framer_alternate),
+    .core_ready     (framer_core_ready),
     .write_valid    (write_valid),
     .write_word     (write_word)
   );
 
+  // Sent only while the lane's reset is off, as the flag keeps its power-up
+  // value while the lane clock stands.
+  wire alternate_sent = framer_alternate & lane_reset_n;
+
   fec_sync u_alternate_sync (
     .clk     (core_clk),
     .reset_n (core_reset_n),
-    .d       (framer_alternate),
+    .d       (alternate_sent),
     .q       (lane_alternate)
   );
 
@@ -104,6 +110,7 @@ module fec_lane #(
     .core_rst_n      (core_reset_n),
     .test_enable     (scan_en),
     .lane_locked     (framer_locked),
+    .core_ready      (framer_core_ready),
     .write_valid     (write_valid),
     .write_word      (write_word),
     .fill_pop        (fill_pop),

@@ -8,6 +8,7 @@ module lane_elastic_buffer (
 
   // lane side
   input         lane_locked,
+  input         core_ready,         // core out of reset, seen in the lane clock
   input         write_valid,
   input  [65:0] write_word,
 
@@ -41,7 +42,11 @@ module lane_elastic_buffer (
     .q       (read_gray_lane)
   );
 
-  wire full = write_gray == {~read_gray_lane[5:4], read_gray_lane[3:0]};
+  // The read pointer is a power-up value while the core's clock has stood
+  // since its reset, so it sets no full flag until the core is seen running.
+  // The buffer is empty then, as a core reset sets the read pointer to the
+  // write pointer, so writes in the few edges before cannot overrun it.
+  wire full = core_ready && write_gray == {~read_gray_lane[5:4], read_gray_lane[3:0]};
   wire write_enable = lane_rst_n && write_valid && !full;
   wire [5:0] write_binary_next = write_binary + 6'd1;
 
@@ -101,10 +106,14 @@ module lane_elastic_buffer (
     .q       (write_gray_core)
   );
 
+  // The lock flag keeps its power-up value while the lane clock stands, so
+  // it leaves the lane only while the lane's reset is off.
+  wire lock_sent = lane_locked & lane_rst_n;
+
   fec_sync u_lock_sync (
     .clk     (core_clk),
     .reset_n (core_rst_n),
-    .d       (lane_locked),
+    .d       (lock_sent),
     .q       (lock_seen)
   );
 

@@ -7,6 +7,7 @@ module lane_framer (
   input         core_reset_n,      // core domain reset synchronizer output
   output reg    locked,
   output reg    alternate,         // a second match lies just before the marker
+  output        core_ready,        // core out of reset for three edges or more
   output        write_valid,
   output [65:0] write_word         // {superframe start, codeword start, data}
 );
@@ -79,7 +80,9 @@ module lane_framer (
     end
   end
 
-  wire realign_request = (realign_delayed != realign_last) && core_settle == 2'd0;
+  assign core_ready = core_settle == 2'd0;
+
+  wire realign_request = (realign_delayed != realign_last) && core_ready;
 
   // LOCK STATE
   reg       verifying;

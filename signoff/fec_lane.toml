@@ -89,7 +89,8 @@ reason = "the scan flip-flops are swapped in and the chains stitched after the f
 [[crossing]]
 scheme = "synchroniser"
 from = ["realign_port", "u_elastic_buffer.read_gray", "u_elastic_buffer.write_gray", "u_elastic_buffer.overflow_toggle", "u_framer.locked", "u_framer.alternate"]
-reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle, the lock flag and the alternate flag into the core clock, each through a two-flop synchronizer"
+gated_by = ["u_lane_reset_sync.u_second"]
+reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle, the lock flag and the alternate flag into the core clock, each through a two-flop synchronizer; the lock and alternate flags are sent only while the synchronized lane reset is released, since they keep their power-up values while the lane clock stands"
 
 [[crossing]]
 scheme = "qualified"

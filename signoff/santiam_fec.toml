@@ -60,7 +60,8 @@ reason = "both decision halves never wait at once: codewords complete at least 4
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.u_config_crossing.request", "u_ahb_regs.u_config_crossing.acknowledge", "u_ahb_regs.u_status_crossing.request", "u_ahb_regs.u_status_crossing.acknowledge"]
-reason = "request and acknowledge of the two register handshakes between hclk and core_clk, each through a two-flop synchronizer"
+gated_by = ["u_hclk_reset_sync.u_second", "u_core_reset_sync.u_second"]
+reason = "request and acknowledge of the two register handshakes between hclk and core_clk, each through a two-flop synchronizer, and each sent only while the synchronized reset of its own side is released, since a side whose clock stands keeps its power-up value"
 
 [[crossing]]
 scheme = "qualified"
