@@ -199,7 +199,9 @@ module ahb_regs (
   // LANE STATUS STAGES
   // Lane status and events come from partitions up to the die's width away, so they pass two
   // registers on their way here. The alignment flag goes with them, so that a snapshot shows
-  // the lanes and the fill at one moment.
+  // the lanes and the fill at one moment. Both stages are reset, because a core reset that
+  // ends while core_clk stands gets only two edges, and unreset stages would then carry the
+  // partitions' power-up flags past it.
   reg  [32:0] lane_status_far;
   reg  [32:0] lane_status_near;
   wire        fill_aligned = lane_status_near[32];
@@ -209,8 +211,13 @@ module ahb_regs (
   wire [7:0]  lane_overflow = lane_status_near[7:0];
 
   always @(posedge core_clk) begin
-    lane_status_far <= {st_aligned, st_locked, st_clock_lost, ev_underflow, ev_overflow};
-    lane_status_near <= lane_status_far;
+    if (!core_reset_n) begin
+      lane_status_far <= 33'd0;
+      lane_status_near <= 33'd0;
+    end else begin
+      lane_status_far <= {st_aligned, st_locked, st_clock_lost, ev_underflow, ev_overflow};
+      lane_status_near <= lane_status_far;
+    end
   end
 
   // CORE FAULT EVENTS
