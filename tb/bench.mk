@@ -13,7 +13,7 @@ SIGNOFF_RUNS := smoke workload noisy reset_alone reset_min degrade lane_loss ske
                 backpressure registers false_marker weights
 MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_idle core_reset_phase \
              stalls marker_five_lanes marker_lockstep core_clock_stop marker_skew_after marker_skew_before \
-             core_reset_sweep
+             core_reset_sweep hclk_idle_start lane_clock_idle_start core_clock_idle_start
 BENCH_RUNS ?= $(SIGNOFF_RUNS) $(MORE_RUNS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb

@@ -123,7 +123,7 @@ module santiam_fec_tb;
     RUN_LANE_LOSS, RUN_SKEW, RUN_BACKPRESSURE, RUN_REGISTERS, RUN_FALSE_MARKER, RUN_WEIGHTS,
     RUN_LOCK_LOSS_FAULTS, RUN_LOST_CLOCK_OVERFLOW,
     RUN_MARKER_ESCAPE, RUN_MARKER_SKEW, RUN_CORE_RESET_PHASE, RUN_CORE_RESET_SWEEP,
-    RUN_STALLS, RUN_CORE_CLOCK_STOP
+    RUN_STALLS, RUN_CORE_CLOCK_STOP, RUN_HCLK_IDLE_START, RUN_LANE_CLOCK_IDLE_START, RUN_CORE_CLOCK_IDLE_START
   } run_type;
   run_type selected_run = RUN_NONE;
   run_type active_run = RUN_NONE;           // the run's own process starts when this is set
@@ -196,6 +196,7 @@ module santiam_fec_tb;
 
   // CLOCKS
   bit core_clock_running = 1'b1;
+  bit hclk_held = 1'b0;                     // hclk stays low from power-up while set
 
   // A stopped core clock is held low, and it starts again with a full high phase
   initial begin
@@ -213,6 +214,7 @@ module santiam_fec_tb;
   initial begin
     hclk = 1'b0;
     wait (clocks_on);
+    wait (!hclk_held);
     #(hclk_phase);
     forever #(hclk_period / 2.0) hclk = ~hclk;
   end
@@ -247,8 +249,13 @@ module santiam_fec_tb;
       end
     end
 
-    // A stop or restart takes effect while the clock is low, so the port never sees a short pulse
-    initial gate_q = 1'b1;
+    // A stop or restart takes effect while the clock is low, so the port never sees a short pulse. A gate
+    // closed before the clocks start holds the port clock from its first edge.
+    initial begin
+      gate_q = 1'b1;
+      wait (clocks_on);
+      gate_q = lane_gate[n];
+    end
     always @(negedge lane_line_clk[n])
       gate_q = lane_gate[n];
     assign lane_clk[n] = lane_line_clk[n] & gate_q;
@@ -293,6 +300,7 @@ module santiam_fec_tb;
   `include "tb/santiam_fec_tb_faults.svh"
   `include "tb/santiam_fec_tb_alignment.svh"
   `include "tb/santiam_fec_tb_stalls.svh"
+  `include "tb/santiam_fec_tb_power_up.svh"
 
   // SETUP
   initial begin
@@ -423,6 +431,8 @@ module santiam_fec_tb;
         selected_run = RUN_CORE_CLOCK_STOP;
         run_case = "core_clock_stop";
       end
+      "hclk_idle_start", "lane_clock_idle_start", "core_clock_idle_start":
+        setup_power_up_run(test_name);
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -435,9 +445,14 @@ module santiam_fec_tb;
         build_pattern_case(run_case, SKEW_SUPERFRAMES);
       else if (selected_run == RUN_CORE_RESET_SWEEP)
         build_pattern_case(run_case, SWEEP_SUPERFRAMES);
+      else if (power_up_run(selected_run))
+        build_pattern_case(run_case, POWER_UP_SUPERFRAMES);
       else if (run_case != "")
         load_case(run_case);
-      bring_up(selected_run == RUN_RESET_MIN);
+      if (power_up_run(selected_run))
+        power_up();
+      else
+        bring_up(selected_run == RUN_RESET_MIN);
       active_run = selected_run;
     end
   end

@@ -14,6 +14,9 @@
       "false_marker": return 14000.0;
       "stalls":       return 18000.0;
       "core_clock_stop": return 26000.0;
+      "hclk_idle_start",
+      "lane_clock_idle_start": return 10000.0;
+      "core_clock_idle_start": return 8000.0;
       "reset_alone",
       "reset_min",
       "skew",
