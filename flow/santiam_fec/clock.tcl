@@ -306,6 +306,36 @@ set sram_roots [dict create \
   }] [list $trunk_buffer_cell $bank_tree_delay]] \
   $payload_root [list $payload_names [list $bank_buffer_cell $payload_tree_delay]]]
 
+# EARLY REGISTERS
+# The registers that the schedule clocks early leave the tree for one buffer at their
+# centroid, which is tapped like an SRAM root.
+set early_names {}
+set early_xs {}
+set early_ys {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $early_registers {
+    if {![string match $pattern $name]} continue
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    dict lappend sram_pins $name $iterm
+    lappend early_names $name
+    lassign [location $iterm] x y
+    lappend early_xs $x
+    lappend early_ys $y
+    break
+  }
+}
+if {![llength $early_names]} {
+  error "no register matches early_registers"
+}
+set early_x [expr {[tcl::mathop::+ {*}$early_xs] / [llength $early_xs]}]
+set early_y [expr {[tcl::mathop::+ {*}$early_ys] / [llength $early_ys]}]
+set early_root [clock_buffer offset_early $early_buffer_cell $early_x $early_y]
+drive $early_root [concat {*}[lmap name $early_names {dict get $sram_pins $name}]]
+dict set sram_roots $early_root [list $early_names [list $early_buffer_cell $early_tree_delay]]
+puts [format "%d early registers on one buffer at %.1f %.1f um" [llength $early_names] $early_x $early_y]
+
 # The tree's buffers are set where their wires balance, and legalizing moves them a little.
 # They are then fixed, so that no later placement moves one branch and not its twin.
 detailed_placement
@@ -497,7 +527,7 @@ report_line [format "core_clk register mean %.1f ps at SS and %.1f ps at FF on g
 dict for {root entry} $sram_roots {
   set names [lindex $entry 0]
   set tap_pin [get_pins -of_objects [get_nets -of_objects [get_pins [$root getName]/A]] -filter "direction == output"]
-  report_line [format "%s: %d SRAMs, fed by %s at %.1f ps" [$root getName] [llength $names] \
+  report_line [format "%s: %d sinks, fed by %s at %.1f ps" [$root getName] [llength $names] \
     [get_full_name $tap_pin] [get_property $tap_pin arrival_max_rise]]
   foreach corner {SS FF} property {arrival_max_rise arrival_min_rise} corner_mean [list $mean $fast_mean] {
     set arrivals [lmap name $names {sram_arrival $name $property}]

@@ -253,6 +253,13 @@ set late_registers {
   u_write_rotator.bank_data*  write
 }
 set late_offset_buffer BUFx8_ASAP7_75t_L
+# Early registers hang from one buffer of their own, fed from a tap of the register tree
+# like the SRAM roots. The delay is the first guess from that buffer's input to its
+# registers, about 100 um of wire apart.
+set early_registers {u_sequencer.read_rotation* u_sequencer.read_column_mode* u_sequencer.write_rotation*
+  u_sequencer.write_column_mode* u_fill.u_writer.captured_rotation*}
+set early_buffer_cell BUFx8_ASAP7_75t_L
+set early_tree_delay 30.0               ;# ps
 set partition_delay_buffer BUFx8_ASAP7_75t_L
 set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pin
 
@@ -266,6 +273,10 @@ set spaced_depth 12                     ;# gate levels back from each register
 # outside, and the partition's own hold padding takes most of the rest, so the long routes
 # from the south edge to the upper row meet the doubled couplings with little to spare.
 set spaced_pins {u_lane*/scan_in*}
+# The select registers of the rotators drive 2,048 mux selects each through buffer trees
+# that span the bank array, and those trees set the read stage's worst paths under the
+# router's crosstalk forecast, so their nets are drawn at twice the spacing as well.
+set spaced_trees $early_registers
 
 # TRANSPORT
 # The routes between the top's registers and the partitions' core ports are held to the
