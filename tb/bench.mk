@@ -16,6 +16,12 @@ MORE_RUNS := lock_loss_faults lost_clock_overflow marker_escape marker_escape_id
              core_reset_sweep hclk_idle_start lane_clock_idle_start core_clock_idle_start
 BENCH_RUNS ?= $(SIGNOFF_RUNS) $(MORE_RUNS)
 
+# The power-up runs start with every flip-flop and memory bit at 1 (a start that a flip-flop may
+# power up in, and the one that holds the crossings' requests and flags high); the others from a
+# random start drawn from the seed.
+ONES_START_RUNS := hclk_idle_start lane_clock_idle_start core_clock_idle_start
+start_state = $(if $(filter $(1),$(ONES_START_RUNS)),1,2)
+
 BENCH_BINARY := $(BENCH_DIR)/obj_dir/Vsantiam_fec_tb
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
@@ -35,7 +41,7 @@ $(BENCH_BINARY): $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_INCLUDES)
 
 # Each run's log ends in BENCH PASS or BENCH FAIL; a run passes only on its last line
 $(BENCH_DIR)/%.log: $(BENCH_BINARY)
-	$(BENCH_BINARY) +test=$* +seed=$(BENCH_SEED) +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) \
+	$(BENCH_BINARY) +test=$* +seed=$(BENCH_SEED) +verilator+rand+reset+$(call start_state,$*) +verilator+seed+$(BENCH_SEED) \
 	  +period_ns=1 > $@ 2>&1 || true
 
 bench-runs: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(BENCH_RUNS)))
