@@ -39,7 +39,7 @@ proc cone_nets {iterms depth} {
   dict values $nets
 }
 
-if {[info exists spaced_registers] || [info exists spaced_pins] || [info exists spaced_trees]} {
+if {[info exists spaced_registers] || [info exists spaced_pins]} {
   create_ndr -name spaced -spacing [list M2:$max_routing_layer *2]
 }
 
@@ -90,51 +90,6 @@ if {[info exists spaced_pins]} {
     assign_ndr -ndr spaced -net [$net getName]
   }
   puts "[llength $pin_nets] nets on the routes into [llength $macro_pins] macro pins at twice the spacing"
-}
-
-# The buffer trees that the registers of spaced_trees drive go at twice the spacing, from
-# each register's output through buffers and inverters to the gates that they select.
-if {[info exists spaced_trees]} {
-  set tree_nets [dict create]
-  set frontier {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach pattern $spaced_trees {
-      if {[string match $pattern [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lappend frontier $iterm
-          }
-        }
-        break
-      }
-    }
-  }
-  if {![llength $frontier]} {
-    error "no register matches spaced_trees"
-  }
-  while {[llength $frontier]} {
-    set next {}
-    foreach driver $frontier {
-      set net [$driver getNet]
-      if {$net eq "NULL" || [dict exists $tree_nets [$net getName]]} continue
-      dict set tree_nets [$net getName] $net
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend next $output
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  dict for {name net} $tree_nets {
-    assign_ndr -ndr spaced -net $name
-  }
-  puts "[dict size $tree_nets] nets in the select trees of spaced_trees at twice the spacing"
 }
 
 file mkdir $flow_dir/reports

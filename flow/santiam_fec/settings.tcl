@@ -266,17 +266,18 @@ set partition_stage_delay 24.0          ;# ps, one such buffer at a partition pi
 # SPACED NETS
 # The fill decides its pops and its state from the heads of all eight partitions, and those
 # wires cross the corner region. With every coupling doubled they cost the pop registers up
-# to 96 ps on a trial layout, so their cones are routed at twice the spacing.
-set spaced_registers {u_fill.pop* u_fill.fill_pop* u_fill.state*}
+# to 96 ps on a trial layout, so their cones are routed at twice the spacing. The fill's
+# first-codeword flags, first writes and slot take the codeword-start check of all eight
+# heads over the same wires, and under the router's crosstalk forecast they were the worst
+# endpoints of the top (-38.4 ps at u_fill.first_flags[5] on route-36), so their cones
+# go at twice the spacing too.
+set spaced_registers {u_fill.pop* u_fill.fill_pop* u_fill.state* u_fill.first_flags* u_fill.first_write*
+  u_fill.fill_slot*}
 set spaced_depth 12                     ;# gate levels back from each register
 # The scan inputs of the partitions are timed in functional mode at 40% of the core clock
 # outside, and the partition's own hold padding takes most of the rest, so the long routes
 # from the south edge to the upper row meet the doubled couplings with little to spare.
 set spaced_pins {u_lane*/scan_in*}
-# The select registers of the rotators drive 2,048 mux selects each through buffer trees
-# that span the bank array, and those trees set the read stage's worst paths under the
-# router's crosstalk forecast, so their nets are drawn at twice the spacing as well.
-set spaced_trees $early_registers
 
 # TRANSPORT
 # The routes between the top's registers and the partitions' core ports are held to the
