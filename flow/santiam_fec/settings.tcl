@@ -251,6 +251,9 @@ set tap_tolerance 3.0                   ;# ps
 set late_registers {
   u_read_rotator.partition_*  read
   u_write_rotator.bank_data*  write
+  u_fill.first_flags*         fill
+  u_fill.first_write*         fill
+  u_fill.fill_slot*           fill
 }
 set late_offset_buffer BUFx8_ASAP7_75t_L
 # Early registers hang from one buffer of their own, fed from a tap of the register tree

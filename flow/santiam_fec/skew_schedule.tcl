@@ -13,4 +13,7 @@ set skew_schedule {
   {u_sequencer.write_rotation* -40 "inverse rotation select early: each bit drives the write rotator's mux selects across the bank array ahead of the write register"}
   {u_sequencer.write_column_mode* -40 "inverse slice select early: drives the write rotator's slice selects, like the inverse rotation selects"}
   {u_fill.u_writer.captured_rotation* -40 "fill rotation select early: drives the fill rotation's mux selects in front of the bank writer's data registers"}
+  {u_fill.first_flags* 30 "fill first-codeword flags late: they take the codeword-start check of all eight heads across the corner region, and the paths that they start had over 500 ps of setup to spare under the crosstalk forecast on route-36"}
+  {u_fill.first_write* 30 "fill first writes late: the same check, and the paths that they start had over 500 ps to spare on route-36"}
+  {u_fill.fill_slot* 30 "fill slot late: the same check, and the paths that it starts had over 300 ps to spare on route-36"}
 }
