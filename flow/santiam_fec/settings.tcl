@@ -241,7 +241,7 @@ set trunk_buffer_cell BUFx16f_ASAP7_75t_L
 set bank_tree_delay 200.0               ;# ps, three trunk levels, the pair and the bank buffer
 set payload_tree_delay 45.0             ;# ps
 set root_buffer_cells {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set tap_reach {20 40 60 80}             ;# um, from a root to its tap point, widened in steps
+set tap_reach {20 40 60 80 120 160}     ;# um, from a root to its tap point, widened in steps
 set tap_wire_linear 0.25                ;# ps per um of wire from the tap point to the root
 set tap_rounds 4
 set tap_tolerance 3.0                   ;# ps
