@@ -884,6 +884,22 @@ Crossings
   held a codeword back, setting it again applies from the next common
   superframe start.
 
+A register whose clock stands keeps its power-up value through its
+synchronous reset, since the reset reaches the logic only at the first two
+edges after the clock runs. No crossing therefore takes such a value:
+
+* The request and the acknowledge of each handshake leave their side gated
+  by that side's reset synchronizer, which asserts at once without a clock.
+* The lock and alternate flags leave the lane gated by the lane's reset
+  synchronizer, so a lane in reset is unlocked in the core's view.
+* The lane's full flag ignores the core's read pointer until the framer's
+  synchronized copy of the core reset has shown the core running for three
+  ``lane_clk`` edges. A core reset sets the read pointer to the write
+  pointer, so the buffer is empty then and cannot overrun meanwhile.
+* The two stages that carry the lane status into ``ahb_regs`` take the core
+  reset, so a core reset that ends while ``core_clk`` stands carries no
+  power-up flag past its two edges.
+
 Lane operation
 --------------
 
