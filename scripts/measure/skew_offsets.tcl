@@ -17,32 +17,52 @@ proc mean_arrival {pins} {
   list [expr {$sum / [llength $pins]}] [llength $pins]
 }
 
-# Registers of the top's core clock without an offset form the reference.
+# Registers of the top's core clock without an offset form the reference. The register
+# groups are the skew schedule's entries on register clock pins, in the schedule's order.
+source $::env(PROJECT_DIR)/flow/santiam_fec/skew_schedule.tcl
+set groups {}
+foreach entry $skew_schedule {
+  lassign $entry pattern offset
+  if {![string match *u_memory* $pattern]} {
+    lappend groups [list $pattern $offset]
+  }
+}
 set registers [get_pins -quiet -of_objects [get_cells -filter "is_sequential"] -filter "is_clock"]
-set late {}
-set read_late {}
+set group_pins [dict create]
 set reference {}
 foreach pin $registers {
   if {"core_clk" ni [get_full_name [get_property $pin clocks]]} continue
   set name [get_full_name $pin]
-  if {[string match u_write_rotator.bank_data* $name]} {
-    lappend late $pin
-  } elseif {[string match u_read_rotator.partition_* $name]} {
-    lappend read_late $pin
-  } elseif {![string match *u_memory* $name] && ![string match *_reset_sync* $name]} {
+  set grouped 0
+  foreach group $groups {
+    if {[string match [lindex $group 0] $name]} {
+      dict lappend group_pins [lindex $group 0] $pin
+      set grouped 1
+      break
+    }
+  }
+  if {!$grouped && ![string match *u_memory* $name] && ![string match *_reset_sync* $name]} {
     lappend reference $pin
   }
 }
 lassign [mean_arrival $reference] reference_mean reference_count
+set late [dict get $group_pins u_write_rotator.bank_data*]
+set read_late [dict get $group_pins u_read_rotator.partition_*]
 
 set report [open $::env(REPORT) w]
 puts $report [format "%s: reference mean %.1f ps over %d register clock pins" $::env(CORNER) $reference_mean $reference_count]
-foreach {label pins} [list \
+set measured [list \
     "bank rclk" [get_pins u_bank_array.*.u_memory/rclk] \
     "bank wclk" [get_pins u_bank_array.*.u_memory/wclk] \
-    "payload buffer clk" [get_pins u_payload_output.*.u_memory/clk] \
-    "read register CLK" $read_late \
-    "write register CLK" $late] {
+    "payload buffer clk" [get_pins u_payload_output.*.u_memory/clk]]
+foreach group $groups {
+  set pattern [lindex $group 0]
+  if {![dict exists $group_pins $pattern]} {
+    error "no register clock pin matches the skew schedule's $pattern"
+  }
+  lappend measured "$pattern CLK" [dict get $group_pins $pattern]
+}
+foreach {label pins} $measured {
   if {[llength $pins] == 0} {
     error "no pins for $label"
   }
@@ -57,11 +77,23 @@ set write_pins [get_pins -quiet [lmap pin {wen_in waddr_in* wdata_in* wmask_in*}
 if {[llength $write_pins] == 0} {
   error "no bank write pins found"
 }
-foreach {label from to} [list \
+set hold_paths [list \
     "bank read to read registers" [get_pins u_bank_array.*.u_memory/rclk] {} \
     "into the read registers" {} [get_cells -of_objects $read_late] \
     "into the write registers" {} [get_cells -of_objects $late] \
-    "write registers to bank write pins" $late $write_pins] {
+    "write registers to bank write pins" $late $write_pins]
+# An early register costs hold on the paths that it starts, a late one on those into it.
+foreach group $groups {
+  lassign $group pattern offset
+  if {$pattern in {u_read_rotator.partition_* u_write_rotator.bank_data*}} continue
+  set cells [get_cells -of_objects [dict get $group_pins $pattern]]
+  if {$offset < 0} {
+    lappend hold_paths "from $pattern" $cells {}
+  } else {
+    lappend hold_paths "into $pattern" {} $cells
+  }
+}
+foreach {label from to} $hold_paths {
   if {$from ne "" && $to ne ""} {
     set path [find_timing_paths -from $from -to $to -path_delay min]
   } elseif {$from ne ""} {
