@@ -93,6 +93,11 @@ gated_by = ["u_lane_reset_sync.u_second"]
 reason = "realignment toggle into the lane clock, Gray pointers each way, the overflow toggle, the lock flag and the alternate flag into the core clock, each through a two-flop synchronizer; the lock and alternate flags are sent only while the synchronized lane reset is released, since they keep their power-up values while the lane clock stands"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_lane_reset_sync.u_second"]
+reason = "the synchronized lane reset gates the lock and alternate flags into their two-flop synchronizers in the core clock, so that a lane in reset reads unlocked there; it changes only as the lane reset is asserted or released, and the synchronizer takes that change like one of the flag's own"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_elastic_buffer.g_entry[*].word"]
 to = ["u_clamp.head"]

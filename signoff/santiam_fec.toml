@@ -64,6 +64,11 @@ gated_by = ["u_hclk_reset_sync.u_second", "u_core_reset_sync.u_second"]
 reason = "request and acknowledge of the two register handshakes between hclk and core_clk, each through a two-flop synchronizer, and each sent only while the synchronized reset of its own side is released, since a side whose clock stands keeps its power-up value"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_second", "u_hclk_reset_sync.u_second"]
+reason = "the synchronized reset of each side gates the request or acknowledge that this side sends into the other side's two-flop synchronizer, so that a side in reset sends 0 while its clock stands; it changes only as that reset is asserted or released, and the synchronizer takes that change like one of the request's own"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_config_crossing.snapshot"]
 reason = "configuration snapshot, held while the handshake crosses and taken into the core registers only on the synchronized request"
