@@ -7,13 +7,12 @@ macro, ``santiam_fec``, which contains eight copies of the hardened lane partiti
 constrain and test a copy. The ports and registers are specified in the Santiam-FEC
 interface note, and the floorplan, clocks and resets in the Santiam-FEC specification.
 
-The layout figures below come from the final layouts in the table of runs, run route-35 of
-both levels. The partition was built at commit d0ac4e3. The top's stages from the ECO on
-ran at d0ac4e3 on the detailed route of route-34, which was built at commit 86090b2. Both
-carry spare cells and decoupling cells and the RTL of release 1.7. Release 1.6 was signed
-off on route-29 (partition) and route-31 (top), release 1.5 on route-28, release 1.4 on
-route-25, release 1.3 on route-16, release 1.2 on route-15, release 1.1 on route-14 and
-release 1.0 on route-12.
+The layout figures below come from the final layouts in the table of runs, run route-40 of
+both levels, which ``make flow`` built at commit a14773d. Both carry spare cells and
+decoupling cells and the RTL of that commit. Release 1.7 was built on route-35. Release 1.6
+was signed off on route-29 (partition) and route-31 (top), release 1.5 on route-28, release
+1.4 on route-25, release 1.3 on route-16, release 1.2 on route-15, release 1.1 on route-14
+and release 1.0 on route-12.
 
 Outline and placement
 ---------------------
@@ -124,18 +123,18 @@ phase relation outside the block. In shift mode every clock runs at 100 MHz.
    * - ``core_clk``
      - chiplet PLL
      - 1.0 GHz
-     - 457.3 / 283.1 ps
-     - 403.9 / 249.1 ps
+     - 420.3 / 265.1 ps
+     - 378.8 / 233.4 ps
    * - ``laneN_clk``
      - lane N's CDR, within 3,800 ppm of 500 MHz
      - 500 MHz, timed at 1,992.4 ps
-     - 236.2 to 321.6 / 138.3 to 207.9 ps (table below)
+     - 234.6 to 304.1 / 138.5 to 194.8 ps (table below)
      - not used (below)
    * - ``hclk``
      - AHB fabric
      - 400 MHz
-     - 105.7 / 67.3 ps
-     - 100.7 / 63.9 ps
+     - 104.7 / 66.8 ps
+     - 99.8 / 63.5 ps
 
 Insertion is the delay from the clock pin to the latest register clock pin. The mean
 arrival is the timer's, midway between the early and the late arrival under the 5% OCV
@@ -145,14 +144,15 @@ insertion is the top's wire and buffers to the partition pin plus the partition'
 tree.
 
 The scheduled offsets of the skew schedule are part of these figures. The core clock's
-latest sink is a write register at SS (``u_write_rotator.bank_data[389]``) and a read
-register at FF (``u_read_rotator.partition_channel[944]``), both scheduled 30 ps late. As
-built, against the mean arrival of the top's registers without an offset (416.7 ps at SS),
-the bank clocks are 31.9 ps (``rclk``) and 32.5 ps (``wclk``) early, the payload buffers
-44.9 ps early, the 2,048 read registers 42.1 ps late and the 1,024 write registers 57.6 ps
-late. At FF these offsets are between 14.8 and 30.3 ps, as the skew schedule's section
-"Measured" gives. All 87 of the top's spare flip-flops are sinks of the core clock's
-tree.
+latest sink at SS and at FF is a fill register (``u_fill.fill_slot[0]``), scheduled 30 ps
+late. As built, against the mean arrival of the top's registers without an offset
+(398.3 ps at SS), the bank clocks are 34.3 ps (``rclk``) and 34.9 ps (``wclk``) early, the
+payload buffers 47.8 ps early and the 11 select registers of the sequencer and the fill
+34.7 to 37.1 ps early. The 2,048 read registers are 20.8 ps late, the 1,024 write registers
+27.7 ps late and the 22 fill registers (``u_fill.first_flags``, ``first_write`` and
+``fill_slot``) 40.2 to 43.1 ps late. At FF these offsets are between 4.5 and 30.7 ps, as
+the skew schedule's section "Measured" gives. All 90 of the top's spare flip-flops are
+sinks of the core clock's tree.
 
 .. list-table::
    :header-rows: 1
@@ -167,29 +167,29 @@ tree.
      - 6
      - 7
    * - insertion at SS (ps)
-     - 252.0
-     - 298.4
-     - 259.0
-     - 321.6
-     - 256.9
-     - 300.5
-     - 238.7
-     - 236.2
+     - 247.9
+     - 297.2
+     - 253.1
+     - 304.1
+     - 252.7
+     - 297.7
+     - 237.4
+     - 234.6
    * - insertion at FF (ps)
-     - 155.6
-     - 186.3
-     - 160.0
-     - 207.9
-     - 158.6
-     - 187.8
-     - 140.0
-     - 138.3
+     - 154.4
+     - 187.2
+     - 157.4
+     - 194.8
+     - 157.2
+     - 187.7
+     - 140.7
+     - 138.5
 
-These figures were measured on the final layout of route-35 by the project's clock tree
+These figures were measured on the final layout of route-40 by the project's clock tree
 check (``make santiam_fec-check-clock-tree``), with the extracted parasitics, which also
 reports the mean arrivals as the functional constraints measure them at each corner. With
-the scheduled offsets taken out, the core clock's skew is 53.6 ps at SS and 57.8 ps at FF,
-and that of ``hclk`` is 2.3 ps at SS and 2.8 ps at FF, against the limit of 100 ps. The
+the scheduled offsets taken out, the core clock's skew is 38.4 ps at SS and 61.7 ps at FF,
+and that of ``hclk`` is 3.1 ps at SS and 3.3 ps at FF, against the limit of 100 ps. The
 constraints of both levels time the lane clocks at their fastest period, 1,992.4 ps
 (3,800 ppm above 500 MHz).
 
@@ -311,27 +311,27 @@ budget, counted from the mean arrival of the partition's core clock:
      - output
      - 510 ps
 
-On route-35 the top keeps at least 167.2 ps of each budget, and the partition keeps at
-least 106.0 ps of its share, at SS (the specification's section "Transport budgets" gives
+On route-40 the top keeps at least 155.5 ps of each budget, and the partition keeps at
+least 108.1 ps of its share, at SS (the specification's section "Transport budgets" gives
 each group). The partition's views are built against these budgets, and the top's
 transport check holds its routes to them. Timing across the hierarchy, which reads both
-extracted layouts at once, passes on route-35 with 49.1 ps of setup at SS and 7.5 ps of
+extracted layouts at once, passes on route-40 with 60.6 ps of setup at SS and 8.1 ps of
 hold at FF.
 The lane buses have one budget of 710 ps at SS for the top's route from each port to the
 partition pin, plus the spread of the lane clock route's late and early arrival. The
 partition's views are built with its lane inputs at 1,610 ps after its mean lane clock, the
 900 ps outside and that budget, and the top's transport check holds every lane route to it.
-On route-35 the longest route, on ``u_lane3``, is 557.7 ps with its clock route's spread
-of 19.9 ps included, and it keeps 152.3 ps of the budget. The partition's lane clock group,
-at the lane clock's fastest period of 1,992.4 ps, keeps 77.1 ps of setup at SS.
+On route-40 the longest route, on ``u_lane0``, is 500.3 ps with its clock route's spread
+of 11.5 ps included, and it keeps 209.7 ps of the budget. The partition's lane clock group,
+at the lane clock's fastest period of 1,992.4 ps, keeps 74.4 ps of setup at SS.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps, 0.416 um
 wide every 10.8 um over the whole L, and a VDD and a VSS M7 strap over the middle of each
-bank (97 VDD and 102 VSS rectangles in the top's LEF abstract of route-35). The
-chip's grid must land on every one of them from M8. The block draws its current through no
+bank (97 VDD and 102 VSS pin shapes of the top on route-40, as sign-off run S10 reads
+them). The chip's grid must land on every one of them from M8. The block draws its current through no
 other layer.
 
 The specification allows 3% of static drop per rail. We take 2% at the top and leave 1%
@@ -348,15 +348,15 @@ addition to their own Liberty power at the workload (about 8.6 mW per bank in al
      - partition (limit 1%)
      - sum (limit 3%)
    * - VDD
-     - 1.094%
-     - 0.490%
-     - 1.584%
+     - 1.331%
+     - 0.546%
+     - 1.877%
    * - VSS
-     - 1.293%
-     - 0.429%
-     - 1.722%
+     - 1.387%
+     - 0.421%
+     - 1.807%
 
-The drops of each level are from the sign-off run at d0ac4e3 on route-35,
+The drops of each level are from sign-off run S10 at 2d65727 on route-40,
 which feeds each net over all its pin shapes (M7 at the top, M6 in the partition). The sums
 are from the project's IR drop check (``make santiam_fec-check-ir-drop``) on the same run.
 The check ties each report to the final layout of both levels by the checksums of the DEF
@@ -382,17 +382,17 @@ via layers alone. A group holds 22 spares (three ``INVx2``, a ``BUFx2``, two eac
      - decoupling cells
      - capacitance between VDD and VSS, TT and SS
    * - ``fec_lane``
-     - 29
-     - 783 (95.1 um2)
-     - 1.90%
-     - 13,000
-     - 33.7 pF, 29.3 pF
+     - 30
+     - 810 (98.4 um2)
+     - 1.97%
+     - 12,979
+     - 34.2 pF, 29.7 pF
    * - ``santiam_fec``
-     - 29
-     - 783 (95.1 um2)
-     - 1.22%
-     - 131,598
-     - 587.9 pF, 510.1 pF
+     - 30
+     - 810 (98.4 um2)
+     - 1.28%
+     - 132,439
+     - 589.4 pF, 511.5 pF
 
 The groups stand on a grid of 18 um in the partition and 36 um at the top, with a few
 more where the control registers gather. At the top they keep out of the bank array's
@@ -454,10 +454,10 @@ many cycles as it has flip-flops, inverted when that count is odd.
      - 245
      - top
 
-The chain lengths are those of route-35 at both levels. On their netlists a shift through
+The chain lengths are those of route-40 at both levels. On their netlists a shift through
 all 20 chains (54,763 flip-flops) passed in the simulator, with every pattern back after
 the chain's length (``make santiam_fec-scan-shift``, run by ``make signoff``). The spare
-flip-flops are on no chain: 87 in each partition and 87 at the top, which the scan shift
+flip-flops are on no chain: 90 in each partition and 90 at the top, which the scan shift
 check names.
 
 Views
@@ -514,7 +514,7 @@ the final layout, so they need no other file. Each port budget then counts from 
 register clock pin, the one nearest the mean arrival at that corner, so each corner has a
 file of its own. ``make handoff`` reads every file in a fresh session and requires no
 message and the same setup and hold slack as the project's constraints at every port and
-register input. On route-35 the functional files give these worst slacks, equal for both
+register input. On route-40 the functional files give these worst slacks, equal for both
 sets, with the lane clocks at 1,992.4 ps:
 
 .. list-table::
@@ -524,14 +524,14 @@ sets, with the lane clocks at 1,992.4 ps:
      - setup at SS
      - hold at FF
    * - ``fec_lane``
-     - +67.6 ps
-     - +13.1 ps
+     - +60.7 ps
+     - +13.3 ps
    * - ``santiam_fec``
-     - +49.1 ps
-     - +7.5 ps
+     - +71.4 ps
+     - +8.1 ps
 
-These are the timer's figures on the flow's extraction, and differ by up to 8 ps from the
-sign-off figures of the same layouts (+75.2 and +13.0 ps for ``fec_lane``, +56.2 and +7.1 ps
+These are the timer's figures on the flow's extraction, and differ by up to 14 ps from the
+sign-off figures of the same layouts (+74.5 and +13.1 ps for ``fec_lane``, +81.0 and +8.1 ps
 for ``santiam_fec``), which come from a fresh extraction.
 
 Estimates
@@ -553,7 +553,7 @@ The sign-off timing takes every coupling to ground. Both levels are also held to
 specification's two crosstalk targets on their final layouts, extracted with the coupling
 of every pair of nets: the static bound (setup at SS with every coupling doubled, hold at
 SS and FF with every coupling removed, clock nets included) and the router's crosstalk
-forecast (setup at SS and hold at SS and FF), in both modes. On route-35:
+forecast (setup at SS and hold at SS and FF), in both modes. On route-40:
 
 .. list-table::
    :header-rows: 1
@@ -565,32 +565,22 @@ forecast (setup at SS and hold at SS and FF), in both modes. On route-35:
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``
-     - +10.1 ps
-     - +12.5 ps
-     - +13.4 ps
-     - +34.4 ps
-     - +10.3 ps
+     - +9.6 ps
+     - +12.4 ps
+     - +15.9 ps
+     - +36.5 ps
+     - +10.2 ps
    * - ``santiam_fec``
-     - +7.5 ps
+     - +3.5 ps
+     - +3.5 ps
+     - +12.8 ps
+     - +9.2 ps
      - +3.2 ps
-     - -72.5 ps (76 endpoints)
-     - +8.7 ps
-     - +3.0 ps
 
 These are the worse of the functional and the shift mode. Hold with the couplings removed
-is at least 17.2 ps at SS on both levels. The partition meets both targets. The top meets
-the static bound and the forecast's hold at every endpoint, and misses the forecast's
-setup by 72.5 ps at 76 endpoints in functional mode:
-
-* 69 read registers (``u_read_rotator.partition_channel``), whose worst paths start at the
-  sequencer's rotation registers
-* 5 counter bits of the AHB registers (``u_ahb_regs``)
-* 1 data register of the fill's bank writer
-* 1 scan input pin of a partition
-
-This miss stays open. The top times each partition through its view, whose arcs
-come from the partition's layout as extracted, so the partition's inside is covered by the
-partition's own figures. Wires that the chip routes over the block or beside its pins are
+is at least 13.6 ps at SS on both levels. Both levels meet both targets at every endpoint.
+The top times each partition through its view, whose arcs come from the partition's layout
+as extracted, so the partition's inside is covered by the partition's own figures. Wires that the chip routes over the block or beside its pins are
 not in either figure, and their coupling into the block's pins is the chip's to bound.
 
 The forecast brings forward the early edge of a cell that drives a long wire, most of all
@@ -603,14 +593,12 @@ The run records "Crosstalk timing" and "Crosstalk forecast" give the runs and tr
 Open items
 ----------
 
-Release 1.7 is built on route-35 of both levels. Both levels give SIGNOFF
-PASS in one sign-off run at d0ac4e3 (the README's release section and the run record
-"Release 1.7" give the run). One of the top's own checks is not met and stands in the
-pending list. The crosstalk targets miss one figure, setup at SS under the router's
-forecast, by 72.5 ps at 76 endpoints in functional mode, 69 of them read registers.
+The final layouts are route-40 of both levels. Both levels give SIGNOFF PASS in sign-off
+run S10 at 2d65727, and every own check of that run passes, among them both crosstalk
+targets on both levels (the run record "Release 1.8" gives the run).
 
-Every target of the static bound and every hold target of the forecast is met, and the
-top's hold buffers take 8.13% of its cell area. The crosstalk section above lists what the
-crosstalk targets leave out.
+The top's hold buffers take 7.10% of its cell area. The crosstalk section above lists what
+the crosstalk targets leave out.
 
-Integration should take the views of route-35 from ``build/handoff/``.
+Integration should take the views of route-40, which ``make handoff`` writes into
+``build/handoff/``.

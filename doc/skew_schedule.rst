@@ -52,6 +52,26 @@ Schedule
      - the four inverse mux levels and their wires missed the cycle by 23 ps on run
        route-2, while the write register reached the bank pins with 256 ps to spare
 
+   * - ``u_sequencer.read_rotation``, ``read_column_mode``, ``write_rotation`` and
+       ``write_column_mode``, and ``u_fill.u_writer.captured_rotation``, the 11 select
+       registers
+     - -40
+     - select register through its buffer tree to the read registers, the write registers
+       and the fill's bank writer (loop edges 1 to 2 and 14 to 15)
+     - each rotation or slice select drives up to 2,048 mux selects through a buffer tree
+       that spans the bank array, and under the router's crosstalk forecast those trees
+       were the longest part of the read stage (1,354 of 2,400 failing endpoints before
+       the ECO on run route-36, with the select register 15 ps after the register mean),
+       while the paths into the read rotation selects had 600 ps or more of setup to spare
+       there
+   * - ``u_fill.first_flags``, ``first_write`` and ``fill_slot``, 22 fill registers
+     - +30
+     - codeword-start check of the eight partitions' heads to the fill's first-codeword
+       flags, first writes and slot
+     - that check crosses the corner region, and under the forecast it missed the cycle by
+       38.4 ps on run route-36, while every path from these registers had over 300 ps of
+       setup to spare and the paths into them 37 ps or more of hold
+
 A bank's read and write clocks share one buffer and carry the same offset.
 
 Cost
@@ -66,8 +86,12 @@ Cost
   partitions' ``dec_in_*`` pins, which had over 260 ps of margin, and 30 ps off the hold
   slack of the paths into it, the rotator's selects among them, which the hold repair at
   FF pays. The bank read path into it keeps over 170 ps of hold.
-* The late read and write registers lead the top's core scan chains, so that on a chain
-  only the hop from the scan input pays their offset.
+* The early select registers take 40 ps off the hold slack of the paths that they start,
+  and 40 ps off the setup slack of the paths into them.
+* The late fill registers take 30 ps off the hold slack of the paths into them, which the
+  hold repair at FF pays, and 30 ps off the setup slack of the paths that they start.
+* The late read, write and fill registers lead the top's core scan chains, so that on a
+  chain only the hop from the scan input pays their offset.
 
 How the tree is built
 ---------------------
@@ -85,8 +109,10 @@ The clock script of the top builds the tree in these steps:
   route-2 this estimate foretold the extracted clock arrival at every sink to 2.3 ps
   (sigma), while placement estimates missed by 13 ps (sigma) and up to 50 ps. The router's
   tree repair then evens the tree out on these wires.
-* Every leaf net that reaches read or write registers gets one BUFx8 in front of their
-  clock pins. This adds 25 to 35 ps at SS.
+* Every leaf net that reaches read, write or late fill registers gets one BUFx8 in front
+  of their clock pins. This adds 25 to 35 ps at SS.
+* The early select registers leave the tree for one BUFx8 of their own at their centroid,
+  whose tap on the register tree and cell are picked like an SRAM root's (below).
 * The SRAMs get a clock tree of their own, described below, whose root hangs from one pin
   of the register tree.
 * A partition whose flip-flops are early by more than half a buffer stage gets that many
@@ -154,7 +180,7 @@ each other.
 From its root to the bank pins the tree takes about 200 ps at SS, so its root needs the
 clock at about the register mean less 240 ps, which only the upper levels of the register
 tree give. The script picks the pin of an ungated net of the register tree, within 20 to
-80 um of the root, whose arrival plus the wire to the root and the tree's delay is nearest
+80 um of the root (120 or 160 um where nothing nearer lands within 3 ps of the target), whose arrival plus the wire to the root and the tree's delay is nearest
 the bank target, the register mean less 40 ps. The upper nets lie about 24 ps apart, so
 the root's cell is picked with the tap. The script measures the tree's delay for every
 root cell on a new global route, picks again, and keeps the best of four rounds. A tap on
@@ -183,9 +209,11 @@ bound, run route-16 the layout of release 1.3, repaired for the router's crossta
 too, run route-25 the layout of release 1.4, with spare cells (whose 84 flip-flops are
 sinks of the register tree) and the lane bus budget, run route-28 the layout of release
 1.5, with the lane clocks timed at 1,992.4 ps, and run route-31 the layout of release 1.6,
-with the 2,048 read registers clocked late. Run route-35 is the final layout, of release
-1.7, with the partitions' scan input routes at twice the spacing, the late registers at the
-head of their scan chains and buffers on the paths from the banks' read data.
+with the 2,048 read registers clocked late, and run route-35 the layout of release 1.7,
+with the partitions' scan input routes at twice the spacing, the late registers at the
+head of their scan chains and buffers on the paths from the banks' read data. Run route-40
+is the final layout, of release 1.8, with the select registers clocked early and the
+fill's first-codeword registers late.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +228,7 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - route-28
      - route-31
      - route-35
+     - route-40
    * - insertion at SS (ps)
      - 438.3
      - 436.0
@@ -210,6 +239,7 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - 411.1
      - 403.6
      - 457.3
+     - 420.3
    * - skew at SS, offsets out (ps)
      - 102.1
      - 37.1
@@ -220,6 +250,7 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - 36.6
      - 44.2
      - 53.6
+     - 38.4
    * - insertion at FF (ps)
      - 277.7
      - 268.6
@@ -230,6 +261,7 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - 265.9
      - 262.6
      - 283.1
+     - 265.1
    * - skew at FF, offsets out (ps)
      - 72.5
      - 45.4
@@ -240,6 +272,7 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - 47.6
      - 61.2
      - 57.8
+     - 61.7
    * - hold buffers of the top (share of cell area)
      - 3.75%
      - 6.35%
@@ -250,12 +283,13 @@ head of their scan chains and buffers on the paths from the banks' read data.
      - 7.04%
      - 9.42%
      - 8.13%
+     - 7.10%
 
-The offsets as built, against the mean arrival of the top's 4,937 core clock registers
-without an offset (416.7 ps at SS, 257.9 ps at FF), and the hold that the paths they move
-keep at each corner, were read from route-35 by ``make santiam_fec-skew-offsets``. The
-reference mean leaves out the late read registers. The hold of the write registers is
-taken to the banks' write data, mask, enable and address pins, 4,352 in all:
+The offsets as built, against the mean arrival of the top's 4,907 core clock registers
+without an offset (398.3 ps at SS, 247.7 ps at FF), and the hold that the paths they move
+keep at each corner, were read from route-40 by ``make santiam_fec-skew-offsets``. The
+reference mean leaves out every register group of the schedule. The hold of the write
+registers is taken to the banks' write data, mask, enable and address pins, 4,352 in all:
 
 .. list-table::
    :header-rows: 1
@@ -267,43 +301,88 @@ taken to the banks' write data, mask, enable and address pins, 4,352 in all:
      - hold of the paths moved, SS / FF (ps)
    * - ``rclk`` of the 32 banks
      - -40
-     - -31.9 (379.0 to 391.7)
-     - -14.8 (239.5 to 248.0)
-     - bank read to read register: +177.9 / +176.3
+     - -34.3 (357.7 to 371.0)
+     - -16.3 (227.6 to 235.4)
+     - bank read to read register: +197.6 / +197.6
    * - ``wclk`` of the 32 banks
      - -40
-     - -32.5
-     - -15.4
-     - write register to bank write pins: +133.8 / +33.9
+     - -34.9
+     - -16.8
+     - write register to bank write pins: +147.7 / +41.4
    * - ``clk`` of the payload buffers
      - -40
-     - -44.9
-     - -26.8
+     - -47.8
+     - -30.0
      - 
    * - ``u_read_rotator.partition_*``
      - +30
-     - +42.1 (438.8 to 477.7)
-     - +20.5
-     - into the read registers: +28.9 / +11.3
+     - +20.8 (406.9 to 427.3)
+     - +4.5
+     - into the read registers: +31.2 / +10.8
    * - ``u_write_rotator.bank_data``
      - +30
-     - +57.6 (470.9 to 480.1)
-     - +30.3
-     - into the write registers: +26.7 / +8.2
+     - +27.7 (422.9 to 430.6)
+     - +8.3
+     - into the write registers: +48.2 / +13.5
+   * - ``u_sequencer.read_rotation``
+     - -40
+     - -36.0
+     - -16.8
+     - from them: +129.1 / +68.9
+   * - ``u_sequencer.read_column_mode``
+     - -40
+     - -36.6
+     - -17.4
+     - from it: +136.7 / +65.2
+   * - ``u_sequencer.write_rotation``
+     - -40
+     - -36.9
+     - -17.7
+     - from them: +119.1 / +49.7
+   * - ``u_sequencer.write_column_mode``
+     - -40
+     - -37.1
+     - -17.8
+     - from it: +120.3 / +63.6
+   * - ``u_fill.u_writer.captured_rotation``
+     - -40
+     - -34.7
+     - -15.6
+     - from them: +86.2 / +37.0
+   * - ``u_fill.first_flags``
+     - +30
+     - +40.2
+     - +28.9
+     - into them: +52.0 / +13.8
+   * - ``u_fill.first_write``
+     - +30
+     - +40.8
+     - +29.9
+     - into them: +61.7 / +20.4
+   * - ``u_fill.fill_slot``
+     - +30
+     - +43.1
+     - +30.7
+     - into them: +80.1 / +30.0
 
 The hold that the offsets cost is paid by the hold repair at FF. The paths into the late
-read registers keep 11.3 ps at FF, those into the late write registers 8.2 ps, and those
-from the write registers to the bank write pins 33.9 ps. On route-35 the top's hold
-buffers take 8.13% of its cell area and 6.71% of the whole block's. Every offset stays
-within the 60 ps allowed, and that of the write registers comes closest, at 57.6 ps at SS.
+read registers keep 10.8 ps at FF, those into the late write registers 13.5 ps, and those
+into the late fill registers 13.8 ps. On route-40 the top's hold buffers take 7.10% of
+its cell area and 6.64% of the whole block's. Every offset stays within the
+60 ps allowed, and that of the fill slot comes closest, at 43.1 ps at SS.
 
-The bank clocks land about 8 ps short of the 40 ps aimed at SS. The read registers land
-12 ps and the write registers 28 ps beyond the 30 ps aimed. The run record "Release 1.6"
-traces the banks' shortfall on route-30 to the register tree and the bank tree, which grew
-by 35 and 45 ps after the clock tree stage. The late registers' excess on route-35 was not
-traced. At FF the late registers lie only 20.5 and 30.3 ps behind the register mean,
-against 42.1 and 57.6 ps at SS, and the banks 14.8 ps ahead, against 31.9 ps. These corner
-differences were not traced.
+At SS the banks and the select registers land 3 to 6 ps short of the 40 ps aimed and the
+payload buffers 7.8 ps beyond it, the read registers 9.2 ps and the write registers 2.3 ps
+short of the 30 ps aimed, and the late fill registers 10 to 13 ps beyond it. At FF every
+offset is smaller: the banks lie 16.3 ps ahead of the register mean, the select registers
+15.6 to 17.8 ps, the read and write registers only 4.5 and 8.3 ps behind and the fill
+registers 28.9 to 30.7 ps. The offsets come from
+earlier or later taps and one buffer stage, not from delays that hold across corners, and
+these corner differences were not traced further.
+
+On route-35 the offsets read -31.9, -32.5, -44.9, +42.1 and +57.6 ps at SS (banks' read and
+write clocks, payload buffers, read and write registers) and -14.8, -15.4, -26.8, +20.5 and
++30.3 ps at FF, against the mean of 4,937 registers (416.7 ps at SS).
 
 On route-28 the offsets read -35.9, -36.6, -46.2 and +25.6 ps at SS and -20.0, -20.6,
 -34.4 and +12.9 ps at FF, against the mean of the top's 6,911 other registers (402.0 ps at

@@ -225,8 +225,9 @@ the partitions placed in the top.
 The counts by unit come from the same synthesis with every unit kept whole
 (``make fec_lane-units`` and ``make santiam_fec-units`` at commit bf2bdfb,
 whose RTL is that of the freeze). Kept units cost 57 cells in the partition
-and 72 in the top. The flat netlists of this synthesis have the same
-checksums as those that both sign-off runs below took.
+and 72 in the top. The RTL has changed since the freeze, by the repairs of
+releases 1.5 to 1.8, so the counts of the sign-off run below differ from
+these.
 
 .. list-table::
    :header-rows: 1
@@ -362,29 +363,29 @@ cells and spare cells aside, as follows.
      - cell area (um2)
      - run
    * - fec_lane
-     - 26,862
-     - 34,527
-     - 5,014.2
-     - own checks of S9 at d0ac4e3, route-35
+     - 26,770
+     - 34,156
+     - 4,990.6
+     - own checks of S10 at 2d65727, route-40
    * - santiam_fec
-     - 32,933
-     - 51,900
-     - 7,792.4
-     - own checks of S9 at d0ac4e3, route-35
+     - 33,127
+     - 52,174
+     - 7,672.9
+     - own checks of S10 at 2d65727, route-40
    * - whole block (top and eight partitions)
-     - 247,829
-     - 328,116
-     - 47,905.7
+     - 247,287
+     - 325,422
+     - 47,597.8
      - both runs
 
-The whole block thus has about 328,000 cells as placed, against the
+The whole block thus has about 325,000 cells as placed, against the
 requirements' 220,000. The final figures count the design's cells alone.
-The spare cells (783 in each partition and at the top, 7,047 in all)
-and the decoupling cells come on top of them. The top grows from 32,933 to
-51,900 cells by the repair buffers on the long wires of the L, its hold
-buffers (8.13% of its cell area) and its clock trees, and the partition
-from 26,862 to 34,527 by its hold, repair, port and clock buffers. The
-synthesis counts are those of sign-off run S9 at d0ac4e3.
+The spare cells (810 in each partition and at the top, 7,290 in all)
+and the decoupling cells come on top of them. The top grows from 33,127 to
+52,174 cells by the repair buffers on the long wires of the L, its hold
+buffers (7.10% of its cell area) and its clock trees, and the partition
+from 26,770 to 34,156 by its hold, repair, port and clock buffers. The
+synthesis counts are those of sign-off run S10 at 2d65727.
 
 Bank organization
 ~~~~~~~~~~~~~~~~~
@@ -547,7 +548,7 @@ We set each budget near the middle of its group's spare time, which is the
 route-13 (the first layouts with budgets by group), and rounded it to
 10 ps. The top's transport moved by 40 to 80 ps from one layout to the next
 before its flow held it to the budgets (route-10 to route-12), so we require
-at least 80 ps of margin on each side. On the final layouts (route-35 of
+at least 80 ps of margin on each side. On the final layouts (route-40 of
 both levels):
 
 .. list-table::
@@ -561,59 +562,59 @@ both levels):
      - partition's margin (ps)
    * - ``fill_pop``
      - 520
-     - 269.5
-     - 250.5
-     - 310.9
-     - 139.1
+     - 287.3
+     - 232.7
+     - 315.4
+     - 134.6
    * - ``degrade``, ``realign_toggle``
      - 640
-     - 333.6
-     - 306.4
-     - 204.3
-     - 125.7
+     - 362.9
+     - 277.1
+     - 190.3
+     - 139.7
    * - ``dec_in_*``
      - 640
-     - 379.3
-     - 260.7
-     - 224.0
-     - 106.0
+     - 391.7
+     - 248.3
+     - 221.9
+     - 108.1
    * - ``dec_read_buffer``, ``dec_read_row*``
      - 640
-     - 368.0
-     - 272.0
-     - 219.1
-     - 110.9
+     - 356.3
+     - 283.7
+     - 186.5
+     - 143.5
    * - ``fill_valid``, ``fill_cw_start``, ``fill_sf_start``
      - 640
-     - 472.8
-     - 167.2
-     - 189.3
-     - 140.7
+     - 437.5
+     - 202.5
+     - 181.4
+     - 148.6
    * - ``fill_data*``
      - 450
-     - 270.8
-     - 179.2
-     - 299.0
-     - 221.0
+     - 294.5
+     - 155.5
+     - 312.4
+     - 207.6
    * - ``lane_locked``, ``lane_clock_lost``, ``lane_alternate``, ``overflow_event``,
        ``underflow_event``
      - 560
-     - 335.2
-     - 224.8
-     - 259.5
-     - 150.5
+     - 336.5
+     - 223.5
+     - 221.8
+     - 188.2
    * - ``dec_out_*``
      - 510
-     - 269.5
-     - 240.5
-     - 273.9
-     - 186.1
+     - 294.2
+     - 215.8
+     - 273.0
+     - 187.0
    * - ``dec_read_data*``
      - 640
-     - 355.7
-     - 284.3
-     - 149.8
-     - 180.2
+     - 367.5
+     - 272.5
+     - 146.5
+     - 183.5
 
 The first four rows are inputs and the rest outputs. ``make
 santiam_fec-check-transport`` measures the top's transport on its extracted
@@ -628,9 +629,9 @@ across the hierarchy are what judge them.
 
 The partition's flow times each group of core ports against its budget plus
 the 80 ps that the partition keeps, so its repairs leave that margin. Sign-off
-and the layout checks still read the budgets as they stand. On route-35 every
-group keeps at least 106.0 ps (``dec_in_*``), with 125.7 ps on ``degrade`` and
-``realign_toggle`` and 139.1 ps on ``fill_pop``.
+and the layout checks still read the budgets as they stand. On route-40 every
+group keeps at least 108.1 ps (``dec_in_*``), with 134.6 ps on ``fill_pop`` and
+139.7 ps on ``degrade`` and ``realign_toggle``.
 
 The lane buses cross the same boundary on their own clocks, and one budget
 ``B`` is shared there too. The partition counts the 900 ps outside plus
@@ -719,11 +720,11 @@ delay of 1,610 ps. On route-16 the top would have kept 9.8 ps (``u_lane3``),
 and the partition 80.8 ps at SS, 15.3 ps with the couplings doubled and 8.0 ps
 under the forecast. Timing across the hierarchy read 173.2 ps at the lane buses
 (``lane3_data[5]``), more than either share, because the two levels' worst
-bits differ. On the final layouts (route-35 of both levels), built to this
-budget with the lane clocks at 1,992.4 ps, the top keeps at least 152.3 ps
-(``u_lane3``, 557.7 ps of route and spread, 19.9 ps of it spread), and the
-partition's lane inputs 77.1 ps at SS, 52.1 ps with the couplings doubled
-and 35.2 ps under the forecast.
+bits differ. On the final layouts (route-40 of both levels), built to this
+budget with the lane clocks at 1,992.4 ps, the top keeps at least 209.7 ps
+(``u_lane0``, 500.3 ps of route and spread, 11.5 ps of it spread), and the
+partition's lane inputs 74.4 ps at SS, 47.4 ps with the couplings doubled
+and 18.3 ps under the forecast.
 
 The top's flow holds each lane route and its spread to ``B`` less the 60 ps
 margin, and ``make santiam_fec-check-transport`` measures every bit of every
@@ -1151,7 +1152,7 @@ density, so the rotators settle in those rows.
 A partition has all its signal pins on its south edge and routes to M6.
 The top routes to M7, which runs north and south, so it reaches the upper
 row of partitions over the lower row. Channels between partitions are at
-most 12 um wide (11.99 um between columns and 11.88 um between rows, whole
+most 12 um wide (11.95 to 11.99 um between columns and 11.88 um between rows, whole
 sites and rows), and no cell is placed in them, so the wires to the upper
 row cross the lower row on M7 instead of crowding the channels.
 Partitions start at 58% utilization. An 8 um strip in front of the south
@@ -1296,9 +1297,10 @@ endpoint to both targets, and ``make signoff`` runs them. The partition's ECO re
 both estimates too, in both modes.
 
 Two steps of the top's flow act before and after the ECO. Global routing draws the nets in
-the logic cones of the fill's pop and state registers at twice the spacing, because these
-nets carry the heads of all eight partitions across the corner region, and the ECO, which
-adds buffers at the top only on the port and bank paths, cannot shorten them. The routes
+the logic cones of the fill's pop, state, first-codeword flag, first write and slot
+registers at twice the spacing, because these nets carry the heads of all eight partitions
+across the corner region, and the ECO, which adds buffers at the top only on the port and
+bank paths, cannot shorten them. The routes
 into the partitions' ``scan_in`` pins, back through their repeaters, are drawn at twice the
 spacing too. These pins are timed in functional mode to 40% of the period outside, and the
 long routes from the south edge to the upper row of partitions have little room for
@@ -1306,7 +1308,7 @@ doubled couplings. A trim stage after the ECO gives the cells of any path still 
 static bound the fast flavor of the same cell, which changes no wire. Where the swaps do
 not raise the worst setup with every coupling doubled, the stage takes them all back,
 because a faster cell on a route that only the flow's limits hold also loses hold at FF
-under the forecast. On the final layouts (route-35 of both levels):
+under the forecast. On the final layouts (route-40 of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -1319,46 +1321,44 @@ under the forecast. On the final layouts (route-35 of both levels):
      - hold at SS, forecast
      - hold at FF, forecast
    * - ``fec_lane``, functional
-     - +10.1 ps
-     - +35.5 ps
-     - +12.5 ps
-     - +13.4 ps
-     - +34.7 ps
-     - +11.0 ps
+     - +9.6 ps
+     - +36.1 ps
+     - +12.4 ps
+     - +15.9 ps
+     - +36.6 ps
+     - +10.7 ps
    * - ``fec_lane``, scan shift
-     - +4069.0 ps
-     - +35.5 ps
-     - +12.5 ps
-     - +4106.2 ps
-     - +34.4 ps
-     - +10.3 ps
+     - +4270.7 ps
+     - +36.1 ps
+     - +12.4 ps
+     - +4278.4 ps
+     - +36.5 ps
+     - +10.2 ps
    * - ``santiam_fec``, functional
-     - +7.5 ps
-     - +17.2 ps
-     - +3.2 ps
-     - -72.5 ps (76 endpoints)
-     - +17.1 ps
-     - +3.8 ps
+     - +3.5 ps
+     - +13.6 ps
+     - +3.5 ps
+     - +12.8 ps
+     - +13.2 ps
+     - +3.7 ps
    * - ``santiam_fec``, scan shift
-     - +1993.1 ps
-     - +17.2 ps
+     - +2728.2 ps
+     - +13.6 ps
+     - +3.5 ps
+     - +2478.3 ps
+     - +9.2 ps
      - +3.2 ps
-     - +1653.1 ps
-     - +8.7 ps
-     - +3.0 ps
 
-The partition meets both targets in both modes. The top meets the static bound at every
-endpoint in both modes and the forecast's hold, and misses the forecast's setup by 72.5 ps
-at 76 endpoints in functional mode, which stays open. Of these, 69 are read registers
-(``u_read_rotator.partition_channel``), whose worst paths start at the sequencer's
-rotation registers and run through the read rotator's selects. The others are 5 counter
-bits of the AHB registers (``u_ahb_regs``), one data register of the fill's bank writer
-and one scan input pin of a partition. On route-35 the trim stage kept 20 swaps to SLVT.
+Both levels meet both targets at every endpoint in both modes. The top's worst endpoint
+is a read register (``u_read_rotator.partition_channel[238]``) under the static bound and
+a bit of the AHB registers' codeword counter (``u_ahb_regs.codeword_count[31]``) under the
+forecast's setup. On route-40 the trim stage found no path under the static bound and
+swapped no cell.
 
 A bank output drives 80 to 95 fF of mostly coupled wire to the first mux level, which
 makes the read registers beside the banks the top's worst endpoints under the static
-bound. They are clocked late by the skew schedule, and on route-35 they meet the static
-bound with at least 7.5 ps.
+bound. They are clocked late by the skew schedule, and on route-40 they meet the static
+bound with at least 3.5 ps.
 
 The forecast's fitted terms are left out of the target. With them in, as a control run on
 the final layouts (``make fec_lane-forecast-parts`` and ``make santiam_fec-forecast-parts``,
@@ -1492,8 +1492,8 @@ trees, the routes and every repair see them. It finds its places by query:
   (12 um). A control register is a register of a control unit whose bus is at most 16 bits
   wide: states, counters, pointers and flags, not the data words.
 
-Legalization puts a group's cells on free sites next to one another, within about 6.0 um
-by 1.6 um at the top and 5.2 um by 1.9 um in the partition (route-35). The spares are then
+Legalization puts a group's cells on free sites next to one another, within about 5.9 um
+by 1.6 um at the top and 5.4 um by 2.2 um in the partition (route-40). The spares are then
 fixed (``FIRM``) and ``dont_touch``, the flip-flops once the tree is built, and the final
 stage fails if any spare is missing, changed or no longer fixed. They reach the grid and
 the taps like every other cell.
@@ -1502,8 +1502,7 @@ We judged the placement on the congestion map of global routing. The bank array'
 holds three quarters of the top's overflowed gcells (x from 140 to 220 um, y up to 120 um,
 and the lane bus strip under the banks), and groups in its channels cost the read stage
 its margin under the forecast. With that region kept clear, the final global routes
-(route-35) leave the partition's groups clear of overflowed gcells. At the top one group,
-in the south arm at about (317, 46) um, has three cells in one.
+(route-40) leave every group of both levels clear of overflowed gcells.
 
 Size and reach
 ~~~~~~~~~~~~~~
@@ -1513,7 +1512,7 @@ the final layout. The reach is the largest distance from a design cell to the ne
 group, the same for every kind since every group holds every kind. Its cost is the delay
 at SS of a new wire of that length with an x1 or x2 driver, read from the design's own
 extracted nets of about that length, and the control registers' slack is their worst
-setup slack at SS (route-35 of both levels):
+setup slack at SS (route-40 of both levels):
 
 .. list-table::
    :header-rows: 1
@@ -1522,32 +1521,32 @@ setup slack at SS (route-35 of both levels):
      - ``fec_lane``
      - ``santiam_fec``
    * - groups (base grid, by control registers)
-     - 29 (25, 4)
-     - 29 (28, 1)
+     - 30 (25, 5)
+     - 30 (28, 2)
    * - spare cells with their ties
-     - 783, 95.1 um2
-     - 783, 95.1 um2
+     - 810, 98.4 um2
+     - 810, 98.4 um2
    * - share of the design's cell area
-     - 1.90%
-     - 1.22%
+     - 1.97%
+     - 1.28%
    * - reach, Manhattan
-     - 20.1 um
-     - 186.7 um
+     - 20.0 um
+     - 194.2 um
    * - cost of a new wire of the reach at SS
-     - 41.4 ps
-     - 295.4 ps (fit, carried past its longest net of 101.6 um)
+     - 35.4 ps
+     - 293.8 ps (fit, carried past its longest net of 98.4 um)
    * - control registers, worst setup slack at SS
-     - 80.6 ps, none below the wire's cost
-     - 95.7 ps, 182 of 679 below the wire's cost
+     - 60.6 ps, none below the wire's cost
+     - 94.5 ps, 179 of 679 below the wire's cost
 
 The partition's groups cover its area evenly, and a fix anywhere in it reaches a group
 within about 20 um at a cost below every control register's slack. The top's groups keep
 out of the bank array's region, the channels between partitions and the rows of highest
-wire demand, and its farthest design cell, in a channel of the west arm at (168, 251) um,
-is 187 um from a group. A new wire of that length costs more than 182 of the 679 control
+wire demand, and its farthest design cell, in a channel of the west arm at (176, 251) um,
+is 194 um from a group. A new wire of that length costs more than 179 of the 679 control
 registers have to spare, so a fix there takes a spare ``BUFx2`` or a design repeater's
-place along the way, or is limited to registers with that slack. The groups cover 1.2% and
-1.9% of the design's cell area, below the few per cent that the plan set
+place along the way, or is limited to registers with that slack. The groups cover 1.3% and
+2.0% of the design's cell area, below the few per cent that the plan set
 out with: at the top, more groups in the rows near the banks cost the read and write
 stages their crosstalk margin (the run record of release 1.4).
 
@@ -1560,15 +1559,16 @@ from its tie net and joins it to the new driver, and the tie cell stays with its
 loads.
 
 A spare flip-flop's clock pin is on the ungated clock of the design flip-flop nearest to
-it, joined before the tree is built: at the top all 87 are on ``core_clk``, and in the
-partition 66 are on ``core_clk`` and 21, beside the framer and the elastic buffer's write
-side, on ``lane_clk`` (route-35). The
+it, joined before the tree is built: at the top all 90 are on ``core_clk``, and in the
+partition 66 are on ``core_clk`` and 24, beside the framer and the elastic buffer's write
+side, on ``lane_clk`` (route-40). The
 tree builder therefore treats it as a sink like any other: it stands within the tree's
 skew at its leaf, it is inside the insertion figures of the sign-off runs, and no
 scheduled offset reaches it. A metal change
 that takes it into use rewires D and QN only, so the tree, the skew, the scheduled offsets
 and the insertion stay as signed off. A register that needs a scheduled offset (the read
-and write registers and the bank clocks) or a gated clock cannot be made from a spare: a
+and write registers, the 11 select registers clocked early, the 22 fill registers clocked
+late and the bank clocks) or a gated clock cannot be made from a spare: a
 gated register takes its enable as a select in front of D instead (an ``AO22`` and an
 inverter).
 
@@ -1606,20 +1606,20 @@ fF per um of width at TT and 2.3 to 3.9 fF per um at SS.
      - capacitance, SS
      - leakage, TT
    * - ``fec_lane``
-     - 13,000
-     - 2,190 um2
-     - 33.7 pF
-     - 29.3 pF
+     - 12,979
+     - 2,216 um2
+     - 34.2 pF
+     - 29.7 pF
      - 0.11 uW
    * - ``santiam_fec``, without the partitions
-     - 131,598
-     - 35,692 um2
-     - 587.9 pF
-     - 510.1 pF
+     - 132,439
+     - 35,799 um2
+     - 589.4 pF
+     - 511.5 pF
      - 1.89 uW
 
 ``make fec_lane-decap-total`` and ``make santiam_fec-decap-total`` give these figures
-from the count on the final layouts (route-35). The capacitance is
+from the count on the final layouts (route-40). The capacitance is
 between the rails, the same for VDD and VSS, and the whole block holds eight
 partitions' worth besides the top's own.
 
@@ -1658,9 +1658,9 @@ this release, and is compared with them by the sign-off command's frozen check w
        and an ``INVx2`` for its output
      - 1 to 3 bits, as the next state's terms allow
 
-At the worst place of the partition a new wire costs 41.4 ps at SS, within the control
-registers' 80.6 ps (route-35). At the top's worst place a new wire costs 295.4 ps
-(route-35), so a change there uses registers with that much slack, or a spare buffer on
+At the worst place of the partition a new wire costs 35.4 ps at SS, within the control
+registers' 60.6 ps (route-40). At the top's worst place a new wire costs 293.8 ps
+(route-40), so a change there uses registers with that much slack, or a spare buffer on
 the way.
 
 A change wider than a few groups (a new counter, a new state machine of more than three
@@ -1701,23 +1701,23 @@ RTL, and the top's run does the reverse.
    * - RTL
      - 64
      - 64.40
-     - sign-off of both levels at d0ac4e3
+     - sign-off of both levels at 2d65727
    * - ``fec_lane`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at d0ac4e3
-   * - ``fec_lane`` final netlist of route-35
+     - sign-off at 2d65727
+   * - ``fec_lane`` final netlist of route-40
      - 64
      - 64.40
-     - sign-off at d0ac4e3
+     - sign-off at 2d65727
    * - ``santiam_fec`` synthesized netlist
      - 64
      - 64.40
-     - sign-off at d0ac4e3
-   * - ``santiam_fec`` final netlist of route-35
+     - sign-off at 2d65727
+   * - ``santiam_fec`` final netlist of route-40
      - 64
      - 64.40
-     - sign-off at d0ac4e3
+     - sign-off at 2d65727
 
 Every netlist run printed the same figures from each of its start states.
 The gate-level check does not record them in the sign-off report, so they
@@ -1741,24 +1741,24 @@ have a typical Liberty view only.
      - power at the workload
      - run
    * - ``fec_lane``
-     - 10.39 mW
-     - sign-off at d0ac4e3, route-35
+     - 10.33 mW
+     - sign-off at 2d65727, route-40
    * - ``santiam_fec``, whole block
-     - 408.4 mW
-     - sign-off at d0ac4e3, route-35
+     - 407.0 mW
+     - sign-off at 2d65727, route-40
 
 The partition's figure is that of the copy ``u_lane0``, which its sign-off
 takes as the partition's instance in the testbench. On route-25 (release
 1.4, 10.37 mW) the clock tree drew 1.60 mW of it, the flip-flops 4.65 mW and
 the logic 4.12 mW; the split was not derived again for later layouts. Leakage
-accounts for 10 uW of the total. The decoupling cells are not in it, since
+accounts for 11 uW of the total. The decoupling cells are not in it, since
 the kit's Liberty has none (their leakage is in the section on spare cells
 and decoupling), and the spare cells are, with their clock pins.
 
 The top counts each partition at that figure and adds the requirements'
 3 mW per bank and 2 mW per payload buffer to their Liberty power. The split
 below is that of route-25's run (release 1.4, 407.1 mW in all), and was not
-derived again for route-35's 408.4 mW:
+derived again for route-40's 407.0 mW:
 
 .. list-table::
    :header-rows: 1

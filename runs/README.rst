@@ -709,6 +709,94 @@ for the sign-off row of the partition, which gives cell area.
      - 0
      - 82,210
      - `Release 1.7`_
+   * - route-36
+     - 586cbc9
+     - santiam_fec
+     - GDS, not kept (final netlist not equal to the later RTL)
+     - +53.0 (extracted), +3.9 (couplings doubled), -38.4 (forecast, 44 endpoints)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.8`_
+   * - route-37
+     - 9792fc0
+     - santiam_fec
+     - GDS
+     - -89.4 (extracted, 12 endpoints), -439.7 (couplings doubled), -350.7 (forecast, 49 endpoints)
+     - 
+     - 
+     - 2,244 (congestion report's total, 4,350 on route-40)
+     - 0
+     - 82,531
+     - `Release 1.8`_
+   * - route-38
+     - f286e97
+     - santiam_fec
+     - GDS
+     - +52.7 (extracted), -14.6 (couplings doubled, 5 endpoints), -47.1 (forecast, 46 endpoints)
+     - 
+     - 
+     - 4,460 tracks on 4,229 edges
+     - 0
+     - 
+     - `Release 1.8`_
+   * - route-39
+     - d6d9d96
+     - santiam_fec
+     - detailed routing, stopped
+     - -214.7 (after global route; the banks' tap 52 ps late)
+     - -5,424.0
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.8`_
+   * - route-40
+     - a14773d
+     - fec_lane
+     - GDS
+     - +28.6 (flow, with the 80 ps port margin)
+     - 0
+     - +13.3 (flow)
+     - 0
+     - 0
+     - 5,122
+     - `Release 1.8`_
+   * - route-40
+     - a14773d
+     - santiam_fec
+     - GDS
+     - +69.6 (flow), +3.5 (couplings doubled), +12.8 (forecast)
+     - 0
+     - +8.1 (flow)
+     - 4,640 tracks on 4,348 edges
+     - 0
+     - 82,094
+     - `Release 1.8`_
+   * - route-40
+     - 2d65727
+     - fec_lane
+     - GDS, whole sign-off run
+     - +74.5
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 5,089 (cells)
+     - `Release 1.8`_
+   * - route-40
+     - 2d65727
+     - santiam_fec
+     - GDS, whole sign-off run
+     - +81.0
+     - 0
+     - +8.1
+     - 4,640 tracks on 4,348 edges
+     - 0
+     - 82,094
+     - `Release 1.8`_
 .. _Trial netlist: trial_netlist.rst
 .. _First pass: first_pass.rst
 .. _RTL freeze: rtl_freeze.rst
@@ -726,6 +814,7 @@ for the sign-off row of the partition, which gives cell area.
 .. _Release 1.5: release_1_5.rst
 .. _Release 1.6: release_1_6.rst
 .. _Release 1.7: release_1_7.rst
+.. _Release 1.8: release_1_8.rst
 .. _Decoupling cell measurement: decap_capacitance.rst
 .. _IR drop reports tied to the layout: ir_drop_layout.rst
 
@@ -748,7 +837,8 @@ written again with new dates.
 Open items
 ----------
 
-Route-35 is the final layout of both levels (release 1.7). Route-29 and route-31 are the
+Route-40 is the final layout of both levels (release 1.8). Route-35 is the layout of
+release 1.7 at both levels. Route-29 and route-31 are the
 layouts of release 1.6, and route-28 the layout of release 1.5, whose partition is that of
 route-27, rebuilt byte for byte. Route-25 is the layout of release 1.4, route-16 that of
 release 1.3, route-15 that of release 1.2, route-14 that of release 1.1 and route-12 that
