@@ -25,6 +25,7 @@ module tb_lane_framer;
   logic        core_reset_n = 1'b1;
   wire         locked;
   wire         alternate;
+  wire         core_ready;
   wire         write_valid;
   wire  [65:0] write_word;
 
@@ -36,6 +37,7 @@ module tb_lane_framer;
     .core_reset_n   (core_reset_n),
     .locked         (locked),
     .alternate      (alternate),
+    .core_ready     (core_ready),
     .write_valid    (write_valid),
     .write_word     (write_word)
   );
