@@ -48,8 +48,9 @@ The first versions of the runs set those bits by hierarchical assignment; the si
 bench may reach only the design's ports (its design check counted 44 such places, and the
 mutant draw could not build the bench), so the runs now take the simulator's all-ones
 start and check it at the registered payload port before the resets fall. On the RTL of
-this release all 27 runs of the top-level testbench pass in Verilator at seed 1, and the
-three power-up runs pass in the four-state simulator from all ones. On release 1.7's RTL
+this release all 27 runs of the top-level testbench pass in Verilator at seed 1, and in the
+four-state simulator at seed 1 the first 24 pass from a random two-state start and the three
+power-up runs from all ones. On release 1.7's RTL
 the three fail as quoted above. ``core_clock_idle_start`` also failed on the RTL with the
 crossings gated and the lane status stages still without reset, which is how that repair
 was found.
